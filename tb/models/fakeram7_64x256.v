@@ -1,0 +1,23 @@
+// Simulation model of fakeram7_64x256: a write replaces the word, a read returns the old word
+module fakeram7_64x256 (
+  input  wire             clk,
+  input  wire             ce_in,
+  input  wire             we_in,
+  input  wire [5:0]       addr_in,
+  input  wire [255:0]     wd_in,
+  output reg  [255:0]     rd_out
+);
+
+  reg [255:0] mem [0:63];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {256{1'bx}};
+    end
+  end
+
+endmodule
