@@ -1,0 +1,1 @@
+"""Reference model, table compiler and case writer of Oligoclase-DFA."""
