@@ -329,3 +329,293 @@ def test_case_limits(tmp_path):
     phases = [Phase(writes=[(0, 0)] * 3)]
     with pytest.raises(ValueError):
         write_case(tmp_path / "big", phases, "x", max_writes=2)
+
+
+# Pattern parser
+
+from model import table_compiler as tc
+
+
+def test_parse_elements():
+    pattern = tc.parse_pattern(r"a\x41[0-9x]*.[^\x00-\xfe]+\.?", 7)
+    sets = [e.bytes for e in pattern.elements]
+    repeats = [e.repeat for e in pattern.elements]
+    assert sets[0] == {ord("a")} and sets[1] == {0x41}
+    assert sets[2] == set(range(0x30, 0x3A)) | {ord("x")}
+    assert sets[3] == set(range(256)) and sets[4] == {0xFF} and sets[5] == {ord(".")}
+    assert repeats == ["", "", "*", "", "+", "?"]
+
+
+@pytest.mark.parametrize("text", ["a**", "*a", "[a", "[z-a]", "a\\", "\\x4"])
+def test_parse_errors(text):
+    with pytest.raises(tc.CompileError):
+        tc.parse_pattern(text, 1)
+
+
+def test_bracket_edge_cases():
+    assert tc.parse_pattern("[]a]", 1).elements[0].bytes == {ord("]"), ord("a")}
+    assert tc.parse_pattern("[a-]", 1).elements[0].bytes == {ord("a"), ord("-")}
+
+
+def test_direct_matcher_is_unanchored_and_takes_largest():
+    patterns = [tc.parse_pattern("ab", 3), tc.parse_pattern("b+c", 9), tc.parse_pattern("x?", 1)]
+    assert tc.match_patterns(patterns, b"") == 1
+    assert tc.match_patterns(patterns, b"zzabzz") == 3
+    assert tc.match_patterns(patterns, b"abbbbc") == 9
+
+
+# Compiler
+
+def random_pattern(rng, low, high):
+    text = ""
+    for _ in range(rng.randint(1, 4)):
+        kind = rng.random()
+        if kind < 0.5:
+            text += "\\x%02x" % rng.randint(low, high)
+        elif kind < 0.8:
+            first = rng.randint(low, high)
+            text += "[\\x%02x-\\x%02x]" % (first, rng.randint(first, high))
+        elif kind < 0.9:
+            text += "."
+        else:
+            first = rng.randint(low, high)
+            text += "[^\\x%02x-\\x%02x]" % (first, rng.randint(first, high))
+        text += rng.choice([""] * 10 + ["*", "+", "?"])
+    return text
+
+
+def scans_for(table, rng, count):
+    """Uniform random scans and scans made of pattern samples and nearby bytes."""
+    alphabet = sorted({b for p in table.patterns for e in p.elements if len(e.bytes) < 256
+                       for b in e.bytes})
+    for index in range(count):
+        length = rng.randint(0, 64)
+        if index % 3 == 0 or not alphabet:
+            yield bytes(rng.randrange(256) for _ in range(length))
+            continue
+        scan = bytearray()
+        while len(scan) < length:
+            if rng.random() < 0.3:
+                scan += rng.choice(table.patterns).sample(rng)
+            else:
+                scan.append(rng.choice(alphabet))
+        yield bytes(scan[:64])
+
+
+def check_table(table):
+    """Record layout rules of a compiled table."""
+    assert table.records[0] == dm.Record()
+    for state in table.states:
+        assert state != 0
+        record = table.records[state]
+        assert record.accept == table.accepts[state]
+        chain = 1
+        while record.continuation is not None:
+            following = table.records[record.continuation]
+            assert following.accept == 0
+            assert record.continuation not in table.rows
+            record = following
+            chain += 1
+        assert chain <= 8
+        assert (chain > 1) == (state in table.continuation_states)
+    banks = [0] * 4
+    for state in table.states:
+        banks[state >> 8] += 1
+    assert max(banks) - min(banks) <= 1
+
+
+def test_compiled_tables_walk_like_direct_match():
+    rng = random.Random(7)
+    compiled = 0
+    for _ in range(60):
+        patterns = [(random_pattern(rng, 0x40, 0x4F), rng.randint(1, 0xFFFFFF))
+                    for _ in range(rng.randint(1, 4))]
+        try:
+            table = tc.compile_patterns(patterns)
+        except tc.CompileError:
+            continue
+        compiled += 1
+        check_table(table)
+        tables = table.tables()
+        for scan in scans_for(table, rng, 150):
+            outcome = dm.walk(tables, table.start_state, scan)
+            assert not outcome.error and not outcome.unwritten
+            assert outcome.result == table.match(scan), (patterns, scan)
+            assert outcome.states[-1] == table.state_after(scan)
+    assert compiled >= 50
+
+
+def test_crafted_inputs():
+    table = tc.compile_patterns([("GET /", 1), ("POST", 2), ("[0-9]+\\.[0-9]+", 3),
+                                 ("a.c", 4), ("x*yz", 5)])
+    check_table(table)
+    tables = table.tables()
+    for scan, result in [(b"", 0), (b"GET /", 1), (b"GET  /", 0), (b"POSTGET /", 2),
+                         (b"10.5", 3), (b"1.", 0), (b"a\x00c", 4), (b"ac", 0), (b"yz", 5),
+                         (b"xxxyz", 5), (b"GGET /", 1), (b"POSPOST", 2), (b"abc" * 20, 4)]:
+        assert table.match(scan) == result
+        assert dm.walk(tables, table.start_state, scan).result == result
+
+
+def test_deltas_reach_every_state_from_every_predecessor():
+    table = tc.compile_patterns([("abcd", 1), ("bcde", 2), ("[c-e]x", 3)])
+    for state, row in table.rows.items():
+        for target in set(row):
+            before = list(row)
+            for class_index, next_state in table.deltas[target]:
+                before[class_index] = next_state
+            assert before == table.rows[target]
+    start = [table.start_state] * table.class_count
+    for class_index, next_state in table.deltas[table.start_state]:
+        start[class_index] = next_state
+    assert start == table.rows[table.start_state]
+
+
+def test_numbering_and_start_state():
+    table = tc.compile_patterns([("abc", 1)])
+    assert tc.state_number(0) == 0
+    assert [tc.state_number(n) for n in range(1, 6)] == [256, 512, 768, 1, 257]
+    assert table.start_state == 256
+    assert set(table.states) == {tc.state_number(n) for n in range(1, len(table.states) + 1)}
+
+
+def test_many_classes_fit_in_seven_continuations():
+    patterns = [("\\x%02x\\x%02x" % (0x10 + i, 0x10 + i), i + 1) for i in range(31)]
+    table = tc.compile_patterns(patterns)
+    assert table.class_count == 32
+    check_table(table)
+    longest = max(len(table.deltas[s]) for s in table.states)
+    assert longest > 28
+    tables = table.tables()
+    rng = random.Random(3)
+    for scan in scans_for(table, rng, 200):
+        outcome = dm.walk(tables, table.start_state, scan)
+        assert not outcome.error and outcome.result == table.match(scan)
+
+
+def test_too_many_classes_fail():
+    patterns = [("\\x%02x" % (2 * i), i + 1) for i in range(32)]
+    with pytest.raises(tc.CompileError, match="byte classes"):
+        tc.compile_patterns(patterns)
+
+
+def test_no_continuation_option():
+    with pytest.raises(tc.CompileError, match="deltas"):
+        tc.compile_patterns(tc.CONTINUATION_PATTERNS, continuations=False)
+
+
+def test_plain_table_has_single_records():
+    table = tc.plain_table()
+    check_table(table)
+    assert not table.continuation_states
+    assert all(r.continuation is None for r in table.records.values())
+    tables = table.tables()
+    rng = random.Random(5)
+    for scan in scans_for(table, rng, 300):
+        assert dm.walk(tables, table.start_state, scan).result == table.match(scan)
+
+
+def test_continuation_table_share():
+    table = tc.continuation_table()
+    check_table(table)
+    tables = table.tables()
+    rng = random.Random(11)
+    steps = continuation_steps = 0
+    for _ in range(2000):
+        scan = bytes(rng.randrange(256) for _ in range(rng.randint(1, 64)))
+        outcome = dm.walk(tables, table.start_state, scan)
+        assert outcome.result == table.match(scan)
+        steps += outcome.steps
+        continuation_steps += outcome.continuation_steps
+    assert 0.17 < continuation_steps / steps < 0.23
+
+
+def test_groups_share_the_class_map():
+    table = tc.compile_groups([[("abc", 1)], [("b[0-9]", 2), ("cc", 3)]])
+    check_table(table)
+    tables = table.tables()
+    for scan in [b"abc", b"b7", b"cc", b"xabcb1"]:
+        for group in (0, 1):
+            outcome = dm.walk(tables, table.start_states[group], scan)
+            assert outcome.result == table.match(scan, group)
+
+
+def test_register_writes_through_the_model():
+    table = tc.continuation_table()
+    model = dm.Model()
+    load(model, table.register_writes())
+    for walker in model.walkers:
+        assert walker.class_map == table.class_words()
+        for number, record in table.records.items():
+            assert walker.decoded[number] == record
+    regional = dm.Model()
+    load(regional, table.register_writes(walker=2))
+    assert regional.walkers[2].same_tables(model.walkers[0])
+    assert regional.walkers[0].class_map == [None] * 256
+
+
+def test_staging_words_are_written_only_when_they_change():
+    table = tc.plain_table()
+    writes = table.register_writes()
+    commits = sum(1 for address, _ in writes if address & 0xFFF == dm.COMMIT)
+    assert commits == len(table.records)
+    assert len(writes) < 256 + 5 * commits
+
+
+# Broken tables
+
+def broken_case(extra_writes, scans, fill=False):
+    table = tc.plain_table()
+    model = dm.Model()
+    load(model, table.register_writes())
+    if fill:
+        load(model, tc.fill_unused_writes(table))
+    load(model, extra_writes)
+    load(model, table.profile_writes(0, (1 << 64) - 1, [(0, 16)]))
+    return table, [model.header(scan, 0, seq) for seq, scan in enumerate(scans)]
+
+
+def test_self_looping_continuation_gives_error_and_later_headers_still_match():
+    table = tc.plain_table()
+    target = table.state_after(b"7")
+    _, results = broken_case(tc.self_loop_writes(target), [b"7", b"abcdefg", b"x7"])
+    assert results[0].flags & dm.FLAG_WALK_ERROR and results[0].result == 0
+    assert results[1].flags == 0 and results[1].result == table.match(b"abcdefg".ljust(16, b"\0"))
+    assert results[2].flags & dm.FLAG_WALK_ERROR
+
+
+@pytest.mark.parametrize("length,error", [(8, False), (9, True)])
+def test_record_chains(length, error):
+    table = tc.plain_table()
+    target = table.state_after(b"9")
+    numbers = [target] + table.free_numbers()[:length - 1]
+    _, results = broken_case(tc.chain_writes(numbers, accept=0x77), [b"99"])
+    assert bool(results[0].flags & dm.FLAG_WALK_ERROR) == error
+    assert results[0].result == (0 if error else 0x77)
+
+
+def test_multi_hot_class_word_is_defined_with_unused_records_filled():
+    table = tc.plain_table()
+    byte = ord("q")
+    writes = tc.class_word_writes(byte, range(table.class_count))
+    with pytest.raises(dm.CaseError):
+        broken_case(writes, [b"1q" * 8, b"aq" * 8])
+    _, results = broken_case(writes, [b"1q" * 8, b"aq" * 8], fill=True)
+    assert all(not r.walk.unwritten for r in results)
+
+
+def test_case_with_compiled_table(tmp_path):
+    table = tc.plain_table()
+    case = Case("compiled", "Generated by a test of the case writer.")
+    case.writes(table.register_writes())
+    case.writes(table.profile_writes(2, 0xFFFF, [(0, 8), (60, 8)]))
+    case.writes(dm.profile_writes(5, 0, 0, [], enable=False))
+    for scan in [b"1aZ", b"zz9", b"0000", b"1aZ"]:
+        case.header(scan, 2)
+    case.header(b"1aZ", 5)
+    results = case.save(tmp_path)
+    scans = [dm.scan_bytes(h, [(0, 8), (60, 8)]) for h in [b"1aZ", b"zz9", b"0000", b"1aZ"]]
+    assert [r.result for r in results] == [table.match(s) for s in scans] + [0]
+    assert results[0].result == 0x203
+    assert [r.flags for r in results] == [0, 0, 0, dm.FLAG_MAY_HIT, dm.FLAG_DISABLED]
+    assert [r.scan_bytes for r in results] == [16, 16, 16, 16, 0]
