@@ -292,9 +292,6 @@ class Table:
     def class_words(self):
         return [1 << self.class_of_byte[byte] for byte in range(256)]
 
-    def used_numbers(self):
-        return set(self.records)
-
     def free_numbers(self):
         return [n for n in range(dm.STATES) if n not in self.records]
 
