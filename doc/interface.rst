@@ -112,7 +112,7 @@ Offset    Name              Type  Contents
 ``0x006`` ``CONFIG``        R     bits 3:0 ``CONTEXTS``, bits 7:4 walkers
 ========  ================  ====  ==========================================
 
-Counters saturate at ``0xFFFFFFFF``.
+Counters saturate at ``0xFFFFFFFF``. Register bits that the tables leave out read as 0, and fields read back as written.
 
 Front registers (region ``0x1``). Profile ``p`` (0 to 15) takes offsets ``0x10*p`` to ``0x10*p + 6``:
 
@@ -142,6 +142,8 @@ Offset              Name           Type  Contents
 ``0x801``           ``ERRORS``     R/W   walks ended by a bound (any write clears), saturating
 ``0x802``           ``BUSY``       R     bit ``c`` set while context ``c`` holds a walk
 ==================  =============  ====  ==========================================
+
+The four ``STAGE`` words are cleared by the core reset. The class map and the state records are not reset, so software must write every class word and every record that a walk can reach before it enables a profile. All four walkers are meant to hold the same tables (region ``0x6`` writes them at once), because the top is free to send any header to any walker.
 
 Record format
 -------------
@@ -174,7 +176,7 @@ A context holds a table of 32 next states, one per class. A walk of header ``h``
 3. For each scanned byte ``b`` in order, the class word ``w = CLASS[b]`` is read. The next state is the bitwise OR of ``table[c]`` over every set bit ``c`` of ``w``, or 0 where ``w`` is 0. The walk enters that state as in step 2.
 4. After the last scanned byte the result is returned.
 
-A walk breaks a bound if a single state entry would need an eighth continuation record (more than seven), or if the header's scan would need a ninth beat. Such a walk ends at once with result 0, sets ``WALK_ERROR`` and counts in ``ERRORS``. The context still waits, as always, for every beat sent or requested for the walk before it returns the result.
+A walk breaks a bound if a single state entry would need an eighth continuation record (more than seven), or if the header's scan would need a ninth beat. Such a walk ends at once with result 0, sets ``WALK_ERROR`` and counts in ``ERRORS``. The context still waits, as always, for every beat sent or requested for the walk before it returns the result. The 0 result of such a walk is filled into the cache like any other, so a later header of the flow can hit it.
 
 Scan fields and beats
 ---------------------
