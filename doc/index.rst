@@ -1,0 +1,9 @@
+Oligoclase-DFA
+==============
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   design_review
