@@ -218,7 +218,7 @@ For example, context A issues a byte step whose first record has a continuation,
 
 The class map gives read-ahead reads priority over register accesses, except that a register access that has waited four cycles goes first.
 
-Each byte-step continuation record therefore costs one issue slot of its walker. The sustained workload's table has no continuation records, and a separate run with continuations reports its own figure. A register access or start fetch ranks below new byte steps even when it has waited, so it can wait for as long as a byte step reads its bank in every cycle. The table compiler numbers states so that they spread over the four banks, to avoid this.
+Each byte-step continuation record therefore costs one issue slot of its walker. With one continuation record in five byte steps, a walker makes at most 5 bytes in 6 cycles (0.83 bytes a cycle, 3.3 for the four walkers). The sustained workload's table has no continuation records, and a separate run with continuations reports its own figure. A register access or start fetch ranks below new byte steps even when it has waited, so it can wait for as long as a byte step reads its bank in every cycle. The table compiler numbers states so that they spread over the four banks, to avoid this.
 
 Throughput
 ----------

@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it. They got the requirements and the plan, worked concrete cases through it step by step (area and pins against the floorplan, budgets across boundaries and corners, the clock and power plans, and the design's own hazards), and reported only faults that they could show with a failing case. The plan was then fixed, and the fixes stand in the specification. A second review of the fixed plan, made the same way, found the cases S1 to S4.
+
+Each fault is covered by a bench run (``test=NAME``), a project simulation, the Murphi models or a flow run. None of these has been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 14 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+     - Status
+   * - R1
+     - Westward merges alternated without backpressure. A beat request from walker 2 waits in walker 1's link register, the next one from walker 2 arrives on the same register and one is lost, so its context never finishes and the reorder-buffer head stops.
+     - high
+     - Through traffic always goes first at a westward merge, and a walker's own messages wait in its own queues, sized by its credits.
+     - ``test=chain_burst``, ``make model``
+     - not yet run
+   * - R2
+     - A record whose continuation points to itself is fetched every cycle, holds its bank, stops every context that needs it and stops the output for good. The beats of a walk had no bound either.
+     - high
+     - At most seven continuation records a state entry and eight beats a walk. A breach ends the walk with result 0, sets ``WALK_ERROR`` and counts in ``ERRORS``.
+     - ``test=bounds``
+     - not yet run
+   * - R3
+     - ``CONTEXTS`` lived in the walker only. At 6 the top dispatched to contexts that do not exist, and at 10 the front's beat queue of 64 overflowed and a 3-bit context field aliased contexts 8 and 9 onto 0 and 1.
+     - medium
+     - ``CONTEXTS`` is in ``dfa_pkg``, imported by all three levels, and every credit, depth and width is derived from it, with a 4-bit context field.
+     - ``make sim-contexts`` (6 and 10)
+     - not yet run
+   * - R4
+     - A result arrives behind two queued fills, its slot retires and is reused by another flow, and the late fill writes the new flow's tag with the old result, so later headers hit a wrong result.
+     - high
+     - Key and result are copied into the fill queue when the result arrives. A fill that finds the queue full is dropped and counted.
+     - ``test=front_full``, ``make model``
+     - not yet run
+   * - R5
+     - A fill reads a set before the flush sweep clears it and writes the whole word back after, so two results from before the flush hit after it.
+     - medium
+     - A flush marks misses in flight and queued fills not to be filled, waits for the fill writer to empty, and sweeps through the same writer.
+     - ``test=flush``, ``make model``
+     - not yet run
+   * - R6
+     - A core reset clears a completed commit's acknowledge before the ``reg_clk`` side sees it. After the reset the core takes the held request as new and commits a zero record, and software is told it succeeded.
+     - medium
+     - The core reset is synchronized into ``reg_clk``. A request open across a core reset is acknowledged after it without being carried out again, and ``REQUEST_LOST`` is set.
+     - ``test=register_reset``
+     - not yet run
+   * - R7
+     - A record commit wins bank 2 at the edge at which a continuation must sample it. The pointer existed on the SRAM output only and was lost, and the walk returned a wrong accept ID while tables were loaded.
+     - medium
+     - Continuations go ahead of register accesses, and a continuation that waits keeps its pointer in a register.
+     - ``test=table_writes``
+     - not yet run
+   * - R8
+     - A five-edge loop and a 13-cycle start at the far walker gave five contexts about 0.9 bytes a cycle a walker, 3.56 in all for 16-byte scans, and a bench at eight contexts would never show it.
+     - high
+     - A four-edge loop (the table is written from the record register), a dispatch that names the context, and beats 0 and 1 pushed behind the dispatch.
+     - ``make sim-contexts`` (5), ``test=workload``
+     - not yet run
+   * - R9
+     - Continuations cancelled byte steps already issued. With one continuation in five steps and uniform banks a walker made 0.95 bytes a cycle, 3.8 for the four.
+     - high
+     - No throughput fix. The fixed loop latency needs the rule of S1, under which each continuation record costs one issue slot. The throughput target is met on the sustained workload, whose table has no continuation records, and the continuation run reports its own figure.
+     - ``test=continuations``
+     - not yet run
+   * - R10
+     - The top's column of 70 by 138 um at 53% left 2,311 um2 after its SRAMs, less than its flops alone need, and the front at 78 um started near 57%.
+     - high
+     - Widths are derived from counted flops at scan-flop area (79 um for the top's column, 84 um for the front, 126 um for a walker) and are redone from the first synthesis.
+     - ``make check-floorplan``, placement runs
+     - not yet run
+   * - R11
+     - Four 84 um banks cannot stack in 138 um, banks side by side faced each other's backs, and about 740 wires had to cross the bank slots to reach the tables.
+     - medium
+     - Two facing pairs of banks with 12 um pin channels, flipped so the read-data pins face the table band, whose tracks are counted before the walker's width is fixed.
+     - ``make check-floorplan``, placement runs
+     - not yet run
+   * - R12
+     - The clock trunk was on M7, which is vertical in ASAP7, so an east-running trunk had no tracks. On M6 the far walker's clock pin is about 265 ps after the front's.
+     - medium
+     - Trunk on M6 at mid-height with a wide-spacing rule, M7 drops, and padding in the west branches to balance the partitions' clock pins.
+     - ``make flat-timing``
+     - not yet run
+   * - R13
+     - Scan, clock tree, repair and SRAM hold buffers grow a synthesized 116,000 cells to 130,000 or more after placement.
+     - medium
+     - ``CONTEXTS`` is set from the placed cell count, without fill and tap cells, within the accepted range.
+     - placement runs
+     - not yet run
+   * - R14
+     - The kit's SRAM models OR new data into old, and the 64x256 has no model, so a reused slot or an evicted way reads corrupted data in simulation.
+     - medium
+     - The project has its own overwriting model of each SRAM.
+     - ``test=sram_rewrite``
+     - not yet run
+   * - S1
+     - Continuation records of several byte steps wait for one another at the banks, and their waits add up until a byte's loop exceeds its fixed latency of five cycles plus one a record.
+     - high
+     - At most one byte-step continuation chain is live in a walker, and its continuations go first at every bank. While it is live, every other byte step's first bank read is cancelled and reissued.
+     - ``test=continuations``
+     - not yet run
+   * - S2
+     - A walk ends early on a bound while one of its beats is still requested. The beat arrives after the next header has been dispatched to the same context and is taken as that header's.
+     - high
+     - A context returns its result only after every beat sent or requested for its walk has arrived and been discarded.
+     - ``test=bounds``
+     - not yet run
+   * - S3
+     - After a flush write, headers still hit old entries in the sets that the sweep has not yet reached.
+     - medium
+     - Every lookup is a miss from the cycle in which the flush write takes effect until the sweep ends, including a lookup already reading the cache.
+     - ``test=flush``
+     - not yet run
+   * - S4
+     - A header of a disabled profile is neither looked up nor walked and has no defined result, so it stops the reorder-buffer head.
+     - high
+     - The front sends the key message of every header with the profile's ``ENABLE``, and the top returns result 0 with ``res_hit`` 0 for a disabled profile, in header order.
+     - ``test=disabled_profile``
+     - not yet run
