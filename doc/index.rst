@@ -1,9 +1,6 @@
-Oligoclase-DFA
-==============
+Oligoclase-DFA documents
+========================
 
-.. toctree::
-   :maxdepth: 2
-
-   specification
-   interface
-   design_review
+* `Specification <specification.rst>`_ gives what the block does and how it is built, with its floorplan, clocking, timing margins and verification plan.
+* `Interface <interface.rst>`_ gives the ports, messages, register map and formats, and the outcome wherever requests meet.
+* `Design review <design_review.rst>`_ lists the faults found in the plan, their fixes and the runs that cover them.
