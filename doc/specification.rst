@@ -3,7 +3,7 @@ Specification
 
 Oligoclase-DFA classifies packet headers for one 100G port of a network security and monitoring processor. The header parser to the north hands it a 512-bit header with a 4-bit profile and a 12-bit sequence number, at most one every four cycles. For each header the block returns a 24-bit accept ID with the sequence number and a hit flag, in header order, to the policy and action engine to the south. The accept ID comes from walking a delta-compressed DFA over the header fields that the profile selects. A header whose flow has been seen before is answered from a flow-result cache within six cycles. Every other header is walked byte by byte in one of four walker partitions, and its result is then written into the cache.
 
-The block is built in ASAP7 for a 900 MHz core clock. What is seen at its ports and registers is given in Interface, which this document cites by section title and does not repeat. This document replaces the architecture plan that preceded it, and where the two differ this document holds.
+The block is built in ASAP7 for a 900 MHz core clock. What is seen at its ports and registers is given in Interface, which this document cites by section title and does not repeat.
 
 Levels and units
 ----------------
@@ -21,14 +21,14 @@ walker partition   ``dfa_walker``  ``u_walker0`` to        21,000 each       one
 
 That is about 116,000 cells and 24 SRAMs. The front stages headers, hashes the flow key and serves the scan bytes as 8-byte beats. The top holds the flow cache, dispatches misses to walker contexts, puts results back in header order and carries register requests. Each walker interleaves ``CONTEXTS`` contexts, each of which walks one header.
 
-Every SRAM, clock gate and synchronizer is instantiated through its wrapper (``sram_64x256``, ``sram_256x128``, ``sram_256x32``, ``clock_gate``, ``sync_cell``). The kit's SRAM models OR new data into the old word on a write, and the 64x256 has no model at all, so simulation uses the project's own models, which overwrite.
+Every SRAM, clock gate and synchronizer is instantiated through its wrapper (``sram_64x256``, ``sram_256x128``, ``sram_256x32``, ``clock_gate``, ``sync_cell``). Simulation uses the project's own SRAM models, which overwrite on a write, because the kit's models OR new data into the old word and the 64x256 has no model at all.
 
-``CONTEXTS`` and every width, credit count and queue depth that follows from it live in ``dfa_pkg``, which all three levels import, and the top instantiates its partitions without parameter overrides. ``CONTEXTS`` is 8 by default and may be 6 to 10. It is set once, after the first placement, to the value whose placed cell count over all levels (without fill and tap cells) comes nearest 116,000. Placement adds 8 to 24% to a synthesized count through scan, clock tree, repair and SRAM hold buffers, so the synthesized count cannot be used for this. A change of ``CONTEXTS`` means the front and the top are hardened again.
+``CONTEXTS`` and every width, credit count and queue depth that follows from it live in ``dfa_pkg``, which all three levels import, and the top instantiates its partitions without parameter overrides. ``CONTEXTS`` is 8 by default and may be 6 to 10. It is set once, after the first placement, to the value whose placed cell count over all levels (without fill and tap cells) comes nearest 116,000. The synthesized count cannot be used for this, because scan, clock tree, repair and SRAM hold buffers add 8 to 24% in placement. A change of ``CONTEXTS`` means the front and the top are hardened again.
 
 A header through the block
 --------------------------
 
-**Hit.** The front takes the header into its input register and gives it the next header slot. Slots are used as a ring, so the slot of a header is its arrival count modulo 64, and the front keeps the number of slots in use. The header is written into the two staging SRAMs at its slot. The front masks the header with the profile's key byte mask, computes the CRC-32 of the key (see Interface, Flow key and hash) and sends the key message to the top. The top reads the cache set ``hash[7:0]``, compares the four ways against the tag, and on a hit writes the result into the slot's reorder-buffer entry. If the slot is the oldest one waiting, the result goes straight into the output register instead. When a result leaves on the result port, the top sends ``retire_`` to the front, which frees its oldest slot.
+**Hit.** The front takes the header into its input register and gives it the next header slot. Slots are used as a ring. The slot of a header is its arrival count modulo 64, and the front keeps the number of slots in use. The header is written into the two staging SRAMs at its slot. The front masks the header with the profile's key byte mask, computes the CRC-32 of the key (see Interface, Flow key and hash) and sends the key message to the top. The top reads the cache set ``hash[7:0]``, compares the four ways against the tag, and on a hit writes the result into the slot's reorder-buffer entry. If the slot is the oldest one waiting, the result goes straight into the output register instead. When a result leaves on the result port, the top sends ``retire_`` to the front, which frees its oldest slot.
 
 **Miss.** On a miss the reorder-buffer entry waits for a walker context. Misses are dispatched in header order, each to a free context of the walker with the most free contexts (the lowest-numbered walker on a tie). The dispatch names walker, context, slot and start state, and goes through the front, which forwards it east and sends beats 0 and 1 of the header's scan behind it. The context loads its table with the start state, fetches the start state's record and steps through the scan bytes, asking the front for further beats as it goes. When the walk ends and every beat of the walk has arrived, the context sends its result west to the top. The top writes the result into the reorder buffer, copies the key and the result into the fill queue, and counts the context as free again. The fill writer later writes the result into the cache.
 
@@ -53,12 +53,12 @@ Edge  Register                                                        Level
 5     output register, through the reorder-buffer bypass              top
 ====  ==============================================================  =====
 
-``res_valid`` is high in the cycle after edge 5 and the result is taken at edge 6, so a hit returns six cycles after its header when no earlier header is pending. The cache SRAMs' address inputs are the top's receiving register for ``key_hash[7:0]`` at edge 3, which keeps the key message registered on both sides without costing an edge. A lookup has priority on the cache SRAM port, so a hit is never delayed by a fill.
+``res_valid`` is high in the cycle after edge 5 and the result is taken at edge 6. A hit therefore returns six cycles after its header when no earlier header is pending. The cache SRAMs' address inputs are the top's receiving register for ``key_hash[7:0]`` at edge 3, which keeps the key message registered on both sides without costing an edge. A hit is never delayed by a fill, because lookups go first on the cache SRAM port.
 
 Front pipelines
 ~~~~~~~~~~~~~~~
 
-The header input register loads in every cycle in which ``hdr_ready`` is high, and ``hdr_valid`` is registered beside it. The register therefore holds an accepted header for the three cycles in which ``hdr_ready`` is low, and no input pin drives the load enable of 528 flops. The CRC is linear in the key bits, so the first stage reduces each half of the masked key (bytes 0 to 31 and 32 to 63) to a 32-bit partial remainder, and the second stage combines the two with the constant part. The profile mask select (16 to 1), the AND and an XOR tree of at most 256 inputs then fit in one cycle at about 12 gate levels.
+The header input register loads in every cycle in which ``hdr_ready`` is high, and ``hdr_valid`` is registered beside it. The register therefore holds an accepted header for the three cycles in which ``hdr_ready`` is low, and no input pin drives the load enable of 528 flops. Because the CRC is linear in the key bits, the first stage reduces each half of the masked key (bytes 0 to 31 and 32 to 63) to a 32-bit partial remainder, and the second stage combines the two with the constant part. The profile mask select (16 to 1), the AND and an XOR tree of at most 256 inputs then fit in one cycle at about 12 gate levels.
 
 The beat server answers the dispatch and every beat request through one beat queue. Counted from the edge at which a request enters the queue (edge B0):
 
@@ -87,11 +87,11 @@ Edge  Register
 4     table entries written from the record register (deltas decoded)
 ====  ==================================================================
 
-The table can be read again in the cycle after edge 4, so one byte takes four cycles of the five that the customer allows. The class word is one-hot, so the table read is a single AND-OR level over 32 entries. A class word with no bit set selects state 0, and one with several bits selects the OR of those entries.
+The table can be read again in the cycle after edge 4, and one byte takes four cycles of the five that the customer allows. Because the class word is one-hot, the table read is a single AND-OR level over 32 entries. A class word with no bit set selects state 0, and one with several bits selects the OR of those entries.
 
-When a record has its continuation valid bit set, the continuation pointer goes from the bank SRAM's output to the address of the next bank within the same cycle and is sampled at edge 3. The continuation record reaches the record register at edge 4 and its deltas are written at edge 5. Each continuation record therefore adds exactly one cycle, and a byte with ``n`` continuation records takes ``4 + n`` cycles against the allowed ``5 + n``. The deltas of each record are written in order and the records of a chain in chain order, so the last delta written for a class wins.
+When a record has its continuation valid bit set, the continuation pointer goes from the bank SRAM's output to the address of the next bank within the same cycle and is sampled at edge 3. The continuation record reaches the record register at edge 4 and its deltas are written at edge 5. Each continuation record therefore adds exactly one cycle, and a byte with ``n`` continuation records takes ``4 + n`` cycles against the allowed ``5 + n``. The deltas of each record are written in order and the records of a chain in chain order, and the last delta written for a class wins.
 
-A context is eligible to issue a byte step once its table is up to date and the class word of its next byte is known. Class words do not depend on the state, so they are read ahead through the class map, one read for each byte step. The walker issues at most one byte step a cycle, to an eligible context, and the contexts take turns.
+A context is eligible to issue a byte step once its table is up to date and the class word of its next byte is known. Class words do not depend on the state and are read ahead through the class map, one read for each byte step. The walker issues at most one byte step a cycle, to an eligible context, and the contexts take turns.
 
 Memories
 --------
@@ -119,28 +119,28 @@ Bits        Field
 ``63:53``   written as 0
 ==========  ==========================================
 
-The SRAMs have no write mask, so every cache write is a whole 128-bit word of two ways. The larger tables live in flops:
+The SRAMs have no write mask, and every cache write is a whole 128-bit word of two ways. The larger tables live in flops:
 
 =====================  ======  ====================================================  ===============
 Table                  Level   Contents                                              Flops (estimate)
 =====================  ======  ====================================================  ===============
-reorder buffer         top     64 entries of result, sequence, hit, key hash,        4,700
+reorder buffer         top     64 entries of result, sequence, hit, key hash,        4,800
                                profile and state bits
 pseudo-LRU             top     3 bits for each of 256 sets                           768
-profile table          front   16 profiles (see Interface, Register map)             2,100
+profile table          front   16 profiles (see Interface, Register map)             2,000
 context tables         walker  32 entries of 10 bits for each context                2,560 at 8 contexts
 =====================  ======  ====================================================  ===============
 
-The SRAM read data is valid in the cycle after an enabled access and undefined after a cycle without one, so every unit registers what it needs from it. A read in the same cycle as a write to the same address returns the old word.
+The SRAM read data is valid in the cycle after an enabled access and undefined after a cycle without one, and every unit registers what it needs from it. A read in the same cycle as a write to the same address returns the old word.
 
 Flow cache
 ----------
 
-A lookup reads its set from both cache SRAMs at edge 3 and compares the four ways at edge 4. A way hits when it is valid and its tag and profile equal the header's. A hit touches the way in the set's tree pseudo-LRU, and so does a fill.
+A way hits when it is valid and its tag and profile equal the header's. A hit touches the way in the set's tree pseudo-LRU, and so does a fill.
 
-A fill reads its set, merges its way into the 128-bit word and writes the word back, through one fill writer that handles one fill at a time. It writes the way that already holds the tag, or else the pseudo-LRU victim, so a set never holds one tag twice. Lookups go first on the SRAM port, so a fill takes two to three cycles. A lookup that reads a set between a fill's read and its write may miss on a tag that the fill is about to write, which costs one extra walk and no wrong result.
+A fill reads its set, merges its way into the 128-bit word and writes the word back, through one fill writer that handles one fill at a time. It writes the way that already holds the tag, or else the pseudo-LRU victim, and a set never holds one tag twice. Lookups go first on the SRAM port, and a fill takes two to three cycles. A lookup that reads a set between a fill's read and its write may miss on a tag that the fill is about to write, which costs one extra walk and no wrong result.
 
-The fill queue holds 8 fills (key hash, profile and result, 60 bits each). Misses come at most once in four cycles and the fill writer takes at most three, so the queue only absorbs bursts of walk results. A fill that finds the queue full is dropped and counted in ``FILL_DROPS``. The key is copied into the fill queue from the reorder buffer when the result arrives, because the slot can be retired and reused by another flow before its fill is written.
+The fill queue holds 8 fills (key hash, profile and result, 60 bits each). Misses come at most once in four cycles and the fill writer takes at most three, and the queue only has to absorb bursts of walk results. A fill that finds the queue full is dropped and counted in ``FILL_DROPS``. The key is copied into the fill queue from the reorder buffer when the result arrives, because the slot can be retired and reused by another flow before its fill is written.
 
 Flush
 ~~~~~
@@ -152,7 +152,7 @@ These rules make the flush exact. Without the forced misses, a header could stil
 Reset sweep
 ~~~~~~~~~~~
 
-The cache SRAMs have no reset, so the core reset starts the same sweep, and the top holds ``header_enable`` low, and with it ``hdr_ready``, until it ends. ``SWEEP_BUSY`` reads 1 meanwhile. The sweep takes 256 write cycles and a few of pipeline (see Interface, Resets for the total).
+Because the cache SRAMs have no reset, the core reset starts the same sweep, and the top holds ``header_enable`` low, and with it ``hdr_ready``, until it ends. ``SWEEP_BUSY`` reads 1 meanwhile. The sweep takes 256 write cycles and a few of pipeline (see Interface, Resets for the total).
 
 Reorder buffer and dispatch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -164,7 +164,7 @@ The walk and its bounds
 
 The walk is given in Interface, Walk. A context starts a header by writing the start state into all 32 table entries and fetching the start state's record and its continuations. The result of the walk is the largest accept ID of every record that it read, or 0.
 
-A well-formed state has at most eight records (32 classes at four deltas a record), so a state entry needs at most seven continuation records. A scan of at most 64 bytes needs at most eight beats. Either bound can be broken by a table or profile error, for example a continuation that points to its own state or a scan longer than 64 bytes. An eighth continuation record within one state entry, or a beat 7 without last, ends the walk with result 0, sets ``WALK_ERROR`` in the walker's ``STATUS`` and counts in ``ERRORS``. Without the bounds, a self-looping record would hold its bank every cycle and stop every context of the walker, and the head of the reorder buffer would never advance.
+A well-formed state has at most eight records (32 classes at four deltas a record) and needs at most seven continuation records. A scan of at most 64 bytes needs at most eight beats. Either bound can be broken by a table or profile error, for example a continuation that points to its own state or a scan longer than 64 bytes. An eighth continuation record within one state entry, or a beat 7 without last, ends the walk with result 0, sets ``WALK_ERROR`` in the walker's ``STATUS`` and counts in ``ERRORS``. Without the bounds, a self-looping record would hold its bank every cycle and stop every context of the walker, and the head of the reorder buffer would never advance.
 
 Beats and credits
 -----------------
@@ -199,7 +199,7 @@ front's input register to its beat register (B0 to B3)     4
 front's beat register to walker 3's input register         7
 =========================================================  ======
 
-That is about 19 cycles. A context asks for beat ``k+2`` while it still holds the 8 bytes of beat ``k+1``, which take it at least 32 cycles at four cycles a byte, so beats do not stall a walk in steady state.
+That is about 19 cycles. A context asks for beat ``k+2`` while it still holds the 8 bytes of beat ``k+1``, which take it at least 32 cycles at four cycles a byte. Beats therefore do not stall a walk in steady state.
 
 Bank priority and the live continuation chain
 ---------------------------------------------
@@ -214,25 +214,25 @@ Each bank SRAM takes one access a cycle. The requests for a bank are served in t
 
 A byte step would miss its fixed latency if its continuation records had to wait for a bank, and continuations of several chains can pile up. So at most one byte-step continuation chain is live in a walker at a time. While any byte step of the walker still has continuation records to fetch (known from the continuation valid bit in the cycle in which the record appears on the SRAM output), the first bank read of every other byte step in that cycle is cancelled. The cancelled context stays eligible and issues again later. Start fetches, their continuations and register accesses yield to the live chain. A continuation that cannot go (only a start chain can be refused) keeps its pointer in a register, because the pointer exists on the SRAM output for one cycle only.
 
-For example, context A issues a byte step whose first record has a continuation, and context B issues in the next cycle. A's record appears on the SRAM output in the cycle in which B's first read would be sampled, so A's continuation is sampled instead and B's read is cancelled. B issues again a few cycles later. A's loop is five cycles for that byte (four plus one continuation) and B's table is left unchanged.
+For example, context A issues a byte step whose first record has a continuation, and context B issues in the next cycle. A's record appears on the SRAM output in the cycle in which B's first read would be sampled. A's continuation is sampled instead and B's read is cancelled. B issues again a few cycles later. A's loop is five cycles for that byte (four plus one continuation) and B's table is left unchanged.
+
+Each byte-step continuation record therefore costs one issue slot of its walker. With one continuation record in five byte steps, a walker makes at most 5 bytes in 6 cycles (0.83 bytes a cycle, 3.3 for the four walkers). The sustained workload's table has no continuation records, and a separate run with continuations reports its own figure. A register access or start fetch ranks below new byte steps even when it has waited, and it can wait for as long as a byte step reads its bank in every cycle. The table compiler numbers states so that they spread over the four banks, to avoid this.
 
 The class map gives read-ahead reads priority over register accesses, except that a register access that has waited four cycles goes first.
-
-Each byte-step continuation record therefore costs one issue slot of its walker. With one continuation record in five byte steps, a walker makes at most 5 bytes in 6 cycles (0.83 bytes a cycle, 3.3 for the four walkers). The sustained workload's table has no continuation records, and a separate run with continuations reports its own figure. A register access or start fetch ranks below new byte steps even when it has waited, so it can wait for as long as a byte step reads its bank in every cycle. The table compiler numbers states so that they spread over the four banks, to avoid this.
 
 Throughput
 ----------
 
-Each walker issues at most one byte step a cycle, so four walkers step at most four bytes a cycle. A context issues at most once in four cycles because of its four-edge loop, so at least four eligible contexts are needed to fill every issue slot. The customer's loop allows five cycles, and a loop that used its spare edge would need five contexts. With five contexts there is one spare issue slot in five, which covers a context that is briefly not eligible (at the start of a walk, or after a cancelled issue). Start fetches use bank cycles that byte steps leave free and cost no issue slot.
+Each walker issues at most one byte step a cycle, and four walkers step at most four bytes a cycle. A context issues at most once in four cycles because of its four-edge loop, and at least four eligible contexts are needed to fill every issue slot. The customer's loop allows five cycles, and a loop that used its spare edge would need five contexts. With five contexts there is one spare issue slot in five, which covers a context that is briefly not eligible (at the start of a walk, or after a cancelled issue). Start fetches use bank cycles that byte steps leave free and cost no issue slot.
 
-Headers come at most once in four cycles, so the walkers can only be kept busy by scans of at least 16 bytes on average.
+Headers come at most once in four cycles, and the walkers can only be kept busy by scans of at least 16 bytes on average.
 
 Register bus
 ------------
 
 The top's register block turns the ``reg_clk`` handshake into one core-domain request at a time on ``config_`` (a ``config_valid`` pulse). The top answers its own region and unused regions itself. The front takes region ``0x1`` only, and walker ``n`` takes region ``0x2+n`` and region ``0x6``. Every request that reaches a partition is answered with one ``config_response_valid`` pulse (with read data for a read, 0 for a write) once it has been carried out. A region ``0x6`` write is answered by each of the four walkers, and the top waits for all four before it acknowledges. Walker 0's configuration ports connect to the top directly, by wires over the front.
 
-A ``COMMIT`` or ``FETCH`` waits for its bank under the priority above, and a ``CLASS`` access for the class map. Each is carried out between byte steps, so a walk sees either the old or the new record or class word, whole.
+A ``COMMIT`` or ``FETCH`` waits for its bank under the priority above, and a ``CLASS`` access for the class map. Each is carried out between byte steps, and a walk sees either the old or the new record or class word, whole.
 
 Clocks
 ------
@@ -249,13 +249,13 @@ The partitions have ``clk`` only. Every crossing between the two clocks is in th
 Resets
 ------
 
-``rst_n`` and ``reg_rst_n`` are asynchronous active-low inputs. Each is synchronized by a two-stage ``sync_cell`` chain into its own domain and is a synchronous reset from there on. ``rst_n`` is also synchronized into ``reg_clk``, so the register side knows when the core is in reset. The top registers the core reset once more for each partition, next to the partition's ``rst_n`` pin, and each partition registers its ``rst_n`` once at its boundary. The top's own core logic therefore enters and leaves reset two or three cycles after ``rst_n`` changes at the pin, and each partition two cycles after that. Flops have a synchronous reset only where they need one, and pure datapath registers have none. No ASAP7 scan flop has an asynchronous reset.
+``rst_n`` and ``reg_rst_n`` are asynchronous active-low inputs. Each is synchronized by a two-stage ``sync_cell`` chain into its own domain and is a synchronous reset from there on. ``rst_n`` is also synchronized into ``reg_clk``, which tells the register side when the core is in reset. The top registers the core reset once more for each partition, next to the partition's ``rst_n`` pin, and each partition registers its ``rst_n`` once at its boundary. The top's own core logic therefore enters and leaves reset two or three cycles after ``rst_n`` changes at the pin, and each partition two cycles after that. Flops have a synchronous reset only where they need one, and pure datapath registers have none. No ASAP7 scan flop has an asynchronous reset.
 
 What each reset clears is given in Interface, Resets. A reset of one domain alone works as follows.
 
-**Core reset alone.** The top's core logic, the front and the walkers are reset, and all headers and results in flight are lost. The register side keeps its state and withdraws its request to the core, and a request that was open is acknowledged after the core leaves reset, with ``REQUEST_LOST`` set. ``REQUEST_LOST`` is kept on the ``reg_clk`` side, so the core reset does not clear it. It is cleared only by ``reg_rst_n`` or by writing 1 to it. The core's status bits and counters are cleared by ``rst_n``.
+**Core reset alone.** The top's core logic, the front and the walkers are reset, and all headers and results in flight are lost. The register side keeps its state and withdraws its request to the core, and a request that was open is acknowledged after the core leaves reset, with ``REQUEST_LOST`` set. ``REQUEST_LOST`` is kept on the ``reg_clk`` side, where the core reset does not clear it. It is cleared only by ``reg_rst_n`` or by writing 1 to it. The core's status bits and counters are cleared by ``rst_n``.
 
-**Register-side reset alone.** Only the ``reg_clk`` side of the register block is reset. The core keeps running traffic. If the core had already started the request, it completes it and raises its acknowledge, and the register side, coming out of reset idle, starts no new request until its synchronized copy of that acknowledge has fallen, so the stale acknowledge is never taken for a new one.
+**Register-side reset alone.** Only the ``reg_clk`` side of the register block is reset. The core keeps running traffic. If the core had already started the request, it completes it and raises its acknowledge, and the register side, coming out of reset idle, starts no new request until its synchronized copy of that acknowledge has fallen. The stale acknowledge is never taken for a new one. ``reg_ack`` falls within three ``reg_clk`` edges of the assertion, once the synchronized reset arrives, and stays low until the reset has ended.
 
 No port accepts a transfer while the logic behind it is in reset. ``hdr_ready`` is held low by the front's reset and then by ``header_enable`` until the sweep ends. The partitions leave reset two cycles after the top and the sweep lasts about 260 cycles, which keeps every header and dispatch away from a partition that is still in reset. A register request reaches a partition only after the register side has seen the core leave reset through its own synchronizer (at least 4 ns) and the request has passed the core's synchronizer and the configuration bus (at least 4 ``clk`` cycles). That is at least 8.4 ns after the release, against at most 5.6 ns (five ``clk`` cycles) for the far walker to leave reset.
 
@@ -268,7 +268,7 @@ For ``rst_n`` three conditions must hold, with ``T_clk`` = 1.111 ns and ``T_reg`
 
 * Every core flop must see at least one cycle of reset. A low pulse of length ``L`` spans at least ``L / T_clk`` rising edges, of which one may be lost to metastability, and the two registers to the partitions delay the pulse without shortening it. This needs ``L >= 2 T_clk`` (2.2 ns).
 * The register side must see the core reset and withdraw its request. Its two-stage chain shows the reset at most three ``reg_clk`` edges after the assertion, and the request register drops at the fourth edge (16 ns).
-* The core's request synchronizer must see the request low before the top's core logic leaves reset, which is at least two ``clk`` edges after the release. The low request needs up to three ``clk`` edges through that synchronizer, so it must be low one ``clk`` cycle before the release.
+* The core's request synchronizer must see the request low before the top's core logic leaves reset, which is at least two ``clk`` edges after the release. The low request needs up to three ``clk`` edges through that synchronizer and must therefore be low one ``clk`` cycle before the release.
 
 Together these need ``L >= 4 T_reg + T_clk`` = 17.1 ns. The specified 8 ``reg_clk`` cycles (32 ns) leave 14.9 ns of margin, and the cache sweep needs no reset length because it runs after the release.
 
@@ -277,17 +277,17 @@ For ``reg_rst_n`` the register side needs one cycle of reset after its two-stage
 Modes and scan
 --------------
 
-The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns (100 MHz) under their own names, ``scan_en`` is 1, and every clock gate is open, because ``scan_en`` drives the ``test_enable`` of every ``clock_gate``. Scan is full scan. Each partition has 4 chains and the top 5. Chains 0 to 3 hold ``clk`` flops and run through the top, the front and the four walkers in that order, and chain 4 holds the ``reg_clk`` flops of the register block. No chain mixes the two clocks, so no lockup latch is needed. The RTL carries the scan ports at every level with ``scan_out`` at 0 and ``scan_in`` unused, and the flow stitches the chains after synthesis. A ``clk`` chain holds about 7,700 flops (estimate), which shifts in about 77 us.
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns (100 MHz) under their own names, ``scan_en`` is 1, and every clock gate is open through its ``test_enable``, which ``scan_en`` drives. Scan is full scan. Each partition has 4 chains and the top 5. Chains 0 to 3 hold ``clk`` flops and run through the top, the front and the four walkers in that order, and chain 4 holds the ``reg_clk`` flops of the register block. No chain mixes the two clocks, and no lockup latch is needed. The RTL carries the scan ports at every level with ``scan_out`` at 0 and ``scan_in`` unused, and the flow stitches the chains after synthesis. A ``clk`` chain holds about 7,700 flops (estimate), which shifts in about 77 us.
 
 Floorplan
 ---------
 
-The die is a 5:1 strip between the header parser to the north and the policy and action engine to the south. Its height is set by the neighbors' rows and is taken as 140 um (511 rows of 0.27 um in the core, 137.97 um) until integration gives it. From west to east it holds the top's own column at full height, the front with a band of 6 um along its north edge for the top's header port buffers, then walkers 0 to 3. The channels between partitions are 10 um wide, 12 um at most, and hold the top's clock buffers, the chain wires, the reset registers and tie cells. The top's column is top-level area itself, so no channel separates it from the front.
+The die is a 5:1 strip between the header parser to the north and the policy and action engine to the south. Its height is set by the neighbors' rows and is taken as 140 um (511 rows of 0.27 um in the core, 137.97 um) until integration gives it. From west to east it holds the top's own column at full height, the front with a band of 6 um along its north edge for the top's header port buffers, then walkers 0 to 3. The channels between partitions are 10 um wide, 12 um at most, and hold the top's clock buffers, the chain wires, the reset registers and tie cells. No channel separates the top's column from the front, because the column is top-level area itself.
 
 Sizing
 ~~~~~~
 
-The widths are sized for a starting utilization of 53% in each partition and in the top's column (standard cells, tap cells and macros over the area), with every flop counted at scan-flop area. The flop counts below are counted from the design, and the cell counts and the area of a logic cell are estimates, so the table is a first estimate that is redone from the first synthesis and fixed at RTL freeze.
+The widths are sized for a starting utilization of 53% in each partition and in the top's column (standard cells, tap cells and macros over the area), with every flop counted at scan-flop area. Every figure in the table is an estimate. The flops are counted from the units of this specification, and the cell counts and the area of a logic cell are first estimates. The table is redone from the first synthesis and fixed at RTL freeze.
 
 ===========  ======  ======  ============  ===========  =======  ============  ==========  =======  ===========
 Level        Flops   Logic   Flops at      Logic at     Macros   Area at 53%   Height      Width    Utilization
@@ -322,11 +322,11 @@ Macro placement
 
 Every SRAM abstract has all its pins on its west edge in R0, with the read data at the south end and the address and controls at the north end. Orientations are chosen so that pins face the logic that uses them.
 
-* **Top.** The two cache SRAMs stand as a facing pair in the north-east part of the column, next to the front's key pins, with a pin channel of 12 um between them that holds the tag compare. Cache A is in MY (pins east) and cache B in R0 (pins west). Their read-data pins are at the south end, toward the reorder buffer and output register below them. The register block stands at the west edge, and the reorder buffer and output register under the result pins on the south edge.
+* **Top.** The two cache SRAMs stand as a facing pair in the north-east part of the column, next to the front's key pins, with a pin channel of 12 um between them that holds the tag compare. Cache A, the western one, is in MY (pins east) and cache B in R0 (pins west). Their read-data pins are at the south end, toward the reorder buffer and output register below them. The register block stands at the west edge, and the reorder buffer and output register under the result pins on the south edge.
 * **Front.** The two staging SRAMs stand as a facing pair along the south edge, staging low in R180 and staging high in MX, with a 12 um pin channel between them. Their read-data pins are at the north end, next to the beat gather logic, which stands between the pair and the header input register under the north edge. The pair is 78.5 um wide.
-* **Walker.** Two banks of 84 um cannot stack in the walker's height, so the four banks stand in two facing pairs along the south part of the walker, banks 0 and 1 in one pair and banks 2 and 3 in the other. Each pair has a 12 um pin channel that holds the address muxes and the record select. The west bank of each pair is in R180 and the east bank in MX, so that the read-data pins lie at the north end, next to the band of context tables above the banks. The class map stands at the west end of the bank row in R180. The pairs take 2 x 45.4 um and the class map 8.4 um of the 126 um width.
+* **Walker.** Two banks of 84 um cannot stack in the walker's height, and the four banks stand in two facing pairs along the south part of the walker, banks 0 and 1 in one pair and banks 2 and 3 in the other. Each pair has a 12 um pin channel that holds the address muxes and the record select. The west bank of each pair is in R180 and the east bank in MX, so that the read-data pins lie at the north end, next to the band of context tables above the banks. The class map stands at the west end of the bank row in R180. The pairs take 2 x 45.4 um and the class map 8.4 um of the 126 um width.
 
-The band above the banks is 54 um high and holds the context tables. Its horizontal tracks must carry the chain, about 238 wires at each edge, and the write-back from the record register to every context table, about 100 wires (estimates). M4 offers about 1,120 tracks in 54 um, so at half use there are about 560 for these 340 wires. This count is redone from the RTL before the walker's width is fixed.
+The band above the banks is 54 um high and holds the context tables. Its horizontal tracks must carry the chain, about 238 wires at each edge, and the write-back from the record register to every context table, about 100 wires (estimates). M4 offers about 1,120 tracks in 54 um, of which half (about 560) are taken as usable for these 340 wires. This count is redone from the RTL before the walker's width is fixed.
 
 Pins
 ~~~~
@@ -396,8 +396,8 @@ throughput                      4 bytes a cycle with at least 5 contexts a walke
 
 Port budgets are measured from the mean clock arrival at the port registers. The margins that follow from them, before clock-to-output and setup:
 
-* **Header inputs.** 1,111 - 400 - 30 = 681 ps for the pin, the band's port buffers, the front's north-edge pin and the input register's setup. The route is at most about 150 um, so this path is not critical. ``hdr_ready`` leaves the front's register and has the same 681 ps to the pin.
-* **Result outputs.** 1,111 - 550 - 30 = 531 ps from the output register to the south pins, which is why the register sits under them. ``res_ready`` has the same 531 ps and may only drive the output register's load select and the head pointer, so the next result must already be waiting in a register.
+* **Header inputs.** 1,111 - 400 - 30 = 681 ps for the pin, the band's port buffers, the front's north-edge pin and the input register's setup. The route is at most about 150 um, and this path is not critical. ``hdr_ready`` leaves the front's register and has the same 681 ps to the pin.
+* **Result outputs.** 1,111 - 550 - 30 = 531 ps from the output register to the south pins, which is why the register sits under them. ``res_ready`` has the same 531 ps and may only drive the output register's load select and the head pointer. The next result must already be waiting in a register.
 * **Register port.** 4,000 - 1,800 - 30 = 2,170 ps both ways, which the register block at the west edge meets easily.
 * **Scan.** 10,000 - 2,500 - 30 = 7,470 ps on every port in ``shift``.
 * **Walker loop.** Each of the four loop cycles has 1,081 ps after uncertainty. The hardest is the continuation path, from the bank SRAM's output through the pointer select, bank decode and cancel logic to the next bank's address. The SRAM's access of 218 ps and setup of 50 ps leave about 813 ps for logic and a wire of up to about 60 um between the pairs (estimate, from the kit's typical-only SRAM model).
@@ -421,7 +421,7 @@ Figure                     Measure
                            cycles
 =========================  ==================================================================================
 
-The difference of two walks in ``loop_cycles_per_byte`` removes the fixed costs of dispatch, start fetch, beats and result. A walk alone in the block gives its context every issue slot it can use, so the figure is 4 on a table without continuation records. The continuation run gives 4 plus the records a byte on its table.
+The difference of two walks in ``loop_cycles_per_byte`` removes the fixed costs of dispatch, start fetch, beats and result. A walk alone in the block gives its context every issue slot it can use, and the figure is 4 on a table without continuation records. The continuation run gives 4 plus the records a byte on its table.
 
 The sustained workload sends headers at the full rate of one every four cycles, all of enabled profiles with scans of 32 bytes and distinct keys after a flush. Every header misses, and the walkers rather than the header port set the rate. Its table has no continuation records and spreads its states evenly over the four banks. The steady window runs from the transfer of the 256th result to the transfer of the last result before the headers stop. The run gives the activity for power. The same workload is also run on the RTL with ``CONTEXTS`` at 5, 6 and 10, outside the sign-off bench.
 
