@@ -47,7 +47,7 @@ Port               Dir    Width   Meaning
 ``reg_rdata``      out    32      read data, valid while ``reg_ack`` is high
 =================  =====  ======  ==========================================
 
-The port uses a four-phase handshake. The host raises ``reg_req`` with ``reg_write``, ``reg_address`` and ``reg_wdata`` and holds all four until ``reg_ack`` rises. It then drops ``reg_req``, and ``reg_ack`` falls after that. The host raises ``reg_req`` again only after ``reg_ack`` has fallen. The block samples the request in the ``reg_clk`` cycle in which it first sees ``reg_req`` high, so the other inputs need to be stable from that edge until ``reg_ack`` rises. ``reg_ack`` and ``reg_rdata`` are ``reg_clk`` register outputs. One request takes about 12 ``reg_clk`` cycles (the register map below gives the few that take longer).
+The port uses a four-phase handshake. The host raises ``reg_req`` with ``reg_write``, ``reg_address`` and ``reg_wdata`` and holds all four until ``reg_ack`` rises. It then drops ``reg_req``, and ``reg_ack`` falls after that. The host raises ``reg_req`` again only after ``reg_ack`` has fallen. The block samples the request in the ``reg_clk`` cycle in which it first sees ``reg_req`` high, so the other inputs need to be stable from that edge until ``reg_ack`` rises. ``reg_ack`` and ``reg_rdata`` are ``reg_clk`` register outputs.
 
 Clocks, resets and scan:
 
@@ -70,7 +70,7 @@ Resets
 
 Both resets are synchronized inside the block by two-register chains, so they can be asserted and released at any time.
 
-``rst_n`` resets the core domain: the front, every walker and all of the top except the ``reg_clk`` side of the register block. All headers and results in flight are lost, the profile table is cleared (every profile disabled), and the walker tables and the cache are left with their contents. After the reset the cache is swept (all 256 sets written empty), which takes 260 cycles, and ``hdr_ready`` stays low until the sweep ends. Because the partitions register the reset again at their boundary, the far walker leaves reset four cycles after the top.
+``rst_n`` resets the core domain: the front, every walker and all of the top except the ``reg_clk`` side of the register block. All headers and results in flight are lost, the profile table is cleared (every profile disabled), and the walker tables and the cache are left with their contents. After the reset the cache is swept (all 256 sets written empty), which takes 260 cycles, and ``hdr_ready`` stays low until the sweep ends. Because the top registers the reset once more for each partition and each partition registers it again at its boundary, the partitions leave reset two cycles after the top's own logic.
 
 ``reg_rst_n`` resets only the ``reg_clk`` side of the register block. ``reg_ack`` goes low and any request that it was serving is forgotten. A request that the core had already started is completed by the core and its acknowledge discarded.
 
@@ -195,7 +195,7 @@ Flow cache
 
 The cache holds 1,024 results in 256 sets of 4 ways. A header of an enabled profile looks up its set. On a hit it returns the stored result with ``res_hit`` = 1 and touches the way in the set's tree pseudo-LRU. On a miss its header is walked and the result, with ``res_hit`` = 0, is written into the cache (a fill), into the way that already holds the tag, or else into the pseudo-LRU victim. A header of a disabled profile is neither looked up, walked nor filled, and returns result 0 with ``res_hit`` = 0 in its place in the order.
 
-Writing 1 to ``FLUSH`` empties the cache. From the cycle in which the write takes effect until the sweep has ended every lookup is a miss, including a lookup that is already reading the cache. No result of a header looked up before the write enters the cache afterwards. The write is acknowledged at once, and ``FLUSH_BUSY`` reads 1 until the sweep has ended (about 260 cycles after the fill stage is empty). A second flush written while one is in progress restarts nothing and is acknowledged at once.
+Writing 1 to ``FLUSH`` empties the cache. From the cycle in which the write takes effect until the sweep has ended every lookup is a miss, including a lookup that is already reading the cache. No result of a header looked up before the write enters the cache afterwards. The write is acknowledged at once, and ``FLUSH_BUSY`` reads 1 until the sweep has ended (about 260 cycles after the fill stage is empty). A second flush written while one is in progress marks the misses and fills in flight again, so its own rule holds, and does not restart the sweep. It is acknowledged at once.
 
 Where requests meet
 -------------------
