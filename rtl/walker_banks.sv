@@ -1,0 +1,411 @@
+// The four state banks and their port priority. A byte step reads its first
+// record from the next-state register, and each continuation pointer goes from
+// the SRAM output straight to the next bank's address in the same cycle. While
+// a byte-step continuation is live every other byte step's first read is
+// cancelled, so one chain is live at a time and it never waits. Start fetches
+// and register accesses share one slow request register, which takes any bank
+// the byte steps leave free and, after four cycles of waiting, goes ahead of a
+// new byte step.
+module walker_banks
+  import dfa_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              reset_n,
+  input  logic                              scan_en,
+
+  // Byte step from the next-state register
+  input  logic                              step_valid,
+  input  logic [CONTEXTS-1:0]               step_context,
+  input  logic [STATE_W-1:0]                step_state,
+  output logic [CONTEXTS-1:0]               step_commit,
+  output logic [CONTEXTS-1:0]               step_cancel,
+  output logic [CONTEXTS-1:0]               step_follow,
+
+  // Step record register
+  output logic                              record_valid,
+  output logic [CONTEXTS-1:0]               record_context,
+  output logic [DELTAS*(CLASS_W+STATE_W)-1:0] record_deltas,
+  output logic [DELTAS-1:0]                 record_effective,
+  output logic [ACCEPT_W-1:0]               record_accept,
+  output logic                              record_done,
+  output logic                              record_error,
+
+  // Start fetches
+  input  logic [CONTEXTS-1:0]               start_request,
+  input  logic [CONTEXTS-1:0][STATE_W-1:0]  start_state,
+  output logic [CONTEXTS-1:0]               start_taken,
+
+  // Start record register
+  output logic                              start_record_valid,
+  output logic [CONTEXTS-1:0]               start_record_context,
+  output logic [DELTAS*(CLASS_W+STATE_W)-1:0] start_record_deltas,
+  output logic [DELTAS-1:0]                 start_record_effective,
+  output logic [ACCEPT_W-1:0]               start_record_accept,
+  output logic                              start_record_first,
+  output logic [STATE_W-1:0]                start_record_state,
+  output logic                              start_record_done,
+  output logic                              start_record_error,
+
+  // Register port: COMMIT and FETCH
+  input  logic                              config_start,
+  input  logic                              config_write,
+  input  logic [STATE_W-1:0]                config_state,
+  input  logic [RECORD_W-1:0]               staging,
+  output logic                              config_done,
+  output logic                              fetch_load,
+  output logic [RECORD_W-1:0]               fetch_data
+);
+
+  localparam int DELTA_BITS = DELTAS * (CLASS_W + STATE_W);
+  localparam int COUNT_LSB = 60;
+  localparam int ACCEPT_LSB = 64;
+  localparam int POINTER_LSB = 88;
+  localparam int CHAIN_BIT = 98;
+  localparam int AGED = 4;
+
+  logic [BANKS-1:0][RECORD_W-1:0] bank_data;
+
+  // Read stage of the byte steps
+  logic                rd_valid;
+  logic [BANKS-1:0]    rd_bank;
+  logic [BANKS-1:0]    rd_chain;
+  logic [CONTEXTS-1:0] rd_context;
+  logic [2:0]          rd_count;
+  logic                rd_at_limit;
+  logic                rd_first;
+
+  // Slow request register
+  logic                slow_valid;
+  logic                slow_write;
+  logic [STATE_W-1:0]  slow_state;
+  logic                slow_start;
+  logic [CONTEXTS-1:0] slow_context;
+  logic [2:0]          slow_count;
+  logic                slow_first;
+  logic [2:0]          slow_wait;
+
+  // Read stage of the slow port
+  logic                slow_read_valid;
+  logic [BANKS-1:0]    slow_read_bank;
+  logic                slow_read_start;
+  logic [CONTEXTS-1:0] slow_read_context;
+  logic [2:0]          slow_read_count;
+  logic                slow_read_first;
+  logic [STATE_W-1:0]  slow_read_state;
+
+  // Early bank claims from registers
+  logic [BANKS-1:0] step_bank;
+  logic [BANKS-1:0] slow_bank;
+  logic             slow_aged;
+  logic             step_blocked;
+  logic [BANKS-1:0] step_here;
+  logic [BANKS-1:0] slow_here;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_claim
+    assign step_bank[b] = step_valid && step_state[9:8] == 2'(b);
+    assign slow_bank[b] = slow_valid && slow_state[9:8] == 2'(b);
+  end
+
+  assign slow_aged = slow_wait == 3'(AGED);
+  // An aged slow request holds back every new byte step, not only the one on
+  // its bank, so that a run of chains into its bank cannot starve it.
+  assign step_blocked = slow_valid && slow_aged;
+  assign step_here = step_bank & {BANKS{!step_blocked}};
+  assign slow_here = slow_bank & ~step_here;
+
+  // Continuation from the SRAM output. This is the tightest path of the
+  // walker: keep it to the chain-bit AND-OR, the bank decode and one mux.
+  logic                continuation;
+  logic [BANKS-1:0]    chain_hit;
+  logic [STATE_W-1:0]  pointer;
+
+  always_comb begin
+    chain_hit = '0;
+    pointer = '0;
+    for (int s = 0; s < BANKS; s++) begin
+      for (int b = 0; b < BANKS; b++)
+        chain_hit[b] = chain_hit[b]
+          | (rd_chain[s] & bank_data[s][CHAIN_BIT] & (bank_data[s][POINTER_LSB+9 -: 2] == 2'(b)));
+      pointer = pointer | ({STATE_W{rd_bank[s]}} & bank_data[s][POINTER_LSB +: STATE_W]);
+    end
+  end
+
+  assign continuation = |chain_hit;
+
+  // Bank ports
+  logic [BANKS-1:0] slow_go;
+  logic             slow_granted;
+  logic             step_go;
+
+  assign slow_go = slow_here & ~chain_hit;
+  assign slow_granted = |slow_go;
+  assign step_go = step_valid && !step_blocked && !continuation;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic       enable;
+    logic       write;
+    logic [7:0] early_address;
+    logic [7:0] address;
+
+    assign early_address = step_here[b] ? step_state[7:0] : slow_state[7:0];
+    assign address = chain_hit[b] ? pointer[7:0] : early_address;
+    assign enable = chain_hit[b] | slow_go[b] | (step_here[b] & ~continuation);
+    assign write = slow_go[b] & slow_write;
+
+    sram_256x128 u_sram (
+      .clk       (clk),
+      .enable    (enable),
+      .write     (write),
+      .address   (address),
+      .write_data(staging),
+      .read_data (bank_data[b])
+    );
+  end
+
+  assign step_commit = step_context & {CONTEXTS{step_go}};
+  assign step_cancel = step_context & {CONTEXTS{step_valid && !step_go}};
+  assign step_follow = rd_context & {CONTEXTS{rd_valid && rd_first}};
+
+  // Byte-step read stage
+  logic             rd_valid_next;
+  logic [BANKS-1:0] rd_bank_next;
+  logic             rd_at_limit_next;
+
+  assign rd_valid_next = continuation | step_go;
+  assign rd_bank_next = chain_hit | (step_bank & {BANKS{step_go}});
+  assign rd_at_limit_next = continuation && rd_count == 3'(MAX_CONTINUATIONS - 1);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      rd_valid <= 1'b0;
+      rd_bank <= '0;
+      rd_chain <= '0;
+    end else begin
+      rd_valid <= rd_valid_next;
+      rd_bank <= rd_bank_next;
+      rd_chain <= rd_bank_next & {BANKS{!rd_at_limit_next}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rd_at_limit <= rd_at_limit_next;
+    rd_first <= !continuation;
+    if (continuation) begin
+      rd_count <= rd_count + 3'd1;
+    end else begin
+      rd_context <= step_context;
+      rd_count <= 3'd0;
+    end
+  end
+
+  // Step record register
+  logic [RECORD_W-1:0] record_word;
+  logic [DELTAS-1:0]   record_filtered;
+  logic                record_chain;
+  logic                record_clk;
+
+  always_comb begin
+    record_word = '0;
+    for (int s = 0; s < BANKS; s++)
+      record_word = record_word | ({RECORD_W{rd_bank[s]}} & bank_data[s]);
+  end
+
+  assign record_chain = record_word[CHAIN_BIT];
+
+  walker_delta_filter u_record_filter (
+    .deltas   (record_word[DELTA_BITS-1:0]),
+    .count    (record_word[COUNT_LSB +: 3]),
+    .effective(record_filtered)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      record_valid <= 1'b0;
+    else
+      record_valid <= rd_valid;
+  end
+
+  clock_gate u_record_gate (
+    .clk        (clk),
+    .enable     (rd_valid),
+    .test_enable(scan_en),
+    .gated_clk  (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    record_context <= rd_context;
+    record_deltas <= record_word[DELTA_BITS-1:0];
+    record_effective <= record_filtered;
+    record_accept <= record_word[ACCEPT_LSB +: ACCEPT_W];
+    record_done <= !record_chain || rd_at_limit;
+    record_error <= record_chain && rd_at_limit;
+  end
+
+  // Slow port data
+  logic [RECORD_W-1:0] slow_word;
+  logic [DELTAS-1:0]   slow_filtered;
+  logic                slow_chain;
+  logic                slow_continue;
+  logic                slow_at_limit;
+  logic                start_in_flight;
+  logic                start_record_clk;
+
+  always_comb begin
+    slow_word = '0;
+    for (int b = 0; b < BANKS; b++)
+      slow_word = slow_word | ({RECORD_W{slow_read_bank[b]}} & bank_data[b]);
+  end
+
+  assign slow_chain = slow_word[CHAIN_BIT];
+  assign slow_at_limit = slow_read_count == 3'(MAX_CONTINUATIONS);
+  assign start_in_flight = slow_read_valid && slow_read_start;
+  assign slow_continue = start_in_flight && slow_chain && !slow_at_limit;
+
+  assign fetch_load = slow_read_valid && !slow_read_start;
+  assign fetch_data = slow_word;
+
+  walker_delta_filter u_start_filter (
+    .deltas   (slow_word[DELTA_BITS-1:0]),
+    .count    (slow_word[COUNT_LSB +: 3]),
+    .effective(slow_filtered)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      start_record_valid <= 1'b0;
+    else
+      start_record_valid <= start_in_flight;
+  end
+
+  clock_gate u_start_record_gate (
+    .clk        (clk),
+    .enable     (start_in_flight),
+    .test_enable(scan_en),
+    .gated_clk  (start_record_clk)
+  );
+
+  always_ff @(posedge start_record_clk) begin
+    start_record_context <= slow_read_context;
+    start_record_deltas <= slow_word[DELTA_BITS-1:0];
+    start_record_effective <= slow_filtered;
+    start_record_accept <= slow_word[ACCEPT_LSB +: ACCEPT_W];
+    start_record_first <= slow_read_first;
+    start_record_state <= slow_read_state;
+    start_record_done <= !slow_chain || slow_at_limit;
+    start_record_error <= slow_chain && slow_at_limit;
+  end
+
+  // Register-port request waiting for the slow port
+  logic       config_pending;
+  logic [2:0] config_wait;
+  logic       config_aged;
+
+  assign config_aged = config_wait == 3'(AGED);
+
+  // Slow request register load: a start continuation first, then an aged
+  // register access, a start fetch, and a register access
+  logic                slow_free;
+  logic                load_config;
+  logic                load_start;
+  logic [CONTEXTS-1:0] start_pick;
+  logic [STATE_W-1:0]  start_pick_state;
+
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    start_pick_state = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      start_pick[c] = start_request[c] & ~seen;
+      seen = seen | start_request[c];
+      start_pick_state = start_pick_state | ({STATE_W{start_pick[c]}} & start_state[c]);
+    end
+  end
+
+  assign slow_free = !slow_valid && !start_in_flight;
+  assign load_config = slow_free && config_pending && (config_aged || !(|start_request));
+  assign load_start = slow_free && !load_config && (|start_request);
+  assign start_taken = start_pick & {CONTEXTS{load_start}};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      config_pending <= 1'b0;
+      config_wait <= 3'd0;
+    end else begin
+      if (config_start)
+        config_pending <= 1'b1;
+      else if (load_config)
+        config_pending <= 1'b0;
+
+      if (config_start || load_config)
+        config_wait <= 3'd0;
+      else if (config_pending && !config_aged)
+        config_wait <= config_wait + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      slow_valid <= 1'b0;
+      slow_wait <= 3'd0;
+    end else begin
+      if (slow_continue || load_config || load_start)
+        slow_valid <= 1'b1;
+      else if (slow_granted)
+        slow_valid <= 1'b0;
+
+      if (load_config && config_aged)
+        slow_wait <= 3'(AGED);
+      else if (slow_continue || load_config || load_start)
+        slow_wait <= 3'd0;
+      else if (slow_valid && !slow_granted && !slow_aged)
+        slow_wait <= slow_wait + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slow_continue) begin
+      slow_write <= 1'b0;
+      slow_state <= slow_word[POINTER_LSB +: STATE_W];
+      slow_start <= 1'b1;
+      slow_context <= slow_read_context;
+      slow_count <= slow_read_count + 3'd1;
+      slow_first <= 1'b0;
+    end else if (load_config) begin
+      slow_write <= config_write;
+      slow_state <= config_state;
+      slow_start <= 1'b0;
+      slow_context <= '0;
+      slow_count <= 3'd0;
+      slow_first <= 1'b0;
+    end else if (load_start) begin
+      slow_write <= 1'b0;
+      slow_state <= start_pick_state;
+      slow_start <= 1'b1;
+      slow_context <= start_pick;
+      slow_count <= 3'd0;
+      slow_first <= 1'b1;
+    end
+  end
+
+  // Slow read stage
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      slow_read_valid <= 1'b0;
+      slow_read_bank <= '0;
+      config_done <= 1'b0;
+    end else begin
+      slow_read_valid <= slow_granted && !slow_write;
+      slow_read_bank <= slow_go & {BANKS{!slow_write}};
+      config_done <= (slow_granted && slow_write) || fetch_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slow_read_start <= slow_start;
+    slow_read_context <= slow_context;
+    slow_read_count <= slow_count;
+    slow_read_first <= slow_first;
+    slow_read_state <= slow_state;
+  end
+
+endmodule

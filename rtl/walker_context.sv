@@ -1,0 +1,338 @@
+// One walk context: its local table of next states, a buffer of two beats,
+// the class word of its current byte and the control of one walk. The table
+// is read through the class word in one AND-OR level and written from either
+// record register, one entry clock gate each. The context keeps at most two
+// beats requested or in flight and returns its result only when none is left.
+module walker_context
+  import dfa_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              reset_n,
+  input  logic                              scan_en,
+
+  // Dispatch and beats
+  input  logic                              dispatch_valid,
+  input  logic [SLOT_W-1:0]                 dispatch_slot,
+  input  logic [STATE_W-1:0]                dispatch_start_state,
+
+  input  logic                              beat_valid,
+  input  logic [BEAT_INDEX_W-1:0]           beat_index,
+  input  logic [BEAT_W-1:0]                 beat_data,
+  input  logic [BEAT_COUNT_W-1:0]           beat_count,
+  input  logic                              beat_last,
+
+  // Start record fetch
+  output logic                              start_request,
+  output logic [STATE_W-1:0]                start_state,
+  input  logic                              start_taken,
+
+  // Class word of the current byte
+  output logic                              class_needed,
+  output logic [7:0]                        class_byte,
+  input  logic                              class_granted,
+  input  logic                              class_load,
+  input  logic [CLASSES-1:0]                class_data,
+
+  // Byte steps
+  output logic                              eligible,
+  output logic [STATE_W-1:0]                next_state,
+  input  logic                              issue,
+  input  logic                              step_commit,
+  input  logic                              step_cancel,
+
+  // Table writes from the step and start record registers
+  input  logic                              step_write,
+  input  logic [CLASSES-1:0]                step_entry_write,
+  input  logic [CLASSES-1:0][STATE_W-1:0]   step_entry_value,
+  input  logic                              step_done,
+  input  logic                              start_write,
+  input  logic [CLASSES-1:0]                start_entry_write,
+  input  logic [CLASSES-1:0][STATE_W-1:0]   start_entry_value,
+  input  logic                              start_done,
+  input  logic                              bound_error,
+
+  // Best accept ID
+  input  logic                              best_write,
+  input  logic [ACCEPT_W-1:0]               best_value,
+  output logic [ACCEPT_W-1:0]               best,
+
+  // Beat request and result
+  output logic                              request_valid,
+  output logic [BEAT_INDEX_W-1:0]           request_index,
+  input  logic                              request_taken,
+
+  output logic                              result_valid,
+  output logic                              result_error,
+  output logic [SLOT_W-1:0]                 slot,
+  input  logic                              result_taken,
+
+  output logic                              busy
+);
+
+  // Walk control
+  logic                    active;
+  logic                    start_busy;
+  logic                    stepping;
+  logic                    error;
+  logic                    scan_done;
+  logic                    class_valid;
+  logic                    class_pending;
+  logic                    requested;
+  logic [1:0]              expected;
+
+  // Beat buffer and byte position
+  logic [1:0]                   full;
+  logic [1:0][BEAT_W-1:0]       data;
+  logic [1:0][BEAT_COUNT_W-1:0] count;
+  logic [1:0]                   last;
+  logic                         position_slot;
+  logic [2:0]                   position_byte;
+  logic [BEAT_INDEX_W-1:0]      head_index;
+
+  // Local table and class word
+  logic [CLASSES-1:0][STATE_W-1:0] table_entry;
+  logic [CLASSES-1:0]              class_word;
+
+  // Current byte
+  logic                    head_full;
+  logic [BEAT_COUNT_W-1:0] head_count;
+  logic                    head_last;
+  logic                    byte_available;
+  logic                    byte_is_final;
+  logic                    head_empty;
+  logic                    head_free;
+  logic                    beat_breach;
+  logic                    request_new;
+  logic                    walk_end;
+
+  assign head_full = full[position_slot];
+  assign head_count = count[position_slot];
+  assign head_last = last[position_slot];
+  assign byte_available = head_full && {1'b0, position_byte} < head_count;
+  assign byte_is_final = {1'b0, position_byte} + 4'd1 == head_count;
+  assign class_byte = data[position_slot][8*position_byte +: 8];
+
+  // An empty beat is released without a step, but only once the next beat
+  // has been asked for, so that the request is never lost with the head.
+  assign head_empty = active && head_full && head_count == '0 && (requested || head_last);
+  assign head_free = (step_commit && byte_is_final) || head_empty;
+
+  assign beat_breach = beat_valid && beat_index == 3'd7 && !beat_last;
+  assign request_new = active && !error && head_full && !head_last && !requested
+                    && head_index != 3'd7;
+
+  assign walk_end = active && !result_valid && (scan_done || error) && !stepping
+                 && !start_busy && !class_pending && expected == 2'd0;
+
+  assign eligible = active && !error && !start_busy && !stepping && class_valid
+                 && !result_valid;
+  assign class_needed = active && !error && !class_valid && !class_pending
+                     && byte_available;
+  assign busy = active;
+  assign result_error = error;
+
+  // Walk state
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      active <= 1'b0;
+      start_request <= 1'b0;
+      start_busy <= 1'b0;
+      stepping <= 1'b0;
+      error <= 1'b0;
+      scan_done <= 1'b0;
+      class_valid <= 1'b0;
+      class_pending <= 1'b0;
+      result_valid <= 1'b0;
+      request_valid <= 1'b0;
+    end else begin
+      if (dispatch_valid) begin
+        active <= 1'b1;
+        start_request <= 1'b1;
+        start_busy <= 1'b1;
+        error <= 1'b0;
+        scan_done <= 1'b0;
+      end else begin
+        if (result_taken)
+          active <= 1'b0;
+        if (start_taken)
+          start_request <= 1'b0;
+        if (start_done)
+          start_busy <= 1'b0;
+        if (bound_error || beat_breach)
+          error <= 1'b1;
+        if (head_free && head_last)
+          scan_done <= 1'b1;
+      end
+
+      if (issue)
+        stepping <= 1'b1;
+      else if (step_cancel || step_done)
+        stepping <= 1'b0;
+
+      if (class_load)
+        class_valid <= 1'b1;
+      else if (step_commit || dispatch_valid)
+        class_valid <= 1'b0;
+
+      if (class_granted)
+        class_pending <= 1'b1;
+      else if (class_load)
+        class_pending <= 1'b0;
+
+      if (walk_end)
+        result_valid <= 1'b1;
+      else if (result_taken)
+        result_valid <= 1'b0;
+
+      if (request_new)
+        request_valid <= 1'b1;
+      else if (request_taken)
+        request_valid <= 1'b0;
+    end
+  end
+
+  // Beat accounting
+  logic [1:0] expected_base;
+  logic       beat_one_pushed;
+
+  assign expected_base = dispatch_valid ? 2'd1 : expected;
+  assign beat_one_pushed = beat_valid && beat_index == 3'd0 && !beat_last;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      expected <= 2'd0;
+      full <= 2'b00;
+    end else begin
+      expected <= expected_base + 2'(request_new) + 2'(beat_one_pushed) - 2'(beat_valid);
+      for (int s = 0; s < 2; s++) begin
+        if (beat_valid && beat_index[0] == s[0])
+          full[s] <= 1'b1;
+        else if (dispatch_valid || (head_free && position_slot == s[0]))
+          full[s] <= 1'b0;
+      end
+    end
+  end
+
+  // Byte position, head beat and requests
+  always_ff @(posedge clk) begin
+    if (dispatch_valid) begin
+      position_slot <= 1'b0;
+      position_byte <= 3'd0;
+      head_index <= '0;
+      requested <= 1'b1;
+    end else begin
+      if (head_free) begin
+        position_slot <= ~position_slot;
+        position_byte <= 3'd0;
+        head_index <= head_index + 1'b1;
+      end else if (step_commit) begin
+        position_byte <= position_byte + 1'b1;
+      end
+
+      if (request_new)
+        requested <= 1'b1;
+      else if (head_free)
+        requested <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_new)
+      request_index <= head_index + 1'b1;
+  end
+
+  // Slot and start state
+  logic dispatch_clk;
+
+  clock_gate u_dispatch_gate (
+    .clk        (clk),
+    .enable     (dispatch_valid),
+    .test_enable(scan_en),
+    .gated_clk  (dispatch_clk)
+  );
+
+  always_ff @(posedge dispatch_clk) begin
+    slot <= dispatch_slot;
+    start_state <= dispatch_start_state;
+  end
+
+  // Beat buffer
+  for (genvar s = 0; s < 2; s++) begin : g_beat
+    logic                    beat_clk;
+    logic [BEAT_W-1:0]       slot_data;
+    logic [BEAT_COUNT_W-1:0] slot_count;
+    logic                    slot_last;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (beat_valid && beat_index[0] == s[0]),
+      .test_enable(scan_en),
+      .gated_clk  (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      slot_data <= beat_data;
+      slot_count <= beat_count;
+      slot_last <= beat_last;
+    end
+
+    assign data[s] = slot_data;
+    assign count[s] = slot_count;
+    assign last[s] = slot_last;
+  end
+
+  // Class word
+  logic class_clk;
+
+  clock_gate u_class_gate (
+    .clk        (clk),
+    .enable     (class_load),
+    .test_enable(scan_en),
+    .gated_clk  (class_clk)
+  );
+
+  always_ff @(posedge class_clk) begin
+    class_word <= class_data;
+  end
+
+  // Local table
+  for (genvar i = 0; i < CLASSES; i++) begin : g_entry
+    logic               entry_clk;
+    logic [STATE_W-1:0] entry;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     ((step_write && step_entry_write[i]) || (start_write && start_entry_write[i])),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= start_write ? start_entry_value[i] : step_entry_value[i];
+    end
+
+    assign table_entry[i] = entry;
+  end
+
+  // Table read through the class word
+  always_comb begin
+    next_state = '0;
+    for (int i = 0; i < CLASSES; i++)
+      next_state = next_state | ({STATE_W{class_word[i]}} & table_entry[i]);
+  end
+
+  // Best accept ID
+  logic best_clk;
+
+  clock_gate u_best_gate (
+    .clk        (clk),
+    .enable     (best_write),
+    .test_enable(scan_en),
+    .gated_clk  (best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
+    best <= best_value;
+  end
+
+endmodule
