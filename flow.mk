@@ -1,0 +1,80 @@
+# Implementation flow: a stage is redone when the content of its inputs changes
+THREADS ?= 8
+OPENROAD ?= openroad
+YOSYS ?= yosys
+STAMP := python3 flow/stamp.py
+FLOW_LEVELS := dfa_walker dfa_front dfa_top
+PLACED_LEVELS := dfa_walker dfa_front
+FLOW_ENV = LEVEL=$(1) THREADS=$(THREADS)
+ROAD = $(FLOW_ENV) $(OPENROAD) -no_init -no_splash -exit -log build/$(1)/$(2).log flow/lib/$(3).tcl
+
+.PHONY: FORCE flow-all ci-place check-floorplan budgets sizing
+FORCE:
+
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+KIT_FILES := flow/lib/kit.tcl
+ROAD_FILES := flow/lib/common.tcl $(KIT_FILES)
+STRIP_FILES := flow/strip.py flow/pins.py flow/dfa_walker/setup.tcl flow/dfa_front/setup.tcl \
+	rtl/dfa_pkg.sv rtl/dfa_walker.sv rtl/dfa_front.sv
+
+# Stages of one level: hash, then product
+define level_rules
+build/$(1)/1_synth.hash: FORCE
+	@$(STAMP) $$@ flow/lib/synth.tcl $(KIT_FILES) $(RTL_FILES) --setup flow/$(1)/setup.tcl --groups design synth
+
+build/$(1)/synth.v: build/$(1)/1_synth.hash
+	$(FLOW_ENV) $(YOSYS) -q -l build/$(1)/1_synth.log -c flow/lib/synth.tcl
+
+build/$(1)/2_1_floorplan.hash: build/$(1)/1_synth.hash FORCE
+	@$(STAMP) $$@ $$< flow/lib/floorplan.tcl flow/lib/pdn.tcl flow/$(1)/floorplan.tcl $(ROAD_FILES) $(STRIP_FILES) \
+	  --setup flow/$(1)/setup.tcl --groups design floorplan pdn
+
+build/$(1)/2_1_floorplan.odb: build/$(1)/2_1_floorplan.hash build/$(1)/synth.v
+	$(call ROAD,$(1),2_1_floorplan,floorplan)
+
+build/$(1)/2_2_scan.hash: build/$(1)/2_1_floorplan.hash FORCE
+	@$(STAMP) $$@ $$< flow/lib/scan.tcl $(ROAD_FILES) --setup flow/$(1)/setup.tcl --groups design scan
+
+build/$(1)/2_2_scan.odb: build/$(1)/2_2_scan.hash build/$(1)/2_1_floorplan.odb
+	$(call ROAD,$(1),2_2_scan,scan)
+
+build/$(1)/3_1_global_place.hash: build/$(1)/2_2_scan.hash FORCE
+	@$(STAMP) $$@ $$< flow/lib/global_place.tcl flow/lib/stitch.tcl $(ROAD_FILES) $(wildcard constraints/$(1)_*.sdc) \
+	  --setup flow/$(1)/setup.tcl --groups design scan place
+
+build/$(1)/3_1_global_place.odb: build/$(1)/3_1_global_place.hash build/$(1)/2_2_scan.odb
+	$(call ROAD,$(1),3_1_global_place,global_place)
+
+build/$(1)/3_place.hash: build/$(1)/3_1_global_place.hash FORCE
+	@$(STAMP) $$@ $$< flow/lib/place.tcl $(ROAD_FILES) --setup flow/$(1)/setup.tcl --groups design place
+
+build/$(1)/3_place.odb: build/$(1)/3_place.hash build/$(1)/3_1_global_place.odb
+	$(call ROAD,$(1),3_place,place)
+
+.PHONY: synth-$(1) floorplan-$(1) scan-$(1) global-place-$(1) place-$(1) check-floorplan-$(1)
+synth-$(1): build/$(1)/synth.v
+floorplan-$(1): build/$(1)/2_1_floorplan.odb
+scan-$(1): build/$(1)/2_2_scan.odb
+global-place-$(1): build/$(1)/3_1_global_place.odb
+place-$(1): build/$(1)/3_place.odb
+
+# Floorplan and scan targets, on the deepest stage asked for
+check-floorplan-$(1): build/$(1)/$$(or $$(CHECK_STAGE),3_1_global_place).odb
+	$(OPENROAD) -python -exit flow/check_floorplan.py $(1) $$<
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
+
+flow-all: $(foreach level,$(PLACED_LEVELS),place-$(level)) synth-dfa_top
+
+# Generated inputs, committed with their generators
+budgets:
+	python3 flow/budgets.py
+
+sizing:
+	python3 flow/sizing.py $(PLACED_LEVELS)
+
+# CI: the walker through global placement, with the checks that stop a landing
+ci-place: build/dfa_walker/3_1_global_place.odb
+	$(call ROAD,dfa_walker,ci_checks,checks)
+
+check-floorplan: check-floorplan-dfa_walker

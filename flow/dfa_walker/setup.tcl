@@ -1,0 +1,39 @@
+# Walker partition settings, by stage
+
+# Design
+set design(top) dfa_walker
+set design(kind) partition
+set design(macros) {fakeram_256x128 fakeram7_256x32}
+
+# Synthesis
+set synth(blackboxes) {}
+set synth(abc_script) speed
+set synth(extract_adders) 0
+
+# Floorplan: core width from flow/sizing.py at 53% utilization
+set floorplan(core_width) 122.904
+set floorplan(core_height) 135.81
+set floorplan(margin) 1.08
+set floorplan(utilization) 0.53
+set floorplan(macro_halo) 2.0
+set floorplan(bank_channel) 12.0
+set floorplan(west_gap) 4.0
+set floorplan(top_layer) M5
+set floorplan(pin_layer_side) M4
+set floorplan(pin_layer_end) M5
+
+# Power grid
+set pdn(strap_width) 0.216
+set pdn(strap_spacing) 0.144
+set pdn(strap_pitch) 5.4
+
+# Scan
+set scan(chains) 4
+set scan(column_width) 10.0
+
+# Placement
+set place(density) 0.60
+set place(timing_driven) 1
+set place(routability_driven) 1
+set place(repair_timing) 1
+set place(setup_margin) 0

@@ -1,0 +1,177 @@
+#!/usr/bin/env python3
+"""Pin plan of the partitions: writes place_pin commands, or prints the plan."""
+
+import argparse
+import re
+import sys
+
+import strip
+
+SIDE_LAYER = "M4"
+END_LAYER = "M5"
+PITCH = 3 * strip.TRACK
+GROUP_GAP = 8 * strip.TRACK
+PIN_LENGTH = 0.192
+PIN_WIDTH = 0.024
+
+# Walker chain groups on the west edge, north to south. Everything sits in the
+# band above the banks, since no horizontal layer crosses a bank. Groups that
+# face the front come after those that the top carries over the front, so
+# that they stay below the front's north edge.
+WALKER_WEST = [
+    r"west_config_(valid|write|address|wdata)",
+    r"west_config_response_.*",
+    r"west_result_.*",
+    r"west_beat_(valid|walker|context|index|data|count|last)",
+    r"west_dispatch_.*",
+    r"west_beat_request_.*",
+    r"scan_in",
+    r"scan_en|rst_n|walker_id",
+]
+
+# Front west edge, north to south: the key message leaves near the hash,
+# and the top's requests come in below it
+FRONT_WEST = [
+    r"key_.*",
+    r"dispatch_.*",
+    r"retire_.*",
+    r"config_(valid|write|address|wdata)",
+    r"config_response_.*",
+    r"header_enable|rst_n|scan_en|scan_in",
+]
+FRONT_NORTH = [r"hdr_valid|hdr_ready|hdr_profile|hdr_seq", r"hdr_data"]
+
+
+def on_track(value):
+    """Nearest M4 or M5 track centre, in um."""
+    return round(round((value - 0.012) / strip.TRACK) * strip.TRACK + 0.012, 3)
+
+
+def grouped(ports, patterns):
+    """Bits of the ports that match each pattern in turn, in port order."""
+    groups = []
+    for pattern in patterns:
+        bits = []
+        for name, _, width in ports:
+            if re.fullmatch(pattern, name):
+                bits += strip.bit_names(name, width)
+        groups.append(bits)
+    return groups
+
+
+def walk_down(groups, start):
+    """Heights for the bits of each group, from start southwards."""
+    heights = {}
+    y = on_track(start)
+    for bits in groups:
+        for bit in bits:
+            heights[bit] = y
+            y = round(y - PITCH, 3)
+        y = round(y - GROUP_GAP, 3)
+    return heights
+
+
+def walker_heights():
+    """West-edge heights of the walker's pins, from its own port list."""
+    _, height = strip.die("dfa_walker")
+    margin = float(strip.settings("dfa_walker")["floorplan"]["margin"])
+    return walk_down(grouped(strip.ports("dfa_walker"), WALKER_WEST), height - margin - 0.5)
+
+
+def plan_walker():
+    width, height = strip.die("dfa_walker")
+    west = walker_heights()
+    west["clk"] = on_track(height / 2)
+    pins = {}
+    for bit, y in west.items():
+        pins[bit] = ("west", y)
+        if bit.startswith("west_"):
+            pins["east_" + bit[len("west_"):]] = ("east", y)
+        if bit.startswith("scan_in"):
+            pins[bit.replace("scan_in", "scan_out")] = ("east", y)
+    return pins
+
+
+def plan_front():
+    width, height = strip.die("dfa_front")
+    margin = float(strip.settings("dfa_front")["floorplan"]["margin"])
+    ports = strip.ports("dfa_front")
+    pins = {}
+    for bit, y in walk_down(grouped(ports, FRONT_WEST), height - margin - 0.5).items():
+        pins[bit] = ("west", y)
+    pins["clk"] = ("west", on_track(height / 2))
+
+    # The east edge meets walker 0's west edge straight across the channel
+    for bit, y in walker_heights().items():
+        if bit.startswith("west_"):
+            pins["east_" + bit[len("west_"):]] = ("east", y)
+        if bit.startswith("scan_in"):
+            pins[bit.replace("scan_in", "scan_out")] = ("east", y)
+    pins = {bit: place for bit, place in pins.items() if bit_exists(ports, bit)}
+
+    x = on_track(margin + 0.5)
+    for bits in grouped(ports, FRONT_NORTH):
+        for bit in bits:
+            pins[bit] = ("north", x)
+            x = round(x + PITCH, 3)
+        x = round(x + GROUP_GAP, 3)
+    return pins
+
+
+def bit_exists(ports, bit):
+    name = bit.split("[")[0]
+    return any(name == port for port, _, _ in ports)
+
+
+PLANS = {"dfa_walker": plan_walker, "dfa_front": plan_front}
+
+
+def plan(level):
+    """{bit: (edge, position along the edge)} for every port bit of the level."""
+    pins = PLANS[level]()
+    expected = [bit for name, _, width in strip.ports(level) for bit in strip.bit_names(name, width)]
+    missing = [bit for bit in expected if bit not in pins]
+    extra = [bit for bit in pins if bit not in expected]
+    if missing or extra:
+        sys.exit(f"pins: {level} plan misses {missing[:8]} and has no port for {extra[:8]}")
+    width, height = strip.die(level)
+    for bit, (edge, position) in pins.items():
+        limit = height if edge in ("west", "east") else width
+        if not 0.5 < position < limit - 0.5:
+            sys.exit(f"pins: {bit} at {position} lies off the {edge} edge of {level}")
+    return pins
+
+
+def place_commands(level):
+    width, height = strip.die(level)
+    lines = [f"# Pin plan of {level}, written by flow/pins.py"]
+    for bit, (edge, position) in sorted(plan(level).items()):
+        if edge == "west":
+            layer, x, y, size = SIDE_LAYER, PIN_LENGTH / 2, position, (PIN_LENGTH, PIN_WIDTH)
+        elif edge == "east":
+            layer, x, y, size = SIDE_LAYER, width - PIN_LENGTH / 2, position, (PIN_LENGTH, PIN_WIDTH)
+        elif edge == "north":
+            layer, x, y, size = END_LAYER, position, height - PIN_LENGTH / 2, (PIN_WIDTH, PIN_LENGTH)
+        else:
+            layer, x, y, size = END_LAYER, position, PIN_LENGTH / 2, (PIN_WIDTH, PIN_LENGTH)
+        lines.append(f"place_pin -pin_name {{{bit}}} -layer {layer} -location {{{x:.3f} {y:.3f}}} "
+                     f"-pin_size {{{size[0]} {size[1]}}} -placed_status")
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level", choices=sorted(PLANS))
+    parser.add_argument("--out", help="Tcl file of place_pin commands")
+    parser.add_argument("--table", action="store_true", help="print bit, edge and position")
+    args = parser.parse_args()
+    if args.table:
+        for bit, (edge, position) in sorted(plan(args.level).items(), key=lambda item: (item[1][0], -item[1][1])):
+            print(f"{bit} {edge} {position:.3f}")
+    if args.out:
+        with open(args.out, "w") as out:
+            out.write(place_commands(args.level))
+
+
+if __name__ == "__main__":
+    main()

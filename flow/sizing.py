@@ -1,0 +1,107 @@
+#!/usr/bin/env python3
+"""Partition widths at the starting utilization, from the synthesized cells."""
+
+import argparse
+import json
+import math
+import os
+import re
+
+import strip
+
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+SCAN_TWIN = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
+TAP = "TAPCELL_ASAP7_75t_L"
+TAP_DISTANCE = 25.0
+
+
+def master_sizes():
+    """Width and height of every cell and macro in the kit's LEFs, in um."""
+    sizes = {}
+    lef = os.path.join(PLATFORM, "lef")
+    for name in os.listdir(lef):
+        if not name.endswith(".lef") or "tech" in name:
+            continue
+        text = open(os.path.join(lef, name)).read()
+        for master, width, height in re.findall(r"^MACRO (\S+)$.*?SIZE ([\d.]+) BY ([\d.]+)", text, re.S | re.M):
+            sizes[master] = (float(width), float(height))
+    return sizes
+
+
+def counts(level):
+    stat = json.load(open(f"build/{level}/synth_stat.json"))
+    module = next(iter(stat["modules"].values()))
+    return module["num_cells_by_type"]
+
+
+def size(level, sizes):
+    plan = strip.settings(level)["floorplan"]
+    margin = float(plan["margin"])
+    utilization = float(plan["utilization"])
+    halo = float(plan["macro_halo"])
+    core_height = strip.partition_height(level) - 2 * margin
+
+    flops = logic = 0
+    flop_area = logic_area = macro_area = 0.0
+    macro_rows = 0
+    for master, count in counts(level).items():
+        base, _, flavour = master.partition("_ASAP7_75t_")
+        if base in SCAN_TWIN:
+            width, height = sizes[f"{SCAN_TWIN[base]}_ASAP7_75t_{flavour}"]
+            flops += count
+            flop_area += count * width * height
+        elif flavour:
+            width, height = sizes[master]
+            logic += count
+            logic_area += count * width * height
+        else:
+            width, height = sizes[master]
+            macro_area += count * width * height
+            macro_rows += count * math.ceil((height + 2 * halo) / strip.ROW)
+
+    # Taps: two end caps a row, one more pair where each macro cuts it, and a
+    # tap every 2 x 25 um of each row
+    tap_width, tap_height = sizes[TAP]
+    rows = round(core_height / strip.ROW)
+    width = 100.0
+    for _ in range(3):
+        taps = 2 * rows + 2 * macro_rows + rows * math.ceil(width / (2 * TAP_DISTANCE))
+        area = (flop_area + logic_area + macro_area + taps * tap_width * tap_height) / utilization
+        die = math.ceil((area / core_height + 2 * margin) / strip.PARTITION_GRID) * strip.PARTITION_GRID
+        width = round(die - 2 * margin, 3)
+    used = flop_area + logic_area + macro_area + taps * tap_width * tap_height
+    return {
+        "level": level, "flops": flops, "logic": logic, "flop_area": flop_area, "logic_area": logic_area,
+        "macro_area": macro_area, "taps": taps, "core_height": round(core_height, 3), "core_width": width,
+        "die_width": round(die, 3), "utilization": used / (width * core_height),
+    }
+
+
+def update(level, width):
+    path = f"flow/{level}/setup.tcl"
+    text = open(path).read()
+    text, found = re.subn(r"^set floorplan\(core_width\) .*$", f"set floorplan(core_width) {width}", text, flags=re.M)
+    if not found:
+        raise SystemExit(f"sizing: {path} has no floorplan(core_width)")
+    open(path, "w").write(text)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("levels", nargs="*", default=list(strip.PARTITIONS))
+    parser.add_argument("--update", action="store_true", help="write each core width into the level's setup.tcl")
+    args = parser.parse_args()
+    sizes = master_sizes()
+    print(f"{'level':<11} {'flops':>6} {'logic':>6} {'flops um2':>9} {'logic um2':>9} {'macros um2':>10} "
+          f"{'taps':>5} {'core h':>7} {'core w':>7} {'die w':>7} {'util':>6}")
+    for level in args.levels:
+        row = size(level, sizes)
+        print(f"{row['level']:<11} {row['flops']:>6} {row['logic']:>6} {row['flop_area']:>9.0f} "
+              f"{row['logic_area']:>9.0f} {row['macro_area']:>10.0f} {row['taps']:>5} {row['core_height']:>7.2f} "
+              f"{row['core_width']:>7.3f} {row['die_width']:>7.3f} {100 * row['utilization']:>5.1f}%")
+        if args.update:
+            update(level, row["core_width"])
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,64 @@
+#!/usr/bin/env python3
+"""Content hash of a flow stage's inputs, rewritten only when it changes.
+
+Make compares each stage's database with its hash file, so a stage is redone
+when the content of its scripts, sources or settings changes, and not when a
+fresh checkout gives the files new dates.
+"""
+
+import argparse
+import hashlib
+import pathlib
+import subprocess
+import sys
+
+SETTINGS_SCRIPT = r"""
+source [lindex $argv 0]
+foreach group [lrange $argv 1 end] {
+    if {![array exists $group]} continue
+    foreach key [lsort [array names $group]] {
+        puts "$group\($key\) = [set ${group}($key)]"
+    }
+}
+"""
+
+
+def settings_text(setup, groups):
+    result = subprocess.run(["tclsh", "/dev/stdin", setup, *groups], input=SETTINGS_SCRIPT,
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit(f"stamp: cannot read {setup}: {result.stderr.strip()}")
+    return result.stdout
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("output")
+    parser.add_argument("files", nargs="*")
+    parser.add_argument("--setup", help="the level's setup.tcl")
+    parser.add_argument("--groups", nargs="*", default=[], help="settings arrays that the stage reads")
+    parser.add_argument("--value", action="append", default=[], help="NAME=VALUE from make")
+    args = parser.parse_args()
+
+    digest = hashlib.sha256()
+    for name in args.files:
+        path = pathlib.Path(name)
+        if not path.is_file():
+            sys.exit(f"stamp: missing input {name}")
+        digest.update(name.encode() + b"\0" + path.read_bytes() + b"\0")
+    if args.setup:
+        digest.update(settings_text(args.setup, args.groups).encode())
+    for value in sorted(args.value):
+        digest.update(value.encode() + b"\0")
+
+    line = digest.hexdigest() + "\n"
+    output = pathlib.Path(args.output)
+    if output.is_file() and output.read_text() == line:
+        return
+    output.parent.mkdir(parents=True, exist_ok=True)
+    output.write_text(line)
+    print(f"stamp: {output} changed")
+
+
+if __name__ == "__main__":
+    main()
