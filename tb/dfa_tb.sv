@@ -1,0 +1,1469 @@
+`timescale 1ns/1ps
+
+// Top-level testbench of dfa_top, checking every result against the case files
+module dfa_tb;
+
+  // Case file limits
+  localparam int MAX_HEADERS = 8192;
+  localparam int MAX_WRITES = 16384;
+  localparam int MAX_PHASES = 512;
+  localparam int MAX_RESULTS = 16384;
+
+  // Top registers
+  localparam logic [15:0] TOP_ID = 16'h0000;
+  localparam logic [15:0] TOP_CONTROL = 16'h0001;
+  localparam logic [15:0] TOP_STATUS = 16'h0002;
+  localparam logic [15:0] TOP_HIT_COUNT = 16'h0003;
+  localparam logic [15:0] TOP_MISS_COUNT = 16'h0004;
+  localparam logic [15:0] TOP_FILL_DROPS = 16'h0005;
+  localparam logic [15:0] TOP_CONFIG = 16'h0006;
+  localparam logic [15:0] FRONT_SLOTS = 16'h1100;
+  localparam logic [31:0] ID_VALUE = 32'h0DFA0001;
+
+  // Walker register offsets
+  localparam int CLASS_BASE = 12'h000;
+  localparam int STAGE_BASE = 12'h400;
+  localparam int COMMIT = 12'h404;
+  localparam int FETCH = 12'h405;
+  localparam int WALKER_STATUS = 12'h800;
+  localparam int WALKER_ERRORS = 12'h801;
+  localparam int WALKER_BUSY = 12'h802;
+  localparam int ALL_WALKERS = -1;
+
+  // Spare words for the bench's own writes (never scanned or reached in those cases)
+  localparam int SPARE_BYTE = 8'hF0;
+  localparam int SPARE_STATE = 8'hE0;
+
+  // Timing rules at the ports
+  localparam int RESET_ENTRY_EDGES = 8;
+  localparam int REG_RESET_ENTRY_EDGES = 3;
+  localparam int CORE_RESET_ACK_EDGES = 6;
+  localparam int SWEEP_CYCLES = 256;
+  localparam int HIT_LATENCY_LIMIT = 6;
+  localparam real LOOP_LIMIT = 5.0;
+  localparam int STALL_CYCLES = 20000;
+  localparam int REG_TIMEOUT = 4000;
+  localparam int FLUSH_ACK_LIMIT = 40;
+
+  // Ports
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic [4:0] scan_in = '0;
+  logic [4:0] scan_out;
+  logic hdr_valid = 1'b0;
+  logic hdr_ready;
+  logic [511:0] hdr_data = '0;
+  logic [3:0] hdr_profile = '0;
+  logic [11:0] hdr_seq = '0;
+  logic res_valid;
+  logic res_ready = 1'b0;
+  logic [23:0] res_result;
+  logic [11:0] res_seq;
+  logic res_hit;
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [15:0] reg_address = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+
+  dfa_top dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .reg_clk     (reg_clk),
+    .reg_rst_n   (reg_rst_n),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .hdr_valid   (hdr_valid),
+    .hdr_ready   (hdr_ready),
+    .hdr_data    (hdr_data),
+    .hdr_profile (hdr_profile),
+    .hdr_seq     (hdr_seq),
+    .res_valid   (res_valid),
+    .res_ready   (res_ready),
+    .res_result  (res_result),
+    .res_seq     (res_seq),
+    .res_hit     (res_hit),
+    .reg_req     (reg_req),
+    .reg_write   (reg_write),
+    .reg_address (reg_address),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata)
+  );
+
+  // Clocks: clk from +period_ns, reg_clk at 250 MHz with its own phase
+  real clk_half_ns = 0.5555;
+
+  initial begin
+    real period_ns;
+    period_ns = 1.111;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_half_ns = period_ns / 2.0;
+    forever #(clk_half_ns) clk = ~clk;
+  end
+
+  initial begin
+    #(0.37);
+    forever #(2.0) reg_clk = ~reg_clk;
+  end
+
+  // Case files
+  logic [31:0] counts_mem [0:2*MAX_PHASES+2];
+  logic [47:0] register_mem [0:MAX_WRITES-1];
+  logic [527:0] header_mem [0:MAX_HEADERS-1];
+  logic [47:0] expected_mem [0:MAX_HEADERS-1];
+  int write_count = 0;
+  int header_count = 0;
+  int phase_count = 0;
+  int phase_first_write [0:MAX_PHASES];
+  int phase_first_header [0:MAX_PHASES];
+
+  // Run state
+  string test_name = "workload";
+  int errors = 0;
+  bit monitor_on = 1'b0;
+  bit finished = 1'b0;
+  longint cycle = 0;
+  int contexts_per_walker = 8;
+  int walker_count = 4;
+  int total_contexts = 32;
+  int core_resets = 0;
+
+  // Header driver
+  int send_queue [$];
+  bit send_disabled [$];
+  int offered_index = -1;
+  bit offered_disabled = 1'b0;
+  int header_gap_max = 0;
+  int withdraw_percent = 0;
+  int change_percent = 0;
+  int gap_left = 0;
+  int blocked_edges = 0;
+  bit drop_offer = 1'b0;
+
+  // Result sink and scoreboard
+  int ready_percent = 100;
+  int pending_index [$];
+  bit pending_disabled [$];
+  longint accept_cycle [0:MAX_HEADERS-1];
+  longint latency_of [0:MAX_HEADERS-1];
+  bit hit_of [0:MAX_HEADERS-1];
+  bit returned [0:MAX_HEADERS-1];
+  longint result_cycle [0:MAX_RESULTS-1];
+  longint result_bytes [0:MAX_RESULTS-1];
+  realtime result_time [0:MAX_RESULTS-1];
+  int results_seen = 0;
+  int accepted_count = 0;
+  int in_flight = 0;
+  int max_in_flight = 0;
+  int hits_seen = 0;
+  int misses_seen = 0;
+  int error_misses = 0;
+  longint miss_bytes = 0;
+  longint last_progress = 0;
+
+  // Port history for the protocol checks
+  int core_reset_edges = 0;
+  int after_reset_edges = 1 << 30;
+  bit last_rst_n = 1'b0;
+  bit last_res_valid = 1'b0;
+  bit last_res_ready = 1'b0;
+  logic [36:0] last_res_fields = '0;
+
+  // Messages
+
+  function automatic void report(string message);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR %0t ns cycle %0d: %s", $realtime, cycle, message);
+    else if (errors == 41)
+      $display("ERROR further errors are counted, not printed");
+  endfunction
+
+  task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
+    $display("FIGURE cycles %0d", cycle);
+    $display("run %s: %0d results, %0d hits, %0d errors", test_name, results_seen, hits_seen, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic fatal(string message);
+    report(message);
+    finish_run();
+  endtask
+
+  // Expected result of one header
+
+  function automatic void check_result();
+    int index;
+    bit forced;
+    logic [47:0] expected;
+    logic [3:0] flags;
+    logic [7:0] scan_bytes;
+    logic [11:0] seq;
+    logic [23:0] result;
+    if (pending_index.size() == 0) begin
+      report($sformatf("result seq %03x with no header pending", res_seq));
+      return;
+    end
+    index = pending_index.pop_front();
+    forced = pending_disabled.pop_front();
+    expected = expected_mem[index];
+    flags = expected[47:44];
+    scan_bytes = expected[43:36];
+    seq = expected[35:24];
+    result = expected[23:0];
+    in_flight--;
+    last_progress = cycle;
+
+    if (res_seq !== seq)
+      report($sformatf("header %0d: seq %03x, expected %03x (order lost)", index, res_seq, seq));
+    if (forced || flags[0]) begin
+      if (res_result !== 24'h0 || res_hit !== 1'b0)
+        report($sformatf("header %0d of a disabled profile: result %06x hit %0b, expected 0 and miss",
+                         index, res_result, res_hit));
+    end else begin
+      if (res_result !== result)
+        report($sformatf("header %0d seq %03x: result %06x hit %0b, expected %06x",
+                         index, seq, res_result, res_hit, result));
+      if (!flags[1] && res_hit)
+        report($sformatf("header %0d seq %03x hit, but no earlier header of its flow since the last flush",
+                         index, seq));
+    end
+
+    if (res_hit)
+      hits_seen++;
+    else if (!(forced || flags[0])) begin
+      misses_seen++;
+      miss_bytes += scan_bytes;
+      if (flags[2])
+        error_misses++;
+    end
+    latency_of[index] = cycle - accept_cycle[index];
+    hit_of[index] = res_hit;
+    returned[index] = 1'b1;
+    if (results_seen < MAX_RESULTS) begin
+      result_cycle[results_seen] = cycle;
+      result_bytes[results_seen] = miss_bytes;
+      result_time[results_seen] = $realtime;
+    end
+    results_seen++;
+  endfunction
+
+  // Core clock edge: header driver, result sink and port checks
+
+  always @(posedge clk) begin
+    bit accepted;
+    bit offering;
+    cycle <= cycle + 1;
+    accepted = hdr_valid && hdr_ready;
+
+    // Reset windows
+    if (!rst_n)
+      core_reset_edges++;
+    else
+      core_reset_edges = 0;
+    if (rst_n && !last_rst_n) begin
+      after_reset_edges = 0;
+      if (monitor_on) begin
+        pending_index.delete();
+        pending_disabled.delete();
+        in_flight = 0;
+        blocked_edges = 0;
+      end
+    end else if (after_reset_edges < (1 << 30))
+      after_reset_edges++;
+
+    if (monitor_on) begin
+      if (core_reset_edges > RESET_ENTRY_EDGES && hdr_ready)
+        report("hdr_ready high while the core is in reset");
+      if (core_reset_edges > RESET_ENTRY_EDGES && res_valid)
+        report("res_valid high while the core is in reset");
+      if (rst_n && after_reset_edges < SWEEP_CYCLES && hdr_ready)
+        report($sformatf("hdr_ready high %0d cycles after the core reset, before the sweep can end",
+                         after_reset_edges));
+      if (rst_n && after_reset_edges < SWEEP_CYCLES && res_valid)
+        report("res_valid high during the sweep after a core reset");
+
+      // Header port
+      if (hdr_ready && blocked_edges > 0)
+        report("hdr_ready high within three cycles of a transfer");
+      if (blocked_edges > 0)
+        blocked_edges--;
+      if (accepted) begin
+        blocked_edges = 3;
+        if (offered_index < 0)
+          report("a header was taken in the three cycles after a transfer");
+        else begin
+          pending_index.push_back(offered_index);
+          pending_disabled.push_back(offered_disabled);
+          accept_cycle[offered_index] = cycle;
+          accepted_count++;
+          in_flight++;
+          last_progress = cycle;
+          if (in_flight > max_in_flight)
+            max_in_flight = in_flight;
+          if (in_flight > 64)
+            report("more than 64 headers taken and not answered");
+        end
+      end
+
+      // Result port
+      if (rst_n && core_reset_edges == 0 && last_rst_n && last_res_valid && !last_res_ready) begin
+        if (!res_valid)
+          report("res_valid fell before its transfer");
+        else if ({res_result, res_seq, res_hit} !== last_res_fields)
+          report("result fields changed while res_valid waited for res_ready");
+      end
+      if (res_valid && res_ready)
+        check_result();
+
+      // Progress
+      if (pending_index.size() == 0 && send_queue.size() == 0 && !hdr_valid)
+        last_progress = cycle;
+      else if (cycle - last_progress > STALL_CYCLES) begin
+        report($sformatf("no progress for %0d cycles: %0d results pending, %0d headers waiting",
+                         STALL_CYCLES, pending_index.size(), send_queue.size()));
+        finish_run();
+      end
+    end
+    last_rst_n = rst_n;
+    last_res_valid = res_valid;
+    last_res_ready = res_ready;
+    last_res_fields = {res_result, res_seq, res_hit};
+
+    // Next offer
+    offering = hdr_valid && offered_index >= 0 && !accepted;
+    if (accepted)
+      gap_left = header_gap_max > 0 ? $urandom_range(header_gap_max, 0) : 0;
+    if (drop_offer) begin
+      drop_offer = 1'b0;
+      offering = 1'b0;
+      gap_left = 0;
+    end
+    if (offering && withdraw_percent > 0 && $urandom_range(99, 0) < withdraw_percent) begin
+      // Withdraw for a cycle and offer the same header again
+      send_queue.push_front(offered_index);
+      send_disabled.push_front(offered_disabled);
+      offering = 1'b0;
+      gap_left = 1;
+    end
+    if (!offering) begin
+      if (blocked_edges > 0 && change_percent > 0 && $urandom_range(99, 0) < change_percent) begin
+        // A header that the block must not take yet, changed again before it may be
+        hdr_valid <= 1'b1;
+        hdr_data <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom,
+                     $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+        hdr_profile <= 4'($urandom);
+        hdr_seq <= 12'($urandom);
+        offered_index <= -1;
+      end else if (gap_left > 0) begin
+        gap_left--;
+        hdr_valid <= 1'b0;
+        offered_index <= -1;
+      end else if (send_queue.size() > 0) begin
+        int index;
+        index = send_queue.pop_front();
+        offered_disabled <= send_disabled.pop_front();
+        offered_index <= index;
+        hdr_valid <= 1'b1;
+        {hdr_profile, hdr_seq, hdr_data} <= header_mem[index];
+      end else begin
+        hdr_valid <= 1'b0;
+        offered_index <= -1;
+      end
+    end
+
+    res_ready <= $urandom_range(99, 0) < ready_percent;
+  end
+
+  // Register port checks
+
+  int reg_reset_edges = 0;
+  int core_reset_reg_edges = 0;
+  bit last_reg_ack = 1'b0;
+
+  always @(posedge reg_clk) begin
+    if (!reg_rst_n)
+      reg_reset_edges++;
+    else
+      reg_reset_edges = 0;
+    if (!rst_n)
+      core_reset_reg_edges++;
+    else
+      core_reset_reg_edges = 0;
+    if (monitor_on) begin
+      if (reg_reset_edges > REG_RESET_ENTRY_EDGES && reg_ack)
+        report("reg_ack high while reg_rst_n is asserted");
+      if (reg_ack && !last_reg_ack && core_reset_reg_edges > CORE_RESET_ACK_EDGES)
+        report("reg_ack rose while the core was in reset");
+    end
+    last_reg_ack = reg_ack;
+  end
+
+  // Register host: four-phase handshake, one request at a time
+
+  bit reg_lock = 1'b0;
+  int reg_resets = 0;
+  realtime last_request_ns = 0;
+  realtime last_ack_ns = 0;
+  int last_request_edges = 0;
+
+  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit completed);
+    int waited;
+    int generation;
+    generation = reg_resets;
+    while (reg_lock)
+      @(posedge reg_clk);
+    reg_lock = 1'b1;
+    completed = 1'b0;
+    rdata = '0;
+    @(posedge reg_clk);
+    while (!reg_rst_n || reg_ack)
+      @(posedge reg_clk);
+    // A host reset in the meantime forgets the request
+    if (generation != reg_resets) begin
+      reg_lock = 1'b0;
+      return;
+    end
+    // Inputs change half a nanosecond after the edge, away from the block's sampling
+    #(0.5);
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_address = address;
+    reg_wdata = wdata;
+    last_request_ns = $realtime;
+    waited = 0;
+    forever begin
+      @(posedge reg_clk);
+      waited++;
+      if (!reg_rst_n)
+        break;
+      if (reg_ack) begin
+        completed = 1'b1;
+        rdata = reg_rdata;
+        last_ack_ns = $realtime;
+        break;
+      end
+      if (waited > REG_TIMEOUT) begin
+        report($sformatf("register request %04x got no acknowledge", address));
+        finish_run();
+      end
+    end
+    last_request_edges = waited;
+    #(0.5);
+    reg_req = 1'b0;
+    if (completed) begin
+      forever begin
+        @(posedge reg_clk);
+        if (!reg_ack || !reg_rst_n)
+          break;
+        waited++;
+        if (waited > REG_TIMEOUT) begin
+          report($sformatf("reg_ack of request %04x stayed high", address));
+          finish_run();
+        end
+      end
+    end
+    reg_lock = 1'b0;
+  endtask
+
+  task automatic reg_write_word(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    bit completed;
+    reg_access(1'b1, address, data, ignored, completed);
+  endtask
+
+  task automatic reg_read_word(input logic [15:0] address, output logic [31:0] data);
+    bit completed;
+    reg_access(1'b0, address, 32'h0, data, completed);
+  endtask
+
+  task automatic check_register(input logic [15:0] address, input logic [31:0] expected,
+                                input logic [31:0] mask, input string what);
+    logic [31:0] data;
+    reg_read_word(address, data);
+    if ((data & mask) !== (expected & mask))
+      report($sformatf("%s (%04x) reads %08x, expected %08x under mask %08x",
+                       what, address, data, expected, mask));
+  endtask
+
+  function automatic logic [15:0] walker_address(int walker, int offset);
+    logic [3:0] region;
+    region = walker == ALL_WALKERS ? 4'h6 : 4'(2 + walker);
+    return {region, 12'(offset)};
+  endfunction
+
+  // Case loading and phases
+
+  task automatic load_case(string name);
+    string folder;
+    folder = {"tests/cases/", name};
+    counts_mem[0] = '0;
+    counts_mem[1] = '0;
+    counts_mem[2] = '0;
+    $readmemh({folder, "/counts.hex"}, counts_mem);
+    write_count = int'(counts_mem[0]);
+    header_count = int'(counts_mem[1]);
+    phase_count = int'(counts_mem[2]);
+    if (phase_count < 1 || phase_count > MAX_PHASES || write_count > MAX_WRITES
+        || header_count > MAX_HEADERS)
+      fatal($sformatf("case %s: counts %0d writes, %0d headers, %0d phases are missing or too large",
+                      folder, write_count, header_count, phase_count));
+    if (write_count > 0)
+      $readmemh({folder, "/registers.hex"}, register_mem, 0, write_count - 1);
+    if (header_count > 0) begin
+      $readmemh({folder, "/headers.hex"}, header_mem, 0, header_count - 1);
+      $readmemh({folder, "/expected.hex"}, expected_mem, 0, header_count - 1);
+    end
+    for (int p = 0; p < phase_count; p++) begin
+      phase_first_write[p] = int'(counts_mem[3 + 2 * p]);
+      phase_first_header[p] = int'(counts_mem[4 + 2 * p]);
+    end
+    phase_first_write[phase_count] = write_count;
+    phase_first_header[phase_count] = header_count;
+    for (int i = 0; i < header_count; i++) begin
+      returned[i] = 1'b0;
+      hit_of[i] = 1'b0;
+      latency_of[i] = 0;
+    end
+    $display("case %s: %0d register writes, %0d headers, %0d phases", name, write_count,
+             header_count, phase_count);
+  endtask
+
+  task automatic apply_writes(int first, int last);
+    for (int i = first; i < last; i++)
+      reg_write_word(register_mem[i][47:32], register_mem[i][31:0]);
+  endtask
+
+  task automatic apply_phase_writes(int phase);
+    apply_writes(phase_first_write[phase], phase_first_write[phase + 1]);
+  endtask
+
+  function automatic bit is_flush(int write);
+    return register_mem[write][47:32] == TOP_CONTROL && register_mem[write][0];
+  endfunction
+
+  task automatic offer(int index, bit disabled);
+    send_queue.push_back(index);
+    send_disabled.push_back(disabled);
+  endtask
+
+  task automatic offer_range(int first, int last);
+    for (int i = first; i < last; i++)
+      offer(i, 1'b0);
+  endtask
+
+  task automatic offer_phase(int phase);
+    offer_range(phase_first_header[phase], phase_first_header[phase + 1]);
+  endtask
+
+  task automatic wait_sent();
+    while (send_queue.size() > 0 || hdr_valid)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_drained();
+    wait_sent();
+    while (pending_index.size() > 0)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_accepted(int count);
+    while (accepted_count < count)
+      @(posedge clk);
+  endtask
+
+  task automatic idle(int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic send_alone(int index);
+    offer(index, 1'b0);
+    wait_drained();
+    idle(48);
+  endtask
+
+  task automatic set_traffic(int gap, int ready, int withdraw, int change);
+    header_gap_max = gap;
+    ready_percent = ready;
+    withdraw_percent = withdraw;
+    change_percent = change;
+  endtask
+
+  task automatic clear_counters();
+    reg_write_word(TOP_HIT_COUNT, 32'h0);
+    reg_write_word(TOP_MISS_COUNT, 32'h0);
+    reg_write_word(TOP_FILL_DROPS, 32'h0);
+    hits_seen = 0;
+    misses_seen = 0;
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] data;
+    check_register(TOP_HIT_COUNT, 32'(hits_seen), '1, "HIT_COUNT");
+    check_register(TOP_MISS_COUNT, 32'(misses_seen), '1, "MISS_COUNT");
+    reg_read_word(TOP_FILL_DROPS, data);
+    $display("FILL_DROPS %0d", data);
+  endtask
+
+  task automatic wait_flush_done();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    forever begin
+      reg_read_word(TOP_STATUS, status);
+      if (!status[0])
+        break;
+      polls++;
+      if (polls > 200) begin
+        report("FLUSH_BUSY stayed set");
+        break;
+      end
+    end
+  endtask
+
+  // Steady window: from the 256th result of a phase to the last result before its last
+  // header was transferred
+  task automatic steady_window(int first_result, int count, int last_header, string figure);
+    int start;
+    int stop;
+    longint bytes;
+    longint cycles;
+    real rate;
+    start = first_result + 255;
+    stop = first_result + count - 1;
+    while (stop > start && result_cycle[stop] >= accept_cycle[last_header])
+      stop--;
+    if (stop - start < 100) begin
+      report($sformatf("%s: steady window of %0d results is too short", figure, stop - start));
+      return;
+    end
+    bytes = result_bytes[stop] - result_bytes[start];
+    cycles = result_cycle[stop] - result_cycle[start];
+    rate = real'(bytes) / real'(cycles);
+    $display("FIGURE %s %0.3f", figure, rate);
+    $display("%s window: results %0d to %0d, %0d bytes in %0d cycles, %0.1f to %0.1f ns",
+             figure, start - first_result + 1, stop - first_result + 1, bytes, cycles,
+             result_time[start], result_time[stop]);
+    if (figure == "walk_bytes_per_cycle") begin
+      $display("FIGURE workload_start_ns %0.1f", result_time[start]);
+      $display("FIGURE workload_end_ns %0.1f", result_time[stop]);
+    end
+  endtask
+
+  // Start-up: both resets, the sweep, identity and size
+
+  task automatic start_up();
+    logic [31:0] data;
+    int waited;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #(100.0);
+    reg_rst_n = 1'b1;
+    #(3.3);
+    rst_n = 1'b1;
+    waited = 0;
+    while (!hdr_ready) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 4000)
+        fatal("hdr_ready never rose after the start-up reset");
+    end
+    @(posedge clk);
+    monitor_on = 1'b1;
+    last_progress = cycle;
+    check_register(TOP_ID, ID_VALUE, '1, "ID");
+    reg_read_word(TOP_CONFIG, data);
+    contexts_per_walker = int'(data[3:0]);
+    walker_count = int'(data[7:4]);
+    total_contexts = contexts_per_walker * walker_count;
+    $display("CONFIG: %0d walkers of %0d contexts", walker_count, contexts_per_walker);
+    if (walker_count != 4 || contexts_per_walker < 5 || contexts_per_walker > 10)
+      report($sformatf("CONFIG reads %08x", data));
+  endtask
+
+  // Random register traffic on spare words and read-only registers
+
+  bit reg_traffic_on = 1'b0;
+  bit reg_traffic_running = 1'b0;
+
+  task automatic register_traffic();
+    logic [31:0] data;
+    bit completed;
+    int resets_before;
+    reg_traffic_running = 1'b1;
+    while (reg_traffic_on) begin
+      int choice;
+      int pick;
+      repeat ($urandom_range(12, 0)) @(posedge reg_clk);
+      if (!reg_traffic_on)
+        break;
+      choice = $urandom_range(7, 0);
+      pick = $urandom_range(15, 0);
+      resets_before = core_resets;
+      case (choice)
+        0: begin
+          reg_access(1'b0, TOP_ID, 32'h0, data, completed);
+          if (completed && data !== ID_VALUE && !(data == 32'h0 && core_resets != resets_before))
+            report($sformatf("ID reads %08x during register traffic", data));
+        end
+        1: reg_access(1'b0, TOP_CONFIG, 32'h0, data, completed);
+        2: reg_access(1'b1, walker_address(ALL_WALKERS, CLASS_BASE + SPARE_BYTE + pick), $urandom,
+                      data, completed);
+        3: reg_access(1'b0, TOP_STATUS, 32'h0, data, completed);
+        4: reg_access(1'b0, walker_address(pick % 4, WALKER_ERRORS), 32'h0, data, completed);
+        5: reg_access(1'b0, FRONT_SLOTS, 32'h0, data, completed);
+        6: begin
+          for (int word = 0; word < 4; word++)
+            reg_access(1'b1, walker_address(ALL_WALKERS, STAGE_BASE + word), $urandom, data, completed);
+          reg_access(1'b1, walker_address(ALL_WALKERS, COMMIT), 32'($urandom_range(3, 0) * 256 + SPARE_STATE + pick),
+                     data, completed);
+        end
+        default: reg_access(1'b0, walker_address(pick % 4, CLASS_BASE + SPARE_BYTE + pick), 32'h0,
+                            data, completed);
+      endcase
+    end
+    reg_traffic_running = 1'b0;
+  endtask
+
+  task automatic start_register_traffic();
+    reg_traffic_on = 1'b1;
+    fork
+      register_traffic();
+    join_none
+  endtask
+
+  task automatic stop_register_traffic();
+    reg_traffic_on = 1'b0;
+    while (reg_traffic_running)
+      @(posedge reg_clk);
+  endtask
+
+  // Resets from the bench, at a random point within a cycle
+
+  task automatic pulse_core_reset(real length_ns);
+    #(real'($urandom_range(999, 1)) / 1000.0);
+    rst_n = 1'b0;
+    core_resets++;
+    #(length_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_reg_reset(real length_ns);
+    #(real'($urandom_range(999, 1)) / 1000.0);
+    reg_rst_n = 1'b0;
+    reg_resets++;
+    #(length_ns);
+    reg_rst_n = 1'b1;
+  endtask
+
+  // First cycle after a core reset: the next header offered at once (its profile was
+  // cleared, so it must come back as disabled) and an ID read raised as soon as the port is free
+  task automatic probe_after_core_reset(int index);
+    logic [31:0] data;
+    bit completed;
+    send_queue.delete();
+    send_disabled.delete();
+    drop_offer = 1'b1;
+    offer(index, 1'b1);
+    stop_register_traffic();
+    reg_access(1'b0, TOP_ID, 32'h0, data, completed);
+    if (!completed || data !== ID_VALUE)
+      report($sformatf("ID read raised right after the core reset returns %08x", data));
+    wait_sent();
+  endtask
+
+  // First cycle after a register reset: headers keep coming and an ID read is raised at once
+  task automatic probe_after_reg_reset();
+    logic [31:0] data;
+    bit completed;
+    stop_register_traffic();
+    reg_access(1'b0, TOP_ID, 32'h0, data, completed);
+    if (!completed || data !== ID_VALUE)
+      report($sformatf("ID read raised right after the register reset returns %08x", data));
+  endtask
+
+  // Scenario: sustained workload
+
+  task automatic run_workload();
+    int first;
+    int count;
+    load_case("workload");
+    apply_phase_writes(0);
+    clear_counters();
+    set_traffic(0, 100, 0, 0);
+    first = results_seen;
+    count = phase_first_header[2] - phase_first_header[1];
+    offer_phase(1);
+    wait_drained();
+    steady_window(first, count, phase_first_header[2] - 1, "walk_bytes_per_cycle");
+    check_counters();
+    if (hits_seen != 0)
+      report("hits in a workload of distinct flows");
+  endtask
+
+  // Scenario: hit latency, loop cycles per byte, disabled profiles
+
+  task automatic run_latency();
+    longint best [0:255];
+    int worst_hit;
+    real worst_loop;
+    int pairs;
+    load_case("latency");
+    apply_phase_writes(0);
+    set_traffic(0, 100, 0, 0);
+    for (int n = 0; n < 256; n++)
+      best[n] = -1;
+
+    worst_hit = -1;
+    for (int i = phase_first_header[1]; i < phase_first_header[2]; i++) begin
+      logic [47:0] expected;
+      expected = expected_mem[i];
+      send_alone(i);
+      if (expected[44 + 1]) begin
+        if (!hit_of[i])
+          report($sformatf("header %0d repeats an idle flow whose fill is done, but missed", i));
+        else if (int'(latency_of[i]) > worst_hit)
+          worst_hit = int'(latency_of[i]);
+      end else if (!expected[44]) begin
+        int length;
+        length = int'(expected[43:36]);
+        if (best[length] < 0 || latency_of[i] < best[length])
+          best[length] = latency_of[i];
+      end
+    end
+    $display("FIGURE hit_latency_cycles %0d", worst_hit);
+    if (worst_hit < 0)
+      report("no hit was measured");
+    else if (worst_hit > HIT_LATENCY_LIMIT)
+      report($sformatf("hit latency %0d cycles, more than %0d", worst_hit, HIT_LATENCY_LIMIT));
+
+    worst_loop = 0.0;
+    pairs = 0;
+    for (int n = 0; n + 8 < 256; n++) begin
+      if (best[n] >= 0 && best[n + 8] >= 0 && n > 0) begin
+        real per_byte;
+        per_byte = real'(best[n + 8] - best[n]) / 8.0;
+        $display("walk latency %0d bytes %0d cycles, %0d bytes %0d cycles: %0.3f cycles a byte",
+                 n, best[n], n + 8, best[n + 8], per_byte);
+        if (per_byte > worst_loop)
+          worst_loop = per_byte;
+        pairs++;
+      end
+    end
+    $display("FIGURE loop_cycles_per_byte %0.3f", worst_loop);
+    if (pairs == 0)
+      report("no walk pair was measured");
+    else if (worst_loop > LOOP_LIMIT)
+      report($sformatf("fetch-update loop %0.3f cycles a byte, more than %0.1f", worst_loop, LOOP_LIMIT));
+    if (best[8] >= 0 && best[40] >= 0)
+      $display("walk latency 8 and 40 bytes: %0.3f cycles a byte", real'(best[40] - best[8]) / 32.0);
+  endtask
+
+  // Scenario: each reset alone and together, at minimum lengths, from random states
+
+  task automatic run_resets();
+    load_case("resets");
+    if (phase_count < 7)
+      fatal("resets case needs seven phases");
+    apply_phase_writes(0);
+
+    // Core reset alone in mid-traffic, with no register request in flight
+    set_traffic(1, 90, 0, 0);
+    offer_phase(0);
+    wait_accepted(accepted_count + 30);
+    pulse_core_reset(40.0);
+    probe_after_core_reset(phase_first_header[1]);
+    apply_phase_writes(1);
+
+    // Register reset alone in mid-transfer, with headers running
+    offer_range(phase_first_header[1] + 1, phase_first_header[2]);
+    start_register_traffic();
+    wait_accepted(accepted_count + 30);
+    while (!reg_req)
+      @(posedge clk);
+    idle($urandom_range(20, 0));
+    set_traffic(0, 90, 0, 0);
+    reg_traffic_on = 1'b0;
+    pulse_reg_reset(20.0);
+    probe_after_reg_reset();
+    wait_drained();
+
+    // Random traffic, then the core reset alone at its minimum length
+    apply_phase_writes(2);
+    set_traffic(3, 60, 10, 30);
+    start_register_traffic();
+    offer_phase(2);
+    wait_accepted(accepted_count + $urandom_range(40, 10));
+    idle($urandom_range(30, 0));
+    reg_traffic_on = 1'b0;
+    pulse_core_reset(32.0);
+    probe_after_core_reset(phase_first_header[3]);
+    apply_phase_writes(3);
+
+    // Random traffic, then the register reset alone at its minimum length
+    set_traffic(3, 60, 10, 30);
+    start_register_traffic();
+    offer_range(phase_first_header[3] + 1, phase_first_header[4]);
+    wait_accepted(accepted_count + $urandom_range(40, 10));
+    idle($urandom_range(30, 0));
+    set_traffic(0, 60, 0, 0);
+    reg_traffic_on = 1'b0;
+    pulse_reg_reset(16.0);
+    probe_after_reg_reset();
+    wait_drained();
+
+    // Both at their minimum lengths, core first, overlapping
+    apply_phase_writes(4);
+    set_traffic(3, 60, 10, 30);
+    start_register_traffic();
+    offer_phase(4);
+    wait_accepted(accepted_count + $urandom_range(40, 10));
+    reg_traffic_on = 1'b0;
+    fork
+      pulse_core_reset(32.0);
+      begin
+        #(real'($urandom_range(25000, 0)) / 1000.0);
+        pulse_reg_reset(16.0);
+      end
+    join
+    probe_after_core_reset(phase_first_header[5]);
+    apply_phase_writes(5);
+
+    // Both at their minimum lengths, register side first, overlapping
+    set_traffic(3, 60, 10, 30);
+    start_register_traffic();
+    offer_range(phase_first_header[5] + 1, phase_first_header[6]);
+    wait_accepted(accepted_count + $urandom_range(40, 10));
+    reg_traffic_on = 1'b0;
+    fork
+      pulse_reg_reset(16.0);
+      begin
+        #(real'($urandom_range(8000, 0)) / 1000.0);
+        pulse_core_reset(32.0);
+      end
+    join
+    probe_after_core_reset(phase_first_header[6]);
+    apply_phase_writes(6);
+
+    // Checked traffic after all resets
+    set_traffic(2, 80, 5, 20);
+    offer_range(phase_first_header[6] + 1, phase_first_header[7]);
+    wait_drained();
+  endtask
+
+  // Scenario: the core reset in each cycle of a register transfer
+
+  typedef enum int {KIND_COMMIT, KIND_CLASS, KIND_READ} transfer_kind_e;
+
+  function automatic logic [127:0] spare_record(int seed, int variant);
+    logic [127:0] record;
+    record = '0;
+    // Four deltas into spare states, count 4, accept and no continuation
+    for (int delta = 0; delta < 4; delta++)
+      record[15 * delta +: 15] = {5'(seed + delta + variant), 2'(delta), 8'(SPARE_STATE + ((seed + variant) % 16))};
+    record[62:60] = 3'd4;
+    record[87:64] = 24'(32'h00A000 + 16 * seed + variant + 1);
+    return record;
+  endfunction
+
+  task automatic reset_during_transfer(transfer_kind_e kind, int offset);
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [127:0] old_record;
+    logic [127:0] new_record;
+    logic [127:0] readback;
+    logic [31:0] class_before;
+    logic [31:0] class_after;
+    logic [15:0] address;
+    logic [31:0] wdata;
+    bit is_write;
+    bit completed;
+    bit lost;
+    realtime assert_ns;
+    realtime release_ns;
+    int walker;
+    int state;
+    int byte_value;
+    walker = offset % 4;
+    state = (offset % 4) * 256 + SPARE_STATE + (offset % 16);
+    byte_value = SPARE_BYTE + (offset % 16);
+    old_record = spare_record(offset, 0);
+    new_record = spare_record(offset, 1);
+    class_before = 32'h1 << (offset % 32);
+    class_after = 32'h80000000 >> (offset % 31);
+
+    // Known contents before the transfer
+    case (kind)
+      KIND_COMMIT: begin
+        for (int word = 0; word < 4; word++)
+          reg_write_word(walker_address(ALL_WALKERS, STAGE_BASE + word), old_record[32 * word +: 32]);
+        reg_write_word(walker_address(ALL_WALKERS, COMMIT), 32'(state));
+        for (int word = 0; word < 4; word++)
+          reg_write_word(walker_address(ALL_WALKERS, STAGE_BASE + word), new_record[32 * word +: 32]);
+        is_write = 1'b1;
+        address = walker_address(ALL_WALKERS, COMMIT);
+        wdata = 32'(state);
+      end
+      KIND_CLASS: begin
+        reg_write_word(walker_address(ALL_WALKERS, CLASS_BASE + byte_value), class_before);
+        is_write = 1'b1;
+        address = walker_address(ALL_WALKERS, CLASS_BASE + byte_value);
+        wdata = class_after;
+      end
+      default: begin
+        is_write = 1'b0;
+        address = TOP_ID;
+        wdata = 32'h0;
+      end
+    endcase
+    reg_read_word(TOP_STATUS, status);
+    if (status[1])
+      reg_write_word(TOP_STATUS, 32'h2);
+
+    // The transfer, with rst_n asserted offset core cycles new_record reg_req rises
+    fork
+      reg_access(is_write, address, wdata, data, completed);
+      begin
+        while (!reg_req)
+          @(posedge clk);
+        repeat (offset) @(posedge clk);
+        #(0.3);
+        assert_ns = $realtime;
+        rst_n = 1'b0;
+        core_resets++;
+        #(32.0);
+        rst_n = 1'b1;
+        release_ns = $realtime;
+      end
+    join
+    if (!completed)
+      report("register request across a core reset was not acknowledged");
+    idle(8);
+    reg_read_word(TOP_STATUS, status);
+    lost = status[1];
+
+    // Outcome: a request acknowledged after the release may be lost, one before it is done
+    if (last_ack_ns < release_ns && lost)
+      report($sformatf("REQUEST_LOST set, but the request was acknowledged %0.1f ns new_record rst_n fell",
+                       last_ack_ns - assert_ns));
+    case (kind)
+      KIND_COMMIT: begin
+        readback = '0;
+        for (int word = 0; word < 4; word++) begin
+          reg_read_word(walker_address(walker, STAGE_BASE + word), data);
+          if (data !== 32'h0)
+            report($sformatf("STAGE[%0d] reads %08x new_record the core reset, expected 0", word, data));
+        end
+        reg_write_word(walker_address(walker, FETCH), 32'(state));
+        for (int word = 0; word < 4; word++) begin
+          reg_read_word(walker_address(walker, STAGE_BASE + word), data);
+          readback[32 * word +: 32] = data;
+        end
+        if (last_ack_ns < release_ns) begin
+          if (readback !== new_record)
+            report($sformatf("offset %0d: commit acknowledged old_record the release left record %032x, expected %032x",
+                             offset, readback, new_record));
+        end else if (lost) begin
+          if (readback !== old_record && readback !== new_record)
+            report($sformatf("offset %0d: lost commit left record %032x, neither old nor new", offset, readback));
+        end else if (readback !== new_record && readback !== 128'h0)
+          report($sformatf("offset %0d: commit started new_record the reset left record %032x", offset, readback));
+      end
+      KIND_CLASS: begin
+        reg_read_word(walker_address(walker, CLASS_BASE + byte_value), data);
+        if ((last_ack_ns < release_ns || !lost) && data !== class_after)
+          report($sformatf("offset %0d: CLASS is_write not carried out: %08x", offset, data));
+        else if (data !== class_before && data !== class_after)
+          report($sformatf("offset %0d: lost CLASS is_write left %08x", offset, data));
+      end
+      default: begin
+        if (lost && data !== 32'h0)
+          report($sformatf("offset %0d: lost read returned %08x, expected 0", offset, data));
+        else if (!lost && data !== ID_VALUE)
+          report($sformatf("offset %0d: read across the reset returned %08x", offset, data));
+      end
+    endcase
+    if (lost)
+      reg_write_word(TOP_STATUS, 32'h2);
+  endtask
+
+  task automatic run_register_reset();
+    logic [31:0] status;
+    load_case("register_reset");
+    apply_phase_writes(0);
+    set_traffic(2, 80, 0, 0);
+    offer_phase(0);
+    wait_drained();
+    for (int offset = 0; offset < 48; offset++) begin
+      reset_during_transfer(KIND_COMMIT, offset);
+      if (offset % 3 == 0)
+        reset_during_transfer(KIND_CLASS, offset);
+      if (offset % 3 == 1)
+        reset_during_transfer(KIND_READ, offset);
+    end
+    reg_read_word(TOP_STATUS, status);
+    if (status[1])
+      report("REQUEST_LOST still set after it was cleared");
+    while (!hdr_ready)
+      @(posedge clk);
+    apply_phase_writes(1);
+    set_traffic(1, 85, 5, 20);
+    offer_phase(1);
+    wait_drained();
+  endtask
+
+  // Scenario: every context of every walker at once
+
+  task automatic run_chain_burst();
+    logic [31:0] data;
+    load_case("chain_burst");
+    apply_phase_writes(0);
+    set_traffic(0, 100, 0, 0);
+    offer_phase(1);
+    wait_drained();
+    if (max_in_flight < total_contexts)
+      report($sformatf("only %0d walks at once, %0d contexts", max_in_flight, total_contexts));
+    offer_phase(2);
+    wait_drained();
+    set_traffic(0, 50, 5, 30);
+    offer_phase(3);
+    wait_drained();
+    for (int walker = 0; walker < walker_count; walker++)
+      check_register(walker_address(walker, WALKER_BUSY), 32'h0, '1, "BUSY after the drain");
+    $display("walks at once: %0d of %0d contexts", max_in_flight, total_contexts);
+  endtask
+
+  // Scenario: walk bounds
+
+  task automatic check_walk_errors(int expected_walks, string when);
+    logic [31:0] status;
+    logic [31:0] count;
+    int total;
+    total = 0;
+    for (int walker = 0; walker < walker_count; walker++) begin
+      reg_read_word(walker_address(walker, WALKER_STATUS), status);
+      reg_read_word(walker_address(walker, WALKER_ERRORS), count);
+      total += int'(count);
+      if (status[0] !== (count != 0))
+        report($sformatf("walker %0d %s: WALK_ERROR %0b with ERRORS %0d", walker, when, status[0], count));
+    end
+    $display("walks ended by a bound %s: %0d counted, %0d expected", when, total, expected_walks);
+    if (total != expected_walks)
+      report($sformatf("ERRORS add up to %0d %s, expected %0d", total, when, expected_walks));
+  endtask
+
+  task automatic clear_walk_errors();
+    for (int walker = 0; walker < walker_count; walker++) begin
+      reg_write_word(walker_address(walker, WALKER_STATUS), 32'h1);
+      reg_write_word(walker_address(walker, WALKER_ERRORS), 32'h0);
+    end
+  endtask
+
+  task automatic run_bounds();
+    load_case("bounds");
+    apply_phase_writes(0);
+    check_walk_errors(0, "after reset");
+    set_traffic(0, 100, 0, 0);
+    error_misses = 0;
+    offer_phase(1);
+    wait_drained();
+    check_walk_errors(error_misses, "after the bound breaks");
+    clear_walk_errors();
+    check_walk_errors(0, "after clearing");
+    error_misses = 0;
+    set_traffic(1, 70, 0, 0);
+    offer_phase(2);
+    wait_drained();
+    check_walk_errors(error_misses, "after the later headers");
+  endtask
+
+  // Scenario: all header slots in use, then reuse
+
+  task automatic run_front_full();
+    int taken;
+    load_case("front_full");
+    apply_phase_writes(0);
+    clear_counters();
+    set_traffic(0, 0, 0, 0);
+    offer_phase(1);
+    wait_sent();
+    taken = accepted_count;
+    offer(phase_first_header[2], 1'b0);
+    idle(200);
+    if (accepted_count != taken)
+      report("a header was taken with all 64 slots in use");
+    check_register(FRONT_SLOTS, 32'd64, 32'h7F, "SLOTS with every slot in use");
+    set_traffic(0, 70, 0, 0);
+    offer_range(phase_first_header[2] + 1, phase_first_header[3]);
+    wait_drained();
+    check_counters();
+    check_register(FRONT_SLOTS, 32'd0, 32'h7F, "SLOTS after the drain");
+  endtask
+
+  // Scenario: flushes at many offsets, and new tables behind a flush
+
+  function automatic bit flush_only(int phase);
+    if (phase >= phase_count || phase_first_write[phase + 1] == phase_first_write[phase])
+      return 1'b0;
+    for (int w = phase_first_write[phase]; w < phase_first_write[phase + 1]; w++)
+      if (!is_flush(w))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic apply_flush_writes(int phase);
+    for (int w = phase_first_write[phase]; w < phase_first_write[phase + 1]; w++) begin
+      reg_write_word(register_mem[w][47:32], register_mem[w][31:0]);
+      if (last_request_edges > FLUSH_ACK_LIMIT)
+        report($sformatf("FLUSH write took %0d reg_clk cycles", last_request_edges));
+    end
+  endtask
+
+  task automatic run_flush();
+    logic [31:0] status;
+    int fill_latency;
+    load_case("flush");
+    apply_phase_writes(0);
+    set_traffic(0, 100, 0, 0);
+    fill_latency = -1;
+    for (int phase = 0; phase < phase_count; phase++) begin
+      int first;
+      first = phase_first_header[phase];
+      if (!((phase == 0 || flush_only(phase)) && phase_first_header[phase + 1] - first == 9)) begin
+        // After the series: drain, write (new tables, then a flush), send at once
+        wait_drained();
+        apply_phase_writes(phase);
+        offer_phase(phase);
+        continue;
+      end
+
+      // New flows G, then the fill flow F alone
+      offer_range(first, first + 4);
+      wait_drained();
+      idle(24);
+      offer(first + 4, 1'b0);
+      wait_accepted(accepted_count + 1);
+      if (phase > 0 && fill_latency > 0 && flush_only(phase + 1)) begin
+        int offset;
+        longint taken;
+        // The next flush is raised at a new offset from F's transfer, around its fill,
+        // while the G flows are looked up again
+        offset = fill_latency - 28 + (phase - 1);
+        taken = accept_cycle[first + 4];
+        fork
+          begin
+            while (cycle < taken + offset)
+              @(posedge clk);
+            apply_flush_writes(phase + 1);
+          end
+          begin
+            while (cycle < taken + offset - 8)
+              @(posedge clk);
+            offer_range(first + 5, first + 9);
+          end
+        join
+        wait_drained();
+      end else begin
+        offer_range(first + 5, first + 9);
+        wait_drained();
+        if (fill_latency < 0)
+          fill_latency = int'(latency_of[first + 4]);
+        if (flush_only(phase + 1)) begin
+          apply_flush_writes(phase + 1);
+          reg_read_word(TOP_STATUS, status);
+          if (!status[0])
+            report("FLUSH_BUSY clear right after a flush");
+        end
+      end
+    end
+    wait_drained();
+    wait_flush_done();
+    $display("fill walk %0d cycles; flushes raised %0d to %0d cycles after its transfer",
+             fill_latency, fill_latency - 28, fill_latency - 28 + phase_count);
+  endtask
+
+  // Scenario: table writes during traffic, rewritten SRAM words, cache set conflicts
+
+  task automatic rewrite_and_read_back();
+    logic [31:0] data;
+    for (int value = 0; value < 2; value++) begin
+      logic [31:0] word;
+      word = value == 0 ? 32'hA5C3_0F96 : 32'h5A3C_F069;
+      reg_write_word(walker_address(ALL_WALKERS, CLASS_BASE + SPARE_BYTE + 3), word);
+      for (int walker = 0; walker < walker_count; walker++)
+        check_register(walker_address(walker, CLASS_BASE + SPARE_BYTE + 3), word, '1, "rewritten CLASS word");
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      int state;
+      state = bank * 256 + SPARE_STATE + 15;
+      for (int value = 0; value < 2; value++) begin
+        logic [127:0] record;
+        record = spare_record(bank + 20, value);
+        record[97:88] = 10'(value == 0 ? 32'h3FF : 32'h155);
+        record[98] = value == 0;
+        for (int word = 0; word < 4; word++)
+          reg_write_word(walker_address(ALL_WALKERS, STAGE_BASE + word), record[32 * word +: 32]);
+        reg_write_word(walker_address(ALL_WALKERS, COMMIT), 32'(state));
+        for (int word = 0; word < 4; word++)
+          reg_write_word(walker_address(ALL_WALKERS, STAGE_BASE + word), 32'h0);
+        reg_write_word(walker_address(bank, FETCH), 32'(state));
+        for (int word = 0; word < 4; word++)
+          check_register(walker_address(bank, STAGE_BASE + word), record[32 * word +: 32], '1,
+                         $sformatf("rewritten record %03x word %0d", state, word));
+      end
+    end
+  endtask
+
+  task automatic run_table_writes();
+    load_case("table_writes");
+    apply_phase_writes(0);
+    set_traffic(2, 80, 5, 20);
+    fork
+      apply_phase_writes(1);
+      offer_phase(1);
+    join
+    wait_drained();
+  endtask
+
+  task automatic run_sram_rewrite();
+    load_case("sram_rewrite");
+    apply_phase_writes(0);
+    rewrite_and_read_back();
+    set_traffic(0, 70, 0, 0);
+    offer_phase(1);
+    wait_drained();
+  endtask
+
+  // Scenario: disabled profiles alone at the head and at full rate
+
+  task automatic run_disabled_profile();
+    load_case("disabled_profile");
+    apply_phase_writes(0);
+    clear_counters();
+    set_traffic(0, 100, 0, 0);
+    for (int i = phase_first_header[1]; i < phase_first_header[2]; i++) begin
+      send_alone(i);
+      $display("header %0d alone: result after %0d cycles", i, latency_of[i]);
+    end
+    set_traffic(0, 70, 5, 20);
+    offer_phase(2);
+    wait_drained();
+    check_counters();
+  endtask
+
+  // Scenario: continuation-heavy workload, loop bound, a chain under bank load
+
+  task automatic run_continuations();
+    int first;
+    int count;
+    int a_first;
+    int b_first;
+    load_case("continuations");
+    if (phase_count < 5)
+      fatal("continuations case needs five phases");
+    apply_phase_writes(0);
+    set_traffic(0, 100, 0, 0);
+
+    first = results_seen;
+    count = phase_first_header[2] - phase_first_header[1];
+    offer_phase(1);
+    wait_drained();
+    steady_window(first, count, phase_first_header[2] - 1, "walk_bytes_per_cycle_continuations");
+
+    // Pairs sent alone: the extra eight bytes cost at most 5 cycles each plus one per record
+    for (int i = phase_first_header[2]; i + 1 < phase_first_header[3]; i += 2) begin
+      longint limit;
+      longint extra;
+      send_alone(i);
+      send_alone(i + 1);
+      extra = longint'(expected_mem[i + 1][43:36]) - longint'(expected_mem[i][43:36]);
+      limit = 5 * extra + longint'(expected_mem[i + 1][29:24]);
+      $display("loop pair %0d and %0d bytes: %0d and %0d cycles, %0d continuation records, limit %0d",
+               expected_mem[i][43:36], expected_mem[i + 1][43:36], latency_of[i], latency_of[i + 1],
+               expected_mem[i + 1][29:24], limit);
+      if (latency_of[i + 1] - latency_of[i] > limit)
+        report($sformatf("headers %0d and %0d: %0d extra cycles for %0d bytes, more than %0d",
+                         i, i + 1, latency_of[i + 1] - latency_of[i], extra, limit));
+    end
+
+    // The same walks with 32 and 48 bytes, each time beside the same fillers
+    a_first = phase_first_header[3];
+    b_first = phase_first_header[4];
+    offer_phase(3);
+    wait_drained();
+    idle(32);
+    apply_phase_writes(4);
+    wait_flush_done();
+    idle(64);
+    offer_phase(4);
+    wait_drained();
+    for (int j = 0; j < phase_first_header[4] - phase_first_header[3]; j++) begin
+      longint extra;
+      longint limit;
+      extra = longint'(expected_mem[b_first + j][43:36]) - longint'(expected_mem[a_first + j][43:36]);
+      if (extra > 0) begin
+        limit = 5 * extra + longint'(expected_mem[b_first + j][29:24]);
+        $display("chain walk %0d: %0d and %0d cycles for %0d extra bytes, limit %0d", j,
+                 latency_of[a_first + j], latency_of[b_first + j], extra, limit);
+        if (latency_of[b_first + j] - latency_of[a_first + j] > limit)
+          report($sformatf("chain walk %0d under bank load: %0d extra cycles for %0d bytes, more than %0d",
+                           j, latency_of[b_first + j] - latency_of[a_first + j], extra, limit));
+      end
+    end
+  endtask
+
+  // Watchdog
+
+  initial begin
+    real limit_ns;
+    limit_ns = 400000.0;
+    void'($value$plusargs("watchdog_ns=%f", limit_ns));
+    #(limit_ns);
+    report($sformatf("watchdog: the run did not end within %0.0f ns", limit_ns));
+    finish_run();
+  end
+
+  // Run selection
+
+  initial begin
+    int seed;
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    void'($value$plusargs("test=%s", test_name));
+    $display("run %s", test_name);
+    start_up();
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "resets": run_resets();
+      "register_reset": run_register_reset();
+      "chain_burst": run_chain_burst();
+      "bounds": run_bounds();
+      "front_full": run_front_full();
+      "flush": run_flush();
+      "table_writes": run_table_writes();
+      "continuations": run_continuations();
+      "sram_rewrite": run_sram_rewrite();
+      "disabled_profile": run_disabled_profile();
+      default: report($sformatf("unknown test %s", test_name));
+    endcase
+    wait_drained();
+    idle(16);
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,63 @@
+# Testbench simulations of dfa_top (Verilator runs, CONTEXTS variants, Icarus X check)
+
+TB_BUILD := build/tb
+TB_RUNS := workload latency resets chain_burst bounds front_full flush register_reset table_writes continuations sram_rewrite disabled_profile
+TB_PERIOD_NS := 1.111
+TB_CONTEXTS := 5 6 10
+FLOW_HOME ?= /opt/orfs/flow
+
+# The clock gate wrapper instantiates the kit's ICG cell, whose model is in the kit
+TB_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+TB_MODELS := $(wildcard tb/models/*.v)
+TB_RTL := rtl/dfa_pkg.sv $(filter-out rtl/dfa_pkg.sv,$(wildcard rtl/*.sv))
+TB_CASES := $(wildcard tests/cases/*/expected.hex)
+TB_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+  --timescale 1ns/1ps --top-module dfa_tb -j 4
+
+.PHONY: sim sim-contexts xcheck tb-cases
+
+# Regenerate the case folders from the reference model
+tb-cases:
+	python3 tests/cases/generate.py
+
+$(TB_BUILD)/rtl/Vdfa_tb: $(TB_RTL) $(TB_MODELS) tb/dfa_tb.sv
+	@mkdir -p $(TB_BUILD)/rtl
+	$(TB_VERILATOR) -Mdir $(TB_BUILD)/rtl/obj -o ../Vdfa_tb \
+	  $(TB_RTL) $(TB_MODELS) $(TB_CELLS) tb/dfa_tb.sv > $(TB_BUILD)/rtl/build.log 2>&1 \
+	  || { tail -n 40 $(TB_BUILD)/rtl/build.log; exit 1; }
+
+# Every bench run; a run passes when its last line before Verilator's report is BENCH PASS
+sim: $(TB_BUILD)/rtl/Vdfa_tb $(TB_CASES)
+	@failed=0; total=0; \
+	for run in $(TB_RUNS); do \
+	  start=$$(date +%s.%N); \
+	  $(TB_BUILD)/rtl/Vdfa_tb +test=$$run +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/rtl/$$run.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  seconds=$$(echo "$$end - $$start" | bc); total=$$(echo "$$total + $$seconds" | bc); \
+	  verdict=$$(grep -v '^- ' $(TB_BUILD)/rtl/$$run.log | tail -n 1); \
+	  figures=$$(grep '^FIGURE' $(TB_BUILD)/rtl/$$run.log | grep -v _ns | cut -d' ' -f2- | tr '\n' ' '); \
+	  printf '%-16s %-12s %6.2f s  %s\n' "$$run" "$$verdict" "$$seconds" "$$figures"; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	done; \
+	printf 'all runs %.2f s, %d failed\n' "$$total" "$$failed"; \
+	[ $$failed -eq 0 ]
+
+# Sustained workload with CONTEXTS changed in a copy of the package
+$(TB_BUILD)/contexts_%/Vdfa_tb: $(TB_RTL) $(TB_MODELS) tb/dfa_tb.sv
+	@mkdir -p $(TB_BUILD)/contexts_$*
+	sed -E 's/(parameter int CONTEXTS = )[0-9]+;/\1$*;/' rtl/dfa_pkg.sv > $(TB_BUILD)/contexts_$*/dfa_pkg.sv
+	grep -q 'parameter int CONTEXTS = $*;' $(TB_BUILD)/contexts_$*/dfa_pkg.sv
+	$(TB_VERILATOR) -Mdir $(TB_BUILD)/contexts_$*/obj -o ../Vdfa_tb $(TB_BUILD)/contexts_$*/dfa_pkg.sv \
+	  $(filter-out rtl/dfa_pkg.sv,$(TB_RTL)) $(TB_MODELS) $(TB_CELLS) tb/dfa_tb.sv \
+	  > $(TB_BUILD)/contexts_$*/build.log 2>&1 || { tail -n 40 $(TB_BUILD)/contexts_$*/build.log; exit 1; }
+
+sim-contexts: $(foreach n,$(TB_CONTEXTS),$(TB_BUILD)/contexts_$(n)/Vdfa_tb)
+	@failed=0; \
+	for n in $(TB_CONTEXTS); do \
+	  $(TB_BUILD)/contexts_$$n/Vdfa_tb +test=workload +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/contexts_$$n/workload.log 2>&1; \
+	  verdict=$$(grep -v '^- ' $(TB_BUILD)/contexts_$$n/workload.log | tail -n 1); \
+	  rate=$$(grep '^FIGURE walk_bytes_per_cycle ' $(TB_BUILD)/contexts_$$n/workload.log | cut -d' ' -f3); \
+	  printf 'CONTEXTS %-3s %-12s walk_bytes_per_cycle %s\n' "$$n" "$$verdict" "$$rate"; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ]
