@@ -88,6 +88,7 @@ module dfa_front
   logic                 header_valid;
   logic [HEADER_W-1:0]  header_data;
   logic [PROFILE_W-1:0] header_profile;
+  logic [PROFILES-1:0]  header_profile_select;
   logic [SEQ_W-1:0]     header_seq;
   logic [SLOT_W-1:0]    header_slot;
   logic [SLOT_W:0]      slots_used;
@@ -95,25 +96,26 @@ module dfa_front
   logic [PROFILE_W-1:0] lookup_profile;
 
   front_header u_header (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .reset_n       (reset_n),
-    .scan_en       (scan_en),
-    .hdr_valid     (hdr_valid),
-    .hdr_ready     (hdr_ready),
-    .hdr_data      (hdr_data),
-    .hdr_profile   (hdr_profile),
-    .hdr_seq       (hdr_seq),
-    .header_enable (header_enable),
-    .retire_valid  (retire_valid),
-    .header_valid  (header_valid),
-    .header_data   (header_data),
-    .header_profile(header_profile),
-    .header_seq    (header_seq),
-    .header_slot   (header_slot),
-    .slots_used    (slots_used),
-    .lookup_slot   (lookup_slot),
-    .lookup_profile(lookup_profile)
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .reset_n              (reset_n),
+    .scan_en              (scan_en),
+    .hdr_valid            (hdr_valid),
+    .hdr_ready            (hdr_ready),
+    .hdr_data             (hdr_data),
+    .hdr_profile          (hdr_profile),
+    .hdr_seq              (hdr_seq),
+    .header_enable        (header_enable),
+    .retire_valid         (retire_valid),
+    .header_valid         (header_valid),
+    .header_data          (header_data),
+    .header_profile       (header_profile),
+    .header_profile_select(header_profile_select),
+    .header_seq           (header_seq),
+    .header_slot          (header_slot),
+    .slots_used           (slots_used),
+    .lookup_slot          (lookup_slot),
+    .lookup_profile       (lookup_profile)
   );
 
   // Configuration and profile table
@@ -148,21 +150,21 @@ module dfa_front
   );
 
   front_profiles u_profiles (
-    .clk            (clk),
-    .reset_n        (reset_n),
-    .scan_en        (scan_en),
-    .write_valid    (profile_write),
-    .profile_select (profile_select),
-    .word_select    (word_select),
-    .write_data     (profile_wdata),
-    .read_data      (profile_rdata),
-    .key_profile    (header_profile),
-    .key_mask       (profile_mask),
-    .key_enable     (profile_enable),
-    .key_start_state(profile_start_state),
-    .field_profile  (field_profile),
-    .field_offset   (field_offset),
-    .field_length   (field_length)
+    .clk               (clk),
+    .reset_n           (reset_n),
+    .scan_en           (scan_en),
+    .write_valid       (profile_write),
+    .profile_select    (profile_select),
+    .word_select       (word_select),
+    .write_data        (profile_wdata),
+    .read_data         (profile_rdata),
+    .key_profile_select(header_profile_select),
+    .key_mask          (profile_mask),
+    .key_enable        (profile_enable),
+    .key_start_state   (profile_start_state),
+    .field_profile     (field_profile),
+    .field_offset      (field_offset),
+    .field_length      (field_length)
   );
 
   // Key hash and key message

@@ -24,6 +24,7 @@ module front_header
   output logic                 header_valid,
   output logic [HEADER_W-1:0]  header_data,
   output logic [PROFILE_W-1:0] header_profile,
+  output logic [PROFILES-1:0]  header_profile_select,
   output logic [SEQ_W-1:0]     header_seq,
   output logic [SLOT_W-1:0]    header_slot,
   output logic [SLOT_W:0]      slots_used,
@@ -36,7 +37,8 @@ module front_header
   logic accept;
   assign accept = hdr_valid & hdr_ready;
 
-  // Header input register
+  // Header input register. The profile is also kept one-hot, because it
+  // selects the key mask of every key byte in the next cycle.
   logic [SLOT_W-1:0] next_slot;
   logic header_clk;
 
@@ -50,6 +52,7 @@ module front_header
   always_ff @(posedge header_clk) begin
     header_data <= hdr_data;
     header_profile <= hdr_profile;
+    header_profile_select <= PROFILES'(1) << hdr_profile;
     header_seq <= hdr_seq;
     header_slot <= next_slot;
   end

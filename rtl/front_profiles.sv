@@ -19,8 +19,8 @@ module front_profiles
   input  logic [DATA_W-1:0]         write_data,
   output logic [DATA_W-1:0]         read_data,
 
-  // Key path
-  input  logic [PROFILE_W-1:0]      key_profile,
+  // Key path, profile one-hot
+  input  logic [PROFILES-1:0]       key_profile_select,
   output logic [HEADER_BYTES-1:0]   key_mask,
   output logic                      key_enable,
   output logic [STATE_W-1:0]        key_start_state,
@@ -106,9 +106,16 @@ module front_profiles
   end
 
   // Key port
-  assign key_mask = mask[key_profile];
-  assign key_enable = enable[key_profile];
-  assign key_start_state = start_state[key_profile];
+  always_comb begin
+    key_mask = '0;
+    key_enable = 1'b0;
+    key_start_state = '0;
+    for (int p = 0; p < PROFILES; p++) begin
+      key_mask = key_mask | (mask[p] & {HEADER_BYTES{key_profile_select[p]}});
+      key_enable = key_enable | (enable[p] & key_profile_select[p]);
+      key_start_state = key_start_state | (start_state[p] & {STATE_W{key_profile_select[p]}});
+    end
+  end
 
   // Beat server port
   assign field_offset = offset[field_profile];
