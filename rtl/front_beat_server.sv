@@ -1,12 +1,10 @@
-// Beat server: takes one beat job a cycle, reads the slot's header from both
-// SRAMs and gathers that beat's eight scan bytes from the profile's fields.
-// Pushed beats of a dispatch go ahead of requested beats, beat 0 and then
-// beat 1, which is dropped in the pipeline when beat 0 turns out to be last.
-// The scan position of each byte is mapped to a header byte over four stages
-// (slot profile, fields, prefix sums, field select, byte index), timed so that
-// the SRAM read data meets the byte indices in the cycle of the byte mux. A
-// header write owns the SRAM port, so in its cycle the stages up to the SRAM
-// read hold.
+// Beat server: serves one beat job a cycle, the pushed beats of a dispatch
+// (beat 0, then beat 1) ahead of requested ones. Five stages map the beat's
+// eight scan positions to header bytes (slot profile, fields, prefix sums,
+// field select, byte index), and the slot's SRAM read goes out with the last,
+// so that the read data meets the byte indices in the cycle of the byte mux.
+// A pushed beat 1 is dropped at field select when beat 0 turns out to be last,
+// and in the cycle of a header write every stage up to the SRAM read holds.
 module front_beat_server
   import dfa_pkg::*;
 (
