@@ -11,7 +11,6 @@ ROAD = $(FLOW_ENV) $(OPENROAD) -no_init -no_splash -exit -log build/$(1)/$(2).lo
 .PHONY: FORCE flow-all ci-place check-floorplan budgets sizing
 FORCE:
 
-RTL_FILES := $(sort $(wildcard rtl/*.sv))
 KIT_FILES := flow/lib/kit.tcl
 ROAD_FILES := flow/lib/common.tcl $(KIT_FILES)
 STRIP_FILES := flow/strip.py flow/pins.py flow/dfa_walker/setup.tcl flow/dfa_front/setup.tcl \
@@ -20,7 +19,8 @@ STRIP_FILES := flow/strip.py flow/pins.py flow/dfa_walker/setup.tcl flow/dfa_fro
 # Stages of one level: hash, then product
 define level_rules
 build/$(1)/1_synth.hash: FORCE
-	@$(STAMP) $$@ flow/lib/synth.tcl $(KIT_FILES) $(RTL_FILES) --setup flow/$(1)/setup.tcl --groups design synth
+	@$(STAMP) $$@ flow/lib/synth.tcl $(KIT_FILES) --setup flow/$(1)/setup.tcl --groups design synth \
+	  --sources "synth(sources)"
 
 build/$(1)/synth.v: build/$(1)/1_synth.hash
 	$(FLOW_ENV) $(YOSYS) -q -l build/$(1)/1_synth.log -c flow/lib/synth.tcl

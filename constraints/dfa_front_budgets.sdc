@@ -10,24 +10,24 @@ set_output_delay {*}$outside -min 0 [get_ports {east_dispatch_* east_beat_valid 
 set_input_delay {*}$outside -max 559 [get_ports {east_beat_request_*}]
 set_input_delay {*}$outside -min 0 [get_ports {east_beat_request_*}]
 
-# Key message to the cache, 40 um
-set_output_delay {*}$outside -max 562 [get_ports {key_*}]
+# Key message to the cache, 30 um
+set_output_delay {*}$outside -max 561 [get_ports {key_*}]
 set_output_delay {*}$outside -min 0 [get_ports {key_*}]
 
-# Config responses to the register block, 40 um
-set_output_delay {*}$outside -max 562 [get_ports {config_response_*}]
+# Config responses to the register block, 30 um
+set_output_delay {*}$outside -max 561 [get_ports {config_response_*}]
 set_output_delay {*}$outside -min 0 [get_ports {config_response_*}]
 
-# Requests of the top's column, 40 um
-set_input_delay {*}$outside -max 562 [get_ports {dispatch_* retire_* config_valid config_write config_address* config_wdata* header_enable}]
+# Requests of the top's column, 30 um
+set_input_delay {*}$outside -max 561 [get_ports {dispatch_* retire_* config_valid config_write config_address* config_wdata* header_enable}]
 set_input_delay {*}$outside -min 0 [get_ports {dispatch_* retire_* config_valid config_write config_address* config_wdata* header_enable}]
 
 # Reset register in the channel, 5 um
 set_input_delay {*}$outside -max 559 [get_ports {rst_n}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n}]
 
-# Scan chain from the top, 40 um
-set_input_delay {*}$outside -max 562 [get_ports {scan_in*}]
+# Scan chain from the top, 30 um
+set_input_delay {*}$outside -max 561 [get_ports {scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in*}]
 
 # Scan chain to walker 0, 10 um

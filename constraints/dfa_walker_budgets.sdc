@@ -6,16 +6,16 @@
 set_input_delay {*}$outside -max 559 [get_ports {west_dispatch_* west_beat_valid west_beat_walker* west_beat_context* west_beat_index* west_beat_data* west_beat_count* west_beat_last}]
 set_input_delay {*}$outside -min 0 [get_ports {west_dispatch_* west_beat_valid west_beat_walker* west_beat_context* west_beat_index* west_beat_data* west_beat_count* west_beat_last}]
 
-# Configuration from the top, over the front, for walker 0, 134 um
-set_input_delay {*}$outside -max 607 [get_ports {west_config_valid west_config_write west_config_address* west_config_wdata*}]
+# Configuration from the top, over the front, for walker 0, 153 um
+set_input_delay {*}$outside -max 609 [get_ports {west_config_valid west_config_write west_config_address* west_config_wdata*}]
 set_input_delay {*}$outside -min 0 [get_ports {west_config_valid west_config_write west_config_address* west_config_wdata*}]
 
 # Beat requests to the west, 10 um
 set_output_delay {*}$outside -max 559 [get_ports {west_beat_request_*}]
 set_output_delay {*}$outside -min 0 [get_ports {west_beat_request_*}]
 
-# Results and configuration responses to the top, over the front, from walker 0, 134 um
-set_output_delay {*}$outside -max 607 [get_ports {west_result_* west_config_response_*}]
+# Results and configuration responses to the top, over the front, from walker 0, 153 um
+set_output_delay {*}$outside -max 609 [get_ports {west_result_* west_config_response_*}]
 set_output_delay {*}$outside -min 0 [get_ports {west_result_* west_config_response_*}]
 
 # Chain traffic to the east neighbour, 10 um
@@ -26,9 +26,9 @@ set_output_delay {*}$outside -min 0 [get_ports {east_dispatch_* east_beat_valid 
 set_input_delay {*}$outside -max 559 [get_ports {east_beat_request_* east_result_* east_config_response_*}]
 set_input_delay {*}$outside -min 0 [get_ports {east_beat_request_* east_result_* east_config_response_*}]
 
-# Reset register and walker_id ties in the channel, 5 um
-set_input_delay {*}$outside -max 559 [get_ports {rst_n walker_id*}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n walker_id*}]
+# Reset register in the channel, 5 um
+set_input_delay {*}$outside -max 559 [get_ports {rst_n}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n}]
 
 # Scan chain from the west neighbour, 10 um
 set_input_delay {*}$outside -max 559 [get_ports {scan_in*}]
@@ -37,3 +37,7 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_in*}]
 # Scan chain to the east neighbour, 10 um
 set_output_delay {*}$outside -max 559 [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]
+
+# walker_id ties in the channel, 5 um
+set_input_delay {*}$outside -max 36 [get_ports {walker_id*}]
+set_input_delay {*}$outside -min 0 [get_ports {walker_id*}]

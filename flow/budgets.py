@@ -10,6 +10,10 @@ import strip
 PERIOD_PS = 1111
 SETUP_UNCERTAINTY_PS = 30
 
+# Partition ports are driven and loaded by the top's LVT buffers
+DRIVER = "BUFx2_ASAP7_75t_L"
+LOAD_FF = 10
+
 # Wire model for the top's links at the slow corner, from placed LVT
 # repeater chains: a repeater every 60 um, and the RC of the wire between them
 REPEATER_PS = 35
@@ -48,23 +52,23 @@ def walker_links():
     to_top = origins["u_walker0"][0] - top_column_edge + TOP_COLUMN_DEPTH
     channel = strip.CHANNEL
     return [
-        ("dispatch and beats from the west", "input",
+        ("Dispatch and beats from the west", "input",
          "west_dispatch_* west_beat_valid west_beat_walker* west_beat_context* west_beat_index* "
          "west_beat_data* west_beat_count* west_beat_last", channel),
-        ("configuration from the top, over the front, for walker 0", "input",
+        ("Configuration from the top, over the front, for walker 0", "input",
          "west_config_valid west_config_write west_config_address* west_config_wdata*", to_top),
-        ("beat requests to the west", "output", "west_beat_request_*", channel),
-        ("results and configuration responses to the top, over the front, from walker 0", "output",
+        ("Beat requests to the west", "output", "west_beat_request_*", channel),
+        ("Results and configuration responses to the top, over the front, from walker 0", "output",
          "west_result_* west_config_response_*", to_top),
-        ("chain traffic to the east neighbour", "output",
+        ("Chain traffic to the east neighbour", "output",
          "east_dispatch_* east_beat_valid east_beat_walker* east_beat_context* east_beat_index* "
          "east_beat_data* east_beat_count* east_beat_last east_config_valid east_config_write "
          "east_config_address* east_config_wdata*", channel),
-        ("chain traffic from the east neighbour", "input",
+        ("Chain traffic from the east neighbour", "input",
          "east_beat_request_* east_result_* east_config_response_*", channel),
-        ("reset register and walker_id ties in the channel", "input", "rst_n walker_id*", channel / 2),
-        ("scan chain from the west neighbour", "input", "scan_in*", channel),
-        ("scan chain to the east neighbour", "output", "scan_out*", channel),
+        ("Reset register in the channel", "input", "rst_n", channel / 2),
+        ("Scan chain from the west neighbour", "input", "scan_in*", channel),
+        ("Scan chain to the east neighbour", "output", "scan_out*", channel),
     ]
 
 
@@ -73,18 +77,25 @@ def front_links():
     to_top = strip.origins()["u_front"][0] - top_column_edge + TOP_COLUMN_DEPTH
     channel = strip.CHANNEL
     return [
-        ("dispatch and beats to walker 0", "output",
+        ("Dispatch and beats to walker 0", "output",
          "east_dispatch_* east_beat_valid east_beat_walker* east_beat_context* east_beat_index* "
          "east_beat_data* east_beat_count* east_beat_last", channel),
-        ("beat requests from walker 0", "input", "east_beat_request_*", channel),
-        ("key message to the cache", "output", "key_*", to_top),
-        ("config responses to the register block", "output", "config_response_*", to_top),
-        ("requests of the top's column", "input",
+        ("Beat requests from walker 0", "input", "east_beat_request_*", channel),
+        ("Key message to the cache", "output", "key_*", to_top),
+        ("Config responses to the register block", "output", "config_response_*", to_top),
+        ("Requests of the top's column", "input",
          "dispatch_* retire_* config_valid config_write config_address* config_wdata* header_enable", to_top),
-        ("reset register in the channel", "input", "rst_n", channel / 2),
-        ("scan chain from the top", "input", "scan_in*", to_top),
-        ("scan chain to walker 0", "output", "scan_out*", channel),
+        ("Reset register in the channel", "input", "rst_n", channel / 2),
+        ("Scan chain from the top", "input", "scan_in*", to_top),
+        ("Scan chain to walker 0", "output", "scan_out*", channel),
     ]
+
+
+def tie_link():
+    """walker_id comes from tie cells in the channel and never changes, so the
+    top's end needs no share of the cycle: only the wire counts."""
+    distance = strip.CHANNEL / 2
+    return ("walker_id ties in the channel", "input", "walker_id*", math.ceil(outside_ps(distance)), distance)
 
 
 def header_links():
@@ -92,28 +103,51 @@ def header_links():
     band = strip.HEADER_BAND + strip.TOP_MARGIN
     extra = math.ceil(outside_ps(band))
     return [
-        ("header from the parser, across the top's band", "input", "hdr_valid hdr_data* hdr_profile* hdr_seq*",
+        ("Header from the parser, across the top's band", "input", "hdr_valid hdr_data* hdr_profile* hdr_seq*",
          top_port_budget("hdr_*", "input") + extra),
-        ("header ready to the parser, across the top's band", "output", "hdr_ready",
+        ("Header ready to the parser, across the top's band", "output", "hdr_ready",
          top_port_budget("hdr_*", "output") + extra),
     ]
+
+
+def budget_rows(level):
+    """(reason, direction, port patterns, budget in ps, distance or None) for each interface."""
+    links = walker_links() if level == "dfa_walker" else front_links()
+    rows = [(reason, direction, ports, link_budget(distance), distance) for reason, direction, ports, distance in links]
+    if level == "dfa_walker":
+        rows.append(tie_link())
+    if level == "dfa_front":
+        rows += [(reason, direction, ports, budget, None) for reason, direction, ports, budget in header_links()]
+    return rows
 
 
 def sdc_lines(level):
     lines = [f"# Port budgets of {level} in ps, written by flow/budgets.py from the strip's distances.",
              "# Each link's wire delay is taken off the cycle and the rest is shared by its two ends.",
              "# Minimum delays are 0, which leaves the whole hold margin inside the block."]
-    links = walker_links() if level == "dfa_walker" else front_links()
-    rows = [(reason, direction, ports, link_budget(distance), distance) for reason, direction, ports, distance in links]
-    if level == "dfa_front":
-        rows += [(reason, direction, ports, budget, None) for reason, direction, ports, budget in header_links()]
-    for reason, direction, ports, budget, distance in rows:
+    for reason, direction, ports, budget, distance in budget_rows(level):
         span = f", {distance:.0f} um" if distance is not None else ""
         lines.append("")
-        lines.append(f"# {reason[0].upper() + reason[1:]}{span}")
+        lines.append(f"# {reason}{span}")
         command = "set_input_delay" if direction == "input" else "set_output_delay"
         lines.append(f"{command} {{*}}$outside -max {budget} [get_ports {{{ports}}}]")
         lines.append(f"{command} {{*}}$outside -min 0 [get_ports {{{ports}}}]")
+    return "\n".join(lines) + "\n"
+
+
+def toml_lines(level):
+    """The same budgets as [[timing.port]] entries for the level's sign-off configuration."""
+    lines = [f"# Port budgets of {level}, written by flow/budgets.py with constraints/{level}_budgets.sdc",
+             "", "# Every port in scan shift", "[[timing.port]]", 'name = ["*"]', 'modes = ["shift"]',
+             "input_ns = [0.0, 2.5]", "output_ns = [0.0, 2.5]", f'driver = "{DRIVER}"', f"load_ff = {LOAD_FF}",
+             "", "# Clock and scan enable, which carry no budget", "[[timing.port]]", 'name = ["clk", "scan_en"]',
+             'modes = ["func"]', f'driver = "{DRIVER}"']
+    for reason, direction, ports, budget, _ in budget_rows(level):
+        names = ", ".join(f'"{port}"' for port in ports.split())
+        lines += ["", f"# {reason}", "[[timing.port]]", f"name = [{names}]", 'modes = ["func"]',
+                  f"{direction}_ns = [0.0, {budget / 1000:.3f}]", f'driver = "{DRIVER}"']
+        if direction == "output":
+            lines.append(f"load_ff = {LOAD_FF}")
     return "\n".join(lines) + "\n"
 
 
@@ -122,10 +156,11 @@ def main():
     parser.add_argument("levels", nargs="*", default=list(strip.PARTITIONS))
     args = parser.parse_args()
     for level in args.levels:
-        path = f"constraints/{level}_budgets.sdc"
-        with open(path, "w") as out:
-            out.write(sdc_lines(level))
-        print(f"budgets: wrote {path}")
+        for path, text in ((f"constraints/{level}_budgets.sdc", sdc_lines(level)),
+                           (f"constraints/{level}_budgets.toml", toml_lines(level))):
+            with open(path, "w") as out:
+                out.write(text)
+            print(f"budgets: wrote {path}")
 
 
 if __name__ == "__main__":

@@ -1,12 +1,8 @@
 #!/usr/bin/env python3
-"""Content hash of a flow stage's inputs, rewritten only when it changes.
-
-Make compares each stage's database with its hash file, so a stage is redone
-when the content of its scripts, sources or settings changes, and not when a
-fresh checkout gives the files new dates.
-"""
+"""Content hash of a flow stage's inputs, rewritten only when it changes."""
 
 import argparse
+import glob
 import hashlib
 import pathlib
 import subprocess
@@ -37,11 +33,23 @@ def main():
     parser.add_argument("files", nargs="*")
     parser.add_argument("--setup", help="the level's setup.tcl")
     parser.add_argument("--groups", nargs="*", default=[], help="settings arrays that the stage reads")
+    parser.add_argument("--sources", help="GROUP(KEY) of the setup whose value lists source patterns")
     parser.add_argument("--value", action="append", default=[], help="NAME=VALUE from make")
     args = parser.parse_args()
 
+    files = list(args.files)
+    if args.sources:
+        group, key = args.sources.rstrip(")").split("(")
+        patterns = subprocess.run(["tclsh", "/dev/stdin", args.setup], capture_output=True, text=True,
+                                  input=f"source [lindex $argv 0]\nputs [join ${group}({key}) \\n]\n").stdout.split()
+        for pattern in patterns:
+            matched = sorted(glob.glob(pattern))
+            if not matched:
+                sys.exit(f"stamp: {pattern} matches no file")
+            files += [name for name in matched if name not in files]
+
     digest = hashlib.sha256()
-    for name in args.files:
+    for name in files:
         path = pathlib.Path(name)
         if not path.is_file():
             sys.exit(f"stamp: missing input {name}")

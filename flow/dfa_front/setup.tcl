@@ -6,12 +6,13 @@ set design(kind) partition
 set design(macros) {fakeram7_64x256}
 
 # Synthesis
+set synth(sources) {rtl/dfa_pkg.sv rtl/sram_*.sv rtl/clock_gate.sv rtl/sync_cell.sv rtl/dfa_front.sv rtl/front_*.sv}
 set synth(blackboxes) {}
 set synth(abc_script) speed
 set synth(extract_adders) 0
 
 # Floorplan: core width from flow/sizing.py at 53% utilization
-set floorplan(core_width) 81.864
+set floorplan(core_width) 110.592
 set floorplan(core_height) 129.87
 set floorplan(margin) 1.08
 set floorplan(utilization) 0.53

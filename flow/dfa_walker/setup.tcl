@@ -6,12 +6,13 @@ set design(kind) partition
 set design(macros) {fakeram_256x128 fakeram7_256x32}
 
 # Synthesis
+set synth(sources) {rtl/dfa_pkg.sv rtl/sram_*.sv rtl/clock_gate.sv rtl/sync_cell.sv rtl/dfa_walker.sv rtl/walker_*.sv}
 set synth(blackboxes) {}
 set synth(abc_script) speed
 set synth(extract_adders) 0
 
 # Floorplan: core width from flow/sizing.py at 53% utilization
-set floorplan(core_width) 122.904
+set floorplan(core_width) 140.832
 set floorplan(core_height) 135.81
 set floorplan(margin) 1.08
 set floorplan(utilization) 0.53

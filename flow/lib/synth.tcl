@@ -25,10 +25,13 @@ foreach path $liberty_files { read_liberty -overwrite -setattr liberty_cell -lib
 read_liberty -overwrite -setattr liberty_cell -lib [lindex [kit_liberty SS R SEQ] 0]
 foreach macro $design(macros) { read_liberty -overwrite -setattr liberty_cell -lib [kit_macro_liberty $macro] }
 
-# Sources: the package first, then every module; partitions stay black boxes at the top
-set sources [list rtl/dfa_pkg.sv]
-foreach path [lsort [glob rtl/*.sv]] {
-    if {$path ne "rtl/dfa_pkg.sv"} { lappend sources $path }
+# Sources: the package first, then the level's modules; partitions stay
+# black boxes at the top
+set sources {}
+foreach pattern $synth(sources) {
+    foreach path [lsort [glob $pattern]] {
+        if {$path ni $sources} { lappend sources $path }
+    }
 }
 set slang_args [list --top $level --ignore-assertions]
 foreach module $synth(blackboxes) { lappend slang_args --blackboxed-module $module }
