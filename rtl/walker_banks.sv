@@ -130,7 +130,13 @@ module walker_banks
     end
   end
 
-  assign continuation = |chain_hit;
+  // The same condition as any chain hit, taken straight from the chain bits
+  // so that it skips the pointer's bank decode
+  always_comb begin
+    continuation = 1'b0;
+    for (int s = 0; s < BANKS; s++)
+      continuation = continuation | (rd_chain[s] & bank_data[s][CHAIN_BIT]);
+  end
 
   // Bank ports
   logic [BANKS-1:0] slow_go;
@@ -149,7 +155,7 @@ module walker_banks
 
     assign early_address = step_here[b] ? step_state[7:0] : slow_state[7:0];
     assign address = chain_hit[b] ? pointer[7:0] : early_address;
-    assign enable = chain_hit[b] | slow_go[b] | (step_here[b] & ~continuation);
+    assign enable = chain_hit[b] | slow_here[b] | (step_here[b] & ~continuation);
     assign write = slow_go[b] & slow_write;
 
     sram_256x128 u_sram (
