@@ -212,8 +212,10 @@ module front_beat_server
 
   always_ff @(posedge fields_clk) begin
     fields_job <= profile_job;
-    offset <= field_offset;
-    length <= field_length;
+    for (int f = 0; f < SCAN_FIELDS; f++) begin
+      offset[f] <= field_offset[f];
+      length[f] <= field_length[f];
+    end
   end
 
   // Prefix sums: field f ends before scan byte field_end[f]
@@ -226,7 +228,9 @@ module front_beat_server
 
   always_ff @(posedge sums_clk) begin
     sums_job <= fields_job;
-    sums_offset <= offset;
+    for (int f = 0; f < SCAN_FIELDS; f++) begin
+      sums_offset[f] <= offset[f];
+    end
     field_end[0] <= SUM_W'(length[0]);
     field_end[1] <= SUM_W'(length[0]) + SUM_W'(length[1]);
     field_end[2] <= SUM_W'(length[0]) + SUM_W'(length[1]) + SUM_W'(length[2]);
@@ -247,11 +251,13 @@ module front_beat_server
   assign beat_start = SUM_W'({sums_job.index, 3'b000});
   assign kill = sums_job.conditional & (total <= SUM_W'(BEAT_BYTES));
 
+  assign base_next[0] = sums_offset[0];
+
+  for (genvar f = 1; f < SCAN_FIELDS; f++) begin : g_base
+    assign base_next[f] = sums_offset[f] - field_end[f - 1][FIELD_OFFSET_W-1:0];
+  end
+
   always_comb begin
-    base_next[0] = sums_offset[0];
-    for (int f = 1; f < SCAN_FIELDS; f++) begin
-      base_next[f] = sums_offset[f] - field_end[f - 1][FIELD_OFFSET_W-1:0];
-    end
     for (int j = 0; j < BEAT_BYTES; j++) begin
       position[j] = beat_start + SUM_W'(j);
       field_next[j][0] = position[j] < field_end[0];
@@ -285,8 +291,12 @@ module front_beat_server
     select_context <= sums_job.context_id;
     select_slot <= sums_job.slot;
     select_index <= sums_job.index;
-    base <= base_next;
-    field <= field_next;
+    for (int f = 0; f < SCAN_FIELDS; f++) begin
+      base[f] <= base_next[f];
+    end
+    for (int j = 0; j < BEAT_BYTES; j++) begin
+      field[j] <= field_next[j];
+    end
     select_byte_valid <= byte_valid_next;
     select_count <= count_next;
     select_last <= last_next;
@@ -320,7 +330,9 @@ module front_beat_server
     pick_walker <= select_walker;
     pick_context <= select_context;
     pick_index <= select_index;
-    byte_index <= byte_index_next;
+    for (int j = 0; j < BEAT_BYTES; j++) begin
+      byte_index[j] <= byte_index_next[j];
+    end
     pick_byte_valid <= select_byte_valid;
     pick_count <= select_count;
     pick_last <= select_last;

@@ -102,7 +102,9 @@ module front_crc
   );
 
   always_ff @(posedge stage_clk) begin
-    partial <= partial_next;
+    for (int g = 0; g < GROUPS; g++) begin
+      partial[g] <= partial_next[g];
+    end
     stage_slot <= header_slot;
     stage_profile <= header_profile;
     stage_seq <= header_seq;

@@ -118,8 +118,10 @@ module front_profiles
   end
 
   // Beat server port
-  assign field_offset = offset[field_profile];
-  assign field_length = length[field_profile];
+  for (genvar f = 0; f < SCAN_FIELDS; f++) begin : g_field_port
+    assign field_offset[f] = offset[field_profile][f];
+    assign field_length[f] = length[field_profile][f];
+  end
 
   // Configuration read, an AND-OR over the one-hot selects
   always_comb begin
