@@ -708,7 +708,11 @@ module dfa_tb;
     while (reg_traffic_on) begin
       int choice;
       int pick;
-      repeat ($urandom_range(12, 0)) @(posedge reg_clk);
+      repeat ($urandom_range(12, 0)) begin
+        if (!reg_traffic_on)
+          break;
+        @(posedge reg_clk);
+      end
       if (!reg_traffic_on)
         break;
       choice = $urandom_range(7, 0);
@@ -727,10 +731,11 @@ module dfa_tb;
         4: reg_access(1'b0, walker_address(pick % 4, WALKER_ERRORS), 32'h0, data, completed);
         5: reg_access(1'b0, FRONT_SLOTS, 32'h0, data, completed);
         6: begin
-          for (int word = 0; word < 4; word++)
+          for (int word = 0; word < 4 && reg_traffic_on; word++)
             reg_access(1'b1, walker_address(ALL_WALKERS, STAGE_BASE + word), $urandom, data, completed);
-          reg_access(1'b1, walker_address(ALL_WALKERS, COMMIT), 32'($urandom_range(3, 0) * 256 + SPARE_STATE + pick),
-                     data, completed);
+          if (reg_traffic_on)
+            reg_access(1'b1, walker_address(ALL_WALKERS, COMMIT),
+                       32'($urandom_range(3, 0) * 256 + SPARE_STATE + pick), data, completed);
         end
         default: reg_access(1'b0, walker_address(pick % 4, CLASS_BASE + SPARE_BYTE + pick), 32'h0,
                             data, completed);
@@ -968,6 +973,9 @@ module dfa_tb;
   // Scenario: the core reset in each cycle of a register transfer
 
   typedef enum int {KIND_COMMIT, KIND_CLASS, KIND_READ} transfer_kind_e;
+  int transfers_done_before = 0;
+  int transfers_lost = 0;
+  int transfers_after = 0;
 
   function automatic logic [127:0] spare_record(int seed, int variant);
     logic [127:0] record;
@@ -995,6 +1003,7 @@ module dfa_tb;
     bit lost;
     realtime assert_ns;
     realtime release_ns;
+    realtime ack_ns;
     int walker;
     int state;
     int byte_value;
@@ -1034,7 +1043,7 @@ module dfa_tb;
     if (status[1])
       reg_write_word(TOP_STATUS, 32'h2);
 
-    // The transfer, with rst_n asserted offset core cycles new_record reg_req rises
+    // The transfer, with rst_n asserted offset core cycles after reg_req rises
     fork
       reg_access(is_write, address, wdata, data, completed);
       begin
@@ -1050,6 +1059,7 @@ module dfa_tb;
         release_ns = $realtime;
       end
     join
+    ack_ns = last_ack_ns;
     if (!completed)
       report("register request across a core reset was not acknowledged");
     idle(8);
@@ -1057,38 +1067,42 @@ module dfa_tb;
     lost = status[1];
 
     // Outcome: a request acknowledged after the release may be lost, one before it is done
-    if (last_ack_ns < release_ns && lost)
-      report($sformatf("REQUEST_LOST set, but the request was acknowledged %0.1f ns new_record rst_n fell",
-                       last_ack_ns - assert_ns));
+    if (ack_ns < release_ns && lost)
+      report($sformatf("REQUEST_LOST set, but the request was acknowledged %0.1f ns after rst_n fell",
+                       ack_ns - assert_ns));
+    // From five cycles on, the register side had taken the request before rst_n fell
+    if (offset >= 5 && ack_ns >= release_ns && !lost)
+      report($sformatf("offset %0d: request open across the core reset, acknowledged after it without REQUEST_LOST",
+                       offset));
     case (kind)
       KIND_COMMIT: begin
         readback = '0;
         for (int word = 0; word < 4; word++) begin
           reg_read_word(walker_address(walker, STAGE_BASE + word), data);
           if (data !== 32'h0)
-            report($sformatf("STAGE[%0d] reads %08x new_record the core reset, expected 0", word, data));
+            report($sformatf("STAGE[%0d] reads %08x after the core reset, expected 0", word, data));
         end
         reg_write_word(walker_address(walker, FETCH), 32'(state));
         for (int word = 0; word < 4; word++) begin
           reg_read_word(walker_address(walker, STAGE_BASE + word), data);
           readback[32 * word +: 32] = data;
         end
-        if (last_ack_ns < release_ns) begin
+        if (ack_ns < release_ns) begin
           if (readback !== new_record)
-            report($sformatf("offset %0d: commit acknowledged old_record the release left record %032x, expected %032x",
+            report($sformatf("offset %0d: commit acknowledged before the release left record %032x, expected %032x",
                              offset, readback, new_record));
         end else if (lost) begin
           if (readback !== old_record && readback !== new_record)
             report($sformatf("offset %0d: lost commit left record %032x, neither old nor new", offset, readback));
         end else if (readback !== new_record && readback !== 128'h0)
-          report($sformatf("offset %0d: commit started new_record the reset left record %032x", offset, readback));
+          report($sformatf("offset %0d: commit started after the reset left record %032x", offset, readback));
       end
       KIND_CLASS: begin
         reg_read_word(walker_address(walker, CLASS_BASE + byte_value), data);
-        if ((last_ack_ns < release_ns || !lost) && data !== class_after)
-          report($sformatf("offset %0d: CLASS is_write not carried out: %08x", offset, data));
+        if ((ack_ns < release_ns || !lost) && data !== class_after)
+          report($sformatf("offset %0d: CLASS write not carried out: %08x", offset, data));
         else if (data !== class_before && data !== class_after)
-          report($sformatf("offset %0d: lost CLASS is_write left %08x", offset, data));
+          report($sformatf("offset %0d: lost CLASS write left %08x", offset, data));
       end
       default: begin
         if (lost && data !== 32'h0)
@@ -1097,6 +1111,12 @@ module dfa_tb;
           report($sformatf("offset %0d: read across the reset returned %08x", offset, data));
       end
     endcase
+    if (ack_ns < release_ns)
+      transfers_done_before++;
+    else if (lost)
+      transfers_lost++;
+    else
+      transfers_after++;
     if (lost)
       reg_write_word(TOP_STATUS, 32'h2);
   endtask
@@ -1115,6 +1135,8 @@ module dfa_tb;
       if (offset % 3 == 1)
         reset_during_transfer(KIND_READ, offset);
     end
+    $display("register transfers across a core reset: %0d acknowledged before the release, %0d lost, %0d carried out after it",
+             transfers_done_before, transfers_lost, transfers_after);
     reg_read_word(TOP_STATUS, status);
     if (status[1])
       report("REQUEST_LOST still set after it was cleared");
@@ -1251,9 +1273,10 @@ module dfa_tb;
         continue;
       end
 
-      // New flows G, then the fill flow F alone
+      // New flows G, then, once the sweep is over, the fill flow F alone
       offer_range(first, first + 4);
       wait_drained();
+      wait_flush_done();
       idle(24);
       offer(first + 4, 1'b0);
       wait_accepted(accepted_count + 1);

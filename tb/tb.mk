@@ -61,3 +61,21 @@ sim-contexts: $(foreach n,$(TB_CONTEXTS),$(TB_BUILD)/contexts_$(n)/Vdfa_tb)
 	  [ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1)); \
 	done; \
 	[ $$failed -eq 0 ]
+
+# Four-state simulation on a Verilog netlist of the RTL, because Icarus cannot read
+# every SystemVerilog construct of the RTL; the SRAMs and the clock gate cell stay
+# black boxes there and take their simulation models here
+$(TB_BUILD)/xcheck/dfa_top_rtl.v: $(TB_RTL) $(TB_MODELS)
+	@mkdir -p $(TB_BUILD)/xcheck
+	printf '(* blackbox *) module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK); endmodule\n' \
+	  > $(TB_BUILD)/xcheck/cell_boxes.v
+	yosys -q -l $(TB_BUILD)/xcheck/yosys.log -p "read_verilog -lib $(TB_BUILD)/xcheck/cell_boxes.v $(TB_MODELS); \
+	  read_slang $(TB_RTL) --top dfa_top; hierarchy -top dfa_top; proc; write_verilog -noattr $@"
+
+xcheck: $(TB_BUILD)/xcheck/dfa_top_rtl.v tb/dfa_xcheck_tb.sv
+	iverilog -g2012 -o $(TB_BUILD)/xcheck/xcheck.vvp -s dfa_xcheck_tb tb/dfa_xcheck_tb.sv \
+	  $(TB_BUILD)/xcheck/dfa_top_rtl.v $(TB_MODELS) $(TB_CELLS) 2> $(TB_BUILD)/xcheck/iverilog.log \
+	  || { cat $(TB_BUILD)/xcheck/iverilog.log; exit 1; }
+	vvp -n $(TB_BUILD)/xcheck/xcheck.vvp > $(TB_BUILD)/xcheck/xcheck.log 2>&1 || true
+	@grep XCHECK $(TB_BUILD)/xcheck/xcheck.log | tail -n 20
+	@grep -q '^XCHECK PASS' $(TB_BUILD)/xcheck/xcheck.log
