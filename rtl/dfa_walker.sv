@@ -389,7 +389,7 @@ module dfa_walker
   // State banks
   logic                config_class_start;
   logic                config_class_done;
-  logic [DATA_W-1:0]   config_class_rdata;
+  logic                config_class_read;
   logic                config_bank_start;
   logic                config_bank_write;
   logic [STATE_W-1:0]  config_bank_state;
@@ -451,7 +451,7 @@ module dfa_walker
     .config_byte  (local_config_offset[7:0]),
     .config_wdata (local_config_wdata),
     .config_done  (config_class_done),
-    .config_rdata (config_class_rdata)
+    .config_read  (config_class_read)
   );
 
   // Own queues
@@ -492,7 +492,8 @@ module dfa_walker
     .request_wdata (local_config_wdata),
     .class_start   (config_class_start),
     .class_done    (config_class_done),
-    .class_rdata   (config_class_rdata),
+    .class_read    (config_class_read),
+    .class_rdata   (class_data),
     .bank_start    (config_bank_start),
     .bank_write    (config_bank_write),
     .bank_state    (config_bank_state),

@@ -22,7 +22,7 @@ module walker_class_map
   input  logic [7:0]                  config_byte,
   input  logic [DATA_W-1:0]           config_wdata,
   output logic                        config_done,
-  output logic [DATA_W-1:0]           config_rdata
+  output logic                        config_read
 );
 
   localparam int AGED = 4;
@@ -99,25 +99,28 @@ module walker_class_map
     .read_data (class_data)
   );
 
-  // Requests in flight
-  logic config_read;
+  // Requests in flight. A register read is done in the cycle its word is
+  // on the SRAM output, and the response register takes it from there.
+  logic config_written;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       class_load <= '0;
-      config_read <= 1'b0;
-      config_done <= 1'b0;
+      config_written <= 1'b0;
     end else begin
       class_load <= class_granted;
-      config_read <= grant_config & ~config_write;
-      config_done <= (grant_config & config_write) | config_read;
+      config_written <= grant_config & config_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (config_read)
-      config_rdata <= class_data;
+    if (!reset_n)
+      config_read <= 1'b0;
+    else
+      config_read <= grant_config & ~config_write;
   end
+
+  assign config_done = config_written | config_read;
 
   // Waiting
   always_ff @(posedge clk) begin

@@ -17,7 +17,8 @@ module walker_config
   // Class map
   output logic                  class_start,
   input  logic                  class_done,
-  input  logic [DATA_W-1:0]     class_rdata,
+  input  logic                  class_read,
+  input  logic [CLASSES-1:0]    class_rdata,
 
   // Slow bank port
   output logic                  bank_start,
@@ -156,7 +157,7 @@ module walker_config
 
   // Writes answer 0
   always_ff @(posedge response_clk) begin
-    if (!request_write && class_done)
+    if (class_read)
       response_rdata <= class_rdata;
     else if (!request_write && immediate)
       response_rdata <= register_rdata;
