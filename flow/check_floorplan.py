@@ -11,7 +11,11 @@ sys.path.insert(0, "flow")
 import pins  # noqa: E402
 import strip  # noqa: E402
 
+# The specification's floorplan targets
+UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.02
+PIN_CHANNEL = 12.0
+PIN_CHANNEL_TOLERANCE = 0.5
 PARTITION_LAYERS = ("M1", "M2", "M3", "M4", "M5")
 EDGE_LAYER = {"west": "M4", "east": "M4", "north": "M5", "south": "M5"}
 
@@ -57,11 +61,14 @@ def check_utilization(level, failures):
     core = block.getCoreArea()
     used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts())
     utilization = used / (core.dx() * core.dy())
-    target = float(strip.settings(level)["floorplan"]["utilization"])
-    print(f"utilization at floorplan: {100 * utilization:.1f}% (target {100 * target:.0f}%)")
-    if abs(utilization - target) > UTILIZATION_TOLERANCE:
+    setting = float(strip.settings(level)["floorplan"]["utilization"])
+    print(f"utilization at floorplan: {100 * utilization:.1f}% (setting {100 * setting:.0f}%, "
+          f"target {100 * UTILIZATION:.0f}%)")
+    if setting != UTILIZATION:
+        failures.append(f"floorplan(utilization) is {setting}, the target is {UTILIZATION}")
+    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
         failures.append(f"utilization {100 * utilization:.1f}% is more than "
-                        f"{100 * UTILIZATION_TOLERANCE:.0f} points from {100 * target:.0f}%")
+                        f"{100 * UTILIZATION_TOLERANCE:.0f} points from {100 * UTILIZATION:.0f}%")
 
 
 def check_keepouts(block, halo, failures):
@@ -112,14 +119,17 @@ def check_macros(level, block, plan, failures):
             failures.append(f"{inst.getName()} has its read data at the {read_end} end")
     pairs = {"dfa_walker": "fakeram_256x128", "dfa_front": "fakeram7_64x256"}[level]
     channel = float(plan.get("bank_channel", plan.get("staging_channel")))
+    if abs(channel - PIN_CHANNEL) > PIN_CHANNEL_TOLERANCE:
+        failures.append(f"the pin channel setting is {channel} um, the target is about {PIN_CHANNEL} um")
     members = sorted((inst for inst in placed if inst.getMaster().getName() == pairs),
                      key=lambda inst: inst.getBBox().xMin())
     for west, east in zip(members[0::2], members[1::2]):
         gap = micron(block, east.getBBox().xMin() - west.getBBox().xMax())
         if pin_sides(west)[0] != "east" or pin_sides(east)[0] != "west":
             failures.append(f"{west.getName()} and {east.getName()} do not face each other")
-        if abs(gap - channel) > 0.5:
-            failures.append(f"pin channel of {west.getName()} and {east.getName()} is {gap:.2f} um, not {channel}")
+        if abs(gap - PIN_CHANNEL) > PIN_CHANNEL_TOLERANCE:
+            failures.append(f"pin channel of {west.getName()} and {east.getName()} is {gap:.2f} um, "
+                            f"not about {PIN_CHANNEL}")
     if level == "dfa_walker":
         for inst in placed:
             if inst.getMaster().getName() == "fakeram7_256x32" and inst.getBBox().xMin() > members[0].getBBox().xMin():
