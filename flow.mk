@@ -13,8 +13,7 @@ FORCE:
 
 KIT_FILES := flow/lib/kit.tcl
 ROAD_FILES := flow/lib/common.tcl $(KIT_FILES)
-STRIP_FILES := flow/strip.py flow/pins.py flow/dfa_walker/setup.tcl flow/dfa_front/setup.tcl \
-	rtl/dfa_pkg.sv rtl/dfa_walker.sv rtl/dfa_front.sv
+STRIP_FILES := flow/strip.py flow/pins.py rtl/dfa_pkg.sv rtl/dfa_walker.sv rtl/dfa_front.sv
 
 # Stages of one level: hash, then product
 define level_rules
@@ -27,7 +26,7 @@ build/$(1)/synth.v: build/$(1)/1_synth.hash
 
 build/$(1)/2_1_floorplan.hash: build/$(1)/1_synth.hash FORCE
 	@$(STAMP) $$@ $$< flow/lib/floorplan.tcl flow/lib/pdn.tcl flow/$(1)/floorplan.tcl $(ROAD_FILES) $(STRIP_FILES) \
-	  --setup flow/$(1)/setup.tcl --groups design floorplan pdn
+	  --setup flow/$(1)/setup.tcl --groups design floorplan pdn --strip-setups flow/dfa_walker/setup.tcl flow/dfa_front/setup.tcl
 
 build/$(1)/2_1_floorplan.odb: build/$(1)/2_1_floorplan.hash build/$(1)/synth.v
 	$(call ROAD,$(1),2_1_floorplan,floorplan)
@@ -51,12 +50,19 @@ build/$(1)/3_place.hash: build/$(1)/3_1_global_place.hash FORCE
 build/$(1)/3_place.odb: build/$(1)/3_place.hash build/$(1)/3_1_global_place.odb
 	$(call ROAD,$(1),3_place,place)
 
-.PHONY: synth-$(1) floorplan-$(1) scan-$(1) global-place-$(1) place-$(1) check-floorplan-$(1)
+build/$(1)/4_cts.hash: build/$(1)/3_place.hash FORCE
+	@$(STAMP) $$@ $$< flow/lib/cts.tcl flow/$(1)/clock.tcl $(ROAD_FILES) --setup flow/$(1)/setup.tcl --groups design place cts
+
+build/$(1)/4_cts.odb: build/$(1)/4_cts.hash build/$(1)/3_place.odb
+	$(call ROAD,$(1),4_cts,cts)
+
+.PHONY: synth-$(1) floorplan-$(1) scan-$(1) global-place-$(1) place-$(1) cts-$(1) check-floorplan-$(1)
 synth-$(1): build/$(1)/synth.v
 floorplan-$(1): build/$(1)/2_1_floorplan.odb
 scan-$(1): build/$(1)/2_2_scan.odb
 global-place-$(1): build/$(1)/3_1_global_place.odb
 place-$(1): build/$(1)/3_place.odb
+cts-$(1): build/$(1)/4_cts.odb
 
 # Floorplan and scan targets, on the deepest stage asked for
 check-floorplan-$(1): build/$(1)/$$(or $$(CHECK_STAGE),3_1_global_place).odb

@@ -33,6 +33,8 @@ def main():
     parser.add_argument("files", nargs="*")
     parser.add_argument("--setup", help="the level's setup.tcl")
     parser.add_argument("--groups", nargs="*", default=[], help="settings arrays that the stage reads")
+    parser.add_argument("--strip-setups", nargs="*", default=[],
+                        help="other levels' setup.tcl whose floorplan settings the pin plan reads")
     parser.add_argument("--sources", help="GROUP(KEY) of the setup whose value lists source patterns")
     parser.add_argument("--value", action="append", default=[], help="NAME=VALUE from make")
     args = parser.parse_args()
@@ -56,6 +58,8 @@ def main():
         digest.update(name.encode() + b"\0" + path.read_bytes() + b"\0")
     if args.setup:
         digest.update(settings_text(args.setup, args.groups).encode())
+    for setup in args.strip_setups:
+        digest.update(settings_text(setup, ["floorplan"]).encode())
     for value in sorted(args.value):
         digest.update(value.encode() + b"\0")
 

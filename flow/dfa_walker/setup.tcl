@@ -38,3 +38,6 @@ set place(timing_driven) 1
 set place(routability_driven) 1
 set place(repair_timing) 1
 set place(setup_margin) 0
+
+# Clock tree
+set cts(hold_margin) 10

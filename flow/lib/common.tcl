@@ -37,10 +37,12 @@ proc read_constraints {{mode func}} {
     }
 }
 
-# Parasitic estimates and cell choices for repair
+# Parasitic estimates and cell choices for repair. The platform takes
+# 51 ohm/um for clock wires; the tree runs on M5, which has 19.
 proc set_repair_rules {} {
     global kit
     source $kit(platform)/setRC.tcl
+    set_wire_rc -clock -layer M5
     set_dont_use $kit(dont_use)
 }
 

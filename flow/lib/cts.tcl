@@ -1,0 +1,53 @@
+# Clock tree, then repair of setup and hold against it
+source flow/lib/common.tcl
+read_stage 3_place
+read_constraints
+set_repair_rules
+source flow/$level/clock.tcl
+
+# Each SRAM clock pin joins the leaf net of the nearest flop that no clock
+# gate drives
+proc ungated {net} {
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} { return 1 }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+set block [ord::get_db_block]
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set clock [$inst findITerm CLK]
+    if {[dict exists $leaves [$clock getNet]]} continue
+    if {[ungated [$clock getNet]]} { dict set leaves [$clock getNet] [lrange [$clock getAvgXY] 1 2] }
+}
+foreach iterm $sram_clocks {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set distance 1e12
+    dict for {net spot} $leaves {
+        lassign $spot leaf_x leaf_y
+        set reach [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$reach < $distance} { set distance $reach; set best $net }
+    }
+    $iterm connect $best
+}
+repair_clock_nets
+set_propagated_clock [all_clocks]
+
+# Port budgets follow the tree's mean arrival, so the SDC is read again
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+repair_timing -setup -hold -setup_margin $place(setup_margin) -hold_margin $cts(hold_margin)
+detailed_placement
+check_placement -verbose
+report_stage 4_cts
+write_db $build/4_cts.odb
