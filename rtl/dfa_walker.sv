@@ -227,17 +227,18 @@ module dfa_walker
   logic [CONTEXTS-1:0]                   start_request;
   logic [CONTEXTS-1:0][STATE_W-1:0]      start_state;
   logic [CONTEXTS-1:0]                   start_taken;
-  logic [CONTEXTS-1:0]                   class_needed;
+  logic [CONTEXTS-1:0]                   class_waiting;
   logic [CONTEXTS-1:0][7:0]              class_byte;
+  logic [CONTEXTS-1:0]                   class_follow;
+  logic [CONTEXTS-1:0][7:0]              follow_byte;
   logic [CONTEXTS-1:0]                   class_granted;
   logic [CONTEXTS-1:0]                   class_load;
   logic [CLASSES-1:0]                    class_data;
   logic [CONTEXTS-1:0]                   eligible;
   logic [CONTEXTS-1:0][STATE_W-1:0]      next_state;
   logic [CONTEXTS-1:0]                   issue;
-  logic [CONTEXTS-1:0]                   step_commit;
-  logic [CONTEXTS-1:0]                   step_cancel;
-  logic [CONTEXTS-1:0]                   step_follow;
+  logic [CONTEXTS-1:0]                   step_committed;
+  logic [CONTEXTS-1:0]                   step_cancelled;
   logic [CONTEXTS-1:0]                   step_write;
   logic [CONTEXTS-1:0]                   start_write;
   logic [CONTEXTS-1:0]                   best_write;
@@ -337,16 +338,18 @@ module dfa_walker
       .start_request       (start_request[c]),
       .start_state         (start_state[c]),
       .start_taken         (start_taken[c]),
-      .class_needed        (class_needed[c]),
+      .class_waiting       (class_waiting[c]),
       .class_byte          (class_byte[c]),
+      .class_follow        (class_follow[c]),
+      .follow_byte         (follow_byte[c]),
       .class_granted       (class_granted[c]),
       .class_load          (class_load[c]),
       .class_data          (class_data),
       .eligible            (eligible[c]),
       .next_state          (next_state[c]),
       .issue               (issue[c]),
-      .step_commit         (step_commit[c]),
-      .step_cancel         (step_cancel[c]),
+      .step_committed      (step_committed[c]),
+      .step_cancelled      (step_cancelled[c]),
       .step_write          (step_write[c]),
       .step_entry_write    (step_entry_write),
       .step_entry_value    (step_entry_value),
@@ -405,9 +408,8 @@ module dfa_walker
     .step_valid            (step_valid),
     .step_context          (step_context),
     .step_state            (step_state),
-    .step_commit           (step_commit),
-    .step_cancel           (step_cancel),
-    .step_follow           (step_follow),
+    .step_committed        (step_committed),
+    .step_cancelled        (step_cancelled),
     .record_valid          (record_valid),
     .record_context        (record_context),
     .record_deltas         (record_deltas),
@@ -440,9 +442,11 @@ module dfa_walker
   walker_class_map u_class_map (
     .clk          (clk),
     .reset_n      (reset_n),
-    .class_needed (class_needed),
+    .class_waiting(class_waiting),
     .class_byte   (class_byte),
-    .step_follow  (step_follow),
+    .class_follow (class_follow),
+    .follow_byte  (follow_byte),
+    .step_committed(step_committed),
     .class_granted(class_granted),
     .class_load   (class_load),
     .class_data   (class_data),

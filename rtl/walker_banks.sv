@@ -17,9 +17,8 @@ module walker_banks
   input  logic                              step_valid,
   input  logic [CONTEXTS-1:0]               step_context,
   input  logic [STATE_W-1:0]                step_state,
-  output logic [CONTEXTS-1:0]               step_commit,
-  output logic [CONTEXTS-1:0]               step_cancel,
-  output logic [CONTEXTS-1:0]               step_follow,
+  output logic [CONTEXTS-1:0]               step_committed,
+  output logic [CONTEXTS-1:0]               step_cancelled,
 
   // Step record register
   output logic                              record_valid,
@@ -168,9 +167,16 @@ module walker_banks
     );
   end
 
-  assign step_commit = step_context & {CONTEXTS{step_go}};
-  assign step_cancel = step_context & {CONTEXTS{step_valid && !step_go}};
-  assign step_follow = rd_context & {CONTEXTS{rd_valid && rd_first}};
+  // The contexts see a step's outcome a cycle after its bank read, from
+  // registers, which keeps the SRAM output away from their control logic.
+  assign step_committed = rd_context & {CONTEXTS{rd_valid && rd_first}};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      step_cancelled <= '0;
+    else
+      step_cancelled <= step_context & {CONTEXTS{step_valid && !step_go}};
+  end
 
   // Byte-step read stage
   logic             rd_valid_next;

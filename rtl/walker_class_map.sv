@@ -1,7 +1,8 @@
 // Class map of one walker: a 256x32 SRAM of one-hot class words, read ahead
 // for each context's current byte. The context whose byte step has just gone
 // to the banks reads first, so its class word is back within its loop. Other
-// contexts and register accesses go ahead of it after four cycles of waiting.
+// contexts are picked a cycle ahead, and they and register accesses go ahead
+// of it after four cycles of waiting.
 module walker_class_map
   import dfa_pkg::*;
 (
@@ -9,9 +10,11 @@ module walker_class_map
   input  logic                        reset_n,
 
   // Contexts
-  input  logic [CONTEXTS-1:0]         class_needed,
+  input  logic [CONTEXTS-1:0]         class_waiting,
   input  logic [CONTEXTS-1:0][7:0]    class_byte,
-  input  logic [CONTEXTS-1:0]         step_follow,
+  input  logic [CONTEXTS-1:0]         class_follow,
+  input  logic [CONTEXTS-1:0][7:0]    follow_byte,
+  input  logic [CONTEXTS-1:0]         step_committed,
   output logic [CONTEXTS-1:0]         class_granted,
   output logic [CONTEXTS-1:0]         class_load,
   output logic [CLASSES-1:0]          class_data,
@@ -32,17 +35,43 @@ module walker_class_map
   logic [2:0]          other_wait;
   logic                config_aged;
   logic                other_aged;
-  logic [CONTEXTS-1:0] follow_request;
-  logic [CONTEXTS-1:0] other_request;
-  logic [CONTEXTS-1:0] other_grant;
   logic                grant_config;
   logic                grant_follow;
   logic                grant_other;
 
+  // The other contexts' pick is made a cycle ahead and registered, so that
+  // only the just-committed context's request is decided in the cycle. A
+  // picked context keeps needing the same word until it is granted, because
+  // only its own grant or a commit of its own step changes that, and a
+  // context that needs a word has no step in flight.
+  logic                other_valid;
+  logic [CONTEXTS-1:0] other_pick;
+  logic [CONTEXTS-1:0] other_request;
+  logic [CONTEXTS-1:0] other_next;
+
   assign config_aged = config_wait == 3'(AGED);
   assign other_aged = other_wait == 3'(AGED);
-  assign follow_request = class_needed & step_follow;
-  assign other_request = class_needed & ~step_follow;
+
+  // Aged config, aged other, follow, other, config, all from registers. The
+  // follow is decided last, so it only drives the final address mux.
+  logic follow_any;
+  logic follow_wins;
+  logic config_first;
+
+  assign follow_any = |class_follow;
+  assign follow_wins = follow_any && !(config_pending && config_aged) && !(other_valid && other_aged);
+  assign config_first = config_pending && (config_aged || !other_valid);
+
+  assign grant_follow = follow_wins;
+  assign grant_config = !follow_wins && config_first;
+  assign grant_other = !follow_wins && !config_first && other_valid;
+
+  assign class_granted = (class_follow & {CONTEXTS{grant_follow}})
+                       | (other_pick & {CONTEXTS{grant_other}});
+
+  // Next pick, leaving out the two that can be served in this cycle
+  assign other_request = class_waiting & ~step_committed
+                       & ~(other_pick & {CONTEXTS{other_valid}});
 
   walker_round_robin #(
     .WIDTH(CONTEXTS)
@@ -50,45 +79,41 @@ module walker_class_map
     .clk    (clk),
     .reset_n(reset_n),
     .request(other_request),
-    .advance(grant_other),
-    .grant  (other_grant)
+    .advance(!other_valid || grant_other),
+    .grant  (other_next)
   );
 
-  // Aged config, aged other, follow, other, config
-  always_comb begin
-    grant_config = 1'b0;
-    grant_follow = 1'b0;
-    grant_other = 1'b0;
-    if (config_pending && config_aged)
-      grant_config = 1'b1;
-    else if ((|other_request) && other_aged)
-      grant_other = 1'b1;
-    else if (|follow_request)
-      grant_follow = 1'b1;
-    else if (|other_request)
-      grant_other = 1'b1;
-    else if (config_pending)
-      grant_config = 1'b1;
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      other_valid <= 1'b0;
+    else if (!other_valid || grant_other)
+      other_valid <= |other_request;
   end
 
-  assign class_granted = (follow_request & {CONTEXTS{grant_follow}})
-                       | (other_grant & {CONTEXTS{grant_other}});
+  always_ff @(posedge clk) begin
+    if (!other_valid || grant_other)
+      other_pick <= other_next;
+  end
 
   // SRAM port
-  logic [7:0] context_byte;
+  logic [7:0] follow_address;
+  logic [7:0] other_address;
   logic       enable;
   logic       write;
   logic [7:0] address;
 
   always_comb begin
-    context_byte = '0;
-    for (int c = 0; c < CONTEXTS; c++)
-      context_byte = context_byte | ({8{class_granted[c]}} & class_byte[c]);
+    follow_address = '0;
+    other_address = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      follow_address = follow_address | ({8{class_follow[c]}} & follow_byte[c]);
+      other_address = other_address | ({8{other_pick[c]}} & class_byte[c]);
+    end
   end
 
   assign enable = grant_config | grant_follow | grant_other;
   assign write = grant_config & config_write;
-  assign address = grant_config ? config_byte : context_byte;
+  assign address = follow_wins ? follow_address : (config_first ? config_byte : other_address);
 
   sram_256x32 u_sram (
     .clk       (clk),
@@ -139,7 +164,7 @@ module walker_class_map
       else if (config_pending && !config_aged)
         config_wait <= config_wait + 3'd1;
 
-      if (grant_other || !(|other_request))
+      if (grant_other || !other_valid)
         other_wait <= 3'd0;
       else if (!other_aged)
         other_wait <= other_wait + 3'd1;

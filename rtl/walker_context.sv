@@ -27,8 +27,10 @@ module walker_context
   input  logic                              start_taken,
 
   // Class word of the current byte
-  output logic                              class_needed,
+  output logic                              class_waiting,
   output logic [7:0]                        class_byte,
+  output logic                              class_follow,
+  output logic [7:0]                        follow_byte,
   input  logic                              class_granted,
   input  logic                              class_load,
   input  logic [CLASSES-1:0]                class_data,
@@ -37,8 +39,8 @@ module walker_context
   output logic                              eligible,
   output logic [STATE_W-1:0]                next_state,
   input  logic                              issue,
-  input  logic                              step_commit,
-  input  logic                              step_cancel,
+  input  logic                              step_committed,
+  input  logic                              step_cancelled,
 
   // Table writes from the step and start record registers
   input  logic                              step_write,
@@ -97,7 +99,6 @@ module walker_context
   logic                    head_full;
   logic [BEAT_COUNT_W-1:0] head_count;
   logic                    head_last;
-  logic                    byte_available;
   logic                    byte_is_final;
   logic                    head_empty;
   logic                    head_free;
@@ -108,14 +109,29 @@ module walker_context
   assign head_full = full[position_slot];
   assign head_count = count[position_slot];
   assign head_last = last[position_slot];
-  assign byte_available = head_full && {1'b0, position_byte} < head_count;
   assign byte_is_final = {1'b0, position_byte} + 4'd1 == head_count;
-  assign class_byte = data[position_slot][8*position_byte +: 8];
+
+  // Each beat shifts down a byte at every commit from it, so the current byte
+  // is always its lowest. In the cycle after a commit the position register
+  // has not moved yet, and the class map reads the byte after it (the
+  // follow). Whether that byte is there is registered a cycle early.
+  logic       after_slot;
+  logic [2:0] after_byte;
+  logic       next_ready;
+
+  assign after_slot = position_slot ^ byte_is_final;
+  assign after_byte = byte_is_final ? 3'd0 : position_byte + 3'd1;
+  assign class_byte = data[position_slot][7:0];
+  assign follow_byte = byte_is_final ? data[~position_slot][7:0] : data[position_slot][15:8];
+
+  always_ff @(posedge clk) begin
+    next_ready <= full[after_slot] && {1'b0, after_byte} < count[after_slot];
+  end
 
   // An empty beat is released without a step, but only once the next beat
   // has been asked for, so that the request is never lost with the head.
   assign head_empty = active && head_full && head_count == '0 && (requested || head_last);
-  assign head_free = (step_commit && byte_is_final) || head_empty;
+  assign head_free = (step_committed && byte_is_final) || head_empty;
 
   assign beat_breach = beat_valid && beat_index == 3'd7 && !beat_last;
   assign request_new = active && !error && head_full && !head_last && !requested
@@ -124,10 +140,11 @@ module walker_context
   assign walk_end = active && !result_valid && (scan_done || error) && !stepping
                  && !start_busy && !class_pending && expected == 2'd0;
 
-  assign eligible = active && !error && !start_busy && !stepping && class_valid
-                 && !result_valid;
-  assign class_needed = active && !error && !class_valid && !class_pending
-                     && byte_available;
+  assign eligible = active && !error && !start_busy && (!stepping || step_cancelled)
+                 && class_valid && !result_valid;
+  assign class_waiting = active && !error && !class_valid && !class_pending && head_full
+                      && {1'b0, position_byte} < head_count;
+  assign class_follow = step_committed && next_ready && active && !error && !class_pending;
   assign busy = active;
   assign result_error = error;
 
@@ -166,12 +183,12 @@ module walker_context
 
       if (issue)
         stepping <= 1'b1;
-      else if (step_cancel || step_done)
+      else if (step_cancelled || step_done)
         stepping <= 1'b0;
 
       if (class_load)
         class_valid <= 1'b1;
-      else if (step_commit || dispatch_valid)
+      else if (step_committed || dispatch_valid)
         class_valid <= 1'b0;
 
       if (class_granted)
@@ -225,7 +242,7 @@ module walker_context
         position_slot <= ~position_slot;
         position_byte <= 3'd0;
         head_index <= head_index + 1'b1;
-      end else if (step_commit) begin
+      end else if (step_committed) begin
         position_byte <= position_byte + 1'b1;
       end
 
@@ -258,20 +275,36 @@ module walker_context
 
   // Beat buffer
   for (genvar s = 0; s < 2; s++) begin : g_beat
-    logic                    beat_clk;
+    logic                    arrive;
+    logic                    shift;
+    logic                    data_clk;
+    logic                    header_clk;
     logic [BEAT_W-1:0]       slot_data;
     logic [BEAT_COUNT_W-1:0] slot_count;
     logic                    slot_last;
 
-    clock_gate u_gate (
+    assign arrive = beat_valid && beat_index[0] == s[0];
+    assign shift = step_committed && position_slot == s[0];
+
+    clock_gate u_data_gate (
       .clk        (clk),
-      .enable     (beat_valid && beat_index[0] == s[0]),
+      .enable     (arrive || shift),
       .test_enable(scan_en),
-      .gated_clk  (beat_clk)
+      .gated_clk  (data_clk)
     );
 
-    always_ff @(posedge beat_clk) begin
-      slot_data <= beat_data;
+    always_ff @(posedge data_clk) begin
+      slot_data <= arrive ? beat_data : {8'h00, slot_data[BEAT_W-1:8]};
+    end
+
+    clock_gate u_header_gate (
+      .clk        (clk),
+      .enable     (arrive),
+      .test_enable(scan_en),
+      .gated_clk  (header_clk)
+    );
+
+    always_ff @(posedge header_clk) begin
       slot_count <= beat_count;
       slot_last <= beat_last;
     end
