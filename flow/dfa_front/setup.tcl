@@ -8,6 +8,7 @@ set design(macros) {fakeram7_64x256}
 # Synthesis
 set synth(sources) {rtl/dfa_pkg.sv rtl/sram_*.sv rtl/clock_gate.sv rtl/sync_cell.sv rtl/dfa_front.sv rtl/front_*.sv}
 set synth(blackboxes) {}
+set synth(keep_registers) {}
 set synth(abc_script) speed
 set synth(extract_adders) 0
 

@@ -3,10 +3,12 @@
 # Design
 set design(top) dfa_top
 set design(kind) top
-set design(macros) {fakeram_256x128}
+set design(macros) {fakeram_256x128 fakeram7_256x32 fakeram7_64x256}
 
-# Synthesis: the partitions are hardened apart and stay black boxes here
-set synth(sources) {rtl/dfa_pkg.sv rtl/sram_*.sv rtl/clock_gate.sv rtl/sync_cell.sv rtl/dfa_top.sv rtl/top_*.sv rtl/dfa_front.sv rtl/dfa_walker.sv}
+# Synthesis: the partitions are hardened apart and stay black boxes here,
+# but slang still reads their bodies, so every source is read
+set synth(sources) {rtl/dfa_pkg.sv rtl/*.sv}
 set synth(blackboxes) {dfa_front dfa_walker}
+set synth(keep_registers) {*rst_n*}
 set synth(abc_script) speed
 set synth(extract_adders) 0

@@ -39,6 +39,12 @@ read_slang {*}$slang_args {*}$sources
 setattr -unset init
 hierarchy -check -top $level
 
+# Registers that the floorplan places apart, such as one reset register for
+# each partition, must not be merged with their equals
+foreach pattern $synth(keep_registers) {
+    setattr -set keep 1 w:$pattern %ci1 t:\$*dff* %i
+}
+
 # Clock gates and clock buffers are LVT like the flops
 chtype -map ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L
 
@@ -76,6 +82,19 @@ splitnets
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
+
+# The partitions' black boxes carry the parameter values that slang found in
+# their bodies, which no netlist reader takes; they are dropped here.
+foreach module $synth(blackboxes) {
+    set cells [tee -q -s result.string dump t:$module]
+    set unset {}
+    foreach {match name} [regexp -all -inline {parameter \\(\S+)} $cells] {
+        if {$name ni $unset} { lappend unset $name }
+    }
+    set arguments {}
+    foreach name $unset { lappend arguments -unset $name }
+    if {[llength $arguments]} { setparam {*}$arguments t:$module }
+}
 
 # Reports and netlist
 set stat_args {}
