@@ -416,6 +416,7 @@ module dfa_tb;
 
   bit reg_lock = 1'b0;
   int reg_resets = 0;
+  realtime host_edge_ns = -1.0;
   realtime last_request_ns = 0;
   realtime last_ack_ns = 0;
   int last_request_edges = 0;
@@ -430,7 +431,9 @@ module dfa_tb;
     reg_lock = 1'b1;
     completed = 1'b0;
     rdata = '0;
-    @(posedge reg_clk);
+    // A request that follows another starts at the edge where the last one ended
+    if ($realtime != host_edge_ns)
+      @(posedge reg_clk);
     while (!reg_rst_n || reg_ack)
       @(posedge reg_clk);
     // A host reset in the meantime forgets the request
@@ -477,6 +480,7 @@ module dfa_tb;
         end
       end
     end
+    host_edge_ns = $realtime;
     reg_lock = 1'b0;
   endtask
 
@@ -635,15 +639,15 @@ module dfa_tb;
     end
   endtask
 
-  // Steady window: from the 256th result of a phase to the last result before its last
-  // header was transferred
-  task automatic steady_window(int first_result, int count, int last_header, string figure);
+  // Steady window: from a warm-up result of a phase (the 256th in the workload) to the
+  // last result before its last header was transferred
+  task automatic steady_window(int first_result, int count, int last_header, int warm_up, string figure);
     int start;
     int stop;
     longint bytes;
     longint cycles;
     real rate;
-    start = first_result + 255;
+    start = first_result + warm_up - 1;
     stop = first_result + count - 1;
     while (stop > start && result_cycle[stop] >= accept_cycle[last_header])
       stop--;
@@ -814,7 +818,7 @@ module dfa_tb;
     count = phase_first_header[2] - phase_first_header[1];
     offer_phase(1);
     wait_drained();
-    steady_window(first, count, phase_first_header[2] - 1, "walk_bytes_per_cycle");
+    steady_window(first, count, phase_first_header[2] - 1, 256, "walk_bytes_per_cycle");
     check_counters();
     if (hits_seen != 0)
       report("hits in a workload of distinct flows");
@@ -1013,7 +1017,7 @@ module dfa_tb;
     old_record = spare_record(offset, 0);
     new_record = spare_record(offset, 1);
     class_before = 32'h1 << (offset % 32);
-    class_after = 32'h80000000 >> (offset % 31);
+    class_after = ~class_before;
 
     // Known contents before the transfer
     case (kind)
@@ -1080,7 +1084,8 @@ module dfa_tb;
         for (int word = 0; word < 4; word++) begin
           reg_read_word(walker_address(walker, STAGE_BASE + word), data);
           if (data !== 32'h0)
-            report($sformatf("STAGE[%0d] reads %08x after the core reset, expected 0", word, data));
+            report($sformatf("offset %0d: STAGE[%0d] of walker %0d reads %08x after the core reset, expected 0",
+                             offset, word, walker, data));
         end
         reg_write_word(walker_address(walker, FETCH), 32'(state));
         for (int word = 0; word < 4; word++) begin
@@ -1111,6 +1116,8 @@ module dfa_tb;
           report($sformatf("offset %0d: read across the reset returned %08x", offset, data));
       end
     endcase
+    $display("reset %0d cycles into a %s transfer: acknowledged %0.1f ns after rst_n fell, REQUEST_LOST %0b",
+             offset, kind.name(), ack_ns - assert_ns, lost);
     if (ack_ns < release_ns)
       transfers_done_before++;
     else if (lost)
@@ -1123,18 +1130,24 @@ module dfa_tb;
 
   task automatic run_register_reset();
     logic [31:0] status;
+    logic [31:0] data;
+    int transfer_cycles;
     load_case("register_reset");
     apply_phase_writes(0);
     set_traffic(2, 80, 0, 0);
     offer_phase(0);
     wait_drained();
-    for (int offset = 0; offset < 48; offset++) begin
-      reset_during_transfer(KIND_COMMIT, offset);
-      if (offset % 3 == 0)
-        reset_during_transfer(KIND_CLASS, offset);
-      if (offset % 3 == 1)
-        reset_during_transfer(KIND_READ, offset);
-    end
+
+    // Length of an undisturbed transfer, so that the resets cover every cycle of one
+    reg_read_word(TOP_ID, data);
+    transfer_cycles = int'((last_ack_ns - last_request_ns) / (2.0 * clk_half_ns)) + 1;
+    $display("register transfer: %0d clk cycles from reg_req to reg_ack", transfer_cycles);
+    for (int offset = 0; offset <= transfer_cycles + 2; offset++)
+      case (offset % 3)
+        0: reset_during_transfer(KIND_COMMIT, offset);
+        1: reset_during_transfer(KIND_CLASS, offset);
+        default: reset_during_transfer(KIND_READ, offset);
+      endcase
     $display("register transfers across a core reset: %0d acknowledged before the release, %0d lost, %0d carried out after it",
              transfers_done_before, transfers_lost, transfers_after);
     reg_read_word(TOP_STATUS, status);
@@ -1285,7 +1298,7 @@ module dfa_tb;
         longint taken;
         // The next flush is raised at a new offset from F's transfer, around its fill,
         // while the G flows are looked up again
-        offset = fill_latency - 28 + (phase - 1);
+        offset = fill_latency - 22 + (phase - 1);
         taken = accept_cycle[first + 4];
         fork
           begin
@@ -1315,8 +1328,8 @@ module dfa_tb;
     end
     wait_drained();
     wait_flush_done();
-    $display("fill walk %0d cycles; flushes raised %0d to %0d cycles after its transfer",
-             fill_latency, fill_latency - 28, fill_latency - 28 + phase_count);
+    $display("fill walk %0d cycles; flushes raised from %0d cycles after its transfer, one cycle later each time",
+             fill_latency, fill_latency - 22);
   endtask
 
   // Scenario: table writes during traffic, rewritten SRAM words, cache set conflicts
@@ -1330,24 +1343,33 @@ module dfa_tb;
       for (int walker = 0; walker < walker_count; walker++)
         check_register(walker_address(walker, CLASS_BASE + SPARE_BYTE + 3), word, '1, "rewritten CLASS word");
     end
+    // Each bank in one walker: the second staging proves that FETCH reads the bank
     for (int bank = 0; bank < 4; bank++) begin
       int state;
+      logic [127:0] first;
+      logic [127:0] second;
       state = bank * 256 + SPARE_STATE + 15;
-      for (int value = 0; value < 2; value++) begin
-        logic [127:0] record;
-        record = spare_record(bank + 20, value);
-        record[97:88] = 10'(value == 0 ? 32'h3FF : 32'h155);
-        record[98] = value == 0;
-        for (int word = 0; word < 4; word++)
-          reg_write_word(walker_address(ALL_WALKERS, STAGE_BASE + word), record[32 * word +: 32]);
-        reg_write_word(walker_address(ALL_WALKERS, COMMIT), 32'(state));
-        for (int word = 0; word < 4; word++)
-          reg_write_word(walker_address(ALL_WALKERS, STAGE_BASE + word), 32'h0);
-        reg_write_word(walker_address(bank, FETCH), 32'(state));
-        for (int word = 0; word < 4; word++)
-          check_register(walker_address(bank, STAGE_BASE + word), record[32 * word +: 32], '1,
-                         $sformatf("rewritten record %03x word %0d", state, word));
-      end
+      first = spare_record(bank + 20, 0);
+      first[97:88] = 10'h3FF;
+      first[98] = 1'b1;
+      second = spare_record(bank + 20, 1);
+      second[97:88] = 10'h155;
+      for (int word = 0; word < 4; word++)
+        reg_write_word(walker_address(ALL_WALKERS, STAGE_BASE + word), first[32 * word +: 32]);
+      reg_write_word(walker_address(ALL_WALKERS, COMMIT), 32'(state));
+      for (int word = 0; word < 4; word++)
+        reg_write_word(walker_address(ALL_WALKERS, STAGE_BASE + word), second[32 * word +: 32]);
+      reg_write_word(walker_address(bank, FETCH), 32'(state));
+      for (int word = 0; word < 4; word++)
+        check_register(walker_address(bank, STAGE_BASE + word), first[32 * word +: 32], '1,
+                       $sformatf("record %03x word %0d", state, word));
+      for (int word = 0; word < 4; word++)
+        reg_write_word(walker_address(ALL_WALKERS, STAGE_BASE + word), second[32 * word +: 32]);
+      reg_write_word(walker_address(ALL_WALKERS, COMMIT), 32'(state));
+      reg_write_word(walker_address(bank, FETCH), 32'(state));
+      for (int word = 0; word < 4; word++)
+        check_register(walker_address(bank, STAGE_BASE + word), second[32 * word +: 32], '1,
+                       $sformatf("rewritten record %03x word %0d", state, word));
     end
   endtask
 
@@ -1405,7 +1427,8 @@ module dfa_tb;
     count = phase_first_header[2] - phase_first_header[1];
     offer_phase(1);
     wait_drained();
-    steady_window(first, count, phase_first_header[2] - 1, "walk_bytes_per_cycle_continuations");
+    steady_window(first, count, phase_first_header[2] - 1, 2 * total_contexts,
+                  "walk_bytes_per_cycle_continuations");
 
     // Pairs sent alone: the extra eight bytes cost at most 5 cycles each plus one per record
     for (int i = phase_first_header[2]; i + 1 < phase_first_header[3]; i += 2) begin

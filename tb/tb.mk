@@ -6,21 +6,30 @@ TB_PERIOD_NS := 1.111
 TB_CONTEXTS := 5 6 10
 FLOW_HOME ?= /opt/orfs/flow
 
-# The clock gate wrapper instantiates the kit's ICG cell, whose model is in the kit
-TB_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# The clock gate wrapper instantiates the kit's ICG cell. Verilator runs about three
+# times faster on a behavioural latch model of it than on the kit's UDP model, so we
+# write one here; Icarus takes the kit's model.
+TB_KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+TB_CELLS := $(TB_BUILD)/cells/clock_gate_cell.sv
 TB_MODELS := $(wildcard tb/models/*.v)
 TB_RTL := rtl/dfa_pkg.sv $(filter-out rtl/dfa_pkg.sv,$(wildcard rtl/*.sv))
 TB_CASES := $(wildcard tests/cases/*/expected.hex)
 TB_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-  --timescale 1ns/1ps --top-module dfa_tb -j 4
+  --timescale 1ns/1ps --x-initial unique --x-assign unique --top-module dfa_tb -j 4
 
 .PHONY: sim sim-contexts xcheck tb-cases
+
+$(TB_CELLS):
+	@mkdir -p $(dir $@)
+	printf '%s\n' 'module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);' \
+	  '  logic enable_latch;' '  always_latch if (!CLK) enable_latch = ENA | SE;' \
+	  '  assign GCLK = CLK & enable_latch;' 'endmodule' > $@
 
 # Regenerate the case folders from the reference model
 tb-cases:
 	python3 tests/cases/generate.py
 
-$(TB_BUILD)/rtl/Vdfa_tb: $(TB_RTL) $(TB_MODELS) tb/dfa_tb.sv
+$(TB_BUILD)/rtl/Vdfa_tb: $(TB_RTL) $(TB_MODELS) $(TB_CELLS) tb/dfa_tb.sv
 	@mkdir -p $(TB_BUILD)/rtl
 	$(TB_VERILATOR) -Mdir $(TB_BUILD)/rtl/obj -o ../Vdfa_tb \
 	  $(TB_RTL) $(TB_MODELS) $(TB_CELLS) tb/dfa_tb.sv > $(TB_BUILD)/rtl/build.log 2>&1 \
@@ -43,7 +52,7 @@ sim: $(TB_BUILD)/rtl/Vdfa_tb $(TB_CASES)
 	[ $$failed -eq 0 ]
 
 # Sustained workload with CONTEXTS changed in a copy of the package
-$(TB_BUILD)/contexts_%/Vdfa_tb: $(TB_RTL) $(TB_MODELS) tb/dfa_tb.sv
+$(TB_BUILD)/contexts_%/Vdfa_tb: $(TB_RTL) $(TB_MODELS) $(TB_CELLS) tb/dfa_tb.sv
 	@mkdir -p $(TB_BUILD)/contexts_$*
 	sed -E 's/(parameter int CONTEXTS = )[0-9]+;/\1$*;/' rtl/dfa_pkg.sv > $(TB_BUILD)/contexts_$*/dfa_pkg.sv
 	grep -q 'parameter int CONTEXTS = $*;' $(TB_BUILD)/contexts_$*/dfa_pkg.sv
@@ -74,7 +83,7 @@ $(TB_BUILD)/xcheck/dfa_top_rtl.v: $(TB_RTL) $(TB_MODELS)
 
 xcheck: $(TB_BUILD)/xcheck/dfa_top_rtl.v tb/dfa_xcheck_tb.sv
 	iverilog -g2012 -o $(TB_BUILD)/xcheck/xcheck.vvp -s dfa_xcheck_tb tb/dfa_xcheck_tb.sv \
-	  $(TB_BUILD)/xcheck/dfa_top_rtl.v $(TB_MODELS) $(TB_CELLS) 2> $(TB_BUILD)/xcheck/iverilog.log \
+	  $(TB_BUILD)/xcheck/dfa_top_rtl.v $(TB_MODELS) $(TB_KIT_CELLS) 2> $(TB_BUILD)/xcheck/iverilog.log \
 	  || { cat $(TB_BUILD)/xcheck/iverilog.log; exit 1; }
 	vvp -n $(TB_BUILD)/xcheck/xcheck.vvp > $(TB_BUILD)/xcheck/xcheck.log 2>&1 || true
 	@grep XCHECK $(TB_BUILD)/xcheck/xcheck.log | tail -n 20
