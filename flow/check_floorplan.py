@@ -206,17 +206,38 @@ def next_link(net):
     return None
 
 
+def from_port(net, port):
+    """Whether the net is the port's own, or reaches it back through buffers."""
+    seen = set()
+    while net is not None and net.getId() not in seen:
+        seen.add(net.getId())
+        if any(bterm.getName() == port for bterm in net.getBTerms()):
+            return True
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith(("BUF", "HB")):
+            return False
+        inputs = [iterm for iterm in drivers[0].getInst().getITerms() if iterm.isInputSignal()]
+        net = inputs[0].getNet() if inputs else None
+    return False
+
+
 def check_scan(block, failures):
     """Every flop is a scan flop with SE on scan_en; chains from scan_in to scan_out."""
-    scan_enable = block.findNet("scan_en")
     plain = scan = off = 0
+    verdicts = {}
     for inst in block.getInsts():
         name = inst.getMaster().getName()
         if name.startswith("DFF"):
             plain += 1
         elif name.startswith("SDF"):
             scan += 1
-            if scan_enable is None or inst.findITerm("SE").getNet() != scan_enable:
+            net = inst.findITerm("SE").getNet()
+            if net is None:
+                off += 1
+                continue
+            if net.getId() not in verdicts:
+                verdicts[net.getId()] = from_port(net, "scan_en")
+            if not verdicts[net.getId()]:
                 off += 1
     chains = []
     for bterm in sorted(block.getBTerms(), key=lambda bterm: bterm.getName()):

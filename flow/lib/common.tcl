@@ -37,6 +37,12 @@ proc read_constraints {{mode func}} {
     }
 }
 
+# The flow times with scan_en free, so that repair buffers its net and shift
+# paths get hold repair; sign-off's modes hold it by case analysis.
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+}
+
 # Parasitic estimates and cell choices for repair. The platform takes
 # 51 ohm/um for clock wires; the tree runs on M5, which has 19.
 proc set_repair_rules {} {

@@ -2,6 +2,7 @@
 source flow/lib/common.tcl
 read_stage 3_place
 read_constraints
+free_scan_enable
 set_repair_rules
 source flow/$level/clock.tcl
 
@@ -45,6 +46,7 @@ set_propagated_clock [all_clocks]
 # Port budgets follow the tree's mean arrival, so the SDC is read again
 set ::clock_tree_built 1
 read_constraints
+free_scan_enable
 estimate_parasitics -placement
 repair_timing -setup -hold -setup_margin $place(setup_margin) -hold_margin $cts(hold_margin)
 detailed_placement

@@ -2,6 +2,7 @@
 source flow/lib/common.tcl
 read_stage 2_2_scan
 read_constraints
+free_scan_enable
 set_repair_rules
 
 set options [list -density $place(density) -skip_io]

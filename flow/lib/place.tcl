@@ -2,9 +2,12 @@
 source flow/lib/common.tcl
 read_stage 3_1_global_place
 read_constraints
+free_scan_enable
 set_repair_rules
 estimate_parasitics -placement
 
+# A buffer at every switching port, then slew, capacitance and fanout
+buffer_ports -inputs -outputs
 repair_design
 detailed_placement
 estimate_parasitics -placement
