@@ -235,6 +235,7 @@ module dfa_walker
   logic [CONTEXTS-1:0]                   class_load;
   logic [CLASSES-1:0]                    class_data;
   logic [CONTEXTS-1:0]                   eligible;
+  logic [CONTEXTS-1:0]                   chained;
   logic [CONTEXTS-1:0][STATE_W-1:0]      next_state;
   logic [CONTEXTS-1:0]                   issue;
   logic [CONTEXTS-1:0]                   step_committed;
@@ -346,6 +347,7 @@ module dfa_walker
       .class_load          (class_load[c]),
       .class_data          (class_data),
       .eligible            (eligible[c]),
+      .chained             (chained[c]),
       .next_state          (next_state[c]),
       .issue               (issue[c]),
       .step_committed      (step_committed[c]),
@@ -382,6 +384,7 @@ module dfa_walker
     .clk         (clk),
     .reset_n     (reset_n),
     .eligible    (eligible),
+    .chained     (chained),
     .next_state  (next_state),
     .issue       (issue),
     .step_valid  (step_valid),

@@ -4,8 +4,8 @@
 // a byte-step continuation is live every other byte step's first read is
 // cancelled, so one chain is live at a time and it never waits. Start fetches
 // and register accesses share one slow request register, which takes any bank
-// the byte steps leave free and, after four cycles of waiting, goes ahead of a
-// new byte step.
+// the byte steps leave free. A register access that has waited four cycles for
+// that register goes ahead of start fetches.
 module walker_banks
   import dfa_pkg::*;
 (
@@ -81,7 +81,6 @@ module walker_banks
   logic [CONTEXTS-1:0] slow_context;
   logic [2:0]          slow_count;
   logic                slow_first;
-  logic [2:0]          slow_wait;
 
   // Read stage of the slow port
   logic                slow_read_valid;
@@ -95,9 +94,6 @@ module walker_banks
   // Early bank claims from registers
   logic [BANKS-1:0] step_bank;
   logic [BANKS-1:0] slow_bank;
-  logic             slow_aged;
-  logic             step_blocked;
-  logic [BANKS-1:0] step_here;
   logic [BANKS-1:0] slow_here;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_claim
@@ -105,12 +101,7 @@ module walker_banks
     assign slow_bank[b] = slow_valid && slow_state[9:8] == 2'(b);
   end
 
-  assign slow_aged = slow_wait == 3'(AGED);
-  // An aged slow request holds back every new byte step, not only the one on
-  // its bank, so that a run of chains into its bank cannot starve it.
-  assign step_blocked = slow_valid && slow_aged;
-  assign step_here = step_bank & {BANKS{!step_blocked}};
-  assign slow_here = slow_bank & ~step_here;
+  assign slow_here = slow_bank & ~step_bank;
 
   // Continuation from the SRAM output. This is the tightest path of the
   // walker: keep it to the chain-bit AND-OR, the bank decode and one mux.
@@ -144,7 +135,7 @@ module walker_banks
 
   assign slow_go = slow_here & ~chain_hit;
   assign slow_granted = |slow_go;
-  assign step_go = step_valid && !step_blocked && !continuation;
+  assign step_go = step_valid && !continuation;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic       enable;
@@ -152,9 +143,9 @@ module walker_banks
     logic [7:0] early_address;
     logic [7:0] address;
 
-    assign early_address = step_here[b] ? step_state[7:0] : slow_state[7:0];
+    assign early_address = step_bank[b] ? step_state[7:0] : slow_state[7:0];
     assign address = chain_hit[b] ? pointer[7:0] : early_address;
-    assign enable = chain_hit[b] | slow_here[b] | (step_here[b] & ~continuation);
+    assign enable = chain_hit[b] | slow_here[b] | (step_bank[b] & ~continuation);
     assign write = slow_go[b] & slow_write;
 
     sram_256x128 u_sram (
@@ -356,22 +347,12 @@ module walker_banks
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n)
       slow_valid <= 1'b0;
-      slow_wait <= 3'd0;
-    end else begin
-      if (slow_continue || load_config || load_start)
-        slow_valid <= 1'b1;
-      else if (slow_granted)
-        slow_valid <= 1'b0;
-
-      if (load_config && config_aged)
-        slow_wait <= 3'(AGED);
-      else if (slow_continue || load_config || load_start)
-        slow_wait <= 3'd0;
-      else if (slow_valid && !slow_granted && !slow_aged)
-        slow_wait <= slow_wait + 3'd1;
-    end
+    else if (slow_continue || load_config || load_start)
+      slow_valid <= 1'b1;
+    else if (slow_granted)
+      slow_valid <= 1'b0;
   end
 
   always_ff @(posedge clk) begin

@@ -68,7 +68,7 @@ module walker_config
   assign bank_write = request_offset == COMMIT;
   assign bank_state = request_wdata[STATE_W-1:0];
 
-  // Staged record
+  // Staged record, cleared by the core reset
   for (genvar w = 0; w < 4; w++) begin : g_stage
     logic        stage_write;
     logic        stage_clk;
@@ -78,13 +78,18 @@ module walker_config
 
     clock_gate u_gate (
       .clk        (clk),
-      .enable     (stage_write || fetch_load),
+      .enable     (stage_write || fetch_load || !reset_n),
       .test_enable(scan_en),
       .gated_clk  (stage_clk)
     );
 
     always_ff @(posedge stage_clk) begin
-      word <= fetch_load ? fetch_data[32*w +: 32] : request_wdata;
+      if (!reset_n)
+        word <= '0;
+      else if (fetch_load)
+        word <= fetch_data[32*w +: 32];
+      else
+        word <= request_wdata;
     end
 
     assign staging[32*w +: 32] = word;

@@ -37,6 +37,7 @@ module walker_context
 
   // Byte steps
   output logic                              eligible,
+  output logic                              chained,
   output logic [STATE_W-1:0]                next_state,
   input  logic                              issue,
   input  logic                              step_committed,
@@ -155,6 +156,7 @@ module walker_context
       start_request <= 1'b0;
       start_busy <= 1'b0;
       stepping <= 1'b0;
+      chained <= 1'b0;
       error <= 1'b0;
       scan_done <= 1'b0;
       class_valid <= 1'b0;
@@ -180,6 +182,13 @@ module walker_context
         if (head_free && head_last)
           scan_done <= 1'b1;
       end
+
+      // A context whose last byte step read continuation records issues first
+      // next time, because its loop has used its spare cycles already.
+      if (step_write && !step_done)
+        chained <= 1'b1;
+      else if (step_committed || dispatch_valid)
+        chained <= 1'b0;
 
       if (issue)
         stepping <= 1'b1;

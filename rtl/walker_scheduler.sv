@@ -1,11 +1,13 @@
 // Issues one byte step a cycle to an eligible context, round robin, and
-// registers the state that its table read selects (the next-state register)
+// registers the state that its table read selects (the next-state register).
+// Contexts whose last step read continuation records go first.
 module walker_scheduler
   import dfa_pkg::*;
 (
   input  logic                              clk,
   input  logic                              reset_n,
   input  logic [CONTEXTS-1:0]               eligible,
+  input  logic [CONTEXTS-1:0]               chained,
   input  logic [CONTEXTS-1:0][STATE_W-1:0]  next_state,
   output logic [CONTEXTS-1:0]               issue,
   output logic                              step_valid,
@@ -13,14 +15,19 @@ module walker_scheduler
   output logic [STATE_W-1:0]                step_state
 );
 
-  logic [STATE_W-1:0] selected_state;
+  logic [STATE_W-1:0]  selected_state;
+  logic [CONTEXTS-1:0] urgent;
+  logic [CONTEXTS-1:0] request;
+
+  assign urgent = eligible & chained;
+  assign request = (|urgent) ? urgent : eligible;
 
   walker_round_robin #(
     .WIDTH(CONTEXTS)
   ) u_arbiter (
     .clk    (clk),
     .reset_n(reset_n),
-    .request(eligible),
+    .request(request),
     .advance(1'b1),
     .grant  (issue)
   );
