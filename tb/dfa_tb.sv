@@ -784,6 +784,10 @@ module dfa_tb;
   task automatic probe_after_core_reset(int index);
     logic [31:0] data;
     bit completed;
+    longint released;
+    realtime released_ns;
+    released = cycle;
+    released_ns = $realtime;
     send_queue.delete();
     send_disabled.delete();
     drop_offer = 1'b1;
@@ -792,17 +796,25 @@ module dfa_tb;
     reg_access(1'b0, TOP_ID, 32'h0, data, completed);
     if (!completed || data !== ID_VALUE)
       report($sformatf("ID read raised right after the core reset returns %08x", data));
+    $display("core reset %0d: ID read acknowledged %0.1f ns after the release", core_resets,
+             last_ack_ns - released_ns);
     wait_sent();
+    $display("core reset %0d: header offered at the release taken %0d cycles after it", core_resets,
+             accept_cycle[index] - released);
   endtask
 
   // First cycle after a register reset: headers keep coming and an ID read is raised at once
   task automatic probe_after_reg_reset();
     logic [31:0] data;
     bit completed;
+    realtime released_ns;
+    released_ns = $realtime;
     stop_register_traffic();
     reg_access(1'b0, TOP_ID, 32'h0, data, completed);
     if (!completed || data !== ID_VALUE)
       report($sformatf("ID read raised right after the register reset returns %08x", data));
+    $display("register reset: ID read raised %0.1f ns and acknowledged %0.1f ns after the release",
+             last_request_ns - released_ns, last_ack_ns - released_ns);
   endtask
 
   // Scenario: sustained workload

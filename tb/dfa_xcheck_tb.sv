@@ -61,8 +61,10 @@ module dfa_xcheck_tb;
         if (errors < 20)
           $display("XCHECK %0t: result fields %b %h %h", $realtime, res_hit, res_result, res_seq);
       end
-      if (res_valid === 1'b1)
+      if (res_valid === 1'b1) begin
         results = results + 1;
+        $display("XCHECK result seq %h: %h hit %b", res_seq, res_result, res_hit);
+      end
     end
   end
 

@@ -60,14 +60,25 @@ $(TB_BUILD)/contexts_%/Vdfa_tb: $(TB_RTL) $(TB_MODELS) $(TB_CELLS) tb/dfa_tb.sv
 	  $(filter-out rtl/dfa_pkg.sv,$(TB_RTL)) $(TB_MODELS) $(TB_CELLS) tb/dfa_tb.sv \
 	  > $(TB_BUILD)/contexts_$*/build.log 2>&1 || { tail -n 40 $(TB_BUILD)/contexts_$*/build.log; exit 1; }
 
+# The workload must keep 4.0 bytes a cycle at every CONTEXTS, and the chain burst fills
+# every context of the variant
 sim-contexts: $(foreach n,$(TB_CONTEXTS),$(TB_BUILD)/contexts_$(n)/Vdfa_tb)
 	@failed=0; \
 	for n in $(TB_CONTEXTS); do \
-	  $(TB_BUILD)/contexts_$$n/Vdfa_tb +test=workload +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/contexts_$$n/workload.log 2>&1; \
-	  verdict=$$(grep -v '^- ' $(TB_BUILD)/contexts_$$n/workload.log | tail -n 1); \
-	  rate=$$(grep '^FIGURE walk_bytes_per_cycle ' $(TB_BUILD)/contexts_$$n/workload.log | cut -d' ' -f3); \
-	  printf 'CONTEXTS %-3s %-12s walk_bytes_per_cycle %s\n' "$$n" "$$verdict" "$$rate"; \
-	  [ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	  for run in workload chain_burst; do \
+	    $(TB_BUILD)/contexts_$$n/Vdfa_tb +test=$$run +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/contexts_$$n/$$run.log 2>&1; \
+	    verdict=$$(grep -v '^- ' $(TB_BUILD)/contexts_$$n/$$run.log | tail -n 1); \
+	    printf 'CONTEXTS %-3s %-12s %-12s' "$$n" "$$run" "$$verdict"; \
+	    [ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	    if [ $$run = workload ]; then \
+	      rate=$$(grep '^FIGURE walk_bytes_per_cycle ' $(TB_BUILD)/contexts_$$n/$$run.log | cut -d' ' -f3); \
+	      printf ' walk_bytes_per_cycle %s' "$${rate:-none}"; \
+	      if ! echo "$${rate:-0} >= 4.0" | bc -l | grep -q 1; then \
+	        printf ', below 4.0'; failed=$$((failed + 1)); \
+	      fi; \
+	    fi; \
+	    printf '\n'; \
+	  done; \
 	done; \
 	[ $$failed -eq 0 ]
 
