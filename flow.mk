@@ -15,8 +15,8 @@ KIT_FILES := flow/lib/kit.tcl
 ROAD_FILES := flow/lib/common.tcl $(KIT_FILES)
 STRIP_FILES := flow/strip.py flow/pins.py rtl/dfa_pkg.sv rtl/dfa_walker.sv rtl/dfa_front.sv
 
-# Stages of one level: hash, then product
-define level_rules
+# Synthesis of every level: hash, then netlist
+define synth_rules
 build/$(1)/1_synth.hash: FORCE
 	@$(STAMP) $$@ flow/lib/synth.tcl $(KIT_FILES) --setup flow/$(1)/setup.tcl --groups design synth \
 	  --sources "synth(sources)"
@@ -24,6 +24,13 @@ build/$(1)/1_synth.hash: FORCE
 build/$(1)/synth.v: build/$(1)/1_synth.hash
 	$(FLOW_ENV) $(YOSYS) -q -l build/$(1)/1_synth.log -c flow/lib/synth.tcl
 
+.PHONY: synth-$(1)
+synth-$(1): build/$(1)/synth.v
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call synth_rules,$(level))))
+
+# Physical stages of a level with a floorplan: hash, then database
+define place_rules
 build/$(1)/2_1_floorplan.hash: build/$(1)/1_synth.hash FORCE
 	@$(STAMP) $$@ $$< flow/lib/floorplan.tcl flow/lib/pdn.tcl flow/$(1)/floorplan.tcl $(ROAD_FILES) $(STRIP_FILES) \
 	  --setup flow/$(1)/setup.tcl --groups design floorplan pdn --strip-setups flow/dfa_walker/setup.tcl flow/dfa_front/setup.tcl
@@ -56,19 +63,18 @@ build/$(1)/4_cts.hash: build/$(1)/3_place.hash FORCE
 build/$(1)/4_cts.odb: build/$(1)/4_cts.hash build/$(1)/3_place.odb
 	$(call ROAD,$(1),4_cts,cts)
 
-.PHONY: synth-$(1) floorplan-$(1) scan-$(1) global-place-$(1) place-$(1) cts-$(1) check-floorplan-$(1)
-synth-$(1): build/$(1)/synth.v
+.PHONY: floorplan-$(1) scan-$(1) global-place-$(1) place-$(1) cts-$(1) check-floorplan-$(1)
 floorplan-$(1): build/$(1)/2_1_floorplan.odb
 scan-$(1): build/$(1)/2_2_scan.odb
 global-place-$(1): build/$(1)/3_1_global_place.odb
 place-$(1): build/$(1)/3_place.odb
 cts-$(1): build/$(1)/4_cts.odb
 
-# Floorplan and scan targets, on the deepest stage asked for
+# Floorplan and scan check, on global placement unless CHECK_STAGE names another
 check-floorplan-$(1): build/$(1)/$$(or $$(CHECK_STAGE),3_1_global_place).odb
 	$(OPENROAD) -python -exit flow/check_floorplan.py $(1) $$<
 endef
-$(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(PLACED_LEVELS),$(eval $(call place_rules,$(level))))
 
 flow-all: $(foreach level,$(PLACED_LEVELS),place-$(level)) synth-dfa_top
 

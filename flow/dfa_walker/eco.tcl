@@ -1,0 +1,1 @@
+# Walker ECO steps on the frozen database: none has been asked for yet

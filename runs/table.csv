@@ -1,0 +1,13 @@
+run,level,stage,wns_ns,worst_slack_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,commit
+walker_placement first run,dfa_walker,3_place,0.000,0.000,0.000,0.006,n/a,n/a,4062.8,25162,330829f
+walker_placement walker_id budget,dfa_walker,3_place,0.000,0.037,0.000,0.007,n/a,n/a,4072.7,25266,c385be3
+front_placement first run,dfa_front,3_place,0.000,0.225,0.000,-0.006,n/a,n/a,4423.8,27493,b3b6de6
+abc_mapping speed script,dfa_walker,3_place,0.000,0.154,0.000,0.004,n/a,n/a,4206.5,26385,b3b6de6
+abc_mapping area script,dfa_walker,3_place,0.000,0.124,0.000,0.001,n/a,n/a,4268.2,28104,b3b6de6
+abc_mapping adder map,dfa_walker,3_place,0.000,0.165,0.000,0.004,n/a,n/a,4173.0,26345,b3b6de6
+ci_place clean clone,dfa_walker,3_1_global_place,0.000,0.037,0.000,0.004,n/a,n/a,4134.3,26038,b3b6de6
+check_floorplan_fault,dfa_walker,3_1_global_place,,,,,n/a,n/a,,,c385be3
+walker_placement scan_en buffered,dfa_walker,3_place,0.000,0.158,0.000,0.023,n/a,n/a,4351.4,27281,8222000
+front_placement scan_en buffered,dfa_front,3_place,0.000,0.179,0.000,0.013,n/a,n/a,4548.0,28549,8222000
+top_synthesis working copy,dfa_top,synth,,,,,n/a,n/a,,29136,b3b6de6
+walker_clock_tree trial,dfa_walker,4_cts,0.000,0.129,0.000,0.010,n/a,n/a,4654.4,28932,e6682df
