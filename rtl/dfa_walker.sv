@@ -449,7 +449,6 @@ module dfa_walker
     .class_byte   (class_byte),
     .class_follow (class_follow),
     .follow_byte  (follow_byte),
-    .step_committed(step_committed),
     .class_granted(class_granted),
     .class_load   (class_load),
     .class_data   (class_data),

@@ -14,7 +14,6 @@ module walker_class_map
   input  logic [CONTEXTS-1:0][7:0]    class_byte,
   input  logic [CONTEXTS-1:0]         class_follow,
   input  logic [CONTEXTS-1:0][7:0]    follow_byte,
-  input  logic [CONTEXTS-1:0]         step_committed,
   output logic [CONTEXTS-1:0]         class_granted,
   output logic [CONTEXTS-1:0]         class_load,
   output logic [CLASSES-1:0]          class_data,
@@ -69,9 +68,9 @@ module walker_class_map
   assign class_granted = (class_follow & {CONTEXTS{grant_follow}})
                        | (other_pick & {CONTEXTS{grant_other}});
 
-  // Next pick, leaving out the two that can be served in this cycle
-  assign other_request = class_waiting & ~step_committed
-                       & ~(other_pick & {CONTEXTS{other_valid}});
+  // Next pick, leaving out the one picked already. A committed context does
+  // not wait yet, as its class word is still valid in that cycle.
+  assign other_request = class_waiting & ~(other_pick & {CONTEXTS{other_valid}});
 
   walker_round_robin #(
     .WIDTH(CONTEXTS)
