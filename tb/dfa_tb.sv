@@ -798,9 +798,13 @@ module dfa_tb;
       report($sformatf("ID read raised right after the core reset returns %08x", data));
     $display("core reset %0d: ID read acknowledged %0.1f ns after the release", core_resets,
              last_ack_ns - released_ns);
+    reg_read_word(TOP_STATUS, data);
+    if (cycle - released < SWEEP_CYCLES - 40 && !data[2])
+      report($sformatf("SWEEP_BUSY clear %0d cycles after the core reset", cycle - released));
     wait_sent();
     $display("core reset %0d: header offered at the release taken %0d cycles after it", core_resets,
              accept_cycle[index] - released);
+    check_register(TOP_STATUS, 32'h0, 32'h5, "FLUSH_BUSY and SWEEP_BUSY once headers are taken");
   endtask
 
   // First cycle after a register reset: headers keep coming and an ID read is raised at once
@@ -1004,7 +1008,7 @@ module dfa_tb;
     return record;
   endfunction
 
-  task automatic reset_during_transfer(transfer_kind_e kind, int offset);
+  task automatic reset_during_transfer(transfer_kind_e kind, int offset, bit keep_lost, output bit lost_seen);
     logic [31:0] data;
     logic [31:0] status;
     logic [127:0] old_record;
@@ -1136,7 +1140,8 @@ module dfa_tb;
       transfers_lost++;
     else
       transfers_after++;
-    if (lost)
+    lost_seen = lost;
+    if (lost && !keep_lost)
       reg_write_word(TOP_STATUS, 32'h2);
   endtask
 
@@ -1144,6 +1149,7 @@ module dfa_tb;
     logic [31:0] status;
     logic [31:0] data;
     int transfer_cycles;
+    bit lost;
     load_case("register_reset");
     apply_phase_writes(0);
     set_traffic(2, 80, 0, 0);
@@ -1156,10 +1162,17 @@ module dfa_tb;
     $display("register transfer: %0d clk cycles from reg_req to reg_ack", transfer_cycles);
     for (int offset = 0; offset <= transfer_cycles + 2; offset++)
       case (offset % 3)
-        0: reset_during_transfer(KIND_COMMIT, offset);
-        1: reset_during_transfer(KIND_CLASS, offset);
-        default: reset_during_transfer(KIND_READ, offset);
+        0: reset_during_transfer(KIND_COMMIT, offset, 1'b0, lost);
+        1: reset_during_transfer(KIND_CLASS, offset, 1'b0, lost);
+        default: reset_during_transfer(KIND_READ, offset, 1'b0, lost);
       endcase
+
+    // REQUEST_LOST is kept on the register side, where only reg_rst_n or a write clears it
+    reset_during_transfer(KIND_COMMIT, 3, 1'b1, lost);
+    if (!lost)
+      report("no request was lost in the middle of a transfer");
+    pulse_reg_reset(16.0);
+    check_register(TOP_STATUS, 32'h0, 32'h2, "REQUEST_LOST after reg_rst_n");
     $display("register transfers across a core reset: %0d acknowledged before the release, %0d lost, %0d carried out after it",
              transfers_done_before, transfers_lost, transfers_after);
     reg_read_word(TOP_STATUS, status);
@@ -1346,6 +1359,8 @@ module dfa_tb;
 
   // Scenario: table writes during traffic, rewritten SRAM words, cache set conflicts
 
+  localparam int PLRU_HITS [7] = '{4, 5, 6, 7, 9, 10, 11};
+
   task automatic rewrite_and_read_back();
     logic [31:0] data;
     for (int value = 0; value < 2; value++) begin
@@ -1394,15 +1409,33 @@ module dfa_tb;
       offer_phase(1);
     join
     wait_drained();
+    for (int w = phase_first_write[1]; w < phase_first_write[2]; w++)
+      if (register_mem[w][47:44] == 4'h6 && register_mem[w][43:32] < 12'h100)
+        check_register(walker_address(w % 4, int'(register_mem[w][43:32])), register_mem[w][31:0], '1,
+                       "CLASS word written during traffic");
   endtask
 
   task automatic run_sram_rewrite();
+    int first;
     load_case("sram_rewrite");
     apply_phase_writes(0);
     rewrite_and_read_back();
     set_traffic(0, 70, 0, 0);
     offer_phase(1);
     wait_drained();
+
+    // One set after a flush, each header alone: A B C D fill the four ways (four victims
+    // in a row of a tree pseudo-LRU are all different), hit in that order, E then
+    // replaces A or B, and C, D and E hit
+    set_traffic(0, 100, 0, 0);
+    apply_phase_writes(2);
+    wait_flush_done();
+    first = phase_first_header[2];
+    for (int i = first; i < phase_first_header[3]; i++)
+      send_alone(i);
+    foreach (PLRU_HITS[k])
+      if (!hit_of[first + PLRU_HITS[k]])
+        report($sformatf("header %0d of the pseudo-LRU sequence missed", PLRU_HITS[k]));
   endtask
 
   // Scenario: disabled profiles alone at the head and at full rate
@@ -1410,6 +1443,9 @@ module dfa_tb;
   task automatic run_disabled_profile();
     load_case("disabled_profile");
     apply_phase_writes(0);
+    for (int w = phase_first_write[0]; w < phase_first_write[1]; w++)
+      if (register_mem[w][47:44] == 4'h1)
+        check_register(register_mem[w][47:32], register_mem[w][31:0], '1, "profile word");
     clear_counters();
     set_traffic(0, 100, 0, 0);
     for (int i = phase_first_header[1]; i < phase_first_header[2]; i++) begin
@@ -1418,6 +1454,9 @@ module dfa_tb;
     end
     set_traffic(0, 70, 5, 20);
     offer_phase(2);
+    wait_drained();
+    apply_phase_writes(3);
+    offer_phase(3);
     wait_drained();
     check_counters();
   endtask

@@ -630,6 +630,16 @@ def case_sram_rewrite(rng):
     rng.shuffle(order)
     for data, profile in order:
         case.header(traffic.repeat(data, profile), profile)
+
+    # Sent alone, after a flush: four flows A to D fill the four ways of one set, hit in
+    # that order, then E takes the place of A or B, and C, D and E hit
+    case.phase()
+    case.write(*dm.flush_write())
+    set_index = rng.randrange(256)
+    flows = [(traffic.new_flow(0, hash_low=set_index), 0) for _ in range(5)]
+    for index in (0, 1, 2, 3, 0, 1, 2, 3, 4, 2, 3, 4):
+        data, profile = flows[index]
+        case.header(traffic.repeat(data, profile), profile)
     return case
 
 
@@ -664,6 +674,16 @@ def case_disabled_profile(rng):
         data = traffic.new_flow(profile)
         history.append((data, profile))
         case.header(data, profile)
+
+    # Profile 14 enabled and profile 1 disabled: the same flows now walk, or return 0
+    case.phase()
+    mask, fields = profiles[14]
+    case.writes(profile_words(14, tables.table.start_state, mask, fields))
+    mask, fields = profiles[1]
+    case.write(dm.front_address(1, dm.PROFILE_WORD), 0)
+    for data, profile in history:
+        if profile in (1, 14):
+            case.header(traffic.repeat(data, profile), profile)
     return case
 
 
