@@ -41,8 +41,8 @@ module dfa_tb;
   localparam int SWEEP_CYCLES = 256;
   localparam int HIT_LATENCY_LIMIT = 6;
   localparam real LOOP_LIMIT = 5.0;
-  localparam int STALL_CYCLES = 20000;
-  localparam int REG_TIMEOUT = 4000;
+  localparam int STALL_CYCLES = 8000;
+  localparam int REG_TIMEOUT = 1000;
   localparam int FLUSH_ACK_LIMIT = 40;
 
   // Ports
@@ -608,11 +608,14 @@ module dfa_tb;
   endtask
 
   task automatic clear_counters();
-    reg_write_word(TOP_HIT_COUNT, 32'h0);
+    reg_write_word(TOP_HIT_COUNT, 32'h5A5A5A5A);
     reg_write_word(TOP_MISS_COUNT, 32'h0);
-    reg_write_word(TOP_FILL_DROPS, 32'h0);
+    reg_write_word(TOP_FILL_DROPS, 32'hFFFFFFFF);
     hits_seen = 0;
     misses_seen = 0;
+    check_register(TOP_HIT_COUNT, 32'h0, '1, "HIT_COUNT after a write");
+    check_register(TOP_MISS_COUNT, 32'h0, '1, "MISS_COUNT after a write");
+    check_register(TOP_FILL_DROPS, 32'h0, '1, "FILL_DROPS after a write");
   endtask
 
   task automatic check_counters();
@@ -900,11 +903,22 @@ module dfa_tb;
 
   // Scenario: each reset alone and together, at minimum lengths, from random states
 
+  // Profile word bits that exist: ENABLE and start state, two masks, offset and length
+  localparam logic [31:0] PROFILE_BITS [7] = '{32'h03FF0001, 32'hFFFFFFFF, 32'hFFFFFFFF,
+                                               32'h00007F3F, 32'h00007F3F, 32'h00007F3F, 32'h00007F3F};
+
   task automatic run_resets();
     load_case("resets");
     if (phase_count < 7)
       fatal("resets case needs seven phases");
     apply_phase_writes(0);
+
+    // Profiles the case leaves unused get every bit set; fields read back as written
+    for (int profile = 4; profile < 16; profile++)
+      for (int word = 0; word < 7; word++)
+        reg_write_word(16'h1000 + 16'(16 * profile + word), 32'hFFFFFFFF);
+    for (int word = 0; word < 7; word++)
+      check_register(16'h1000 + 16'(16 * 15 + word), PROFILE_BITS[word], '1, "profile word with every bit written");
 
     // Core reset alone in mid-traffic, with no register request in flight
     set_traffic(1, 90, 0, 0);
@@ -912,6 +926,9 @@ module dfa_tb;
     wait_accepted(accepted_count + 30);
     pulse_core_reset(40.0);
     probe_after_core_reset(phase_first_header[1]);
+    for (int profile = 0; profile < 16; profile++)
+      for (int word = 0; word < 7; word++)
+        check_register(16'h1000 + 16'(16 * profile + word), 32'h0, '1, "profile word after a core reset");
     apply_phase_writes(1);
 
     // Register reset alone in mid-transfer, with headers running
@@ -1303,6 +1320,18 @@ module dfa_tb;
     for (int phase = 0; phase < phase_count; phase++) begin
       int first;
       first = phase_first_header[phase];
+      if (phase == phase_count - 1) begin
+        // A second flush while the last one's sweep still holds the fills of its headers;
+        // once this sweep is over, those flows must miss
+        wait_drained();
+        reg_read_word(TOP_STATUS, status);
+        if (!status[0])
+          $display("note: the sweep had ended before the second flush");
+        apply_flush_writes(phase);
+        wait_flush_done();
+        offer_phase(phase);
+        continue;
+      end
       if (!((phase == 0 || flush_only(phase)) && phase_first_header[phase + 1] - first == 9)) begin
         // After the series: drain, write (new tables, then a flush), send at once
         wait_drained();
@@ -1359,7 +1388,6 @@ module dfa_tb;
 
   // Scenario: table writes during traffic, rewritten SRAM words, cache set conflicts
 
-  localparam int PLRU_HITS [7] = '{4, 5, 6, 7, 9, 10, 11};
 
   task automatic rewrite_and_read_back();
     logic [31:0] data;
@@ -1417,6 +1445,7 @@ module dfa_tb;
 
   task automatic run_sram_rewrite();
     int first;
+    int sets;
     load_case("sram_rewrite");
     apply_phase_writes(0);
     rewrite_and_read_back();
@@ -1424,18 +1453,37 @@ module dfa_tb;
     offer_phase(1);
     wait_drained();
 
-    // One set after a flush, each header alone: A B C D fill the four ways (four victims
-    // in a row of a tree pseudo-LRU are all different), hit in that order, E then
-    // replaces A or B, and C, D and E hit
+    // Sets after a flush, one step of every set after the other (each set's headers
+    // are 4 * sets cycles apart): A B C D fill the four ways, hit in that order, E F G H
+    // take four different victims (four in a row of a tree pseudo-LRU), and A B C D miss
+    wait_drained();
+    clear_counters();
     set_traffic(0, 100, 0, 0);
     apply_phase_writes(2);
     wait_flush_done();
     first = phase_first_header[2];
-    for (int i = first; i < phase_first_header[3]; i++)
-      send_alone(i);
-    foreach (PLRU_HITS[k])
-      if (!hit_of[first + PLRU_HITS[k]])
-        report($sformatf("header %0d of the pseudo-LRU sequence missed", PLRU_HITS[k]));
+    sets = (phase_first_header[3] - first) / 16;
+    offer_phase(2);
+    wait_drained();
+    check_register(TOP_FILL_DROPS, 32'h0, '1, "FILL_DROPS with one fill every four cycles");
+    for (int i = 0; i < 16 * sets; i++) begin
+      int step;
+      step = i / sets;
+      if (step >= 4 && step < 8 && !hit_of[first + i])
+        report($sformatf("pseudo-LRU step %0d, set %0d: missed a way filled in step %0d", step, i % sets, step - 4));
+      if (step >= 12 && hit_of[first + i])
+        report($sformatf("pseudo-LRU step %0d, set %0d: hit a way that four later fills replaced", step, i % sets));
+    end
+  endtask
+
+  // Offsets and regions that hold no register read as 0 and ignore writes
+  task automatic check_unused();
+    logic [15:0] unused [8] = '{16'h0007, 16'h0FFF, 16'h1007, 16'h1101, 16'h2406, 16'h5803, 16'h7000, 16'hF123};
+    foreach (unused[k])
+      reg_write_word(unused[k], 32'hFFFFFFFF);
+    foreach (unused[k])
+      check_register(unused[k], 32'h0, '1, "unused register");
+    check_register(walker_address(ALL_WALKERS, CLASS_BASE), 32'h0, '1, "read of the all-walkers region");
   endtask
 
   // Scenario: disabled profiles alone at the head and at full rate
@@ -1446,6 +1494,7 @@ module dfa_tb;
     for (int w = phase_first_write[0]; w < phase_first_write[1]; w++)
       if (register_mem[w][47:44] == 4'h1)
         check_register(register_mem[w][47:32], register_mem[w][31:0], '1, "profile word");
+    check_unused();
     clear_counters();
     set_traffic(0, 100, 0, 0);
     for (int i = phase_first_header[1]; i < phase_first_header[2]; i++) begin
@@ -1527,7 +1576,7 @@ module dfa_tb;
 
   initial begin
     real limit_ns;
-    limit_ns = 400000.0;
+    limit_ns = 60000.0;
     void'($value$plusargs("watchdog_ns=%f", limit_ns));
     #(limit_ns);
     report($sformatf("watchdog: the run did not end within %0.0f ns", limit_ns));

@@ -41,12 +41,15 @@ def small_table():
 # Tables with a scan alphabet
 
 class Tables:
-    """A compiled table, scanned only over an alphabet taken from each byte class.
+    """A compiled table, moved to other class positions and state numbers, and scanned
+    only over an alphabet taken from each byte class.
 
-    Loading the class words of the alphabet alone keeps the register traffic of a
-    run short; the share of each class is kept near that of uniform random bytes."""
+    The walk is the same whatever the positions and numbers, so each run can use other
+    table entries and other start-state bits. Loading the class words of the alphabet
+    alone keeps the register traffic short; each class keeps about its share of uniform
+    random bytes."""
 
-    def __init__(self, table, rng, fraction, exclude=()):
+    def __init__(self, table, rng, fraction, exclude=(), avoid_numbers=(), avoid_positions=()):
         self.table = table
         members = {}
         for byte in range(256):
@@ -55,14 +58,40 @@ class Tables:
         self.by_class = {c: sorted(rng.sample(m, min(len(m), max(2, round(len(m) * fraction)))))
                          for c, m in members.items()}
         self.alphabet = sorted(b for m in self.by_class.values() for b in m)
+        positions = [p for p in range(dm.CLASSES) if p not in avoid_positions]
+        self.positions = rng.sample(positions, table.class_count)
 
-    def writes(self):
+        # State numbers move by one XOR, which keeps them spread over the banks
+        avoid = set(avoid_numbers) | {0}
+        while True:
+            self.offset = rng.randrange(1, dm.STATES)
+            numbers = {self.number(n) for n in table.records}
+            if not numbers & avoid and all(n & 0xF0 != 0xE0 for n in numbers):
+                break
+
+    def number(self, state):
+        return state ^ self.offset
+
+    def position(self, class_index):
+        return self.positions[class_index]
+
+    @property
+    def start_state(self):
+        return self.number(self.table.start_state)
+
+    def record(self, record):
+        deltas = tuple((self.position(c), self.number(s)) for c, s in record.deltas)
+        follow = None if record.continuation is None else self.number(record.continuation)
+        return dm.Record(deltas, record.accept, follow)
+
+    def write_to(self, case):
         """Class words of the alphabet, then every record of the table."""
-        writes = [(dm.walker_address(dm.CLASS_BASE + byte), 1 << self.table.class_of_byte[byte])
-                  for byte in self.alphabet]
-        writes += [(address, data) for address, data in self.table.register_writes()
-                   if not dm.CLASS_BASE <= address & 0xFFF < dm.CLASS_BASE + 256]
-        return writes
+        for byte in self.alphabet:
+            case.write(dm.walker_address(dm.CLASS_BASE + byte),
+                       1 << self.position(self.table.class_of_byte[byte]))
+        records = Records(case)
+        for number in sorted(self.table.records, key=self.number):
+            records.commit(self.number(number), self.record(self.table.records[number]))
 
     def scan(self, rng, length, pattern_share):
         """Pattern samples mapped into the alphabet, and random alphabet bytes."""
@@ -75,6 +104,27 @@ class Tables:
             else:
                 scan.append(rng.choice(self.alphabet))
         return bytes(scan[:length])
+
+
+class Records:
+    """STAGE and COMMIT writes of a run of records, each STAGE word written only where it changes."""
+
+    def __init__(self, case):
+        self.case = case
+        self.staged = [None] * 4
+
+    def commit(self, number, record):
+        for index, value in enumerate(dm.record_words(record.encode())):
+            if self.staged[index] != value:
+                self.case.write(dm.walker_address(dm.STAGE_BASE + index), value)
+                self.staged[index] = value
+        self.case.write(dm.walker_address(dm.COMMIT), number)
+
+    def chain(self, numbers, accept=0):
+        """Records with no deltas through numbers, the first holding the accept ID."""
+        for index, number in enumerate(numbers):
+            follow = numbers[index + 1] if index + 1 < len(numbers) else None
+            self.commit(number, dm.Record((), accept if index == 0 else 0, follow))
 
 
 # Profiles and headers
@@ -112,27 +162,6 @@ def profile_words(profile, start, mask, fields, enable=True):
     """Profile writes without the words that the core reset has already cleared."""
     return [(address, data) for address, data in dm.profile_writes(profile, start, mask, fields, enable)
             if data]
-
-
-class Records:
-    """STAGE and COMMIT writes of a run of records, each STAGE word written only where it changes."""
-
-    def __init__(self, case):
-        self.case = case
-        self.staged = [None] * 4
-
-    def commit(self, number, record):
-        for index, value in enumerate(dm.record_words(record.encode())):
-            if self.staged[index] != value:
-                self.case.write(dm.walker_address(dm.STAGE_BASE + index), value)
-                self.staged[index] = value
-        self.case.write(dm.walker_address(dm.COMMIT), number)
-
-    def chain(self, numbers, accept=0):
-        """Records with no deltas through numbers, the first holding the accept ID."""
-        for index, number in enumerate(numbers):
-            follow = numbers[index + 1] if index + 1 < len(numbers) else None
-            self.commit(number, dm.Record((), accept if index == 0 else 0, follow))
 
 
 def scan_positions(fields):
@@ -220,14 +249,10 @@ def mixed_headers(case, traffic, profiles, count, repeat_share, window=24, histo
 def scenario_start(name, rng, specs, fraction=0.12, spares=False, table=None):
     """Case with a table, its alphabet's class words and the profiles loaded in phase 0."""
     table = small_table() if table is None else table
-    if spares:
-        clash = set(table.records) & set(SPARE_STATES)
-        if clash:
-            raise ValueError(f"spare states {sorted(clash)} hold table records")
-    tables = Tables(table, rng, fraction, SPARE_BYTES if spares else ())
+    tables = Tables(table, rng, fraction, SPARE_BYTES if spares else (), SPARE_STATES)
     case = Case(name, SOURCE)
-    case.writes(tables.writes())
-    starts = {p: table.start_state for p in specs}
+    tables.write_to(case)
+    starts = {p: tables.start_state for p in specs}
     profiles = add_profiles(case, rng, specs, starts)
     return case, tables, profiles, starts
 
@@ -321,12 +346,9 @@ def case_bounds(rng):
     table = small_table()
     special = {"loop": 0xE0, "nine": 0xE1, "eight": 0xE2, "hot_ab": 0xE3, "hot_bc": 0xE4,
                "a": 0xE5, "zero": 0xE6}
-    tables = Tables(table, rng, 0.12, exclude=special.values())
-    case = Case("bounds", SOURCE)
-    case.writes(tables.writes())
-    start_row = table.rows[table.start_state]
+    classes = {"loop": 20, "nine": 21, "eight": 22, "a": 23, "b": 24, "c": 25}
 
-    # Special records at numbers the table leaves free
+    # Special records at fixed numbers, which the table's moved numbers avoid
     special_start = 0x040
     start_chain = [0x040, 0x141, 0x242]
     self_loop = 0x2C0
@@ -337,11 +359,14 @@ def case_bounds(rng):
     assert hot_b | hot_c == self_loop
     numbers = start_chain + [self_loop, hot_a, hot_b, hot_c, hot_ab] + nine + eight
     assert len(set(numbers)) == len(numbers)
-    assert not set(numbers) & set(table.records)
+    tables = Tables(table, rng, 0.12, exclude=special.values(), avoid_numbers=numbers,
+                    avoid_positions=classes.values())
+    case = Case("bounds", SOURCE)
+    tables.write_to(case)
+    start_row = [tables.number(s) for s in table.rows[table.start_state]]
 
     # A start state like the table's, with special classes leading to the records above
-    classes = {"loop": 20, "nine": 21, "eight": 22, "a": 23, "b": 24, "c": 25}
-    deltas = [(c, start_row[c]) for c in range(table.class_count)]
+    deltas = [(tables.position(c), start_row[c]) for c in range(table.class_count)]
     deltas += [(classes["loop"], self_loop), (classes["nine"], nine[0]),
                (classes["eight"], eight[0]), (classes["a"], hot_a),
                (classes["b"], hot_b), (classes["c"], hot_c)]
@@ -351,12 +376,13 @@ def case_bounds(rng):
     for index, chunk in enumerate(chunks):
         follow = start_chain[index + 1] if index + 1 < len(chunks) else None
         records.commit(start_chain[index], dm.Record(tuple(chunk), 0, follow))
+    records.commit(0, dm.Record())
     records.commit(self_loop, dm.Record((), 0x5A5A5A, self_loop))
     records.chain(nine, accept=0x000909)
     records.chain(eight, accept=0x000808)
     for number, accept in ((hot_a, 0x0000A1), (hot_b, 0x0000B2), (hot_c, 0x0000C3),
                            (hot_ab, 0x00AB00)):
-        back = [(c, start_row[c]) for c in range(min(4, table.class_count))]
+        back = [(tables.position(c), start_row[c]) for c in range(min(4, table.class_count))]
         records.commit(number, dm.Record(tuple(back), accept))
 
     # Bytes of the special classes; 0xE6 has no class bit and leads to state 0
@@ -370,8 +396,8 @@ def case_bounds(rng):
 
     specs = {0: (24, 3), 1: (16, 2), 2: (80, [(0, 20), (20, 20), (40, 20), (60, 20)]),
              3: (64, 4), 4: (72, [(10, 36), (30, 36)]), 5: (57, 3)}
-    starts = {0: special_start, 1: table.start_state, 2: special_start, 3: special_start,
-              4: table.start_state, 5: special_start}
+    starts = {0: special_start, 1: tables.start_state, 2: special_start, 3: special_start,
+              4: tables.start_state, 5: special_start}
     profiles = add_profiles(case, rng, specs, starts, overlap=False)
     traffic = Traffic(rng, profiles, tables, pattern_share=0.3)
 
@@ -489,15 +515,27 @@ def case_flush(rng):
     # New accept IDs in every record and a flush, then the same flows at once
     case.phase()
     records = Records(case)
-    for number in sorted(table.records):
-        record = table.records[number]
+    for number in sorted(table.records, key=tables.number):
+        record = tables.record(table.records[number])
         accept = (record.accept + 0x100000) & dm.ACCEPT_MASK if record.accept else 0
-        records.commit(number, dm.Record(record.deltas, accept, record.continuation))
+        records.commit(tables.number(number), dm.Record(record.deltas, accept, record.continuation))
     case.write(*dm.flush_write())
     for data, profile in flows:
         case.header(traffic.repeat(data, profile), profile)
     case.phase()
     for data, profile in flows:
+        case.header(traffic.repeat(data, profile), profile)
+
+    # A flush with new flows sent at once, whose fills wait for its sweep; the bench
+    # writes the second flush while that sweep runs, and sends the flows again after it
+    group = [(matching_flow(profile), profile) for profile in (0, 1, 0, 1)]
+    case.phase()
+    case.write(*dm.flush_write())
+    for data, profile in group:
+        case.header(data, profile)
+    case.phase()
+    case.write(*dm.flush_write())
+    for data, profile in group:
         case.header(traffic.repeat(data, profile), profile)
     return case
 
@@ -524,20 +562,20 @@ def case_table_writes(rng):
 def case_continuations(rng):
     """Continuation-heavy workload, loop pairs, and a continuation chain under bank load."""
     table = tc.continuation_table()
-    tables = Tables(table, rng, 0.125)
-    case = Case("continuations", SOURCE)
-    case.writes(tables.writes())
 
     # A state whose every byte step reads two continuation records, all in bank 1
     chain = [0x1A0, 0x1A1, 0x1A2]
     fillers = [0x1B0 + index for index in range(6)]
-    assert not set(chain + fillers) & set(table.records)
+    tables = Tables(table, rng, 0.125, avoid_numbers=chain + fillers)
+    case = Case("continuations", SOURCE)
+    tables.write_to(case)
     records = Records(case)
     for index, number in enumerate(chain):
         follow = chain[index + 1] if index + 1 < len(chain) else None
         records.commit(number, dm.Record((), 0x00C000 + index, follow))
     for number in fillers:
-        deltas = tuple((rng.randrange(table.class_count), rng.choice(fillers)) for _ in range(4))
+        deltas = tuple((tables.position(rng.randrange(table.class_count)), rng.choice(fillers))
+                       for _ in range(4))
         accept = rng.choice([0, 0, 0x00F000 + number])
         records.commit(number, dm.Record(deltas, accept))
 
@@ -548,7 +586,7 @@ def case_continuations(rng):
     specs[6] = (32, [(0, 32)])
     specs[7] = (48, [(0, 48)])
     specs[8] = (64, 3)
-    starts = {p: table.start_state for p in specs}
+    starts = {p: tables.start_state for p in specs}
     starts.update({6: chain[0], 7: chain[0], 8: fillers[0]})
     profiles = add_profiles(case, rng, specs, starts)
     traffic = Traffic(rng, profiles, tables, pattern_share=0.0)
@@ -613,9 +651,13 @@ def case_continuations(rng):
     return case
 
 
+PLRU_SETS = 64
+PLRU_STEPS = (0, 1, 2, 3, 0, 1, 2, 3, 4, 5, 6, 7, 0, 1, 2, 3)
+
+
 def case_sram_rewrite(rng):
     """Header slots and cache ways rewritten with other data (the register part is the bench's)."""
-    specs = {0: (16, 2), 1: (32, 3), 2: (48, 4), 3: (8, 1)}
+    specs = {0: (16, 2), 1: (32, 3), 2: (48, 4), 3: (8, 1), 4: (0, [])}
     case, tables, profiles, _ = scenario_start("sram_rewrite", rng, specs, spares=True)
     traffic = Traffic(rng, profiles, tables, pattern_share=0.6)
 
@@ -624,22 +666,23 @@ def case_sram_rewrite(rng):
     conflict = []
     for set_index in rng.sample(range(256), 8):
         for _ in range(6):
-            profile = rng.choice(list(profiles))
+            profile = rng.choice([0, 1, 2, 3])
             conflict.append((traffic.new_flow(profile, hash_low=set_index), profile))
     order = conflict * 3
     rng.shuffle(order)
     for data, profile in order:
         case.header(traffic.repeat(data, profile), profile)
 
-    # Sent alone, after a flush: four flows A to D fill the four ways of one set, hit in
-    # that order, then E takes the place of A or B, and C, D and E hit
+    # After a flush, eight flows A to H in each of PLRU_SETS sets, one step of every set
+    # after the other: A B C D fill the four ways, hit in that order, E F G H take four
+    # different victims (four in a row of a tree pseudo-LRU), and A B C D miss again
     case.phase()
     case.write(*dm.flush_write())
-    set_index = rng.randrange(256)
-    flows = [(traffic.new_flow(0, hash_low=set_index), 0) for _ in range(5)]
-    for index in (0, 1, 2, 3, 0, 1, 2, 3, 4, 2, 3, 4):
-        data, profile = flows[index]
-        case.header(traffic.repeat(data, profile), profile)
+    sets = rng.sample(range(256), PLRU_SETS)
+    flows = {s: [traffic.new_flow(4, hash_low=s) for _ in range(8)] for s in sets}
+    for step in PLRU_STEPS:
+        for set_index in sets:
+            case.header(traffic.repeat(flows[set_index][step], 4), 4)
     return case
 
 
@@ -650,7 +693,7 @@ def case_disabled_profile(rng):
     for profile, length in ((14, 32), (15, 0)):
         mask = random_mask(rng)
         fields = split_fields(rng, length, 2) if length else []
-        case.writes(profile_words(profile, tables.table.start_state, mask, fields, enable=False))
+        case.writes(profile_words(profile, tables.start_state, mask, fields, enable=False))
         profiles[profile] = (mask, fields)
     traffic = Traffic(rng, profiles, tables)
 
@@ -678,7 +721,7 @@ def case_disabled_profile(rng):
     # Profile 14 enabled and profile 1 disabled: the same flows now walk, or return 0
     case.phase()
     mask, fields = profiles[14]
-    case.writes(profile_words(14, tables.table.start_state, mask, fields))
+    case.writes(profile_words(14, tables.start_state, mask, fields))
     mask, fields = profiles[1]
     case.write(dm.front_address(1, dm.PROFILE_WORD), 0)
     for data, profile in history:
