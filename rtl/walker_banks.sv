@@ -4,8 +4,8 @@
 // a byte-step continuation is live every other byte step's first read is
 // cancelled, so one chain is live at a time and it never waits. Start fetches
 // and register accesses share one slow request register, which takes any bank
-// the byte steps leave free. A register access that has waited four cycles for
-// that register goes ahead of start fetches.
+// the byte steps leave free, and after four cycles of waiting also a bank that
+// a new byte step wants.
 module walker_banks
   import dfa_pkg::*;
 (
@@ -101,7 +101,16 @@ module walker_banks
     assign slow_bank[b] = slow_valid && slow_state[9:8] == 2'(b);
   end
 
-  assign slow_here = slow_bank & ~step_bank;
+  // A slow request that has waited four cycles takes its bank from a new
+  // byte step, which is cancelled. Only a byte-step continuation still goes
+  // ahead of it, and a chain ends within seven records, so its wait is bounded.
+  logic       slow_aged;
+  logic       step_blocked;
+  logic [2:0] slow_wait;
+
+  assign slow_aged = slow_wait == 3'(AGED);
+  assign slow_here = slow_bank & (~step_bank | {BANKS{slow_aged}});
+  assign step_blocked = slow_aged && (|(slow_bank & step_bank));
 
   // Continuation from the SRAM output. This is the tightest path of the
   // walker: keep it to the chain-bit AND-OR, the bank decode and one mux.
@@ -135,7 +144,7 @@ module walker_banks
 
   assign slow_go = slow_here & ~chain_hit;
   assign slow_granted = |slow_go;
-  assign step_go = step_valid && !continuation;
+  assign step_go = step_valid && !continuation && !step_blocked;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic       enable;
@@ -143,7 +152,7 @@ module walker_banks
     logic [7:0] early_address;
     logic [7:0] address;
 
-    assign early_address = step_bank[b] ? step_state[7:0] : slow_state[7:0];
+    assign early_address = slow_here[b] ? slow_state[7:0] : step_state[7:0];
     assign address = chain_hit[b] ? pointer[7:0] : early_address;
     assign enable = chain_hit[b] | slow_here[b] | (step_bank[b] & ~continuation);
     assign write = slow_go[b] & slow_write;
@@ -313,15 +322,21 @@ module walker_banks
   logic [CONTEXTS-1:0] start_pick;
   logic [STATE_W-1:0]  start_pick_state;
 
+  // Start fetches take turns, so that none waits behind others for good
+  walker_round_robin #(
+    .WIDTH(CONTEXTS)
+  ) u_start_arbiter (
+    .clk    (clk),
+    .reset_n(reset_n),
+    .request(start_request),
+    .advance(load_start),
+    .grant  (start_pick)
+  );
+
   always_comb begin
-    logic seen;
-    seen = 1'b0;
     start_pick_state = '0;
-    for (int c = 0; c < CONTEXTS; c++) begin
-      start_pick[c] = start_request[c] & ~seen;
-      seen = seen | start_request[c];
+    for (int c = 0; c < CONTEXTS; c++)
       start_pick_state = start_pick_state | ({STATE_W{start_pick[c]}} & start_state[c]);
-    end
   end
 
   assign slow_free = !slow_valid && !start_in_flight;
@@ -353,6 +368,13 @@ module walker_banks
       slow_valid <= 1'b1;
     else if (slow_granted)
       slow_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (slow_continue || load_config || load_start)
+      slow_wait <= 3'd0;
+    else if (slow_valid && !slow_granted && !slow_aged)
+      slow_wait <= slow_wait + 3'd1;
   end
 
   always_ff @(posedge clk) begin
