@@ -44,6 +44,7 @@ module dfa_tb;
   localparam int STALL_CYCLES = 8000;
   localparam int REG_TIMEOUT = 1000;
   localparam int FLUSH_ACK_LIMIT = 40;
+  localparam int FILL_QUEUE_DEPTH = 8;
 
   // Ports
   logic clk = 1'b0;
@@ -1206,19 +1207,23 @@ module dfa_tb;
   // Scenario: every context of every walker at once
 
   task automatic run_chain_burst();
-    logic [31:0] data;
     load_case("chain_burst");
     apply_phase_writes(0);
     set_traffic(0, 100, 0, 0);
     offer_phase(1);
     wait_drained();
-    if (max_in_flight < total_contexts)
-      report($sformatf("only %0d walks at once, %0d contexts", max_in_flight, total_contexts));
+    set_traffic(0, 50, 5, 30);
     offer_phase(2);
     wait_drained();
-    set_traffic(0, 50, 5, 30);
-    offer_phase(3);
-    wait_drained();
+
+    // Waves of long walks from alternating start states, each taking every context
+    set_traffic(0, 100, 0, 0);
+    for (int phase = 3; phase < phase_count; phase++) begin
+      offer_phase(phase);
+      wait_drained();
+    end
+    if (max_in_flight < total_contexts)
+      report($sformatf("only %0d walks at once, %0d contexts", max_in_flight, total_contexts));
     for (int walker = 0; walker < walker_count; walker++)
       check_register(walker_address(walker, WALKER_BUSY), 32'h0, '1, "BUSY after the drain");
     $display("walks at once: %0d of %0d contexts", max_in_flight, total_contexts);
@@ -1321,6 +1326,21 @@ module dfa_tb;
       int first;
       first = phase_first_header[phase];
       if (phase == phase_count - 1) begin
+        // Fills held for a sweep overflow the queue of eight and are counted
+        wait_drained();
+        clear_counters();
+        apply_flush_writes(phase);
+        offer_phase(phase);
+        wait_drained();
+        reg_read_word(TOP_FILL_DROPS, status);
+        $display("FILL_DROPS %0d of %0d fills held for the sweep", status, phase_first_header[phase + 1] - first);
+        if (status != phase_first_header[phase + 1] - first - FILL_QUEUE_DEPTH)
+          report($sformatf("FILL_DROPS reads %0d after %0d walks ended during a sweep, with %0d fills queued",
+                           status, phase_first_header[phase + 1] - first, FILL_QUEUE_DEPTH));
+        check_register(16'h0007, 32'h0, '1, "unused top offset beside FILL_DROPS");
+        continue;
+      end
+      if (phase == phase_count - 2) begin
         // A second flush while the last one's sweep still holds the fills of its headers;
         // once this sweep is over, those flows must miss
         wait_drained();
@@ -1429,6 +1449,8 @@ module dfa_tb;
   endtask
 
   task automatic run_table_writes();
+    logic [31:0] staged [4];
+    int commits;
     load_case("table_writes");
     apply_phase_writes(0);
     set_traffic(2, 80, 5, 20);
@@ -1441,6 +1463,29 @@ module dfa_tb;
       if (register_mem[w][47:44] == 4'h6 && register_mem[w][43:32] < 12'h100)
         check_register(walker_address(w % 4, int'(register_mem[w][43:32])), register_mem[w][31:0], '1,
                        "CLASS word written during traffic");
+
+    // Records committed during traffic, fetched back in two walkers each
+    staged = '{default: 32'h0};
+    commits = 0;
+    for (int w = phase_first_write[1]; w < phase_first_write[2]; w++) begin
+      logic [11:0] offset;
+      offset = register_mem[w][43:32];
+      if (register_mem[w][47:44] != 4'h6)
+        continue;
+      if (offset >= STAGE_BASE && offset < STAGE_BASE + 4)
+        staged[offset - STAGE_BASE] = register_mem[w][31:0];
+      if (offset == COMMIT) begin
+        for (int copy = 0; copy < 2; copy++) begin
+          int walker;
+          walker = (commits + 2 * copy) % 4;
+          reg_write_word(walker_address(walker, FETCH), register_mem[w][31:0]);
+          for (int word = 0; word < 4; word++)
+            check_register(walker_address(walker, STAGE_BASE + word), staged[word], '1,
+                           $sformatf("record %03x written during traffic", register_mem[w][9:0]));
+        end
+        commits++;
+      end
+    end
   endtask
 
   task automatic run_sram_rewrite();

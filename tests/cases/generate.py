@@ -246,10 +246,12 @@ def mixed_headers(case, traffic, profiles, count, repeat_share, window=24, histo
     return history
 
 
-def scenario_start(name, rng, specs, fraction=0.12, spares=False, table=None):
+def scenario_start(name, rng, specs, fraction=0.12, spares=False, table=None, exclude=(),
+                   avoid_numbers=()):
     """Case with a table, its alphabet's class words and the profiles loaded in phase 0."""
     table = small_table() if table is None else table
-    tables = Tables(table, rng, fraction, SPARE_BYTES if spares else (), SPARE_STATES)
+    exclude = set(exclude) | (set(SPARE_BYTES) if spares else set())
+    tables = Tables(table, rng, fraction, exclude, SPARE_STATES + list(avoid_numbers))
     case = Case(name, SOURCE)
     tables.write_to(case)
     starts = {p: tables.start_state for p in specs}
@@ -314,19 +316,30 @@ def case_register_reset(rng):
     return case
 
 
+# Every class position: bytes 0x80 to 0x9F take positions 0 to 31, and two start
+# states without deltas leave every table entry at the start state
+EVERY_CLASS_BYTE = 0x80
+EVERY_CLASS_STARTS = (0x3D7, 0x2EB)
+
+
 def case_chain_burst(rng):
-    """Bursts that occupy every context of every walker."""
+    """Bursts that occupy every context of every walker, and walks over every table entry."""
     specs = {0: (64, [(rng.randrange(64), 64)]),
              1: (64, [(56, 16), (8, 16), (40, 16), (20, 16)]),
              2: (40, 3), 3: (16, 2), 4: (0, [])}
-    case, tables, profiles, _ = scenario_start("chain_burst", rng, specs)
+    every_class = range(EVERY_CLASS_BYTE, EVERY_CLASS_BYTE + dm.CLASSES)
+    case, tables, profiles, _ = scenario_start("chain_burst", rng, specs, exclude=every_class,
+                                               avoid_numbers=EVERY_CLASS_STARTS)
     traffic = Traffic(rng, profiles, tables)
-
-    # Equal long scans: beat requests of all contexts meet at the chain merges
-    case.phase()
-    for index in range(44):
-        profile = index % 2
-        case.header(traffic.new_flow(profile), profile)
+    for byte in every_class:
+        case.write(dm.walker_address(dm.CLASS_BASE + byte), 1 << (byte - EVERY_CLASS_BYTE))
+    records = Records(case)
+    for index, number in enumerate(EVERY_CLASS_STARTS):
+        records.commit(number, dm.Record((), 0x000111 * (index + 1)))
+    for index, number in enumerate(EVERY_CLASS_STARTS):
+        mask = random_mask(rng)
+        case.writes(profile_words(5 + index, number, mask, [(0, 64)]))
+        profiles[5 + index] = (mask, [(0, 64)])
 
     # Scans shorten down the burst, so that the walks end together
     case.phase()
@@ -337,7 +350,24 @@ def case_chain_burst(rng):
 
     # Random burst under result backpressure
     case.phase()
-    mixed_headers(case, traffic, list(profiles), 44, 0.25)
+    mixed_headers(case, traffic, list(range(5)), 44, 0.25)
+
+    # Waves of equal 64-byte walks from one start state and then the other, each byte
+    # class twice in every scan: every entry of every context must be reloaded at the
+    # start, or a walk enters the other start state
+    for wave in range(4):
+        case.phase()
+        profile = 6 if wave % 2 == 0 else 5
+        for _ in range(40):
+            while True:
+                scan = [EVERY_CLASS_BYTE + (i % dm.CLASSES) for i in range(64)]
+                rng.shuffle(scan)
+                data = bytes(scan)
+                key = traffic.key(data, profile)
+                if key not in traffic.used:
+                    traffic.used.add(key)
+                    break
+            case.header(data, profile)
     return case
 
 
@@ -480,7 +510,7 @@ def case_flush(rng):
     Each phase of the series holds four new flows G, one flow F sent in every phase,
     and the four G again; the bench raises the next phase's flush at a new offset from
     F's transfer while the G repeats are looked up."""
-    specs = {0: (8, 1), 1: (16, 1), 2: (24, 2), 3: (40, 3)}
+    specs = {0: (8, 1), 1: (16, 1), 2: (24, 2), 3: (40, 3), 4: (0, [])}
     case, tables, profiles, _ = scenario_start("flush", rng, specs)
     table = tables.table
     traffic = Traffic(rng, profiles, tables, pattern_share=1.0)
@@ -537,6 +567,13 @@ def case_flush(rng):
     case.write(*dm.flush_write())
     for data, profile in group:
         case.header(traffic.repeat(data, profile), profile)
+
+    # Walks of no bytes sent at once after a flush: their fills wait for the sweep in a
+    # queue of eight, so the rest are dropped and counted
+    case.phase()
+    case.write(*dm.flush_write())
+    for _ in range(24):
+        case.header(traffic.new_flow(4), 4)
     return case
 
 
@@ -551,7 +588,7 @@ def case_table_writes(rng):
     for byte in rng.sample(SPARE_BYTES, 8):
         case.write(dm.walker_address(dm.CLASS_BASE + byte), 1 << rng.randrange(32))
     records = Records(case)
-    for number in rng.sample(SPARE_STATES, 8):
+    for number in rng.sample(SPARE_STATES, 6):
         deltas = tuple((rng.randrange(32), rng.choice(SPARE_STATES)) for _ in range(rng.randint(0, 4)))
         follow = rng.choice([None, rng.choice(SPARE_STATES)])
         records.commit(number, dm.Record(deltas, rng.randrange(1 << 24), follow))
@@ -657,8 +694,13 @@ PLRU_STEPS = (0, 1, 2, 3, 0, 1, 2, 3, 4, 5, 6, 7, 0, 1, 2, 3)
 
 def case_sram_rewrite(rng):
     """Header slots and cache ways rewritten with other data (the register part is the bench's)."""
-    specs = {0: (16, 2), 1: (32, 3), 2: (48, 4), 3: (8, 1), 4: (0, [])}
+    specs = {0: (16, 2), 1: (32, 3), 2: (48, 4), 3: (8, 1)}
     case, tables, profiles, _ = scenario_start("sram_rewrite", rng, specs, spares=True)
+
+    # The pseudo-LRU sets take a key of every header bit, so that each hash bit counts
+    full_mask = (1 << 64) - 1
+    case.writes(profile_words(4, tables.start_state, full_mask, []))
+    profiles[4] = (full_mask, [])
     traffic = Traffic(rng, profiles, tables, pattern_share=0.6)
 
     # Six flows in each of eight cache sets, each sent three times, over 144 slot uses
