@@ -1,7 +1,7 @@
 Global route trial on the placed partitions
 ===========================================
 
-To see early whether the partitions route on M1 to M5, we ran OpenROAD's global router on each placed database (``3_place.odb`` of the walker and of the front, at the flow's commit in the table) with signal and clock layers M2 to M5, a layer adjustment of 0.25 and ``-allow_congestion``, on 4 threads each with a 20 minute limit. Routing is not a stage of the flow yet, and this run is not one either.
+To see early whether the partitions route on M1 to M5, we ran OpenROAD's global router on each placed database (``3_place.odb`` of the walker and of the front, built at the commits in the table) with signal and clock layers M2 to M5, a layer adjustment of 0.25 and ``-allow_congestion``, on 4 threads each with a 20 minute limit. Routing is not a stage of the flow yet, and this run is not one either.
 
 Neither run finished. Both left the first pass with overflow and were still in the router's extra iterations when the limit stopped them::
 

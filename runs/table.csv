@@ -11,5 +11,5 @@ walker_placement scan_en buffered,dfa_walker,3_place,0.000,0.158,0.000,0.023,n/a
 front_placement scan_en buffered,dfa_front,3_place,0.000,0.179,0.000,0.013,n/a,n/a,4548.0,28549,8222000
 top_synthesis working copy,dfa_top,synth,,,,,n/a,n/a,,29136,b3b6de6
 walker_clock_tree trial,dfa_walker,4_cts,0.000,0.129,0.000,0.010,n/a,n/a,4654.4,28932,e6682df
-global_route_trial,dfa_walker,global route (not finished),,,,,not converged in 20 min,n/a,,,de6f50a
-global_route_trial,dfa_front,global route (not finished),,,,,not converged in 20 min,n/a,,,de6f50a
+global_route_trial,dfa_walker,global route (not finished),,,,,not converged in 20 min,n/a,,,8222000
+global_route_trial,dfa_front,global route (not finished),,,,,not converged in 20 min,n/a,,,8222000
