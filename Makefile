@@ -18,7 +18,7 @@ model model-broken:
 # Checks that CI runs on every landing
 test: ci
 
-ci: lock design-bench early ci-place check-floorplan
+ci: lock design-bench ci-place check-floorplan early
 
 lock:
 	$(SIGNOFF) lock
@@ -29,3 +29,10 @@ design-bench:
 	done
 
 CI_CHECKS ?= lock,design,bench
+
+# Constraints and taps of every level before routing: the walker as CI placed it,
+# the front and the top from their synthesized netlists
+early: build/dfa_walker/3_1_global_place.odb build/dfa_front/synth.v build/dfa_top/synth.v
+	$(SIGNOFF) run signoff/dfa_walker.toml --early build/dfa_walker/3_1_global_place.odb
+	$(SIGNOFF) run signoff/dfa_front.toml --early build/dfa_front/synth.v
+	$(SIGNOFF) run signoff/dfa_top.toml --early build/dfa_top/synth.v

@@ -1,8 +1,9 @@
 // Shared sizes of all three levels
 package dfa_pkg;
 
-  // Contexts a walker: every credit, mask and queue below follows from it
-  parameter int CONTEXTS = 8;
+  // Contexts a walker, set from the placed cell count: every credit, mask and
+  // queue below follows from it
+  parameter int CONTEXTS = 6;
   parameter int CONTEXT_W = 4;
   parameter int WALKERS = 4;
   parameter int WALKER_W = 2;

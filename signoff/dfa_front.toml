@@ -1,4 +1,4 @@
-include = "signoff/dfa_front.limits.toml"
+include = ["signoff/dfa_front.limits.toml", "constraints/dfa_front_budgets.toml"]
 design = "designs/dfa_front.json"
 
 [files]
@@ -17,3 +17,11 @@ sdc = ["constraints/dfa_front_shift.sdc"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]

@@ -25,3 +25,23 @@ model = ["tb/models/fakeram7_64x256.v"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "dfa_front"
+
+[[macro]]
+name = "dfa_walker"
+
+# Clocks, resets and scan in func: the locked limits cover them only in shift
+[[timing.port]]
+name = ["clk", "reg_clk", "rst_n", "reg_rst_n", "scan_en"]
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10

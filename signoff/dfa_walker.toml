@@ -1,4 +1,4 @@
-include = "signoff/dfa_walker.limits.toml"
+include = ["signoff/dfa_walker.limits.toml", "constraints/dfa_walker_budgets.toml"]
 design = "designs/dfa_walker.json"
 
 [files]
@@ -21,3 +21,7 @@ model = ["tb/models/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
