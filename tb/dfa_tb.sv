@@ -1072,8 +1072,9 @@ module dfa_tb;
         wdata = class_after;
       end
       default: begin
+        reg_write_word(walker_address(ALL_WALKERS, CLASS_BASE + byte_value), class_before);
         is_write = 1'b0;
-        address = TOP_ID;
+        address = walker_address(walker, CLASS_BASE + byte_value);
         wdata = 32'h0;
       end
     endcase
@@ -1146,8 +1147,9 @@ module dfa_tb;
       default: begin
         if (lost && data !== 32'h0)
           report($sformatf("offset %0d: lost read returned %08x, expected 0", offset, data));
-        else if (!lost && data !== ID_VALUE)
-          report($sformatf("offset %0d: read across the reset returned %08x", offset, data));
+        else if (!lost && data !== class_before)
+          report($sformatf("offset %0d: CLASS read across the reset returned %08x, expected %08x",
+                           offset, data, class_before));
       end
     endcase
     $display("reset %0d cycles into a %s transfer: acknowledged %0.1f ns after rst_n fell, REQUEST_LOST %0b",
@@ -1174,10 +1176,11 @@ module dfa_tb;
     offer_phase(0);
     wait_drained();
 
-    // Length of an undisturbed transfer, so that the resets cover every cycle of one
-    reg_read_word(TOP_ID, data);
+    // Length of the longest undisturbed transfer (a write to all four walkers), so that
+    // the resets cover every cycle of each kind
+    reg_write_word(walker_address(ALL_WALKERS, CLASS_BASE + SPARE_BYTE), 32'h0);
     transfer_cycles = int'((last_ack_ns - last_request_ns) / (2.0 * clk_half_ns)) + 1;
-    $display("register transfer: %0d clk cycles from reg_req to reg_ack", transfer_cycles);
+    $display("register transfer to all walkers: %0d clk cycles from reg_req to reg_ack", transfer_cycles);
     for (int offset = 0; offset <= transfer_cycles + 2; offset++)
       case (offset % 3)
         0: reset_during_transfer(KIND_COMMIT, offset, 1'b0, lost);
@@ -1449,16 +1452,27 @@ module dfa_tb;
   endtask
 
   task automatic run_table_writes();
-    logic [31:0] staged [4];
-    int commits;
     load_case("table_writes");
     apply_phase_writes(0);
-    set_traffic(2, 80, 5, 20);
+    set_traffic(6, 80, 5, 20);
     fork
-      apply_phase_writes(1);
+      begin
+        apply_phase_writes(1);
+        read_back_table_writes();
+      end
       offer_phase(1);
     join
     wait_drained();
+    $display("table writes and their read-back ended at %0.1f ns, the traffic at %0.1f ns",
+             read_back_end_ns, result_time[results_seen - 1]);
+  endtask
+
+  realtime read_back_end_ns = 0;
+
+  // Class words and records of the phase read back, still under traffic
+  task automatic read_back_table_writes();
+    logic [31:0] staged [4];
+    int commits;
     for (int w = phase_first_write[1]; w < phase_first_write[2]; w++)
       if (register_mem[w][47:44] == 4'h6 && register_mem[w][43:32] < 12'h100)
         check_register(walker_address(w % 4, int'(register_mem[w][43:32])), register_mem[w][31:0], '1,
@@ -1486,6 +1500,7 @@ module dfa_tb;
         commits++;
       end
     end
+    read_back_end_ns = $realtime;
   endtask
 
   task automatic run_sram_rewrite();

@@ -321,6 +321,11 @@ def case_register_reset(rng):
 EVERY_CLASS_BYTE = 0x80
 EVERY_CLASS_STARTS = (0x3D7, 0x2EB)
 
+# A start state whose chain of eight records holds a delta for every class position,
+# each to one accepting state
+DELTA_CHAIN = (0x1C8, 0x2C9, 0x3CA, 0x0CB, 0x1CC, 0x2CD, 0x3CE, 0x0CF)
+DELTA_TARGET = 0x2D1
+
 
 def case_chain_burst(rng):
     """Bursts that occupy every context of every walker, and walks over every table entry."""
@@ -329,7 +334,8 @@ def case_chain_burst(rng):
              2: (40, 3), 3: (16, 2), 4: (0, [])}
     every_class = range(EVERY_CLASS_BYTE, EVERY_CLASS_BYTE + dm.CLASSES)
     case, tables, profiles, _ = scenario_start("chain_burst", rng, specs, exclude=every_class,
-                                               avoid_numbers=EVERY_CLASS_STARTS)
+                                               avoid_numbers=EVERY_CLASS_STARTS + DELTA_CHAIN
+                                               + (DELTA_TARGET,))
     traffic = Traffic(rng, profiles, tables)
     for byte in every_class:
         case.write(dm.walker_address(dm.CLASS_BASE + byte), 1 << (byte - EVERY_CLASS_BYTE))
@@ -340,6 +346,14 @@ def case_chain_burst(rng):
         mask = random_mask(rng)
         case.writes(profile_words(5 + index, number, mask, [(0, 64)]))
         profiles[5 + index] = (mask, [(0, 64)])
+    for index, number in enumerate(DELTA_CHAIN):
+        follow = DELTA_CHAIN[index + 1] if index + 1 < len(DELTA_CHAIN) else None
+        deltas = tuple((4 * index + d, DELTA_TARGET) for d in range(4))
+        records.commit(number, dm.Record(deltas, 0, follow))
+    records.commit(DELTA_TARGET, dm.Record((), 0x000777))
+    mask = random_mask(rng)
+    case.writes(profile_words(7, DELTA_CHAIN[0], mask, [(0, 2)]))
+    profiles[7] = (mask, [(0, 2)])
 
     # Scans shorten down the burst, so that the walks end together
     case.phase()
@@ -368,6 +382,14 @@ def case_chain_burst(rng):
                     traffic.used.add(key)
                     break
             case.header(data, profile)
+
+    # Two bytes of one class position from the start state with every position in its
+    # deltas, four headers a position so that each walker takes one
+    case.phase()
+    for position in range(dm.CLASSES):
+        for _ in range(4):
+            byte = EVERY_CLASS_BYTE + position
+            case.header(traffic.new_flow(7, scan=bytes([byte, byte])), 7)
     return case
 
 
@@ -592,7 +614,7 @@ def case_table_writes(rng):
         deltas = tuple((rng.randrange(32), rng.choice(SPARE_STATES)) for _ in range(rng.randint(0, 4)))
         follow = rng.choice([None, rng.choice(SPARE_STATES)])
         records.commit(number, dm.Record(deltas, rng.randrange(1 << 24), follow))
-    mixed_headers(case, traffic, list(profiles), 160, 0.3)
+    mixed_headers(case, traffic, list(profiles), 600, 0.3)
     return case
 
 
