@@ -1,15 +1,17 @@
-run,level,stage,wns_ns,worst_slack_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,commit
-walker_placement first run,dfa_walker,3_place,0.000,0.000,0.000,0.006,n/a,n/a,4062.8,25162,330829f
-walker_placement walker_id budget,dfa_walker,3_place,0.000,0.037,0.000,0.007,n/a,n/a,4072.7,25266,c385be3
-front_placement first run,dfa_front,3_place,0.000,0.225,0.000,-0.006,n/a,n/a,4423.8,27493,b3b6de6
-abc_mapping speed script,dfa_walker,3_place,0.000,0.154,0.000,0.004,n/a,n/a,4206.5,26385,b3b6de6
-abc_mapping area script,dfa_walker,3_place,0.000,0.124,0.000,0.001,n/a,n/a,4268.2,28104,b3b6de6
-abc_mapping adder map,dfa_walker,3_place,0.000,0.165,0.000,0.004,n/a,n/a,4173.0,26345,b3b6de6
-ci_place clean clone,dfa_walker,3_1_global_place,0.000,0.037,0.000,0.004,n/a,n/a,4134.3,26038,b3b6de6
-check_floorplan_fault,dfa_walker,3_1_global_place,,,,,n/a,n/a,,,c385be3
-walker_placement scan_en buffered,dfa_walker,3_place,0.000,0.158,0.000,0.023,n/a,n/a,4351.4,27281,8222000
-front_placement scan_en buffered,dfa_front,3_place,0.000,0.179,0.000,0.013,n/a,n/a,4548.0,28549,8222000
-top_synthesis working copy,dfa_top,synth,,,,,n/a,n/a,,29136,b3b6de6
-walker_clock_tree trial,dfa_walker,4_cts,0.000,0.129,0.000,0.010,n/a,n/a,4654.4,28932,e6682df
-global_route_trial,dfa_walker,global route (not finished),,,,,not converged in 20 min,n/a,,,8222000
-global_route_trial,dfa_front,global route (not finished),,,,,not converged in 20 min,n/a,,,8222000
+run,level,stage,wns_ns,worst_slack_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,commit,utilization_pct,slvt_pct
+walker_placement first run,dfa_walker,3_place,0.000,0.000,0.000,0.006,n/a,n/a,4062.8,25162,330829f,,
+walker_placement walker_id budget,dfa_walker,3_place,0.000,0.037,0.000,0.007,n/a,n/a,4072.7,25266,c385be3,,
+front_placement first run,dfa_front,3_place,0.000,0.225,0.000,-0.006,n/a,n/a,4423.8,27493,b3b6de6,,
+abc_mapping speed script,dfa_walker,3_place,0.000,0.154,0.000,0.004,n/a,n/a,4206.5,26385,b3b6de6,,
+abc_mapping area script,dfa_walker,3_place,0.000,0.124,0.000,0.001,n/a,n/a,4268.2,28104,b3b6de6,,
+abc_mapping adder map,dfa_walker,3_place,0.000,0.165,0.000,0.004,n/a,n/a,4173.0,26345,b3b6de6,,
+ci_place clean clone,dfa_walker,3_1_global_place,0.000,0.037,0.000,0.004,n/a,n/a,4134.3,26038,b3b6de6,,
+check_floorplan_fault,dfa_walker,3_1_global_place,,,,,n/a,n/a,,,c385be3,,
+walker_placement scan_en buffered,dfa_walker,3_place,0.000,0.158,0.000,0.023,n/a,n/a,4351.4,27281,8222000,54.5,0.0
+front_placement scan_en buffered,dfa_front,3_place,0.000,0.179,0.000,0.013,n/a,n/a,4548.0,28549,8222000,53.8,0.0
+top_synthesis working copy,dfa_top,synth,,,,,n/a,n/a,,29136,b3b6de6,,
+walker_clock_tree trial,dfa_walker,4_cts,0.000,0.129,0.000,0.010,n/a,n/a,4654.4,28932,e6682df,,
+global_route_trial,dfa_walker,global route (not finished),,,,,not converged in 20 min,n/a,,,8222000,,
+global_route_trial,dfa_front,global route (not finished),,,,,not converged in 20 min,n/a,,,8222000,,
+contexts_placement CONTEXTS 6,dfa_walker,3_place,0.000,0.115,0.000,0.022,n/a,n/a,3523.2,22363,40e3a9e,53.7,0.0
+contexts_placement CONTEXTS 6,dfa_front,3_place,0.000,0.209,0.000,0.016,n/a,n/a,4345.8,27381,40e3a9e,53.6,0.0
