@@ -2,7 +2,7 @@
   "top": "dfa_front",
   "files": [
     "rtl/dfa_pkg.sv",
-    "rtl/sram_*.sv",
+    "rtl/sram_64x256.sv",
     "rtl/clock_gate.sv",
     "rtl/sync_cell.sv",
     "rtl/dfa_front.sv",

@@ -2,7 +2,8 @@
   "top": "dfa_walker",
   "files": [
     "rtl/dfa_pkg.sv",
-    "rtl/sram_*.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/sram_256x32.sv",
     "rtl/clock_gate.sv",
     "rtl/sync_cell.sv",
     "rtl/dfa_walker.sv",
