@@ -1219,10 +1219,21 @@ module dfa_tb;
     offer_phase(2);
     wait_drained();
 
-    // Waves of long walks from alternating start states, each taking every context
+    // Waves of long walks from alternating start states, each taking every context. A
+    // walk of 64 bytes takes at least 256 cycles, so once as many headers as contexts
+    // are taken, every context must hold one for a while.
     set_traffic(0, 100, 0, 0);
     for (int phase = 3; phase < phase_count; phase++) begin
+      int start;
+      start = accepted_count;
       offer_phase(phase);
+      if (phase == 3) begin
+        wait_accepted(start + total_contexts);
+        idle(8);
+        for (int walker = 0; walker < walker_count; walker++)
+          check_register(walker_address(walker, WALKER_BUSY), (32'h1 << contexts_per_walker) - 1, '1,
+                         "BUSY with every context given a long walk");
+      end
       wait_drained();
     end
     if (max_in_flight < total_contexts)
