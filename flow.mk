@@ -76,6 +76,20 @@ check-floorplan-$(1): build/$(1)/$$(or $$(CHECK_STAGE),3_1_global_place).odb
 endef
 $(foreach level,$(PLACED_LEVELS),$(eval $(call place_rules,$(level))))
 
+# Abstracts for the top: LEF, and Liberty at the slow and fast corners, each
+# corner in a session of its own; ABSTRACT_STAGE=3_place lets the top start
+# before the partition is routed
+ABSTRACT_STAGE ?= 6_final
+define abstract_rules
+.PHONY: abstract-$(1)
+abstract-$(1): build/$(1)/$$(ABSTRACT_STAGE).odb
+	$(FLOW_ENV) ABSTRACT_STAGE=$$(ABSTRACT_STAGE) ABSTRACT_CORNER=slow $(OPENROAD) -no_init -no_splash -exit \
+	  -log build/$(1)/abstract_slow.log flow/lib/abstract.tcl
+	$(FLOW_ENV) ABSTRACT_STAGE=$$(ABSTRACT_STAGE) ABSTRACT_CORNER=fast $(OPENROAD) -no_init -no_splash -exit \
+	  -log build/$(1)/abstract_fast.log flow/lib/abstract.tcl
+endef
+$(foreach level,$(PLACED_LEVELS),$(eval $(call abstract_rules,$(level))))
+
 flow-all: $(foreach level,$(PLACED_LEVELS),place-$(level)) synth-dfa_top
 
 # Generated inputs, committed with their generators

@@ -1,0 +1,40 @@
+# Abstract views of a partition for the top: its LEF, and its Liberty at
+# one corner a session, since with several corners loaded every view gets
+# the slow corner's clock-to-output
+source flow/lib/common.tcl
+source flow/lib/corners.tcl
+set from $::env(ABSTRACT_STAGE)
+set corner $::env(ABSTRACT_CORNER)
+set folder $build/abstract
+file mkdir $folder
+read_db $build/$from.odb
+read_corner_views [list $corner]
+
+# The views are written from the functional SDC less its driving cells,
+# because write_timing_model would count the clock port's driver into
+# every arc and the top times its own drivers anyway
+set views_sdc $folder/${level}_views.sdc
+set in [open constraints/${level}_func.sdc]
+set out [open $views_sdc w]
+puts $out "# constraints/${level}_func.sdc without set_driving_cell, written by flow/lib/abstract.tcl"
+foreach line [split [read $in] \n] {
+    if {![string match set_driving_cell* $line]} { puts $out $line }
+}
+close $in
+close $out
+if {$from ne "3_place"} { set ::clock_tree_built 1 }
+read_sdc $views_sdc
+free_scan_enable
+set_repair_rules
+
+if {$from eq "3_place"} {
+    estimate_parasitics -placement
+} else {
+    set_propagated_clock [all_clocks]
+    extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
+}
+
+set tag [dict get $corner_tags $corner]
+write_timing_model -library_name ${level}_$tag $folder/${level}_$tag.lib
+if {$corner eq "slow"} { write_abstract_lef -bloat_occupied_layers $folder/$level.lef }
+puts "Views of $level from $from at $corner: $folder/${level}_$tag.lib"
