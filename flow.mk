@@ -104,3 +104,62 @@ ci-place: build/dfa_walker/3_1_global_place.odb
 	$(call ROAD,dfa_walker,ci_checks,checks)
 
 check-floorplan: check-floorplan-dfa_walker
+
+# Top level: the strip's floorplan places the partitions from their views,
+# then the top runs the partitions' stages on its own logic
+TOP_VIEWS = $(sort $(wildcard build/dfa_front/abstract/*.lef build/dfa_front/abstract/*.lib \
+  build/dfa_walker/abstract/*.lef build/dfa_walker/abstract/*.lib build/dfa_top/provisional/*.lef \
+  build/dfa_top/provisional/*.lib))
+TOP_FILES := flow/lib/top_floorplan.tcl flow/lib/top_pdn.tcl flow/lib/top_views.tcl flow/dfa_top/floorplan.tcl
+
+build/dfa_top/2_1_floorplan.hash: build/dfa_top/1_synth.hash FORCE
+	@$(STAMP) $@ $< $(TOP_FILES) $(ROAD_FILES) $(STRIP_FILES) $(TOP_VIEWS) rtl/dfa_top.sv \
+	  --setup flow/dfa_top/setup.tcl --groups design floorplan pdn
+
+build/dfa_top/2_1_floorplan.odb: build/dfa_top/2_1_floorplan.hash build/dfa_top/synth.v
+	$(call ROAD,dfa_top,2_1_floorplan,top_floorplan)
+
+build/dfa_top/2_2_scan.hash: build/dfa_top/2_1_floorplan.hash FORCE
+	@$(STAMP) $@ $< flow/lib/scan.tcl $(ROAD_FILES) --setup flow/dfa_top/setup.tcl --groups design scan
+
+build/dfa_top/2_2_scan.odb: build/dfa_top/2_2_scan.hash build/dfa_top/2_1_floorplan.odb
+	$(call ROAD,dfa_top,2_2_scan,scan)
+
+build/dfa_top/3_1_global_place.hash: build/dfa_top/2_2_scan.hash FORCE
+	@$(STAMP) $@ $< flow/lib/global_place.tcl flow/lib/top_stitch.tcl $(ROAD_FILES) $(wildcard constraints/dfa_top_*.sdc) \
+	  --setup flow/dfa_top/setup.tcl --groups design scan place
+
+build/dfa_top/3_1_global_place.odb: build/dfa_top/3_1_global_place.hash build/dfa_top/2_2_scan.odb
+	$(call ROAD,dfa_top,3_1_global_place,global_place)
+
+build/dfa_top/3_place.hash: build/dfa_top/3_1_global_place.hash FORCE
+	@$(STAMP) $@ $< flow/lib/place.tcl $(ROAD_FILES) --setup flow/dfa_top/setup.tcl --groups design place
+
+build/dfa_top/3_place.odb: build/dfa_top/3_place.hash build/dfa_top/3_1_global_place.odb
+	$(call ROAD,dfa_top,3_place,place)
+
+.PHONY: floorplan-dfa_top scan-dfa_top global-place-dfa_top place-dfa_top provisional-views
+floorplan-dfa_top: build/dfa_top/2_1_floorplan.odb
+scan-dfa_top: build/dfa_top/2_2_scan.odb
+global-place-dfa_top: build/dfa_top/3_1_global_place.odb
+place-dfa_top: build/dfa_top/3_place.odb
+
+# Provisional partition views from their placements, for the top until the
+# partitions' own abstracts exist; one session a corner
+provisional-views:
+	mkdir -p build/dfa_top/provisional
+	for level in $(PLACED_LEVELS); do for corner in SS FF; do \
+	  LEVEL=$$level CORNER=$$corner THREADS=$(THREADS) $(OPENROAD) -no_init -no_splash -exit \
+	    -log build/dfa_top/provisional_$${level}_$$corner.log flow/lib/top_provisional.tcl || exit 1; done; done
+
+# The top's own figures, and each partition port's link as the placed top
+# times it, which the budgets take up
+build/dfa_top/links.tsv: build/dfa_top/3_place.odb flow/lib/top_links.tcl
+	$(call ROAD,dfa_top,links,top_links)
+
+.PHONY: report-dfa_top budgets-from-top
+report-dfa_top: build/dfa_top/3_place.odb
+	$(call ROAD,dfa_top,report,top_report)
+
+budgets-from-top: build/dfa_top/links.tsv
+	python3 flow/budgets.py

@@ -46,6 +46,13 @@ set_input_delay {*}$register -min 0 [get_ports {scan_in[4]}]
 set_output_delay {*}$register -max 2500 [get_ports {scan_out[4]}]
 set_output_delay {*}$register -min 0 [get_ports {scan_out[4]}]
 
+# A chain's ports carry data only in shift, which the shift constraints time.
+# In func the first flop's SI is not selected and scan_out is not read, so
+# the chain ports' paths are false here; the chain links between partitions
+# inside the strip stay timed.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
+
 # Both resets are asynchronous and enter only their two-stage synchronizers.
 # The bound keeps each within one core cycle of its first stage; hold has no
 # meaning for an asynchronous input.

@@ -1,8 +1,11 @@
 #!/usr/bin/env python3
-"""Port budgets of the partitions from the strip's distances: writes constraints/NAME_budgets.sdc."""
+"""Port budgets of the partitions from the strip's floorplan: writes constraints/NAME_budgets.sdc and .toml."""
 
 import argparse
+import csv
 import math
+import os
+import re
 import tomllib
 
 import strip
@@ -23,6 +26,81 @@ WIRE_PS_PER_UM = 0.2
 # How far the top's column logic sits from its east edge: the cache SRAMs,
 # register block and reorder buffer lie about halfway into the column
 TOP_COLUMN_DEPTH = 30.0
+
+
+# Each partition port's link as the placed top times it, with the
+# partitions' Liberty views: flow/lib/top_links.tcl writes its worst slack
+# and the distance to its partner
+LINKS = "build/dfa_top/links.tsv"
+
+
+def own_delays(level):
+    """Delay inside the partition at each port, from the Liberty view that the
+    top reads: setup at an input, clock to output at an output into 10 fF."""
+    text = open(strip.view(level, "lib")).read()
+    delays = {}
+    for name, body in re.findall(r'pin\("([^"]+)"\)\s*\{(.*?)\n    \}', text, re.S):
+        if "related_pin" not in body:
+            continue
+        values = []
+        for kind, table in re.findall(r"(setup_rising|rising_edge)(.*?)\n      \}", body, re.S):
+            if kind == "setup_rising":
+                values += [float(value) for value in re.findall(r'values\("([-\d.]+)"\)', table)]
+            else:
+                for index, row in re.findall(r'cell_(?:rise|fall)\(\w+\)\s*\{\s*index_1\("([^"]+)"\);\s*values\("([^"]+)"\)',
+                                             table):
+                    values.append(interpolate([float(x) for x in index.split(",")],
+                                              [float(y) for y in row.split(",")], LOAD_FF))
+        if values:
+            delays[name] = max(values)
+    return delays
+
+
+def interpolate(xs, ys, x):
+    for (x0, y0), (x1, y1) in zip(zip(xs, ys), zip(xs[1:], ys[1:])):
+        if x <= x1:
+            return y0 + (y1 - y0) * (x - x0) / (x1 - x0)
+    return ys[-1]
+
+
+def measured_links():
+    """{(level, bit): [(slack in ps, distance in um), ...]} over the placed instances."""
+    if not os.path.exists(LINKS):
+        return {}
+    masters = {"u_front": "dfa_front", **{f"u_walker{index}": "dfa_walker" for index in range(strip.WALKERS)}}
+    found = {}
+    with open(LINKS) as table:
+        for row in csv.DictReader(table, delimiter="\t"):
+            if row["slack_ps"] in ("", "inf"):
+                continue
+            key = (masters[row["instance"]], row["pin"])
+            found.setdefault(key, []).append((float(row["slack_ps"]), float(row["distance_um"])))
+    return found
+
+
+def measured_budget(level, patterns, own, links):
+    """The tightest budget over the bits of a group and every instance: the
+    cycle less the partition's own delay and half the link's slack, so that
+    the partition and everything outside it share the slack equally. None if
+    no bit of the group was timed at the top."""
+    budgets = []
+    distances = []
+    for (link_level, bit), timed in links.items():
+        if link_level != level or bit not in own:
+            continue
+        name = bit.split("[")[0]
+        if not any(fnmatch(name, pattern) or fnmatch(bit, pattern) for pattern in patterns.split()):
+            continue
+        slack = min(value for value, _ in timed)
+        budgets.append(PERIOD_PS - SETUP_UNCERTAINTY_PS - own[bit] - slack / 2)
+        distances.append(max(distance for _, distance in timed))
+    if not budgets:
+        return None
+    return math.ceil(max(budgets)), max(distances)
+
+
+def fnmatch(name, pattern):
+    return re.fullmatch(pattern.replace("*", ".*"), name) is not None
 
 
 def outside_ps(distance):
@@ -111,24 +189,36 @@ def header_links():
 
 
 def budget_rows(level):
-    """(reason, direction, port patterns, budget in ps, distance or None) for each interface."""
-    links = walker_links() if level == "dfa_walker" else front_links()
-    rows = [(reason, direction, ports, link_budget(distance), distance) for reason, direction, ports, distance in links]
+    """(reason, direction, port patterns, budget in ps, distance or None, source) for each interface.
+    A group that the placed top timed takes its measured budget, any other
+    the floorplan's wire model."""
+    interfaces = walker_links() if level == "dfa_walker" else front_links()
+    rows = [(reason, direction, ports, link_budget(distance), distance) for reason, direction, ports, distance in interfaces]
     if level == "dfa_walker":
         rows.append(tie_link())
     if level == "dfa_front":
         rows += [(reason, direction, ports, budget, None) for reason, direction, ports, budget in header_links()]
-    return rows
+    links = measured_links()
+    own = own_delays(level) if links else {}
+    result = []
+    for reason, direction, ports, budget, distance in rows:
+        measured = measured_budget(level, ports, own, links) if "walker_id" not in ports else None
+        if measured:
+            result.append((reason, direction, ports, measured[0], measured[1], "timed at the placed top"))
+        else:
+            result.append((reason, direction, ports, budget, distance, "floorplan wire model"))
+    return result
 
 
 def sdc_lines(level):
-    lines = [f"# Port budgets of {level} in ps, written by flow/budgets.py from the strip's distances.",
-             "# Each link's wire delay is taken off the cycle and the rest is shared by its two ends.",
+    lines = [f"# Port budgets of {level} in ps, written by flow/budgets.py from the strip's floorplan.",
+             "# A link timed at the placed top gives its partition the cycle less half the link's slack,",
+             "# one that is not takes its wire delay off the cycle and shares the rest between its ends.",
              "# Minimum delays are 0, which leaves the whole hold margin inside the block."]
-    for reason, direction, ports, budget, distance in budget_rows(level):
+    for reason, direction, ports, budget, distance, source in budget_rows(level):
         span = f", {distance:.0f} um" if distance is not None else ""
         lines.append("")
-        lines.append(f"# {reason}{span}")
+        lines.append(f"# {reason}{span}, {source}")
         command = "set_input_delay" if direction == "input" else "set_output_delay"
         lines.append(f"{command} {{*}}$outside -max {budget} [get_ports {{{ports}}}]")
         lines.append(f"{command} {{*}}$outside -min 0 [get_ports {{{ports}}}]")
@@ -142,7 +232,7 @@ def toml_lines(level):
              "input_ns = [0.0, 2.5]", "output_ns = [0.0, 2.5]", f'driver = "{DRIVER}"', f"load_ff = {LOAD_FF}",
              "", "# Clock and scan enable, which carry no budget", "[[timing.port]]", 'name = ["clk", "scan_en"]',
              'modes = ["func"]', f'driver = "{DRIVER}"']
-    for reason, direction, ports, budget, _ in budget_rows(level):
+    for reason, direction, ports, budget, _, _ in budget_rows(level):
         names = ", ".join(f'"{port}"' for port in ports.split())
         lines += ["", f"# {reason}", "[[timing.port]]", f"name = [{names}]", 'modes = ["func"]',
                   f"{direction}_ns = [0.0, {budget / 1000:.3f}]", f'driver = "{DRIVER}"']

@@ -118,12 +118,78 @@ def plan_front():
     return pins
 
 
+# Top-level pins. Header pins stand on the north edge within the west
+# 150 um, as far east as that allows so that most lie over the front, with
+# clk just west of them. Result pins stand on the south edge under the
+# output register in the middle of the top's column, and the register port,
+# resets and scan along the west edge at mid-height.
+TOP_HEADER_LIMIT = 148.0
+TOP_HEADER_PITCH = 5 * strip.TRACK
+TOP_RESULT_PITCH = 10 * strip.TRACK
+TOP_WEST_PITCH = 6 * strip.TRACK
+TOP_NORTH = [r"hdr_valid|hdr_ready|hdr_profile|hdr_seq", r"hdr_data"]
+TOP_SOUTH = [r"res_valid|res_ready|res_hit", r"res_seq", r"res_result"]
+TOP_WEST = [
+    r"reg_clk|reg_rst_n",
+    r"reg_req|reg_write|reg_ack",
+    r"reg_address",
+    r"reg_wdata",
+    r"reg_rdata",
+    r"rst_n|scan_en",
+    r"scan_in|scan_out",
+]
+
+
+def top_track(value):
+    """Nearest M4 or M5 track of the top, whose tracks count from its core's corner."""
+    return round(strip.TOP_MARGIN + on_track(value - strip.TOP_MARGIN), 3)
+
+
+def spread(groups, start, pitch):
+    """Positions for the bits of each group from start upwards, a group gap apart."""
+    places = {}
+    position = top_track(start)
+    for bits in groups:
+        for bit in bits:
+            places[bit] = position
+            position = round(position + pitch, 3)
+        position = round(position + GROUP_GAP, 3)
+    return places
+
+
+def span(groups, pitch):
+    return sum(len(bits) * pitch for bits in groups) + GROUP_GAP * (len(groups) - 1)
+
+
+def plan_top():
+    _, height = strip.die("dfa_top")
+    ports = strip.ports("dfa_top")
+    pins = {}
+
+    north = grouped(ports, TOP_NORTH)
+    start = strip.TOP_MARGIN + TOP_HEADER_LIMIT - span(north, TOP_HEADER_PITCH)
+    for bit, x in spread(north, start, TOP_HEADER_PITCH).items():
+        pins[bit] = ("north", x)
+    pins["clk"] = ("north", top_track(start - 2.0))
+
+    south = grouped(ports, TOP_SOUTH)
+    start = strip.TOP_MARGIN + (strip.TOP_COLUMN - span(south, TOP_RESULT_PITCH)) / 2
+    for bit, x in spread(south, start, TOP_RESULT_PITCH).items():
+        pins[bit] = ("south", x)
+
+    west = grouped(ports, TOP_WEST)
+    start = (height - span(west, TOP_WEST_PITCH)) / 2
+    for bit, y in spread(west, start, TOP_WEST_PITCH).items():
+        pins[bit] = ("west", y)
+    return pins
+
+
 def bit_exists(ports, bit):
     name = bit.split("[")[0]
     return any(name == port for port, _, _ in ports)
 
 
-PLANS = {"dfa_walker": plan_walker, "dfa_front": plan_front}
+PLANS = {"dfa_walker": plan_walker, "dfa_front": plan_front, "dfa_top": plan_top}
 
 
 def plan(level):

@@ -39,7 +39,10 @@ def size(level, sizes):
     margin = float(plan["margin"])
     utilization = float(plan["utilization"])
     halo = float(plan["macro_halo"])
-    core_height = strip.partition_height(level) - 2 * margin
+    if level == "dfa_top":
+        core_height = strip.TOP_CORE_ROWS * strip.ROW
+    else:
+        core_height = strip.partition_height(level) - 2 * margin
 
     flops = logic = 0
     flop_area = logic_area = macro_area = 0.0
@@ -50,6 +53,8 @@ def size(level, sizes):
             width, height = sizes[f"{SCAN_TWIN[base]}_ASAP7_75t_{flavour}"]
             flops += count
             flop_area += count * width * height
+        elif master in strip.PARTITIONS:
+            continue
         elif flavour:
             width, height = sizes[master]
             logic += count
@@ -80,9 +85,10 @@ def size(level, sizes):
 def update(level, width):
     path = f"flow/{level}/setup.tcl"
     text = open(path).read()
-    text, found = re.subn(r"^set floorplan\(core_width\) .*$", f"set floorplan(core_width) {width}", text, flags=re.M)
+    key = "column_width" if level == "dfa_top" else "core_width"
+    text, found = re.subn(rf"^set floorplan\({key}\) .*$", f"set floorplan({key}) {width}", text, flags=re.M)
     if not found:
-        raise SystemExit(f"sizing: {path} has no floorplan(core_width)")
+        raise SystemExit(f"sizing: {path} has no floorplan({key})")
     open(path, "w").write(text)
 
 

@@ -1,5 +1,7 @@
 """Outline of the strip and the settings of its levels, for the flow's Python scripts."""
 
+import math
+import os
 import re
 import subprocess
 
@@ -12,21 +14,6 @@ ROW = 0.27
 SITE = 0.054
 TRACK = 0.048
 PARTITION_GRID = 0.432
-
-# The strip's height is set by the neighbours' rows: 140 um, with 511 rows
-# in the top's core. Partitions fill the top's core height, and the front
-# leaves a band of 22 rows under the north edge for the top's header port
-# buffers.
-STRIP_HEIGHT = 140.0
-TOP_CORE_ROWS = 511
-TOP_MARGIN = round((STRIP_HEIGHT - TOP_CORE_ROWS * ROW) / 2, 3)
-HEADER_BAND = 22 * ROW
-
-# West to east, in um of the top's core: the top's own column, the front
-# abutting it, then the four walkers with a channel before each
-TOP_COLUMN = 79.0
-CHANNEL = 10.0
-WALKERS = 4
 
 SETTINGS_SCRIPT = r"""
 source [lindex $argv 0]
@@ -52,8 +39,51 @@ def settings(level):
     return found
 
 
+# The strip's height, the top's rows, its own column and the channels come
+# from the top's setup. Partitions fill the top's core height, and the front
+# leaves a band of rows under the north edge for the top's header port
+# buffers.
+_TOP = settings("dfa_top")["floorplan"]
+STRIP_HEIGHT = float(_TOP["height"])
+TOP_CORE_ROWS = int(_TOP["core_rows"])
+# The core's corner lies on the row grid, so the margin is rounded up to
+# whole rows and the north margin is the smaller
+TOP_MARGIN = round(math.ceil((STRIP_HEIGHT - TOP_CORE_ROWS * ROW) / 2 / ROW - 1e-9) * ROW, 3)
+HEADER_BAND = round(int(_TOP["header_band_rows"]) * ROW, 3)
+TOP_COLUMN = float(_TOP["column_width"])
+CHANNEL = float(_TOP["channel"])
+WALKERS = 4
+
+
+def placed_size(level):
+    """Width and height of a partition as the top places it, from the LEF the top reads."""
+    text = open(view(level, "lef")).read()
+    width, height = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+)", text, re.M).groups()
+    return float(width), float(height)
+
+
+def view(level, kind, corner="SS"):
+    """A partition's LEF or Liberty for the top: its own abstract, else the provisional one."""
+    name = f"{level}.lef" if kind == "lef" else f"{level}_{corner}.lib"
+    for folder in (f"build/{level}/abstract", "build/dfa_top/provisional"):
+        path = f"{folder}/{name}"
+        if os.path.exists(path):
+            return path
+    raise SystemExit(f"strip: no {kind} view of {level} in build/{level}/abstract or build/dfa_top/provisional")
+
+
+def top_die():
+    """Die width and height of the strip, in um."""
+    front, _ = placed_size("dfa_front")
+    walker, _ = placed_size("dfa_walker")
+    core = TOP_COLUMN + front + WALKERS * (CHANNEL + walker)
+    return round(core + 2 * TOP_MARGIN, 3), STRIP_HEIGHT
+
+
 def die(level):
     """Die width and height of a level, in um."""
+    if level == "dfa_top":
+        return top_die()
     plan = settings(level)["floorplan"]
     margin = float(plan["margin"])
     return (float(plan["core_width"]) + 2 * margin, float(plan["core_height"]) + 2 * margin)
@@ -69,13 +99,13 @@ def partition_height(level):
 
 def origins():
     """Lower-left corner of each partition instance in the top, in um."""
-    front_width, _ = die("dfa_front")
-    walker_width, _ = die("dfa_walker")
+    front_width, _ = placed_size("dfa_front")
+    walker_width, _ = placed_size("dfa_walker")
     x = TOP_MARGIN + TOP_COLUMN
-    found = {"u_front": (x, TOP_MARGIN)}
+    found = {"u_front": (round(x, 3), TOP_MARGIN)}
     x += front_width + CHANNEL
     for index in range(WALKERS):
-        found[f"u_walker{index}"] = (x, TOP_MARGIN)
+        found[f"u_walker{index}"] = (round(x, 3), TOP_MARGIN)
         x += walker_width + CHANNEL
     return found
 

@@ -1,14 +1,56 @@
-# Top-level settings, by stage; its floorplan comes later
+# Top-level settings, by stage
 
 # Design
 set design(top) dfa_top
 set design(kind) top
 set design(macros) {fakeram_256x128 fakeram7_256x32 fakeram7_64x256}
+set design(own_macros) {fakeram_256x128}
+set design(partitions) {dfa_front dfa_walker}
 
 # Synthesis: the partitions are hardened apart and stay black boxes here,
-# but slang still reads their bodies, so every source is read
+# but slang still reads their bodies, so every source and every SRAM view
+# is read
 set synth(sources) {rtl/dfa_pkg.sv rtl/*.sv}
 set synth(blackboxes) {dfa_front dfa_walker}
 set synth(keep_registers) {*rst_n*}
 set synth(abc_script) speed
 set synth(extract_adders) 0
+
+# Floorplan: the height is set by the neighbours' rows, and the top's own
+# column is sized by flow/sizing.py at 53% utilization. Channels are whole
+# partition grid steps (0.432 um), so that every partition's pins stay on
+# the top's tracks.
+set floorplan(height) 140.0
+set floorplan(core_rows) 511
+set floorplan(column_width) 98.928
+set floorplan(channel) 10.368
+set floorplan(header_band_rows) 22
+set floorplan(margin) 0
+set floorplan(utilization) 0.53
+set floorplan(macro_halo) 2.0
+set floorplan(cache_channel) 12.0
+set floorplan(cache_gap) 6.048
+set floorplan(top_layer) M7
+
+# Power grid
+set pdn(rail_strap_width) 0.12
+set pdn(rail_strap_pitch) 5.4
+set pdn(m6_width) 0.288
+set pdn(m6_pitch) 5.4
+set pdn(m7_width) 0.544
+set pdn(m7_pitch) 10.8
+set pdn(mesh_width) 1.6
+set pdn(mesh_pitch) 50.0
+
+# Scan: chains 0 to 3 on clk run on through the front and the walkers,
+# chain 4 holds the reg_clk flops
+set scan(chains) 5
+set scan(register_chain) 4
+set scan(column_width) 10.0
+
+# Placement
+set place(density) 0.60
+set place(timing_driven) 1
+set place(routability_driven) 1
+set place(repair_timing) 1
+set place(setup_margin) 0

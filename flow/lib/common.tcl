@@ -12,6 +12,12 @@ foreach flavour $flavours { lappend liberty_files {*}[kit_liberty SS $flavour] }
 lappend liberty_files [lindex [kit_liberty SS R INVBUF] 0]
 foreach macro $design(macros) { lappend liberty_files [kit_macro_liberty $macro] }
 
+# Partitions, by the views that the top reads
+if {$design(kind) eq "top"} {
+    source flow/lib/top_views.tcl
+    foreach partition $design(partitions) { lappend liberty_files [partition_view $partition lib] }
+}
+
 proc read_views {} {
     global liberty_files kit
     source $kit(platform)/liberty_suppressions.tcl

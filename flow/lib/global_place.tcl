@@ -5,13 +5,23 @@ read_constraints
 free_scan_enable
 set_repair_rules
 
+# The routability estimate must see only the level's own layers. Layer
+# adjustments wait for global routing, since the placer would inflate its
+# cells by them.
+set_routing_layers -signal M2-$floorplan(top_layer) -clock M4-$floorplan(top_layer)
+
 set options [list -density $place(density) -skip_io]
 if {$place(timing_driven)} { lappend options -timing_driven }
 if {$place(routability_driven)} { lappend options -routability_driven }
+if {[info exists place(routability_use_grt)] && $place(routability_use_grt)} { lappend options -routability_use_grt }
 global_placement {*}$options
 
-# Scan chains, now that the flops have places
-source flow/lib/stitch.tcl
+# Scan chains, now that the flops have places; the top's run on through its partitions
+if {$design(kind) eq "top"} {
+    source flow/lib/top_stitch.tcl
+} else {
+    source flow/lib/stitch.tcl
+}
 
 estimate_parasitics -placement
 report_stage 3_1_global_place

@@ -1,0 +1,45 @@
+# Links of every partition port in the placed top: worst setup slack through
+# the pin with the partitions' views, and the distance from the pin to the
+# register or port at the other end of that path
+source flow/lib/common.tcl
+read_stage 3_place
+read_constraints
+source $kit(platform)/setRC.tcl
+estimate_parasitics -placement
+
+proc location {pin} {
+    set name [get_full_name $pin]
+    if {[string first / $name] < 0} {
+        lassign [[[ord::get_db_block] findBTerm $name] getFirstPinLocation] found x y
+        return [list $x $y]
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    return [list $x $y]
+}
+
+set out [open $build/links.tsv w]
+puts $out "instance\tpin\tdirection\tslack_ps\tdistance_um\tpartner"
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $design(partitions)} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+        set name [$inst getName]/[[$iterm getMTerm] getName]
+        set pin [get_pins $name]
+        set direction [get_property $pin direction]
+        set slack [get_property $pin slack_max]
+        set partner ""
+        set distance 0
+        set ends [find_timing_paths -through $pin -path_delay max]
+        if {[llength $ends]} {
+            set end [lindex $ends 0]
+            set other [expr {$direction eq "input" ? [get_property $end startpoint] : [get_property $end endpoint]}]
+            set partner [get_full_name $other]
+            lassign [location $pin] x y
+            lassign [location $other] other_x other_y
+            set distance [format %.1f [ord::dbu_to_microns [expr {abs($x - $other_x) + abs($y - $other_y)}]]]
+        }
+        if {$slack eq "INF" || [string is double -strict $slack] == 0} { set slack inf } else { set slack [format %.1f $slack] }
+        puts $out "[$inst getName]\t[[$iterm getMTerm] getName]\t$direction\t$slack\t$distance\t$partner"
+    }
+}
+close $out
