@@ -5,7 +5,8 @@
 // cancelled, so one chain is live at a time and it never waits. Start fetches
 // and register accesses share one slow request register, which takes any bank
 // the byte steps leave free, and after four cycles of waiting also a bank that
-// a new byte step wants.
+// a new byte step wants. A slow read of the state that a byte step is reading
+// shares that read.
 module walker_banks
   import dfa_pkg::*;
 (
@@ -104,13 +105,18 @@ module walker_banks
   // A slow request that has waited four cycles takes its bank from a new
   // byte step, which is cancelled. Only a byte-step continuation still goes
   // ahead of it, and a chain ends within seven records, so its wait is bounded.
+  // A slow read of the very state that a byte step reads takes the same bank
+  // output, so it neither waits nor cancels the step. Many byte steps read
+  // the start state, which makes this the common case of a start fetch.
   logic       slow_aged;
+  logic       same_state;
   logic       step_blocked;
   logic [2:0] slow_wait;
 
   assign slow_aged = slow_wait == 3'(AGED);
+  assign same_state = slow_valid && !slow_write && step_valid && slow_state == step_state;
   assign slow_here = slow_bank & (~step_bank | {BANKS{slow_aged}});
-  assign step_blocked = slow_aged && (|(slow_bank & step_bank));
+  assign step_blocked = slow_aged && !same_state && (|(slow_bank & step_bank));
 
   // Continuation from the SRAM output. This is the tightest path of the
   // walker: keep it to the chain-bit AND-OR, the bank decode and one mux.
@@ -142,7 +148,7 @@ module walker_banks
   logic             slow_granted;
   logic             step_go;
 
-  assign slow_go = slow_here & ~chain_hit;
+  assign slow_go = (slow_here & ~chain_hit) | (slow_bank & step_bank & {BANKS{same_state && !continuation}});
   assign slow_granted = |slow_go;
   assign step_go = step_valid && !continuation && !step_blocked;
 
