@@ -138,7 +138,9 @@ module walker_context
   assign request_new = active && !error && head_full && !head_last && !requested
                     && head_index != 3'd7;
 
-  assign walk_end = active && !result_valid && (scan_done || error) && !stepping
+  // The result is raised at the edge that writes the last record, because
+  // the best accept ID is written at that edge too.
+  assign walk_end = active && !result_valid && (scan_done || error) && (!stepping || step_done)
                  && !start_busy && !class_pending && expected == 2'd0;
 
   assign eligible = active && !error && !start_busy && (!stepping || step_cancelled)
