@@ -230,7 +230,9 @@ module dfa_walker
   logic [CONTEXTS-1:0]                   class_waiting;
   logic [CONTEXTS-1:0][7:0]              class_byte;
   logic [CONTEXTS-1:0]                   class_follow;
+  logic [CONTEXTS-1:0]                   class_early;
   logic [CONTEXTS-1:0][7:0]              follow_byte;
+  logic [CONTEXTS-1:0]                   class_arrival;
   logic [CONTEXTS-1:0]                   class_granted;
   logic [CONTEXTS-1:0]                   class_load;
   logic [CLASSES-1:0]                    class_data;
@@ -253,6 +255,11 @@ module dfa_walker
   logic [CONTEXTS-1:0][SLOT_W-1:0]       slot;
   logic [CONTEXTS-1:0]                   result_taken;
   logic [CONTEXTS-1:0]                   busy;
+
+  // Next-state register
+  logic                                  step_valid;
+  logic [CONTEXTS-1:0]                   step_context;
+  logic [STATE_W-1:0]                    step_state;
 
   // Record registers and their table writes
   logic                                  record_valid;
@@ -342,7 +349,9 @@ module dfa_walker
       .class_waiting       (class_waiting[c]),
       .class_byte          (class_byte[c]),
       .class_follow        (class_follow[c]),
+      .class_early         (class_early[c]),
       .follow_byte         (follow_byte[c]),
+      .class_arrival       (class_arrival[c]),
       .class_granted       (class_granted[c]),
       .class_load          (class_load[c]),
       .class_data          (class_data),
@@ -350,6 +359,7 @@ module dfa_walker
       .chained             (chained[c]),
       .next_state          (next_state[c]),
       .issue               (issue[c]),
+      .step_issued         (step_valid && step_context[c]),
       .step_committed      (step_committed[c]),
       .step_cancelled      (step_cancelled[c]),
       .step_write          (step_write[c]),
@@ -376,9 +386,6 @@ module dfa_walker
   end
 
   // Byte-step issue
-  logic                step_valid;
-  logic [CONTEXTS-1:0] step_context;
-  logic [STATE_W-1:0]  step_state;
 
   walker_scheduler u_scheduler (
     .clk         (clk),
@@ -448,7 +455,10 @@ module dfa_walker
     .class_waiting(class_waiting),
     .class_byte   (class_byte),
     .class_follow (class_follow),
+    .class_early  (class_early),
     .follow_byte  (follow_byte),
+    .class_arrival(class_arrival),
+    .arrival_byte (local_beat_data[7:0]),
     .class_granted(class_granted),
     .class_load   (class_load),
     .class_data   (class_data),

@@ -1,8 +1,10 @@
 // Class map of one walker: a 256x32 SRAM of one-hot class words, read ahead
-// for each context's current byte. The context whose byte step has just gone
-// to the banks reads first, so its class word is back within its loop. Other
-// contexts are picked a cycle ahead, and they and register accesses go ahead
-// of it after four cycles of waiting.
+// for each context's current byte. A context reads its next byte's word in the
+// cycle after its byte step issues, or at the latest when the step commits,
+// which still brings the word back within its loop. A beat that arrives at a
+// context without a word is read straight from the link. Other contexts are
+// picked a cycle ahead, and they and register accesses go ahead of every
+// other read after four cycles of waiting.
 module walker_class_map
   import dfa_pkg::*;
 (
@@ -13,7 +15,10 @@ module walker_class_map
   input  logic [CONTEXTS-1:0]         class_waiting,
   input  logic [CONTEXTS-1:0][7:0]    class_byte,
   input  logic [CONTEXTS-1:0]         class_follow,
+  input  logic [CONTEXTS-1:0]         class_early,
   input  logic [CONTEXTS-1:0][7:0]    follow_byte,
+  input  logic [CONTEXTS-1:0]         class_arrival,
+  input  logic [7:0]                  arrival_byte,
   output logic [CONTEXTS-1:0]         class_granted,
   output logic [CONTEXTS-1:0]         class_load,
   output logic [CLASSES-1:0]          class_data,
@@ -36,10 +41,12 @@ module walker_class_map
   logic                other_aged;
   logic                grant_config;
   logic                grant_follow;
+  logic                grant_arrival;
   logic                grant_other;
+  logic                grant_early;
 
   // The other contexts' pick is made a cycle ahead and registered, so that
-  // only the just-committed context's request is decided in the cycle. A
+  // only the follows and the arrival are decided in the cycle. A
   // picked context keeps needing the same word until it is granted, because
   // only its own grant or a commit of its own step changes that, and a
   // context that needs a word has no step in flight.
@@ -51,21 +58,32 @@ module walker_class_map
   assign config_aged = config_wait == 3'(AGED);
   assign other_aged = other_wait == 3'(AGED);
 
-  // Aged config, aged other, follow, other, config, all from registers. The
-  // follow is decided last, so it only drives the final address mux.
+  // Aged config, aged other, follow at commit, arrival, other, early follow,
+  // config. The follows and the arrival come from registers too, but they
+  // are decided last, so they only drive the final address mux.
+  logic aged;
   logic follow_any;
-  logic follow_wins;
+  logic arrival_any;
+  logic early_any;
+  logic other_first;
   logic config_first;
 
+  assign aged = (config_pending && config_aged) || (other_valid && other_aged);
   assign follow_any = |class_follow;
-  assign follow_wins = follow_any && !(config_pending && config_aged) && !(other_valid && other_aged);
+  assign arrival_any = |class_arrival;
+  assign early_any = |class_early;
   assign config_first = config_pending && (config_aged || !other_valid);
+  assign other_first = other_valid && !(config_pending && config_aged);
 
-  assign grant_follow = follow_wins;
-  assign grant_config = !follow_wins && config_first;
-  assign grant_other = !follow_wins && !config_first && other_valid;
+  assign grant_follow = follow_any && !aged;
+  assign grant_arrival = arrival_any && !aged && !follow_any;
+  assign grant_other = other_first && (other_aged || (!follow_any && !arrival_any));
+  assign grant_early = early_any && !aged && !follow_any && !arrival_any && !other_valid;
+  assign grant_config = config_first && (config_aged || (!follow_any && !arrival_any && !early_any));
 
   assign class_granted = (class_follow & {CONTEXTS{grant_follow}})
+                       | (class_early & {CONTEXTS{grant_early}})
+                       | (class_arrival & {CONTEXTS{grant_arrival}})
                        | (other_pick & {CONTEXTS{grant_other}});
 
   // Next pick, leaving out the one picked already. A committed context does
@@ -101,18 +119,33 @@ module walker_class_map
   logic       write;
   logic [7:0] address;
 
+  // The follow at commit goes before an early follow of another context
+  logic [CONTEXTS-1:0] follow_pick;
+
+  assign follow_pick = follow_any ? class_follow : class_early;
+
   always_comb begin
     follow_address = '0;
     other_address = '0;
     for (int c = 0; c < CONTEXTS; c++) begin
-      follow_address = follow_address | ({8{class_follow[c]}} & follow_byte[c]);
+      follow_address = follow_address | ({8{follow_pick[c]}} & follow_byte[c]);
       other_address = other_address | ({8{other_pick[c]}} & class_byte[c]);
     end
   end
 
-  assign enable = grant_config | grant_follow | grant_other;
+  assign enable = grant_config | grant_follow | grant_arrival | grant_other | grant_early;
   assign write = grant_config & config_write;
-  assign address = follow_wins ? follow_address : (config_first ? config_byte : other_address);
+
+  always_comb begin
+    if (grant_follow || grant_early)
+      address = follow_address;
+    else if (grant_arrival)
+      address = arrival_byte;
+    else if (grant_config)
+      address = config_byte;
+    else
+      address = other_address;
+  end
 
   sram_256x32 u_sram (
     .clk       (clk),

@@ -30,7 +30,9 @@ module walker_context
   output logic                              class_waiting,
   output logic [7:0]                        class_byte,
   output logic                              class_follow,
+  output logic                              class_early,
   output logic [7:0]                        follow_byte,
+  output logic                              class_arrival,
   input  logic                              class_granted,
   input  logic                              class_load,
   input  logic [CLASSES-1:0]                class_data,
@@ -40,6 +42,7 @@ module walker_context
   output logic                              chained,
   output logic [STATE_W-1:0]                next_state,
   input  logic                              issue,
+  input  logic                              step_issued,
   input  logic                              step_committed,
   input  logic                              step_cancelled,
 
@@ -148,6 +151,19 @@ module walker_context
   assign class_waiting = active && !error && !class_valid && !class_pending && head_full
                       && {1'b0, position_byte} < head_count;
   assign class_follow = step_committed && next_ready && active && !error && !class_pending;
+
+  // The byte after the current one can also be read in the cycle after the
+  // issue, a cycle before it is needed. Should that step be cancelled, the
+  // word is dropped and the current one kept.
+  logic class_take;
+
+  assign class_early = step_issued && next_ready && active && !error && !class_pending;
+  assign class_take = class_load && !step_cancelled;
+
+  // A beat that lands as the head of a context without a class word is read
+  // from the link register in its arrival cycle.
+  assign class_arrival = beat_valid && beat_index[0] == position_slot && !head_full && beat_count != '0
+                      && active && !error && !class_valid && !class_pending;
   assign busy = active;
   assign result_error = error;
 
@@ -197,7 +213,7 @@ module walker_context
       else if (step_cancelled || step_done)
         stepping <= 1'b0;
 
-      if (class_load)
+      if (class_take)
         class_valid <= 1'b1;
       else if (step_committed || dispatch_valid)
         class_valid <= 1'b0;
@@ -330,7 +346,7 @@ module walker_context
 
   clock_gate u_class_gate (
     .clk        (clk),
-    .enable     (class_load),
+    .enable     (class_take),
     .test_enable(scan_en),
     .gated_clk  (class_clk)
   );
