@@ -36,5 +36,22 @@ if {$from eq "3_place"} {
 
 set tag [dict get $corner_tags $corner]
 write_timing_model -library_name ${level}_$tag $folder/${level}_$tag.lib
+
+# Before the tree, the writer takes the clock tree path from the unbuffered
+# clock nets (1.3 ns in the front), and the top, timing with ideal clocks,
+# would take it off every output arc; the arcs count from an ideal register
+# clock here, so the path is set to 0
+if {$from eq "3_place"} {
+    set file [open $folder/${level}_$tag.lib]
+    set text [read $file]
+    close $file
+    set text [regsub -all {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[-\d.]+} \
+        $text {\10.0}]
+    set text [regsub -all {(_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("0.0"\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[-\d.]+} \
+        $text {\10.0}]
+    set file [open $folder/${level}_$tag.lib w]
+    puts -nonewline $file $text
+    close $file
+}
 if {$corner eq "slow"} { write_abstract_lef -bloat_occupied_layers $folder/$level.lef }
 puts "Views of $level from $from at $corner: $folder/${level}_$tag.lib"
