@@ -90,6 +90,50 @@ abstract-$(1): build/$(1)/$$(ABSTRACT_STAGE).odb
 endef
 $(foreach level,$(PLACED_LEVELS),$(eval $(call abstract_rules,$(level))))
 
+# Routing stages, fill and GDS. The GDS is streamed by KLayout from the
+# kit's cell GDS; the SRAMs have LEF abstracts only and stay empty cells.
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_GDS := $(foreach vt,L SL R,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram7_256x32.lef $(KIT_DIR)/lef/fakeram7_64x256.lef
+define route_rules
+build/$(1)/5_1_global_route.odb: build/$(1)/4_cts.odb flow/lib/global_route.tcl flow/$(1)/setup.tcl
+	$(call ROAD,$(1),5_1_global_route,global_route)
+
+build/$(1)/5_2_route.odb: build/$(1)/5_1_global_route.odb flow/lib/route.tcl
+	$(call ROAD,$(1),5_2_route,route)
+
+build/$(1)/final.odb: build/$(1)/5_2_route.odb flow/lib/final.tcl
+	$(call ROAD,$(1),6_final,final)
+
+build/$(1)/final.gds: build/$(1)/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
+	  --output build/$(1)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir build/$(1)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/final.def \
+	  -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=build/$(1)/final.gds \
+	  -rd tech_file=build/$(1)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py
+
+.PHONY: route-trial-$(1) global-route-$(1) route-$(1) final-$(1)
+route-trial-$(1): build/$(1)/3_place.odb
+	$(FLOW_ENV) ROUTE_FROM=3_place $(OPENROAD) -no_init -no_splash -exit -log build/$(1)/3_place_route_trial.log \
+	  flow/lib/global_route.tcl
+global-route-$(1): build/$(1)/5_1_global_route.odb
+route-$(1): build/$(1)/5_2_route.odb
+final-$(1): build/$(1)/final.gds
+endef
+$(foreach level,$(PLACED_LEVELS),$(eval $(call route_rules,$(level))))
+
+# Layout picture for the run records, kept small by a reduced palette
+PICTURE_STAGE ?= final
+define picture_rules
+.PHONY: picture-$(1)
+picture-$(1): build/$(1)/$$(PICTURE_STAGE).odb
+	PICTURE_DB=$$< PICTURE_OUT=build/$(1)/layout.png PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/lib/picture.tcl
+	convert build/$(1)/layout.png -colors 8 runs/layout_$(1).png
+endef
+$(foreach level,$(PLACED_LEVELS),$(eval $(call picture_rules,$(level))))
+
 flow-all: $(foreach level,$(PLACED_LEVELS),place-$(level)) synth-dfa_top
 
 # Generated inputs, committed with their generators

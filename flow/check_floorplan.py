@@ -109,7 +109,7 @@ def check_keepouts(block, halo, failures):
 
 
 def check_macros(level, block, plan, failures):
-    """Pins of every pair face each other, and read data is at the north end."""
+    """Read data at the north end; walker banks in facing pairs, front staging SRAMs facing the logic."""
     placed = macros(block)
     for inst in placed:
         side, read_end = pin_sides(inst)
@@ -117,11 +117,13 @@ def check_macros(level, block, plan, failures):
               f"pins {side}, read data {read_end}")
         if read_end != "north":
             failures.append(f"{inst.getName()} has its read data at the {read_end} end")
-    pairs = {"dfa_walker": "fakeram_256x128", "dfa_front": "fakeram7_64x256"}[level]
-    channel = float(plan.get("bank_channel", plan.get("staging_channel")))
+    if level == "dfa_front":
+        check_staging(block, placed, failures)
+        return
+    channel = float(plan["bank_channel"])
     if abs(channel - PIN_CHANNEL) > PIN_CHANNEL_TOLERANCE:
         failures.append(f"the pin channel setting is {channel} um, the target is about {PIN_CHANNEL} um")
-    members = sorted((inst for inst in placed if inst.getMaster().getName() == pairs),
+    members = sorted((inst for inst in placed if inst.getMaster().getName() == "fakeram_256x128"),
                      key=lambda inst: inst.getBBox().xMin())
     for west, east in zip(members[0::2], members[1::2]):
         gap = micron(block, east.getBBox().xMin() - west.getBBox().xMax())
@@ -130,10 +132,19 @@ def check_macros(level, block, plan, failures):
         if abs(gap - PIN_CHANNEL) > PIN_CHANNEL_TOLERANCE:
             failures.append(f"pin channel of {west.getName()} and {east.getName()} is {gap:.2f} um, "
                             f"not about {PIN_CHANNEL}")
-    if level == "dfa_walker":
-        for inst in placed:
-            if inst.getMaster().getName() == "fakeram7_256x32" and inst.getBBox().xMin() > members[0].getBBox().xMin():
-                failures.append(f"class map {inst.getName()} is not at the west end of the bank row")
+    for inst in placed:
+        if inst.getMaster().getName() == "fakeram7_256x32" and inst.getBBox().xMin() > members[0].getBBox().xMin():
+            failures.append(f"class map {inst.getName()} is not at the west end of the bank row")
+
+
+def check_staging(block, placed, failures):
+    """The staging SRAMs stand against the core's east edge with their pins facing west."""
+    east_edge = block.getCoreArea().xMax()
+    for inst in placed:
+        if pin_sides(inst)[0] != "west":
+            failures.append(f"{inst.getName()} does not face the logic to its west")
+        if inst.getBBox().xMax() != east_edge:
+            failures.append(f"{inst.getName()} is not against the core's east edge")
 
 
 def check_pins(level, block, failures):

@@ -15,3 +15,9 @@ global_route_trial,dfa_walker,global route (not finished),,,,,not converged in 2
 global_route_trial,dfa_front,global route (not finished),,,,,not converged in 20 min,n/a,,,8222000,,
 contexts_placement CONTEXTS 6,dfa_walker,3_place,0.000,0.115,0.000,0.022,n/a,n/a,3523.2,22363,40e3a9e,53.7,0.0
 contexts_placement CONTEXTS 6,dfa_front,3_place,0.000,0.209,0.000,0.016,n/a,n/a,4345.8,27381,40e3a9e,53.6,0.0
+walker_routability first floorplan,dfa_walker,global route trial (5 iterations),,,,,27771,n/a,3523.2,22363,40e3a9e,53.7,0.0
+walker_routability pairs back to back,dfa_walker,global route trial (30 iterations),,,,,33531,n/a,3442.1,22079,40e3a9e,53.1,0.0
+walker_routability channels blocked,dfa_walker,global route trial (3 iterations),0.000,0.005,0.000,0.013,38712,n/a,3442.1,22039,40e3a9e,53.1,0.0
+front_routability first floorplan,dfa_front,global route trial (5 iterations),,,,,23898,n/a,4345.8,27381,40e3a9e,53.6,0.0
+front_routability stacked SRAMs,dfa_front,global route trial (30 iterations),0.000,0.002,0.000,0.013,1228,n/a,4354.6,27435,40e3a9e,53.6,0.0
+front_routability stacked SRAMs,dfa_front,4_cts,-0.049,-0.049,-0.049,0.015,n/a,n/a,5079.7,33386,40e3a9e,58.7,0.1

@@ -1,8 +1,7 @@
-# Front macros: the two staging SRAMs as a facing pair along the south edge,
-# read data at the north end under the beat gather logic
+# Front macros: the two staging SRAMs stacked against the east edge, pins
+# facing west onto the logic, read data at the north end of each
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set left [ord::dbu_to_microns [$core xMin]]
 set right [ord::dbu_to_microns [$core xMax]]
 set bottom [ord::dbu_to_microns [$core yMin]]
 
@@ -20,11 +19,15 @@ set high [lindex [lsearch -all -inline -not -exact $staging $low] 0]
 
 set master [[$block findInst $low] getMaster]
 set sram_width [ord::dbu_to_microns [$master getWidth]]
+set sram_height [ord::dbu_to_microns [$master getHeight]]
 
-# Staging low (header bytes 0 to 31) in R180 faces east, staging high in MX
-# faces west, across the pin channel; the pair is centred on the core
-set pair_width [expr {2 * $sram_width + $floorplan(staging_channel)}]
-set x [expr {$left + ($right - $left - $pair_width) / 2}]
-place_macro -macro_name $low -location [list $x $bottom] -orientation R180
-place_macro -macro_name $high -location [list [expr {$x + $sram_width + $floorplan(staging_channel)}] $bottom] \
+# Each SRAM has a pin on every M4 track of its 46.8 um edge. Those pins can
+# leave only along M4, so they face the open logic region: a facing pair
+# would put both edges' pins on the same tracks, and all 1,046 of them
+# through the vertical tracks of one channel. MX keeps the pins on the west
+# edge and turns the read data to the north end. The two stand two halos
+# apart, where no row survives.
+set x [expr {$right - $sram_width}]
+place_macro -macro_name $low -location [list $x $bottom] -orientation MX
+place_macro -macro_name $high -location [list $x [expr {$bottom + $sram_height + 2 * $floorplan(macro_halo)}]] \
     -orientation MX

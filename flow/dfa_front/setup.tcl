@@ -13,12 +13,11 @@ set synth(abc_script) speed
 set synth(extract_adders) 0
 
 # Floorplan: core width from flow/sizing.py at 53% utilization
-set floorplan(core_width) 110.592
+set floorplan(core_width) 108.0
 set floorplan(core_height) 129.87
 set floorplan(margin) 1.08
 set floorplan(utilization) 0.53
 set floorplan(macro_halo) 2.0
-set floorplan(staging_channel) 12.0
 set floorplan(top_layer) M5
 set floorplan(pin_layer_side) M4
 set floorplan(pin_layer_end) M5
@@ -33,11 +32,26 @@ set scan(chains) 4
 set scan(column_width) 10.0
 
 # Placement
-set place(density) 0.60
+# Cells fill about 44% of the free rows: at this density they spread over
+# 80% of them instead of packing into a congested blob
+set place(density) 0.54
 set place(timing_driven) 1
 set place(routability_driven) 1
+# The wire-density estimate saw no congestion where global routing found
+# the band above the macros full, since M1 to M4 are blocked over every
+# macro; the router's own map makes the placer spread the hot spots
+set place(routability_use_grt) 1
 set place(repair_timing) 1
 set place(setup_margin) 0
 
 # Clock tree
-set cts(hold_margin) 10
+# Hold inside a partition reads a few ps worse in the assembled top, so
+# repair leaves more than that at both corners
+set cts(hold_margin) 15
+set cts(max_buffer_percent) 40
+
+# Routing: M2 keeps more in reserve for pin access, the layers above the
+# stock quarter
+set route(layer_adjustments) {M2 0.40 M3 0.25 M4 0.25 M5 0.25}
+set route(congestion_iterations) 30
+set route(detail_iterations) 64

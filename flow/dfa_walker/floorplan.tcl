@@ -26,19 +26,38 @@ set map_height [ord::dbu_to_microns [[[$block findInst $class_map] getMaster] ge
 
 # The kit's macros have their pins on the west edge (read data at the south
 # end), so R180 turns a pair's west bank to face east and MX keeps the east
-# bank facing west; both put the read data at the north end. The class map
-# stands at the west end of the bank row, off the west edge so that the
-# clock and reset pins at mid-height reach the band on M5, and the east pair
-# is flush with the core's east edge.
+# bank facing west; both put the read data at the north end.
+#
+# Every slot between macros is closed to the south and has no horizontal
+# layer across its neighbours (M1 to M4 are blocked over a macro), so logic
+# placed in a slot can reach a pin channel only through the band above.
+# The two pairs therefore stand back to back, and the class map beside the
+# west pair, each only two halos apart, where no row survives. The pairs are
+# flush with the core's east edge, and the free width lies west of the class
+# map, which faces west (MX) so that its pins open onto that region beside
+# the west-edge ports and the clk pin.
 set pair_width [expr {2 * $bank_width + $floorplan(bank_channel)}]
-set map_x [expr {$left + $floorplan(west_gap)}]
-set gap [expr {($right - $map_x - $map_width - 2 * $pair_width) / 2}]
+set spacing [expr {2 * $floorplan(macro_halo)}]
 set top [expr {$bottom + $bank_height}]
-place_macro -macro_name $class_map -location [list $map_x [expr {$top - $map_height}]] -orientation R180
-
 foreach pair {0 1} {
-    set x [expr {$map_x + $map_width + $gap + $pair * ($pair_width + $gap)}]
+    set x [expr {$right - (2 - $pair) * $pair_width - (1 - $pair) * $spacing}]
     place_macro -macro_name [lindex $banks [expr {2 * $pair}]] -location [list $x $bottom] -orientation R180
     place_macro -macro_name [lindex $banks [expr {2 * $pair + 1}]] \
         -location [list [expr {$x + $bank_width + $floorplan(bank_channel)}] $bottom] -orientation MX
+}
+set map_x [expr {$right - 2 * $pair_width - 2 * $spacing - $map_width}]
+place_macro -macro_name $class_map -location [list $map_x [expr {$top - $map_height}]] -orientation MX
+
+# Flat synthesis mixes the banks of both pairs in the record select and the
+# continuation pointer, and the placer, which sees no blockage, put such
+# gates in one pin channel with wires straight across the other pair's banks.
+# A soft blockage keeps global placement out of both channels, so that the
+# select stands in the band above and each channel carries only its banks'
+# own wires; repair and legalization may still use it.
+foreach pair {0 1} {
+    set west [$block findInst [lindex $banks [expr {2 * $pair}]]]
+    set east [$block findInst [lindex $banks [expr {2 * $pair + 1}]]]
+    set channel [odb::dbBlockage_create $block [[$west getBBox] xMax] [[$west getBBox] yMin] \
+        [[$east getBBox] xMin] [[$east getBBox] yMax]]
+    $channel setSoft
 }

@@ -1,6 +1,7 @@
-# Clock tree, then repair of setup and hold against it
+# Clock tree, then repair of setup at the slow corner and hold at both
 source flow/lib/common.tcl
-read_stage 3_place
+source flow/lib/corners.tcl
+read_stage_corners 3_place
 read_constraints
 free_scan_enable
 set_repair_rules
@@ -48,7 +49,12 @@ set ::clock_tree_built 1
 read_constraints
 free_scan_enable
 estimate_parasitics -placement
-repair_timing -setup -hold -setup_margin $place(setup_margin) -hold_margin $cts(hold_margin)
+# Every SRAM input needs about 100 ps of hold delay at the fast corner, so
+# the kit's delay cells, which its bar on *xp* cells leaves out, are freed
+# here, and repair may add more buffers than its default share
+unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+repair_timing -setup -hold -setup_margin $place(setup_margin) -hold_margin $cts(hold_margin) \
+    -max_buffer_percent $cts(max_buffer_percent)
 detailed_placement
 check_placement -verbose
 report_stage 4_cts

@@ -1,0 +1,22 @@
+# Fill, final views and figures of a routed partition
+source flow/lib/common.tcl
+source flow/lib/corners.tcl
+read_stage_corners 5_2_route
+set ::clock_tree_built 1
+read_constraints
+free_scan_enable
+set_propagated_clock [all_clocks]
+
+filler_placement [list FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L]
+global_connect
+check_placement -verbose
+
+# The database and DEF are written before extraction, which drops the
+# router's patches
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
+set_repair_rules
+extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
+report_stage 6_final

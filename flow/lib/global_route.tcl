@@ -1,0 +1,57 @@
+# Global routing on the level's own layers, judged by its overflow. A
+# trial on the placed database (ROUTE_FROM=3_place) writes its figures
+# under its own name and stops there.
+source flow/lib/common.tcl
+set from 4_cts
+if {[info exists ::env(ROUTE_FROM)]} { set from $::env(ROUTE_FROM) }
+set name 5_1_global_route
+if {$from ne "4_cts"} { set name ${from}_route_trial }
+read_stage $from
+read_constraints
+free_scan_enable
+set_repair_rules
+if {$from eq "4_cts"} {
+    set ::clock_tree_built 1
+    read_constraints
+    free_scan_enable
+    set_propagated_clock [all_clocks]
+}
+
+# M1 carries only cell pins on ASAP7, so every pin is reached on M2,
+# which gets the largest reserve
+set_routing_layers -signal M2-$floorplan(top_layer) -clock M4-$floorplan(top_layer)
+foreach {layer adjustment} $route(layer_adjustments) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set report $build/$name.congestion.rpt
+file delete -force $report
+global_route -congestion_iterations $route(congestion_iterations) -allow_congestion -verbose \
+    -congestion_report_file $report
+
+# Overflow stops the stage before any database is written under its name
+set overflow 0
+if {[file exists $report] && [file size $report] > 0} {
+    set overflow [llength [regexp -all -inline {violation type} [read [open $report]]]]
+}
+# ROUTE_ALLOW_OVERFLOW=1 carries a small overflow on to detailed routing,
+# which is then the judge; the stage's log says so
+if {$overflow && [info exists ::env(ROUTE_ALLOW_OVERFLOW)]} {
+    utl::warn FLW 53 "global route of $design(top) from $from left $overflow congested gcells, carried on to detailed routing"
+} elseif {$overflow} {
+    write_db $build/$name.congested.odb
+    utl::error FLW 50 "global route of $design(top) from $from left $overflow congested gcells, see $report"
+}
+if {!$overflow} { utl::info FLW 51 "global route of $design(top) from $from has no overflow" }
+
+estimate_parasitics -global_routing
+if {$from eq "4_cts"} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -hold -setup_margin $place(setup_margin) -hold_margin $cts(hold_margin)
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build/$name.incremental.rpt
+    estimate_parasitics -global_routing
+}
+report_stage $name
+write_db $build/$name.odb

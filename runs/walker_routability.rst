@@ -1,0 +1,58 @@
+Routability of the walker on M2 to M5
+=====================================
+
+The earlier global-route trial did not converge on either partition. We read the congestion report of each run (``global_route -congestion_report_file``), binned its overflow by place and by kind, and traced the nets that ran through the hot gcells to their pins. The runs below are all at 6 contexts. Signal routing is on M2 to M5 (M1 carries only cell pins), clock routing on M4 and M5. Overflow is the router's total over all gcell edges, and the first three rows stopped after the number of rip-up iterations given.
+
+Cause 1: gates placed in dead-end slots
+---------------------------------------
+
+On the first floorplan the pairs stood 14 um apart and the class map 14 um west of the west pair. Every such slot is closed to the south by the core edge, and over a macro M1 to M4 are blocked, so the only horizontal layers are in the slots themselves. The placer, which takes straight wires and sees no blockage, filled the slot between the pairs and one pin channel with gates that take all four banks (the record select and the continuation pointer), and global routing then drew their wires straight across the banks::
+
+    M2   320534  143058  44.63%   6 / 1 / 17750
+    M4   328200  136279  41.52%   6 / 1 /  8975
+    overflow by kind: Horizontal over a macro (capacity 0) 18497, Horizontal elsewhere 3953
+
+    u_banks.g_bank[0].u_sram.read_data[60]: rd_out[60]@(54.7,67.7) _34864_/B1@(108.5,64.4)
+    u_banks.g_bank[2].address[3]: addr_in[3]@(104.1,5.8) _20385_/Y@(63.9,7.4)
+
+Bank 0's read bit 60 leaves the west pair's channel for a gate in the east pair's channel, 54 um east at the same height, and bank 2's address comes from a gate in the other channel. Two thirds of all overflow was such wiring over the banks.
+
+Fixes, all in the next run:
+
+* The two pairs stand back to back, and the class map beside the west pair, two halos apart (4 um, where no row survives). The free width (22.5 um) lies at the west end beside the west-edge ports and the ``clk`` pin, and the class map faces it (MX).
+* A soft blockage over each 12 um pin channel keeps global placement out, so the gates that take both pairs stand in the band above the banks, and a channel carries only its banks' own wires. Repair and legalization may still use it.
+* Global placement is told the routing layers (``set_routing_layers -signal M2-M5``), so that its routability estimate sees four layers. Layer adjustments are set in the global-route stage only, since the placer would inflate its cells by them.
+* Placement density 0.46 in place of the stock 0.60. The cells fill about 37% of the free rows, and at 0.60 they packed into one block that left a third of the rows empty.
+* M2 keeps 0.40 of its tracks in reserve at global route and M3 to M5 0.25. M1 is not usable for wires on ASAP7, so every cell pin is reached on M2, and the rails take one M2 track in seven.
+
+Cause 2: the band's horizontal capacity
+---------------------------------------
+
+With the fixes, the gates left the slots and the channels (see ``runs/layout_dfa_walker.png``), but the overflow did not fall::
+
+    run                                      iterations  overflow  M2      M4      over a macro  band
+    first floorplan, M2 0.25                  5          27,771    17,750   8,975  18,497         3,953
+    pairs back to back, density 0.46, M2 0.40 30         33,531    20,430  12,113  not binned
+    and channels blocked, M2 0.40             3          38,712    21,702  16,555  not binned
+    and channels blocked, M2 0.25             3          25,692    15,417  10,069  11,315         4,894
+
+(The last row was a comparison of the M2 reserve on the same database, not a candidate setting.) With 30 iterations the router ran 13 minutes and ended at 33,531, so more iterations do not help.
+
+Below the top of the banks (85 um of the core's 135.8 um) the walker has horizontal tracks only in the two channels and in the free width at the west end, so every net that joins the two halves of the walker must cross in the band above the banks, 51.8 um tall. We counted the nets whose pins lie on both sides of a vertical line through the band (``openroad -python``, the pins' positions in ``3_place.odb``)::
+
+    x = 45 um: 1,526 nets    x = 60 um: 1,786    x = 71 um: 1,926
+    x = 85 um: 1,968 nets    x = 100 um: 1,685   x = 110 um: 1,301
+
+The band holds 1,079 M4 tracks and 1,151 M2 tracks (six of seven a row, the rails aside), 2,230 in all, or 1,500 once M2 keeps 0.40 and M4 0.25 in reserve. At the middle of the walker 1,968 nets must cross, each at least once, so the demand is 131% of the band's capacity before any net turns. Where the count cannot pass in the band, the router crosses the banks instead (11,315 of the overflow in the last run), and those wires cannot be built. No setting of placement or routing changes that count, and the core's height is set by the strip, so this is a fault of the floorplan and of the RTL's structure, not of the flow.
+
+What crosses, at x = 85 um: 196 bank read-data nets, 18 ``fetch_data``, 17 table-entry clocks, and about 1,700 unnamed nets of the context, scheduler and record logic. The RTL's part in it:
+
+* The record select (``walker_banks``, ``record_word``) is one AND-OR over all four banks for each of its 128 bits, and the continuation pointer an AND-OR over all four banks into every bank's address in the same cycle. Every bit therefore joins wires from both channels, 50 um apart, and 512 read-data wires converge on one place in the band.
+* The record register then feeds the table write of every context (6 x 32 entries of 10 bits), and every context's table read (``fetch_data``) goes to the scheduler's one next-state register, so the contexts cannot stand apart from the record select and from each other.
+
+Changes that would cut the count, for a decision on the plan: a select of each pair's two banks in its own channel, with only the pair's 128-bit result leaving it (that needs the pair grouping kept through synthesis, or a registered pair select, which adds an edge to the loop); or banks turned through 90 degrees (R90) in two rows along the south edge with their pins facing north, which leaves the walker's whole width open to horizontal wiring above them and on M2 and M4 between the rows, in place of the facing pairs with 12 um channels that the review's item R11 fixed.
+
+Not done
+--------
+
+The walker did not reach a global route without overflow, so its clock tree, detailed routing, GDS and routed abstracts were not built. ``signoff run --early`` on the placed walker gave ``SIGNOFF PARTIAL`` (lock, placement taps, exceptions, constrained and sdc passed). Setup at placement is +5 ps (``east_result_valid`` to ``u_config.error_count``), on walker RTL that was still changing.
