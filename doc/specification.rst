@@ -23,7 +23,18 @@ That is about 116,000 cells and 24 SRAMs. The front stages headers, hashes the f
 
 Every SRAM, clock gate and synchronizer is instantiated through its wrapper (``sram_64x256``, ``sram_256x128``, ``sram_256x32``, ``clock_gate``, ``sync_cell``). Simulation uses the project's own SRAM models, which overwrite on a write, because the kit's models OR new data into the old word and the 64x256 has no model at all.
 
-``CONTEXTS`` and every width, credit count and queue depth that follows from it live in ``dfa_pkg``, which all three levels import, and the top instantiates its partitions without parameter overrides. ``CONTEXTS`` is 8 by default and may be 6 to 10. It is set once, after the first placement, to the value whose placed cell count over all levels (without fill and tap cells) comes nearest 116,000. The synthesized count cannot be used for this, because scan, clock tree, repair and SRAM hold buffers add 8 to 24% in placement. A change of ``CONTEXTS`` means the front and the top are hardened again.
+``CONTEXTS`` and every width, credit count and queue depth that follows from it live in ``dfa_pkg``, which all three levels import, and the top instantiates its partitions without parameter overrides. The customer accepts 6 to 10 contexts. ``CONTEXTS`` is set to the value whose placed cell count over all levels (without fill and tap cells) comes nearest 116,000, because scan, clock tree, repair and SRAM hold buffers add 8 to 24% to a synthesized count. A change of ``CONTEXTS`` means the front and the top are hardened again.
+
+``CONTEXTS`` is 6. The run record "Placed cell counts for the choice of CONTEXTS" placed both partitions at 6 and 8 contexts:
+
+============  ==================  ==================  =================================
+Contexts      Walker (placed)     Front (placed)      Front and four walkers
+============  ==================  ==================  =================================
+8             27,281              28,549              137,673
+6             22,363              27,381              116,833
+============  ==================  ==================  =================================
+
+The top's own logic comes on top of both, at about 29,000 cells synthesized (run record "Top-level synthesis with the partitions as black boxes", not placed). At 8 contexts the block is therefore at least 21,700 cells over 116,000, and at 6 at least 800, so 6, the lowest accepted value, is the nearest. The cell estimates in the table of levels were made before any synthesis and are kept for comparison (see Sizing for the measured figures).
 
 A header through the block
 --------------------------
@@ -46,32 +57,46 @@ The hit path is counted in clock edges from the edge at which the header is tran
 Edge  Register                                                        Level
 ====  ==============================================================  =====
 0     header input register, slot allocated                           front
-1     masked key and first CRC stage, header written into staging     front
+1     16 partial CRC remainders, header written into staging          front
 2     hash and key message (front output register)                    front
 3     cache SRAMs sample the set index, other key fields registered   top
 4     tag compare, hit and result registered                          top
 5     output register, through the reorder-buffer bypass              top
 ====  ==============================================================  =====
 
-``res_valid`` is high in the cycle after edge 5 and the result is taken at edge 6. A hit therefore returns six cycles after its header when no earlier header is pending. The cache SRAMs' address inputs are the top's receiving register for ``key_hash[7:0]`` at edge 3, which keeps the key message registered on both sides without costing an edge. A hit is never delayed by a fill, because lookups go first on the cache SRAM port.
+``res_valid`` is high in the cycle after edge 5 and the result is taken at edge 6. A hit therefore returns six cycles after its header when no earlier header is pending. The cache SRAMs' address inputs are the top's receiving register for ``key_hash[7:0]`` at edge 3, which keeps the key message registered on both sides without costing an edge. A hit is never delayed by a fill, because lookups go first on the cache SRAM port. The bypass applies only while the output register is empty, and the output register stays empty for one cycle after each transfer, so a hit that meets a result still waiting at the port goes through the reorder buffer instead.
 
 Front pipelines
 ~~~~~~~~~~~~~~~
 
-The header input register loads in every cycle in which ``hdr_ready`` is high, and ``hdr_valid`` is registered beside it. The register therefore holds an accepted header for the three cycles in which ``hdr_ready`` is low, and no input pin drives the load enable of 528 flops. Because the CRC is linear in the key bits, the first stage reduces each half of the masked key (bytes 0 to 31 and 32 to 63) to a 32-bit partial remainder, and the second stage combines the two with the constant part. The profile mask select (16 to 1), the AND and an XOR tree of at most 256 inputs then fit in one cycle at about 12 gate levels.
+The header input register is clock gated and loads on each transfer (``hdr_valid`` and ``hdr_ready`` both high), so ``hdr_valid`` reaches the enable of the gate that feeds 528 flops within the header input budget. Because the CRC is linear in the key bits, the first stage reduces each of 16 groups of 32 key bits to a 32-bit partial remainder, and the second stage folds the 16 partials and the constant part of the all-zero key into the hash. The masked key itself is not registered. The key path, counted from the transfer (edge 0):
 
-The beat server answers the dispatch and every beat request through one beat queue. Counted from the edge at which a request enters the queue (edge B0):
-
-====  ==================================================================
+====  ==================================================================================
 Edge  Register
-====  ==================================================================
-B0    request written into the beat queue
-B1    staging SRAMs sample the slot, header byte positions of the beat registered
-B2    staging read data registered (all 64 header bytes)
-B3    beat gathered (eight 64-to-1 byte selects) into the east output register
-====  ==================================================================
+====  ==================================================================================
+0     header input register, slot allocated, profile kept one-hot
+1     header written into the staging SRAMs, the slot's profile stored, 16 partial
+      remainders registered, start state and ``ENABLE`` taken from the profile table
+2     key message register
+====  ==================================================================================
 
-Each 64-to-1 byte select takes about a whole cycle, which is why the read data is registered at B2. For a dispatch, the read data of B2 serves both beat 0 (B3) and beat 1 (one cycle later). A header write takes the staging SRAMs first, and beat reads wait for it, which costs at most one cycle in four.
+The beat server takes one job a cycle from two queues, the dispatch queue (``TOTAL_CONTEXTS`` entries, since a context has at most one dispatch outstanding) and the beat request queue (``BEAT_QUEUE_DEPTH`` entries). A dispatch is two jobs, beat 0 and beat 1, and goes ahead of requests. Counted from the front's boundary register of the dispatch or request (edge 0):
+
+====  ==================================================================================
+Edge  Register
+====  ==================================================================================
+0     boundary register of the dispatch or beat request
+1     queue entry written, dispatch forwarded on ``east_dispatch_*``
+2     job register
+3     slot profile
+4     profile fields (offsets and lengths)
+5     prefix sums of the field lengths
+6     field of each beat byte, byte count and last
+7     header byte index of each beat byte registered, staging SRAMs sample the slot
+8     64-to-1 byte select of each beat byte on the SRAM read data, into ``east_beat_*``
+====  ==================================================================================
+
+Beat 1 of a dispatch follows at edge 9, and is dropped at edge 6 when beat 0 turns out to be the last. The byte select is one-hot, so the decode of the byte index overlaps the SRAM access. A header write takes the staging SRAMs first, and in its cycle every stage up to the SRAM read holds, which costs the beat path one cycle in four at most. Each beat is made from the profile's fields as they stand when it is served.
 
 Walker loop
 ~~~~~~~~~~~
@@ -87,11 +112,15 @@ Edge  Register
 4     table entries written from the record register (deltas decoded)
 ====  ==================================================================
 
-The table can be read again in the cycle after edge 4, and one byte takes four cycles of the five that the customer allows. Because the class word is one-hot, the table read is a single AND-OR level over 32 entries. A class word with no bit set selects state 0, and one with several bits selects the OR of those entries.
+The table can be read again in the cycle after edge 4, and one byte takes four cycles of the five that the customer allows. Because the class word is one-hot, the table read is a single AND-OR level over 32 entries. A class word with no bit set selects state 0, and one with several bits selects the OR of those entries. The contexts see a step's outcome (committed or cancelled) from registers in the cycle after its bank read, which keeps the SRAM output away from their control logic.
 
 When a record has its continuation valid bit set, the continuation pointer goes from the bank SRAM's output to the address of the next bank within the same cycle and is sampled at edge 3. The continuation record reaches the record register at edge 4 and its deltas are written at edge 5. Each continuation record therefore adds exactly one cycle, and a byte with ``n`` continuation records takes ``4 + n`` cycles against the allowed ``5 + n``. The deltas of each record are written in order and the records of a chain in chain order, and the last delta written for a class wins.
 
-A context is eligible to issue a byte step once its table is up to date and the class word of its next byte is known. Class words do not depend on the state and are read ahead through the class map, one read for each byte step. The walker issues at most one byte step a cycle, to an eligible context, and the contexts take turns.
+A context is eligible to issue a byte step once its table is up to date and the class word of its next byte is known. The walker issues at most one byte step a cycle, round robin among the eligible contexts, except that a context whose last byte step read continuation records goes first. That context has used its spare cycles already, and without the rule it could wait past its fixed latency under load.
+
+Class words do not depend on the state and are read ahead through the class map. The context whose byte step has just gone to the banks reads the word of its following byte in the same cycle, so that the word is back by the cycle after edge 4. The class map port is given, highest first, to a register access that has waited four cycles, another context's read that has waited four cycles, the context that has just committed a step, another context's read (picked a cycle ahead, round robin), and a register access.
+
+A walk starts when its dispatch arrives. The context fetches the start state's record and its continuations through the banks' slow port (see Bank priority), and the first record also sets every table entry to the start state. A start chain takes two cycles a record and no issue slot. The first byte step can issue once beat 0 has arrived and its first class word has been read, which takes about ten cycles from the dispatch's arrival at the walker. After the step of its last byte, and once every beat of the walk has arrived, the context offers its result to the walker's result queue about five cycles later.
 
 Memories
 --------
@@ -128,7 +157,7 @@ reorder buffer         top     64 entries of result, sequence, hit, key hash,   
                                profile and state bits
 pseudo-LRU             top     3 bits for each of 256 sets                           768
 profile table          front   16 profiles (see Interface, Register map)             2,000
-context tables         walker  32 entries of 10 bits for each context                2,560 at 8 contexts
+context tables         walker  32 entries of 10 bits for each context                1,920 at 6 contexts
 =====================  ======  ====================================================  ===============
 
 The SRAM read data is valid in the cycle after an enabled access and undefined after a cycle without one, and every unit registers what it needs from it. A read in the same cycle as a write to the same address returns the old word.
@@ -136,28 +165,35 @@ The SRAM read data is valid in the cycle after an enabled access and undefined a
 Flow cache
 ----------
 
-A way hits when it is valid and its tag and profile equal the header's. A hit touches the way in the set's tree pseudo-LRU, and so does a fill.
+A way hits when it is valid and its tag and profile equal the header's. A hit touches the way in the set's tree pseudo-LRU, and so does a fill write. A sweep write clears the set's three bits.
 
-A fill reads its set, merges its way into the 128-bit word and writes the word back, through one fill writer that handles one fill at a time. It writes the way that already holds the tag, or else the pseudo-LRU victim, and a set never holds one tag twice. Lookups go first on the SRAM port, and a fill takes two to three cycles. A lookup that reads a set between a fill's read and its write may miss on a tag that the fill is about to write, which costs one extra walk and no wrong result.
+The cache SRAM port is given, highest first, to the lookup read, the fill writer's write, the sweep write and the fill writer's read. A lookup of a disabled profile reads nothing, and neither does a lookup while a sweep is pending, so those cycles are free for the fill writer and the sweep. The fill writer takes one fill at a time in three steps: it reads the set, registers the read word and merges its way into it, then writes the word when the port is free. It writes the way that already holds the tag, or else the pseudo-LRU victim, even when another way is empty. The victim is taken at the merge and the pseudo-LRU bits move one cycle after the write. A set never holds one tag twice, and an assertion in the cache RTL checks this at every lookup and merge. A lookup that reads a set between a fill's read and its write may miss on a tag that the fill is about to write, which costs one extra walk and no wrong result.
 
-The fill queue holds 8 fills (key hash, profile and result, 60 bits each). Misses come at most once in four cycles and the fill writer takes at most three, and the queue only has to absorb bursts of walk results. A fill that finds the queue full is dropped and counted in ``FILL_DROPS``. The key is copied into the fill queue from the reorder buffer when the result arrives, because the slot can be retired and reused by another flow before its fill is written.
+The fill queue holds 8 fills (set, tag, profile and result, 60 bits each) in arrival order. Misses come at most once in four cycles and the fill writer takes three cycles a fill, so the queue only has to absorb bursts of walk results. A fill that finds the queue full is dropped and counted in ``FILL_DROPS``. The key is copied into the fill queue from the reorder buffer when the result arrives, because the slot can be retired and reused by another flow before its fill is written.
 
 Flush
 ~~~~~
 
-From the cycle in which a ``FLUSH`` write takes effect until the sweep ends, every lookup is a miss, including a lookup that is already reading the cache SRAMs. Every miss in flight and every fill queued or in the fill writer at the flush write is marked not to be filled, and is discarded when it reaches the writer. Once the fill writer is empty it sweeps all 256 sets, writing each one as zero. Fills of headers looked up after the flush write are held in the fill queue until the sweep ends. The write is acknowledged at once, and ``FLUSH_BUSY`` reads 1 until the sweep has ended. A flush written while a sweep is in progress marks misses and fills in the same way, including the fills held for the sweep, and the sweep goes on without restarting.
+A ``FLUSH`` write reaches the cache as a one-cycle pulse, and the cycle of that pulse is the flush cycle. The outcomes at the ports are given in Interface, Flow cache. The rules behind them were settled with the pipeline model (see Verification):
+
+* The lookup reads the set in the cycle of its key message and compares in the next. A lookup that compares in the flush cycle misses and is marked not to be filled, because it was looked up before the write. A lookup whose read is in the flush cycle counts as looked up after the write. It misses, and its fill waits in the fill queue until the sweep has ended.
+* Every miss in flight and every fill in the fill queue or the fill writer at the flush cycle is marked not to be filled, and the writer drops it without using the port. A fill write issued in the flush cycle itself goes ahead, and the sweep clears it.
+* The sweep starts once the fill writer is empty, at most two cycles after the flush cycle, and writes set 0 to 255 in consecutive cycles. No lookup reads the SRAMs meanwhile, because every lookup is forced to miss.
+* A flush written while another is pending or sweeping does not restart the sweep, but it marks the misses in flight and the queued fills again. Without that, a result walked between the two writes would enter the cache after the second one.
 
 These rules make the flush exact. Without the forced misses, a header could still hit an old entry in a set that the sweep had not yet reached. Without the marks, a fill that read set 0 before the sweep could write an old way back after it, since it writes the whole word.
 
 Reset sweep
 ~~~~~~~~~~~
 
-Because the cache SRAMs have no reset, the core reset starts the same sweep, and the top holds ``header_enable`` low, and with it ``hdr_ready``, until it ends. ``SWEEP_BUSY`` reads 1 meanwhile. The sweep takes 256 write cycles and a few of pipeline (see Interface, Resets for the total).
+Because the cache SRAMs have no reset, the core reset starts the same sweep, and the top holds ``header_enable`` low, and with it ``hdr_ready``, until it ends. ``SWEEP_BUSY`` reads 1 meanwhile. The sweep takes 256 cycles from the cycle in which the top's logic leaves reset, and ``header_enable`` passes two front registers on its way to ``hdr_ready``.
 
 Reorder buffer and dispatch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The reorder buffer has one entry per slot and is a ring in step with the front's slots. The key message writes the entry's sequence number, hash and profile. Results leave from the head in header order, and the output register loads the next result from the head or, for a hit of the head slot, from the lookup stage directly. The dispatcher follows the ring behind the lookups. It passes over hits and disabled headers, and waits at a miss until a walker has a free context. This keeps misses in header order without a separate miss queue.
+The reorder buffer has one entry per slot and is a ring in step with the front's slots. The lookup writes each entry at edge 5 with the result of a hit or a disabled profile, or with the fill key of a miss. A walk result, registered at the top's boundary, copies the key into the fill queue and then replaces it in the entry. Results leave from the head in header order. The output register loads only when it was empty at the start of the cycle, from the head entry or, for a hit or disabled header of the head slot, from the compare stage directly. So one cycle passes between a transfer and the next load, and ``res_ready`` drives only the valid bit, the head pointer and the retire register.
+
+The dispatcher follows the ring behind the lookups. It passes over hits and disabled headers and waits at a miss until a walker has a free context, which keeps misses in header order without a separate miss queue. The miss goes to the lowest free context of the walker with the most free contexts (the lowest-numbered walker on a tie), counted from the free masks of the cycle before. The dispatcher waits one cycle after each dispatch so that the count includes it, so it sends at most one dispatch every two cycles, which is twice the header rate. A walk result frees its context in the free mask one cycle after it reaches the top.
 
 The walk and its bounds
 -----------------------
@@ -171,68 +207,72 @@ Beats and credits
 
 The partition interfaces have no backpressure. Every receiver takes every message, because every sender holds credits for the space at the receiver, and the space is derived from ``CONTEXTS``.
 
-The front pushes beat 0 behind each dispatch, and beat 1 only when beat 0 is not the last. A context asks for beat ``k+2`` once it has used up beat ``k`` and beat ``k+1`` has arrived without last. It never asks beyond beat index 7. So at most two beats of each context are requested or in flight, and a context holds at most two beats in its buffer. A context returns its result only after every beat sent or requested for its walk has arrived and been discarded. An aborted walk therefore never leaves a beat in flight that the next header in that context could take for its own, and the top can dispatch to the context as soon as the result arrives.
+The front pushes beat 0 behind each dispatch, and beat 1 only when beat 0 is not the last. A context asks for beat ``k+2`` once the step of the last byte of beat ``k`` has gone to the banks and beat ``k+1`` has arrived without last. It never asks beyond beat index 7. So at most two beats of each context are requested or in flight, and a context holds at most two beats in its buffer. A context returns its result only after every beat sent or requested for its walk has arrived and been discarded. An aborted walk therefore never leaves a beat in flight that the next header in that context could take for its own, and the top can dispatch to the context as soon as the result arrives.
 
-=========================  ========  ===========================  ==============  =========
-Queue or field             Level     Size                         At 8 contexts   At 10
-=========================  ========  ===========================  ==============  =========
-beat queue                 front     2 x ``CONTEXTS`` x WALKERS   64              80
-beat request queue         walker    2 x ``CONTEXTS``             16              20
-result queue               walker    ``CONTEXTS``                 8               10
-beat buffer                context   2 beats                      2               2
-free-context mask          top       ``CONTEXTS`` bits a walker   8               10
-context field              all       4 bits                       4               4
-=========================  ========  ===========================  ==============  =========
+=========================  ========  ===============================  ===============  =========
+Queue or field             Level     Size                             At 6 contexts    At 10
+=========================  ========  ===============================  ===============  =========
+dispatch queue             front     ``TOTAL_CONTEXTS``               24               40
+beat request queue         front     ``2 x TOTAL_CONTEXTS``           48               80
+own beat requests          walker    one a context                    6                10
+own results                walker    one a context                    6                10
+beat buffer                context   2 beats                          2                2
+free-context mask          top       ``CONTEXTS`` bits a walker       6                10
+context field              all       4 bits                           4                4
+=========================  ========  ===============================  ===============  =========
 
-The beat queue holds every beat that can be requested or pushed at once, two for each context. A walker queues its own beat requests and results, two requests and one result for each context. The context field is 4 bits for every accepted value, because 3 bits would alias contexts 8 and 9 onto 0 and 1.
+The front's queues hold every dispatch and beat request that the credits allow, and a push into a full queue would be dropped. A context holds its own unsent beat request and its result in registers, and a round robin in each walker offers one of each to the west merge. The context field is 4 bits for every accepted value, because 3 bits would alias contexts 8 and 9 onto 0 and 1.
 
-Dispatches, beats and configuration requests travel east. They enter a walker on its west edge, and what is not for that walker leaves on its east edge one register later. Beat requests, results and configuration responses travel west the same way. At each westward merge the through traffic always goes first, and the walker's own messages wait in its queues. The wait is bounded because the traffic from the east is bounded by its credits. East of walker 0 at most 72 messages can be outstanding at 8 contexts (48 beat requests and 24 results), and a context makes a new request only after a beat has come back and been used. A configuration response waits in a one-entry register, since only one configuration request is open at a time.
+Dispatches, beats and configuration requests travel east. They enter a walker on its west edge through an input register, and what is not for that walker leaves on its east edge through an output register, two cycles after it entered. Beat requests, results and configuration responses travel west the same way. At each westward merge the through traffic always goes first, and the walker's own messages wait in its registers. The wait is bounded because the traffic from the east is bounded by its credits. East of walker 0 at most 54 messages can be outstanding at 6 contexts (36 beat requests and 18 results), and a context makes a new request only after a beat has come back and been used. A configuration response waits in a one-entry register, since only one configuration request is open at a time.
 
-Round trip of a beat request to the far walker (estimate from register counts):
+Round trip of a beat request from walker 3, counted in edges from the context's request register (register counts of the RTL):
 
-=========================================================  ======
-Step                                                       Edges
-=========================================================  ======
-context to walker 3's west output register                 1
-walker 3's output register to the front's input register   7
-front's input register to its beat register (B0 to B3)     4
-front's beat register to walker 3's input register         7
-=========================================================  ======
+=========================================================  =====  ==========
+Step                                                       Edges  Cumulative
+=========================================================  =====  ==========
+walker 3's west output register                            1      1
+walkers 2, 1 and 0, two registers each                     6      7
+front's boundary register                                  1      8
+front's beat path (edges 1 to 8 of Front pipelines)        8      16
+walkers 0, 1 and 2, two registers each                     6      22
+walker 3's input register, then the context's beat buffer  2      24
+=========================================================  =====  ==========
 
-That is about 19 cycles. A context asks for beat ``k+2`` while it still holds the 8 bytes of beat ``k+1``, which take it at least 32 cycles at four cycles a byte. Beats therefore do not stall a walk in steady state.
+That is 24 cycles when no other job waits in the front. A context asks for beat ``k+2`` while it still holds the 8 bytes of beat ``k+1``, which take it at least 32 cycles at four cycles a byte, so beats do not stall a walk in steady state.
 
 Bank priority and the live continuation chain
 ---------------------------------------------
 
-Each bank SRAM takes one access a cycle. The requests for a bank are served in this order, highest first:
+Each bank SRAM takes one access a cycle. Byte steps read through the fast port, and start-record fetches, their continuations and register-port accesses (``COMMIT`` and ``FETCH``) share one slow request register. The requests for a bank are served in this order, highest first:
 
 1. a continuation record of a byte step
-2. the first record read of a new byte step
-3. a register-port access, or a start-record fetch or its continuation, that has waited four cycles
-4. start-record fetches and their continuations
-5. register-port table writes and reads
+2. a slow request that has waited four cycles for its bank, which takes the bank from a new byte step (that step is cancelled and its context stays eligible)
+3. the first record read of a new byte step
+4. a slow request that has not waited four cycles
 
-A byte step would miss its fixed latency if its continuation records had to wait for a bank, and continuations of several chains can pile up. So at most one byte-step continuation chain is live in a walker at a time. While any byte step of the walker still has continuation records to fetch (known from the continuation valid bit in the cycle in which the record appears on the SRAM output), the first bank read of every other byte step in that cycle is cancelled. The cancelled context stays eligible and issues again later. Start fetches, their continuations and register accesses yield to the live chain. A continuation that cannot go (only a start chain can be refused) keeps its pointer in a register, because the pointer exists on the SRAM output for one cycle only.
+The slow register itself is loaded, highest first, with a start continuation, a register access that has waited four cycles for the slow register, a start fetch (the contexts take turns) and a register access. A start chain therefore keeps the slow register until its last record, and a register access that has waited four cycles goes ahead of new start fetches.
 
-For example, context A issues a byte step whose first record has a continuation, and context B issues in the next cycle. A's record appears on the SRAM output in the cycle in which B's first read would be sampled. A's continuation is sampled instead and B's read is cancelled. B issues again a few cycles later. A's loop is five cycles for that byte (four plus one continuation) and B's table is left unchanged.
+A byte step would miss its fixed latency if its continuation records had to wait for a bank, and continuations of several chains can pile up. So at most one byte-step continuation chain is live in a walker at a time. While any byte step of the walker still has continuation records to fetch (known from the continuation valid bit in the cycle in which the record appears on the SRAM output), the first bank read of every other byte step in that cycle is cancelled. The cancelled context stays eligible and can issue again two cycles later. Slow requests yield to the live chain. A slow request that cannot go keeps its state number in the slow register, because a start continuation's pointer exists on the SRAM output for one cycle only. A byte-step chain ends within seven continuation records, so an aged slow request waits a bounded time.
 
-Each byte-step continuation record therefore costs one issue slot of its walker. With one continuation record in five byte steps, a walker makes at most 5 bytes in 6 cycles (0.83 bytes a cycle, 3.3 for the four walkers). The sustained workload's table has no continuation records, and a separate run with continuations reports its own figure. A register access or start fetch ranks below new byte steps even when it has waited, and it can wait for as long as a byte step reads its bank in every cycle. The table compiler numbers states so that they spread over the four banks, to avoid this.
+For example, context A issues a byte step whose first record has a continuation, and context B issues in the next cycle. A's record appears on the SRAM output in the cycle in which B's first read would be sampled. A's continuation is sampled instead and B's read is cancelled. B issues again two cycles later. A's loop is five cycles for that byte (four plus one continuation) and B's table is left unchanged.
 
-The class map gives read-ahead reads priority over register accesses, except that a register access that has waited four cycles goes first.
+Each byte-step continuation record therefore costs one issue slot of its walker. With one continuation record in five byte steps, a walker makes at most 5 bytes in 6 cycles (0.83 bytes a cycle, 3.3 for the four walkers). The sustained workload's table has no continuation records, and a separate run with continuations reports its own figure. A start chain costs no issue slot.
 
 Throughput
 ----------
 
-Each walker issues at most one byte step a cycle, and four walkers step at most four bytes a cycle. A context issues at most once in four cycles because of its four-edge loop, and at least four eligible contexts are needed to fill every issue slot. The customer's loop allows five cycles, and a loop that used its spare edge would need five contexts. With five contexts there is one spare issue slot in five, which covers a context that is briefly not eligible (at the start of a walk, or after a cancelled issue). Start fetches use bank cycles that byte steps leave free and cost no issue slot.
+Each walker issues at most one byte step a cycle, and four walkers step at most four bytes a cycle. A context issues at most once in four cycles because of its four-edge loop, and at least four eligible contexts are needed to fill every issue slot. With six contexts a walker has two spare contexts, which cover contexts that are not eligible at the start of a walk, after a cancelled issue, or while a finished walk waits for its result to leave and for the next dispatch.
 
 Headers come at most once in four cycles, and the walkers can only be kept busy by scans of at least 16 bytes on average.
+
+On the RTL at ``CONTEXTS`` 6 the sustained workload makes 3.947 bytes a cycle, below the 4.0 that the customer asks with at least five contexts (sign-off bench, commit b4c3915). The walkers lose issue slots between walks, from a context's last byte step through its result and the next dispatch and start. The same workload makes 3.828 at 5 contexts and 4.018 at 10 (``make sim-contexts`` at the same commit). This miss stands in the sign-off pending list until the gap between walks is shortened.
 
 Register bus
 ------------
 
-The top's register block turns the ``reg_clk`` handshake into one core-domain request at a time on ``config_`` (a ``config_valid`` pulse). The top answers its own region and unused regions itself. The front takes region ``0x1`` only, and walker ``n`` takes region ``0x2+n`` and region ``0x6``. Every request that reaches a partition is answered with one ``config_response_valid`` pulse (with read data for a read, 0 for a write) once it has been carried out. A region ``0x6`` write is answered by each of the four walkers, and the top waits for all four before it acknowledges. Walker 0's configuration ports connect to the top directly, by wires over the front.
+The top's register block turns the ``reg_clk`` handshake into one core-domain request at a time on ``config_`` (a ``config_valid`` pulse). The top answers its own region, unused regions and reads of region ``0x6`` itself. The front takes region ``0x1`` only, and walker ``n`` takes region ``0x2+n`` and writes of region ``0x6``. Every request that reaches a partition is answered with one ``config_response_valid`` pulse (with read data for a read, 0 for a write) once it has been carried out. A region ``0x6`` write is answered by each of the four walkers, and the top waits for all four before it acknowledges. Walker 0's configuration ports connect to the top directly, by wires over the front.
 
-A ``COMMIT`` or ``FETCH`` waits for its bank under the priority above, and a ``CLASS`` access for the class map. Each is carried out between byte steps, and a walk sees either the old or the new record or class word, whole.
+A ``COMMIT`` or ``FETCH`` waits for its bank under the priority above, and a ``CLASS`` access for the class map. Each is carried out between bank or class map reads, and a walk sees either the old or the new record or class word, whole. The other walker registers answer at once.
 
 Clocks
 ------
@@ -249,28 +289,27 @@ The partitions have ``clk`` only. Every crossing between the two clocks is in th
 Resets
 ------
 
-``rst_n`` and ``reg_rst_n`` are asynchronous active-low inputs. Each is synchronized by a two-stage ``sync_cell`` chain into its own domain and is a synchronous reset from there on. ``rst_n`` is also synchronized into ``reg_clk``, which tells the register side when the core is in reset. The top registers the core reset once more for each partition, next to the partition's ``rst_n`` pin, and each partition registers its ``rst_n`` once at its boundary. The top's own core logic therefore enters and leaves reset two or three cycles after ``rst_n`` changes at the pin, and each partition two cycles after that. Flops have a synchronous reset only where they need one, and pure datapath registers have none. No ASAP7 scan flop has an asynchronous reset.
+``rst_n`` and ``reg_rst_n`` are asynchronous active-low inputs. Each is synchronized by a two-stage ``sync_cell`` chain into its own domain and is a synchronous reset from there on. The top registers the synchronized core reset once more for its own logic and once for each partition, next to the partition's ``rst_n`` pin, and each partition registers its ``rst_n`` once at its boundary. The top's own core logic therefore enters and leaves reset at the third or fourth ``clk`` edge after ``rst_n`` changes at the pin, and each partition one edge after that. The front also takes its ``rst_n`` pin straight into the ``hdr_ready`` register, so that ``hdr_ready`` is low in the first cycle in which the front is held in reset. The top's own core reset register, not the pin, is synchronized into ``reg_clk`` (``core_running``), so the register side never sees the core leave reset before it has. Flops have a synchronous reset only where they need one, and pure datapath registers have none. No ASAP7 scan flop has an asynchronous reset.
 
 What each reset clears is given in Interface, Resets. A reset of one domain alone works as follows.
 
-**Core reset alone.** The top's core logic, the front and the walkers are reset, and all headers and results in flight are lost. The register side keeps its state and withdraws its request to the core, and a request that was open is acknowledged after the core leaves reset, with ``REQUEST_LOST`` set. ``REQUEST_LOST`` is kept on the ``reg_clk`` side, where the core reset does not clear it. It is cleared only by ``reg_rst_n`` or by writing 1 to it. The core's status bits and counters are cleared by ``rst_n``.
+**Core reset alone.** The top's core logic, the front and the walkers are reset, and all headers and results in flight are lost. The register side keeps its state. When it sees the core reset through its synchronizer it withdraws its request to the core, and a request that was open is acknowledged with read data 0 once the core has left reset and the link is idle, with ``REQUEST_LOST`` set. ``REQUEST_LOST`` is kept on the ``reg_clk`` side, where the core reset does not clear it. It is cleared only by ``reg_rst_n`` or by writing 1 to it. After its reset the core takes a request only once it has seen the request line low, so a request that was open across the reset is never carried out twice, however long the register side takes to withdraw it.
 
-**Register-side reset alone.** Only the ``reg_clk`` side of the register block is reset. The core keeps running traffic. If the core had already started the request, it completes it and raises its acknowledge, and the register side, coming out of reset idle, starts no new request until its synchronized copy of that acknowledge has fallen. The stale acknowledge is never taken for a new one. ``reg_ack`` falls within three ``reg_clk`` edges of the assertion, once the synchronized reset arrives, and stays low until the reset has ended.
+**Register-side reset alone.** Only the ``reg_clk`` side of the register block is reset. The core keeps running traffic. If the core had already started the request, it completes it and raises its acknowledge, the register side drops its request line on that acknowledge, and it starts no new request until its synchronized copy of the acknowledge has fallen. The stale acknowledge is never taken for a new one. ``reg_ack`` falls once the synchronized reset arrives and stays low until the reset has ended.
 
-No port accepts a transfer while the logic behind it is in reset. ``hdr_ready`` is held low by the front's reset and then by ``header_enable`` until the sweep ends. The partitions leave reset two cycles after the top and the sweep lasts about 260 cycles, which keeps every header and dispatch away from a partition that is still in reset. A register request reaches a partition only after the register side has seen the core leave reset through its own synchronizer (at least 4 ns) and the request has passed the core's synchronizer and the configuration bus (at least 4 ``clk`` cycles). That is at least 8.4 ns after the release, against at most 5.6 ns (five ``clk`` cycles) for the far walker to leave reset.
+No port accepts a transfer while the logic behind it is in reset. ``hdr_ready`` is held low by the front's reset and then by ``header_enable`` until the sweep ends. The partitions leave reset one cycle after the top and the sweep lasts 256 cycles, which keeps every header and dispatch away from a partition that is still in reset. A register request reaches a partition only after the register side has seen the top's core reset register go high through its own synchronizer (at least 4 ns) and the request has passed the core's synchronizer and the configuration bus (at least 4 ``clk`` cycles), by which time every partition has left reset.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-The minimum lengths of Interface, Resets follow from the synchronizer depths, the partition reset registers and the register handshake. We take the worst case in which the first edge after an assertion or release is missed or goes metastable.
+The minimum lengths of Interface, Resets follow from the synchronizer depths and the register handshake. We take the worst case in which the first edge after an assertion or release is missed or goes metastable, with ``T_clk`` = 1.111 ns and ``T_reg`` = 4.0 ns.
 
-For ``rst_n`` three conditions must hold, with ``T_clk`` = 1.111 ns and ``T_reg`` = 4.0 ns:
+For ``rst_n`` two conditions must hold:
 
-* Every core flop must see at least one cycle of reset. A low pulse of length ``L`` spans at least ``L / T_clk`` rising edges, of which one may be lost to metastability, and the two registers to the partitions delay the pulse without shortening it. This needs ``L >= 2 T_clk`` (2.2 ns).
-* The register side must see the core reset and withdraw its request. Its two-stage chain shows the reset at most three ``reg_clk`` edges after the assertion, and the request register drops at the fourth edge (16 ns).
-* The core's request synchronizer must see the request low before the top's core logic leaves reset, which is at least two ``clk`` edges after the release. The low request needs up to three ``clk`` edges through that synchronizer and must therefore be low one ``clk`` cycle before the release.
+* Every core flop must see at least one cycle of reset. A low pulse of length ``L`` spans at least ``L / T_clk`` rising edges, of which one may be lost to metastability, and the registers to the top's logic and the partitions delay the pulse without shortening it. This needs ``L >= 2 T_clk`` (2.2 ns).
+* The register side must see the core reset, so that it withdraws its request and answers it with ``REQUEST_LOST``. If it missed the reset, the core would wait for the request line to fall and the register side would wait for the core, for good. The top's core reset register is low for at least ``L - T_clk``, and the two-stage ``reg_clk`` chain catches it for certain when that is at least ``2 T_reg``. This needs ``L >= 2 T_reg + T_clk`` (9.1 ns).
 
-Together these need ``L >= 4 T_reg + T_clk`` = 17.1 ns. The specified 8 ``reg_clk`` cycles (32 ns) leave 14.9 ns of margin, and the cache sweep needs no reset length because it runs after the release.
+The specified 8 ``reg_clk`` cycles (32 ns) leave about 23 ns of margin, and the cache sweep needs no reset length because it runs after the release. The request line needs no condition of its own, because the core waits for it to fall after the release.
 
 For ``reg_rst_n`` the register side needs one cycle of reset after its two-stage chain, which by the same count needs ``L >= 2 T_reg`` (8 ns). The handshake adds nothing, because the register side waits for the core's acknowledge to fall after the reset rather than during it, and its synchronizers of the core's acknowledge and reset are not reset and keep tracking. The specified 4 ``reg_clk`` cycles leave two cycles of margin.
 
@@ -282,39 +321,39 @@ The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns (100
 Floorplan
 ---------
 
-The die is a 5:1 strip between the header parser to the north and the policy and action engine to the south. Its height is set by the neighbors' rows and is taken as 140 um (511 rows of 0.27 um in the core, 137.97 um) until integration gives it. From west to east it holds the top's own column at full height, the front with a band of 6 um along its north edge for the top's header port buffers, then walkers 0 to 3. The channels between partitions are 10 um wide, 12 um at most, and hold the top's clock buffers, the chain wires, the reset registers and tie cells. No channel separates the top's column from the front, because the column is top-level area itself.
+The die is a strip between the header parser to the north and the policy and action engine to the south. Its height is set by the neighbors' rows and is taken as 140 um (511 rows of 0.27 um in the core, 137.97 um) until integration gives it. From west to east it holds the top's own column at full height, the front with a band of 22 rows (5.94 um) along its north edge for the top's header port buffers, then walkers 0 to 3, each behind a channel. The channels are 10.368 um wide (12 um at most) and hold the top's clock buffers, the chain wires, the reset registers and tie cells. No channel separates the top's column from the front, because the column is top-level area itself. The outline is fixed at RTL freeze, and every width below is an estimate until then.
 
 Sizing
 ~~~~~~
 
-The widths are sized for a starting utilization of 53% in each partition and in the top's column (standard cells, tap cells and macros over the area), with every flop counted at scan-flop area. Every figure in the table is an estimate. The flops are counted from the units of this specification, and the cell counts and the area of a logic cell are first estimates. The table is redone from the first synthesis and fixed at RTL freeze.
+Each partition and the top's column are sized for a starting utilization of 53% (standard cells, tap cells and macros over the core area), with every flop counted at scan-flop area (0.365 um2). The project's sizing script works this out from each level's synthesized netlist. The partitions' figures at 6 contexts come from the run record "Placed cell counts for the choice of CONTEXTS" (commit 40e3a9e, slow corner, typical-only SRAM views, no clock tree or routing):
 
-===========  ======  ======  ============  ===========  =======  ============  ==========  =======  ===========
-Level        Flops   Logic   Flops at      Logic at     Macros   Area at 53%   Height      Width    Utilization
-             cells   cells   0.365 um2     0.085 um2    (um2)    (um2)         (um)        (um)     at width
-===========  ======  ======  ============  ===========  =======  ============  ==========  =======  ===========
-top column   6,300   7,700   2,300         655          2,809    10,874        137.97      79       52.9%
-front        4,300   13,700  1,570         1,165        3,112    11,031        131.97      84       52.7%
-walker       5,100   15,900  1,862         1,352        5,969    17,325        137.97      126      52.8%
-===========  ======  ======  ============  ===========  =======  ============  ==========  =======  ===========
+===========  ===========  ======  ============  ===========  ================  ===========
+Level        Cells        Flops   Core height   Core width   Die width         Utilization
+                                  (um)          (um)         (um)              placed
+===========  ===========  ======  ============  ===========  ================  ===========
+walker       22,363       4,370   135.81        131.76       133.92            53.7%
+front        27,381       5,133   129.87        108.00       110.16            53.6%
+top column   29,136       6,036   137.97        98.93        98.93             not placed
+===========  ===========  ======  ============  ===========  ================  ===========
 
-The macro areas are the footprints of the kit's abstracts (256x128 is 16.72 by 84.0 um, 64x256 is 33.25 by 46.8 um, 256x32 is 8.36 by 42.0 um). Tap cells add about 0.6 points to each figure (estimate). The front's height is the core height less the 6 um band.
+The partitions' cells are placed counts without fill and tap cells. The top's are synthesized cells of a working copy of its RTL (run record "Top-level synthesis with the partitions as black boxes"), and its column width is the setting of the top's floorplan, sized at 53% from that netlist (estimate). The macro footprints are those of the kit's abstracts (256x128 is 16.72 by 84.0 um, 64x256 is 33.25 by 46.8 um, 256x32 is 8.36 by 42.0 um). The plan's estimates were 126 um for a walker, 84 um for the front and 79 um for the column, from about 21,000, 18,000 and 14,000 cells. Every level came out larger, mostly in logic cells.
 
-The core is then 79 + 84 + 4 x 126 + 4 x 10 = 707 um wide, and with a margin of about 1 um on each side the die is about 709 um by 140 um (estimate). The channels and the north band hold few cells and are not counted in the top's utilization.
+The core is then 98.93 + 110.16 + 4 x (10.368 + 133.92) = 786.2 um wide, and the die about 786 um by 140 um, a ratio of 5.6 to 1 (estimate, to be fixed at RTL freeze).
 
 ==============  ==================  =========
 Region          x (um, core)        Width
 ==============  ==================  =========
-top column      0 to 79             79
-front           79 to 163           84
-channel         163 to 173          10
-walker 0        173 to 299          126
-channel         299 to 309          10
-walker 1        309 to 435          126
-channel         435 to 445          10
-walker 2        445 to 571          126
-channel         571 to 581          10
-walker 3        581 to 707          126
+top column      0 to 98.9           98.93
+front           98.9 to 209.1       110.16
+channel         209.1 to 219.5      10.368
+walker 0        219.5 to 353.4      133.92
+channel         353.4 to 363.7      10.368
+walker 1        363.7 to 497.7      133.92
+channel         497.7 to 508.0      10.368
+walker 2        508.0 to 642.0      133.92
+channel         642.0 to 652.3      10.368
+walker 3        652.3 to 786.2      133.92
 ==============  ==================  =========
 
 Macro placement
@@ -324,7 +363,7 @@ Every SRAM abstract has all its pins on its west edge in R0, with the read data 
 
 * **Top.** The two cache SRAMs stand as a facing pair in the north-east part of the column, next to the front's key pins, with a pin channel of 12 um between them that holds the tag compare. Cache A, the western one, is in MY (pins east) and cache B in R0 (pins west). Their read-data pins are at the south end, toward the reorder buffer and output register below them. The register block stands at the west edge, and the reorder buffer and output register under the result pins on the south edge.
 * **Front.** The two staging SRAMs stand as a facing pair along the south edge, staging low in R180 and staging high in MX, with a 12 um pin channel between them. Their read-data pins are at the north end, next to the beat gather logic, which stands between the pair and the header input register under the north edge. The pair is 78.5 um wide.
-* **Walker.** Two banks of 84 um cannot stack in the walker's height, and the four banks stand in two facing pairs along the south part of the walker, banks 0 and 1 in one pair and banks 2 and 3 in the other. Each pair has a 12 um pin channel that holds the address muxes and the record select. The west bank of each pair is in R180 and the east bank in MX, so that the read-data pins lie at the north end, next to the band of context tables above the banks. The class map stands at the west end of the bank row in R180. The pairs take 2 x 45.4 um and the class map 8.4 um of the 126 um width.
+* **Walker.** Two banks of 84 um cannot stack in the walker's height, and the four banks stand in two facing pairs along the south part of the walker, banks 0 and 1 in one pair and banks 2 and 3 in the other. Each pair has a 12 um pin channel that holds the address muxes and the record select. The west bank of each pair is in R180 and the east bank in MX, so that the read-data pins lie at the north end, next to the band of context tables above the banks. The class map stands at the west end of the bank row in R180. The pairs take 2 x 45.4 um and the class map 8.4 um of the walker's width.
 
 The band above the banks is 54 um high and holds the context tables. Its horizontal tracks must carry the chain, about 238 wires at each edge, and the write-back from the record register to every context table, about 100 wires (estimates). M4 offers about 1,120 tracks in 54 um, of which half (about 560) are taken as usable for these 340 wires. This count is redone from the RTL before the walker's width is fixed.
 
@@ -369,7 +408,7 @@ Clock structure
 
 The clock enters on the north edge at the west end. A trunk on M6 (the horizontal layer, with a wide-spacing rule and reserved tracks) runs east along the strip at mid-height, with a buffer in each channel. It drops on M7 to each partition's ``clk`` pin, which is at mid-height on the partition's west edge. An east-running trunk cannot use M7, which is vertical in ASAP7.
 
-On the bare trunk the far walker's pin is about 265 ps later than the front's (estimate). The top pads the west branches so that the clock pins of all partitions and the top's own tree are balanced, which lets one walker abstract with one set of port budgets serve every position. Flat timing reports the skew left on each partition link at both corners. Flops and clock buffers are LVT.
+On the bare trunk the far walker's pin is about 265 ps later than the front's (estimate). The top pads the west branches so that the clock pins of all partitions and the top's own tree are balanced, which lets one walker abstract with one set of port budgets serve every position. Flat timing reports the skew left on each partition link at both corners. Flops and clock buffers are LVT. The ``clock_gate`` wrapper names the kit's RVT gate (``ICGx1_ASAP7_75t_R``), which the flow maps to the LVT one (``ICGx1_ASAP7_75t_L``).
 
 Timing
 ------
@@ -452,6 +491,54 @@ Run                         What it shows
 ``test=disabled_profile``   disabled profiles mixed with enabled ones, and a disabled profile at the head
 ==========================  ==============================================================================
 
-Two Murphi models, run by ``make model``, check the protocol before the cache and reorder RTL is written. The message model covers header, lookup, miss, dispatch, beat, result, fill, flush and retire with two slots, two walkers and one set of two ways. The pipeline model follows the cache pipeline cycle by cycle, with its lookup, fill and flush stages and only the bypass stated here. Both check ownership, data, order and deadlock, and each counterexample they give becomes a bench test.
+The reference model has limits that the test cases respect. Its expected-result record keeps the scan length in 8 bits, so it caps at 255 although a scan can reach 508 bytes. It walks every header on one set of tables, so the cases write the same tables into all four walkers, and it gives no result for a walk that reaches a class word or record never written, so the cases write every entry that a walk can reach. It takes the ``STAGE`` words as 0 after a reset and every unused register bit as 0, as Interface states.
 
 Sign-off is the installed ``signoff`` command, configured for each level. It checks the testbench on RTL and netlists, coverage and mutants, equivalence, clock-domain crossings, timing in both modes at both corners, and the layout checks. The project's own scripts cover the rest: a scan shift simulation through every chain, a short four-state simulation in which no control output is unknown after reset, flat timing across the levels (``make flat-timing``), the floorplan check (``make check-floorplan``) and the SLVT share at each level.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models check the flow cache and the reorder buffer. ``make model`` runs them outside CI with rumur, compiled with ``-O2 -mcx16`` and run on four threads with a limit of five minutes each, and ``make model-broken`` runs each model with one rule taken out and fails unless the model reports the matching error. Both models use ghost fields (the flow a result was walked for, whether a flush came after a lookup, a generation bit for each slot) that the RTL does not have.
+
+The message model follows the messages between the front, the top and the walkers (header, key, lookup, dispatch, beats, beat requests, result, fill, flush and retire) with two slots, two walkers, one cache set of two ways and two flows. A message that its receiver does not expect is an error. Both halves together are too large for five minutes (about 40 million states with one context a walker, before the liveness check), so it runs in two scopes. The cache scope has one-beat scans and flush writes. The walk scope has scans of one beat, three beats and more than the bound, two contexts in walker 1 and no flush. A flush sees a walk only as a slot that waits for a result and the beat protocol never sees the cache, so the split loses nothing that is checked. The model leaves out pipeline timing, beat contents, the register bus, resets and the bank priority, and its fill queue has one entry.
+
+The pipeline model steps the top's lookup stages, fill writer, sweep and output register one clock cycle at a time, with one set, a fill queue of two entries and only the bypass stated in this specification. Walkers are not modelled (a result may arrive in any cycle after its miss), a slot may be taken again in the cycle after its result leaves, which is earlier than the front allows, and resets and the register port are left out.
+
+Both check that a slot and a context belong to one header at a time, that a hit returns a result walked for its own flow, that no result from before a flush write hits or stays cached after it, that results leave in header order, that a set never holds one tag twice, and that all headers can still retire (a liveness property). Their decisions are those of Flow cache, Flush, and Reorder buffer and dispatch. They found the cases below, each of which the testbench runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Rule taken out
+     - Failing case
+     - Bench run
+   * - key and result copied into the fill queue
+     - A fill reads its key from a slot that another flow has taken, and that flow hits with the wrong result.
+     - ``test=front_full``
+   * - forced misses after a flush
+     - A header of a cached flow, looked up after the flush write and before the sweep, hits.
+     - ``test=flush``
+   * - marks on misses in flight
+     - A walk that ends after the sweep fills its pre-flush result.
+     - ``test=flush``
+   * - a lookup comparing in the flush cycle misses
+     - A lookup that read its set just before the flush write hits.
+     - ``test=flush``
+   * - sweep waits for the fill writer
+     - A fill that read its set before the flush writes it back after the sweep.
+     - ``test=flush``
+   * - marks again on a second flush
+     - A walk of a header looked up after flush 1 ends after flush 2 and fills.
+     - ``test=flush``
+   * - result only after every beat
+     - A walk ends at a bound on beat 0, and its beat 1 reaches the next header of that context.
+     - ``test=bounds``
+   * - through traffic first at a merge
+     - Two results from walker 1 meet walker 0's own, and one is lost.
+     - ``test=chain_burst``
+   * - a fill rewrites the way that holds its tag
+     - Two fills of one flow leave its tag in two ways.
+     - ``test=front_full`` and the cache RTL's assertion
+
+The runs recorded in the model notes (rumur 2025.02.02) found no error: the message model's cache scope in 628,816 states (10 s), its walk scope in 5,427,552 states (137 s) and the pipeline model in 37,584 states (under 1 s). Every variant with a rule taken out reported its error.
