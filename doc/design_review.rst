@@ -3,7 +3,14 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had no part in it. They got the requirements and the plan, worked concrete cases through it step by step (area and pins against the floorplan, budgets across boundaries and corners, the clock and power plans, and the design's own hazards), and reported only faults that they could show with a failing case. The plan was then fixed, and the fixes stand in the specification. A second review of the fixed plan, made the same way, found the cases S1 to S4.
 
-Each fault is covered by a bench run (``test=NAME``), a project simulation, the Murphi models or a flow run. None of these has been run yet.
+Each fault is covered by a bench run (``test=NAME``), a project simulation, the Murphi models or a flow run. The status column gives what those runs show on the design as it stands, from these runs:
+
+* the sign-off bench, ``signoff run signoff/dfa_top.toml --only lock,design,bench``, on the RTL at ``CONTEXTS`` 6 (commit b4c3915): all 12 runs end ``BENCH PASS``, with ``hit_latency_cycles`` 6, ``loop_cycles_per_byte`` 4.000, ``walk_bytes_per_cycle`` 3.947 and ``walk_bytes_per_cycle_continuations`` 2.729
+* ``make sim-contexts`` at the same commit: the workload and the chain burst end ``BENCH PASS`` at 5, 6 and 10 contexts, and the target fails because the workload makes 3.828, 3.947 and 4.018 bytes a cycle against 4.0
+* ``make model`` as recorded in the model notes: no error in either model, and every variant with a rule taken out reports its error
+* the run records of the walker and front placements and of the global route trial
+
+"Pass" means that the run passes its own checks on the RTL. No run has been made on netlists, no level has been routed, and the top has not been placed.
 
 .. list-table::
    :header-rows: 1
@@ -20,106 +27,106 @@ Each fault is covered by a bench run (``test=NAME``), a project simulation, the 
      - high
      - Through traffic always goes first at a westward merge, and a walker's own messages wait in its own queues, sized by its credits.
      - ``test=chain_burst``, ``make model``
-     - not yet run
+     - Pass: ``test=chain_burst`` at 6 contexts, and at 5 and 10 in ``make sim-contexts``. ``make model`` passes, and its variant with alternating merges loses a result.
    * - R2
      - A record whose continuation points to itself is fetched every cycle, holds its bank, stops every context that needs it and stops the output for good. The beats of a walk had no bound either.
      - high
      - At most seven continuation records a state entry and eight beats a walk. A breach ends the walk with result 0, sets ``WALK_ERROR`` and counts in ``ERRORS``.
      - ``test=bounds``
-     - not yet run
+     - Pass: ``test=bounds``. Not yet run on netlists.
    * - R3
      - ``CONTEXTS`` lived in the walker only. At 6 the top dispatched to contexts that do not exist, and at 10 the front's beat queue of 64 overflowed and a 3-bit context field aliased contexts 8 and 9 onto 0 and 1.
      - medium
      - ``CONTEXTS`` is in ``dfa_pkg``, imported by all three levels, and every credit, depth and width is derived from it, with a 4-bit context field.
      - ``make sim-contexts`` (6 and 10)
-     - not yet run
+     - Pass for results: the workload and chain burst at 6 and 10 contexts check every result. The target as a whole fails on the rate (see R8).
    * - R4
      - A result arrives behind two queued fills, its slot retires and is reused by another flow, and the late fill writes the new flow's tag with the old result, so later headers hit a wrong result.
      - high
      - Key and result are copied into the fill queue when the result arrives. A fill that finds the queue full is dropped and counted.
      - ``test=front_full``, ``make model``
-     - not yet run
+     - Pass: ``test=front_full``. ``make model`` passes, and both models report the wrong hit without the rule.
    * - R5
      - A fill reads a set before the flush sweep clears it and writes the whole word back after, so two results from before the flush hit after it.
      - medium
      - A flush marks misses in flight and queued fills not to be filled, waits for the fill writer to empty, and sweeps through the same writer.
      - ``test=flush``, ``make model``
-     - not yet run
+     - Pass: ``test=flush``. ``make model`` passes, and the pipeline model reports the stale fill when the sweep does not wait.
    * - R6
      - A core reset clears a completed commit's acknowledge before the ``reg_clk`` side sees it. After the reset the core takes the held request as new and commits a zero record, and software is told it succeeded.
      - medium
      - The core reset is synchronized into ``reg_clk``. A request open across a core reset is acknowledged after it without being carried out again, and ``REQUEST_LOST`` is set.
      - ``test=register_reset``
-     - not yet run
+     - Pass: ``test=register_reset`` and ``test=resets`` at the minimum lengths.
    * - R7
      - A record commit wins bank 2 at the edge at which a continuation must sample it. The pointer existed on the SRAM output only and was lost, and the walk returned a wrong accept ID while tables were loaded.
      - medium
      - Continuations go ahead of register accesses, and a continuation that waits keeps its pointer in a register.
      - ``test=table_writes``
-     - not yet run
+     - Pass: ``test=table_writes``.
    * - R8
      - A five-edge loop and a 13-cycle start at the far walker gave five contexts about 0.9 bytes a cycle a walker, 3.56 in all for 16-byte scans, and a bench at eight contexts would never show it.
      - high
      - A four-edge loop (the table is written from the record register), a dispatch that names the context, and beats 0 and 1 pushed behind the dispatch.
      - ``make sim-contexts`` (5), ``test=workload``
-     - not yet run
+     - Fails: 3.947 bytes a cycle at 6 contexts (sign-off bench) and 3.828 at 5 (``make sim-contexts``), against 4.0. The walkers lose issue slots between walks. Listed in the sign-off pending list.
    * - R9
      - Continuations cancelled byte steps already issued. With one continuation in five steps and uniform banks a walker made 0.95 bytes a cycle, 3.8 for the four.
      - high
-     - No throughput fix. The fixed loop latency needs the rule of S1, under which each continuation record costs one issue slot. The throughput target is met on the sustained workload, whose table has no continuation records, and the continuation run reports its own figure.
+     - No throughput fix. The fixed loop latency needs the rule of S1, under which each byte-step continuation record costs one issue slot. The throughput target is met on the sustained workload, whose table has no continuation records, and the continuation run reports its own figure.
      - ``test=continuations``
-     - not yet run
+     - Runs and passes its checks: 2.729 bytes a cycle on the continuation table. ``loop_cycles_per_byte`` is measured only on a table without continuation records (4.000), so the continuation run's loop time is not yet reported.
    * - R10
      - The top's column of 70 by 138 um at 53% left 2,311 um2 after its SRAMs, less than its flops alone need, and the front at 78 um started near 57%.
      - high
      - Widths are derived from counted flops at scan-flop area (79 um for the top's column, 84 um for the front, 126 um for a walker) and are redone from the first synthesis.
      - ``make check-floorplan``, placement runs
-     - not yet run
+     - Partly covered: ``make check-floorplan`` passes on the placed walker and front at 6 contexts (53.7% and 53.6%). The measured widths replace the plan's (see the specification, Sizing). The top's column is not placed and not checked.
    * - R11
      - Four 84 um banks cannot stack in 138 um, banks side by side faced each other's backs, and about 740 wires had to cross the bank slots to reach the tables.
      - medium
      - Two facing pairs of banks with 12 um pin channels, flipped so the read-data pins face the table band, whose tracks are counted before the walker's width is fixed.
-     - ``make check-floorplan``, placement runs
-     - not yet run
+     - placement runs, global route
+     - Not yet run: the walker places at 6 contexts with +0.115 ns setup slack (ideal clocks, estimated wires). A global route trial on M2 to M5 did not converge in 20 minutes on either partition, so no overflow figure and no routed loop path exist yet.
    * - R12
      - The clock trunk was on M7, which is vertical in ASAP7, so an east-running trunk had no tracks. On M6 the far walker's clock pin is about 265 ps after the front's.
      - medium
      - Trunk on M6 at mid-height with a wide-spacing rule, M7 drops, and padding in the west branches to balance the partitions' clock pins.
      - ``make flat-timing``
-     - not yet run
+     - Not yet run: flat timing, the skew on each link and clock slew need routed partitions and an assembled top. Only a trial clock tree of the walker exists.
    * - R13
      - Scan, clock tree, repair and SRAM hold buffers grow a synthesized 116,000 cells to 130,000 or more after placement.
      - medium
      - ``CONTEXTS`` is set from the placed cell count, without fill and tap cells, within the accepted range.
      - placement runs
-     - not yet run
+     - Covered: placed counts at 6 and 8 contexts are recorded (116,833 and 137,673 partition cells), and ``CONTEXTS`` is 6.
    * - R14
      - The kit's SRAM models OR new data into old, and the 64x256 has no model, so a reused slot or an evicted way reads corrupted data in simulation.
      - medium
      - The project has its own overwriting model of each SRAM.
      - ``test=sram_rewrite``
-     - not yet run
+     - Pass on RTL: ``test=sram_rewrite``. Not yet run on netlists.
    * - S1
      - Continuation records of several byte steps wait for one another at the banks, and their waits add up until a byte's loop exceeds its fixed latency of five cycles plus one a record.
      - high
      - At most one byte-step continuation chain is live in a walker, and its continuations go first at every bank. While it is live, every other byte step's first bank read is cancelled and reissued.
      - ``test=continuations``
-     - not yet run
+     - Pass: ``test=continuations`` checks every result (2.729 bytes a cycle). The loop time a byte with continuations is not measured at the ports.
    * - S2
      - A walk ends early on a bound while one of its beats is still requested. The beat arrives after the next header has been dispatched to the same context and is taken as that header's.
      - high
      - A context returns its result only after every beat sent or requested for its walk has arrived and been discarded.
      - ``test=bounds``
-     - not yet run
+     - Pass: ``test=bounds``. ``make model`` passes, and its variant that returns the result early gives a beat to an idle context.
    * - S3
      - After a flush write, headers still hit old entries in the sets that the sweep has not yet reached.
      - medium
      - Every lookup is a miss from the cycle in which the flush write takes effect until the sweep ends, including a lookup already reading the cache.
      - ``test=flush``
-     - not yet run
+     - Pass: ``test=flush``. ``make model`` passes, and both models report the hit without the forced misses.
    * - S4
      - A header of a disabled profile is neither looked up nor walked and has no defined result, so it stops the reorder-buffer head.
      - high
      - The front sends the key message of every header with the profile's ``ENABLE``, and the top returns result 0 with ``res_hit`` 0 for a disabled profile, in header order.
      - ``test=disabled_profile``
-     - not yet run
+     - Pass: ``test=disabled_profile``.

@@ -3,4 +3,4 @@ Oligoclase-DFA documents
 
 * `Specification <specification.rst>`_ gives what the block does and how it is built, with its floorplan, clocking, timing margins and verification plan.
 * `Interface <interface.rst>`_ gives the ports, messages, register map and formats, and the outcome wherever requests meet.
-* `Design review <design_review.rst>`_ lists the faults found in the plan, their fixes and the runs that cover them.
+* `Design review <design_review.rst>`_ lists the faults found in the plan, their fixes, the runs that cover them and what those runs show.
