@@ -72,7 +72,7 @@ Both resets are synchronized inside the block by two-register chains, so they ca
 
 ``rst_n`` resets the core domain: the front, every walker and all of the top except the ``reg_clk`` side of the register block. All headers and results in flight are lost, the profile table is cleared (every profile disabled), the counters, ``FLUSH_BUSY``, the walker ``STATUS`` and ``ERRORS`` and the four ``STAGE`` words are cleared, and the class maps, state records and cache keep their contents. After the reset the cache is swept (all 256 sets written empty, one a cycle), and ``hdr_ready`` stays low until the sweep has ended. ``hdr_ready`` goes low at the fourth or fifth ``clk`` edge after ``rst_n`` falls at the pin, and it rises again at the 261st or 262nd edge after ``rst_n`` rises.
 
-``reg_rst_n`` resets only the ``reg_clk`` side of the register block. ``reg_ack`` goes low within three ``reg_clk`` edges of the assertion and stays low until the reset has ended, and any request that it was serving is forgotten. A request that the core had already started is completed by the core and its acknowledge discarded, and no new request is started until that acknowledge has fallen. ``REQUEST_LOST`` is cleared.
+``reg_rst_n`` resets only the ``reg_clk`` side of the register block. ``reg_ack`` goes low at the third or fourth ``reg_clk`` edge after the assertion and stays low until the reset has ended, and any request that it was serving is forgotten. A request that the core had already started is completed by the core and its acknowledge discarded, and no new request is started until that acknowledge has fallen. ``REQUEST_LOST`` is cleared.
 
 Minimum lengths. ``rst_n`` must be held low for at least 8 ``reg_clk`` cycles (32 ns), so that the ``reg_clk`` side sees the core reset and withdraws any request. ``reg_rst_n`` must be held low for at least 4 ``reg_clk`` cycles (16 ns). Both may be low at the same time, for any overlap.
 
@@ -85,16 +85,15 @@ Register map
 
 Addresses are 16-bit word addresses. ``address[15:12]`` selects a 4K-word region and ``address[11:0]`` is the offset within it.
 
-=============  ====================================================
-Region         Contents
-=============  ====================================================
-``0x0``        top: control, status and counters
-``0x1``        front: profile table
-``0x2`` to     walkers 0 to 3: class map, state records, status
-``0x5``
-``0x6``        all four walkers at once, writes only
-other          reads return 0, writes are ignored, both are acknowledged
-=============  ====================================================
+======================  ====================================================
+Region                  Contents
+======================  ====================================================
+``0x0``                 top: control, status and counters
+``0x1``                 front: profile table
+``0x2`` to ``0x5``      walkers 0 to 3: class map, state records, status
+``0x6``                 all four walkers at once, writes only
+other                   reads return 0, writes are ignored, both are acknowledged
+======================  ====================================================
 
 A write to region ``0x6`` is carried out by every walker and acknowledged once all four have done it. A read of region ``0x6`` is answered by the top with 0 and reaches no walker. Offsets that a region does not use read as 0 and ignore writes, and every read of a write-only register returns 0.
 

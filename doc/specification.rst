@@ -34,7 +34,7 @@ Contexts      Walker (placed)     Front (placed)      Front and four walkers
 6             22,363              27,381              116,833
 ============  ==================  ==================  =================================
 
-The top's own logic comes on top of both, at about 29,000 cells synthesized (run record "Top-level synthesis with the partitions as black boxes", not placed). At 8 contexts the block is therefore at least 21,700 cells over 116,000, and at 6 at least 800, so 6, the lowest accepted value, is the nearest. The cell estimates in the table of levels were made before any synthesis and are kept for comparison (see Sizing for the measured figures).
+The top's own logic, not yet placed, comes on top of both (see Sizing). At 8 contexts the block is therefore at least 21,700 cells over 116,000, and at 6 at least 800, so 6, the lowest accepted value, is the nearest. The cell estimates in the table of levels were made before any synthesis and are kept for comparison (see Sizing for the measured figures).
 
 A header through the block
 --------------------------
@@ -436,10 +436,10 @@ throughput                      4 bytes a cycle with at least 5 contexts a walke
 Port budgets are measured from the mean clock arrival at the port registers. The margins that follow from them, before clock-to-output and setup:
 
 * **Header inputs.** 1,111 - 400 - 30 = 681 ps for the pin, the band's port buffers, the front's north-edge pin and the input register's setup. The route is at most about 150 um, and this path is not critical. ``hdr_ready`` leaves the front's register and has the same 681 ps to the pin.
-* **Result outputs.** 1,111 - 550 - 30 = 531 ps from the output register to the south pins, which is why the register sits under them. ``res_ready`` has the same 531 ps and may only drive the output register's load select and the head pointer. The next result must already be waiting in a register.
+* **Result outputs.** 1,111 - 550 - 30 = 531 ps from the output register to the south pins, which is why the register sits under them. ``res_ready`` has the same 531 ps, which is why it drives only the output register's valid bit, the head pointer and the retire register. The next result must already be waiting in a register.
 * **Register port.** 4,000 - 1,800 - 30 = 2,170 ps both ways, which the register block at the west edge meets easily.
 * **Scan.** 10,000 - 2,500 - 30 = 7,470 ps on every port in ``shift``.
-* **Walker loop.** Each of the four loop cycles has 1,081 ps after uncertainty. The hardest is the continuation path, from the bank SRAM's output through the pointer select, bank decode and cancel logic to the next bank's address. The SRAM's access of 218 ps and setup of 50 ps leave about 813 ps for logic and a wire of up to about 60 um between the pairs (estimate, from the kit's typical-only SRAM model).
+* **Walker loop.** Each of the four loop cycles has 1,081 ps after uncertainty. The hardest is the continuation path, from the bank SRAM's output through the pointer select, bank decode and cancel logic to the next bank's address. The SRAM's access of 218 ps and setup of 50 ps leave about 813 ps for logic and a wire of up to about 60 um between the pairs (estimate, from the kit's typical-only SRAM model). At placement the worst walker path is not this one but the scheduler's choice of the next byte step, with +0.115 ns at 6 contexts (run record "Placed cell counts for the choice of CONTEXTS", ideal clocks and estimated wires).
 * **Hit path.** Edge 3 to 4 has the same 218 ps SRAM access, then a 28-bit compare of four ways and the result select, which leaves about 800 ps (estimate).
 
 The SRAM models' hold time of 50 ps needs hold buffers on their inputs at the fast corner. SLVT is only used by repair where a path needs it. The walker loop is the path most likely to press against the SLVT cap. Partition port budgets are derived from the floorplan by the project's budget script and written into each partition's constraints, and the hand-off table gives each port's flat slack beside its budget.
