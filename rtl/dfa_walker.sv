@@ -390,6 +390,7 @@ module dfa_walker
   walker_scheduler u_scheduler (
     .clk         (clk),
     .reset_n     (reset_n),
+    .dispatched  (dispatch_here),
     .eligible    (eligible),
     .chained     (chained),
     .next_state  (next_state),
