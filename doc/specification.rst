@@ -69,7 +69,7 @@ Edge  Register                                                        Level
 Front pipelines
 ~~~~~~~~~~~~~~~
 
-The header input register is clock gated and loads on each transfer (``hdr_valid`` and ``hdr_ready`` both high), so ``hdr_valid`` reaches the enable of the gate that feeds 528 flops within the header input budget. Because the CRC is linear in the key bits, the first stage reduces each of 16 groups of 32 key bits to a 32-bit partial remainder, and the second stage folds the 16 partials and the constant part of the all-zero key into the hash. The masked key itself is not registered. The key path, counted from the transfer (edge 0):
+The header input register is clock gated and loads on each transfer (``hdr_valid`` and ``hdr_ready`` both high), so ``hdr_valid`` drives the enable of the gate that feeds 528 flops. That path misses by 49 ps after the front's clock tree, because the gate is clocked near the root, before the registers whose mean arrival the input budget counts from (run record "Routability of the front and its staging SRAMs"). Because the CRC is linear in the key bits, the first stage reduces each of 16 groups of 32 key bits to a 32-bit partial remainder, and the second stage folds the 16 partials and the constant part of the all-zero key into the hash. The masked key itself is not registered. The key path, counted from the transfer (edge 0):
 
 ====  ==================================================================================
 Edge  Register
@@ -118,9 +118,9 @@ When a record has its continuation valid bit set, the continuation pointer goes 
 
 A context is eligible to issue a byte step once its table is up to date and the class word of its next byte is known. The walker issues at most one byte step a cycle, round robin among the eligible contexts, except that a context whose last byte step read continuation records goes first. That context has used its spare cycles already, and without the rule it could wait past its fixed latency under load.
 
-Class words do not depend on the state and are read ahead through the class map. The context whose byte step has just gone to the banks reads the word of its following byte in the same cycle, so that the word is back by the cycle after edge 4. The class map port is given, highest first, to a register access that has waited four cycles, another context's read that has waited four cycles, the context that has just committed a step, another context's read (picked a cycle ahead, round robin), and a register access.
+Class words do not depend on the state and are read ahead through the class map. A context reads the word of its following byte in the cycle after its byte step issues, or at the latest in the cycle in which the step commits, so that the word is back by the cycle after edge 4. An early word is dropped if the step is cancelled. A beat that arrives as the head of a context without a class word has its first byte read straight from the link's input register. The class map port is given, highest first, to a register access that has waited four cycles, another context's read that has waited four cycles, a read at a step's commit, a read of an arriving beat, another context's read (picked a cycle ahead, round robin), a read in the cycle after an issue, and a register access.
 
-A walk starts when its dispatch arrives. The context fetches the start state's record and its continuations through the banks' slow port (see Bank priority), and the first record also sets every table entry to the start state. A start chain takes two cycles a record and no issue slot. The first byte step can issue once beat 0 has arrived and its first class word has been read, which takes about ten cycles from the dispatch's arrival at the walker. After the step of its last byte, and once every beat of the walk has arrived, the context offers its result to the walker's result queue about five cycles later.
+A walk starts when its dispatch arrives. The context fetches the start state's record and its continuations through the banks' slow port (see Bank priority), and the first record also sets every table entry to the start state. A start chain takes two cycles a record and no issue slot. The first byte step can issue once beat 0 has arrived and its first class word has been read, about nine cycles after the dispatch's arrival at the walker. Once every beat of the walk has arrived, the context raises its result at the edge that writes the walk's last record (edge 4 of its last byte step, or later for continuations), together with the best accept ID.
 
 Memories
 --------
@@ -250,6 +250,8 @@ Each bank SRAM takes one access a cycle. Byte steps read through the fast port, 
 3. the first record read of a new byte step
 4. a slow request that has not waited four cycles
 
+A slow read of the very state that a byte step reads in the same cycle shares that read, so it neither waits nor cancels the step. Many byte steps read the start state, which makes this the common case of a start fetch.
+
 The slow register itself is loaded, highest first, with a start continuation, a register access that has waited four cycles for the slow register, a start fetch (the contexts take turns) and a register access. A start chain therefore keeps the slow register until its last record, and a register access that has waited four cycles goes ahead of new start fetches.
 
 A byte step would miss its fixed latency if its continuation records had to wait for a bank, and continuations of several chains can pile up. So at most one byte-step continuation chain is live in a walker at a time. While any byte step of the walker still has continuation records to fetch (known from the continuation valid bit in the cycle in which the record appears on the SRAM output), the first bank read of every other byte step in that cycle is cancelled. The cancelled context stays eligible and can issue again two cycles later. Slow requests yield to the live chain. A slow request that cannot go keeps its state number in the slow register, because a start continuation's pointer exists on the SRAM output for one cycle only. A byte-step chain ends within seven continuation records, so an aged slow request waits a bounded time.
@@ -362,10 +364,10 @@ Macro placement
 Every SRAM abstract has all its pins on its west edge in R0, with the read data at the south end and the address and controls at the north end. Orientations are chosen so that pins face the logic that uses them.
 
 * **Top.** The two cache SRAMs stand as a facing pair in the north-east part of the column, next to the front's key pins, with a pin channel of 12 um between them that holds the tag compare. Cache A, the western one, is in MY (pins east) and cache B in R0 (pins west). Their read-data pins are at the south end, toward the reorder buffer and output register below them. The register block stands at the west edge, and the reorder buffer and output register under the result pins on the south edge.
-* **Front.** The two staging SRAMs stand as a facing pair along the south edge, staging low in R180 and staging high in MX, with a 12 um pin channel between them. Their read-data pins are at the north end, next to the beat gather logic, which stands between the pair and the header input register under the north edge. The pair is 78.5 um wide.
-* **Walker.** Two banks of 84 um cannot stack in the walker's height, and the four banks stand in two facing pairs along the south part of the walker, banks 0 and 1 in one pair and banks 2 and 3 in the other. Each pair has a 12 um pin channel that holds the address muxes and the record select. The west bank of each pair is in R180 and the east bank in MX, so that the read-data pins lie at the north end, next to the band of context tables above the banks. The class map stands at the west end of the bank row in R180. The pairs take 2 x 45.4 um and the class map 8.4 um of the walker's width.
+* **Front.** The two staging SRAMs stand one above the other against the core's east edge, two halos apart, both in MX, so that their pins face west onto the logic and their read data is at the north end. A 64x256 has 523 pins on its 46.8 um edge, one on every M4 track, and as a facing pair the two edges had to share the vertical tracks of one 12 um channel. Stacked, each pin leaves on its own M4 track, and the global route overflow fell from 23,898 to 1,228 (run record "Routability of the front and its staging SRAMs").
+* **Walker.** Two banks of 84 um cannot stack in the walker's height, and the four banks stand in two facing pairs along the south part of the walker, banks 0 and 1 in one pair and banks 2 and 3 in the other. Each pair has a 12 um pin channel for its own banks' wires, under a soft placement blockage. The west bank of each pair is in R180 and the east bank in MX, so that the read-data pins lie at the north end, next to the band of context tables above the banks. The pairs stand back to back against the core's east edge, and the class map beside the west pair, each only two halos apart, because logic placed in a slot closed to the south can reach the banks only across them. The class map is in MX and faces the free width of about 22.5 um at the west end, beside the west-edge ports and the ``clk`` pin.
 
-The band above the banks is 54 um high and holds the context tables. Its horizontal tracks must carry the chain, about 238 wires at each edge, and the write-back from the record register to every context table, about 100 wires (estimates). M4 offers about 1,120 tracks in 54 um, of which half (about 560) are taken as usable for these 340 wires. This count is redone from the RTL before the walker's width is fixed.
+The band above the banks is 51.8 um high and holds the context tables. Below the top of the banks the walker has horizontal tracks only in the pin channels and the free width, so every net that joins its two halves crosses in the band. The plan counted about 340 such wires. The placed walker at 6 contexts has 1,968 nets across the middle of the band, against 1,079 M4 and 1,151 M2 tracks, or about 1,500 once the routing reserve is kept, which is 131% of the capacity (run record "Routability of the walker on M2 to M5"). The walker therefore does not route on M2 to M5 with this floorplan and RTL. Most of the count comes from the record select and the continuation pointer, which take all four banks in one place, and from the record register feeding every context's table. The ways to cut it (a select of each pair in its own channel, contexts grouped by pair, or a different bank arrangement) change the plan and are open.
 
 Pins
 ~~~~
