@@ -4,41 +4,41 @@
 # Minimum delays are 0, which leaves the whole hold margin inside the block.
 
 # Dispatch and beats to walker 0, 11 um, timed at the placed top
-set_output_delay {*}$outside -max 513 [get_ports {east_dispatch_* east_beat_valid east_beat_walker* east_beat_context* east_beat_index* east_beat_data* east_beat_count* east_beat_last}]
+set_output_delay {*}$outside -max 514 [get_ports {east_dispatch_* east_beat_valid east_beat_walker* east_beat_context* east_beat_index* east_beat_data* east_beat_count* east_beat_last}]
 set_output_delay {*}$outside -min 0 [get_ports {east_dispatch_* east_beat_valid east_beat_walker* east_beat_context* east_beat_index* east_beat_data* east_beat_count* east_beat_last}]
 
 # Beat requests from walker 0, 11 um, timed at the placed top
-set_input_delay {*}$outside -max 566 [get_ports {east_beat_request_*}]
+set_input_delay {*}$outside -max 572 [get_ports {east_beat_request_*}]
 set_input_delay {*}$outside -min 0 [get_ports {east_beat_request_*}]
 
-# Key message to the cache, 62 um, timed at the placed top
-set_output_delay {*}$outside -max 607 [get_ports {key_*}]
+# Key message to the cache, 80 um, timed at the placed top
+set_output_delay {*}$outside -max 574 [get_ports {key_*}]
 set_output_delay {*}$outside -min 0 [get_ports {key_*}]
 
-# Config responses to the register block, 30 um, timed at the placed top
+# Config responses to the register block, 14 um, timed at the placed top
 set_output_delay {*}$outside -max 447 [get_ports {config_response_*}]
 set_output_delay {*}$outside -min 0 [get_ports {config_response_*}]
 
-# Requests of the top's column, 76 um, timed at the placed top
-set_input_delay {*}$outside -max 662 [get_ports {dispatch_* retire_* config_valid config_write config_address* config_wdata* header_enable}]
+# Requests of the top's column, 102 um, timed at the placed top
+set_input_delay {*}$outside -max 647 [get_ports {dispatch_* retire_* config_valid config_write config_address* config_wdata* header_enable}]
 set_input_delay {*}$outside -min 0 [get_ports {dispatch_* retire_* config_valid config_write config_address* config_wdata* header_enable}]
 
-# Reset register in the channel, 3 um, timed at the placed top
-set_input_delay {*}$outside -max 489 [get_ports {rst_n}]
+# Reset register in the channel, 4 um, timed at the placed top
+set_input_delay {*}$outside -max 490 [get_ports {rst_n}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n}]
 
-# Scan chain from the top, 552 um, timed at the placed top
-set_input_delay {*}$outside -max 781 [get_ports {scan_in*}]
+# Scan chain from the top, 554 um, timed at the placed top
+set_input_delay {*}$outside -max 783 [get_ports {scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in*}]
 
 # Scan chain to walker 0, 11 um, timed at the placed top
-set_output_delay {*}$outside -max 468 [get_ports {scan_out*}]
+set_output_delay {*}$outside -max 470 [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]
 
-# Header from the parser, across the top's band, 87 um, timed at the placed top
-set_input_delay {*}$outside -max 743 [get_ports {hdr_valid hdr_data* hdr_profile* hdr_seq*}]
+# Header from the parser, across the top's band, 80 um, timed at the placed top
+set_input_delay {*}$outside -max 741 [get_ports {hdr_valid hdr_data* hdr_profile* hdr_seq*}]
 set_input_delay {*}$outside -min 0 [get_ports {hdr_valid hdr_data* hdr_profile* hdr_seq*}]
 
-# Header ready to the parser, across the top's band, 87 um, timed at the placed top
-set_output_delay {*}$outside -max 665 [get_ports {hdr_ready}]
+# Header ready to the parser, across the top's band, 80 um, timed at the placed top
+set_output_delay {*}$outside -max 659 [get_ports {hdr_ready}]
 set_output_delay {*}$outside -min 0 [get_ports {hdr_ready}]

@@ -21,3 +21,5 @@ walker_routability channels blocked,dfa_walker,global route trial (3 iterations)
 front_routability first floorplan,dfa_front,global route trial (5 iterations),,,,,23898,n/a,4345.8,27381,40e3a9e,53.6,0.0
 front_routability stacked SRAMs,dfa_front,global route trial (30 iterations),0.000,0.002,0.000,0.013,1228,n/a,4354.6,27435,40e3a9e,53.6,0.0
 front_routability stacked SRAMs,dfa_front,4_cts,-0.049,-0.049,-0.049,0.015,n/a,n/a,5079.7,33386,40e3a9e,58.7,0.1
+top_placement first working copy,dfa_top,3_place,0.000,0.046,0.000,0.040,n/a,n/a,4506.7,30487,e8208d6,53.1,0.1
+top_placement second working copy,dfa_top,3_place,0.000,0.089,0.000,0.040,n/a,n/a,4018.9,22512,5cb5b80,52.9,0.1

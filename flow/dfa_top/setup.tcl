@@ -22,7 +22,7 @@ set synth(extract_adders) 0
 # the top's tracks.
 set floorplan(height) 140.0
 set floorplan(core_rows) 511
-set floorplan(column_width) 98.928
+set floorplan(column_width) 92.448
 set floorplan(channel) 10.368
 set floorplan(header_band_rows) 22
 set floorplan(margin) 0

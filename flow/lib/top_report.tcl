@@ -1,5 +1,6 @@
 # Figures of the top's own logic after placement: cells by region, the
-# utilization of its own column and the SLVT share
+# utilization of its own column and the SLVT share, and every instance's box
+# for the layout picture
 source flow/lib/common.tcl
 read_db $build/3_place.odb
 
@@ -11,9 +12,11 @@ set counts [dict create column 0 band 0 channels 0]
 set used 0.0
 set cells 0
 set slvt 0
+set boxes [open $build/3_place.boxes w]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set box [$inst getBBox]
+    puts $boxes "[$master getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
     set area [expr {[$box getDX] * [$box getDY] / 1e6}]
     if {[$master isBlock]} {
         if {[$box xMax] <= $column_east} { set used [expr {$used + $area}] }
@@ -32,6 +35,7 @@ foreach inst [$block getInsts] {
         dict incr counts channels
     }
 }
+close $boxes
 set column_area [expr {$floorplan(column_width) * [ord::dbu_to_microns [$core dy]]}]
 set out [open $build/3_place.top_figures w]
 puts $out "cells $cells"
