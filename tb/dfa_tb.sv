@@ -918,8 +918,10 @@ module dfa_tb;
     for (int profile = 4; profile < 16; profile++)
       for (int word = 0; word < 7; word++)
         reg_write_word(16'h1000 + 16'(16 * profile + word), 32'hFFFFFFFF);
-    for (int word = 0; word < 7; word++)
-      check_register(16'h1000 + 16'(16 * 15 + word), PROFILE_BITS[word], '1, "profile word with every bit written");
+    for (int profile = 4; profile < 16; profile++)
+      for (int word = 0; word < 7; word++)
+        check_register(16'h1000 + 16'(16 * profile + word), PROFILE_BITS[word], '1,
+                       "profile word with every bit written");
 
     // Core reset alone in mid-traffic, with no register request in flight
     set_traffic(1, 90, 0, 0);
@@ -930,6 +932,15 @@ module dfa_tb;
     for (int profile = 0; profile < 16; profile++)
       for (int word = 0; word < 7; word++)
         check_register(16'h1000 + 16'(16 * profile + word), 32'h0, '1, "profile word after a core reset");
+
+    // The case's own profiles, now cleared, with every bit written and read back once
+    for (int profile = 0; profile < 4; profile++)
+      for (int word = 0; word < 7; word++) begin
+        reg_write_word(16'h1000 + 16'(16 * profile + word), 32'hFFFFFFFF);
+        check_register(16'h1000 + 16'(16 * profile + word), PROFILE_BITS[word], '1,
+                       "profile word with every bit written");
+        reg_write_word(16'h1000 + 16'(16 * profile + word), 32'h0);
+      end
     apply_phase_writes(1);
 
     // Register reset alone in mid-transfer, with headers running
@@ -1544,6 +1555,15 @@ module dfa_tb;
         report($sformatf("pseudo-LRU step %0d, set %0d: missed a way filled in step %0d", step, i % sets, step - 4));
       if (step >= 12 && hit_of[first + i])
         report($sformatf("pseudo-LRU step %0d, set %0d: hit a way that four later fills replaced", step, i % sets));
+    end
+
+    // Every header byte through every beat lane, the same with complemented bytes,
+    // then after a flush the key pairs one partial remainder bit apart
+    for (int phase = 3; phase < phase_count; phase++) begin
+      wait_drained();
+      apply_phase_writes(phase);
+      wait_flush_done();
+      offer_phase(phase);
     end
   endtask
 

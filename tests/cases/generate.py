@@ -747,7 +747,211 @@ def case_sram_rewrite(rng):
     for step in PLRU_STEPS:
         for set_index in sets:
             case.header(traffic.repeat(flows[set_index][step], 4), 4)
+
+    used = set(tables.table.records) | {tables.number(n) for n in tables.table.records}
+    lane_scans(case, rng, traffic, used)
+    hash_bit_pairs(case, rng, traffic, tables.start_state)
     return case
+
+
+# Every header byte through every beat lane. The scanned bytes are the 32 values
+# with bits only in LANE_BITS, each its own class, so a byte that comes out of the
+# beat mux dropped, ORed with another or with one of those bits changed has another
+# class. The table accepts a scan only while each byte has the class that follows
+# the last one in a fixed order, and any other class leads to LANE_ERROR, whose
+# accept ID is the largest. The order runs in two cycles of 16 values in which the
+# value eight places on is the complement within LANE_BITS, so the second set of
+# headers, started eight places on, carries the complement of every header byte.
+
+LANE_BITS = 0x6D
+LANE_ERROR_ACCEPT = 0xE77E77
+LANE_PROFILES = range(5, 13)
+
+
+def lane_values():
+    return [v for v in range(256) if v & ~LANE_BITS == 0]
+
+
+def lane_scans(case, rng, traffic, used):
+    case.phase()
+    values = lane_values()
+    pairs = [v for v in values if v < v ^ LANE_BITS]
+    rng.shuffle(pairs)
+    cycles = []
+    for half in (pairs[:8], pairs[8:]):
+        first = [v if rng.random() < 0.5 else v ^ LANE_BITS for v in half]
+        cycles.append(first + [v ^ LANE_BITS for v in first])
+    follow = {c[t]: c[(t + 1) % 16] for c in cycles for t in range(16)}
+    positions = rng.sample(range(dm.CLASSES), dm.CLASSES)
+    lane_class = dict(zip(values, positions))
+
+    free = [n for n in range(1, dm.STATES) if n not in used and n & 0xF0 != 0xE0]
+    numbers = iter(rng.sample(free, 44))
+    error = next(numbers)
+    state = {v: next(numbers) for v in values}
+    firsts = [cycles[0][0], cycles[0][8], cycles[1][0], cycles[1][8]]
+    heads = {v: next(numbers) for v in firsts}
+    shared = [next(numbers) for _ in range(7)]
+    group = [lane_class[v] for v in firsts]
+    others = [c for c in range(dm.CLASSES) if c not in group]
+
+    for value in values:
+        case.write(dm.walker_address(dm.CLASS_BASE + value), 1 << lane_class[value])
+    records = Records(case)
+    records.commit(error, dm.Record((), LANE_ERROR_ACCEPT))
+    for value in values:
+        nxt = follow[value]
+        records.commit(state[value], dm.Record(((lane_class[value], error),
+                                                (lane_class[nxt], state[nxt]))))
+    for index, number in enumerate(shared):
+        chunk = others[4 * index:4 * index + 4]
+        records.commit(number, dm.Record(tuple((c, error) for c in chunk), 0,
+                                         shared[index + 1] if index + 1 < len(shared) else None))
+    for index, value in enumerate(firsts):
+        deltas = tuple((c, state[value] if c == lane_class[value] else error) for c in group)
+        records.commit(heads[value], dm.Record(deltas, 0x0D0100 + index, shared[0]))
+
+    def sequence(value):
+        cycle = cycles[0] if value in cycles[0] else cycles[1]
+        start = cycle.index(value)
+        return [cycle[(start + k) % 16] for k in range(64)]
+
+    # One wrapping field of 64 bytes a profile, offsets on every lane residue
+    offsets = {p: (index + 8 * rng.randrange(8)) % 64 for index, p in enumerate(LANE_PROFILES)}
+    lane_of = {}
+    checks = []
+    for second in (False, True):
+        if second:
+            case.phase()
+        for index, profile in enumerate(LANE_PROFILES):
+            first = firsts[(index % 2) * 2 + int(second)]
+            if second:
+                case.write(dm.front_address(profile, dm.PROFILE_WORD), heads[first] << 16 | 1)
+            else:
+                mask = random_mask(rng)
+                case.writes(profile_words(profile, heads[first], mask, [(offsets[profile], 64)]))
+                traffic.profiles[profile] = (mask, [(offsets[profile], 64)])
+        for profile in LANE_PROFILES:
+            index = profile - LANE_PROFILES[0]
+            first = firsts[(index % 2) * 2 + int(second)]
+            scan = sequence(first)
+            data = bytearray(64)
+            for k, value in enumerate(scan):
+                data[(offsets[profile] + k) % 64] = value
+                lane_of.setdefault((k % 8, (offsets[profile] + k) % 64), set()).add(value)
+            key = traffic.key(bytes(data), profile)
+            assert key not in traffic.used
+            traffic.used.add(key)
+            case.header(bytes(data), profile)
+            checks.append((heads[first], scan))
+
+    # Each lane meets each header byte with a value and its complement
+    assert len(lane_of) == 8 * 64
+    for seen in lane_of.values():
+        assert any(v ^ LANE_BITS in seen for v in seen)
+
+    # Any byte dropped or with one bit of LANE_BITS changed ends in LANE_ERROR
+    model = dm.Model()
+    for phase in case.phases:
+        for address, data in phase.writes:
+            model.write(address, data)
+    for start, scan in checks:
+        assert model.walk(start, bytes(scan)).result < LANE_ERROR_ACCEPT
+        for k in range(0, 64, 3):
+            for changed in (0, scan[k] ^ 0x01, scan[k] | 0x40):
+                if changed != scan[k]:
+                    wrong = bytes(scan[:k]) + bytes([changed]) + bytes(scan[k + 1:])
+                    assert model.walk(start, wrong).result == LANE_ERROR_ACCEPT
+
+
+# Pairs of full keys that differ in one group of four key bytes, so that the
+# group's partial remainder differs in exactly one bit. The CRC is linear, so the
+# difference is solved over GF(2) from the hash of each single key bit. For every
+# group g and hash bit b, header B(g, b) has that partial bit at 0 where A(g) has
+# all 32 at 1: a partial bit stuck at 1 gives B the hash of A, and B, a flow of its
+# own, hits A's way.
+
+CRC_GROUPS = 16
+GROUP_BYTES = 4
+
+
+def key_bit_weight(position):
+    """Hash change of one key bit (bit position % 8 of byte position // 8)."""
+    key = bytearray(64)
+    key[position // 8] = 1 << (position % 8)
+    return dm.crc32(bytes(key)) ^ dm.crc32(bytes(64))
+
+
+def solve_group(group, target):
+    """Key bytes of one group whose part of the hash is target."""
+    basis = {}
+    for bit in range(8 * GROUP_BYTES):
+        vector, combination = key_bit_weight(8 * GROUP_BYTES * group + bit), 1 << bit
+        while vector:
+            top = vector.bit_length() - 1
+            if top not in basis:
+                basis[top] = (vector, combination)
+                break
+            vector ^= basis[top][0]
+            combination ^= basis[top][1]
+    assert len(basis) == 32
+    solution = 0
+    for top in sorted(basis, reverse=True):
+        if (target >> top) & 1:
+            target ^= basis[top][0]
+            solution ^= basis[top][1]
+    assert target == 0
+    return solution.to_bytes(GROUP_BYTES, "little")
+
+
+def group_part(data, group):
+    key = bytearray(64)
+    key[GROUP_BYTES * group:GROUP_BYTES * (group + 1)] = data[GROUP_BYTES * group:GROUP_BYTES * (group + 1)]
+    return dm.crc32(bytes(key)) ^ dm.crc32(bytes(64))
+
+
+def hash_bit_pairs(case, rng, traffic, start):
+    profile = 4
+    case.phase()
+    case.write(*dm.flush_write())
+    bases = []
+    sets = []
+    hashes = []
+    while len(bases) < CRC_GROUPS:
+        group = len(bases)
+        data = bytearray(rng.randrange(256) for _ in range(64))
+        data[GROUP_BYTES * group:GROUP_BYTES * (group + 1)] = solve_group(group, 0xFFFFFFFF)
+        value = dm.crc32(bytes(data))
+        # Sets two bits apart, so no B of another group lands in an A's set
+        if any(bin((value ^ s) & 0xFF).count("1") < 2 for s in sets):
+            continue
+        if any(bin(value ^ h).count("1") < 3 for h in hashes):
+            continue
+        assert group_part(data, group) == 0xFFFFFFFF
+        bases.append(bytes(data))
+        sets.append(value & 0xFF)
+        hashes.append(value)
+    for data in bases:
+        traffic.used.add(traffic.key(data, profile))
+        case.header(data, profile)
+
+    # A's way survives three fills of its set after a touch, and each round of B
+    # above hash bit 7 fills one
+    for bit in range(32):
+        for group, base in enumerate(bases):
+            if bit >= 8 and bit % 2 == 0:
+                case.header(base, profile)
+            data = bytearray(base)
+            difference = solve_group(group, 1 << bit)
+            for index in range(GROUP_BYTES):
+                data[GROUP_BYTES * group + index] ^= difference[index]
+            assert group_part(data, group) == 0xFFFFFFFF ^ (1 << bit)
+            assert dm.crc32(bytes(data)) == hashes[group] ^ (1 << bit)
+            key = traffic.key(bytes(data), profile)
+            assert key not in traffic.used
+            traffic.used.add(key)
+            case.header(bytes(data), profile)
+
 
 
 def case_disabled_profile(rng):
