@@ -5,10 +5,10 @@ The plan was reviewed before any design work by reviewers who had no part in it.
 
 Each fault is covered by a bench run (``test=NAME``), a project simulation, the Murphi models or a flow run. The status column gives what those runs show on the design as it stands, from these runs:
 
-* the sign-off bench, ``signoff run signoff/dfa_top.toml --only lock,design,bench``, on the RTL at ``CONTEXTS`` 6 (commit b4c3915): all 12 runs end ``BENCH PASS``, with ``hit_latency_cycles`` 6, ``loop_cycles_per_byte`` 4.000, ``walk_bytes_per_cycle`` 3.947 and ``walk_bytes_per_cycle_continuations`` 2.729
-* ``make sim-contexts`` at the same commit: the workload and the chain burst end ``BENCH PASS`` at 5, 6 and 10 contexts, and the target fails because the workload makes 3.828, 3.947 and 4.018 bytes a cycle against 4.0
+* the sign-off bench, ``signoff run signoff/dfa_top.toml --only lock,design,bench``, on the RTL at ``CONTEXTS`` 6 (commit 9a5d0b2): all 12 runs end ``BENCH PASS``, with ``hit_latency_cycles`` 6, ``loop_cycles_per_byte`` 4.000, ``walk_bytes_per_cycle`` 4.001 and ``walk_bytes_per_cycle_continuations`` 2.783
+* ``make sim-contexts`` at the same commit: the workload and the chain burst end ``BENCH PASS`` at 5, 6 and 10 contexts, and the workload makes 3.969, 4.001 and 4.096 bytes a cycle, so the target fails on the rate at 5 contexts
 * ``make model`` as recorded in the model notes: no error in either model, and every variant with a rule taken out reports its error
-* the run records of the walker and front placements and of the global route trial
+* the run records of the walker and front placements, the global route trial and the routability of both partitions
 
 "Pass" means that the run passes its own checks on the RTL. No run has been made on netlists, no level has been routed, and the top has not been placed.
 
@@ -39,7 +39,7 @@ Each fault is covered by a bench run (``test=NAME``), a project simulation, the 
      - medium
      - ``CONTEXTS`` is in ``dfa_pkg``, imported by all three levels, and every credit, depth and width is derived from it, with a 4-bit context field.
      - ``make sim-contexts`` (6 and 10)
-     - Pass for results: the workload and chain burst at 6 and 10 contexts check every result. The target as a whole fails on the rate (see R8).
+     - Pass for results: the workload and chain burst at 6 and 10 contexts check every result, and the rate at 10 is 4.096 bytes a cycle.
    * - R4
      - A result arrives behind two queued fills, its slot retires and is reused by another flow, and the late fill writes the new flow's tag with the old result, so later headers hit a wrong result.
      - high
@@ -69,31 +69,31 @@ Each fault is covered by a bench run (``test=NAME``), a project simulation, the 
      - high
      - A four-edge loop (the table is written from the record register), a dispatch that names the context, and beats 0 and 1 pushed behind the dispatch.
      - ``make sim-contexts`` (5), ``test=workload``
-     - Fails: 3.947 bytes a cycle at 6 contexts (sign-off bench) and 3.828 at 5 (``make sim-contexts``), against 4.0. The walkers lose issue slots between walks. Listed in the sign-off pending list.
+     - Fails at 5 contexts: 3.969 bytes a cycle (``make sim-contexts``) against 4.0. At 6, the chosen value, the sign-off bench gives 4.001.
    * - R9
      - Continuations cancelled byte steps already issued. With one continuation in five steps and uniform banks a walker made 0.95 bytes a cycle, 3.8 for the four.
      - high
      - No throughput fix. The fixed loop latency needs the rule of S1, under which each byte-step continuation record costs one issue slot. The throughput target is met on the sustained workload, whose table has no continuation records, and the continuation run reports its own figure.
      - ``test=continuations``
-     - Runs and passes its checks: 2.729 bytes a cycle on the continuation table. ``loop_cycles_per_byte`` is measured only on a table without continuation records (4.000), so the continuation run's loop time is not yet reported.
+     - Runs and passes its checks: 2.783 bytes a cycle on the continuation table. ``loop_cycles_per_byte`` is measured only on a table without continuation records (4.000), so the continuation run's loop time is not yet reported.
    * - R10
      - The top's column of 70 by 138 um at 53% left 2,311 um2 after its SRAMs, less than its flops alone need, and the front at 78 um started near 57%.
      - high
      - Widths are derived from counted flops at scan-flop area (79 um for the top's column, 84 um for the front, 126 um for a walker) and are redone from the first synthesis.
      - ``make check-floorplan``, placement runs
-     - Partly covered: ``make check-floorplan`` passes on the placed walker and front at 6 contexts (53.7% and 53.6%). The measured widths replace the plan's (see the specification, Sizing). The top's column is not placed and not checked.
+     - Partly covered: ``make check-floorplan`` passes on the placed walker and front at 6 contexts (53.7% and 53.6%), and now holds the front to its stacked staging SRAMs. The measured widths replace the plan's (see the specification, Sizing). The top's column is not placed and not checked.
    * - R11
      - Four 84 um banks cannot stack in 138 um, banks side by side faced each other's backs, and about 740 wires had to cross the bank slots to reach the tables.
      - medium
      - Two facing pairs of banks with 12 um pin channels, flipped so the read-data pins face the table band, whose tracks are counted before the walker's width is fixed.
      - placement runs, global route
-     - Not yet run: the walker places at 6 contexts with +0.115 ns setup slack (ideal clocks, estimated wires). A global route trial on M2 to M5 did not converge in 20 minutes on either partition, so no overflow figure and no routed loop path exist yet.
+     - Fails: the walker does not route on M2 to M5. Global route trials end with 25,692 to 38,712 overflow, and 1,968 nets must cross the band above the banks against about 1,500 usable tracks (131%). The fix changes the plan and is open. The front's global route ends with 1,228 overflow after its SRAMs were stacked. No routed loop path exists yet.
    * - R12
      - The clock trunk was on M7, which is vertical in ASAP7, so an east-running trunk had no tracks. On M6 the far walker's clock pin is about 265 ps after the front's.
      - medium
      - Trunk on M6 at mid-height with a wide-spacing rule, M7 drops, and padding in the west branches to balance the partitions' clock pins.
      - ``make flat-timing``
-     - Not yet run: flat timing, the skew on each link and clock slew need routed partitions and an assembled top. Only a trial clock tree of the walker exists.
+     - Not yet run: flat timing, the skew on each link and clock slew need routed partitions and an assembled top. Clock trees exist only as trials, on the walker and on the front (where ``hdr_valid`` into the header clock gate misses by 49 ps).
    * - R13
      - Scan, clock tree, repair and SRAM hold buffers grow a synthesized 116,000 cells to 130,000 or more after placement.
      - medium
@@ -111,7 +111,7 @@ Each fault is covered by a bench run (``test=NAME``), a project simulation, the 
      - high
      - At most one byte-step continuation chain is live in a walker, and its continuations go first at every bank. While it is live, every other byte step's first bank read is cancelled and reissued.
      - ``test=continuations``
-     - Pass: ``test=continuations`` checks every result (2.729 bytes a cycle). The loop time a byte with continuations is not measured at the ports.
+     - Pass: ``test=continuations`` checks every result (2.783 bytes a cycle). The loop time a byte with continuations is not measured at the ports.
    * - S2
      - A walk ends early on a bound while one of its beats is still requested. The beat arrives after the next header has been dispatched to the same context and is taken as that header's.
      - high

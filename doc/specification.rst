@@ -116,7 +116,7 @@ The table can be read again in the cycle after edge 4, and one byte takes four c
 
 When a record has its continuation valid bit set, the continuation pointer goes from the bank SRAM's output to the address of the next bank within the same cycle and is sampled at edge 3. The continuation record reaches the record register at edge 4 and its deltas are written at edge 5. Each continuation record therefore adds exactly one cycle, and a byte with ``n`` continuation records takes ``4 + n`` cycles against the allowed ``5 + n``. The deltas of each record are written in order and the records of a chain in chain order, and the last delta written for a class wins.
 
-A context is eligible to issue a byte step once its table is up to date and the class word of its next byte is known. The walker issues at most one byte step a cycle, round robin among the eligible contexts, except that a context whose last byte step read continuation records goes first. That context has used its spare cycles already, and without the rule it could wait past its fixed latency under load.
+A context is eligible to issue a byte step once its table is up to date and the class word of its next byte is known. The walker issues at most one byte step a cycle. A context whose last byte step read continuation records goes first, because it has used its spare cycles already and could otherwise wait past its fixed latency under load. Otherwise the eligible context with the oldest walk goes, by an age order that each dispatch updates. Walks then end close to the order of their dispatches and spread out, so that fewer contexts wait for their next dispatch at the same time.
 
 Class words do not depend on the state and are read ahead through the class map. A context reads the word of its following byte in the cycle after its byte step issues, or at the latest in the cycle in which the step commits, so that the word is back by the cycle after edge 4. An early word is dropped if the step is cancelled. A beat that arrives as the head of a context without a class word has its first byte read straight from the link's input register. The class map port is given, highest first, to a register access that has waited four cycles, another context's read that has waited four cycles, a read at a step's commit, a read of an arriving beat, another context's read (picked a cycle ahead, round robin), a read in the cycle after an issue, and a register access.
 
@@ -267,7 +267,7 @@ Each walker issues at most one byte step a cycle, and four walkers step at most 
 
 Headers come at most once in four cycles, and the walkers can only be kept busy by scans of at least 16 bytes on average.
 
-On the RTL at ``CONTEXTS`` 6 the sustained workload makes 3.947 bytes a cycle, below the 4.0 that the customer asks with at least five contexts (sign-off bench, commit b4c3915). The walkers lose issue slots between walks, from a context's last byte step through its result and the next dispatch and start. The same workload makes 3.828 at 5 contexts and 4.018 at 10 (``make sim-contexts`` at the same commit). This miss stands in the sign-off pending list until the gap between walks is shortened.
+On the RTL at ``CONTEXTS`` 6 the sustained workload makes 4.001 bytes a cycle (sign-off bench, commit 9a5d0b2). The same workload makes 4.096 at 10 contexts but 3.969 at 5 (``make sim-contexts`` at the same commit), so the customer's case of five contexts still misses 4.0. The walkers lose issue slots between walks, from a context's last byte step through its result, the next dispatch and its start.
 
 Register bus
 ------------
