@@ -8,9 +8,9 @@ Each fault is covered by a bench run (``test=NAME``), a project simulation, the 
 * the sign-off bench, ``signoff run signoff/dfa_top.toml --only lock,design,bench``, on the RTL at ``CONTEXTS`` 6 (commit 9a5d0b2): all 12 runs end ``BENCH PASS``, with ``hit_latency_cycles`` 6, ``loop_cycles_per_byte`` 4.000, ``walk_bytes_per_cycle`` 4.001 and ``walk_bytes_per_cycle_continuations`` 2.783
 * ``make sim-contexts`` at the same commit: the workload and the chain burst end ``BENCH PASS`` at 5, 6 and 10 contexts, and the workload makes 3.969, 4.001 and 4.096 bytes a cycle, so the target fails on the rate at 5 contexts
 * ``make model`` as recorded in the model notes: no error in either model, and every variant with a rule taken out reports its error
-* the run records of the walker and front placements, the global route trial and the routability of both partitions
+* the run records of the walker, front and top placements, the global route trial and the routability of both partitions
 
-"Pass" means that the run passes its own checks on the RTL. No run has been made on netlists, no level has been routed, and the top has not been placed.
+"Pass" means that the run passes its own checks on the RTL. No run has been made on netlists, and no level has been routed. The top has been placed only on a working copy of its RTL.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +81,7 @@ Each fault is covered by a bench run (``test=NAME``), a project simulation, the 
      - high
      - Widths are derived from counted flops at scan-flop area (79 um for the top's column, 84 um for the front, 126 um for a walker) and are redone from the first synthesis.
      - ``make check-floorplan``, placement runs
-     - Partly covered: ``make check-floorplan`` passes on the placed walker and front at 6 contexts (53.7% and 53.6%), and now holds the front to its stacked staging SRAMs. The measured widths replace the plan's (see the specification, Sizing). The top's column is not placed and not checked.
+     - Partly covered: ``make check-floorplan`` passes on the placed walker and front at 6 contexts (53.7% and 53.6%), and holds the front to its stacked staging SRAMs. The top's column is placed at 52.9% on a working copy of its RTL, and the floorplan check does not judge it. The measured widths replace the plan's (see the specification, Sizing).
    * - R11
      - Four 84 um banks cannot stack in 138 um, banks side by side faced each other's backs, and about 740 wires had to cross the bank slots to reach the tables.
      - medium
@@ -99,7 +99,7 @@ Each fault is covered by a bench run (``test=NAME``), a project simulation, the 
      - medium
      - ``CONTEXTS`` is set from the placed cell count, without fill and tap cells, within the accepted range.
      - placement runs
-     - Covered: placed counts at 6 and 8 contexts are recorded (116,833 and 137,673 partition cells), and ``CONTEXTS`` is 6.
+     - Covered: placed counts at 6 and 8 contexts are recorded (116,833 and 137,673 partition cells, and 22,512 for the top's own logic on a working copy), and ``CONTEXTS`` is 6.
    * - R14
      - The kit's SRAM models OR new data into old, and the 64x256 has no model, so a reused slot or an evicted way reads corrupted data in simulation.
      - medium

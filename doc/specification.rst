@@ -34,7 +34,7 @@ Contexts      Walker (placed)     Front (placed)      Front and four walkers
 6             22,363              27,381              116,833
 ============  ==================  ==================  =================================
 
-The top's own logic, not yet placed, comes on top of both (see Sizing). At 8 contexts the block is therefore at least 21,700 cells over 116,000, and at 6 at least 800, so 6, the lowest accepted value, is the nearest. The cell estimates in the table of levels were made before any synthesis and are kept for comparison (see Sizing for the measured figures).
+The top's own logic comes on top of both (22,512 placed cells on a working copy of its RTL, see Sizing). At 8 contexts the block is therefore at least 21,700 cells over 116,000, and at 6 at least 800, so 6, the lowest accepted value, is the nearest. The cell estimates in the table of levels were made before any synthesis and are kept for comparison (see Sizing for the measured figures).
 
 A header through the block
 --------------------------
@@ -323,40 +323,40 @@ The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns (100
 Floorplan
 ---------
 
-The die is a strip between the header parser to the north and the policy and action engine to the south. Its height is set by the neighbors' rows and is taken as 140 um (511 rows of 0.27 um in the core, 137.97 um) until integration gives it. From west to east it holds the top's own column at full height, the front with a band of 22 rows (5.94 um) along its north edge for the top's header port buffers, then walkers 0 to 3, each behind a channel. The channels are 10.368 um wide (12 um at most) and hold the top's clock buffers, the chain wires, the reset registers and tie cells. No channel separates the top's column from the front, because the column is top-level area itself. The outline is fixed at RTL freeze, and every width below is an estimate until then.
+The die is a strip between the header parser to the north and the policy and action engine to the south. Its height is set by the neighbors' rows and is taken as 140 um (511 rows of 0.27 um in the core, 137.97 um) until integration gives it. From west to east it holds the top's own column at full height, the front with a band of 22 rows (5.94 um) along its north edge for the top's header port buffers, then walkers 0 to 3, each behind a channel. The channels are 10.37 um wide (12 um at most) and hold the top's clock buffers, the chain wires, the reset registers and tie cells. No channel separates the top's column from the front, because the column is top-level area itself. The outline is fixed at RTL freeze, and every width below is an estimate until then.
 
 Sizing
 ~~~~~~
 
-Each partition and the top's column are sized for a starting utilization of 53% (standard cells, tap cells and macros over the core area), with every flop counted at scan-flop area (0.365 um2). The project's sizing script works this out from each level's synthesized netlist. The partitions' figures at 6 contexts come from the run record "Placed cell counts for the choice of CONTEXTS" (commit 40e3a9e, slow corner, typical-only SRAM views, no clock tree or routing):
+Each partition and the top's column are sized for a starting utilization of 53% (standard cells, tap cells and macros over the core area), with every flop counted at scan-flop area (0.365 um2). The project's sizing script works this out from each level's synthesized netlist. The figures below are from placement at 6 contexts, at the slow corner with ideal clocks and typical-only SRAM views. The partitions' come from the run record "Placed cell counts for the choice of CONTEXTS" (commit 40e3a9e), and the top's from the run record "Top strip floorplan and placement" (second working copy of the top's RTL, placed with the partitions' abstracts).
 
 ===========  ===========  ======  ============  ===========  ================  ===========
-Level        Cells        Flops   Core height   Core width   Die width         Utilization
-                                  (um)          (um)         (um)              placed
+Level        Cells        Flops   Core height   Core width   Width in the      Utilization
+             (placed)             (um)          (um)         strip (um)        placed
 ===========  ===========  ======  ============  ===========  ================  ===========
 walker       22,363       4,370   135.81        131.76       133.92            53.7%
 front        27,381       5,133   129.87        108.00       110.16            53.6%
-top column   29,136       6,036   137.97        98.93        98.93             not placed
+top column   22,512       6,040   137.97        92.45        92.45             52.9%
 ===========  ===========  ======  ============  ===========  ================  ===========
 
-The partitions' cells are placed counts without fill and tap cells. The top's are synthesized cells of a working copy of its RTL (run record "Top-level synthesis with the partitions as black boxes"), and its column width is the setting of the top's floorplan, sized at 53% from that netlist (estimate). The macro footprints are those of the kit's abstracts (256x128 is 16.72 by 84.0 um, 64x256 is 33.25 by 46.8 um, 256x32 is 8.36 by 42.0 um). The plan's estimates were 126 um for a walker, 84 um for the front and 79 um for the column, from about 21,000, 18,000 and 14,000 cells. Every level came out larger, mostly in logic cells.
+Cells are counted without fill and tap cells. The macro footprints are those of the kit's abstracts (256x128 is 16.72 by 84.0 um, 64x256 is 33.25 by 46.8 um, 256x32 is 8.36 by 42.0 um). The plan's estimates were 126 um for a walker, 84 um for the front and 79 um for the column, from about 21,000, 18,000 and 14,000 cells. Every level came out larger, mostly in logic cells.
 
-The core is then 98.93 + 110.16 + 4 x (10.368 + 133.92) = 786.2 um wide, and the die about 786 um by 140 um, a ratio of 5.6 to 1 (estimate, to be fixed at RTL freeze).
+The placed strip is 781.92 um by 140.0 um, a ratio of 5.6 to 1, with its core 779.76 um by 137.97 um. It is an estimate until the outline is fixed at RTL freeze, because the top's RTL was a working copy and the partitions will be sized again from their final netlists.
 
-==============  ==================  =========
-Region          x (um, core)        Width
-==============  ==================  =========
-top column      0 to 98.9           98.93
-front           98.9 to 209.1       110.16
-channel         209.1 to 219.5      10.368
-walker 0        219.5 to 353.4      133.92
-channel         353.4 to 363.7      10.368
-walker 1        363.7 to 497.7      133.92
-channel         497.7 to 508.0      10.368
-walker 2        508.0 to 642.0      133.92
-channel         642.0 to 652.3      10.368
-walker 3        652.3 to 786.2      133.92
-==============  ==================  =========
+==============  ====================  =========
+Region          x (um, core)          Width
+==============  ====================  =========
+top column      0 to 92.45            92.45
+front           92.45 to 202.61       110.16
+channel         202.61 to 212.98      10.37
+walker 0        212.98 to 346.90      133.92
+channel         346.90 to 357.26      10.37
+walker 1        357.26 to 491.18      133.92
+channel         491.18 to 501.55      10.37
+walker 2        501.55 to 635.47      133.92
+channel         635.47 to 645.84      10.37
+walker 3        645.84 to 779.76      133.92
+==============  ====================  =========
 
 Macro placement
 ~~~~~~~~~~~~~~~
