@@ -5,8 +5,8 @@ The plan was reviewed before any design work by reviewers who had no part in it.
 
 Each fault is covered by a bench run (``test=NAME``), a project simulation, the Murphi models or a flow run. The status column gives what those runs show on the design as it stands, from these runs:
 
-* the sign-off bench, ``signoff run signoff/dfa_top.toml --only lock,design,bench``, on the RTL at ``CONTEXTS`` 6 (commit 9a5d0b2): all 12 runs end ``BENCH PASS``, with ``hit_latency_cycles`` 6, ``loop_cycles_per_byte`` 4.000, ``walk_bytes_per_cycle`` 4.001 and ``walk_bytes_per_cycle_continuations`` 2.783
-* ``make sim-contexts`` at the same commit: the workload and the chain burst end ``BENCH PASS`` at 5, 6 and 10 contexts, and the workload makes 3.969, 4.001 and 4.096 bytes a cycle, so the target fails on the rate at 5 contexts
+* the sign-off bench, ``signoff run signoff/dfa_top.toml --only lock,design,bench``, on the RTL at ``CONTEXTS`` 6 (commit 9a5d0b2, and again with the bench of commit e09b3e9): all 12 runs end ``BENCH PASS``, with ``hit_latency_cycles`` 6, ``loop_cycles_per_byte`` 4.000, ``walk_bytes_per_cycle`` 4.001 and ``walk_bytes_per_cycle_continuations`` 2.783
+* ``make sim-contexts`` at commit 9a5d0b2: the workload and the chain burst end ``BENCH PASS`` at 5, 6 and 10 contexts, and the workload makes 3.969, 4.001 and 4.096 bytes a cycle, so the target fails on the rate at 5 contexts
 * ``make model`` as recorded in the model notes: no error in either model, and every variant with a rule taken out reports its error
 * the run records of the walker, front and top placements, the global route trial and the routability of both partitions
 
