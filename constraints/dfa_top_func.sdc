@@ -47,15 +47,20 @@ set_output_delay {*}$register -max 2500 [get_ports {scan_out[4]}]
 set_output_delay {*}$register -min 0 [get_ports {scan_out[4]}]
 
 # A chain's ports carry data only in shift, which the shift constraints time.
-# In func the first flop's SI is not selected and scan_out is not read, so
-# the chain ports' paths are false here; the chain links between partitions
-# inside the strip stay timed.
-set_false_path -from [get_ports scan_in*]
+# In func the first flop's SI is not selected and scan_out is not read. The
+# 2.5 ns budget at scan_in is given three core cycles, which keeps the first
+# flops' SI bounded, and the paths to scan_out (from the last walker, across
+# the strip) are false; the chain links between partitions stay single-cycle.
+set_multicycle_path -setup 3 -from [get_ports scan_in*]
+set_multicycle_path -hold 2 -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
 
 # Both resets are asynchronous and enter only their two-stage synchronizers.
-# The bound keeps each within one core cycle of its first stage; hold has no
-# meaning for an asynchronous input.
+# The bound keeps each within one core cycle of its first stage, and the zero
+# input delay only gives the bound a start; hold has no meaning for an
+# asynchronous input.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 

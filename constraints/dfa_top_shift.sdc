@@ -40,8 +40,11 @@ set_output_delay {*}$register -max 2500 [get_ports {reg_ack reg_rdata* scan_out[
 set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata* scan_out[4]}]
 
 # Both resets are asynchronous and enter only their two-stage synchronizers.
-# The bound keeps each within one core cycle of its first stage; hold has no
-# meaning for an asynchronous input.
+# The bound keeps each within one core cycle of its first stage, and the zero
+# input delay only gives the bound a start; hold has no meaning for an
+# asynchronous input.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 

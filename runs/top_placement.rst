@@ -35,7 +35,8 @@ Faults met
                  1918.9   slack (MET)
 
   The views from placement now have that path set to 0, since their arcs count from an ideal register clock (``flow/lib/abstract.tcl`` and the provisional views).
-* Once the chains ran through the partitions, the scan ports' 2.5 ns budgets in ``func`` failed against the 1.111 ns clock by construction (``-2.023 ns`` at ``scan_out[3]``). A chain's ports carry data only in shift, so ``func`` now has false paths from ``scan_in`` and to ``scan_out``, each with its reason. The links between partitions stay timed.
+* Once the chains ran through the partitions, the scan ports' 2.5 ns budgets in ``func`` failed against the 1.111 ns clock by construction (``-2.023 ns`` at ``scan_out[3]``). A chain's ports carry data only in shift. False paths on both ends left the first flops' ``SI`` unconstrained, which the flow's checks refuse, so ``scan_in`` now has a three-cycle path in ``func``. With three cycles at ``scan_out`` the path from walker 3 across the strip still missed (``-0.100 ns``, through four SLVT wire buffers), so the paths to ``scan_out`` are false in ``func``. The links between partitions stay single-cycle.
+* The resets' ``set_max_delay`` had no start, since the reset ports had no input delay, and the flow's checks listed both synchronizers' first stages as unconstrained endpoints. A zero input delay on each reset, on its own clock, gives the bound its start.
 * Synthesis of the top still needs every SRAM's Liberty, because slang reads the partitions' bodies. The power grid and floorplan take the top's own SRAMs from ``design(own_macros)``.
 
 Figures
@@ -47,7 +48,7 @@ Figure                               first working copy   second working copy
 partition views                      provisional          partition abstracts
 worst setup slack (SS, ideal clock)  +0.046 ns            +0.089 ns
 setup TNS                            0                    0
-hold slack (SS, ideal clock)         +0.040 ns            +0.040 ns
+hold slack (SS, ideal clock)         +0.040 ns            +0.021 ns
 top cells, no taps or fill           30,487               22,512
 of which in the channels and band    232 and 835          225 and 933
 cell area                            4,506.7 um2          4,018.9 um2
@@ -55,7 +56,7 @@ utilization of the top's column      53.1%                52.9%
 SLVT share                           0.1%                 0.1%
 ===================================  ===================  ===================
 
-Both runs use the specification's 30 ps setup uncertainty, 5% derates and 10% on the SRAMs. The worst path of the second run is the walker result's slot selecting the reorder buffer's key for the fill queue (13 levels)::
+The second column is the run after the constraint fixes above, which left setup unchanged. Both runs use the specification's 30 ps setup uncertainty, 5% derates and 10% on the SRAMs. The worst path of the second run is the walker result's slot selecting the reorder buffer's key for the fill queue (13 levels)::
 
     Startpoint: u_reorder_buffer.result_slot[2]$_DFF_P_
     Endpoint: u_fill_queue.g_entry[5].profile[1]$_DFF_P_
@@ -71,4 +72,4 @@ Budgets
 Sign-off
 --------
 
-``signoff run signoff/dfa_top.toml --early build/dfa_top/3_place.odb`` gave ``SIGNOFF PARTIAL`` (lock, placement, exceptions, constrained and sdc passed). Paths into and out of the partitions were not judged there, because the configuration names no Liberty for them.
+``signoff run signoff/dfa_top.toml --early build/dfa_top/3_place.odb`` gave ``SIGNOFF PARTIAL`` (lock, placement, exceptions, constrained and sdc passed). Paths into and out of the partitions were not judged there, because the configuration names no Liberty for them, and the three-cycle path at ``scan_in`` is listed as an exception that the project must prove. The flow's own checks (``flow/lib/checks.tcl``: constraints, macros, supplies and ``check_power_grid``) pass on the top's global placement. In ``shift`` the flow's timer leaves about 5,000 scan flops unclocked, because an ICG with ``SE`` held at 1 passes no edge in OpenSTA.
