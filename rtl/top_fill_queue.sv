@@ -107,11 +107,25 @@ module top_fill_queue
     end
   end
 
+  // Head, an AND-OR over the entries
+  logic [DEPTH-1:0] head_select;
+
+  assign head_select = DEPTH'(1) << read_pointer;
   assign head_valid = count != '0;
-  assign head_ok = ok_q[read_pointer];
-  assign head_set = set_q[read_pointer];
-  assign head_tag = tag_q[read_pointer];
-  assign head_profile = profile_q[read_pointer];
-  assign head_result = result_q[read_pointer];
+
+  always_comb begin
+    head_ok = 1'b0;
+    head_set = '0;
+    head_tag = '0;
+    head_profile = '0;
+    head_result = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      head_ok = head_ok | (ok_q[entry] & head_select[entry]);
+      head_set = head_set | (set_q[entry] & {8{head_select[entry]}});
+      head_tag = head_tag | (tag_q[entry] & {CACHE_TAG_W{head_select[entry]}});
+      head_profile = head_profile | (profile_q[entry] & {PROFILE_W{head_select[entry]}});
+      head_result = head_result | (result_q[entry] & {ACCEPT_W{head_select[entry]}});
+    end
+  end
 
 endmodule

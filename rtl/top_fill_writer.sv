@@ -40,12 +40,18 @@ module top_fill_writer
   writer_state_t state;
   logic write_ok;
   logic discard;
+  logic head_settled;
+
+  // The pseudo-LRU reads the head's set a cycle ahead of the SRAM read
+  always_ff @(posedge clk) begin
+    head_settled <= head_valid && !pop;
+  end
 
   // A marked fill leaves the queue without using the port
   assign discard = (state == WRITER_IDLE) && head_valid && !head_ok;
   assign sweep_write = flush_pending && (state == WRITER_IDLE) && !lookup_read;
-  assign fill_read = (state == WRITER_IDLE) && head_valid && head_ok && !flush_pending
-                     && !flush_request && !lookup_read;
+  assign fill_read = (state == WRITER_IDLE) && head_valid && head_ok && head_settled
+                     && !flush_pending && !flush_request && !lookup_read;
   assign fill_merge = (state == WRITER_READ);
   assign fill_write = (state == WRITER_WRITE) && write_ok && !lookup_read;
   assign pop = discard || fill_merge;

@@ -44,26 +44,46 @@ module top_plru
     logic [2:0] state;
 
     always_ff @(posedge set_clk) begin
-      state[0] <= !touch_clear && !touch_way[1];
-      state[1] <= (keep_low && state[1]) || set_low;
-      state[2] <= (keep_high && state[2]) || set_high;
+      state <= touched(state[2:1]);
     end
 
     assign bits[set] = state;
   end
 
-  // Read with the touch that has not landed yet
+  // Read, one cycle ahead. The fill writer reads its set from the SRAMs only
+  // after the queue head has stood for a cycle, so the set registered here is
+  // the fill's set in its read cycle, and the bits registered at the end of it
+  // are exact. In the merge cycle the touch that lands at its end is applied.
+  logic [7:0] read_set;
+  logic [2:0] read_bits;
+  logic [CACHE_SETS-1:0] read_select;
+  logic [2:0] stored;
   logic [2:0] current;
 
+  always_ff @(posedge clk) begin
+    read_set <= fill_set;
+  end
+
+  assign read_select = CACHE_SETS'(1) << read_set;
+
   always_comb begin
-    current = bits[fill_set];
-    if (touch_valid && touch_set == fill_set) begin
-      current[0] = !touch_clear && !touch_way[1];
-      current[1] = (keep_low && current[1]) || set_low;
-      current[2] = (keep_high && current[2]) || set_high;
+    stored = '0;
+    for (int set = 0; set < CACHE_SETS; set++) begin
+      stored = stored | (bits[set] & {3{read_select[set]}});
     end
   end
 
+  always_ff @(posedge clk) begin
+    read_bits <= (touch_valid && touch_set == read_set) ? touched(stored[2:1]) : stored;
+  end
+
+  assign current = (touch_valid && touch_set == read_set) ? touched(read_bits[2:1]) : read_bits;
   assign victim = current[0] ? {1'b1, current[2]} : {1'b0, current[1]};
+
+  function automatic logic [2:0] touched(input logic [2:1] previous);
+    touched[0] = !touch_clear && !touch_way[1];
+    touched[1] = (keep_low && previous[1]) || set_low;
+    touched[2] = (keep_high && previous[2]) || set_high;
+  endfunction
 
 endmodule

@@ -170,29 +170,47 @@ module top_reorder_buffer
     end
   end
 
-  // Fill from the finished walk's key
+  // Read ports, each an AND-OR over the entries with a one-hot select, which
+  // maps to fewer cells than a binary mux tree
+  logic [SLOTS-1:0] result_select;
+  logic [SLOTS-1:0] dispatch_select;
+  logic [SLOTS-1:0] head_select;
   logic [KEY_W-1:0] result_key;
+  logic result_fill_ok;
+  logic [SLOT_W-1:0] head_slot;
 
-  assign result_key = {high_q[result_slot], low_q[result_slot]};
-  assign fill_push = result_valid && fill_ok_q[result_slot] && !flush_request;
+  assign head_slot = head_pointer[SLOT_W-1:0];
+  assign result_select = SLOTS'(1) << result_slot;
+  assign dispatch_select = SLOTS'(1) << dispatch_pointer[SLOT_W-1:0];
+  assign head_select = SLOTS'(1) << head_slot;
+
+  always_comb begin
+    result_key = '0;
+    result_fill_ok = 1'b0;
+    dispatch_done = 1'b0;
+    dispatch_start_state = '0;
+    head_result = '0;
+    head_seq = '0;
+    head_hit = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      result_key = result_key | ({high_q[slot], low_q[slot]} & {KEY_W{result_select[slot]}});
+      result_fill_ok = result_fill_ok | (fill_ok_q[slot] & result_select[slot]);
+      dispatch_done = dispatch_done | (done_q[slot] & dispatch_select[slot]);
+      dispatch_start_state = dispatch_start_state | (start_state_q[slot] & {STATE_W{dispatch_select[slot]}});
+      head_result = head_result | (low_q[slot] & {ACCEPT_W{head_select[slot]}});
+      head_seq = head_seq | (seq_q[slot] & {SEQ_W{head_select[slot]}});
+      head_hit = head_hit | (hit_q[slot] & head_select[slot]);
+    end
+  end
+
+  // Fill from the finished walk's key
+  assign fill_push = result_valid && result_fill_ok && !flush_request;
   assign fill_set = result_key[7:0];
   assign fill_tag = result_key[8 +: CACHE_TAG_W];
   assign fill_profile = result_key[KEY_W-1 -: PROFILE_W];
   assign fill_result = result_accept;
 
-  // Read ports
-  logic [SLOT_W-1:0] dispatch_slot;
-  logic [SLOT_W-1:0] head_slot;
-
-  assign dispatch_slot = dispatch_pointer[SLOT_W-1:0];
   assign dispatch_looked_up = dispatch_pointer != tail;
-  assign dispatch_done = done_q[dispatch_slot];
-  assign dispatch_start_state = start_state_q[dispatch_slot];
-
-  assign head_slot = head_pointer[SLOT_W-1:0];
-  assign head_ready = head_pointer != tail && done_q[head_slot];
-  assign head_result = low_q[head_slot];
-  assign head_seq = seq_q[head_slot];
-  assign head_hit = hit_q[head_slot];
+  assign head_ready = head_pointer != tail && (done_q & head_select) != '0;
 
 endmodule

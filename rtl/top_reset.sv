@@ -17,23 +17,21 @@ module top_reset
   output logic               core_running
 );
 
-  // Core reset
-  logic core_sync_n;
-
+  // Core reset. The top's own logic takes the synchronizer output, and each
+  // partition gets a register of its own, which the partition registers again.
   sync_cell u_core_sync (
     .clk     (clk),
     .data_in (rst_n),
-    .data_out(core_sync_n)
+    .data_out(top_rst_n)
   );
 
   always_ff @(posedge clk) begin
-    top_rst_n <= core_sync_n;
-    front_rst_n <= core_sync_n;
+    front_rst_n <= top_rst_n;
   end
 
   for (genvar walker = 0; walker < WALKERS; walker++) begin : g_walker_reset
     always_ff @(posedge clk) begin
-      walker_rst_n[walker] <= core_sync_n;
+      walker_rst_n[walker] <= top_rst_n;
     end
   end
 
@@ -44,7 +42,7 @@ module top_reset
     .data_out(register_rst_n)
   );
 
-  // Core reset seen from reg_clk. We take the top's own reset register rather
+  // Core reset seen from reg_clk. We take the core's synchronized reset rather
   // than the pin, so reg_clk never sees the core leave reset before it has.
   sync_cell u_core_seen_sync (
     .clk     (reg_clk),
