@@ -4,11 +4,11 @@
 # Minimum delays are 0, which leaves the whole hold margin inside the block.
 
 # Dispatch and beats to walker 0, 11 um, timed at the placed top
-set_output_delay {*}$outside -max 514 [get_ports {east_dispatch_* east_beat_valid east_beat_walker* east_beat_context* east_beat_index* east_beat_data* east_beat_count* east_beat_last}]
+set_output_delay {*}$outside -max 516 [get_ports {east_dispatch_* east_beat_valid east_beat_walker* east_beat_context* east_beat_index* east_beat_data* east_beat_count* east_beat_last}]
 set_output_delay {*}$outside -min 0 [get_ports {east_dispatch_* east_beat_valid east_beat_walker* east_beat_context* east_beat_index* east_beat_data* east_beat_count* east_beat_last}]
 
 # Beat requests from walker 0, 11 um, timed at the placed top
-set_input_delay {*}$outside -max 572 [get_ports {east_beat_request_*}]
+set_input_delay {*}$outside -max 561 [get_ports {east_beat_request_*}]
 set_input_delay {*}$outside -min 0 [get_ports {east_beat_request_*}]
 
 # Key message to the cache, 80 um, timed at the placed top
@@ -20,19 +20,19 @@ set_output_delay {*}$outside -max 447 [get_ports {config_response_*}]
 set_output_delay {*}$outside -min 0 [get_ports {config_response_*}]
 
 # Requests of the top's column, 102 um, timed at the placed top
-set_input_delay {*}$outside -max 647 [get_ports {dispatch_* retire_* config_valid config_write config_address* config_wdata* header_enable}]
+set_input_delay {*}$outside -max 641 [get_ports {dispatch_* retire_* config_valid config_write config_address* config_wdata* header_enable}]
 set_input_delay {*}$outside -min 0 [get_ports {dispatch_* retire_* config_valid config_write config_address* config_wdata* header_enable}]
 
 # Reset register in the channel, 4 um, timed at the placed top
 set_input_delay {*}$outside -max 490 [get_ports {rst_n}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n}]
 
-# Scan chain from the top, 554 um, timed at the placed top
-set_input_delay {*}$outside -max 783 [get_ports {scan_in*}]
+# Scan chain from the top, 91 um, timed at the placed top
+set_input_delay {*}$outside -max 581 [get_ports {scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in*}]
 
-# Scan chain to walker 0, 11 um, timed at the placed top
-set_output_delay {*}$outside -max 470 [get_ports {scan_out*}]
+# Scan chain to walker 0, 118 um, timed at the placed top
+set_output_delay {*}$outside -max 489 [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]
 
 # Header from the parser, across the top's band, 80 um, timed at the placed top

@@ -24,3 +24,4 @@ front_routability stacked SRAMs,dfa_front,4_cts,-0.049,-0.049,-0.049,0.015,n/a,n
 top_placement first working copy,dfa_top,3_place,0.000,0.046,0.000,0.040,n/a,n/a,4506.7,30487,e8208d6,53.1,0.1
 top_placement second working copy,dfa_top,3_place,0.000,0.089,0.000,0.040,n/a,n/a,4018.9,22512,5cb5b80,52.9,0.1
 top_placement constraint fixes,dfa_top,3_place,0.000,0.089,0.000,0.021,n/a,n/a,4018.9,22512,29374ed,52.9,0.1
+top_placement chain order,dfa_top,3_place,0.000,0.089,0.000,0.021,n/a,n/a,4016.2,22494,d736015,52.9,0.1

@@ -37,6 +37,7 @@ Faults met
   The views from placement now have that path set to 0, since their arcs count from an ideal register clock (``flow/lib/abstract.tcl`` and the provisional views).
 * Once the chains ran through the partitions, the scan ports' 2.5 ns budgets in ``func`` failed against the 1.111 ns clock by construction (``-2.023 ns`` at ``scan_out[3]``). A chain's ports carry data only in shift. False paths on both ends left the first flops' ``SI`` unconstrained, which the flow's checks refuse, so ``scan_in`` now has a three-cycle path in ``func``. With three cycles at ``scan_out`` the path from walker 3 across the strip still missed (``-0.100 ns``, through four SLVT wire buffers), so the paths to ``scan_out`` are false in ``func``. The links between partitions stay single-cycle.
 * The resets' ``set_max_delay`` had no start, since the reset ports had no input delay, and the flow's checks listed both synchronizers' first stages as unconstrained endpoints. A zero input delay on each reset, on its own clock, gives the bound its start.
+* The chains first took the partitions' reset registers, which stand in the channels, as their last top flops, so each chain ran back 554 um from the channel of walker 3 to the front's ``scan_in``. Flops east of the column now join a chain where it passes their channel, between the partitions, and the link into the front is 91 um.
 * Synthesis of the top still needs every SRAM's Liberty, because slang reads the partitions' bodies. The power grid and floorplan take the top's own SRAMs from ``design(own_macros)``.
 
 Figures

@@ -63,6 +63,17 @@ proc partition_pin {name} {
     return $iterm
 }
 
+# Next flop of a chain: SI from the chain so far, and QN on a net of its own
+proc link_flop {inst previous} {
+    [$inst findITerm SI] connect $previous
+    set output [$inst findITerm QN]
+    if {[$output getNet] eq "NULL"} {
+        $output connect [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+    }
+    return [$output getNet]
+}
+
+set column_east [expr {[[$block getCoreArea] xMin] + [ord::microns_to_dbu $floorplan(column_width)]}]
 for {set chain 0} {$chain < $scan(chains)} {incr chain} {
     if {$chain == $scan(register_chain)} {
         set band $register_flops
@@ -70,13 +81,21 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
         set index [expr {$chain < $scan(register_chain) ? $chain : $chain - 1}]
         set band [lrange $bands [expr {$index * $count / $core_chains}] [expr {($index + 1) * $count / $core_chains - 1}]]
     }
+    # Flops east of the column (the partitions' reset registers in the
+    # channels) join the chain where it passes their channel
     set keyed {}
+    set outside {}
     foreach flop $band {
         lassign $flop inst x y
+        if {$x > $column_east && $chain != $scan(register_chain)} {
+            lappend outside [list $inst $x]
+            continue
+        }
         set slice [expr {$x / $column}]
         lappend keyed [list $inst $slice [expr {$slice % 2 ? $y : -$y}]]
     }
     set ordered [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
+    set outside [lsort -integer -index 1 $outside]
 
     # A chain must not leave the top from a synchronizer's first stage
     set last [expr {[llength $ordered] - 1}]
@@ -88,18 +107,17 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set previous [$scan_in getNet]
     foreach item $ordered {
-        set inst [lindex $item 0]
-        [$inst findITerm SI] connect $previous
-        set output [$inst findITerm QN]
-        if {[$output getNet] eq "NULL"} {
-            $output connect [odb::dbNet_create $block "[$inst getName]_scan"]
-        }
-        set previous [$output getNet]
+        set previous [link_flop [lindex $item 0] $previous]
     }
 
     # On through the partitions, west to east
     if {$chain != $scan(register_chain)} {
         foreach partition {u_front u_walker0 u_walker1 u_walker2 u_walker3} {
+            set west [[[$block findInst $partition] getBBox] xMin]
+            while {[llength $outside] && [lindex $outside 0 1] < $west} {
+                set previous [link_flop [lindex $outside 0 0] $previous]
+                set outside [lrange $outside 1 end]
+            }
             [partition_pin "$partition/scan_in\[$chain\]"] connect $previous
             set previous [odb::dbNet_create $block "${partition}_scan_out_$chain"]
             [partition_pin "$partition/scan_out\[$chain\]"] connect $previous
@@ -114,5 +132,5 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
         odb::dbInst_destroy [[lindex [$tied getITerms] 0] getInst]
         odb::dbNet_destroy $tied
     }
-    utl::info FLW 54 "scan chain $chain: [llength $ordered] flops of the top"
+    utl::info FLW 54 "scan chain $chain: [expr {[llength $ordered] + [llength $band] - [llength $keyed]}] flops of the top"
 }
