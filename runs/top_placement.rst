@@ -50,14 +50,14 @@ partition views                      provisional          partition abstracts
 worst setup slack (SS, ideal clock)  +0.046 ns            +0.089 ns
 setup TNS                            0                    0
 hold slack (SS, ideal clock)         +0.040 ns            +0.021 ns
-top cells, no taps or fill           30,487               22,512
-of which in the channels and band    232 and 835          225 and 933
-cell area                            4,506.7 um2          4,018.9 um2
+top cells, no taps or fill           30,487               22,494
+of which in the channels and band    232 and 835          213 and 932
+cell area                            4,506.7 um2          4,016.2 um2
 utilization of the top's column      53.1%                52.9%
 SLVT share                           0.1%                 0.1%
 ===================================  ===================  ===================
 
-The second column is the run after the constraint fixes above, which left setup unchanged. Both runs use the specification's 30 ps setup uncertainty, 5% derates and 10% on the SRAMs. The worst path of the second run is the walker result's slot selecting the reorder buffer's key for the fill queue (13 levels)::
+The second column is the last run, after the constraint and chain fixes above, which left setup unchanged. Both runs use the specification's 30 ps setup uncertainty, 5% derates and 10% on the SRAMs. The worst path of the second run is the walker result's slot selecting the reorder buffer's key for the fill queue (13 levels)::
 
     Startpoint: u_reorder_buffer.result_slot[2]$_DFF_P_
     Endpoint: u_fill_queue.g_entry[5].profile[1]$_DFF_P_
