@@ -1295,6 +1295,13 @@ module dfa_tb;
     set_traffic(1, 70, 0, 0);
     offer_phase(2);
     wait_drained();
+
+    // Long walks in contexts 0 to 2 of every walker, then start chains of nine
+    // records in context 3
+    apply_phase_writes(3);
+    set_traffic(0, 100, 0, 0);
+    offer_phase(3);
+    wait_drained();
     check_walk_errors(error_misses, "after the later headers");
   endtask
 

@@ -321,10 +321,28 @@ def case_register_reset(rng):
 EVERY_CLASS_BYTE = 0x80
 EVERY_CLASS_STARTS = (0x3D7, 0x2EB)
 
-# A start state whose chain of eight records holds a delta for every class position,
-# each to one accepting state
-DELTA_CHAIN = (0x1C8, 0x2C9, 0x3CA, 0x0CB, 0x1CC, 0x2CD, 0x3CE, 0x0CF)
-DELTA_TARGET = 0x2D1
+# Two start states whose chains of eight records hold a delta for every class
+# position, to chain states C0 to C3 (class parity picks one of two). The second
+# start's targets are the complements of the first's, so each class position writes
+# each state bit as 0 and as 1. Each chain state holds its own delta for every class
+# position in a chain of eight records, with the deltas of record r turned by the
+# chain's number over the four delta places, so that between them the byte-step
+# records put every class position in every place. Their targets are U and its
+# complement. The neighbours of these states (one bit away) are left unwritten.
+START_CHAINS = (tuple(range(0x1C8, 0x1D0)), tuple(range(0x2C8, 0x2D0)))
+CHAIN_STATES = (0x16B, 0x0D9, 0x16B ^ 0x3FF, 0x0D9 ^ 0x3FF)
+CHAIN_FOLLOWS = tuple(tuple(range(0x3B0 + 8 * k, 0x3B7 + 8 * k)) for k in range(4))
+FINAL_STATES = (0x1A6, 0x1A6 ^ 0x3FF)
+FINAL_ACCEPTS = (0x7A0A5A, 0x7B0B5B)
+
+
+def delta_numbers():
+    heads = CHAIN_STATES + FINAL_STATES
+    written = [n for chain in START_CHAINS + CHAIN_FOLLOWS for n in chain] + list(heads)
+    neighbours = [n ^ (1 << bit) for n in heads for bit in range((dm.STATES - 1).bit_length())]
+    assert len(set(written)) == len(written)
+    assert not set(neighbours) & set(written)
+    return tuple(written + neighbours)
 
 
 def case_chain_burst(rng):
@@ -334,8 +352,7 @@ def case_chain_burst(rng):
              2: (40, 3), 3: (16, 2), 4: (0, [])}
     every_class = range(EVERY_CLASS_BYTE, EVERY_CLASS_BYTE + dm.CLASSES)
     case, tables, profiles, _ = scenario_start("chain_burst", rng, specs, exclude=every_class,
-                                               avoid_numbers=EVERY_CLASS_STARTS + DELTA_CHAIN
-                                               + (DELTA_TARGET,))
+                                               avoid_numbers=EVERY_CLASS_STARTS + delta_numbers())
     traffic = Traffic(rng, profiles, tables)
     for byte in every_class:
         case.write(dm.walker_address(dm.CLASS_BASE + byte), 1 << (byte - EVERY_CLASS_BYTE))
@@ -346,14 +363,25 @@ def case_chain_burst(rng):
         mask = random_mask(rng)
         case.writes(profile_words(5 + index, number, mask, [(0, 64)]))
         profiles[5 + index] = (mask, [(0, 64)])
-    for index, number in enumerate(DELTA_CHAIN):
-        follow = DELTA_CHAIN[index + 1] if index + 1 < len(DELTA_CHAIN) else None
-        deltas = tuple((4 * index + d, DELTA_TARGET) for d in range(4))
-        records.commit(number, dm.Record(deltas, 0, follow))
-    records.commit(DELTA_TARGET, dm.Record((), 0x000777))
-    mask = random_mask(rng)
-    case.writes(profile_words(7, DELTA_CHAIN[0], mask, [(0, 2)]))
-    profiles[7] = (mask, [(0, 2)])
+    for start, chain in enumerate(START_CHAINS):
+        for index, number in enumerate(chain):
+            follow = chain[index + 1] if index + 1 < len(chain) else None
+            deltas = tuple((4 * index + d, CHAIN_STATES[2 * start + d % 2]) for d in range(4))
+            records.commit(number, dm.Record(deltas, 0, follow))
+        mask = random_mask(rng)
+        case.writes(profile_words(7 + start, chain[0], mask, [(0, 2)]))
+        profiles[7 + start] = (mask, [(0, 2)])
+    for k, head in enumerate(CHAIN_STATES):
+        chain = (head,) + CHAIN_FOLLOWS[k]
+        for index, number in enumerate(chain):
+            follow = chain[index + 1] if index + 1 < len(chain) else None
+            deltas = []
+            for place in range(4):
+                position = 4 * index + (place - k) % 4
+                deltas.append((position, FINAL_STATES[(k + position) % 2]))
+            records.commit(number, dm.Record(tuple(deltas), 0x000C10 + k if index == 0 else 0, follow))
+    for number, accept in zip(FINAL_STATES, FINAL_ACCEPTS):
+        records.commit(number, dm.Record((), accept))
 
     # Scans shorten down the burst, so that the walks end together
     case.phase()
@@ -383,13 +411,18 @@ def case_chain_burst(rng):
                     break
             case.header(data, profile)
 
-    # Two bytes of one class position from the start state with every position in its
-    # deltas, four headers a position so that each walker takes one
+    # Two bytes: the first through a start delta into chain state C(k), the second
+    # through C(k)'s own delta for class position q, for every k and q. Four headers
+    # each in a row, so that each walker takes one.
     case.phase()
-    for position in range(dm.CLASSES):
-        for _ in range(4):
-            byte = EVERY_CLASS_BYTE + position
-            case.header(traffic.new_flow(7, scan=bytes([byte, byte])), 7)
+    firsts = {k: [p for p in range(dm.CLASSES) if p % 2 == k % 2] for k in range(4)}
+    for q in range(dm.CLASSES):
+        for k in range(4):
+            p = firsts[k][(q // 2 + k) % len(firsts[k])]
+            profile = 7 if k < 2 else 8
+            scan = bytes([EVERY_CLASS_BYTE + p, EVERY_CLASS_BYTE + q])
+            for _ in range(4):
+                case.header(traffic.new_flow(profile, scan=scan), profile)
     return case
 
 
@@ -498,6 +531,20 @@ def case_bounds(rng):
         else:
             profile = rng.choice([0, 1, 3, 5])
             case.header(traffic.new_flow(profile), profile)
+
+    # A start state whose own chain has nine records, with no scan bytes that could
+    # enter the chain again. Twelve long walks first hold contexts 0 to 2 of every
+    # walker (a dispatch takes the lowest free context of the walker with the most
+    # free), so these four start in context 3 of each.
+    case.phase()
+    nine_fields = []
+    nine_mask = random_mask(rng)
+    case.writes(profile_words(6, nine[0], nine_mask, nine_fields))
+    profiles[6] = (nine_mask, nine_fields)
+    for _ in range(12):
+        case.header(traffic.new_flow(3), 3)
+    for _ in range(4):
+        case.header(traffic.new_flow(6), 6)
     return case
 
 
@@ -951,7 +998,6 @@ def hash_bit_pairs(case, rng, traffic, start):
             assert key not in traffic.used
             traffic.used.add(key)
             case.header(bytes(data), profile)
-
 
 
 def case_disabled_profile(rng):
