@@ -1,7 +1,7 @@
 Top strip floorplan and placement
 ================================
 
-The top was taken through placement with ``make -f flow.mk place-dfa_top`` on 8 threads, with the partitions placed as macros from their abstracts (``make abstract-LEVEL`` with ``ABSTRACT_STAGE=3_place``, slow corner) and timed by their Liberty views. The top's RTL was a working copy that changed during the work, so two runs are recorded. Clocks are ideal and parasitics are placement estimates. Clock tree, routing, the fast corner, shift timing and IR drop were not run.
+The top was taken through placement with ``make -f flow.mk place-dfa_top`` on 8 threads, with the partitions placed as macros from their abstracts (``make abstract-LEVEL`` with ``ABSTRACT_STAGE=3_place``, slow corner) and timed by their Liberty views. The top's RTL was a working copy that changed during the work, so two runs are recorded; the netlist of the second is the one that the top's RTL gives as committed later (21,193 synthesized cells, and the same placement). Clocks are ideal and parasitics are placement estimates. Clock tree, routing, the fast corner, shift timing and IR drop were not run.
 
 Outline
 -------
