@@ -57,15 +57,22 @@ module top_register_block
 
   assign link_idle = !link_request && !acknowledge_sync && core_running;
   assign link_done = link_request && acknowledge_sync;
-  assign start = (host_state == HOST_IDLE) && reg_req && link_idle;
+  assign start = register_rst_n && (host_state == HOST_IDLE) && reg_req && link_idle;
   assign answer = (host_state == HOST_WAIT) && core_running && link_done;
   assign answer_lost = (host_state == HOST_LOST) && link_idle;
   assign status_access = (link_address == STATUS_ADDRESS);
 
-  // Host side
+  // Host side. A reset forgets the request being served, but while the host
+  // still holds it we park in HOST_ACK until reg_req falls. Going to HOST_IDLE
+  // would start it a second time after the reset, although the core may have
+  // carried it out already.
   always_ff @(posedge reg_clk) begin
     if (!register_rst_n) begin
-      host_state <= HOST_IDLE;
+      if (reg_req && host_state != HOST_IDLE) begin
+        host_state <= HOST_ACK;
+      end else begin
+        host_state <= HOST_IDLE;
+      end
       reg_ack <= 1'b0;
     end else begin
       case (host_state)
