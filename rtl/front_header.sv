@@ -1,8 +1,9 @@
 // Header input register, header slot ring and the profile of each slot.
-// A header is taken into the input register on its handshake and gets the
-// next slot of the ring. The slot count rises on each header and falls on each
-// retire, which always frees the oldest slot, and hdr_ready is computed one
-// cycle ahead from the next count, the three-cycle holdoff and the enables.
+// The input register loads in every cycle in which hdr_ready is high, and
+// header_valid marks the loads that were a transfer, which get the next slot
+// of the ring. The slot count rises on each header and falls on each retire,
+// which always frees the oldest slot, and hdr_ready is computed one cycle
+// ahead from the next count, the three-cycle holdoff and the enables.
 module front_header
   import dfa_pkg::*;
 (
@@ -37,14 +38,17 @@ module front_header
   logic accept;
   assign accept = hdr_valid & hdr_ready;
 
-  // Header input register. The profile is also kept one-hot, because it
-  // selects the key mask of every key byte in the next cycle.
+  // Header input register. The gate opens on the registered hdr_ready alone,
+  // to keep hdr_valid off its enable, which is clocked near the root of the
+  // tree. The profile is also kept one-hot, because it selects the key mask of
+  // every key byte in the next cycle.
+  // Gated, not enable flops: those clock all 550 flops every cycle, this one cycle in four under load.
   logic [SLOT_W-1:0] next_slot;
   logic header_clk;
 
   clock_gate u_header_gate (
     .clk        (clk),
-    .enable     (accept),
+    .enable     (hdr_ready),
     .test_enable(scan_en),
     .gated_clk  (header_clk)
   );
