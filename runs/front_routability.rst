@@ -44,3 +44,10 @@ Clock tree
 The tree is built from the ``clk`` pin with LVT buffers, the SRAM clock pins hung on the register tree, clock wires estimated on M5, and setup and hold repaired with the slow and fast corners loaded, the SDC read again after the tree so that port budgets count from the mean clock arrival. The first try stopped twice, on the tree builder's dummy loads with both corners loaded (``CTS-0118``, now built without them) and on the buffer limit of hold repair (``RSZ-0060`` after 6,004 buffers, worst hold -108 ps at ``u_header_high.u_macro/wd_in[52]``). Every SRAM input needs about 100 ps at the fast corner, so the kit's delay cells are now freed for that stage and repair may add up to 40% buffers. Hold then closed at +15 ps with 4,953 buffers (+6.5% area).
 
 Setup after the tree is -49 ps on one endpoint, ``hdr_valid`` into the header register's clock gate enable (``u_header.u_header_gate.u_cell``). The gate's clock pin is clocked near the root, before the registers whose mean arrival the input budget counts from, so it loses the tree's latency. The port goes straight into a clock gate's enable in the RTL; a register between them, or a budget of its own for ``hdr_valid``, would cure it.
+
+Global route after the tree
+---------------------------
+
+Global routing of the tree's database (``make -f flow.mk global-route-dfa_front`` with ``ROUTE_ALLOW_OVERFLOW=1``, 8 threads) had not converged after 28 minutes and 153 rip-up iterations, in which the router also took the non-default rules off 45 clock nets to reduce congestion (``GRT-0273``), and we stopped it. The tree and hold repair added 5,951 cells (27,435 to 33,386, utilization 53.6% to 58.7%), and most of the 4,953 hold buffers stand in front of the SRAM inputs, that is, in the same region as the gather's hot spot. Detailed routing, fill, GDS and the routed abstracts of the front were therefore not built, and the full sign-off run was not started.
+
+The next steps are to spread the gather (a first select near each SRAM, above), and to give the hold buffers of the SRAM inputs room beside the pins rather than in the gather's region.

@@ -50,7 +50,7 @@ What crosses, at x = 85 um: 196 bank read-data nets, 18 ``fetch_data``, 17 table
 * The record select (``walker_banks``, ``record_word``) is one AND-OR over all four banks for each of its 128 bits, and the continuation pointer an AND-OR over all four banks into every bank's address in the same cycle. Every bit therefore joins wires from both channels, 50 um apart, and 512 read-data wires converge on one place in the band.
 * The record register then feeds the table write of every context (6 x 32 entries of 10 bits), and every context's table read (``fetch_data``) goes to the scheduler's one next-state register, so the contexts cannot stand apart from the record select and from each other.
 
-Changes that would cut the count, for a decision on the plan: a select of each pair's two banks in its own channel, with only the pair's 128-bit result leaving it (that needs the pair grouping kept through synthesis, or a registered pair select, which adds an edge to the loop); or banks turned through 90 degrees (R90) in two rows along the south edge with their pins facing north, which leaves the walker's whole width open to horizontal wiring above them and on M2 and M4 between the rows, in place of the facing pairs with 12 um channels that the review's item R11 fixed.
+Changes that would cut the count, for a decision on the plan: a select of each pair's two banks in its own channel, with only the pair's 128-bit result leaving it (that needs the pair grouping kept through synthesis, or a registered pair select, which adds an edge to the loop); contexts grouped with the pair whose banks they use most, which the bank mapping by state number does not allow today; or a bank arrangement that leaves more of the walker's height open to horizontal wiring than the facing pairs of the review's item R11. None of these was tried here.
 
 Not done
 --------
