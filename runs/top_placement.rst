@@ -74,3 +74,15 @@ Sign-off
 --------
 
 ``signoff run signoff/dfa_top.toml --early build/dfa_top/3_place.odb`` gave ``SIGNOFF PARTIAL`` (lock, placement, exceptions, constrained and sdc passed). Paths into and out of the partitions were not judged there, because the configuration names no Liberty for them, and the three-cycle path at ``scan_in`` is listed as an exception that the project must prove. The flow's own checks (``flow/lib/checks.tcl``: constraints, macros, supplies and ``check_power_grid``) pass on the top's global placement. In ``shift`` the flow's timer leaves about 5,000 scan flops unclocked, because an ICG with ``SE`` held at 1 passes no edge in OpenSTA.
+
+Clock trunk trial
+-----------------
+
+A first trunk was tried on the placed top of a later working copy (22,763 cells, +0.001 ns at placement) and did not land. Its script placed a BUFx12 under the clk pin, one in the gap between the cache pair and the front at mid-height, and one at mid-height in each channel, each driving the clk pin of the partition east of it, and built the top's own trees with ``clock_tree_synthesis -clk_nets`` on the own root, every clock gate's output and ``reg_clk``. Three faults came up:
+
+* ``CTS-0056 Error when finding -clk_nets in DB``: net names with escaped brackets must be passed as one space-separated string, not as a Tcl list.
+* ``CTS-0118 No phyiscal master cell found for dummy cell INVx2_ASAP7_75t_L``: the trial ran with ``-dont_use_dummy_load``.
+* ``DPL-0036 Detailed placement failed`` on four buffers of the top's own tree (``clkbuf_0_clock_own_root_out_regs`` and three more), in both trials, after hold repair had added 4,863 buffers against a hold miss of 84 ps on scan inputs.
+
+The trunk's branches were not padded, and the partitions' views from placement carry no clock latency of their own, so balancing has nothing to aim at until the partitions have trees.
+
