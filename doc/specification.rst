@@ -69,7 +69,7 @@ Edge  Register                                                        Level
 Front pipelines
 ~~~~~~~~~~~~~~~
 
-The header input register is clock gated and loads on each transfer (``hdr_valid`` and ``hdr_ready`` both high), so ``hdr_valid`` drives the enable of the gate that feeds 528 flops. That path misses by 49 ps after the front's clock tree, because the gate is clocked near the root, before the registers whose mean arrival the input budget counts from (run record "Routability of the front and its staging SRAMs"). Because the CRC is linear in the key bits, the first stage reduces each of 16 groups of 32 key bits to a 32-bit partial remainder, and the second stage folds the 16 partials and the constant part of the all-zero key into the hash. The masked key itself is not registered. The key path, counted from the transfer (edge 0):
+The header input register is clock gated, and its gate opens on the registered ``hdr_ready`` alone, so it loads in every cycle in which the block is ready. A flop beside it records whether that load was a transfer, and every user at edge 1 is qualified by that flop. The gate's enable therefore carries no input port. An earlier version opened the gate on ``hdr_valid`` and missed by 49 ps after the front's clock tree (run record "Routability of the front and its staging SRAMs"). Because the CRC is linear in the key bits, the first stage reduces each of 16 groups of 32 key bits to a 32-bit partial remainder, and the second stage folds the 16 partials and the constant part of the all-zero key into the hash. The masked key itself is not registered. The key path, counted from the transfer (edge 0):
 
 ====  ==================================================================================
 Edge  Register
