@@ -11,28 +11,28 @@ set_output_delay {*}$outside -min 0 [get_ports {east_dispatch_* east_beat_valid 
 set_input_delay {*}$outside -max 561 [get_ports {east_beat_request_*}]
 set_input_delay {*}$outside -min 0 [get_ports {east_beat_request_*}]
 
-# Key message to the cache, 80 um, timed at the placed top
-set_output_delay {*}$outside -max 574 [get_ports {key_*}]
+# Key message to the cache, 73 um, timed at the placed top
+set_output_delay {*}$outside -max 563 [get_ports {key_*}]
 set_output_delay {*}$outside -min 0 [get_ports {key_*}]
 
-# Config responses to the register block, 14 um, timed at the placed top
-set_output_delay {*}$outside -max 447 [get_ports {config_response_*}]
+# Config responses to the register block, 41 um, timed at the placed top
+set_output_delay {*}$outside -max 454 [get_ports {config_response_*}]
 set_output_delay {*}$outside -min 0 [get_ports {config_response_*}]
 
 # Requests of the top's column, 102 um, timed at the placed top
-set_input_delay {*}$outside -max 641 [get_ports {dispatch_* retire_* config_valid config_write config_address* config_wdata* header_enable}]
+set_input_delay {*}$outside -max 653 [get_ports {dispatch_* retire_* config_valid config_write config_address* config_wdata* header_enable}]
 set_input_delay {*}$outside -min 0 [get_ports {dispatch_* retire_* config_valid config_write config_address* config_wdata* header_enable}]
 
-# Reset register in the channel, 4 um, timed at the placed top
-set_input_delay {*}$outside -max 490 [get_ports {rst_n}]
+# Reset register in the channel, 3 um, timed at the placed top
+set_input_delay {*}$outside -max 489 [get_ports {rst_n}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n}]
 
-# Scan chain from the top, 91 um, timed at the placed top
-set_input_delay {*}$outside -max 581 [get_ports {scan_in*}]
+# Scan chain from the top, 106 um, timed at the placed top
+set_input_delay {*}$outside -max 602 [get_ports {scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in*}]
 
-# Scan chain to walker 0, 118 um, timed at the placed top
-set_output_delay {*}$outside -max 489 [get_ports {scan_out*}]
+# Scan chain to walker 0, 119 um, timed at the placed top
+set_output_delay {*}$outside -max 490 [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]
 
 # Header from the parser, across the top's band, 80 um, timed at the placed top

@@ -7,16 +7,16 @@
 set_input_delay {*}$outside -max 678 [get_ports {west_dispatch_* west_beat_valid west_beat_walker* west_beat_context* west_beat_index* west_beat_data* west_beat_count* west_beat_last}]
 set_input_delay {*}$outside -min 0 [get_ports {west_dispatch_* west_beat_valid west_beat_walker* west_beat_context* west_beat_index* west_beat_data* west_beat_count* west_beat_last}]
 
-# Configuration from the top, over the front, for walker 0, 150 um, timed at the placed top
-set_input_delay {*}$outside -max 662 [get_ports {west_config_valid west_config_write west_config_address* west_config_wdata*}]
+# Configuration from the top, over the front, for walker 0, 97 um, timed at the placed top
+set_input_delay {*}$outside -max 655 [get_ports {west_config_valid west_config_write west_config_address* west_config_wdata*}]
 set_input_delay {*}$outside -min 0 [get_ports {west_config_valid west_config_write west_config_address* west_config_wdata*}]
 
 # Beat requests to the west, 11 um, timed at the placed top
 set_output_delay {*}$outside -max 544 [get_ports {west_beat_request_*}]
 set_output_delay {*}$outside -min 0 [get_ports {west_beat_request_*}]
 
-# Results and configuration responses to the top, over the front, from walker 0, 213 um, timed at the placed top
-set_output_delay {*}$outside -max 553 [get_ports {west_result_* west_config_response_*}]
+# Results and configuration responses to the top, over the front, from walker 0, 222 um, timed at the placed top
+set_output_delay {*}$outside -max 555 [get_ports {west_result_* west_config_response_*}]
 set_output_delay {*}$outside -min 0 [get_ports {west_result_* west_config_response_*}]
 
 # Chain traffic to the east neighbour, 11 um, timed at the placed top
@@ -28,15 +28,15 @@ set_input_delay {*}$outside -max 561 [get_ports {east_beat_request_* east_result
 set_input_delay {*}$outside -min 0 [get_ports {east_beat_request_* east_result_* east_config_response_*}]
 
 # Reset register in the channel, 3 um, timed at the placed top
-set_input_delay {*}$outside -max 547 [get_ports {rst_n}]
+set_input_delay {*}$outside -max 548 [get_ports {rst_n}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n}]
 
-# Scan chain from the west neighbour, 166 um, timed at the placed top
+# Scan chain from the west neighbour, 23 um, timed at the placed top
 set_input_delay {*}$outside -max 653 [get_ports {scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in*}]
 
-# Scan chain to the east neighbour, 156 um, timed at the placed top
-set_output_delay {*}$outside -max 511 [get_ports {scan_out*}]
+# Scan chain to the east neighbour, 165 um, timed at the placed top
+set_output_delay {*}$outside -max 516 [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]
 
 # walker_id ties in the channel, 5 um, floorplan wire model

@@ -65,6 +65,12 @@ The second column is the last run, after the constraint and chain fixes above, w
 
 In the first copy the worst was the fill queue's read pointer through the way merge into ``u_cache.merge_word`` (19 levels, +45.7 ps). The slowest partition links are the header inputs of the front across the band (+297 ps for ``hdr_valid``, 80 um from its pin) and the configuration bus to walker 0 over the front (150 um).
 
+A third working copy (22,763 cells, 6,038 flops, column at 53.0%, 0.4% SLVT) placed with a worst slack of +0.001 ns and no negative slack. Its worst path is the same key read for the fill queue: the walker result's slot register stands 280 ps of wire buffers away from the reorder buffer, whose 64-entry select and the fill queue's entry write then take the rest of the cycle (15 stages)::
+
+    Startpoint: u_reorder_buffer.result_slot[1]$_DFF_P_
+    Endpoint: u_fill_queue.g_entry[7].profile[1]$_DFF_P_
+                                  1.2   slack (MET)
+
 Budgets
 -------
 
