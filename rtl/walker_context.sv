@@ -161,9 +161,11 @@ module walker_context
   assign class_take = class_load && !step_cancelled;
 
   // A beat that lands as the head of a context without a class word is read
-  // from the link register in its arrival cycle.
-  assign class_arrival = beat_valid && beat_index[0] == position_slot && !head_full && beat_count != '0
-                      && active && !error && !class_valid && !class_pending;
+  // from the link register in its arrival cycle. Beat 0 may arrive together
+  // with its dispatch, before the walk state has been set up.
+  assign class_arrival = beat_valid && beat_count != '0
+                      && (dispatch_valid || (active && !error && !class_valid && !class_pending
+                                             && beat_index[0] == position_slot && !head_full));
   assign busy = active;
   assign result_error = error;
 
