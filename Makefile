@@ -3,7 +3,7 @@ SHELL := /bin/bash
 LEVELS := dfa_walker dfa_front dfa_top
 SIGNOFF ?= signoff
 
-.PHONY: all test ci signoff lock design-bench early
+.PHONY: all test ci signoff lock design-bench early model-test
 
 all: signoff
 
@@ -15,10 +15,23 @@ include tb/tb.mk
 model model-broken:
 	$(MAKE) -f model/model.mk $@
 
-# Checks that CI runs on every landing
+# Checks that CI runs on every landing; every step runs and the count is printed
+CI_STEPS := lock model-test design-bench ci-place check-floorplan early
+
 test: ci
 
-ci: lock design-bench ci-place check-floorplan early
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Reference model and table compiler
+model-test:
+	python3 -m pytest -q model
 
 lock:
 	$(SIGNOFF) lock
@@ -36,3 +49,13 @@ early: build/dfa_walker/3_1_global_place.odb build/dfa_front/synth.v build/dfa_t
 	$(SIGNOFF) run signoff/dfa_walker.toml --early build/dfa_walker/3_1_global_place.odb
 	$(SIGNOFF) run signoff/dfa_front.toml --early build/dfa_front/synth.v
 	$(SIGNOFF) run signoff/dfa_top.toml --early build/dfa_top/synth.v
+
+# Every level to GDS, then the whole sign-off of each; outside CI
+signoff: final-dfa_walker final-dfa_front final-dfa_top
+	@for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level.full || status=1; \
+	done; exit $${status:-0}
+
+.PHONY: final-dfa_top
+final-dfa_top:
+	@echo "dfa_top: the top level has no clock tree or routing stage yet"; exit 1
