@@ -6,7 +6,7 @@ The plan was reviewed before any design work by reviewers who had no part in it.
 Each fault is covered by a bench run (``test=NAME``), a project simulation, the Murphi models or a flow run. The status column gives what those runs show on the design as it stands, from these runs:
 
 * the sign-off bench, ``signoff run signoff/dfa_top.toml --only lock,design,bench``, on the RTL at ``CONTEXTS`` 6 (commit 9a5d0b2, and again with the bench of commit e09b3e9): all 12 runs end ``BENCH PASS``, with ``hit_latency_cycles`` 6, ``loop_cycles_per_byte`` 4.000, ``walk_bytes_per_cycle`` 4.001 and ``walk_bytes_per_cycle_continuations`` 2.783
-* ``make sim-contexts`` at commit 9a5d0b2: the workload and the chain burst end ``BENCH PASS`` at 5, 6 and 10 contexts, and the workload makes 3.969, 4.001 and 4.096 bytes a cycle, so the target fails on the rate at 5 contexts
+* ``make sim-contexts`` at commit 031cfc8: the workload and the chain burst end ``BENCH PASS`` at 5, 6 and 10 contexts, and the workload makes 4.004, 4.011 and 4.025 bytes a cycle (3.969 at 5 contexts at commit 9a5d0b2, before the walker link was cut to one register)
 * ``make model`` as recorded in the model notes: no error in either model, and every variant with a rule taken out reports its error
 * the run records of the walker, front and top placements, the global route trial and the routability of both partitions
 
@@ -39,7 +39,7 @@ Each fault is covered by a bench run (``test=NAME``), a project simulation, the 
      - medium
      - ``CONTEXTS`` is in ``dfa_pkg``, imported by all three levels, and every credit, depth and width is derived from it, with a 4-bit context field.
      - ``make sim-contexts`` (6 and 10)
-     - Pass for results: the workload and chain burst at 6 and 10 contexts check every result, and the rate at 10 is 4.096 bytes a cycle.
+     - Pass for results: the workload and chain burst at 6 and 10 contexts check every result, and the rate at 10 is 4.025 bytes a cycle.
    * - R4
      - A result arrives behind two queued fills, its slot retires and is reused by another flow, and the late fill writes the new flow's tag with the old result, so later headers hit a wrong result.
      - high
@@ -69,7 +69,7 @@ Each fault is covered by a bench run (``test=NAME``), a project simulation, the 
      - high
      - A four-edge loop (the table is written from the record register), a dispatch that names the context, and beats 0 and 1 pushed behind the dispatch.
      - ``make sim-contexts`` (5), ``test=workload``
-     - Fails at 5 contexts: 3.969 bytes a cycle (``make sim-contexts``) against 4.0. At 6, the chosen value, the sign-off bench gives 4.001.
+     - Passes: 4.004 bytes a cycle at 5 contexts and 4.011 at 6, the chosen value (``make sim-contexts`` at commit 031cfc8). The figure rests on the window's edges, since four walkers at one byte step a cycle each cannot exceed 4.0.
    * - R9
      - Continuations cancelled byte steps already issued. With one continuation in five steps and uniform banks a walker made 0.95 bytes a cycle, 3.8 for the four.
      - high

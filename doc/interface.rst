@@ -340,6 +340,6 @@ Port                           Dir     Width  Meaning
 ``east_*``                     in/out         the same channels towards the next walker, directions reversed
 =============================  ======  =====  ==========================================
 
-A walker takes the dispatches and beats whose ``walker`` field equals ``walker_id``, and the configuration requests of its own region and of region ``0x6``. Every other eastbound message, and every region ``0x6`` request, leaves on its east edge two cycles after it entered on the west edge (an input and an output register). Beat requests, results and configuration responses that enter on the east edge leave on the west edge two cycles later, ahead of the walker's own, which wait in the walker's queues (one request and one result a context) and leave through the west output register. A walker answers a request of its own that needs no table access three cycles after it entered. The top ties the east inputs of walker 3 to 0.
+A walker takes the dispatches and beats whose ``walker`` field equals ``walker_id``, and the configuration requests of its own region and of region ``0x6``. Every other eastbound message, and every region ``0x6`` request, leaves on its east edge one cycle after it entered on the west edge (one register, which the walker also reads). Beat requests, results and configuration responses that enter on the east edge leave on the west edge one cycle later, ahead of the walker's own, which wait in the walker's queues (one request and one result a context) and leave through the west output register. A walker answers a request of its own that needs no table access three cycles after it entered. The top ties the east inputs of walker 3 to 0.
 
 A dispatch to a context that holds a walk has an undefined outcome, and the top never sends one. A dispatch to a context index at or above ``CONTEXTS`` is ignored, and so are beats for it. A dispatch and its beat 0 may reach a context in the same cycle. A context asks for beat ``k+2`` once the step of the last byte of beat ``k`` has gone to the banks and beat ``k+1`` has arrived without last, and it never asks for a beat index above 7. It returns its result only after every beat sent or requested for its walk has arrived. So after the result the context has no beat in flight, and the top can dispatch to it at once.

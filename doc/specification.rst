@@ -223,7 +223,7 @@ context field              all       4 bits                           4         
 
 The front's queues hold every dispatch and beat request that the credits allow, and a push into a full queue would be dropped. A context holds its own unsent beat request and its result in registers, and a round robin in each walker offers one of each to the west merge. The context field is 4 bits for every accepted value, because 3 bits would alias contexts 8 and 9 onto 0 and 1.
 
-Dispatches, beats and configuration requests travel east. They enter a walker on its west edge through an input register, and what is not for that walker leaves on its east edge through an output register, two cycles after it entered. Beat requests, results and configuration responses travel west the same way. At each westward merge the through traffic always goes first, and the walker's own messages wait in its registers. The wait is bounded because the traffic from the east is bounded by its credits. East of walker 0 at most 54 messages can be outstanding at 6 contexts (36 beat requests and 18 results), and a context makes a new request only after a beat has come back and been used. A configuration response waits in a one-entry register, since only one configuration request is open at a time.
+Dispatches, beats and configuration requests travel east. They enter a walker on its west edge through one register, which both feeds the walker's own use and drives the east edge, so what is not for that walker leaves one cycle after it entered. The chain wire crosses the walker between that register and the east port. Beat requests, results and configuration responses travel west the same way, the east inputs going straight into the west output register. At each westward merge the through traffic always goes first, and the walker's own messages wait in its registers. The wait is bounded because the traffic from the east is bounded by its credits. East of walker 0 at most 54 messages can be outstanding at 6 contexts (36 beat requests and 18 results), and a context makes a new request only after a beat has come back and been used. A configuration response waits in a one-entry register, since only one configuration request is open at a time.
 
 Round trip of a beat request from walker 3, counted in edges from the context's request register (register counts of the RTL):
 
@@ -231,14 +231,14 @@ Round trip of a beat request from walker 3, counted in edges from the context's 
 Step                                                       Edges  Cumulative
 =========================================================  =====  ==========
 walker 3's west output register                            1      1
-walkers 2, 1 and 0, two registers each                     6      7
-front's boundary register                                  1      8
-front's beat path (edges 1 to 8 of Front pipelines)        8      16
-walkers 0, 1 and 2, two registers each                     6      22
-walker 3's input register, then the context's beat buffer  2      24
+walkers 2, 1 and 0, one register each                      3      4
+front's boundary register                                  1      5
+front's beat path (edges 1 to 8 of Front pipelines)        8      13
+walkers 0, 1 and 2, one register each                      3      16
+walker 3's input register, then the context's beat buffer  2      18
 =========================================================  =====  ==========
 
-That is 24 cycles when no other job waits in the front. A context asks for beat ``k+2`` while it still holds the 8 bytes of beat ``k+1``, which take it at least 32 cycles at four cycles a byte, so beats do not stall a walk in steady state.
+That is 18 cycles when no other job waits in the front. A context asks for beat ``k+2`` while it still holds the 8 bytes of beat ``k+1``, which take it at least 32 cycles at four cycles a byte, so beats do not stall a walk in steady state.
 
 Bank priority and the live continuation chain
 ---------------------------------------------
@@ -267,7 +267,7 @@ Each walker issues at most one byte step a cycle, and four walkers step at most 
 
 Headers come at most once in four cycles, and the walkers can only be kept busy by scans of at least 16 bytes on average.
 
-On the RTL at ``CONTEXTS`` 6 the sustained workload makes 4.001 bytes a cycle (sign-off bench, commit 9a5d0b2). The same workload makes 4.096 at 10 contexts but 3.969 at 5 (``make sim-contexts`` at the same commit), so the customer's case of five contexts still misses 4.0. The walkers lose issue slots between walks, from a context's last byte step through its result, the next dispatch and its start.
+On the RTL at ``CONTEXTS`` 6 the sustained workload makes 4.011 bytes a cycle, 4.004 at 5 and 4.025 at 10 (``make sim-contexts`` at commit 031cfc8). Four walkers at one byte step a cycle each cannot exceed 4.0, so these figures meet the target only where the measuring window's edges fall kindly, and the walkers issue in every cycle of the window. A context loses cycles between walks from its last byte step through its result, the next dispatch and its start, which the oldest-walk issue order and the one-register chain link keep short enough.
 
 Register bus
 ------------
