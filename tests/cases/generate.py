@@ -335,10 +335,20 @@ CHAIN_FOLLOWS = tuple(tuple(range(0x3B0 + 8 * k, 0x3B7 + 8 * k)) for k in range(
 FINAL_STATES = (0x1A6, 0x1A6 ^ 0x3FF)
 FINAL_ACCEPTS = (0x7A0A5A, 0x7B0B5B)
 
+# The last byte of each wave walk has no class bit, so the walk ends in state 0,
+# whose chain of eight records writes POISON_STATE into every table entry. The next
+# walk in that context enters POISON_STATE, with the largest accept ID of the case,
+# through any entry that its start did not write.
+ZERO_CLASS_BYTE = 0xA0
+ZERO_FOLLOWS = (0x111, 0x212, 0x313, 0x014, 0x115, 0x216, 0x317)
+POISON_STATE = 0x2A5
+POISON_ACCEPT = 0x7D0D5D
+
 
 def delta_numbers():
     heads = CHAIN_STATES + FINAL_STATES
     written = [n for chain in START_CHAINS + CHAIN_FOLLOWS for n in chain] + list(heads)
+    written += list(ZERO_FOLLOWS) + [POISON_STATE]
     neighbours = [n ^ (1 << bit) for n in heads for bit in range((dm.STATES - 1).bit_length())]
     assert len(set(written)) == len(written)
     assert not set(neighbours) & set(written)
@@ -351,12 +361,20 @@ def case_chain_burst(rng):
              1: (64, [(56, 16), (8, 16), (40, 16), (20, 16)]),
              2: (40, 3), 3: (16, 2), 4: (0, [])}
     every_class = range(EVERY_CLASS_BYTE, EVERY_CLASS_BYTE + dm.CLASSES)
-    case, tables, profiles, _ = scenario_start("chain_burst", rng, specs, exclude=every_class,
+    case, tables, profiles, _ = scenario_start("chain_burst", rng, specs,
+                                               exclude=list(every_class) + [ZERO_CLASS_BYTE],
                                                avoid_numbers=EVERY_CLASS_STARTS + delta_numbers())
     traffic = Traffic(rng, profiles, tables)
     for byte in every_class:
         case.write(dm.walker_address(dm.CLASS_BASE + byte), 1 << (byte - EVERY_CLASS_BYTE))
+    case.write(dm.walker_address(dm.CLASS_BASE + ZERO_CLASS_BYTE), 0)
     records = Records(case)
+    zero_chain = (0,) + ZERO_FOLLOWS
+    for index, number in enumerate(zero_chain):
+        follow = zero_chain[index + 1] if index + 1 < len(zero_chain) else None
+        deltas = tuple((4 * index + d, POISON_STATE) for d in range(4))
+        records.commit(number, dm.Record(deltas, 0, follow))
+    records.commit(POISON_STATE, dm.Record((), POISON_ACCEPT))
     for index, number in enumerate(EVERY_CLASS_STARTS):
         records.commit(number, dm.Record((), 0x000111 * (index + 1)))
     for index, number in enumerate(EVERY_CLASS_STARTS):
@@ -395,8 +413,8 @@ def case_chain_burst(rng):
     mixed_headers(case, traffic, list(range(5)), 44, 0.25)
 
     # Waves of equal 64-byte walks from one start state and then the other, each byte
-    # class twice in every scan: every entry of every context must be reloaded at the
-    # start, or a walk enters the other start state
+    # class once or twice in every scan and the last byte into state 0: every entry of
+    # every context must be reloaded at the start, or a walk enters POISON_STATE
     for wave in range(4):
         case.phase()
         profile = 6 if wave % 2 == 0 else 5
@@ -404,7 +422,7 @@ def case_chain_burst(rng):
             while True:
                 scan = [EVERY_CLASS_BYTE + (i % dm.CLASSES) for i in range(64)]
                 rng.shuffle(scan)
-                data = bytes(scan)
+                data = bytes(scan[:63] + [ZERO_CLASS_BYTE])
                 key = traffic.key(data, profile)
                 if key not in traffic.used:
                     traffic.used.add(key)
