@@ -1303,6 +1303,16 @@ module dfa_tb;
     offer_phase(3);
     wait_drained();
     check_walk_errors(error_misses, "after the later headers");
+
+    // A walk in every context, those of context 4 on a profile of 24 bytes that is
+    // cut to 16 as soon as the last header is taken: their beat served after the cut
+    // has no bytes, and a context that steps a byte from it enters a state with a
+    // larger accept ID
+    apply_phase_writes(4);
+    offer_phase(4);
+    wait_accepted(accepted_count + phase_first_header[5] - phase_first_header[4]);
+    apply_phase_writes(5);
+    wait_drained();
   endtask
 
   // Scenario: all header slots in use, then reuse

@@ -444,8 +444,16 @@ def case_chain_burst(rng):
     return case
 
 
+# Scan lengths of the walks in contexts 0 to 5 of the cut phase (None: the cut profile)
+CUT_PROFILE = 7
+CUT_NEIGHBOURS = (36, 32, 28, 24, None, 12)
+CUT_ACCEPT = 0x000A16
+CUT_ZERO_ACCEPT = 0x0A2400
+
+
 def case_bounds(rng):
-    """Self-looping continuation, chains of eight and nine records, multi-hot words, beat bound."""
+    """Self-looping continuation, chains of eight and nine records, multi-hot words, beat bound,
+    and a profile cut while its walks run."""
     table = small_table()
     special = {"loop": 0xE0, "nine": 0xE1, "eight": 0xE2, "hot_ab": 0xE3, "hot_bc": 0xE4,
                "a": 0xE5, "zero": 0xE6}
@@ -563,6 +571,50 @@ def case_bounds(rng):
         case.header(traffic.new_flow(3), 3)
     for _ in range(4):
         case.header(traffic.new_flow(6), 6)
+
+    # Walks of 24 bytes in context 4 of each walker, whose profile the bench cuts to
+    # 16 bytes while they run, so that beat 2 has no bytes and follows a beat without
+    # last. A 0x00 byte stepped from it would enter the chain of CUT_ZERO_ACCEPT, and
+    # every walk here gives CUT_ACCEPT with 16 or 24 bytes. The other contexts hold
+    # walks whose lengths make them end about together with the cut walks, so that
+    # those results wait in the walkers' queues long enough for the accept ID of such
+    # a step to reach them.
+    case.phase()
+    used = numbers + [tables.number(n) for n in table.records] + [0]
+    free = [n for n in range(1, dm.STATES) if n not in used]
+    cut_start, *zero_chain = rng.sample(free, 9)
+    zero_class = table.class_of_byte[0]
+    back_class = rng.choice([c for c in tables.by_class if c != zero_class])
+    case.write(dm.walker_address(dm.CLASS_BASE + 0), 1 << tables.position(zero_class))
+    records.commit(cut_start, dm.Record(((tables.position(zero_class), zero_chain[0]),), CUT_ACCEPT))
+    for index, number in enumerate(zero_chain):
+        follow = zero_chain[index + 1] if index + 1 < len(zero_chain) else None
+        records.commit(number, dm.Record((), CUT_ZERO_ACCEPT, follow))
+    cut_offset = rng.randrange(64)
+    cut_fields = [((cut_offset + 16 * index) % 64, 8) for index in range(3)]
+    walks = {}
+    for context, length in enumerate(CUT_NEIGHBOURS):
+        profile = CUT_PROFILE if length is None else CUT_PROFILE + 1 + context
+        fields = cut_fields if length is None else [(rng.randrange(64), length)]
+        if profile not in profiles:
+            mask = random_mask(rng)
+            case.writes(profile_words(profile, cut_start, mask, fields))
+            profiles[profile] = (mask, fields)
+        walks[context] = (profile, sum(size for _, size in fields))
+    model = dm.Model()
+    for phase in case.phases:
+        for address, data in phase.writes:
+            model.write(address, data)
+    for context in range(len(CUT_NEIGHBOURS)):
+        profile, length = walks[context]
+        for _ in range(dm.WALKERS):
+            scan = bytes(rng.choice(tables.by_class[back_class]) for _ in range(length))
+            result = model.walk(cut_start, scan).result
+            assert result == model.walk(cut_start, scan[:16]).result == CUT_ACCEPT
+            assert model.walk(cut_start, scan[:16] + b"\0").result == CUT_ZERO_ACCEPT
+            case.header(traffic.new_flow(profile, scan=scan), profile)
+    case.phase()
+    case.write(dm.front_address(CUT_PROFILE, dm.FIELD0_WORD + 2), cut_fields[2][0])
     return case
 
 
