@@ -28,3 +28,4 @@ top_placement chain order,dfa_top,3_place,0.000,0.089,0.000,0.021,n/a,n/a,4016.2
 front_routability after the tree,dfa_front,global route from 4_cts (stopped at 28 min),,,,,not converged after 153 iterations,n/a,5079.7,33386,c28a5b6,58.7,0.1
 top_placement clock trunk trial,dfa_top,4_cts (detailed placement failed),,,,,n/a,n/a,,,909eaba,,
 top_placement third working copy,dfa_top,3_place,0.000,0.001,0.000,0.016,n/a,n/a,4056.1,22763,c657187,53.0,0.4
+walker_placement one-register link,dfa_walker,3_place,0.000,0.031,0.000,0.011,n/a,n/a,3445.1,22063,031cfc8,53.1,0.0

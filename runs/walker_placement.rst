@@ -61,3 +61,20 @@ Not checked
 -----------
 
 Timing is at placement with ideal clocks and estimated wires; clock tree, routing, the fast corner and shift timing were not run here. ``signoff run --early`` on this database gave ``SIGNOFF PARTIAL``, with the budget entries of ``constraints/dfa_walker_budgets.toml`` included in the configuration.
+
+One-register chain link
+-----------------------
+
+The walker link was cut back to one register a walker for through messages, which the plan's chain has and which lifts the sustained rate at five contexts to 4.004 bytes a cycle. The east outputs now come from the west-edge registers, so the chain wire crosses the walker inside one cycle. We placed the walker again on that RTL (``make place-dfa_walker``, 8 threads, 1 min 32 s)::
+
+    Figures of 3_place: stage 3_place wns_ns 0.000 worst_slack_ns 0.031 tns_ns 0.000 hold_slack_ns 0.011 cells 22063 flops 4144 slvt_pct 0.0 cell_area_um2 3445.1 utilization_pct 53.1
+
+============================  ==============  ==============
+Figure                        Two registers   One register
+============================  ==============  ==============
+Worst setup slack (ns)        +0.115          +0.031
+Cells (no fill or taps)       22,363          22,063
+Utilization at placement      53.7%           53.1%
+============================  ==============  ==============
+
+The two columns are not a clean comparison, because the walker's issue order, class reads and shared start reads also changed between them. Global route was not run on this placement.
