@@ -446,7 +446,7 @@ def case_chain_burst(rng):
 
 # Scan lengths of the walks in contexts 0 to 5 of the cut phase (None: the cut profile)
 CUT_PROFILE = 7
-CUT_NEIGHBOURS = (36, 32, 28, 24, None, 12)
+CUT_NEIGHBOURS = (30, 28, 26, 24, None, 12)
 CUT_ACCEPT = 0x000A16
 CUT_ZERO_ACCEPT = 0x0A2400
 
