@@ -54,7 +54,18 @@ early: build/dfa_walker/3_1_global_place.odb build/dfa_front/synth.v build/dfa_t
 signoff: final-dfa_walker final-dfa_front final-dfa_top
 	@for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level.full || status=1; \
-	done; exit $${status:-0}
+	done; \
+	$(MAKE) --no-print-directory check-targets || status=1; exit $${status:-0}
+
+# Targets that sign-off does not measure, on the databases of STAGE
+# (3_place before routing), and the IR split from sign-off's full runs
+STAGE ?= final
+.PHONY: check-targets
+check-targets:
+	@status=0; \
+	$(OPENROAD) -python -exit flow/check_targets.py --stage $(STAGE) || status=1; \
+	python3 flow/check_ir_split.py || status=1; \
+	exit $$status
 
 .PHONY: final-dfa_top
 final-dfa_top:

@@ -55,19 +55,52 @@ def pin_sides(inst):
     return ("east" if east > west else "west"), ("north" if north > south else "south")
 
 
-def check_utilization(level, failures):
-    """Cells, taps and macros over the core, with scan flops, before any repair."""
-    block = load(f"build/{level}/2_2_scan.odb").getChip().getBlock()
+def sized_area(level, block):
+    """The area that sizing fills at the starting utilization: a partition's core, or the top's own column."""
     core = block.getCoreArea()
-    used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts())
-    utilization = used / (core.dx() * core.dy())
+    if level != "dfa_top":
+        return core.xMin(), core.yMin(), core.xMax(), core.yMax()
+    column = round(float(strip.settings(level)["floorplan"]["column_width"]) * block.getDbUnitsPerMicron())
+    return core.xMin(), core.yMin(), core.xMin() + column, core.yMax()
+
+
+def utilization(level, block):
+    """Cells, taps and macros in the sized area, over that area, without fill."""
+    # A cell that is not placed yet counts in the sized area, because sizing
+    # put every cell of the level there
+    x0, y0, x1, y1 = sized_area(level, block)
+    used = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getType() == "CORE_SPACER" or master.getName() in strip.PARTITIONS:
+            continue
+        box = inst.getBBox()
+        if inst.isPlaced() and not (box.xMin() >= x0 and box.yMin() >= y0 and box.xMax() <= x1 and box.yMax() <= y1):
+            continue
+        used += master.getWidth() * master.getHeight()
+    return used / ((x1 - x0) * (y1 - y0))
+
+
+def utilization_step(level, block):
+    """How far one partition grid step of width moves the figure at the target."""
+    # The height is a whole number of the top's rows, so the width is the
+    # only free dimension
+    x0, _, x1, _ = sized_area(level, block)
+    return UTILIZATION * strip.PARTITION_GRID / micron(block, x1 - x0)
+
+
+def check_utilization(level, failures):
+    """Utilization with scan flops, before any repair."""
+    # CI allows two points while the RTL still moves; check_targets.py holds
+    # the figure to one width step at sign-off
+    figure = utilization(level, load(f"build/{level}/2_2_scan.odb").getChip().getBlock())
     setting = float(strip.settings(level)["floorplan"]["utilization"])
-    print(f"utilization at floorplan: {100 * utilization:.1f}% (setting {100 * setting:.0f}%, "
+    print(f"utilization at floorplan: {100 * figure:.1f}% (setting {100 * setting:.0f}%, "
           f"target {100 * UTILIZATION:.0f}%)")
     if setting != UTILIZATION:
         failures.append(f"floorplan(utilization) is {setting}, the target is {UTILIZATION}")
-    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        failures.append(f"utilization {100 * utilization:.1f}% is more than "
+    if abs(figure - UTILIZATION) > UTILIZATION_TOLERANCE:
+        failures.append(f"utilization {100 * figure:.1f}% is more than "
                         f"{100 * UTILIZATION_TOLERANCE:.0f} points from {100 * UTILIZATION:.0f}%")
 
 
