@@ -9,6 +9,7 @@ all: signoff
 
 include flow.mk
 include tb/tb.mk
+include flow/flat.mk
 
 # Protocol models, outside CI
 .PHONY: model model-broken
@@ -55,6 +56,7 @@ signoff: final-dfa_walker final-dfa_front final-dfa_top
 	@for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level.full || status=1; \
 	done; \
+	$(MAKE) -k --no-print-directory flat-timing clock-report || status=1; \
 	$(MAKE) --no-print-directory check-targets || status=1; exit $${status:-0}
 
 # Targets that sign-off does not measure, on the databases of STAGE
