@@ -1037,65 +1037,75 @@ module dfa_tb;
     return record;
   endfunction
 
-  task automatic reset_during_transfer(transfer_kind_e kind, int offset, bit keep_lost, output bit lost_seen);
-    logic [31:0] data;
-    logic [31:0] status;
-    logic [127:0] old_record;
-    logic [127:0] new_record;
-    logic [127:0] readback;
-    logic [31:0] class_before;
-    logic [31:0] class_after;
+  // One request of a given kind on a spare record or class word, with the contents before
+  // and after it
+  typedef struct {
+    bit is_write;
     logic [15:0] address;
     logic [31:0] wdata;
-    bit is_write;
-    bit completed;
-    bit lost;
-    realtime assert_ns;
-    realtime release_ns;
-    realtime ack_ns;
     int walker;
     int state;
     int byte_value;
-    walker = offset % 4;
-    state = (offset % 4) * 256 + SPARE_STATE + (offset % 16);
-    byte_value = SPARE_BYTE + (offset % 16);
-    old_record = spare_record(offset, 0);
-    new_record = spare_record(offset, 1);
-    class_before = 32'h1 << (offset % 32);
-    class_after = ~class_before;
+    logic [127:0] old_record;
+    logic [127:0] new_record;
+    logic [31:0] class_before;
+    logic [31:0] class_after;
+  } transfer_t;
+
+  task automatic prepare_transfer(transfer_kind_e kind, int offset, output transfer_t transfer);
+    transfer.walker = offset % 4;
+    transfer.state = (offset % 4) * 256 + SPARE_STATE + (offset % 16);
+    transfer.byte_value = SPARE_BYTE + (offset % 16);
+    transfer.old_record = spare_record(offset, 0);
+    transfer.new_record = spare_record(offset, 1);
+    transfer.class_before = 32'h1 << (offset % 32);
+    transfer.class_after = ~transfer.class_before;
 
     // Known contents before the transfer
     case (kind)
       KIND_COMMIT: begin
         for (int word = 0; word < 4; word++)
-          reg_write_word(walker_address(ALL_WALKERS, STAGE_BASE + word), old_record[32 * word +: 32]);
-        reg_write_word(walker_address(ALL_WALKERS, COMMIT), 32'(state));
+          reg_write_word(walker_address(ALL_WALKERS, STAGE_BASE + word), transfer.old_record[32 * word +: 32]);
+        reg_write_word(walker_address(ALL_WALKERS, COMMIT), 32'(transfer.state));
         for (int word = 0; word < 4; word++)
-          reg_write_word(walker_address(ALL_WALKERS, STAGE_BASE + word), new_record[32 * word +: 32]);
-        is_write = 1'b1;
-        address = walker_address(ALL_WALKERS, COMMIT);
-        wdata = 32'(state);
+          reg_write_word(walker_address(ALL_WALKERS, STAGE_BASE + word), transfer.new_record[32 * word +: 32]);
+        transfer.is_write = 1'b1;
+        transfer.address = walker_address(ALL_WALKERS, COMMIT);
+        transfer.wdata = 32'(transfer.state);
       end
       KIND_CLASS: begin
-        reg_write_word(walker_address(ALL_WALKERS, CLASS_BASE + byte_value), class_before);
-        is_write = 1'b1;
-        address = walker_address(ALL_WALKERS, CLASS_BASE + byte_value);
-        wdata = class_after;
+        reg_write_word(walker_address(ALL_WALKERS, CLASS_BASE + transfer.byte_value), transfer.class_before);
+        transfer.is_write = 1'b1;
+        transfer.address = walker_address(ALL_WALKERS, CLASS_BASE + transfer.byte_value);
+        transfer.wdata = transfer.class_after;
       end
       default: begin
-        reg_write_word(walker_address(ALL_WALKERS, CLASS_BASE + byte_value), class_before);
-        is_write = 1'b0;
-        address = walker_address(walker, CLASS_BASE + byte_value);
-        wdata = 32'h0;
+        reg_write_word(walker_address(ALL_WALKERS, CLASS_BASE + transfer.byte_value), transfer.class_before);
+        transfer.is_write = 1'b0;
+        transfer.address = walker_address(transfer.walker, CLASS_BASE + transfer.byte_value);
+        transfer.wdata = 32'h0;
       end
     endcase
+  endtask
+
+  task automatic reset_during_transfer(transfer_kind_e kind, int offset, bit keep_lost, output bit lost_seen);
+    transfer_t transfer;
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [127:0] readback;
+    bit completed;
+    bit lost;
+    realtime assert_ns;
+    realtime release_ns;
+    realtime ack_ns;
+    prepare_transfer(kind, offset, transfer);
     reg_read_word(TOP_STATUS, status);
     if (status[1])
       reg_write_word(TOP_STATUS, 32'h2);
 
     // The transfer, with rst_n asserted offset core cycles after reg_req rises
     fork
-      reg_access(is_write, address, wdata, data, completed);
+      reg_access(transfer.is_write, transfer.address, transfer.wdata, data, completed);
       begin
         while (!reg_req)
           @(posedge clk);
@@ -1128,39 +1138,39 @@ module dfa_tb;
       KIND_COMMIT: begin
         readback = '0;
         for (int word = 0; word < 4; word++) begin
-          reg_read_word(walker_address(walker, STAGE_BASE + word), data);
+          reg_read_word(walker_address(transfer.walker, STAGE_BASE + word), data);
           if (data !== 32'h0)
             report($sformatf("offset %0d: STAGE[%0d] of walker %0d reads %08x after the core reset, expected 0",
-                             offset, word, walker, data));
+                             offset, word, transfer.walker, data));
         end
-        reg_write_word(walker_address(walker, FETCH), 32'(state));
+        reg_write_word(walker_address(transfer.walker, FETCH), 32'(transfer.state));
         for (int word = 0; word < 4; word++) begin
-          reg_read_word(walker_address(walker, STAGE_BASE + word), data);
+          reg_read_word(walker_address(transfer.walker, STAGE_BASE + word), data);
           readback[32 * word +: 32] = data;
         end
         if (ack_ns < release_ns) begin
-          if (readback !== new_record)
+          if (readback !== transfer.new_record)
             report($sformatf("offset %0d: commit acknowledged before the release left record %032x, expected %032x",
-                             offset, readback, new_record));
+                             offset, readback, transfer.new_record));
         end else if (lost) begin
-          if (readback !== old_record && readback !== new_record)
+          if (readback !== transfer.old_record && readback !== transfer.new_record)
             report($sformatf("offset %0d: lost commit left record %032x, neither old nor new", offset, readback));
-        end else if (readback !== new_record && readback !== 128'h0)
+        end else if (readback !== transfer.new_record && readback !== 128'h0)
           report($sformatf("offset %0d: commit started after the reset left record %032x", offset, readback));
       end
       KIND_CLASS: begin
-        reg_read_word(walker_address(walker, CLASS_BASE + byte_value), data);
-        if ((ack_ns < release_ns || !lost) && data !== class_after)
+        reg_read_word(walker_address(transfer.walker, CLASS_BASE + transfer.byte_value), data);
+        if ((ack_ns < release_ns || !lost) && data !== transfer.class_after)
           report($sformatf("offset %0d: CLASS write not carried out: %08x", offset, data));
-        else if (data !== class_before && data !== class_after)
+        else if (data !== transfer.class_before && data !== transfer.class_after)
           report($sformatf("offset %0d: lost CLASS write left %08x", offset, data));
       end
       default: begin
         if (lost && data !== 32'h0)
           report($sformatf("offset %0d: lost read returned %08x, expected 0", offset, data));
-        else if (!lost && data !== class_before)
+        else if (!lost && data !== transfer.class_before)
           report($sformatf("offset %0d: CLASS read across the reset returned %08x, expected %08x",
-                           offset, data, class_before));
+                           offset, data, transfer.class_before));
       end
     endcase
     $display("reset %0d cycles into a %s transfer: acknowledged %0.1f ns after rst_n fell, REQUEST_LOST %0b",
@@ -1174,6 +1184,254 @@ module dfa_tb;
     lost_seen = lost;
     if (lost && !keep_lost)
       reg_write_word(TOP_STATUS, 32'h2);
+  endtask
+
+  // Scenario part: the register reset in each cycle of a register transfer
+
+  localparam int HOLD_EDGES = 24;
+  int reg_transfers_before = 0;
+  int reg_transfers_parked = 0;
+  int reg_transfers_after = 0;
+  int reg_transfers_dropped = 0;
+
+  // Whether the write of a prepared transfer was carried out, read back from its walker
+  task automatic transfer_carried_out(transfer_kind_e kind, transfer_t transfer, string what,
+                                      output bit carried_out);
+    logic [31:0] data;
+    logic [127:0] readback;
+    carried_out = 1'b0;
+    case (kind)
+      KIND_COMMIT: begin
+        reg_write_word(walker_address(transfer.walker, FETCH), 32'(transfer.state));
+        for (int word = 0; word < 4; word++) begin
+          reg_read_word(walker_address(transfer.walker, STAGE_BASE + word), data);
+          readback[32 * word +: 32] = data;
+        end
+        carried_out = readback === transfer.new_record;
+        if (!carried_out && readback !== transfer.old_record)
+          report($sformatf("%s: commit left record %032x, neither old nor new", what, readback));
+      end
+      KIND_CLASS: begin
+        reg_read_word(walker_address(transfer.walker, CLASS_BASE + transfer.byte_value), data);
+        carried_out = data === transfer.class_after;
+        if (!carried_out && data !== transfer.class_before)
+          report($sformatf("%s: CLASS write left %08x, neither old nor new", what, data));
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic wait_ack_low(logic [15:0] address);
+    int waited;
+    waited = 0;
+    while (reg_ack && reg_rst_n) begin
+      @(posedge reg_clk);
+      waited++;
+      if (waited > REG_TIMEOUT) begin
+        report($sformatf("reg_ack of request %04x stayed high", address));
+        finish_run();
+      end
+    end
+  endtask
+
+  // reg_rst_n at its minimum length, offset clk cycles into a transfer, with the host dropping
+  // its request at the reset or holding it through the reset and HOLD_EDGES edges past it.
+  // The reset acts at the third or fourth edge, so a request first seen just after the
+  // assertion may or may not have been taken.
+  task automatic reg_reset_during_transfer(transfer_kind_e kind, int offset, bit hold);
+    transfer_t transfer;
+    logic [31:0] data;
+    string what;
+    string handling;
+    string seen;
+    string answered;
+    bit acknowledged_before;
+    bit acknowledged_after;
+    bit taken_before;
+    bit carried_out;
+    int held_edges;
+    realtime first_edge_ns;
+    realtime assert_ns;
+    handling = "dropped";
+    if (hold)
+      handling = "held";
+    what = $sformatf("register reset %0d cycles into a %s transfer, request %s", offset, kind.name(), handling);
+    prepare_transfer(kind, offset, transfer);
+
+    // An idle link, so that the request is taken at the first edge that sees it
+    idle(24);
+    while (reg_lock)
+      @(posedge reg_clk);
+    reg_lock = 1'b1;
+    @(posedge reg_clk);
+    #(0.5);
+    reg_req = 1'b1;
+    reg_write = transfer.is_write;
+    reg_address = transfer.address;
+    reg_wdata = transfer.wdata;
+    data = '0;
+    acknowledged_before = 1'b0;
+    acknowledged_after = 1'b0;
+    first_edge_ns = -1.0;
+    assert_ns = -1.0;
+    fork
+      begin
+        @(posedge clk);
+        repeat (offset) @(posedge clk);
+        #(0.3);
+        reg_rst_n = 1'b0;
+        reg_resets++;
+        assert_ns = $realtime;
+        #(16.0);
+        reg_rst_n = 1'b1;
+      end
+      begin
+        forever begin
+          @(posedge reg_clk);
+          if (first_edge_ns < 0.0)
+            first_edge_ns = $realtime;
+          if (assert_ns < 0.0 && reg_ack) begin
+            acknowledged_before = 1'b1;
+            data = reg_rdata;
+            break;
+          end
+          if (assert_ns >= 0.0)
+            break;
+        end
+        if (acknowledged_before) begin
+          #(0.5);
+          reg_req = 1'b0;
+          wait_ack_low(transfer.address);
+        end else begin
+          // An acknowledge seen during the reset belongs to the request being reset
+          if (!hold) begin
+            #(0.5);
+            reg_req = 1'b0;
+          end
+          while (!reg_rst_n)
+            @(posedge reg_clk);
+          if (hold) begin
+            held_edges = 0;
+            while (held_edges < HOLD_EDGES && !acknowledged_after) begin
+              @(posedge reg_clk);
+              held_edges++;
+              if (reg_ack) begin
+                acknowledged_after = 1'b1;
+                data = reg_rdata;
+              end
+            end
+            #(0.5);
+            reg_req = 1'b0;
+            wait_ack_low(transfer.address);
+          end
+        end
+      end
+    join
+    reg_lock = 1'b0;
+    taken_before = first_edge_ns < assert_ns;
+
+    // Next access at once: a stale acknowledge must not answer it
+    probe_after_reg_reset();
+
+    // Outcome
+    if (taken_before && hold && !acknowledged_before && acknowledged_after)
+      report($sformatf("%s: request taken before the reset was acknowledged again after it", what));
+    if (kind == KIND_READ && (acknowledged_before || acknowledged_after) && data !== transfer.class_before)
+      report($sformatf("%s: read returned %08x, expected %08x", what, data, transfer.class_before));
+    transfer_carried_out(kind, transfer, what, carried_out);
+    if (transfer.is_write && !carried_out && (acknowledged_before || acknowledged_after || hold || taken_before))
+      report($sformatf("%s: write not carried out", what));
+    seen = $sformatf("%0.1f ns after", first_edge_ns - assert_ns);
+    if (taken_before)
+      seen = $sformatf("%0.1f ns before", assert_ns - first_edge_ns);
+    answered = "never";
+    if (acknowledged_before)
+      answered = "before the reset";
+    else if (acknowledged_after)
+      answered = "after it";
+    $display("%s: first seen %s the assertion, acknowledged %s, write carried out %0b", what, seen, answered,
+             carried_out);
+    if (acknowledged_before)
+      reg_transfers_before++;
+    else if (acknowledged_after)
+      reg_transfers_after++;
+    else if (hold)
+      reg_transfers_parked++;
+    else
+      reg_transfers_dropped++;
+  endtask
+
+  // A request raised once the register reset has acted, then held past the release (taken
+  // once after it) or dropped before the release (never taken)
+  task automatic request_during_reg_reset(transfer_kind_e kind, int offset, bit hold);
+    transfer_t transfer;
+    logic [31:0] data;
+    string what;
+    bit acknowledged;
+    bit carried_out;
+    int waited;
+    what = $sformatf("%s request raised during a register reset and dropped", kind.name());
+    if (hold)
+      what = $sformatf("%s request raised during a register reset and held", kind.name());
+    prepare_transfer(kind, offset, transfer);
+    idle(24);
+    while (reg_lock)
+      @(posedge reg_clk);
+    reg_lock = 1'b1;
+    fork
+      pulse_reg_reset(32.0);
+      begin
+        wait (!reg_rst_n);
+        repeat (5) @(posedge reg_clk);
+        #(0.5);
+        reg_req = 1'b1;
+        reg_write = transfer.is_write;
+        reg_address = transfer.address;
+        reg_wdata = transfer.wdata;
+        @(posedge reg_clk);
+        if (!hold) begin
+          #(0.5);
+          reg_req = 1'b0;
+        end
+      end
+    join
+    if (reg_req !== hold)
+      fatal($sformatf("%s: the reset ended before the request was raised", what));
+
+    data = '0;
+    acknowledged = 1'b0;
+    waited = 0;
+    if (hold) begin
+      while (!acknowledged && waited < REG_TIMEOUT) begin
+        @(posedge reg_clk);
+        waited++;
+        if (reg_ack) begin
+          acknowledged = 1'b1;
+          data = reg_rdata;
+        end
+      end
+      #(0.5);
+      reg_req = 1'b0;
+      if (!acknowledged)
+        report($sformatf("%s: no acknowledge after the reset", what));
+      wait_ack_low(transfer.address);
+    end else begin
+      repeat (HOLD_EDGES) begin
+        @(posedge reg_clk);
+        if (reg_ack)
+          acknowledged = 1'b1;
+      end
+      if (acknowledged)
+        report($sformatf("%s: acknowledged", what));
+    end
+    reg_lock = 1'b0;
+
+    if (kind == KIND_READ && acknowledged && data !== transfer.class_before)
+      report($sformatf("%s: read returned %08x, expected %08x", what, data, transfer.class_before));
+    transfer_carried_out(kind, transfer, what, carried_out);
+    if (transfer.is_write && carried_out != hold)
+      report($sformatf("%s: write carried out %0b", what, carried_out));
+    $display("%s: acknowledged %0b, write carried out %0b", what, acknowledged, carried_out);
   endtask
 
   task automatic run_register_reset();
@@ -1216,6 +1474,16 @@ module dfa_tb;
     set_traffic(1, 85, 5, 20);
     offer_phase(1);
     wait_drained();
+
+    // The register reset in each cycle of the same transfers, then requests raised while it acts
+    for (int offset = 0; offset <= transfer_cycles + 2; offset++)
+      reg_reset_during_transfer(transfer_kind_e'(offset % 3), offset, offset % 2 == 1);
+    for (int kind = 0; kind < 3; kind++) begin
+      request_during_reg_reset(transfer_kind_e'(kind), kind, 1'b1);
+      request_during_reg_reset(transfer_kind_e'(kind), kind + 3, 1'b0);
+    end
+    $display("register transfers across a register reset: %0d acknowledged before it, %0d held and not taken again, %0d taken after it, %0d dropped",
+             reg_transfers_before, reg_transfers_parked, reg_transfers_after, reg_transfers_dropped);
   endtask
 
   // Scenario: every context of every walker at once
