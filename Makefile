@@ -42,7 +42,7 @@ design-bench:
 	  $(SIGNOFF) run signoff/$$level.toml --only $(CI_CHECKS) --out build/signoff/$$level.ci || exit 1; \
 	done
 
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 # Constraints and taps of every level before routing: the walker as CI placed it,
 # the front and the top from their synthesized netlists
