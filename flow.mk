@@ -58,7 +58,7 @@ build/$(1)/3_place.odb: build/$(1)/3_place.hash build/$(1)/3_1_global_place.odb
 	$(call ROAD,$(1),3_place,place)
 
 build/$(1)/4_cts.hash: build/$(1)/3_place.hash FORCE
-	@$(STAMP) $$@ $$< flow/lib/cts.tcl flow/$(1)/clock.tcl $(ROAD_FILES) --setup flow/$(1)/setup.tcl --groups design place cts
+	@$(STAMP) $$@ $$< flow/lib/cts.tcl flow/lib/clock_balance.tcl flow/$(1)/clock.tcl $(ROAD_FILES) --setup flow/$(1)/setup.tcl --groups design place cts
 
 build/$(1)/4_cts.odb: build/$(1)/4_cts.hash build/$(1)/3_place.odb
 	$(call ROAD,$(1),4_cts,cts)

@@ -49,6 +49,9 @@ set place(setup_margin) 0
 # repair leaves more than that at both corners
 set cts(hold_margin) 15
 set cts(max_buffer_percent) 40
+# SRAM clock pins run this far ahead of the flops (ps, slow corner), so
+# that their 50 ps hold needs no buffers
+set cts(sram_advance) 50
 
 # Routing: M2 keeps more in reserve for pin access, the layers above the
 # stock quarter

@@ -7,40 +7,22 @@ free_scan_enable
 set_repair_rules
 source flow/$level/clock.tcl
 
-# Each SRAM clock pin joins the leaf net of the nearest flop that no clock
-# gate drives
-proc ungated {net} {
-    while {$net ne "NULL"} {
-        if {[llength [$net getBTerms]]} { return 1 }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
-        set net [[$driver findITerm A] getNet]
-    }
-    return 0
-}
+source flow/lib/clock_balance.tcl
+set_propagated_clock [all_clocks]
+trim_delay_chain
 
+# Leaf nets of the free flops, by position, for the SRAM clocks
 set block [ord::get_db_block]
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set clock [$inst findITerm CLK]
-    if {[dict exists $leaves [$clock getNet]]} continue
-    if {[ungated [$clock getNet]]} { dict set leaves [$clock getNet] [lrange [$clock getAvgXY] 1 2] }
+    if {[dict exists $leaves [$clock getNet]] || [behind_gate [$clock getNet]]} continue
+    dict set leaves [$clock getNet] [lrange [$clock getAvgXY] 1 2]
 }
-foreach iterm $sram_clocks {
-    lassign [$iterm getAvgXY] found x y
-    set best ""
-    set distance 1e12
-    dict for {net spot} $leaves {
-        lassign $spot leaf_x leaf_y
-        set reach [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$reach < $distance} { set distance $reach; set best $net }
-    }
-    $iterm connect $best
-}
+hang_sram_clocks $sram_clocks $leaves $cts(sram_advance) BUFx4_ASAP7_75t_L
+restitch_by_leaf $scan(chains)
+estimate_parasitics -placement
 repair_clock_nets
 set_propagated_clock [all_clocks]
 

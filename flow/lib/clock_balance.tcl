@@ -1,0 +1,227 @@
+# Corrections to a built clock tree: the builder's delay chain, and early
+# SRAM clocks
+
+# Driver instance of a net, or the empty string
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+# A clock net behind a clock gate, found through the tree's buffers
+proc behind_gate {net} {
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} { return 0 }
+        set driver [net_driver $net]
+        if {$driver eq ""} { return 0 }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} { return 1 }
+        if {![string match BUF* $master]} { return 0 }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+# Slow-corner clock arrival at a pin, in ps
+proc pin_arrival {inst pin} {
+    return [get_property [sta::find_pin "[$inst getName]/$pin"] arrival_max_rise]
+}
+
+# Mean arrival at the flops behind clock gates and at the others
+proc flop_arrivals {} {
+    set gate_of {}
+    set sums {0 0.0 0 0.0}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm CLK] getNet]
+        if {![dict exists $gate_of $net]} { dict set gate_of $net [behind_gate $net] }
+        set offset [expr {[dict get $gate_of $net] ? 0 : 2}]
+        lset sums $offset [expr {[lindex $sums $offset] + 1}]
+        lset sums [expr {$offset + 1}] [expr {[lindex $sums [expr {$offset + 1}]] + [pin_arrival $inst CLK]}]
+    }
+    lassign $sums gated gated_sum free free_sum
+    return [list [expr {$gated ? $gated_sum / $gated : 0.0}] [expr {$free ? $free_sum / $free : 0.0}]]
+}
+
+# The builder pads the flops outside the clock gates with a chain of delay
+# buffers to match the gated branches, but it overshoots: on the front the
+# free flops were clocked 67 ps after the gated ones, and every path from a
+# gated to a free flop then needed hold buffers. Buffers come out of the
+# chain until the two means lie within half a buffer's delay.
+proc trim_delay_chain {} {
+    set block [ord::get_db_block]
+    while {1} {
+        estimate_parasitics -placement
+        lassign [flop_arrivals] gated free
+        set chain {}
+        foreach inst [$block getInsts] {
+            if {[string match delaybuf_* [$inst getName]]} { lappend chain $inst }
+        }
+        utl::info FLW 70 "clock arrival: gated flops [format %.1f $gated] ps, others [format %.1f $free] ps, [llength $chain] delay buffers"
+        if {![llength $chain] || $gated == 0.0} return
+        set inst [lindex $chain end]
+        set step [expr {[pin_arrival $inst Y] - [pin_arrival $inst A]}]
+        if {$free - $gated < 0.5 * $step} return
+
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        set loads {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] ne $inst} { lappend loads $iterm }
+        }
+        odb::dbInst_destroy $inst
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbNet_destroy $output
+    }
+}
+
+# SRAM inputs need 50 ps of hold, about five buffers each on a shared tree.
+# Each SRAM clock pin is driven instead by a buffer of its own from the tree
+# level that clocks it about sram_advance ps before the mean free flop, at
+# the slow corner. Paths into the SRAMs give up that much setup, and paths
+# out of them gain it; SRAM to SRAM paths are unchanged.
+proc hang_sram_clocks {sram_clocks leaves advance buffer} {
+    set block [ord::get_db_block]
+    estimate_parasitics -placement
+    lassign [flop_arrivals] gated free
+    set target [expr {$free - $advance}]
+    set master [[ord::get_db] findMaster $buffer]
+    set count 0
+    foreach iterm $sram_clocks {
+        lassign [$iterm getAvgXY] found x y
+
+        # Nearest free leaf, then up the tree to the target
+        set best ""
+        set distance 1e12
+        dict for {net spot} $leaves {
+            lassign $spot leaf_x leaf_y
+            set reach [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$reach < $distance} { set distance $reach; set best $net }
+        }
+        set sram [$iterm getInst]
+        set name "sram_clock_[incr count]"
+        set clock_buffer [odb::dbInst_create $block $master $name]
+        $clock_buffer setLocation [expr {int($x)}] [expr {int($y)}]
+        $clock_buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        [$clock_buffer findITerm Y] connect $net
+        $iterm connect $net
+
+        # Up the tree from the nearest leaf until the SRAM's own clock is no
+        # later than the target
+        set tap $best
+        [$clock_buffer findITerm A] connect $tap
+        while {1} {
+            estimate_parasitics -placement
+            set arrival [pin_arrival $sram [[$iterm getMTerm] getName]]
+            if {$arrival <= $target} break
+            set driver [net_driver $tap]
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+            set tap [[$driver findITerm A] getNet]
+            [$clock_buffer findITerm A] disconnect
+            [$clock_buffer findITerm A] connect $tap
+        }
+    }
+    global_connect
+    estimate_parasitics -placement
+    foreach iterm $sram_clocks {
+        set sram [$iterm getInst]
+        utl::info FLW 71 "[$sram getName]: clock at [format %.1f [pin_arrival $sram [[$iterm getMTerm] getName]]] ps, mean free flop [format %.1f $free] ps"
+    }
+}
+
+# Scan chains again, once the tree is built: each chain keeps its flops but
+# visits them one clock leaf at a time, leaves in the order of their first
+# flop on the placed chain. Neighbours on one leaf share their clock edge,
+# so a shift path needs hold delay only where the chain changes leaf,
+# instead of at most of its flops.
+
+# Next scan flop on a chain net, through repair's buffers: the flop and the
+# net its SI sits on
+proc next_on_chain {net} {
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[[$iterm getMTerm] getName] eq "SI"} { return [list [$iterm getInst] $net] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} { lappend queue [[$inst findITerm Y] getNet] }
+        }
+    }
+    return [list "" NULL]
+}
+
+# The load on a net that leads, through buffers, to a port
+proc load_towards_port {net port} {
+    foreach bterm [$net getBTerms] {
+        if {$bterm eq $port} { return $bterm }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        if {[load_towards_port [[$inst findITerm Y] getNet] $port] ne ""} { return $iterm }
+    }
+    return ""
+}
+
+proc restitch_by_leaf {chains} {
+    set block [ord::get_db_block]
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        # The chain as placed
+        set members {}
+        lassign [next_on_chain [[$block findBTerm "scan_in\[$chain\]"] getNet]] inst first_net
+        while {$inst ne "" && [llength $members] < 100000} {
+            lappend members $inst
+            lassign [next_on_chain [[$inst findITerm QN] getNet]] inst net
+        }
+        set scan_out [$block findBTerm "scan_out\[$chain\]"]
+        set tail [load_towards_port [[[lindex $members end] findITerm QN] getNet] $scan_out]
+        if {$tail eq ""} { utl::error FLW 74 "scan chain $chain does not reach [$scan_out getName]" }
+
+        set leaves {}
+        foreach inst $members {
+            dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+        }
+        set previous $first_net
+        dict for {leaf flops} $leaves {
+            foreach inst $flops {
+                set si [$inst findITerm SI]
+                $si disconnect
+                $si connect $previous
+                set previous [[$inst findITerm QN] getNet]
+            }
+        }
+        $tail disconnect
+        $tail connect $previous
+        utl::info FLW 72 "scan chain $chain: [llength $members] flops on [dict size $leaves] clock leaves"
+    }
+
+    # Repair buffers left without a load
+    set removed 1
+    set count 0
+    while {$removed} {
+        set removed 0
+        foreach inst [$block getInsts] {
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL"} continue
+            if {[llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $output
+                incr removed
+                incr count
+            }
+        }
+    }
+    utl::info FLW 73 "$count chain buffers without a load removed"
+}
