@@ -52,7 +52,7 @@ build/$(1)/3_1_global_place.odb: build/$(1)/3_1_global_place.hash build/$(1)/2_2
 	$(call ROAD,$(1),3_1_global_place,global_place)
 
 build/$(1)/3_place.hash: build/$(1)/3_1_global_place.hash FORCE
-	@$(STAMP) $$@ $$< flow/lib/place.tcl $(ROAD_FILES) --setup flow/$(1)/setup.tcl --groups design place
+	@$(STAMP) $$@ $$< flow/lib/place.tcl $(wildcard flow/$(1)/place.tcl) $(ROAD_FILES) --setup flow/$(1)/setup.tcl --groups design place
 
 build/$(1)/3_place.odb: build/$(1)/3_place.hash build/$(1)/3_1_global_place.odb
 	$(call ROAD,$(1),3_place,place)

@@ -142,7 +142,7 @@ def check_keepouts(block, halo, failures):
 
 
 def check_macros(level, block, plan, failures):
-    """Read data at the north end; walker banks in facing pairs, front staging SRAMs facing the logic."""
+    """Read data at the north end; walker banks in facing pairs with the class map between them, front staging SRAMs facing the logic."""
     placed = macros(block)
     for inst in placed:
         side, read_end = pin_sides(inst)
@@ -166,8 +166,10 @@ def check_macros(level, block, plan, failures):
             failures.append(f"pin channel of {west.getName()} and {east.getName()} is {gap:.2f} um, "
                             f"not about {PIN_CHANNEL}")
     for inst in placed:
-        if inst.getMaster().getName() == "fakeram7_256x32" and inst.getBBox().xMin() > members[0].getBBox().xMin():
-            failures.append(f"class map {inst.getName()} is not at the west end of the bank row")
+        if inst.getMaster().getName() != "fakeram7_256x32":
+            continue
+        if not members[1].getBBox().xMax() < inst.getBBox().xMin() < members[2].getBBox().xMin():
+            failures.append(f"class map {inst.getName()} does not stand between the two pairs")
 
 
 def check_staging(block, placed, failures):

@@ -1,5 +1,5 @@
-# Walker macros: four banks in two facing pairs along the south edge and the
-# class map at the west end, every read-data pin at the north end
+# Walker macros: four banks in two facing pairs at the two ends of the south
+# edge and the class map between them, every read-data pin at the north end
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set left [ord::dbu_to_microns [$core xMin]]
@@ -28,25 +28,23 @@ set map_height [ord::dbu_to_microns [[[$block findInst $class_map] getMaster] ge
 # end), so R180 turns a pair's west bank to face east and MX keeps the east
 # bank facing west; both put the read data at the north end.
 #
-# Every slot between macros is closed to the south and has no horizontal
-# layer across its neighbours (M1 to M4 are blocked over a macro), so logic
-# placed in a slot can reach a pin channel only through the band above.
-# The two pairs therefore stand back to back, and the class map beside the
-# west pair, each only two halos apart, where no row survives. The pairs are
-# flush with the core's east edge, and the free width lies west of the class
-# map, which faces west (MX) so that its pins open onto that region beside
-# the west-edge ports and the clk pin.
+# No horizontal layer crosses a bank (M1 to M4 are blocked over a macro), so
+# every net that joins the two halves of the walker runs in the band above
+# the banks. With the pairs back to back at the east end about 1,970 nets
+# crossed the band between them against about 1,500 tracks. The pairs now
+# stand at the two ends, each under the contexts that sit above it, with the
+# class map between them facing east (MY).
 set pair_width [expr {2 * $bank_width + $floorplan(bank_channel)}]
 set spacing [expr {2 * $floorplan(macro_halo)}]
-set top [expr {$bottom + $bank_height}]
+set pair_x [list [expr {$left + $floorplan(west_gap)}] [expr {$right - $pair_width}]]
 foreach pair {0 1} {
-    set x [expr {$right - (2 - $pair) * $pair_width - (1 - $pair) * $spacing}]
+    set x [lindex $pair_x $pair]
     place_macro -macro_name [lindex $banks [expr {2 * $pair}]] -location [list $x $bottom] -orientation R180
     place_macro -macro_name [lindex $banks [expr {2 * $pair + 1}]] \
         -location [list [expr {$x + $bank_width + $floorplan(bank_channel)}] $bottom] -orientation MX
 }
-set map_x [expr {$right - 2 * $pair_width - 2 * $spacing - $map_width}]
-place_macro -macro_name $class_map -location [list $map_x [expr {$top - $map_height}]] -orientation MX
+set map_x [expr {[lindex $pair_x 0] + $pair_width + $spacing}]
+place_macro -macro_name $class_map -location [list $map_x $bottom] -orientation MY
 
 # Flat synthesis mixes the banks of both pairs in the record select and the
 # continuation pointer, and the placer, which sees no blockage, put such
@@ -61,3 +59,12 @@ foreach pair {0 1} {
         [[$east getBBox] xMin] [[$east getBBox] yMax]]
     $channel setSoft
 }
+
+# Below the band, the west gap and the column between the pairs have no
+# horizontal layer to any bank pin or port, so logic placed there reaches
+# its pins only over a bank. Their rows are removed once the rows are cut.
+set band_bottom [expr {$bottom + $bank_height + $floorplan(macro_halo)}]
+set map_box [[$block findInst $class_map] getBBox]
+set dead_areas [list \
+    [list [ord::dbu_to_microns [$map_box xMax]] $bottom [lindex $pair_x 1] $band_bottom] \
+    [list $left $bottom [lindex $pair_x 0] $band_bottom]]

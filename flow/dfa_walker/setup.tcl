@@ -19,6 +19,7 @@ set floorplan(margin) 1.08
 set floorplan(utilization) 0.53
 set floorplan(macro_halo) 2.0
 set floorplan(bank_channel) 12.0
+set floorplan(west_gap) 5.4
 set floorplan(top_layer) M5
 set floorplan(pin_layer_side) M4
 set floorplan(pin_layer_end) M5
@@ -33,9 +34,8 @@ set scan(chains) 4
 set scan(column_width) 10.0
 
 # Placement
-# Cells fill about 37% of the free rows: at this density they spread over
-# 80% of them instead of packing into a congested blob
-set place(density) 0.46
+# The rows of the band and the pin channels only
+set place(density) 0.55
 set place(timing_driven) 1
 set place(routability_driven) 1
 # The wire-density estimate saw no congestion where global routing found
@@ -54,8 +54,8 @@ set cts(max_buffer_percent) 40
 # that their 50 ps hold needs no buffers
 set cts(sram_advance) 50
 
-# Routing: M2 keeps more in reserve for pin access, the layers above the
-# stock quarter
-set route(layer_adjustments) {M2 0.40 M3 0.25 M4 0.25 M5 0.25}
-set route(congestion_iterations) 30
+# Routing: with every horizontal wire in the band above the banks, the
+# stock reserves left four times the overflow of these
+set route(layer_adjustments) {M2 0.15 M3 0.05 M4 0.05 M5 0.05}
+set route(congestion_iterations) 15
 set route(detail_iterations) 64

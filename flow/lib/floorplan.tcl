@@ -21,6 +21,20 @@ source flow/$level/floorplan.tcl
 # Keep-outs: no rows within the halo of a macro, and no cells in it
 set halo $floorplan(macro_halo)
 cut_rows -endcap_master $kit(tap) -halo_width_x $halo -halo_width_y $halo
+
+# Rows in the level's dead areas, where no cell could reach its pins
+if {[info exists dead_areas]} {
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        foreach area $dead_areas {
+            lassign [lmap value $area {ord::microns_to_dbu $value}] x0 y0 x1 y1
+            if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+                odb::dbRow_destroy $row
+                break
+            }
+        }
+    }
+}
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue

@@ -6,6 +6,12 @@ free_scan_enable
 set_repair_rules
 estimate_parasitics -placement
 
+# The level's own edits of the placed netlist
+if {[file exists flow/$level/place.tcl]} {
+    source flow/$level/place.tcl
+    estimate_parasitics -placement
+}
+
 # A buffer at every switching port, then slew, capacitance and fanout
 buffer_ports -inputs -outputs
 repair_design
