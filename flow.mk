@@ -79,14 +79,17 @@ $(foreach level,$(PLACED_LEVELS),$(eval $(call place_rules,$(level))))
 # Abstracts for the top: LEF, and Liberty at the slow and fast corners, each
 # corner in a session of its own; ABSTRACT_STAGE=3_place lets the top start
 # before the partition is routed
-ABSTRACT_STAGE ?= 6_final
+ABSTRACT_STAGE ?= final
 define abstract_rules
-.PHONY: abstract-$(1)
-abstract-$(1): build/$(1)/$$(ABSTRACT_STAGE).odb
+build/$(1)/abstract/$(1).lef build/$(1)/abstract/$(1)_SS.lib build/$(1)/abstract/$(1)_FF.lib &: \
+  build/$(1)/$$(ABSTRACT_STAGE).odb flow/lib/abstract.tcl
 	$(FLOW_ENV) ABSTRACT_STAGE=$$(ABSTRACT_STAGE) ABSTRACT_CORNER=slow $(OPENROAD) -no_init -no_splash -exit \
 	  -log build/$(1)/abstract_slow.log flow/lib/abstract.tcl
 	$(FLOW_ENV) ABSTRACT_STAGE=$$(ABSTRACT_STAGE) ABSTRACT_CORNER=fast $(OPENROAD) -no_init -no_splash -exit \
 	  -log build/$(1)/abstract_fast.log flow/lib/abstract.tcl
+
+.PHONY: abstract-$(1)
+abstract-$(1): build/$(1)/abstract/$(1).lef build/$(1)/abstract/$(1)_SS.lib build/$(1)/abstract/$(1)_FF.lib
 endef
 $(foreach level,$(PLACED_LEVELS),$(eval $(call abstract_rules,$(level))))
 
@@ -96,21 +99,35 @@ KIT_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_GDS := $(foreach vt,L SL R,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram7_256x32.lef $(KIT_DIR)/lef/fakeram7_64x256.lef
+# The top's GDS takes the partitions' own, and its DEF their abstracts
+GDS_PARTS_dfa_top := build/dfa_front/final.gds build/dfa_walker/final.gds
+LEF_PARTS_dfa_top := build/dfa_front/abstract/dfa_front.lef build/dfa_walker/abstract/dfa_walker.lef
+build/dfa_top/final.gds: $(GDS_PARTS_dfa_top)
+
 define route_rules
-build/$(1)/5_1_global_route.odb: build/$(1)/4_cts.odb flow/lib/global_route.tcl flow/$(1)/setup.tcl
+build/$(1)/5_1_global_route.hash: build/$(1)/4_cts.hash FORCE
+	@$(STAMP) $$@ $$< flow/lib/global_route.tcl $(ROAD_FILES) --setup flow/$(1)/setup.tcl --groups design place cts route
+
+build/$(1)/5_1_global_route.odb: build/$(1)/5_1_global_route.hash build/$(1)/4_cts.odb
 	$(call ROAD,$(1),5_1_global_route,global_route)
 
-build/$(1)/5_2_route.odb: build/$(1)/5_1_global_route.odb flow/lib/route.tcl
+build/$(1)/5_2_route.hash: build/$(1)/5_1_global_route.hash FORCE
+	@$(STAMP) $$@ $$< flow/lib/route.tcl flow/lib/corners.tcl $(ROAD_FILES) --setup flow/$(1)/setup.tcl --groups design route
+
+build/$(1)/5_2_route.odb: build/$(1)/5_2_route.hash build/$(1)/5_1_global_route.odb
 	$(call ROAD,$(1),5_2_route,route)
 
-build/$(1)/final.odb: build/$(1)/5_2_route.odb flow/lib/final.tcl
+build/$(1)/final.hash: build/$(1)/5_2_route.hash FORCE
+	@$(STAMP) $$@ $$< flow/lib/final.tcl flow/lib/corners.tcl $(ROAD_FILES) --setup flow/$(1)/setup.tcl --groups design
+
+build/$(1)/final.odb: build/$(1)/final.hash build/$(1)/5_2_route.odb
 	$(call ROAD,$(1),6_final,final)
 
 build/$(1)/final.gds: build/$(1)/final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
-	  --output build/$(1)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir build/$(1)
+	  --output build/$(1)/klayout.lyt --lef-files $(KIT_LEFS) $(LEF_PARTS_$(1)) --reference-dir build/$(1)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/final.def \
-	  -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=build/$(1)/final.gds \
+	  -rd in_files="$(KIT_GDS) $(GDS_PARTS_$(1))" -rd seal_file="" -rd out_file=build/$(1)/final.gds \
 	  -rd tech_file=build/$(1)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py
 
 .PHONY: route-trial-$(1) global-route-$(1) route-$(1) final-$(1)
@@ -121,7 +138,7 @@ global-route-$(1): build/$(1)/5_1_global_route.odb
 route-$(1): build/$(1)/5_2_route.odb
 final-$(1): build/$(1)/final.gds
 endef
-$(foreach level,$(PLACED_LEVELS),$(eval $(call route_rules,$(level))))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call route_rules,$(level))))
 
 # Layout picture for the run records, kept small by a reduced palette
 PICTURE_STAGE ?= final
@@ -151,12 +168,11 @@ check-floorplan: check-floorplan-dfa_walker
 
 # Top level: the strip's floorplan places the partitions from their views,
 # then the top runs the partitions' stages on its own logic
-TOP_VIEWS = $(sort $(wildcard build/dfa_front/abstract/*.lef build/dfa_front/abstract/*.lib \
-  build/dfa_walker/abstract/*.lef build/dfa_walker/abstract/*.lib build/dfa_top/provisional/*.lef \
-  build/dfa_top/provisional/*.lib))
+TOP_VIEWS := $(foreach level,$(PLACED_LEVELS),build/$(level)/abstract/$(level).lef \
+  build/$(level)/abstract/$(level)_SS.lib build/$(level)/abstract/$(level)_FF.lib)
 TOP_FILES := flow/lib/top_floorplan.tcl flow/lib/top_pdn.tcl flow/lib/top_views.tcl flow/dfa_top/floorplan.tcl
 
-build/dfa_top/2_1_floorplan.hash: build/dfa_top/1_synth.hash FORCE
+build/dfa_top/2_1_floorplan.hash: build/dfa_top/1_synth.hash $(TOP_VIEWS) FORCE
 	@$(STAMP) $@ $< $(TOP_FILES) $(ROAD_FILES) $(STRIP_FILES) $(TOP_VIEWS) rtl/dfa_top.sv \
 	  --setup flow/dfa_top/setup.tcl --groups design floorplan pdn
 
@@ -182,11 +198,19 @@ build/dfa_top/3_place.hash: build/dfa_top/3_1_global_place.hash FORCE
 build/dfa_top/3_place.odb: build/dfa_top/3_place.hash build/dfa_top/3_1_global_place.odb
 	$(call ROAD,dfa_top,3_place,place)
 
-.PHONY: floorplan-dfa_top scan-dfa_top global-place-dfa_top place-dfa_top provisional-views
+build/dfa_top/4_cts.hash: build/dfa_top/3_place.hash FORCE
+	@$(STAMP) $@ $< flow/lib/cts.tcl flow/lib/clock_balance.tcl flow/dfa_top/clock.tcl $(ROAD_FILES) $(TOP_VIEWS) \
+	  --setup flow/dfa_top/setup.tcl --groups design place cts
+
+build/dfa_top/4_cts.odb: build/dfa_top/4_cts.hash build/dfa_top/3_place.odb
+	$(call ROAD,dfa_top,4_cts,cts)
+
+.PHONY: floorplan-dfa_top scan-dfa_top global-place-dfa_top place-dfa_top cts-dfa_top provisional-views
 floorplan-dfa_top: build/dfa_top/2_1_floorplan.odb
 scan-dfa_top: build/dfa_top/2_2_scan.odb
 global-place-dfa_top: build/dfa_top/3_1_global_place.odb
 place-dfa_top: build/dfa_top/3_place.odb
+cts-dfa_top: build/dfa_top/4_cts.odb
 
 # Provisional partition views from their placements, for the top until the
 # partitions' own abstracts exist; one session a corner

@@ -52,6 +52,37 @@ What crosses, at x = 85 um: 196 bank read-data nets, 18 ``fetch_data``, 17 table
 
 Changes that would cut the count, for a decision on the plan: a select of each pair's two banks in its own channel, with only the pair's 128-bit result leaving it (that needs the pair grouping kept through synthesis, or a registered pair select, which adds an edge to the loop); contexts grouped with the pair whose banks they use most, which the bank mapping by state number does not allow today; or a bank arrangement that leaves more of the walker's height open to horizontal wiring than the facing pairs of the review's item R11. None of these was tried here.
 
+Pairs at the two ends
+---------------------
+
+The trials below start from the same netlist and run the global-route trial on the placed database with 10 iterations (``congestion_iterations``) unless said otherwise. We binned each congestion report by place and by kind as before, and counted crossing nets with the same script.
+
+Packing the cells did not move the count: at placement densities 0.60 and 0.70 the overflow was 35,585 and 35,502, and the placer drew the cells into one block over the middle of the banks. With routability-driven placement switched off the 0.60 run gave the same database to the bit, so that option has no effect at this overflow.
+
+With the two pairs at the west and east ends and the class map between them (``MY``, pins facing east), the crossing count over a pair fell to 839 nets at x = 45 um and 1,852 at x = 95 um, and the overflow halved to 17,751. The map then showed a new cause: 15,053 of it was horizontal wiring over a bank (capacity 0), at x = 30 to 50 and 80 to 110 um and every height below the band. Logic placed in the column between the pairs, below the band, reached the channel pins only across a bank. The rows there, and those of the west gap below the band, are now removed after the rows are cut (``dead_areas`` of the walker's floorplan script), since no cell in them can reach a pin on a horizontal layer.
+
+Trials that were rejected:
+
+* Context fences (one column of the band for each context, three over each pair): overflow 47,818 and wirelength 505,519 um against 419,007 without them. The placer also set every fence's density below zero while the macro halos' placement blockages were in place (``GPL-0302``, then ``GPL-0305`` divergence), and the scan stage, which makes each flop anew, dropped the flops from their groups.
+* Pin channels of 16 and 18 um in place of 12: 20,270 and 21,109, no better than 17,883 at 12 um. The channels' vertical tracks were not the limit.
+* The CUGR global router (``global_route -use_cugr``): 84,869 of wire overflow on 14,969 nets. It writes no congestion report, so the flow's own overflow test would have read that run as clean.
+
+What helped, in the order it was added (pairs at the ends, dead rows, density 0.55):
+
+=========================================================  ========  ==================
+Run                                                        overflow  horizontal over a bank
+=========================================================  ========  ==================
+reserves M2 0.40, M3 to M5 0.25                            17,883    13,532
+reserves M2 0.25, M3 to M5 0.15 (18 um channels)           10,404    not binned
+reserves M2 0.15, M3 to M5 0.05                            3,522     about 3,000
+and a buffer per pair on nets that feed both pairs         3,177     about 2,500
+and a buffer at the channel's mouth on every read bit      2,622     1,877
+=========================================================  ========  ==================
+
+The write data of the staging register feeds all four banks, and the router drew each bit's tree with a trunk at the height of the write-data pins straight across the banks between the channels (1,215 overflow on ``staging`` nets alone). A buffer for each pair, placed at its channel's mouth, cut that to 94. The read data then led the count (1,499 on read-data nets), drawn from the channels across the neighbouring bank towards the record selects between the pairs; a buffer at the mouth of the channel for each of the 512 read bits cut it to 425. Both sets of buffers are inserted by the walker's own step of the placement stage, and timing at placement stayed met (worst slack 0.000 ns on the port path ``east_result_valid`` to ``u_config.error_count``, internal paths 40 ps or more).
+
+The last overflow, 2,622, lies over bank 2, the west bank of the east pair, next to the column between the pairs, and in the band above it (579). With the reserves lowered this far, detailed routing has less room for pin access on M2, so the run below carries the overflow on to the detailed router, which judges it.
+
 Not done
 --------
 

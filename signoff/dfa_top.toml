@@ -1,4 +1,4 @@
-include = "signoff/dfa_top.limits.toml"
+include = ["signoff/dfa_top.limits.toml", "signoff/dfa_top_bumps.toml"]
 design = "design.json"
 
 [files]
@@ -28,9 +28,15 @@ model = ["tb/models/fakeram7_256x32.v"]
 
 [[macro]]
 name = "dfa_front"
+lef = "build/dfa_front/abstract/dfa_front.lef"
+gds = "build/dfa_front/final.gds"
+lib = { slow = "build/dfa_front/abstract/dfa_front_SS.lib", fast = "build/dfa_front/abstract/dfa_front_FF.lib" }
 
 [[macro]]
 name = "dfa_walker"
+lef = "build/dfa_walker/abstract/dfa_walker.lef"
+gds = "build/dfa_walker/final.gds"
+lib = { slow = "build/dfa_walker/abstract/dfa_walker_SS.lib", fast = "build/dfa_walker/abstract/dfa_walker_FF.lib" }
 
 # Clocks, resets and scan in func: the locked limits cover them only in shift
 [[timing.port]]

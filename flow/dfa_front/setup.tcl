@@ -53,8 +53,8 @@ set cts(max_buffer_percent) 40
 # that their 50 ps hold needs no buffers
 set cts(sram_advance) 50
 
-# Routing: M2 keeps more in reserve for pin access, the layers above the
-# stock quarter
-set route(layer_adjustments) {M2 0.40 M3 0.25 M4 0.25 M5 0.25}
-set route(congestion_iterations) 30
+# Routing: at the stock reserves global routing after the tree did not
+# converge in 153 iterations; with these it ends with no overflow
+set route(layer_adjustments) {M2 0.15 M3 0.05 M4 0.05 M5 0.05}
+set route(congestion_iterations) 15
 set route(detail_iterations) 64

@@ -54,3 +54,17 @@ set place(timing_driven) 1
 set place(routability_driven) 1
 set place(repair_timing) 1
 set place(setup_margin) 0
+# The builder sets the own tree's first buffers over the cache SRAMs
+set place(max_displacement) {2000 400}
+
+# Clock tree: the top's own registers and the trunk to the partitions
+set cts(hold_margin) 15
+set cts(max_buffer_percent) 40
+set cts(sram_advance) 50
+# Partition clk pins are padded to within this of the latest (ps, slow corner)
+set cts(partition_skew) 10
+
+# Routing on M2 to M7, M6 and M7 alone over the partitions
+set route(layer_adjustments) {M2 0.25 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+set route(congestion_iterations) 15
+set route(detail_iterations) 64

@@ -141,15 +141,18 @@ proc hang_sram_clocks {sram_clocks leaves advance buffer} {
 # so a shift path needs hold delay only where the chain changes leaf,
 # instead of at most of its flops.
 
-# Next scan flop on a chain net, through repair's buffers: the flop and the
-# net its SI sits on
+# Next stop on a chain net, through repair's buffers: a scan flop, or a
+# partition's scan input at the top, with the net it sits on
 proc next_on_chain {net} {
     set queue [list $net]
     while {[llength $queue]} {
         set queue [lassign $queue net]
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
-            if {[[$iterm getMTerm] getName] eq "SI"} { return [list [$iterm getInst] $net] }
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} { return [list flop $inst $net] }
+            if {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} { return [list partition $iterm $net] }
         }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
@@ -157,53 +160,84 @@ proc next_on_chain {net} {
             if {[string match BUF* [[$inst getMaster] getName]]} { lappend queue [[$inst findITerm Y] getNet] }
         }
     }
-    return [list "" NULL]
+    return [list end "" NULL]
 }
 
-# The load on a net that leads, through buffers, to a port
-proc load_towards_port {net port} {
+# The load on a net that leads, through buffers, to a target pin or port
+proc load_towards {net target} {
     foreach bterm [$net getBTerms] {
-        if {$bterm eq $port} { return $bterm }
+        if {$bterm eq $target} { return $bterm }
     }
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
+        if {$iterm eq $target} { return $iterm }
         set inst [$iterm getInst]
         if {![string match BUF* [[$inst getMaster] getName]]} continue
-        if {[load_towards_port [[$inst findITerm Y] getNet] $port] ne ""} { return $iterm }
+        if {[load_towards [[$inst findITerm Y] getNet] $target] ne ""} { return $iterm }
     }
     return ""
+}
+
+# A chain as placed, cut into runs of the level's own flops: each run with
+# the net that feeds its first flop, its flops, and the pin or port after it.
+# At the top a chain leaves through a partition's scan input and comes back
+# from the same partition's scan output of that index.
+proc chain_runs {chain} {
+    set block [ord::get_db_block]
+    set runs {}
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set start $net
+    set flops {}
+    while {1} {
+        lassign [next_on_chain $net] kind stop on
+        if {$kind eq "flop"} {
+            if {![llength $flops]} { set start $on }
+            lappend flops $stop
+            set net [[$stop findITerm QN] getNet]
+            continue
+        }
+        if {$kind eq "partition"} {
+            if {[llength $flops]} { lappend runs [list $start $flops $stop] }
+            set flops {}
+            set index [string map {scan_in scan_out} [[$stop getMTerm] getName]]
+            set net [[[$stop getInst] findITerm $index] getNet]
+            if {$net eq "NULL"} { utl::error FLW 75 "[[$stop getInst] getName]/$index drives nothing" }
+            continue
+        }
+        if {[llength $flops]} { lappend runs [list $start $flops [$block findBTerm "scan_out\[$chain\]"]] }
+        return $runs
+    }
 }
 
 proc restitch_by_leaf {chains} {
     set block [ord::get_db_block]
     for {set chain 0} {$chain < $chains} {incr chain} {
-        # The chain as placed
-        set members {}
-        lassign [next_on_chain [[$block findBTerm "scan_in\[$chain\]"] getNet]] inst first_net
-        while {$inst ne "" && [llength $members] < 100000} {
-            lappend members $inst
-            lassign [next_on_chain [[$inst findITerm QN] getNet]] inst net
-        }
-        set scan_out [$block findBTerm "scan_out\[$chain\]"]
-        set tail [load_towards_port [[[lindex $members end] findITerm QN] getNet] $scan_out]
-        if {$tail eq ""} { utl::error FLW 74 "scan chain $chain does not reach [$scan_out getName]" }
+        set total 0
+        set leaf_count 0
+        foreach run [chain_runs $chain] {
+            lassign $run first_net members stop
+            set tail [load_towards [[[lindex $members end] findITerm QN] getNet] $stop]
+            if {$tail eq ""} { utl::error FLW 74 "scan chain $chain does not reach [$stop getName]" }
 
-        set leaves {}
-        foreach inst $members {
-            dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
-        }
-        set previous $first_net
-        dict for {leaf flops} $leaves {
-            foreach inst $flops {
-                set si [$inst findITerm SI]
-                $si disconnect
-                $si connect $previous
-                set previous [[$inst findITerm QN] getNet]
+            set leaves {}
+            foreach inst $members {
+                dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
             }
+            set previous $first_net
+            dict for {leaf flops} $leaves {
+                foreach inst $flops {
+                    set si [$inst findITerm SI]
+                    $si disconnect
+                    $si connect $previous
+                    set previous [[$inst findITerm QN] getNet]
+                }
+            }
+            $tail disconnect
+            $tail connect $previous
+            incr total [llength $members]
+            incr leaf_count [dict size $leaves]
         }
-        $tail disconnect
-        $tail connect $previous
-        utl::info FLW 72 "scan chain $chain: [llength $members] flops on [dict size $leaves] clock leaves"
+        utl::info FLW 72 "scan chain $chain: $total flops on $leaf_count clock leaves"
     }
 
     # Repair buffers left without a load

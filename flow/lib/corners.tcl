@@ -9,6 +9,10 @@ proc corner_liberty {tag} {
     foreach flavour $flavours { lappend paths {*}[kit_liberty $tag $flavour] }
     lappend paths [lindex [kit_liberty $tag R INVBUF] 0]
     foreach macro $design(macros) { lappend paths [kit_macro_liberty $macro] }
+    if {$design(kind) eq "top"} {
+        source flow/lib/top_views.tcl
+        foreach partition $design(partitions) { lappend paths [partition_view $partition lib $tag] }
+    }
     return $paths
 }
 

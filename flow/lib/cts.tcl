@@ -37,7 +37,10 @@ estimate_parasitics -placement
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 repair_timing -setup -hold -setup_margin $place(setup_margin) -hold_margin $cts(hold_margin) \
     -max_buffer_percent $cts(max_buffer_percent)
-detailed_placement
+# Clock buffers that the builder sets over a macro need a longer reach
+set reach {}
+if {[info exists place(max_displacement)]} { set reach [list -max_displacement $place(max_displacement)] }
+detailed_placement {*}$reach
 check_placement -verbose
 report_stage 4_cts
 write_db $build/4_cts.odb

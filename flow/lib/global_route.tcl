@@ -34,9 +34,9 @@ set overflow 0
 if {[file exists $report] && [file size $report] > 0} {
     set overflow [llength [regexp -all -inline {violation type} [read [open $report]]]]
 }
-# ROUTE_ALLOW_OVERFLOW=1 carries a small overflow on to detailed routing,
-# which is then the judge; the stage's log says so
-if {$overflow && [info exists ::env(ROUTE_ALLOW_OVERFLOW)]} {
+# A level with route(allow_overflow) carries a small overflow on to
+# detailed routing, which is then the judge; the stage's log says so
+if {$overflow && [info exists route(allow_overflow)] && $route(allow_overflow)} {
     utl::warn FLW 53 "global route of $design(top) from $from left $overflow congested gcells, carried on to detailed routing"
 } elseif {$overflow} {
     write_db $build/$name.congested.odb
