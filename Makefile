@@ -57,6 +57,7 @@ signoff: final-dfa_walker final-dfa_front final-dfa_top
 	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level.full || status=1; \
 	done; \
 	$(MAKE) -k --no-print-directory flat-timing clock-report || status=1; \
+	$(MAKE) --no-print-directory check-scan-exceptions || status=1; \
 	$(MAKE) --no-print-directory check-targets || status=1; exit $${status:-0}
 
 # Targets that sign-off does not measure, on the databases of STAGE
@@ -68,6 +69,11 @@ check-targets:
 	$(OPENROAD) -python -exit flow/check_targets.py --stage $(STAGE) || status=1; \
 	python3 flow/check_ir_split.py || status=1; \
 	exit $$status
+
+# Structural proof of the func-mode scan exceptions, on the databases of STAGE
+.PHONY: check-scan-exceptions
+check-scan-exceptions:
+	$(OPENROAD) -python -exit flow/check_scan_exceptions.py --stage $(STAGE)
 
 .PHONY: final-dfa_top
 final-dfa_top:
