@@ -52,7 +52,7 @@ early: build/dfa_walker/3_1_global_place.odb build/dfa_front/synth.v build/dfa_t
 	$(SIGNOFF) run signoff/dfa_top.toml --early build/dfa_top/synth.v
 
 # Every level to GDS, then the whole sign-off of each; outside CI
-signoff: final-dfa_walker final-dfa_front final-dfa_top
+signoff: final-dfa_walker final-dfa_front abstract-dfa_walker abstract-dfa_front final-dfa_top
 	@for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level.full || status=1; \
 	done; \
@@ -74,7 +74,3 @@ check-targets:
 .PHONY: check-scan-exceptions
 check-scan-exceptions:
 	$(OPENROAD) -python -exit flow/check_scan_exceptions.py --stage $(STAGE)
-
-.PHONY: final-dfa_top
-final-dfa_top:
-	@echo "dfa_top: the top level has no clock tree or routing stage yet"; exit 1
