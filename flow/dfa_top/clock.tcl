@@ -71,36 +71,75 @@ clock_tree_synthesis -clk_nets [join $nets " "] -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -sink_clustering_enable \
     -dont_use_dummy_load
 
+# Balance. Every register of the strip should see the clock at about the
+# same time: a partition's registers one clock-tree path (from its view)
+# after its clk pin, the top's own ones at the leaves of their own tree.
 # The trunk reaches the far walker several stages after the front, so the
-# drops to the nearer partitions are padded with buffers beside their clk
-# pins until every partition's pin is within a few ps of the latest
+# drops to the nearer partitions, and the root of the top's own tree, are
+# padded with buffers until each lies within a few ps of the latest.
+source flow/lib/clock_balance.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-proc partition_arrival {name} {
-    return [get_property [sta::find_pin "$name/clk"] arrival_max_rise]
+
+# Mean of a partition view's shortest and longest clock-tree path, in ps
+proc tree_path {level} {
+    set file [open [partition_view $level lib SS]]
+    set text [read $file]
+    close $file
+    set values {}
+    foreach kind {min max} {
+        set pattern "timing_type : ${kind}_clock_tree_path;\[^\"\]*\"(\[-0-9.\]+)\""
+        if {![regexp $pattern $text -> value]} {
+            utl::error FLW 77 "no ${kind}_clock_tree_path in the $level view"
+        }
+        lappend values $value
+    }
+    return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
-set latest 0.0
+
+proc pin_time {iterm} {
+    return [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+# One more pad buffer in front of a clock pin, beside it
+proc pad_clock_pin {iterm name} {
+    global block pad_master
+    lassign [$iterm getAvgXY] found x y
+    set drop [$iterm getNet]
+    set pad [odb::dbInst_create $block $pad_master $name]
+    $pad setLocation [expr {int($x) - [ord::microns_to_dbu 3.0]}] [expr {int($y)}]
+    $pad setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${name}_out"]
+    $net setSigType CLOCK
+    $iterm disconnect
+    [$pad findITerm A] connect $drop
+    [$pad findITerm Y] connect $net
+    $iterm connect $net
+    estimate_parasitics -placement
+}
+
+set paths {}
+set target 0.0
 dict for {name iterm} $partition_clocks {
-    set latest [expr {max($latest, [partition_arrival $name])}]
+    dict set paths $name [tree_path [[[$iterm getInst] getMaster] getName]]
+    set target [expr {max($target, [pin_time $iterm] + [dict get $paths $name])}]
 }
 set pads 0
 dict for {name iterm} $partition_clocks {
-    lassign [$iterm getAvgXY] found x y
     set added 0
-    while {[partition_arrival $name] < $latest - $cts(partition_skew) && [incr added] <= 12} {
-        set drop [$iterm getNet]
-        set pad [odb::dbInst_create $block $pad_master "clock_pad_[incr pads]"]
-        $pad setLocation [expr {int($x) - [ord::microns_to_dbu 3.0]}] [expr {int($y)}]
-        $pad setPlacementStatus PLACED
-        set net [odb::dbNet_create $block "[$pad getName]_out"]
-        $net setSigType CLOCK
-        $iterm disconnect
-        [$pad findITerm A] connect $drop
-        [$pad findITerm Y] connect $net
-        $iterm connect $net
-        estimate_parasitics -placement
+    while {[pin_time $iterm] + [dict get $paths $name] < $target - $cts(partition_skew) && [incr added] <= 40} {
+        pad_clock_pin $iterm clock_pad_[incr pads]
     }
-    utl::info FLW 76 "$name: clk pin at [format %.1f [partition_arrival $name]] ps, latest [format %.1f $latest] ps"
+    utl::info FLW 76 "$name: registers at [format %.1f [expr {[pin_time $iterm] + [dict get $paths $name]}]] ps, target [format %.1f $target] ps"
 }
+
+# The top's own registers, by pads ahead of their tree's root
+set own_root [[$block findInst clock_own_root] findITerm A]
+set added 0
+while {[lindex [flop_arrivals] 1] < $target - $cts(partition_skew) && [incr added] <= 40} {
+    pad_clock_pin $own_root clock_pad_[incr pads]
+}
+lassign [flop_arrivals] gated free
+utl::info FLW 78 "own registers at [format %.1f $free] ps (gated [format %.1f $gated] ps), target [format %.1f $target] ps, $pads pads"
 global_connect

@@ -58,4 +58,7 @@ set cts(sram_advance) 50
 # stock reserves left four times the overflow of these
 set route(layer_adjustments) {M2 0.15 M3 0.05 M4 0.05 M5 0.05}
 set route(congestion_iterations) 15
+# What global routing leaves over the east pair's west bank goes on to the
+# detailed router, which judges it
+set route(allow_overflow) 1
 set route(detail_iterations) 64

@@ -29,9 +29,13 @@ set_repair_rules
 
 if {$from eq "3_place"} {
     estimate_parasitics -placement
-} else {
+} elseif {$from in {5_2_route final}} {
     set_propagated_clock [all_clocks]
     extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
+} else {
+    # An early view for the top, from a partition's tree before routing
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
 }
 
 set tag [dict get $corner_tags $corner]
