@@ -9,6 +9,7 @@ all: signoff
 
 include flow.mk
 include tb/tb.mk
+include tb/scan.mk
 include flow/flat.mk
 
 # Protocol models, outside CI
@@ -57,6 +58,7 @@ signoff: final-dfa_walker final-dfa_front abstract-dfa_walker abstract-dfa_front
 	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level.full || status=1; \
 	done; \
 	$(MAKE) -k --no-print-directory flat-timing clock-report || status=1; \
+	$(MAKE) -k --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory check-scan-exceptions || status=1; \
 	$(MAKE) --no-print-directory check-targets || status=1; exit $${status:-0}
 
