@@ -106,7 +106,7 @@ build/dfa_top/final.gds: $(GDS_PARTS_dfa_top)
 
 define route_rules
 build/$(1)/5_1_global_route.hash: build/$(1)/4_cts.hash FORCE
-	@$(STAMP) $$@ $$< flow/lib/global_route.tcl $(ROAD_FILES) --setup flow/$(1)/setup.tcl --groups design place cts route
+	@$(STAMP) $$@ $$< flow/lib/global_route.tcl $(wildcard flow/$(1)/route.tcl) $(ROAD_FILES) --setup flow/$(1)/setup.tcl --groups design place cts route
 
 build/$(1)/5_1_global_route.odb: build/$(1)/5_1_global_route.hash build/$(1)/4_cts.odb
 	$(call ROAD,$(1),5_1_global_route,global_route)

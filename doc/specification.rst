@@ -365,9 +365,9 @@ Every SRAM abstract has all its pins on its west edge in R0, with the read data 
 
 * **Top.** The two cache SRAMs stand as a facing pair in the north-east part of the column, next to the front's key pins, with a pin channel of 12 um between them that holds the tag compare. Cache A, the western one, is in MY (pins east) and cache B in R0 (pins west). Their read-data pins are at the south end, toward the reorder buffer and output register below them. The register block stands at the west edge, and the reorder buffer and output register under the result pins on the south edge.
 * **Front.** The two staging SRAMs stand one above the other against the core's east edge, two halos apart, both in MX, so that their pins face west onto the logic and their read data is at the north end. A 64x256 has 523 pins on its 46.8 um edge, one on every M4 track, and as a facing pair the two edges had to share the vertical tracks of one 12 um channel. Stacked, each pin leaves on its own M4 track, and the global route overflow fell from 23,898 to 1,228 (run record "Routability of the front and its staging SRAMs").
-* **Walker.** Two banks of 84 um cannot stack in the walker's height, and the four banks stand in two facing pairs along the south part of the walker, banks 0 and 1 in one pair and banks 2 and 3 in the other. Each pair has a 12 um pin channel for its own banks' wires, under a soft placement blockage. The west bank of each pair is in R180 and the east bank in MX, so that the read-data pins lie at the north end, next to the band of context tables above the banks. The pairs stand back to back against the core's east edge, and the class map beside the west pair, each only two halos apart, because logic placed in a slot closed to the south can reach the banks only across them. The class map is in MX and faces the free width of about 22.5 um at the west end, beside the west-edge ports and the ``clk`` pin.
+* **Walker.** Two banks of 84 um cannot stack in the walker's height, and the four banks stand in two facing pairs along the south part of the walker, banks 0 and 1 in one pair and banks 2 and 3 in the other. Each pair has a 12 um pin channel for its own banks' wires, under a soft placement blockage. The west bank of each pair is in R180 and the east bank in MX, so that the read-data pins lie at the north end, next to the band of context tables above the banks. The west pair stands 5.4 um from the core's west edge and the east pair against its east edge, and the class map (MY, pins facing east) stands between them at the south edge, two halos from the west pair. The rows below the band outside the channels are removed, because a cell there could reach its pins only across a bank.
 
-The band above the banks is 51.8 um high and holds the context tables. Below the top of the banks the walker has horizontal tracks only in the pin channels and the free width, so every net that joins its two halves crosses in the band. The plan counted about 340 such wires. The placed walker at 6 contexts has 1,968 nets across the middle of the band, against 1,079 M4 and 1,151 M2 tracks, or about 1,500 once the routing reserve is kept, which is 131% of the capacity (run record "Routability of the walker on M2 to M5"). The walker therefore does not route on M2 to M5 with this floorplan and RTL. Most of the count comes from the record select and the continuation pointer, which take all four banks in one place, and from the record register feeding every context's table. The ways to cut it (a select of each pair in its own channel, contexts grouped by pair, or a different bank arrangement) change the plan and are open.
+The band above the banks is 49.7 um high and holds the context tables. Below the top of the banks the walker has horizontal tracks only in the pin channels, so every net that joins its two halves crosses in the band. The plan counted about 340 such wires. With both pairs back to back at the east end, the placed walker at 6 contexts had 1,968 nets across the middle of the band, against about 1,500 tracks once the routing reserve is kept, and global routing overflowed by 38,712 (run record "Routability of the walker on M2 to M5"). With a pair at each end the count over a pair is 839 to 1,852 nets. The staging register's write data feeds all four banks and the record selects take all four banks' read data, and the router drew those wires across the banks between the channels. A buffer for each pair on the write data and a buffer at the channel's mouth on each read bit take them out of the channels first. With these and routing reserves of 0.15 on M2 and 0.05 above, the overflow at placement is 2,622, over the east pair's west bank.
 
 Pins
 ~~~~
@@ -410,7 +410,9 @@ Clock structure
 
 The clock enters on the north edge at the west end. A trunk on M6 (the horizontal layer, with a wide-spacing rule and reserved tracks) runs east along the strip at mid-height, with a buffer in each channel. It drops on M7 to each partition's ``clk`` pin, which is at mid-height on the partition's west edge. An east-running trunk cannot use M7, which is vertical in ASAP7.
 
-On the bare trunk the far walker's pin is about 265 ps later than the front's (estimate). The top pads the west branches so that the clock pins of all partitions and the top's own tree are balanced, which lets one walker abstract with one set of port budgets serve every position. Flat timing reports the skew left on each partition link at both corners. Flops and clock buffers are LVT. The ``clock_gate`` wrapper names the kit's RVT gate (``ICGx1_ASAP7_75t_R``), which the flow maps to the LVT one (``ICGx1_ASAP7_75t_L``).
+The trunk has one buffer above the column's east edge and one in each channel, each driving the partition east of it and the next buffer. The top's own registers hang on a tree of their own from the first trunk buffer. Every register of the strip is balanced to one arrival: a partition's registers count one clock-tree path after its ``clk`` pin (the mean of the shortest and longest path that its timing view gives), the top's at the leaves of its tree. The trunk reaches the far walker last, so the drop to each nearer partition and the root of the top's own tree are padded with buffers until each lies within 10 ps of the latest. In an early run on views from the partitions' trees before routing, the far walker's pin was at 676 ps and the front's at about 450 ps at the slow corner, and after padding every partition's registers and the top's ungated ones stood within 6 ps of 965 ps (the top's gated ones at 999 ps). One walker abstract with one set of port budgets then serves every position. Flat timing reports the skew left on each partition link at both corners. Flops and clock buffers are LVT. The ``clock_gate`` wrapper names the kit's RVT gate (``ICGx1_ASAP7_75t_R``), which the flow maps to the LVT one (``ICGx1_ASAP7_75t_L``).
+
+Inside each level the tree builder pads the flops outside the clock gates to match the gated branches, and the flow then makes three corrections before timing repair. A chain of the builder's delay buffers is shortened while the free flops are later than the gated ones by more than half a buffer. Each SRAM clock pin gets a buffer of its own, tapped from the tree level that clocks it at least 50 ps (slow corner) ahead of the mean free flop, so that the SRAMs' 50 ps hold needs no buffers on their inputs. The scan chains are reordered by clock leaf, keeping their flops, so that neighbours on a chain share a clock edge. On the front these took the hold-violating endpoints after the tree from 4,058 to 1,228 and the cells from 33,386 to 29,655.
 
 Timing
 ------
@@ -444,7 +446,7 @@ Port budgets are measured from the mean clock arrival at the port registers. The
 * **Walker loop.** Each of the four loop cycles has 1,081 ps after uncertainty. The hardest is the continuation path, from the bank SRAM's output through the pointer select, bank decode and cancel logic to the next bank's address. The SRAM's access of 218 ps and setup of 50 ps leave about 813 ps for logic and a wire of up to about 60 um between the pairs (estimate, from the kit's typical-only SRAM model). At placement the worst walker path is not this one but the scheduler's choice of the next byte step, with +0.115 ns at 6 contexts (run record "Placed cell counts for the choice of CONTEXTS", ideal clocks and estimated wires).
 * **Hit path.** Edge 3 to 4 has the same 218 ps SRAM access, then a 28-bit compare of four ways and the result select, which leaves about 800 ps (estimate).
 
-The SRAM models' hold time of 50 ps needs hold buffers on their inputs at the fast corner. SLVT is only used by repair where a path needs it. The walker loop is the path most likely to press against the SLVT cap. Partition port budgets are derived from the floorplan by the project's budget script and written into each partition's constraints, and the hand-off table gives each port's flat slack beside its budget.
+The SRAM models' hold time of 50 ps is met by clocking the SRAMs early (see Clock structure) rather than by buffers on their inputs. SLVT is only used by repair where a path needs it. The walker loop is the path most likely to press against the SLVT cap. Partition port budgets are derived from the floorplan by the project's budget script and written into each partition's constraints, and the hand-off table gives each port's flat slack beside its budget.
 
 Performance figures
 -------------------

@@ -69,7 +69,7 @@ foreach inst [$block getInsts] {
 }
 clock_tree_synthesis -clk_nets [join $nets " "] -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -sink_clustering_enable \
-    -dont_use_dummy_load
+    -dont_use_dummy_load -apply_ndr none
 
 # Balance. Every register of the strip should see the clock at about the
 # same time: a partition's registers one clock-tree path (from its view)

@@ -23,6 +23,7 @@ set_routing_layers -signal M2-$floorplan(top_layer) -clock M4-$floorplan(top_lay
 foreach {layer adjustment} $route(layer_adjustments) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+if {[file exists flow/$level/route.tcl]} { source flow/$level/route.tcl }
 
 set report $build/$name.congestion.rpt
 file delete -force $report

@@ -29,8 +29,15 @@ set tracks [open $kit(platform)/openRoad/make_tracks.tcl]
 foreach line [split [read $tracks] \n] {
     if {![regexp {^make_tracks (\S+) -x_offset (\S+) -x_pitch (\S+) -y_offset (\S+) -y_pitch (\S+)} \
               $line -> layer x_offset x_pitch y_offset y_pitch]} continue
-    make_tracks $layer -x_offset [expr {$x_offset + $margin}] -x_pitch $x_pitch \
-        -y_offset [expr {$y_offset + $margin}] -y_pitch $y_pitch
+    # Only the offset across a layer's direction moves: global routing gives a
+    # horizontal layer no capacity in a gcell column that none of its
+    # crossing points falls in (GRT-0228 at the west edge's pins)
+    if {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "HORIZONTAL"} {
+        set y_offset [expr {$y_offset + $margin}]
+    } else {
+        set x_offset [expr {$x_offset + $margin}]
+    }
+    make_tracks $layer -x_offset $x_offset -x_pitch $x_pitch -y_offset $y_offset -y_pitch $y_pitch
 }
 close $tracks
 
