@@ -72,7 +72,7 @@ Both resets are synchronized inside the block by two-register chains, so they ca
 
 ``rst_n`` resets the core domain: the front, every walker and all of the top except the ``reg_clk`` side of the register block. All headers and results in flight are lost, the profile table is cleared (every profile disabled), the counters, ``FLUSH_BUSY``, the walker ``STATUS`` and ``ERRORS`` and the four ``STAGE`` words are cleared, and the class maps, state records and cache keep their contents. After the reset the cache is swept (all 256 sets written empty, one a cycle), and ``hdr_ready`` stays low until the sweep has ended. ``hdr_ready`` goes low at the fourth or fifth ``clk`` edge after ``rst_n`` falls at the pin, and it rises again at the 261st or 262nd edge after ``rst_n`` rises.
 
-``reg_rst_n`` resets only the ``reg_clk`` side of the register block. ``reg_ack`` goes low at the third or fourth ``reg_clk`` edge after the assertion and stays low until the reset has ended, and any request that it was serving is forgotten. A request that the core had already started is completed by the core and its acknowledge discarded, and no new request is started until that acknowledge has fallen. No request is started while ``reg_rst_n`` is asserted. A request that had been started and that the host still holds when the reset ends is not started again, and ``reg_ack`` stays low until the host drops ``reg_req``. A request that had not been started is taken once after the reset. ``REQUEST_LOST`` is cleared. At power-up both resets must be asserted, with ``reg_req`` low.
+``reg_rst_n`` resets only the ``reg_clk`` side of the register block. ``reg_ack`` goes low at the third or fourth ``reg_clk`` edge after the assertion and stays low until the reset has ended, and any request that it was serving is forgotten. A request that the core had already started is completed by the core and its acknowledge discarded, and no new request is started until that acknowledge has fallen. No request is started from the ``reg_clk`` edge at which the reset takes effect (the third or fourth after the assertion) until the reset has ended; a request first seen at the first or second edge may still be started. A request that had been started and that the host still holds when the reset ends is not started again, and ``reg_ack`` stays low until the host drops ``reg_req``. A request that had not been started is taken once after the reset. ``REQUEST_LOST`` is cleared. At power-up both resets must be asserted, with ``reg_req`` low.
 
 Minimum lengths. ``rst_n`` must be held low for at least 8 ``reg_clk`` cycles (32 ns), so that the ``reg_clk`` side sees the core reset and withdraws any request. ``reg_rst_n`` must be held low for at least 4 ``reg_clk`` cycles (16 ns). Both may be low at the same time, for any overlap.
 
