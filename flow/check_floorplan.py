@@ -148,6 +148,13 @@ def check_macros(level, block, plan, failures):
         side, read_end = pin_sides(inst)
         print(f"macro {inst.getName()}: {inst.getMaster().getName()} {inst.getOrient()}, "
               f"pins {side}, read data {read_end}")
+        # The walker's class map stands at the south edge with its pins on the
+        # open column between the pairs, where its read bits climb to the band
+        # from either end
+        if inst.getMaster().getName() == "fakeram7_256x32" and level == "dfa_walker":
+            if side != "east":
+                failures.append(f"{inst.getName()} does not face the column east of it")
+            continue
         if read_end != "north":
             failures.append(f"{inst.getName()} has its read data at the {read_end} end")
     if level == "dfa_front":

@@ -51,3 +51,38 @@ Global route after the tree
 Global routing of the tree's database (``make -f flow.mk global-route-dfa_front`` with ``ROUTE_ALLOW_OVERFLOW=1``, 8 threads) had not converged after 28 minutes and 153 rip-up iterations, in which the router also took the non-default rules off 45 clock nets to reduce congestion (``GRT-0273``), and we stopped it. The tree and hold repair added 5,951 cells (27,435 to 33,386, utilization 53.6% to 58.7%), and most of the 4,953 hold buffers stand in front of the SRAM inputs, that is, in the same region as the gather's hot spot. Detailed routing, fill, GDS and the routed abstracts of the front were therefore not built, and the full sign-off run was not started.
 
 The next steps are to spread the gather (a first select near each SRAM, above), and to give the hold buffers of the SRAM inputs room beside the pins rather than in the gather's region.
+
+Clock tree, second pass
+-----------------------
+
+Before repair, we timed the tree's database at the fast corner (both corners loaded, estimated wires) and read the worst hold paths and the clock arrivals. Two causes stood out::
+
+    header_data[308] (behind a clock gate): clock at  138.9 ps
+    u_header_high.u_macro/clk:              clock at  273.3 ps  (leaf net of 46 fF, 153 ps slew at the pin)
+    slack (VIOLATED) -108.671   library hold time 50.000
+
+* The builder pads the flops outside the clock gates with a chain of delay buffers (29 on the front) to match the gated branches. At the slow corner the two groups came out 10 ps apart (312 and 322 ps), but at the fast corner the free flops were about 67 ps after the gated ones, so every path from a gated to a free flop, and most of all the scan chains, which ran through both, needed hold delay.
+* Each SRAM clock pin hung on the nearest free leaf, the last stage of that padded branch, and came 50 to 130 ps after the flops that feed its 50 ps hold.
+
+The clock stage now reorders each scan chain by clock leaf after the tree (same flops, leaves in the order of their first flop on the placed chain), gives each SRAM clock pin a buffer of its own tapped from the tree level that puts it at least 50 ps ahead of the mean free flop at the slow corner, and trims the delay chain when it overshoots at the slow corner (not here, at 10 ps). Each step on the same placed database:
+
+=====================================  ==========================  =============  ================
+Run                                    hold endpoints before repair  cells after     worst setup
+=====================================  ==========================  =============  ================
+first tree (4,953 hold buffers)        4,159                         33,386          -0.049 ns
+chains reordered by leaf               1,453                         30,351          -0.011 ns
+and SRAM clocks 52 to 59 ps early      1,228                         29,655          -0.008 ns
+=====================================  ==========================  =============  ================
+
+Hold is met at +15 ps after repair in each. The SRAM clocks stand at 264 and 270 ps against a mean free flop of 322 ps. The worst setup path is ``hdr_valid`` into ``hdr_ready``'s register.
+
+Global route, second pass
+-------------------------
+
+At the stock reserves (M2 0.40, M3 to M5 0.25) global routing after the tree had not converged after 30 iterations and again after the router took the wide rule off clock nets one at a time (``GRT-0273``), and we stopped it. With the walker's reserves (M2 0.15, M3 to M5 0.05) it ended with no overflow in 1 minute 46 seconds, and the repair on the global routes left setup at -0.016 ns and hold at +0.020 ns (29,727 cells)::
+
+    M2   325130  145750  44.83%   0 / 0 / 0
+    M3   472622  256235  54.22%   0 / 0 / 0
+    M4   372676  126291  33.89%   0 / 0 / 0
+    M5   340708  115011  33.76%   0 / 0 / 0
+    Total wirelength: 436802 um

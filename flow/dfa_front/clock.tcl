@@ -12,6 +12,7 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # With both corners loaded the builder finds no layout for its dummy loads
-# (CTS-0118), so it balances without them
+# (CTS-0118), so it balances without them. The tree's wires take no wide
+# rule: with one on its root nets, detailed routing ran an hour a round.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -sink_clustering_enable -dont_use_dummy_load
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -sink_clustering_enable -dont_use_dummy_load -apply_ndr none

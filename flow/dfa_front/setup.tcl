@@ -57,4 +57,7 @@ set cts(sram_advance) 50
 # converge in 153 iterations; with these it ends with no overflow
 set route(layer_adjustments) {M2 0.15 M3 0.05 M4 0.05 M5 0.05}
 set route(congestion_iterations) 15
-set route(detail_iterations) 64
+set route(allow_overflow) 1
+# The first pass stops after a few rounds of the detailed router, which
+# removed under a tenth of its violations a round here
+set route(detail_iterations) 5

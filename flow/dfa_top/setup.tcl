@@ -67,4 +67,7 @@ set cts(partition_skew) 10
 # Routing on M2 to M7, M6 and M7 alone over the partitions
 set route(layer_adjustments) {M2 0.25 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set route(congestion_iterations) 15
+# A few gcells stay over where the column meets the front; the detailed
+# router judges them
+set route(allow_overflow) 1
 set route(detail_iterations) 64

@@ -61,4 +61,7 @@ set route(congestion_iterations) 15
 # What global routing leaves over the east pair's west bank goes on to the
 # detailed router, which judges it
 set route(allow_overflow) 1
-set route(detail_iterations) 64
+set route(repair) 0
+# The first pass stops after a few rounds of the detailed router: with the
+# band this full it removed only a fifth of its violations a round
+set route(detail_iterations) 6

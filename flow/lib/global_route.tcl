@@ -46,12 +46,17 @@ if {$overflow && [info exists route(allow_overflow)] && $route(allow_overflow)} 
 if {!$overflow} { utl::info FLW 51 "global route of $design(top) from $from has no overflow" }
 
 estimate_parasitics -global_routing
-if {$from eq "4_cts"} {
+# Repair on the global routes. On the walker, whose routes still overflow,
+# repair_design ran 25 minutes on its first pass without a figure, so a level
+# can leave it to the stages before and after.
+if {$from eq "4_cts" && (![info exists route(repair)] || $route(repair))} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -hold -setup_margin $place(setup_margin) -hold_margin $cts(hold_margin)
     detailed_placement
-    global_route -end_incremental -congestion_report_file $build/$name.incremental.rpt
+    set carry {}
+    if {$overflow} { set carry -allow_congestion }
+    global_route -end_incremental {*}$carry -congestion_report_file $build/$name.incremental.rpt
     estimate_parasitics -global_routing
 }
 report_stage $name
