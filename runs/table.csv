@@ -29,3 +29,16 @@ front_routability after the tree,dfa_front,global route from 4_cts (stopped at 2
 top_placement clock trunk trial,dfa_top,4_cts (detailed placement failed),,,,,n/a,n/a,,,909eaba,,
 top_placement third working copy,dfa_top,3_place,0.000,0.001,0.000,0.016,n/a,n/a,4056.1,22763,c657187,53.0,0.4
 walker_placement one-register link,dfa_walker,3_place,0.000,0.031,0.000,0.011,n/a,n/a,3445.1,22063,031cfc8,53.1,0.0
+walker_routability density 0.60,dfa_walker,3_place route trial,0.000,0.032,0.000,0.017,35585,n/a,3441.1,22037,d09cfa8,53.0,0.0
+walker_routability density 0.70,dfa_walker,3_place route trial,0.000,0.037,0.000,0.020,35502,n/a,3441.9,22040,d09cfa8,53.1,0.0
+walker_routability pairs at both ends,dfa_walker,3_place route trial,0.000,0.003,0.000,0.011,17751,n/a,3419.6,21930,d09cfa8,53.0,0.0
+walker_routability context fences,dfa_walker,3_place route trial,0.000,0.011,0.000,0.014,47818,n/a,3395.6,22277,d09cfa8,52.9,0.0
+walker_routability rows removed below the band,dfa_walker,3_place route trial,0.000,0.000,0.000,0.014,17883,n/a,3403.4,21879,d09cfa8,52.8,0.0
+walker_routability 18 um channels,dfa_walker,3_place route trial,0.000,0.007,0.000,0.013,21109,n/a,3405.3,21900,d09cfa8,52.8,0.0
+walker_routability reserves 0.15 and 0.05,dfa_walker,3_place route trial,0.000,0.000,0.000,0.014,3522,n/a,3403.4,21879,d09cfa8,52.8,0.0
+walker_routability channel buffers,dfa_walker,3_place route trial,0.000,0.000,0.000,0.014,2622,n/a,3449.5,22510,b76dfa9,53.0,0.0
+walker_routability clock tree,dfa_walker,4_cts,0.000,0.004,0.000,0.015,n/a,n/a,3753.4,24219,b76dfa9,54.7,0.0
+walker_routability global route after the tree,dfa_walker,5_1_global_route,,,,,3575,n/a,,,27a9785,,
+front_routability chains reordered by leaf,dfa_front,4_cts,-0.011,-0.011,-0.011,0.015,n/a,n/a,4773.5,30351,d5ec67c,56.5,0.1
+front_routability SRAM clocks early,dfa_front,4_cts,-0.008,-0.008,-0.008,0.015,n/a,n/a,4702.4,29655,d5ec67c,56.0,0.1
+front_routability reserves 0.15 and 0.05,dfa_front,5_1_global_route,0.000,0.001,0.000,0.018,0,n/a,4708.2,29694,2a157a9,56.1,0.1

@@ -83,6 +83,29 @@ The write data of the staging register feeds all four banks, and the router drew
 
 The last overflow, 2,622, lies over bank 2, the west bank of the east pair, next to the column between the pairs, and in the band above it (579). With the reserves lowered this far, detailed routing has less room for pin access on M2, so the run below carries the overflow on to the detailed router, which judges it.
 
+Clock tree and routing
+----------------------
+
+The tree (built with no wide rule, since with the builder's rule on its root nets the global router took the rule off one net at a time, 15 iterations each, and did not end) left setup at +0.004 ns and hold at +0.015 ns with 24,219 cells; 705 endpoints needed hold delay once the chains were reordered by clock leaf. Global routing after the tree ended at 3,575 overflow, and the repair on the global routes was left out for the walker, because repair_design ran 25 minutes on its first pass on those routes without a figure.
+
+The detailed router's first round left 65,096 violations, and further rounds did not bring the count down (51,938 after the second round, 54,792 after the third). They are shorts, end-of-line and spacing violations on M2 to M4 across the band::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl            0      0      0      0   1988      0   1263      0
+    EOL                  0   2375      0   2182      0   1032      0    129
+    Metal Spacing      167   1821      0   3232      0   1090      0    242
+    Short                0   9951    913   5527    127   4734    140    324
+    eolKeepOut           0   9711      0   6961      0   6723      0    798
+
+The global router's model holds the reserves of 0.15 on M2 and 0.05 above; the detailed router, which must also reach every pin on M2 and keep the kit's end-of-line rules, finds far less room. The walker's wiring exceeds its band. Its half-perimeter wirelength at placement is 294,923 um over 23,300 nets, by the group that drives each net (the names of the registers they reach)::
+
+    contexts             112,194 um  38.0%  13,545 nets   8.3 um a net
+    bank read data        84,806 um  28.8%   1,987 nets  42.7 um a net
+    record and staging    50,048 um  17.0%   4,436 nets  11.3 um a net
+    chain link            31,015 um  10.5%   1,145 nets  27.1 um a net
+
+Every read bit travels from its pair's channel to the record selects between the pairs, and the chain link runs every beat, dispatch and result across the whole walker. Three well-founded attempts on the floorplan and the flow (pairs back to back, pairs at the ends with channel buffers, context fences) have missed, so the cure is in the RTL: a select of each pair's read data near its channel with one registered edge (the loop's fifth edge, which the 5-cycle limit allows at the cost of the continuation's spare cycle), narrower context tables or a table write that does not broadcast every delta to every entry, or fewer wires in the chain link. These are for the next pass of the RTL, which is therefore not frozen.
+
 Not done
 --------
 
