@@ -29,14 +29,11 @@ set tracks [open $kit(platform)/openRoad/make_tracks.tcl]
 foreach line [split [read $tracks] \n] {
     if {![regexp {^make_tracks (\S+) -x_offset (\S+) -x_pitch (\S+) -y_offset (\S+) -y_pitch (\S+)} \
               $line -> layer x_offset x_pitch y_offset y_pitch]} continue
-    # Only the offset across a layer's direction moves: global routing gives a
-    # horizontal layer no capacity in a gcell column that none of its
-    # crossing points falls in (GRT-0228 at the west edge's pins)
-    if {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "HORIZONTAL"} {
-        set y_offset [expr {$y_offset + $margin}]
-    } else {
-        set x_offset [expr {$x_offset + $margin}]
-    }
+    # Shifted by the margin and then taken back by whole pitches, so that the
+    # tracks also cover the margin: with none there, global routing stopped
+    # on the south edge's pins (GRT-0228)
+    set x_offset [expr {(round(($x_offset + $margin) * 1000) % round($x_pitch * 1000)) / 1000.0}]
+    set y_offset [expr {(round(($y_offset + $margin) * 1000) % round($y_pitch * 1000)) / 1000.0}]
     make_tracks $layer -x_offset $x_offset -x_pitch $x_pitch -y_offset $y_offset -y_pitch $y_pitch
 }
 close $tracks
