@@ -7,7 +7,10 @@ read_constraints
 free_scan_enable
 set_propagated_clock [all_clocks]
 
-filler_placement [list FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L]
+# Fill of each flavour, so that every implant has its own (DPL-0050)
+set fillers {}
+foreach flavour $flavours { lappend fillers FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour }
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
