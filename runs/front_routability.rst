@@ -86,3 +86,8 @@ At the stock reserves (M2 0.40, M3 to M5 0.25) global routing after the tree had
     M4   372676  126291  33.89%   0 / 0 / 0
     M5   340708  115011  33.76%   0 / 0 / 0
     Total wirelength: 436802 um
+
+Detailed routing, first pass
+----------------------------
+
+With the wide rule on the tree's root nets, the detailed router's first round took 38 minutes on 6 threads and left 65,020 violations, and its second round reached half of its regions in 30 minutes, so we stopped it. The tree was built again without the rule (same cells, same hold result), global routing again had no overflow, and the router ran 6 rounds in about 70 minutes: 55,522, 47,521, 49,510, 43,195, 41,960 and 40,879 violations. They are shorts, spacing and end-of-line violations on M2 to M4, like the walker's. After fill and extraction the front's worst setup slack is +0.089 ns and its worst hold slack -0.026 ns (slow and fast corners, the stage's own timing). The gather of the beat server is the place to cut wiring first, as above.

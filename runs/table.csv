@@ -42,3 +42,6 @@ walker_routability global route after the tree,dfa_walker,5_1_global_route,,,,,3
 front_routability chains reordered by leaf,dfa_front,4_cts,-0.011,-0.011,-0.011,0.015,n/a,n/a,4773.5,30351,d5ec67c,56.5,0.1
 front_routability SRAM clocks early,dfa_front,4_cts,-0.008,-0.008,-0.008,0.015,n/a,n/a,4702.4,29655,d5ec67c,56.0,0.1
 front_routability reserves 0.15 and 0.05,dfa_front,5_1_global_route,0.000,0.001,0.000,0.018,0,n/a,4708.2,29694,2a157a9,56.1,0.1
+walker_routability first pass to GDS,dfa_walker,final (7 detailed-routing rounds),-0.119,-0.119,,0.006,3575,44861,3753.4,24219,2a157a9,54.7,0.0
+front_routability first pass to GDS,dfa_front,final (6 detailed-routing rounds),0.000,0.089,0.000,-0.026,0,40879,4708.2,29694,2a157a9,56.1,0.1
+top_placement early run on partition trees,dfa_top,5_1_global_route,-0.173,-0.173,-14.307,-0.137,71,19697 after one round,4614.7,26262,3cf3265,89.3,0.6

@@ -106,7 +106,25 @@ The global router's model holds the reserves of 0.15 on M2 and 0.05 above; the d
 
 Every read bit travels from its pair's channel to the record selects between the pairs, and the chain link runs every beat, dispatch and result across the whole walker. Three well-founded attempts on the floorplan and the flow (pairs back to back, pairs at the ends with channel buffers, context fences) have missed, so the cure is in the RTL: a select of each pair's read data near its channel with one registered edge (the loop's fifth edge, which the 5-cycle limit allows at the cost of the continuation's spare cycle), narrower context tables or a table write that does not broadcast every delta to every entry, or fewer wires in the chain link. These are for the next pass of the RTL, which is therefore not frozen.
 
+First pass to GDS and its sign-off run
+--------------------------------------
+
+With the detailed router stopped after 7 rounds (``route(detail_iterations)`` 6), the count went 65,096, 51,938, 54,792, 48,202, 46,506, 45,749 and 44,861. The final stage filled the rows (fill of each flavour, since one flavour alone stopped it with ``DPL-0050``), extracted and wrote the GDS. ``signoff run signoff/dfa_walker.toml`` on it, at 2a157a9's flow with fill of each flavour, gave::
+
+    SIGNOFF FAIL dfa_walker (not signed off): 18 passed; failed: rtl, ir, electrical, record;
+      open: gatesim, equiv, routing, drc, lvs, slack, clocks
+    routing  28,147 violations by sign-off's checker, 13,873 shorts traced
+    drc      2,815 deck violations, between the pairs at x 79 to 105 um, y 80 to 128 um
+    slack    setup -0.119 ns at SS (84 endpoints), +0.016 ns at TT; hold +0.006 ns (FF)
+    ir       0.31% VDD, 0.30% VSS against 1.0%
+    power    26.75 mW at TT on the sustained workload (23.79 mW the SRAMs' estimates)
+    clocks   latency 387 ps, skew 52 ps, slew 65.0 ps at TT on 18 of 4,144 pins (limit 60)
+
+The rtl and equiv failures came from the scan ports, which the configuration did not list as inserted: with ``[[inserted]]`` holding ``scan_en`` at 0 and leaving ``scan_in`` and ``scan_out`` out of the comparison, a run of those two checks passed. The ir failure is the pending list's own (a row under which nothing failed). Gate-level simulation fails every run from the all-ones start, because the cache lookup's assertion that a set never holds one tag twice fires before the core reset has reached it; it needs to wait for the first reset.
+
+The violations sit where both pairs' read data, the record selects and the contexts' table writes meet, above the class map and the east pair's west bank. Everything else on the walker is clean enough to time, extract and analyse for drop, so the first pass gives figures for every check that does not need clean wires.
+
 Not done
 --------
 
-The walker did not reach a global route without overflow, so its clock tree, detailed routing, GDS and routed abstracts were not built. ``signoff run --early`` on the placed walker gave ``SIGNOFF PARTIAL`` (lock, placement taps, exceptions, constrained and sdc passed). Setup at placement is +5 ps (``east_result_valid`` to ``u_config.error_count``), on walker RTL that was still changing.
+No clean route, and no GDS without deck violations; the RTL changes above come first.

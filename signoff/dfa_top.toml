@@ -6,6 +6,14 @@ synth = "build/dfa_top/synth.v"
 odb = "build/dfa_top/final.odb"
 gds = "build/dfa_top/final.gds"
 
+# Scan: the RTL carries the ports and ties scan_out low; the flow swaps
+# every flop for its scan twin and stitches the chains after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis, and scan_out is tied low in the RTL"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dfa_top_func.sdc"]

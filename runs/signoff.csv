@@ -1,0 +1,20 @@
+name,figure,value
+dfa_walker,bench_cycles,13287
+dfa_walker,bench_hit_latency_cycles,6
+dfa_walker,bench_loop_cycles_per_byte,4
+dfa_walker,bench_walk_bytes_per_cycle,4.011
+dfa_walker,bench_walk_bytes_per_cycle_continuations,2.804
+dfa_walker,bench_workload_end_ns,14075.1
+dfa_walker,bench_workload_start_ns,10517.9
+dfa_walker,cell_area_um2,3753.42
+dfa_walker,core_area_um2,17894.3
+dfa_walker,die_area_um2,18476.9
+dfa_walker,excepted_endpoints,0
+dfa_walker,exceptions,2
+dfa_walker,hold_slack_ns,0.006233
+dfa_walker,period_ns,1.111
+dfa_walker,power_mw,26.7514
+dfa_walker,setup_slack_ns,-0.119272
+dfa_walker,synth_cells,20877
+dfa_walker,timed_endpoints,18742
+dfa_walker,wire_length_um,376666
