@@ -1,4 +1,23 @@
 name,figure,value
+dfa_front,bench_cycles,13287
+dfa_front,bench_hit_latency_cycles,6
+dfa_front,bench_loop_cycles_per_byte,4
+dfa_front,bench_walk_bytes_per_cycle,4.011
+dfa_front,bench_walk_bytes_per_cycle_continuations,2.804
+dfa_front,bench_workload_end_ns,14075.1
+dfa_front,bench_workload_start_ns,10517.9
+dfa_front,cell_area_um2,4708.17
+dfa_front,core_area_um2,14026
+dfa_front,die_area_um2,14544.4
+dfa_front,excepted_endpoints,0
+dfa_front,exceptions,2
+dfa_front,hold_slack_ns,-0.002854
+dfa_front,period_ns,1.111
+dfa_front,power_mw,14.0774
+dfa_front,setup_slack_ns,0.019726
+dfa_front,synth_cells,26220
+dfa_front,timed_endpoints,22400
+dfa_front,wire_length_um,366272
 dfa_walker,bench_cycles,13287
 dfa_walker,bench_hit_latency_cycles,6
 dfa_walker,bench_loop_cycles_per_byte,4
