@@ -163,6 +163,33 @@ foreach iterm $remote_sinks {
     utl::info FLW 79 "[[$iterm getInst] getName]: at [format %.1f [pin_time $iterm]] ps, target [format %.1f $target] ps"
 }
 
+# The builder splits the own root's net into a tree for the clock gates and
+# one for the free registers, and does not balance the two: at the tree
+# stage the gated registers stood at 836 ps and the free ones at 716 ps. The
+# free registers' tree is padded at its root until the two means meet.
+proc reaches_gate {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[string match ICG* [$master getName]]} { return 1 }
+        if {[string match BUF* [$master getName]] && [reaches_gate [[[$iterm getInst] findITerm Y] getNet]]} { return 1 }
+    }
+    return 0
+}
+set free_roots {}
+foreach iterm [[[[$block findInst clock_own_root] findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+    if {![reaches_gate [[[$iterm getInst] findITerm Y] getNet]]} { lappend free_roots $iterm }
+}
+set added 0
+while {[llength $free_roots] && [incr added] <= 20} {
+    lassign [flop_arrivals] gated free
+    if {$gated - $free < 12.0} break
+    foreach iterm $free_roots { pad_clock_pin $iterm clock_pad_[incr pads] }
+}
+lassign [flop_arrivals] gated free
+utl::info FLW 91 "free registers at [format %.1f $free] ps, gated [format %.1f $gated] ps, [llength $free_roots] free trees padded"
+
 # The top's own registers, by pads ahead of their tree's root
 set own_root [[$block findInst clock_own_root] findITerm A]
 set added 0

@@ -56,6 +56,19 @@ set y [expr {$bottom + floor(($top - $sram_height - $bottom) / 2.16) * 2.16}]
 place_macro -macro_name $cache_a -location [list $x_a $y] -orientation MY
 place_macro -macro_name $cache_b -location [list $x_b $y] -orientation R0
 
+# Left free, global placement drew the register block and the configuration
+# master (about 400 flops) into the channel west of walker 0, 190 um from the
+# register port, and the fill queue into the header band over the front, and
+# their wires then crowded the column's east edge and the band. Soft
+# blockages keep global placement out of both, while port buffers, repair and
+# legalization may still use them.
+set front_box [[$block findInst [lindex $fronts 0]] getBBox]
+set band [odb::dbBlockage_create $block [$front_box xMin] [$front_box yMax] [$front_box xMax] [$core yMax]]
+$band setSoft
+set first_walker [[$block findInst [lindex $walkers 0]] getBBox]
+set channel [odb::dbBlockage_create $block [$front_box xMax] [$core yMin] [$first_walker xMin] [$core yMax]]
+$channel setSoft
+
 # Ties: every partition input that the netlist ties gets a tie cell of its
 # own beside its pin, in the channel west of the partition, so that no
 # constant net runs along the strip. walker_id and the east inputs of the

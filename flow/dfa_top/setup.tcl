@@ -48,8 +48,9 @@ set scan(chains) 5
 set scan(register_chain) 4
 set scan(column_width) 10.0
 
-# Placement
-set place(density) 0.60
+# Placement. The column alone holds the top's logic, which with the padding
+# below fills about 60% of its free rows, so the density is above that.
+set place(density) 0.70
 # Free sites beside each cell, in global placement and at every
 # legalization, for pin access on M2
 set place(padding_global) 2
@@ -76,12 +77,9 @@ set route(congestion_iterations) 15
 # A few gcells stay over where the column meets the front; the detailed
 # router judges them
 set route(allow_overflow) 1
-# Second pass: global routing kept 1,027 congested gcells, at the column's
-# east edge and over the front, where only M6 and M7 carry the top's
-# wiring. Repair on those routes took setup from -0.445 to -0.080 ns in
-# 30 minutes, and hold repair then rerouted after every buffer and left a
-# buffer that detailed placement could not place (DPL-0036). The level is
-# routed without repair at global route, the tree stage's repair stands,
-# and the detailed router stops after 8 rounds, like the partitions'.
-set route(repair) 0
+# Repair on the global routes. When the top's logic spread over the header
+# band and the first channel, global routing kept 1,027 congested gcells
+# there and repair on them ended in DPL-0036. With the logic held in the
+# column it runs again, and legalization after it gets the reach above.
+set route(repair) 1
 set route(detail_iterations) 8

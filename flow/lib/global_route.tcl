@@ -56,7 +56,9 @@ if {$from eq "4_cts" && (![info exists route(repair)] || $route(repair))} {
     # repaired on the first routes and routed again whole
     repair_design
     repair_timing -setup -hold -setup_margin $place(setup_margin) -hold_margin $cts(hold_margin)
-    detailed_placement
+    set reach {}
+    if {[info exists place(max_displacement)]} { set reach [list -max_displacement $place(max_displacement)] }
+    detailed_placement {*}$reach
     global_route -congestion_iterations $route(congestion_iterations) -allow_congestion \
         -congestion_report_file $build/$name.repaired.rpt
     estimate_parasitics -global_routing
