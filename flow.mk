@@ -105,6 +105,19 @@ GDS_PARTS_dfa_top := build/dfa_front/final.gds build/dfa_walker/final.gds
 LEF_PARTS_dfa_top := build/dfa_front/abstract/dfa_front.lef build/dfa_walker/abstract/dfa_walker.lef
 build/dfa_top/final.gds: $(GDS_PARTS_dfa_top)
 
+# The routed database that the final stage fills: the top's passes through a
+# timing ECO on extracted parasitics first
+ROUTED_dfa_walker := 5_2_route
+ROUTED_dfa_front := 5_2_route
+ROUTED_dfa_top := 5_3_eco
+
+build/dfa_top/5_3_eco.hash: build/dfa_top/5_2_route.hash FORCE
+	@$(STAMP) $@ $< flow/lib/timing_eco.tcl flow/lib/extract.tcl flow/lib/corners.tcl $(ROAD_FILES) --setup flow/dfa_top/setup.tcl \
+	  --groups design place cts route eco
+
+build/dfa_top/5_3_eco.odb: build/dfa_top/5_3_eco.hash build/dfa_top/5_2_route.odb
+	$(call ROAD,dfa_top,5_3_eco,timing_eco)
+
 define route_rules
 build/$(1)/5_1_global_route.hash: build/$(1)/4_cts.hash FORCE
 	@$(STAMP) $$@ $$< flow/lib/global_route.tcl $(wildcard flow/$(1)/route.tcl) $(ROAD_FILES) --setup flow/$(1)/setup.tcl --groups design place cts route
@@ -118,11 +131,11 @@ build/$(1)/5_2_route.hash: build/$(1)/5_1_global_route.hash FORCE
 build/$(1)/5_2_route.odb: build/$(1)/5_2_route.hash build/$(1)/5_1_global_route.odb
 	$(call ROAD,$(1),5_2_route,route)
 
-build/$(1)/final.hash: build/$(1)/5_2_route.hash FORCE
-	@$(STAMP) $$@ $$< flow/lib/final.tcl flow/lib/corners.tcl $(ROAD_FILES) --setup flow/$(1)/setup.tcl --groups design
+build/$(1)/final.hash: build/$(1)/$(ROUTED_$(1)).hash FORCE
+	@$(STAMP) $$@ $$< flow/lib/final.tcl flow/lib/extract.tcl flow/lib/corners.tcl $(ROAD_FILES) --setup flow/$(1)/setup.tcl --groups design
 
-build/$(1)/final.odb: build/$(1)/final.hash build/$(1)/5_2_route.odb
-	$(call ROAD,$(1),6_final,final)
+build/$(1)/final.odb: build/$(1)/final.hash build/$(1)/$(ROUTED_$(1)).odb
+	ROUTED=$(ROUTED_$(1)) $(call ROAD,$(1),6_final,final)
 
 build/$(1)/final.gds: build/$(1)/final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \

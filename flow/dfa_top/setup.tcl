@@ -83,3 +83,8 @@ set route(allow_overflow) 1
 # column it runs again, and legalization after it gets the reach above.
 set route(repair) 1
 set route(detail_iterations) 8
+
+# Timing ECO on the routed database, on extracted parasitics (ps). The
+# global routes' estimate left hold 50 ps better than sign-off read it.
+set eco(setup_margin) 10
+set eco(hold_margin) 10

@@ -1,7 +1,10 @@
 # Fill, final views and figures of a routed partition
 source flow/lib/common.tcl
 source flow/lib/corners.tcl
-read_stage_corners 5_2_route
+source flow/lib/extract.tcl
+set routed 5_2_route
+if {[info exists ::env(ROUTED)]} { set routed $::env(ROUTED) }
+read_stage_corners $routed
 set ::clock_tree_built 1
 read_constraints
 free_scan_enable
@@ -21,5 +24,5 @@ write_def $build/final.def
 write_verilog $build/final.v
 
 set_repair_rules
-extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
+extract_corners $build/final.spef {slow fast}
 report_stage 6_final

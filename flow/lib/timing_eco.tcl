@@ -1,0 +1,62 @@
+# Timing ECO on the routed database: setup and hold repaired on extracted
+# parasitics, and the new and resized cells legalized with every other cell
+# locked. Rerouting only the touched nets (incremental global routing) left
+# the detailed router with thousands of broken nets that were not touched
+# (checkConnectivity), and it crashed, so the whole level is routed again.
+source flow/lib/common.tcl
+source flow/lib/corners.tcl
+source flow/lib/extract.tcl
+read_stage_corners 5_2_route
+set ::clock_tree_built 1
+read_constraints
+free_scan_enable
+set_propagated_clock [all_clocks]
+set_repair_rules
+set_routing_layers -signal M2-$floorplan(top_layer) -clock M4-$floorplan(top_layer)
+foreach {layer adjustment} $route(layer_adjustments) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+extract_corners $build/5_3_eco.spef {slow fast}
+report_stage 5_3_before_eco
+
+# Cells and their masters before the repair
+set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+
+# The resizer estimates its new wires on the global router's grid
+global_route -start_incremental
+unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+repair_timing -setup -hold -setup_margin $eco(setup_margin) -hold_margin $eco(hold_margin) \
+    -max_buffer_percent $cts(max_buffer_percent)
+
+# New and resized cells move, the rest stay where they are
+set changed 0
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } else {
+        incr changed
+    }
+}
+set reach {}
+if {[info exists place(max_displacement)]} { set reach [list -max_displacement $place(max_displacement)] }
+detailed_placement {*}$reach
+foreach inst $locked { $inst setPlacementStatus PLACED }
+utl::info FLW 92 "timing ECO: $changed new or resized cells"
+global_route -end_incremental
+
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -congestion_iterations $route(congestion_iterations) -allow_congestion -verbose \
+    -congestion_report_file $build/5_3_eco.congestion.rpt
+detailed_route -output_drc $build/5_3_eco.drc.rpt -droute_end_iter $route(detail_iterations) -verbose 1
+write_db $build/5_3_eco.odb
