@@ -51,3 +51,6 @@ second_pass front global route,dfa_front,5_1_global_route,-0.039,-0.039,-0.112,0
 second_pass front to GDS,dfa_front,final (5 detailed-routing rounds),-0.040,-0.040,,0.002,0,33565,4711.0,29637,04cd992,56.4,0.2
 second_pass top global route,dfa_top,5_1_global_route,-0.528,-0.528,-110.228,-0.099,1027 congested gcells,n/a,4623.9,26119,99ac4c1,54.75,0.6
 second_pass top to GDS,dfa_top,final (8 detailed-routing rounds),-0.666,-0.666,-132.725,-0.139,1027 congested gcells,1,4623.9,26119,99ac4c1,54.75,0.6
+top_third_pass global route,dfa_top,5_1_global_route,-0.026,-0.026,-0.998,0.003,0,n/a,4558.5,25830,bb7a588,,0.9
+top_third_pass before the ECO (sign-off timing),dfa_top,5_2_route (8 detailed-routing rounds),-0.047,-0.047,-5.354,-0.033,0,0,4558.5,25830,bb7a588,,0.9
+top_third_pass timing ECO to GDS,dfa_top,final (ECO and 8 detailed-routing rounds),-0.038,-0.038,-1.167,0.001,0,0,4580.6,26029,e1fa669,57.71,1.2

@@ -1,0 +1,206 @@
+Third pass of the top: its logic held in the column
+===================================================
+
+The second pass left the top 0.666 ns short of setup and 0.139 ns short of
+hold at sign-off, with 1,027 congested gcells at global route (run record
+"Second pass to GDS on the frozen netlists"). This pass rebuilt the top from
+its floorplan on the same partition views and the same netlist. The
+partitions were not rebuilt. Flow stages ran at 8 threads, global and
+detailed routing at 12.
+
+Cause: logic outside the column
+-------------------------------
+
+The second pass's clock report showed the top's registers clocked from 573
+to 1,221 ps at SS, and its worst path ran from the fill queue to the cache's
+merge word with 0.41 ns of skew against it. Reading the placement explained
+both. Global placement had put about 400 flops of the register block and
+the configuration master (``reg_rdata``, ``link_*``, ``chain_config_*``,
+the counters) into the channel west of walker 0, at x = 195 um, 190 um from
+the register port on the west edge, and 142 fill-queue flops with their
+logic into the header band over the front::
+
+    3_place, second pass:  cells 23,018  column 20,165  band 1,141  channels 1,712
+
+Their clock branches and their wires back to the column ran through the
+band and the column's east edge, where only M6 is horizontal over the cache
+SRAMs and the front, and that is where the 1,027 gcells lay.
+
+The column could not hold its logic at the placement density. With the
+two free sites of padding on each side of a cell, the logic fills about 60%
+of the column's free rows, against a density of 0.60, so the placer spread
+it into the nearest free rows. With only the band and the first channel
+blocked (still at 0.60) it went on into the channels between the walkers
+(1,088 cells at x = 300 to 600 um, the PLRU state and reorder-buffer
+entries among them).
+
+Fix
+---
+
+* Soft blockages over the header band and the channel west of walker 0,
+  created with the floorplan. Global placement stays out of them; port
+  buffers, repair and legalization may still use them.
+* Placement density 0.70 for the top.
+* A fence around the column was tried first and failed: global placement
+  computed the fence's target density as -0.06 (``GPL-0302``) and diverged
+  (``GPL-0305``), as the walker's context fences did.
+* The clock stage now pads the free registers' tree when the builder leaves
+  it earlier than the gated branches. In this pass it added 2 buffers, and
+  the two means stood at 417 and 415 ps before the own tree was padded to
+  the partitions.
+* Repair on the global routes is on again for the top, and its legalization
+  gets the placement stages' reach.
+
+================================  ============================  ============================
+Figure                            Second pass                   Third pass
+================================  ============================  ============================
+cells after placement             23,018                        22,596
+in the band, in the channels      1,141, 1,712                  296, 174
+column utilization at 3_place     51.0%                         53.6%
+congested gcells, global route    1,027                         0
+setup / hold at global route      -0.528 / -0.099 ns            -0.026 / +0.003 ns
+detailed-routing violations       1 after 8 rounds              0 after 8 rounds
+sign-off setup (SS)               -0.666 ns, 707 endpoints      -0.047 ns, 278 endpoints
+sign-off hold (FF)                -0.139 ns, 368 endpoints      -0.033 ns, 67 endpoints
+slew over 0.32 ns (SS)            2,914 pins                    192 pins
+================================  ============================  ============================
+
+The sign-off figures of the third pass are from ``signoff run
+signoff/dfa_top.toml --only timing`` on the routed database before the ECO
+below. Global routing now ends with no overflow in 81 seconds, with M6 at
+10.9% of its tracks. The detailed router went 17,462, 5,469, 4,975, 320,
+77, 4, 4 and 0 violations.
+
+The worst setup path is still the walker result's slot selecting the
+reorder buffer's key for the fill queue
+(``u_reorder_buffer.result_slot[1]`` to ``u_fill_queue.g_entry[3].set[3]``),
+and the worst hold paths are walker 0's configuration responses into
+``u_config_master.walker_rdata``, whose register is now in the column.
+
+Extraction in the flow
+----------------------
+
+The flow's own final report read this database at +0.236 ns of setup, and
+sign-off at -0.047 ns. With both corners loaded in one session, the
+extractor's result did not match sign-off's, and the kit's LEF gives the
+cuts no resistance. Sign-off sets each cut's resistance, extracts once and
+reads that one SPEF at every corner. ``flow/lib/extract.tcl`` now does the
+same, with the cut resistances that the platform gives its estimates, and
+on this database it reads exactly sign-off's figures::
+
+    setup (slow): -47.0 ps at u_fill_queue.g_entry[3].set[3]
+    hold (fast):  -32.8 ps at u_config_master.walker_rdata[28]
+
+The final stage and the timing ECO use it. The partitions' timing views
+(``flow/lib/abstract.tcl``) still come from the older extraction, without
+cut resistance, and were not written again in this pass.
+
+Timing ECO on the routed top
+----------------------------
+
+A new stage, ``5_3_eco`` (``flow/lib/timing_eco.tcl``), repairs setup and
+hold on the routed database with these parasitics and margins of 10 ps, and
+legalizes the new and resized cells with every other cell locked::
+
+    [INFO RSZ-0051] Resized 243 instances: 102 up, 0 up match, 0 down, 141 VT
+    [INFO RSZ-0032] Inserted 199 hold buffers.
+
+At the ECO's own extraction before rerouting, setup stood at +15.6 ps and
+hold at +10.0 ps. The first version then routed only the 737 nets on the
+373 changed cells again (``global_route -start_incremental`` and
+``-end_incremental``, their wires destroyed). The detailed router then
+reported 5,897 broken nets that the ECO had not touched, ``reg_clk`` among
+them, and crashed::
+
+    Error: checkConnectivity break, net reg_clk
+    Segmentation fault
+
+The stage now destroys every signal wire after legalization and routes the
+level again from new global routes, as the routing stages do.
+
+After the ECO the detailed router went from 18,115 violations down to 0
+again (5,340, 4,871, 344, 56, 9, 5, 5 and 0), and the final stage, now
+on the same extraction as sign-off, read setup -0.038 ns and hold
++0.001 ns. Rerouting the whole level gave back part of the setup repair,
+since the router's detours differ from one run to the next.
+
+Sign-off
+--------
+
+The top's sign-off ran as two runs on the same database, since its ``lvs``
+does not finish on this machine (below)::
+
+    signoff run signoff/dfa_top.toml --only function,logic,timing,layout,project -j 7 --record
+    SIGNOFF PARTIAL dfa_top (not signed off): 19 passed; open: equiv, rtl, routing, ir, slack,
+      clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record; not run: drc, lvs
+
+    signoff run signoff/dfa_top.toml --only drc -j 7
+    OPEN  drc          3 of 15 items passed, 2435 s
+
+=====================  ===============================  ===============================
+Check                  Second pass                      Third pass, after the ECO
+=====================  ===============================  ===============================
+setup (SS)             -0.666 ns, 707 endpoints         -0.038 ns, 55 endpoints
+hold (FF)              -0.139 ns, 368 endpoints         +0.001 ns
+slew over 0.32 ns      2,914 pins (SS)                  145 pins (SS), 2 (TT)
+capacitance            19 pins                          1 pin (24.5 fF against 23.04)
+clock slew (TT)        357 ps on 20 pins                103 ps on 27 pins
+port skew (SS)         0.093 ns                         0.064 ns (retire_valid)
+routing                1 M2 spacing, 44 shorts          44 shorts
+deck violations        2,852                            3,658, all inside the partitions
+VDD drop               2.06%                            2.06%
+=====================  ===============================  ===============================
+
+The deck runs on a fifth of the die's windows, drawn by its seed, and its
+markers lie in the walkers (2,664) and the front (994). Eighteen of the
+front's are on M5 at its north edge, at the 44 routing shorts, where the
+top's wires reach the front's north-edge pins beside the front's supply
+shapes. The router reports none of them, so those shapes are not in the
+front's abstract. The levels check fails because neither partition's own
+run has passed, and the rtl and equiv items are those of the second pass
+(19 undecided registers now, 18 before).
+
+The top's ``lvs`` was run alone (``--only lvs``, nothing else running) to
+see whether it ends. Its process grew steadily by about 1.7 GB a minute and
+was stopped at 42 GB after 25 minutes. The walker's own lvs, on a fifth of
+the cells, takes 55 seconds and 2.2 GB.
+
+Flat timing and the project's checks
+------------------------------------
+
+``make flat-timing clock-report`` on the final netlists and sign-off's
+SPEF::
+
+    "func", "SS", "-37.6", "-1171.9", "-24.6", "-299.2"
+    "func", "FF", "269.2", "0.0", "-20.4", "-491.2"
+    FLAT TIMING FAIL: setup -37.6 ps in func at SS; hold -24.6 ps in func at SS; hold -20.4 ps in
+      func at FF; ... budget fault at u_front Header from the parser, across the top's band;
+      budget fault at u_walker1 Scan chain from the west neighbour
+
+The top's own registers are now clocked 506 to 872 ps at SS (mean 703 ps),
+against 573 to 1,221 ps before. The partitions' clock pins arrive at 315
+(walker 3) to 480 ps (the front), and walker 0's pin is 150 ps after
+walker 3's, although the tree stage padded the drops to put every
+partition's registers within 10 ps of each other on estimated wires.
+``make check-targets`` passes every line but the walker's floorplan
+utilization and the top's own VDD drop (2.06% against its 2.0% share). The
+drop of each partition with the top's added is 2.35% (walker) and 2.19%
+(front) against 3%.
+
+``make budgets-from-top`` on the new placement would move several budgets
+by 100 to 200 ps (the front's requests from the column from 653 to 867 ps
+of input delay, the walker's results over the front from 555 to 347 ps of
+output delay). The partitions were not rebuilt in this pass, so the new
+budgets were not written.
+
+Not done
+--------
+
+* The partitions' routing, and with it their deck and lvs results and the
+  top's share of them, are unchanged.
+* The partitions' timing views were not written again with the new
+  extraction; the two flat hold misses are the kind that such optimistic
+  views hide.
+* The partitions' clock pins were not rebalanced on extracted wires.
+* The shorts at the front's north edge need the front's supply shapes in
+  its abstract.
