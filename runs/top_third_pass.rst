@@ -153,10 +153,12 @@ VDD drop               2.06%                            2.06%
 
 The deck runs on a fifth of the die's windows, drawn by its seed, and its
 markers lie in the walkers (2,664) and the front (994). Eighteen of the
-front's are on M5 at its north edge, at the 44 routing shorts, where the
-top's wires reach the front's north-edge pins beside the front's supply
-shapes. The router reports none of them, so those shapes are not in the
-front's abstract. The levels check fails because neither partition's own
+front's are on M5 at its north edge, at the 44 routing shorts. Those
+shorts are the front's own: in its abstract, 44 of its north-edge header
+pins (M5, three tracks apart) lie on one of its M5 supply straps, since the
+pin plan does not step around the straps (``hdr_data[100]`` at x = 18.96 um
+is the first). The top's wire to each such pin touches the strap. The
+walker's abstract has no such pin. The levels check fails because neither partition's own
 run has passed, and the rtl and equiv items are those of the second pass
 (19 undecided registers now, 18 before).
 
@@ -202,5 +204,5 @@ Not done
   extraction; the two flat hold misses are the kind that such optimistic
   views hide.
 * The partitions' clock pins were not rebalanced on extracted wires.
-* The shorts at the front's north edge need the front's supply shapes in
-  its abstract.
+* The shorts at the front's north edge need a pin plan for the front that
+  steps around its M5 straps, and with it a new front and top.
