@@ -54,3 +54,4 @@ second_pass top to GDS,dfa_top,final (8 detailed-routing rounds),-0.666,-0.666,-
 top_third_pass global route,dfa_top,5_1_global_route,-0.026,-0.026,-0.998,0.003,0,n/a,4558.5,25830,bb7a588,,0.9
 top_third_pass before the ECO (sign-off timing),dfa_top,5_2_route (8 detailed-routing rounds),-0.047,-0.047,-5.354,-0.033,0,0,4558.5,25830,bb7a588,,0.9
 top_third_pass timing ECO to GDS,dfa_top,final (ECO and 8 detailed-routing rounds),-0.038,-0.038,-1.167,0.001,0,0,4580.6,26029,e1fa669,57.71,1.2
+top_third_pass second ECO with 50 ps setup margin and sizing only (not kept; flat setup -52.5 ps),dfa_top,final (ECO and 8 detailed-routing rounds),-0.022,-0.022,-0.165,0.001,0,n/a,4583.6,26029,e1fa669,,1.4

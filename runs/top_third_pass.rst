@@ -121,8 +121,29 @@ level again from new global routes, as the routing stages do.
 After the ECO the detailed router went from 18,115 violations down to 0
 again (5,340, 4,871, 344, 56, 9, 5, 5 and 0), and the final stage, now
 on the same extraction as sign-off, read setup -0.038 ns and hold
-+0.001 ns. Rerouting the whole level gave back part of the setup repair,
-since the router's detours differ from one run to the next.
++0.001 ns, as sign-off did (below). Rerouting the whole level gave back
+53 ps of the worst path's setup repair, since the router's detours differ
+from one run to the next.
+
+The ECO was then run again with a setup margin of 50 ps. Its first
+rebuffering move stopped the stage, because the global router's grid,
+restored from the routed database, lacked some segments::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin
+      'u_reorder_buffer.result_slot\[3\]$_DFF_P_/QN' and net '_06272_' at grid
+      (164445, 142215): found route to 1 pins, expected 2
+
+With setup repaired by sizing, threshold swaps and pin swaps alone (every
+setup repair of the first ECO had been a resize) and hold by buffers in a
+second call, it resized 539 cells (268 of them threshold swaps) and added
+199 hold buffers, and the routed result read -0.022 ns of setup at the
+top's sign-off (19 endpoints, the fill queue's read pointer into a cache
+SRAM's address). Flat timing of that database read worse than the first
+ECO's, though: setup -52.5 ps, since the front's key message to the cache
+went from +40 to -52 ps of flat slack, and three budget faults. The top
+times the front by its view, which did not show that loss. The run was not
+kept. The database, the margins and the figures below are the first ECO's
+(commit e1fa669).
 
 Sign-off
 --------
@@ -203,6 +224,9 @@ Not done
 * The partitions' timing views were not written again with the new
   extraction; the two flat hold misses are the kind that such optimistic
   views hide.
-* The partitions' clock pins were not rebalanced on extracted wires.
+* The partitions' clock pins were not rebalanced on extracted wires. The
+  clock stage estimates every clock wire on M5 (``set_wire_rc -clock``),
+  while the trunk runs on M6 and M7 at double width, so the east drops came
+  out earlier than estimated and the pads on the west drops overshot.
 * The shorts at the front's north edge need a pin plan for the front that
   steps around its M5 straps, and with it a new front and top.
