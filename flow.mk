@@ -82,7 +82,7 @@ $(foreach level,$(PLACED_LEVELS),$(eval $(call place_rules,$(level))))
 ABSTRACT_STAGE ?= final
 define abstract_rules
 build/$(1)/abstract/$(1).lef build/$(1)/abstract/$(1)_SS.lib build/$(1)/abstract/$(1)_FF.lib \
-  build/$(1)/abstract/$(1)_TT.lib &: build/$(1)/$$(ABSTRACT_STAGE).odb flow/lib/abstract.tcl
+  build/$(1)/abstract/$(1)_TT.lib &: build/$(1)/$$(ABSTRACT_STAGE).odb flow/lib/abstract.tcl flow/lib/extract.tcl
 	for corner in slow fast typical; do \
 	  $(FLOW_ENV) ABSTRACT_STAGE=$$(ABSTRACT_STAGE) ABSTRACT_CORNER=$$$$corner $(OPENROAD) -no_init -no_splash -exit \
 	    -log build/$(1)/abstract_$$$$corner.log flow/lib/abstract.tcl || exit 1; \

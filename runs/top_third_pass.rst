@@ -92,8 +92,16 @@ on this database it reads exactly sign-off's figures::
     hold (fast):  -32.8 ps at u_config_master.walker_rdata[28]
 
 The final stage and the timing ECO use it. The partitions' timing views
-(``flow/lib/abstract.tcl``) still come from the older extraction, without
-cut resistance, and were not written again in this pass.
+of this pass came from the older extraction. Written again from the
+front's final database with the new one (a test outside the build, at the
+slow corner), the view's clock tree path went from 242 and 276 ps to 325
+and 354 ps, where sign-off's extraction clocks the front's registers at
+268 to 382 ps (mean 325 ps), and its output arcs grew by 100 to 290 ps
+(``key_hash`` by 200 ps on average). So the top of this pass was placed,
+padded and repaired against views that were too fast, which is how flat
+timing finds misses that the top's own sign-off does not. The abstract
+stage now uses the same extraction; the views, and the top on them, are
+built again in the next pass.
 
 Timing ECO on the routed top
 ----------------------------
@@ -222,8 +230,7 @@ Not done
 * The partitions' routing, and with it their deck and lvs results and the
   top's share of them, are unchanged.
 * The partitions' timing views were not written again with the new
-  extraction; the two flat hold misses are the kind that such optimistic
-  views hide.
+  extraction in this pass, so the top was not built on them.
 * The partitions' clock pins were not rebalanced on extracted wires. The
   clock stage estimates every clock wire on M5 (``set_wire_rc -clock``),
   while the trunk runs on M6 and M7 at double width, so the east drops came

@@ -3,6 +3,7 @@
 # the slow corner's clock-to-output
 source flow/lib/common.tcl
 source flow/lib/corners.tcl
+source flow/lib/extract.tcl
 # Sign-off's power and drop analysis of the top read a typical view too
 dict set corner_tags typical TT
 set from $::env(ABSTRACT_STAGE)
@@ -33,7 +34,7 @@ if {$from eq "3_place"} {
     estimate_parasitics -placement
 } elseif {$from in {5_2_route final}} {
     set_propagated_clock [all_clocks]
-    extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
+    extract_corners $folder/${level}_$corner.spef [list $corner]
 } else {
     # An early view for the top, from a partition's tree before routing
     set_propagated_clock [all_clocks]
