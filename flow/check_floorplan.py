@@ -214,6 +214,32 @@ def check_pins(level, block, failures):
         failures.append(f"{len(wrong)} pins off their planned edge or layer, first {wrong[0]}")
 
 
+def check_pin_straps(block, failures):
+    """No signal pin lies on a supply strap of its own layer."""
+    straps = {}
+    for net in block.getNets():
+        if not net.isSpecial():
+            continue
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if box.getTechLayer() is not None:
+                    straps.setdefault(box.getTechLayer().getName(), []).append(box)
+    touching = []
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                for strap in straps.get(box.getTechLayer().getName(), []):
+                    if (box.xMin() < strap.xMax() and box.xMax() > strap.xMin()
+                            and box.yMin() < strap.yMax() and box.yMax() > strap.yMin()):
+                        touching.append(bterm.getName())
+                        break
+    print(f"pin straps: {len(touching)} signal pins on a supply strap")
+    if touching:
+        failures.append(f"{len(touching)} signal pins on a supply strap of their layer, first {touching[0]}")
+
+
 def check_layers(level, block, plan, failures):
     """Partitions stay on M1 to M5: the setting, the pins and the power grid."""
     if plan["top_layer"] != PARTITION_LAYERS[-1]:
@@ -330,6 +356,7 @@ def main():
     check_keepouts(block, float(plan["macro_halo"]), failures)
     check_macros(level, block, plan, failures)
     check_pins(level, block, failures)
+    check_pin_straps(block, failures)
     check_layers(level, block, plan, failures)
     check_scan(block, failures)
     for failure in failures:

@@ -59,6 +59,25 @@ def grouped(ports, patterns):
     return groups
 
 
+def strap_pairs(level):
+    """West edge, width and pitch of the level's M5 supply strap pairs, in um."""
+    plan = strip.settings(level)
+    pdn = plan["pdn"]
+    width = float(pdn["strap_width"])
+    pitch = float(pdn["strap_pitch"])
+    first = float(plan["floorplan"]["margin"]) + pitch / 4 - width / 2
+    return first, 2 * width + float(pdn["strap_spacing"]), pitch
+
+
+def clear_of_straps(x, straps):
+    """The first M5 track at or east of x whose pin keeps a track clear of every strap pair."""
+    first, span, pitch = straps
+    reach = PIN_WIDTH / 2 + strip.TRACK
+    while not span + reach <= (x - first) % pitch <= pitch - reach:
+        x = round(x + strip.TRACK, 3)
+    return x
+
+
 def walk_down(groups, start):
     """Heights for the bits of each group, from start southwards."""
     heights = {}
@@ -109,12 +128,14 @@ def plan_front():
             pins[bit.replace("scan_in", "scan_out")] = ("east", y)
     pins = {bit: place for bit, place in pins.items() if bit_exists(ports, bit)}
 
-    x = on_track(margin + 0.5)
+    # North-edge pins are on M5, beside the supply straps rather than on them
+    straps = strap_pairs("dfa_front")
+    x = clear_of_straps(on_track(margin + 0.5), straps)
     for bits in grouped(ports, FRONT_NORTH):
         for bit in bits:
             pins[bit] = ("north", x)
-            x = round(x + PITCH, 3)
-        x = round(x + GROUP_GAP, 3)
+            x = clear_of_straps(round(x + PITCH, 3), straps)
+        x = clear_of_straps(round(x + GROUP_GAP, 3), straps)
     return pins
 
 

@@ -235,5 +235,10 @@ Not done
   clock stage estimates every clock wire on M5 (``set_wire_rc -clock``),
   while the trunk runs on M6 and M7 at double width, so the east drops came
   out earlier than estimated and the pads on the west drops overshot.
-* The shorts at the front's north edge need a pin plan for the front that
-  steps around its M5 straps, and with it a new front and top.
+* The shorts at the front's north edge: the pin plan now steps its M5
+  pins around the straps (``clear_of_straps`` in ``flow/pins.py``), and
+  the floorplan check fails on any signal pin that lies on a supply strap
+  of its layer. On this pass's front floorplan the check fails with 44
+  such pins (``hdr_data[100]`` first), and on a floorplan of the front
+  from the new plan, run outside the build, it finds none. The front and
+  the top were not built again with it in this pass.
