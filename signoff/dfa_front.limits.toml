@@ -29,3 +29,8 @@ top_supply_layer = "M5"
 # SRAM power estimate
 [power]
 macro_mw.fakeram7_64x256 = 2.5
+
+# Outline fixed at RTL freeze from 53% starting utilization (104.11 by 139.05 um)
+[[goal]]
+figure = "die_area_um2"
+max = 14477

@@ -86,3 +86,8 @@ min = 4.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 6
+
+# Outline fixed at RTL freeze from 53% starting utilization (the 5:1 strip of 736.992 by 147.150 um)
+[[goal]]
+figure = "die_area_um2"
+max = 108449

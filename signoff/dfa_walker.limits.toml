@@ -35,3 +35,8 @@ macro_mw.fakeram7_256x32 = 1.0
 [[goal]]
 figure = "bench_loop_cycles_per_byte"
 max = 5
+
+# Outline fixed at RTL freeze from 53% starting utilization (125.28 by 144.99 um)
+[[goal]]
+figure = "die_area_um2"
+max = 18165
