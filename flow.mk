@@ -180,6 +180,13 @@ ci-place: build/dfa_walker/3_1_global_place.odb
 
 check-floorplan: check-floorplan-dfa_walker
 
+# Nets across the walker's band at placement, against its tracks: the gate
+# before routing
+.PHONY: band-crossings
+band-crossings: build/dfa_walker/$(or $(CHECK_STAGE),3_place).odb
+	$(OPENROAD) -python -no_splash -exit flow/band_crossings.py $< > build/dfa_walker/band_crossings.txt; \
+	  status=$$?; cat build/dfa_walker/band_crossings.txt; exit $$status
+
 # Top level: the strip's floorplan places the partitions from their views,
 # then the top runs the partitions' stages on its own logic
 TOP_VIEWS := $(foreach level,$(PLACED_LEVELS),build/$(level)/abstract/$(level).lef \

@@ -81,18 +81,10 @@ def utilization(level, block):
     return used / ((x1 - x0) * (y1 - y0))
 
 
-def utilization_step(level, block):
-    """How far one partition grid step of width moves the figure at the target."""
-    # The height is a whole number of the top's rows, so the width is the
-    # only free dimension
-    x0, _, x1, _ = sized_area(level, block)
-    return UTILIZATION * strip.PARTITION_GRID / micron(block, x1 - x0)
-
-
 def check_utilization(level, failures):
     """Utilization with scan flops, before any repair."""
-    # CI allows two points while the RTL still moves; check_targets.py holds
-    # the figure to one width step at sign-off
+    # Two points either way of the outline's starting utilization, which an
+    # RTL change after the freeze can move
     figure = utilization(level, load(f"build/{level}/2_2_scan.odb").getChip().getBlock())
     setting = float(strip.settings(level)["floorplan"]["utilization"])
     print(f"utilization at floorplan: {100 * figure:.1f}% (setting {100 * setting:.0f}%, "

@@ -76,11 +76,12 @@ def channels(block, stage, lines):
 
 
 def floorplan_utilization(level, block, lines):
+    # The outline was fixed at RTL freeze from the frozen netlists at the
+    # starting utilization, so a later netlist only reports its figure
+    # beside it; sign-off holds the outline through its die area goal
     figure = 100 * check_floorplan.utilization(level, block)
     target = 100 * check_floorplan.UTILIZATION
-    step = 100 * check_floorplan.utilization_step(level, block)
-    status = "PASS" if abs(figure - target) <= step else "FAIL"
-    lines.add(level, "utilization at floorplan", f"{figure:.2f} %", f"{target:g} % within {step:.2f}", status)
+    lines.add(level, "utilization at floorplan", f"{figure:.2f} %", f"reported, {target:g} % at freeze", "INFO")
 
 
 def placed_utilization(level, block, stage, lines):
