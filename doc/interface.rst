@@ -161,7 +161,7 @@ Bits        Field
 ``87:64``   accept ID
 ``97:88``   continuation pointer (a state number, giving bank and address)
 ``98``      continuation valid
-others      written as 0, ignored
+others      written as 0, ignored, and read by ``FETCH`` as 0
 ==========  ====================================================
 
 Deltas ``0`` to ``count-1`` are applied in order, so the last one wins where two name the same class.
@@ -307,9 +307,9 @@ Timing at the front's ports, in ``clk`` edges:
    * - header transferred at edge 0
      - key message registered at edge 2
    * - ``dispatch_valid`` sampled at edge 0
-     - ``east_dispatch_valid`` at edge 1, beat 0 on ``east_beat_*`` at edge 8, beat 1 at edge 9
+     - ``east_dispatch_valid`` at edge 1, beat 0 on ``east_beat_*`` at edge 9, beat 1 at edge 10
    * - ``east_beat_request_valid`` sampled at edge 0
-     - the beat on ``east_beat_*`` at edge 8
+     - the beat on ``east_beat_*`` at edge 9
    * - ``config_valid`` sampled at edge 0
      - write carried out and ``config_response_valid`` at edge 2
    * - ``retire_valid`` sampled at edge 0

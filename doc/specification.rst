@@ -93,10 +93,13 @@ Edge  Register
 5     prefix sums of the field lengths
 6     field of each beat byte, byte count and last
 7     header byte index of each beat byte registered, staging SRAMs sample the slot
-8     64-to-1 byte select of each beat byte on the SRAM read data, into ``east_beat_*``
+8     first-level byte select: beside each staging SRAM's read pins, a 32-to-1 select
+      of each beat byte on that SRAM's read data, or zero where the byte lies in the
+      other SRAM, into a 64-bit lane register
+9     second-level select: the OR of the two lane registers, into ``east_beat_*``
 ====  ==================================================================================
 
-Beat 1 of a dispatch follows at edge 9, and is dropped at edge 6 when beat 0 turns out to be the last. The byte select is one-hot, so the decode of the byte index overlaps the SRAM access. A header write takes the staging SRAMs first, and in its cycle every stage up to the SRAM read holds, which costs the beat path one cycle in four at most. Each beat is made from the profile's fields as they stand when it is served.
+Beat 1 of a dispatch follows at edge 10, and is dropped at edge 6 when beat 0 turns out to be the last. Each byte select is one-hot, so the decode of the byte index overlaps the SRAM access. The byte index travels to both SRAMs' lane registers as 6 bits and a valid bit a byte (56 wires), and each lane register decodes the 5 low bits for its own 32 bytes and the high bit for whether the byte is its own, so that neither the 512 read bits nor a 512-bit one-hot select cross the front. A byte past the beat's count is zero in both lanes. The beat's walker, context, index, count, last and valid pass through one more register, so that they leave with the data. Only the two 64-bit lane registers leave the SRAMs' side. An earlier version had a single 64-to-1 select of each byte at edge 8, which drew all 512 read bits of both SRAMs to one place, and the front's detailed routing left 28,076 violations there (run record "Routability of the front and its staging SRAMs"). The split costs the beat path one edge. A header write takes the staging SRAMs first, and in its cycle every stage up to the SRAM read holds, which costs the beat path one cycle in four at most. Each beat is made from the profile's fields as they stand when it is served.
 
 Walker loop
 ~~~~~~~~~~~
@@ -108,19 +111,43 @@ Edge  Register
 ====  ==================================================================
 1     next-state register (AND-OR of the table with the class word)
 2     bank SRAM samples ``state[7:0]`` at bank ``state[9:8]``
-3     record register
-4     table entries written from the record register (deltas decoded)
+3     step record register of the bank's pair (2-to-1 select of the pair's
+      two banks, beside the pair's pin channel)
+4     table entries written from the pair's step record register (pair
+      select, then the delta decode in the context)
 ====  ==================================================================
 
 The table can be read again in the cycle after edge 4, and one byte takes four cycles of the five that the customer allows. Because the class word is one-hot, the table read is a single AND-OR level over 32 entries. A class word with no bit set selects state 0, and one with several bits selects the OR of those entries. The contexts see a step's outcome (committed or cancelled) from registers in the cycle after its bank read, which keeps the SRAM output away from their control logic.
 
-When a record has its continuation valid bit set, the continuation pointer goes from the bank SRAM's output to the address of the next bank within the same cycle and is sampled at edge 3. The continuation record reaches the record register at edge 4 and its deltas are written at edge 5. Each continuation record therefore adds exactly one cycle, and a byte with ``n`` continuation records takes ``4 + n`` cycles against the allowed ``5 + n``. The deltas of each record are written in order and the records of a chain in chain order, and the last delta written for a class wins.
+When a record has its continuation valid bit set, the continuation pointer goes from the bank SRAM's output to the address of the next bank within the same cycle and is sampled at edge 3. The continuation record reaches the step record register of its own bank's pair at edge 4 and its deltas are written at edge 5. Each continuation record therefore adds exactly one cycle, and a byte with ``n`` continuation records takes ``4 + n`` cycles against the allowed ``5 + n``. The deltas of each record are written in order and the records of a chain in chain order, and the last delta written for a class wins.
 
 A context is eligible to issue a byte step once its table is up to date and the class word of its next byte is known. The walker issues at most one byte step a cycle. A context whose last byte step read continuation records goes first, because it has used its spare cycles already and could otherwise wait past its fixed latency under load. Otherwise the eligible context with the oldest walk goes, by an age order that each dispatch updates. Walks then end close to the order of their dispatches and spread out, so that fewer contexts wait for their next dispatch at the same time.
 
 Class words do not depend on the state and are read ahead through the class map. A context reads the word of its following byte in the cycle after its byte step issues, or at the latest in the cycle in which the step commits, so that the word is back by the cycle after edge 4. An early word is dropped if the step is cancelled. A beat that arrives as the head of a context without a class word has its first byte read straight from the link's input register. The class map port is given, highest first, to a register access that has waited four cycles, another context's read that has waited four cycles, a read at a step's commit, a read of an arriving beat, another context's read (picked a cycle ahead, round robin), a read in the cycle after an issue, and a register access.
 
-A walk starts when its dispatch arrives. The context fetches the start state's record and its continuations through the banks' slow port (see Bank priority), and the first record also sets every table entry to the start state. A start chain takes two cycles a record and no issue slot. The first byte step can issue once beat 0 has arrived and its first class word has been read, about nine cycles after the dispatch's arrival at the walker. Once every beat of the walk has arrived, the context raises its result at the edge that writes the walk's last record (edge 4 of its last byte step, or later for continuations), together with the best accept ID.
+Bank pairs and the table write-back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four banks stand as two pairs, banks 0 and 1 and banks 2 and 3, each with its own pin channel (see Floorplan). Each pair has two record registers beside its channel, one for byte steps and their continuations and one for the slow port (start records, their continuations and ``FETCH``). Each is loaded from whichever of the pair's two banks was read for it in the cycle before, and only these registers' outputs leave the channel. The delta filter runs on the SRAM output before both registers, so each holds the four effective bits beside the record.
+
+=====================  =====================================================  ====
+Register               Contents                                               Bits
+=====================  =====================================================  ====
+step record, a pair    deltas (59:0), effective mask, accept ID (87:64)       88
+slow record, a pair    record bits 98:0, effective mask                       103
+=====================  =====================================================  ====
+
+``FETCH`` therefore reads bits 127:99 of a record as 0 (see Interface, Record format, where they are written as 0 and ignored). A valid bit and a one-hot pair tag for each of the two records are registered at the same edge from the bank that was read. The write at the next edge is qualified by that valid bit and takes its data from the register that the tag names, because a pair register keeps its contents until its pair is next read for it. The context, the first-record flag and the done and error flags are registered once for each record as before. The done and error flags come from the continuation bits that each bank gives straight from its SRAM output.
+
+In a given cycle one byte-step record and one slow record can be read, from two banks or, when the slow read is of the state that the byte step reads, from one bank whose output both registers of its pair take. If both come from one pair, they are in that pair's two registers. Consecutive records of one continuation chain may come from either pair in any order, and the tag of each cycle names its own record.
+
+The continuation pointer and continuation bit do not wait for the pair registers. Each bank gives its pointer field and its continuation bit (11 wires) straight from the SRAM output to the bank address logic, which is the same-cycle path of the continuation described above. The start chain's pointer is taken from the SRAM output the same way, so a start chain still takes two cycles a record.
+
+The write-back (edge 4) selects each record from the two pairs' registers by its tag, once for the step record and once for the slow record, and sends each on a record bus to every context: the deltas, the effective mask and the accept ID (88 wires), and for the slow record the first-record flag. A context is written by at most one record a cycle, because its start chain ends before its first byte step can issue. It takes the record of its own write enable, decodes the deltas into its own 32 entries (the first start record also fills every other entry with the start state that the context holds), and compares the accept ID against its own best. So about 180 wires and one write enable a record for each context reach the contexts, where the earlier walker decoded each record once and sent 32 entry enables and 32 entry values of each record to every context, 704 wires across the whole band. That walker had 1,968 nets across the middle of the band against about 1,500 tracks (run record "Routability of the walker on M2 to M5"). The decode in each context costs cells: at 6 contexts it replaces two shared decodes and a two-way select in front of each of the 1,920 table bits with six decodes (see Sizing for the counts after synthesis). A shared decode of each delta's class to one-hot with a select in each context would send 168 wires a record, but would put an eight-way select in front of every table bit.
+
+The contexts' writes are decided as before: a record is written into the context that it names, its deltas in order, with the last delta written for a class winning.
+
+A walk starts when its dispatch arrives. The context fetches the start state's record and its continuations through the banks' slow port (see Bank priority), and the first record also sets every table entry to the start state. A start chain takes two cycles a record and no issue slot. The first byte step can issue once beat 0 has arrived and its first class word has been read, about ten cycles after the dispatch's arrival at the walker. Once every beat of the walk has arrived, the context raises its result at the edge that writes the walk's last record (edge 4 of its last byte step, or later for continuations), together with the best accept ID.
 
 Memories
 --------
@@ -225,6 +252,8 @@ The front's queues hold every dispatch and beat request that the credits allow, 
 
 Dispatches, beats and configuration requests travel east. They enter a walker on its west edge through one register, which both feeds the walker's own use and drives the east edge, so what is not for that walker leaves one cycle after it entered. The chain wire crosses the walker between that register and the east port. Beat requests, results and configuration responses travel west the same way, the east inputs going straight into the west output register. At each westward merge the through traffic always goes first, and the walker's own messages wait in its registers. The wait is bounded because the traffic from the east is bounded by its credits. East of walker 0 at most 54 messages can be outstanding at 6 contexts (36 beat requests and 18 results), and a context makes a new request only after a beat has come back and been used. A configuration response waits in a one-entry register, since only one configuration request is open at a time.
 
+The chain link's through traffic (about 250 wires each way between the west input register and the east port, and back) crosses the walker's band on the partition's layers. Before routing, ``make band-crossings`` counts the nets across every vertical cut of the band, 5 um apart, on the placed walker, and fails where a cut carries more than the band's horizontal tracks less the global router's stock reserves (M2 0.40 and M4 0.25, 1,758 tracks over the band's 58.8 um). The through traffic stays in the walker while that count passes. Carrying it on M6 and M7 over the walker instead, with a register in each channel, would move the westward merge into the channel, which needs either backpressure or an unregistered walker port (see Interface, Partition ports), and adds a register a hop to every walk's gap, so it would need its own review and a throughput run at 5 contexts.
+
 Round trip of a beat request from walker 3, counted in edges from the context's request register (register counts of the RTL):
 
 =========================================================  =====  ==========
@@ -233,12 +262,12 @@ Step                                                       Edges  Cumulative
 walker 3's west output register                            1      1
 walkers 2, 1 and 0, one register each                      3      4
 front's boundary register                                  1      5
-front's beat path (edges 1 to 8 of Front pipelines)        8      13
-walkers 0, 1 and 2, one register each                      3      16
-walker 3's input register, then the context's beat buffer  2      18
+front's beat path (edges 1 to 9 of Front pipelines)        9      14
+walkers 0, 1 and 2, one register each                      3      17
+walker 3's input register, then the context's beat buffer  2      19
 =========================================================  =====  ==========
 
-That is 18 cycles when no other job waits in the front. A context asks for beat ``k+2`` while it still holds the 8 bytes of beat ``k+1``, which take it at least 32 cycles at four cycles a byte, so beats do not stall a walk in steady state.
+That is 19 cycles when no other job waits in the front. A context asks for beat ``k+2`` while it still holds the 8 bytes of beat ``k+1``, which take it at least 32 cycles at four cycles a byte, so beats do not stall a walk in steady state.
 
 Bank priority and the live continuation chain
 ---------------------------------------------
@@ -374,7 +403,7 @@ Every SRAM abstract has all its pins on its west edge in R0, with the read data 
 * **Front.** The two staging SRAMs stand one above the other against the core's east edge, two halos apart, both in MX, so that their pins face west onto the logic and their read data is at the north end. A 64x256 has 523 pins on its 46.8 um edge, one on every M4 track, and as a facing pair the two edges had to share the vertical tracks of one 12 um channel. Stacked, each pin leaves on its own M4 track, and the global route overflow fell from 23,898 to 1,228 (run record "Routability of the front and its staging SRAMs").
 * **Walker.** Two banks of 84 um cannot stack in the walker's height, and the four banks stand in two facing pairs along the south part of the walker, banks 0 and 1 in one pair and banks 2 and 3 in the other. Each pair has a 12 um pin channel for its own banks' wires, under a soft placement blockage. The west bank of each pair is in R180 and the east bank in MX, so that the read-data pins lie at the north end, next to the band of context tables above the banks. The west pair stands 5.4 um from the core's west edge and the east pair against its east edge, and the class map (MY, pins facing east) stands between them at the south edge, two halos from the west pair. The rows below the band outside the channels are removed, because a cell there could reach its pins only across a bank.
 
-The band above the banks is 56.7 um high on the frozen outline (49.7 um before it) and holds the context tables. Below the top of the banks the walker has horizontal tracks only in the pin channels, so every net that joins its two halves crosses in the band. The plan counted about 340 such wires. With both pairs back to back at the east end, the placed walker at 6 contexts had 1,968 nets across the middle of the band, against about 1,500 tracks once the routing reserve is kept, and global routing overflowed by 38,712 (run record "Routability of the walker on M2 to M5"). With a pair at each end the count over a pair is 839 to 1,852 nets. The staging register's write data feeds all four banks and the record selects take all four banks' read data, and the router drew those wires across the banks between the channels. A buffer for each pair on the write data and a buffer at the channel's mouth on each read bit take them out of the channels first. With these and routing reserves of 0.15 on M2 and 0.05 above, the overflow at placement is 2,622, over the east pair's west bank.
+The band above the banks is 56.7 um high on the frozen outline (49.7 um before it) and holds the context tables. Below the top of the banks the walker has horizontal tracks only in the pin channels, so every net that joins its two halves crosses in the band. The plan counted about 340 such wires. With both pairs back to back at the east end, the placed walker at 6 contexts had 1,968 nets across the middle of the band, against about 1,500 tracks once the routing reserve is kept, and global routing overflowed by 38,712 (run record "Routability of the walker on M2 to M5"). With a pair at each end the count over a pair is 839 to 1,852 nets. The staging register's write data feeds all four banks and the record selects take all four banks' read data, and the router drew those wires across the banks between the channels. A buffer for each pair on the write data takes it out of the channels first, and each pair's record registers (see Bank pairs and the table write-back) stand at the mouth of its channel, so that only their outputs cross the banks' neighbourhood; in the earlier walker a buffer at the channel's mouth on each read bit stood in for them. With these and routing reserves of 0.15 on M2 and 0.05 above, the overflow at placement is 2,622, over the east pair's west bank.
 
 Pins
 ~~~~
@@ -450,7 +479,7 @@ Port budgets are measured from the mean clock arrival at the port registers. The
 * **Result outputs.** 1,111 - 550 - 30 = 531 ps from the output register to the south pins, which is why the register sits under them. ``res_ready`` has the same 531 ps, which is why it drives only the output register's valid bit, the head pointer and the retire register. The next result must already be waiting in a register.
 * **Register port.** 4,000 - 1,800 - 30 = 2,170 ps both ways, which the register block at the west edge meets easily.
 * **Scan.** 10,000 - 2,500 - 30 = 7,470 ps on every port in ``shift``.
-* **Walker loop.** Each of the four loop cycles has 1,081 ps after uncertainty. The hardest is the continuation path, from the bank SRAM's output through the pointer select, bank decode and cancel logic to the next bank's address. The SRAM's access of 218 ps and setup of 50 ps leave about 813 ps for logic and a wire of up to about 60 um between the pairs (estimate, from the kit's typical-only SRAM model). At placement the worst walker path is not this one but the scheduler's choice of the next byte step, with +0.115 ns at 6 contexts (run record "Placed cell counts for the choice of CONTEXTS", ideal clocks and estimated wires).
+* **Walker loop.** Each of the four loop cycles has 1,081 ps after uncertainty. The hardest is the continuation path, from the bank SRAM's output through the pointer select, bank decode and cancel logic to the next bank's address. The SRAM's access of 218 ps and setup of 50 ps leave about 813 ps for logic and wire (estimate, from the kit's typical-only SRAM model). A continuation from one pair to the other runs from the read-data pins at the north end of a bank up into the band, across about 72 um between the channels and down the far channel to the address pins at the south end, about 170 um of buffered wire; within one pair it runs about 62 um down the channel. The write-back at edge 4 runs from a pair's record register through the pair select and the record bus (up to about 100 um) into a context, and there through the delta decode into an entry's clock gate and data, or through the accept ID compare into the best register's clock gate. At placement the worst walker path is not this one but the scheduler's choice of the next byte step, with +0.115 ns at 6 contexts (run record "Placed cell counts for the choice of CONTEXTS", ideal clocks and estimated wires).
 * **Hit path.** Edge 3 to 4 has the same 218 ps SRAM access, then a 28-bit compare of four ways and the result select, which leaves about 800 ps (estimate).
 
 The SRAM models' hold time of 50 ps is met by clocking the SRAMs early (see Clock structure) rather than by buffers on their inputs. SLVT is only used by repair where a path needs it. The walker loop is the path most likely to press against the SLVT cap. Partition port budgets are derived from the floorplan by the project's budget script and written into each partition's constraints, and the hand-off table gives each port's flat slack beside its budget.
