@@ -244,8 +244,6 @@ module dfa_walker
   logic [CONTEXTS-1:0]                   step_cancelled;
   logic [CONTEXTS-1:0]                   step_write;
   logic [CONTEXTS-1:0]                   start_write;
-  logic [CONTEXTS-1:0]                   best_write;
-  logic [CONTEXTS-1:0][ACCEPT_W-1:0]     best_value;
   logic [CONTEXTS-1:0][ACCEPT_W-1:0]     best;
   logic [CONTEXTS-1:0]                   request_valid;
   logic [CONTEXTS-1:0][BEAT_INDEX_W-1:0] request_index;
@@ -261,7 +259,7 @@ module dfa_walker
   logic [CONTEXTS-1:0]                   step_context;
   logic [STATE_W-1:0]                    step_state;
 
-  // Record registers and their table writes
+  // Record buses and their write enables
   logic                                  record_valid;
   logic [CONTEXTS-1:0]                   record_context;
   logic [DELTAS*(CLASS_W+STATE_W)-1:0]   record_deltas;
@@ -269,8 +267,6 @@ module dfa_walker
   logic [ACCEPT_W-1:0]                   record_accept;
   logic                                  record_done;
   logic                                  record_error;
-  logic [CLASSES-1:0]                    step_entry_write;
-  logic [CLASSES-1:0][STATE_W-1:0]       step_entry_value;
 
   logic                                  start_record_valid;
   logic [CONTEXTS-1:0]                   start_record_context;
@@ -278,58 +274,16 @@ module dfa_walker
   logic [DELTAS-1:0]                     start_record_effective;
   logic [ACCEPT_W-1:0]                   start_record_accept;
   logic                                  start_record_first;
-  logic [STATE_W-1:0]                    start_record_state;
   logic                                  start_record_done;
   logic                                  start_record_error;
-  logic [CLASSES-1:0]                    start_entry_write;
-  logic [CLASSES-1:0][STATE_W-1:0]       start_entry_value;
-
-  walker_delta_decode u_step_decode (
-    .deltas     (record_deltas),
-    .effective  (record_effective),
-    .fill       (1'b0),
-    .fill_state ('0),
-    .entry_write(step_entry_write),
-    .entry_value(step_entry_value)
-  );
-
-  walker_delta_decode u_start_decode (
-    .deltas     (start_record_deltas),
-    .effective  (start_record_effective),
-    .fill       (start_record_first),
-    .fill_state (start_record_state),
-    .entry_write(start_entry_write),
-    .entry_value(start_entry_value)
-  );
-
-  // Best accept ID of the record's context
-  logic [ACCEPT_W-1:0] step_best;
-  logic [ACCEPT_W-1:0] start_best;
-  logic                step_better;
-  logic                start_better;
-
-  always_comb begin
-    step_best = '0;
-    start_best = '0;
-    for (int c = 0; c < CONTEXTS; c++) begin
-      step_best = step_best | ({ACCEPT_W{record_context[c]}} & best[c]);
-      start_best = start_best | ({ACCEPT_W{start_record_context[c]}} & best[c]);
-    end
-  end
-
-  assign step_better = record_accept > step_best;
-  assign start_better = start_record_first || start_record_accept > start_best;
 
   assign step_write = record_context & {CONTEXTS{record_valid}};
   assign start_write = start_record_context & {CONTEXTS{start_record_valid}};
-  assign best_write = (step_write & {CONTEXTS{step_better}})
-                    | (start_write & {CONTEXTS{start_better}});
 
   // Contexts
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
     assign dispatch_here[c] = local_dispatch_valid && local_dispatch_context == CONTEXT_W'(c);
     assign beat_here[c] = local_beat_valid && local_beat_context == CONTEXT_W'(c);
-    assign best_value[c] = start_write[c] ? start_record_accept : record_accept;
 
     walker_context u_context (
       .clk                 (clk),
@@ -363,16 +317,17 @@ module dfa_walker
       .step_committed      (step_committed[c]),
       .step_cancelled      (step_cancelled[c]),
       .step_write          (step_write[c]),
-      .step_entry_write    (step_entry_write),
-      .step_entry_value    (step_entry_value),
+      .step_deltas         (record_deltas),
+      .step_effective      (record_effective),
+      .step_accept         (record_accept),
       .step_done           (step_write[c] && record_done),
       .start_write         (start_write[c]),
-      .start_entry_write   (start_entry_write),
-      .start_entry_value   (start_entry_value),
+      .start_deltas        (start_record_deltas),
+      .start_effective     (start_record_effective),
+      .start_accept        (start_record_accept),
+      .start_first         (start_record_first),
       .start_done          (start_write[c] && start_record_done),
       .bound_error         ((step_write[c] && record_error) || (start_write[c] && start_record_error)),
-      .best_write          (best_write[c]),
-      .best_value          (best_value[c]),
       .best                (best[c]),
       .request_valid       (request_valid[c]),
       .request_index       (request_index[c]),
@@ -437,7 +392,6 @@ module dfa_walker
     .start_record_effective(start_record_effective),
     .start_record_accept   (start_record_accept),
     .start_record_first    (start_record_first),
-    .start_record_state    (start_record_state),
     .start_record_done     (start_record_done),
     .start_record_error    (start_record_error),
     .config_start          (config_bank_start),

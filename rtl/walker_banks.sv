@@ -1,12 +1,14 @@
-// The four state banks and their port priority. A byte step reads its first
-// record from the next-state register, and each continuation pointer goes from
-// the SRAM output straight to the next bank's address in the same cycle. While
-// a byte-step continuation is live every other byte step's first read is
-// cancelled, so one chain is live at a time and it never waits. Start fetches
-// and register accesses share one slow request register, which takes any bank
-// the byte steps leave free, and after four cycles of waiting also a bank that
-// a new byte step wants. A slow read of the state that a byte step is reading
-// shares that read.
+// The four state banks, their port priority and the record registers of each
+// bank pair. A byte step reads its first record from the next-state register,
+// and each continuation pointer goes from the SRAM output straight to the next
+// bank's address in the same cycle. While a byte-step continuation is live
+// every other byte step's first read is cancelled, so one chain is live at a
+// time and it never waits. Start fetches and register accesses share one slow
+// request register, which takes any bank the byte steps leave free, and after
+// four cycles of waiting also a bank that a new byte step wants. A slow read
+// of the state that a byte step is reading shares that read. Each pair keeps
+// its own step and slow record registers, and only the record that a tag names
+// goes on to the contexts.
 module walker_banks
   import dfa_pkg::*;
 (
@@ -21,7 +23,7 @@ module walker_banks
   output logic [CONTEXTS-1:0]               step_committed,
   output logic [CONTEXTS-1:0]               step_cancelled,
 
-  // Step record register
+  // Step record bus, from the register of the record's pair
   output logic                              record_valid,
   output logic [CONTEXTS-1:0]               record_context,
   output logic [DELTAS*(CLASS_W+STATE_W)-1:0] record_deltas,
@@ -35,14 +37,13 @@ module walker_banks
   input  logic [CONTEXTS-1:0][STATE_W-1:0]  start_state,
   output logic [CONTEXTS-1:0]               start_taken,
 
-  // Start record register
+  // Start record bus, from the slow record register of the record's pair
   output logic                              start_record_valid,
   output logic [CONTEXTS-1:0]               start_record_context,
   output logic [DELTAS*(CLASS_W+STATE_W)-1:0] start_record_deltas,
   output logic [DELTAS-1:0]                 start_record_effective,
   output logic [ACCEPT_W-1:0]               start_record_accept,
   output logic                              start_record_first,
-  output logic [STATE_W-1:0]                start_record_state,
   output logic                              start_record_done,
   output logic                              start_record_error,
 
@@ -61,6 +62,8 @@ module walker_banks
   localparam int ACCEPT_LSB = 64;
   localparam int POINTER_LSB = 88;
   localparam int CHAIN_BIT = 98;
+  localparam int SLOW_BITS = CHAIN_BIT + 1;
+  localparam int PAIRS = BANKS / 2;
   localparam int AGED = 4;
 
   logic [BANKS-1:0][RECORD_W-1:0] bank_data;
@@ -90,7 +93,6 @@ module walker_banks
   logic [CONTEXTS-1:0] slow_read_context;
   logic [2:0]          slow_read_count;
   logic                slow_read_first;
-  logic [STATE_W-1:0]  slow_read_state;
 
   // Early bank claims from registers
   logic [BANKS-1:0] step_bank;
@@ -216,31 +218,113 @@ module walker_banks
     end
   end
 
-  // Step record register
-  logic [RECORD_W-1:0] record_word;
-  logic [DELTAS-1:0]   record_filtered;
-  logic                record_chain;
-  logic                record_clk;
+  // Delta filter on each bank's output, ahead of the pair registers
+  logic [BANKS-1:0][DELTAS-1:0] bank_effective;
 
-  always_comb begin
-    record_word = '0;
-    for (int s = 0; s < BANKS; s++)
-      record_word = record_word | ({RECORD_W{rd_bank[s]}} & bank_data[s]);
+  for (genvar b = 0; b < BANKS; b++) begin : g_filter
+    walker_delta_filter u_filter (
+      .deltas   (bank_data[b][DELTA_BITS-1:0]),
+      .count    (bank_data[b][COUNT_LSB +: 3]),
+      .effective(bank_effective[b])
+    );
   end
 
-  assign record_chain = record_word[CHAIN_BIT];
+  // Record registers of each pair, beside its pin channel. Each loads only
+  // from a read of its own pair, and keeps its record until the pair is next
+  // read for it, so a write is taken from it only where the tag names it.
+  logic [PAIRS-1:0][DELTA_BITS-1:0] pair_step_deltas;
+  logic [PAIRS-1:0][DELTAS-1:0]     pair_step_effective;
+  logic [PAIRS-1:0][ACCEPT_W-1:0]   pair_step_accept;
+  logic [PAIRS-1:0][SLOW_BITS-1:0]  pair_slow_record;
+  logic [PAIRS-1:0][DELTAS-1:0]     pair_slow_effective;
 
-  walker_delta_filter u_record_filter (
-    .deltas   (record_word[DELTA_BITS-1:0]),
-    .count    (record_word[COUNT_LSB +: 3]),
-    .effective(record_filtered)
-  );
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+    logic [1:0]           step_pick;
+    logic [1:0]           slow_pick;
+    logic [RECORD_W-1:0]  step_data;
+    logic [DELTAS-1:0]    step_filtered;
+    logic [RECORD_W-1:0]  slow_data;
+    logic [DELTAS-1:0]    slow_filtered;
+    logic                 step_clk;
+    logic                 slow_clk;
+    logic [DELTA_BITS-1:0] step_deltas;
+    logic [DELTAS-1:0]    step_effective;
+    logic [ACCEPT_W-1:0]  step_accept;
+    logic [SLOW_BITS-1:0] slow_record;
+    logic [DELTAS-1:0]    slow_effective;
+
+    assign step_pick = rd_bank[2*p +: 2];
+    assign slow_pick = slow_read_bank[2*p +: 2];
+
+    // Pair select
+    always_comb begin
+      step_data = '0;
+      step_filtered = '0;
+      slow_data = '0;
+      slow_filtered = '0;
+      for (int k = 0; k < 2; k++) begin
+        step_data = step_data | ({RECORD_W{step_pick[k]}} & bank_data[2*p+k]);
+        step_filtered = step_filtered | ({DELTAS{step_pick[k]}} & bank_effective[2*p+k]);
+        slow_data = slow_data | ({RECORD_W{slow_pick[k]}} & bank_data[2*p+k]);
+        slow_filtered = slow_filtered | ({DELTAS{slow_pick[k]}} & bank_effective[2*p+k]);
+      end
+    end
+
+    // Step record register
+    clock_gate u_step_gate (
+      .clk        (clk),
+      .enable     (|step_pick),
+      .test_enable(scan_en),
+      .gated_clk  (step_clk)
+    );
+
+    always_ff @(posedge step_clk) begin
+      step_deltas <= step_data[DELTA_BITS-1:0];
+      step_effective <= step_filtered;
+      step_accept <= step_data[ACCEPT_LSB +: ACCEPT_W];
+    end
+
+    // Slow record register
+    clock_gate u_slow_gate (
+      .clk        (clk),
+      .enable     (|slow_pick),
+      .test_enable(scan_en),
+      .gated_clk  (slow_clk)
+    );
+
+    always_ff @(posedge slow_clk) begin
+      slow_record <= slow_data[SLOW_BITS-1:0];
+      slow_effective <= slow_filtered;
+    end
+
+    assign pair_step_deltas[p] = step_deltas;
+    assign pair_step_effective[p] = step_effective;
+    assign pair_step_accept[p] = step_accept;
+    assign pair_slow_record[p] = slow_record;
+    assign pair_slow_effective[p] = slow_effective;
+  end
+
+  // Step record: valid, pair tag, context and flags, once for both pairs.
+  // Done and error take the chain bits straight from the SRAM outputs.
+  logic [PAIRS-1:0] record_tag;
+  logic             record_chain;
+  logic             record_clk;
+
+  always_comb begin
+    record_chain = 1'b0;
+    for (int s = 0; s < BANKS; s++)
+      record_chain = record_chain | (rd_bank[s] & bank_data[s][CHAIN_BIT]);
+  end
 
   always_ff @(posedge clk) begin
-    if (!reset_n)
+    if (!reset_n) begin
       record_valid <= 1'b0;
-    else
+      record_tag <= '0;
+    end else begin
       record_valid <= rd_valid;
+      for (int p = 0; p < PAIRS; p++)
+        record_tag[p] <= |rd_bank[2*p +: 2];
+    end
   end
 
   clock_gate u_record_gate (
@@ -252,47 +336,58 @@ module walker_banks
 
   always_ff @(posedge record_clk) begin
     record_context <= rd_context;
-    record_deltas <= record_word[DELTA_BITS-1:0];
-    record_effective <= record_filtered;
-    record_accept <= record_word[ACCEPT_LSB +: ACCEPT_W];
     record_done <= !record_chain || rd_at_limit;
     record_error <= record_chain && rd_at_limit;
   end
 
-  // Slow port data
-  logic [RECORD_W-1:0] slow_word;
-  logic [DELTAS-1:0]   slow_filtered;
-  logic                slow_chain;
-  logic                slow_continue;
-  logic                slow_at_limit;
-  logic                start_in_flight;
-  logic                start_record_clk;
-
+  // Step record bus
   always_comb begin
-    slow_word = '0;
-    for (int b = 0; b < BANKS; b++)
-      slow_word = slow_word | ({RECORD_W{slow_read_bank[b]}} & bank_data[b]);
+    record_deltas = '0;
+    record_effective = '0;
+    record_accept = '0;
+    for (int p = 0; p < PAIRS; p++) begin
+      record_deltas = record_deltas | ({DELTA_BITS{record_tag[p]}} & pair_step_deltas[p]);
+      record_effective = record_effective | ({DELTAS{record_tag[p]}} & pair_step_effective[p]);
+      record_accept = record_accept | ({ACCEPT_W{record_tag[p]}} & pair_step_accept[p]);
+    end
   end
 
-  assign slow_chain = slow_word[CHAIN_BIT];
+  // Slow port: the start chain's pointer and chain bit straight from the
+  // SRAM outputs
+  logic [STATE_W-1:0] slow_pointer;
+  logic               slow_chain;
+  logic               slow_continue;
+  logic               slow_at_limit;
+  logic               start_in_flight;
+
+  always_comb begin
+    slow_pointer = '0;
+    slow_chain = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      slow_pointer = slow_pointer | ({STATE_W{slow_read_bank[b]}} & bank_data[b][POINTER_LSB +: STATE_W]);
+      slow_chain = slow_chain | (slow_read_bank[b] & bank_data[b][CHAIN_BIT]);
+    end
+  end
+
   assign slow_at_limit = slow_read_count == 3'(MAX_CONTINUATIONS);
   assign start_in_flight = slow_read_valid && slow_read_start;
   assign slow_continue = start_in_flight && slow_chain && !slow_at_limit;
 
-  assign fetch_load = slow_read_valid && !slow_read_start;
-  assign fetch_data = slow_word;
-
-  walker_delta_filter u_start_filter (
-    .deltas   (slow_word[DELTA_BITS-1:0]),
-    .count    (slow_word[COUNT_LSB +: 3]),
-    .effective(slow_filtered)
-  );
+  // Slow record: valid, pair tag, context and flags, once for both pairs
+  logic [PAIRS-1:0] slow_tag;
+  logic             start_record_clk;
 
   always_ff @(posedge clk) begin
-    if (!reset_n)
+    if (!reset_n) begin
       start_record_valid <= 1'b0;
-    else
+      fetch_load <= 1'b0;
+      slow_tag <= '0;
+    end else begin
       start_record_valid <= start_in_flight;
+      fetch_load <= slow_read_valid && !slow_read_start;
+      for (int p = 0; p < PAIRS; p++)
+        slow_tag[p] <= |slow_read_bank[2*p +: 2];
+    end
   end
 
   clock_gate u_start_record_gate (
@@ -304,14 +399,27 @@ module walker_banks
 
   always_ff @(posedge start_record_clk) begin
     start_record_context <= slow_read_context;
-    start_record_deltas <= slow_word[DELTA_BITS-1:0];
-    start_record_effective <= slow_filtered;
-    start_record_accept <= slow_word[ACCEPT_LSB +: ACCEPT_W];
     start_record_first <= slow_read_first;
-    start_record_state <= slow_read_state;
     start_record_done <= !slow_chain || slow_at_limit;
     start_record_error <= slow_chain && slow_at_limit;
   end
+
+  // Slow record bus, which also carries FETCH. Bits above the continuation
+  // bit are not kept, so FETCH reads them as 0.
+  logic [SLOW_BITS-1:0] slow_bus;
+
+  always_comb begin
+    slow_bus = '0;
+    start_record_effective = '0;
+    for (int p = 0; p < PAIRS; p++) begin
+      slow_bus = slow_bus | ({SLOW_BITS{slow_tag[p]}} & pair_slow_record[p]);
+      start_record_effective = start_record_effective | ({DELTAS{slow_tag[p]}} & pair_slow_effective[p]);
+    end
+  end
+
+  assign start_record_deltas = slow_bus[DELTA_BITS-1:0];
+  assign start_record_accept = slow_bus[ACCEPT_LSB +: ACCEPT_W];
+  assign fetch_data = RECORD_W'(slow_bus);
 
   // Register-port request waiting for the slow port
   logic       config_pending;
@@ -386,7 +494,7 @@ module walker_banks
   always_ff @(posedge clk) begin
     if (slow_continue) begin
       slow_write <= 1'b0;
-      slow_state <= slow_word[POINTER_LSB +: STATE_W];
+      slow_state <= slow_pointer;
       slow_start <= 1'b1;
       slow_context <= slow_read_context;
       slow_count <= slow_read_count + 3'd1;
@@ -426,7 +534,6 @@ module walker_banks
     slow_read_context <= slow_context;
     slow_read_count <= slow_count;
     slow_read_first <= slow_first;
-    slow_read_state <= slow_state;
   end
 
 endmodule

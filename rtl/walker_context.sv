@@ -1,8 +1,10 @@
 // One walk context: its local table of next states, a buffer of two beats,
 // the class word of its current byte and the control of one walk. The table
-// is read through the class word in one AND-OR level and written from either
-// record register, one entry clock gate each. The context keeps at most two
-// beats requested or in flight and returns its result only when none is left.
+// is read through the class word in one AND-OR level. It is written from the
+// step or the start record bus, whichever names this context, through its own
+// delta decode and one clock gate an entry, and the best accept ID is kept
+// here too. The context keeps at most two beats requested or in flight and
+// returns its result only when none is left.
 module walker_context
   import dfa_pkg::*;
 (
@@ -46,20 +48,21 @@ module walker_context
   input  logic                              step_committed,
   input  logic                              step_cancelled,
 
-  // Table writes from the step and start record registers
+  // Table writes from the step and start record buses
   input  logic                              step_write,
-  input  logic [CLASSES-1:0]                step_entry_write,
-  input  logic [CLASSES-1:0][STATE_W-1:0]   step_entry_value,
+  input  logic [DELTAS*(CLASS_W+STATE_W)-1:0] step_deltas,
+  input  logic [DELTAS-1:0]                 step_effective,
+  input  logic [ACCEPT_W-1:0]               step_accept,
   input  logic                              step_done,
   input  logic                              start_write,
-  input  logic [CLASSES-1:0]                start_entry_write,
-  input  logic [CLASSES-1:0][STATE_W-1:0]   start_entry_value,
+  input  logic [DELTAS*(CLASS_W+STATE_W)-1:0] start_deltas,
+  input  logic [DELTAS-1:0]                 start_effective,
+  input  logic [ACCEPT_W-1:0]               start_accept,
+  input  logic                              start_first,
   input  logic                              start_done,
   input  logic                              bound_error,
 
   // Best accept ID
-  input  logic                              best_write,
-  input  logic [ACCEPT_W-1:0]               best_value,
   output logic [ACCEPT_W-1:0]               best,
 
   // Beat request and result
@@ -357,6 +360,41 @@ module walker_context
     class_word <= class_data;
   end
 
+  // Record of this context's write. Both buses can carry a record in one
+  // cycle, but never both for one context, because its start chain ends
+  // before its first byte step can issue.
+  logic                                record_write;
+  logic [DELTAS*(CLASS_W+STATE_W)-1:0] record_deltas;
+  logic [DELTAS-1:0]                   record_effective;
+  logic [ACCEPT_W-1:0]                 record_accept;
+  logic                                record_fill;
+  logic [CLASSES-1:0]                  entry_write;
+  logic [CLASSES-1:0][STATE_W-1:0]     entry_value;
+
+  assign record_write = step_write || start_write;
+  assign record_deltas = start_write ? start_deltas : step_deltas;
+  assign record_effective = start_write ? start_effective : step_effective;
+  assign record_accept = start_write ? start_accept : step_accept;
+  assign record_fill = start_write && start_first;
+
+  // One record a context a cycle, checked from the first reset on
+`ifndef SYNTHESIS
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) if (!reset_n) reset_seen <= 1'b1;
+  assert property (@(posedge clk) !reset_seen || !reset_n || !(step_write && start_write));
+`endif
+
+  // Delta decode, with the first start record filling every other entry
+  walker_delta_decode u_decode (
+    .deltas     (record_deltas),
+    .effective  (record_effective),
+    .fill       (record_fill),
+    .fill_state (start_state),
+    .entry_write(entry_write),
+    .entry_value(entry_value)
+  );
+
   // Local table
   for (genvar i = 0; i < CLASSES; i++) begin : g_entry
     logic               entry_clk;
@@ -364,13 +402,13 @@ module walker_context
 
     clock_gate u_gate (
       .clk        (clk),
-      .enable     ((step_write && step_entry_write[i]) || (start_write && start_entry_write[i])),
+      .enable     (record_write && entry_write[i]),
       .test_enable(scan_en),
       .gated_clk  (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= start_write ? start_entry_value[i] : step_entry_value[i];
+      entry <= entry_value[i];
     end
 
     assign table_entry[i] = entry;
@@ -383,8 +421,11 @@ module walker_context
       next_state = next_state | ({STATE_W{class_word[i]}} & table_entry[i]);
   end
 
-  // Best accept ID
+  // Best accept ID, reset by the first start record
+  logic best_write;
   logic best_clk;
+
+  assign best_write = record_write && (record_fill || record_accept > best);
 
   clock_gate u_best_gate (
     .clk        (clk),
@@ -394,7 +435,7 @@ module walker_context
   );
 
   always_ff @(posedge best_clk) begin
-    best <= best_value;
+    best <= record_accept;
   end
 
 endmodule

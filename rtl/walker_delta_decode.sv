@@ -1,5 +1,6 @@
-// Turns a record register into table entry enables and values; a first
-// record also fills every other entry with its own state
+// Turns a record's deltas into the table entry enables and values of one
+// context; a first start record also fills every other entry with the start
+// state
 module walker_delta_decode
   import dfa_pkg::*;
 (
