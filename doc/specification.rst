@@ -128,7 +128,7 @@ Class words do not depend on the state and are read ahead through the class map.
 Bank pairs and the table write-back
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The four banks stand as two pairs, banks 0 and 1 and banks 2 and 3, each with its own pin channel (see Floorplan). Each pair has two record registers beside its channel, one for byte steps and their continuations and one for the slow port (start records, their continuations and ``FETCH``). Each is loaded from whichever of the pair's two banks was read for it in the cycle before, and only these registers' outputs leave the channel. The delta filter runs on the SRAM output before both registers, so each holds the four effective bits beside the record.
+The four banks stand as two pairs, banks 0 and 1 and banks 2 and 3, each with its own pin channel (see Floorplan). Each pair has two record registers beside its channel, one for byte steps and their continuations and one for the slow port (start records, their continuations and ``FETCH``). Each is loaded from whichever of the pair's two banks was read for it in the cycle before, and only these registers' outputs leave the channel. The delta filter runs on each bank's SRAM output ahead of both registers, so each holds the four effective bits beside the record.
 
 =====================  =====================================================  ====
 Register               Contents                                               Bits
@@ -394,6 +394,22 @@ channel         599.19 to 609.55      10.37
 walker 3        609.55 to 734.83      125.28
 ==============  ====================  =========
 
+Sizing
+~~~~~~
+
+The outline holds the netlists of the freeze. The walker's RTL has changed since, and its netlist after synthesis (``make synth-dfa_walker``) is counted here as in the outline's table, with the frozen walker's 2,628 taps and its core of 123.12 by 142.83 um.
+
+================================================  ======  ======  =======  =======  ============  ==============
+Walker netlist                                    Flops   Logic   Flops    Logic    Utilization   Core width at
+                                                          cells   (um2)    (um2)    on the        53% (um)
+                                                                                    frozen core
+================================================  ======  ======  =======  =======  ============  ==============
+frozen (ab90f95, again at 7edf918)                4,144   16,733  1,510    1,735    52.8%         123.12
+pair records, decode in each context (3aec99b)    4,335   22,669  1,580    2,325    56.6%         131.76
+================================================  ======  ======  =======  =======  ============  ==============
+
+The pair registers and their tags add 191 flops. Nearly all of the 5,936 added logic cells are in the contexts: synthesized alone, a context has about 1,480 cells more than before (its delta decode, its select of the step or start record and its accept ID compare), six times over, less the two shared decodes that are gone. The outline has not been run again for this netlist, so the walker now starts at 56.6% on the frozen core.
+
 Macro placement
 ~~~~~~~~~~~~~~~
 
@@ -479,7 +495,7 @@ Port budgets are measured from the mean clock arrival at the port registers. The
 * **Result outputs.** 1,111 - 550 - 30 = 531 ps from the output register to the south pins, which is why the register sits under them. ``res_ready`` has the same 531 ps, which is why it drives only the output register's valid bit, the head pointer and the retire register. The next result must already be waiting in a register.
 * **Register port.** 4,000 - 1,800 - 30 = 2,170 ps both ways, which the register block at the west edge meets easily.
 * **Scan.** 10,000 - 2,500 - 30 = 7,470 ps on every port in ``shift``.
-* **Walker loop.** Each of the four loop cycles has 1,081 ps after uncertainty. The hardest is the continuation path, from the bank SRAM's output through the pointer select, bank decode and cancel logic to the next bank's address. The SRAM's access of 218 ps and setup of 50 ps leave about 813 ps for logic and wire (estimate, from the kit's typical-only SRAM model). A continuation from one pair to the other runs from the read-data pins at the north end of a bank up into the band, across about 72 um between the channels and down the far channel to the address pins at the south end, about 170 um of buffered wire; within one pair it runs about 62 um down the channel. The write-back at edge 4 runs from a pair's record register through the pair select and the record bus (up to about 100 um) into a context, and there through the delta decode into an entry's clock gate and data, or through the accept ID compare into the best register's clock gate. At placement the worst walker path is not this one but the scheduler's choice of the next byte step, with +0.115 ns at 6 contexts (run record "Placed cell counts for the choice of CONTEXTS", ideal clocks and estimated wires).
+* **Walker loop.** Each of the four loop cycles has 1,081 ps after uncertainty. The hardest is the continuation path, from the bank SRAM's output through the pointer select, bank decode and cancel logic to the next bank's address. The SRAM's access of 218 ps and setup of 50 ps leave about 813 ps for logic and wire (estimate, from the kit's typical-only SRAM model). A continuation from one pair to the other runs from the read-data pins at the north end of a bank up into the band, across about 72 um between the channels and down the far channel to the address pins at the south end, about 170 um of buffered wire; within one pair it runs about 62 um down the channel. The write-back at edge 4 runs from a pair's record register through the pair select and the record bus (up to about 100 um) into a context, and there through the context's select of the step or start record and the delta decode into an entry's clock gate and data, or through the accept ID compare into the best register's clock gate. At placement the worst walker path is not this one but the scheduler's choice of the next byte step, with +0.115 ns at 6 contexts (run record "Placed cell counts for the choice of CONTEXTS", ideal clocks and estimated wires).
 * **Hit path.** Edge 3 to 4 has the same 218 ps SRAM access, then a 28-bit compare of four ways and the result select, which leaves about 800 ps (estimate).
 
 The SRAM models' hold time of 50 ps is met by clocking the SRAMs early (see Clock structure) rather than by buffers on their inputs. SLVT is only used by repair where a path needs it. The walker loop is the path most likely to press against the SLVT cap. Partition port budgets are derived from the floorplan by the project's budget script and written into each partition's constraints, and the hand-off table gives each port's flat slack beside its budget.
