@@ -55,27 +55,3 @@ foreach net [$block getNets] {
 }
 global_connect
 utl::info FLW 62 "$split channel buffers on nets that feed more than one pair"
-
-# Read data: the record selects take all four banks and stand between the
-# pairs, and the router drew many read-data wires from a channel straight
-# across the neighbouring bank to them. A buffer at the channel's mouth
-# takes each read-data bit out of the channel first.
-set mouthed 0
-foreach name $banks {
-    set bank [$block findInst $name]
-    lassign [dict get $mouths $name] group x
-    foreach iterm [$bank getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        set net [$iterm getNet]
-        set buffer [odb::dbInst_create $block $master "mouth_${group}_[incr mouthed]"]
-        $buffer setLocation $x $band_bottom
-        $buffer setPlacementStatus PLACED
-        set stem [odb::dbNet_create $block "[$buffer getName]_net"]
-        $iterm disconnect
-        $iterm connect $stem
-        [$buffer findITerm A] connect $stem
-        [$buffer findITerm Y] connect $net
-    }
-}
-global_connect
-utl::info FLW 63 "$mouthed read-data buffers at the channel mouths"
