@@ -63,8 +63,9 @@ foreach pair {0 1} {
 # Below the band, the west gap and the column between the pairs have no
 # horizontal layer to any bank pin or port, so logic placed there reaches
 # its pins only over a bank. Their rows are removed once the rows are cut.
+# The rows above the class map went too: the placer put each pair's record
+# selects there, and their read data crossed the inner banks.
 set band_bottom [expr {$bottom + $bank_height + $floorplan(macro_halo)}]
-set map_box [[$block findInst $class_map] getBBox]
 set dead_areas [list \
-    [list [ord::dbu_to_microns [$map_box xMax]] $bottom [lindex $pair_x 1] $band_bottom] \
+    [list [expr {[lindex $pair_x 0] + $pair_width}] $bottom [lindex $pair_x 1] $band_bottom] \
     [list $left $bottom [lindex $pair_x 0] $band_bottom]]

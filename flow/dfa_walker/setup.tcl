@@ -60,14 +60,10 @@ set cts(max_buffer_percent) 40
 # that their 50 ps hold needs no buffers
 set cts(sram_advance) 50
 
-# Routing: with every horizontal wire in the band above the banks, the
-# stock reserves left four times the overflow of these
-set route(layer_adjustments) {M2 0.15 M3 0.05 M4 0.05 M5 0.05}
+# Routing: the top's reserves, which its detailed router keeps with no
+# violation; lower ones left the router thousands of violations in the band
+set route(layer_adjustments) {M2 0.25 M3 0.15 M4 0.15 M5 0.15}
 set route(congestion_iterations) 15
-# What global routing leaves over the east pair's west bank goes on to the
-# detailed router, which judges it
-set route(allow_overflow) 1
-set route(repair) 0
-# The first pass stops after a few rounds of the detailed router: with the
-# band this full it removed only a fifth of its violations a round
-set route(detail_iterations) 6
+set route(allow_overflow) 0
+set route(repair) 1
+set route(detail_iterations) 64
