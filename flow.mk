@@ -241,9 +241,9 @@ provisional-views:
 	  LEVEL=$$level CORNER=$$corner THREADS=$(THREADS) $(OPENROAD) -no_init -no_splash -exit \
 	    -log build/dfa_top/provisional_$${level}_$$corner.log flow/lib/top_provisional.tcl || exit 1; done; done
 
-# The top's own figures, and each partition port's link as the placed top
+# The top's own figures, and each partition port's link as the routed top
 # times it, which the budgets take up
-build/dfa_top/links.tsv: build/dfa_top/3_place.odb flow/lib/top_links.tcl
+build/dfa_top/links.tsv: build/dfa_top/final.odb flow/lib/top_links.tcl flow/lib/extract.tcl
 	$(call ROAD,dfa_top,links,top_links)
 
 .PHONY: report-dfa_top budgets-from-top

@@ -28,16 +28,27 @@ WIRE_PS_PER_UM = 0.2
 TOP_COLUMN_DEPTH = 30.0
 
 
-# Each partition port's link as the placed top times it, with the
+# Each partition port's link as the routed top times it, with the
 # partitions' Liberty views: flow/lib/top_links.tcl writes its worst slack
 # and the distance to its partner
 LINKS = "build/dfa_top/links.tsv"
 
 
+def tree_path(text):
+    """Mean of a view's shortest and longest clock tree path, in ps."""
+    values = [float(re.search(rf'timing_type : {kind}_clock_tree_path;[^"]*"([-\d.]+)"', text).group(1))
+              for kind in ("min", "max")]
+    return sum(values) / 2
+
+
 def own_delays(level):
     """Delay inside the partition at each port, from the Liberty view that the
-    top reads: setup at an input, clock to output at an output into 10 fF."""
+    top reads: setup at an input, clock to output at an output into 10 fF,
+    both from the mean clock arrival at its registers."""
     text = open(strip.view(level, "lib")).read()
+    # A routed view's arcs count from the clk pin, one tree path ahead of
+    # the registers, and the budgets count from the registers
+    tree = tree_path(text)
     delays = {}
     for name, body in re.findall(r'pin\("([^"]+)"\)\s*\{(.*?)\n    \}', text, re.S):
         if "related_pin" not in body:
@@ -45,12 +56,12 @@ def own_delays(level):
         values = []
         for kind, table in re.findall(r"(setup_rising|rising_edge)(.*?)\n      \}", body, re.S):
             if kind == "setup_rising":
-                values += [float(value) for value in re.findall(r'values\("([-\d.]+)"\)', table)]
+                values += [float(value) + tree for value in re.findall(r'values\("([-\d.]+)"\)', table)]
             else:
                 for index, row in re.findall(r'cell_(?:rise|fall)\(\w+\)\s*\{\s*index_1\("([^"]+)"\);\s*values\("([^"]+)"\)',
                                              table):
                     values.append(interpolate([float(x) for x in index.split(",")],
-                                              [float(y) for y in row.split(",")], LOAD_FF))
+                                              [float(y) for y in row.split(",")], LOAD_FF) - tree)
         if values:
             delays[name] = max(values)
     return delays
@@ -64,7 +75,7 @@ def interpolate(xs, ys, x):
 
 
 def measured_links():
-    """{(level, bit): [(slack in ps, distance in um), ...]} over the placed instances."""
+    """{(level, bit): [(slack in ps, distance in um), ...]} over the instances."""
     if not os.path.exists(LINKS):
         return {}
     masters = {"u_front": "dfa_front", **{f"u_walker{index}": "dfa_walker" for index in range(strip.WALKERS)}}
@@ -190,7 +201,7 @@ def header_links():
 
 def budget_rows(level):
     """(reason, direction, port patterns, budget in ps, distance or None, source) for each interface.
-    A group that the placed top timed takes its measured budget, any other
+    A group that the routed top timed takes its measured budget, any other
     the floorplan's wire model."""
     interfaces = walker_links() if level == "dfa_walker" else front_links()
     rows = [(reason, direction, ports, link_budget(distance), distance) for reason, direction, ports, distance in interfaces]
@@ -204,15 +215,24 @@ def budget_rows(level):
     for reason, direction, ports, budget, distance in rows:
         measured = measured_budget(level, ports, own, links) if "walker_id" not in ports else None
         if measured:
-            result.append((reason, direction, ports, measured[0], measured[1], "timed at the placed top"))
+            result.append((reason, direction, ports, measured[0], measured[1], "timed at the routed top"))
         else:
             result.append((reason, direction, ports, budget, distance, "floorplan wire model"))
     return result
 
 
+def source_line():
+    """Which routed top the links were timed on, by the content stamp of its final stage."""
+    stamp = "build/dfa_top/final.hash"
+    if not os.path.exists(LINKS) or not os.path.exists(stamp):
+        return "# No routed top was timed: every link takes the floorplan's wire model."
+    return f"# Links timed on build/dfa_top/final.odb, final stage stamp {open(stamp).read().split()[0][:16]}."
+
+
 def sdc_lines(level):
     lines = [f"# Port budgets of {level} in ps, written by flow/budgets.py from the strip's floorplan.",
-             "# A link timed at the placed top gives its partition the cycle less half the link's slack,",
+             source_line(),
+             "# A link timed at the routed top gives its partition the cycle less half the link's slack,",
              "# one that is not takes its wire delay off the cycle and shares the rest between its ends.",
              "# Minimum delays are 0, which leaves the whole hold margin inside the block."]
     for reason, direction, ports, budget, distance, source in budget_rows(level):
@@ -228,7 +248,7 @@ def sdc_lines(level):
 def toml_lines(level):
     """The same budgets as [[timing.port]] entries for the level's sign-off configuration."""
     lines = [f"# Port budgets of {level}, written by flow/budgets.py with constraints/{level}_budgets.sdc",
-             "", "# Every port in scan shift", "[[timing.port]]", 'name = ["*"]', 'modes = ["shift"]',
+             source_line(), "", "# Every port in scan shift", "[[timing.port]]", 'name = ["*"]', 'modes = ["shift"]',
              "input_ns = [0.0, 2.5]", "output_ns = [0.0, 2.5]", f'driver = "{DRIVER}"', f"load_ff = {LOAD_FF}",
              "", "# Clock and scan enable, which carry no budget", "[[timing.port]]", 'name = ["clk", "scan_en"]',
              'modes = ["func"]', f'driver = "{DRIVER}"']

@@ -63,7 +63,7 @@ set cts(sram_advance) 50
 # Routing: the top's reserves, which its detailed router keeps with no
 # violation; lower ones left the router thousands of violations in the band
 set route(layer_adjustments) {M2 0.25 M3 0.15 M4 0.15 M5 0.15}
-set route(congestion_iterations) 15
+set route(congestion_iterations) 30
 set route(allow_overflow) 0
 set route(repair) 1
 set route(detail_iterations) 64

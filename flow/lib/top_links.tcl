@@ -1,11 +1,17 @@
-# Links of every partition port in the placed top: worst setup slack through
-# the pin with the partitions' views, and the distance from the pin to the
-# register or port at the other end of that path
+# Links of every partition port in the routed top: worst setup slack through
+# the pin at the slow corner with the partitions' views, and the distance
+# from the pin to the register or port at the other end of that path
 source flow/lib/common.tcl
-read_stage 3_place
+source flow/lib/corners.tcl
+source flow/lib/extract.tcl
+read_stage_corners final slow
+set ::clock_tree_built 1
 read_constraints
-source $kit(platform)/setRC.tcl
-estimate_parasitics -placement
+
+# The clocks as built, so that each partition's registers stand one clock
+# tree path after its clk pin and the top's at their leaves
+set_propagated_clock [all_clocks]
+extract_corners $build/links.spef slow
 
 proc location {pin} {
     set name [get_full_name $pin]
