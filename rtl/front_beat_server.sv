@@ -249,7 +249,6 @@ module front_beat_server
   logic                      last_next;
 
   assign beat_start = SUM_W'({sums_job.index, 3'b000});
-  assign kill = sums_job.conditional & (total <= SUM_W'(BEAT_BYTES));
 
   assign base_next[0] = sums_offset[0];
 
@@ -301,6 +300,12 @@ module front_beat_server
     select_count <= count_next;
     select_last <= last_next;
   end
+
+  // A pushed beat 1 is always one advancing stage behind its beat 0, since
+  // the dispatch stays at the queue head between them and a header write
+  // holds both. It is dropped on beat 0's last, not on its own fields, which
+  // a profile write between the two field reads can change.
+  assign kill = sums_job.conditional & select_last;
 
   // Header byte index of each beat byte; the SRAM read goes out alongside
   logic [FIELD_OFFSET_W-1:0] byte_index_next [BEAT_BYTES];
