@@ -1,10 +1,8 @@
 // Beat server: serves one beat job a cycle, the pushed beats of a dispatch
 // (beat 0, then beat 1) ahead of requested ones. Five stages map the beat's
-// eight scan positions to header bytes (slot profile, fields, prefix sums,
-// field select, byte index), and the slot's SRAM read goes out with the last,
-// so that the read data meets the byte indices in the cycle of the byte mux.
-// A pushed beat 1 is dropped at field select when beat 0 turns out to be last,
-// and in the cycle of a header write every stage up to the SRAM read holds.
+// eight scan positions to header bytes, and the slot's SRAM read goes out with
+// the last. A lane register beside each staging SRAM then takes each beat
+// byte that lies in that SRAM, and the beat leaves as the OR of the two lanes.
 module front_beat_server
   import dfa_pkg::*;
 (
@@ -103,6 +101,7 @@ module front_beat_server
   logic sums_valid;
   logic select_valid;
   logic pick_valid;
+  logic lane_valid;
   logic kill;
 
   always_ff @(posedge clk) begin
@@ -113,6 +112,7 @@ module front_beat_server
       sums_valid <= 1'b0;
       select_valid <= 1'b0;
       pick_valid <= 1'b0;
+      lane_valid <= 1'b0;
       east_beat_valid <= 1'b0;
     end else begin
       if (advance) begin
@@ -123,7 +123,8 @@ module front_beat_server
         select_valid <= sums_valid & !kill;
       end
       pick_valid <= advance & select_valid;
-      east_beat_valid <= pick_valid;
+      lane_valid <= pick_valid;
+      east_beat_valid <= lane_valid;
     end
   end
 
@@ -134,6 +135,7 @@ module front_beat_server
   logic sums_clk;
   logic select_clk;
   logic pick_clk;
+  logic lane_clk;
   logic beat_clk;
 
   clock_gate u_job_gate (
@@ -178,9 +180,16 @@ module front_beat_server
     .gated_clk  (pick_clk)
   );
 
-  clock_gate u_beat_gate (
+  clock_gate u_lane_gate (
     .clk        (clk),
     .enable     (pick_valid),
+    .test_enable(scan_en),
+    .gated_clk  (lane_clk)
+  );
+
+  clock_gate u_beat_gate (
+    .clk        (clk),
+    .enable     (lane_valid),
     .test_enable(scan_en),
     .gated_clk  (beat_clk)
   );
@@ -343,29 +352,70 @@ module front_beat_server
     pick_last <= select_last;
   end
 
-  // Byte mux on the SRAM read data, one-hot so that the decode of the byte
-  // index overlaps the SRAM access; bytes past the count are zero
-  logic [BEAT_W-1:0] beat_data;
+  // First-level byte select beside each staging SRAM. Bit 5 of a byte's
+  // index names its SRAM and bits 4:0 its byte there, and a byte that is not
+  // in the lane's SRAM, or past the count, is zero in that lane. The two
+  // lane registers stay apart, so that each SRAM's 256 read bits end at its
+  // own lane and only 64 bits a lane cross the front.
+  localparam int LANE_BYTES = HEADER_BYTES / 2;
+  localparam int LANE_W = HEADER_W / 2;
+
+  logic [LANE_W-1:0] low_read_data;
+  logic [LANE_W-1:0] high_read_data;
+  logic [BEAT_W-1:0] low_lane_next;
+  logic [BEAT_W-1:0] high_lane_next;
+
+  assign low_read_data = read_data[LANE_W-1:0];
+  assign high_read_data = read_data[HEADER_W-1:LANE_W];
 
   always_comb begin
-    beat_data = '0;
+    low_lane_next = '0;
+    high_lane_next = '0;
     for (int j = 0; j < BEAT_BYTES; j++) begin
-      for (int i = 0; i < HEADER_BYTES; i++) begin
+      for (int i = 0; i < LANE_BYTES; i++) begin
         if (pick_byte_valid[j] && byte_index[j] == FIELD_OFFSET_W'(i)) begin
-          beat_data[8 * j +: 8] = beat_data[8 * j +: 8] | read_data[8 * i +: 8];
+          low_lane_next[8 * j +: 8] = low_lane_next[8 * j +: 8] | low_read_data[8 * i +: 8];
+        end
+        if (pick_byte_valid[j] && byte_index[j] == FIELD_OFFSET_W'(LANE_BYTES + i)) begin
+          high_lane_next[8 * j +: 8] = high_lane_next[8 * j +: 8] | high_read_data[8 * i +: 8];
         end
       end
     end
   end
 
-  // Beat output register
+  // Lane registers, with the beat's fields one register behind the pick stage
+  logic [BEAT_W-1:0]       low_lane;
+  logic [BEAT_W-1:0]       high_lane;
+  logic [WALKER_W-1:0]     lane_walker;
+  logic [CONTEXT_W-1:0]    lane_context;
+  logic [BEAT_INDEX_W-1:0] lane_index;
+  logic [BEAT_COUNT_W-1:0] lane_count;
+  logic                    lane_last;
+
+  always_ff @(posedge lane_clk) begin
+    low_lane <= low_lane_next;
+  end
+
+  always_ff @(posedge lane_clk) begin
+    high_lane <= high_lane_next;
+  end
+
+  always_ff @(posedge lane_clk) begin
+    lane_walker <= pick_walker;
+    lane_context <= pick_context;
+    lane_index <= pick_index;
+    lane_count <= pick_count;
+    lane_last <= pick_last;
+  end
+
+  // Beat output register, the OR of the two lanes
   always_ff @(posedge beat_clk) begin
-    east_beat_walker <= pick_walker;
-    east_beat_context <= pick_context;
-    east_beat_index <= pick_index;
-    east_beat_data <= beat_data;
-    east_beat_count <= pick_count;
-    east_beat_last <= pick_last;
+    east_beat_walker <= lane_walker;
+    east_beat_context <= lane_context;
+    east_beat_index <= lane_index;
+    east_beat_data <= low_lane | high_lane;
+    east_beat_count <= lane_count;
+    east_beat_last <= lane_last;
   end
 
 endmodule
