@@ -99,7 +99,7 @@ Edge  Register
 9     second-level select: the OR of the two lane registers, into ``east_beat_*``
 ====  ==================================================================================
 
-Beat 1 of a dispatch follows at edge 10, and is dropped at edge 6 when beat 0 turns out to be the last. Each byte select is one-hot, so the decode of the byte index overlaps the SRAM access. The byte index travels to both SRAMs' lane registers as 6 bits and a valid bit a byte (56 wires), and each lane register decodes the 5 low bits for its own 32 bytes and the high bit for whether the byte is its own, so that neither the 512 read bits nor a 512-bit one-hot select cross the front. A byte past the beat's count is zero in both lanes. The beat's walker, context, index, count, last and valid pass through one more register, so that they leave with the data. Only the two 64-bit lane registers leave the SRAMs' side. An earlier version had a single 64-to-1 select of each byte at edge 8, which drew all 512 read bits of both SRAMs to one place, and the front's detailed routing left 28,076 violations there (run record "Routability of the front and its staging SRAMs"). The split costs the beat path one edge. A header write takes the staging SRAMs first, and in its cycle every stage up to the SRAM read holds, which costs the beat path one cycle in four at most. Each beat is made from the profile's fields as they stand when it is served.
+Beat 1 of a dispatch follows at edge 10, and is dropped at edge 6 when beat 0 turns out to be the last. Beat 1 always stands one stage behind its beat 0, because the dispatch stays at the head of its queue until beat 1 is taken and a header write holds both, so the drop takes beat 0's last from the edge 6 register and not from beat 1's own fields. A profile write that lands between the two beats' field reads therefore still gives beat 1 exactly when beat 0 is not the last, and a beat 1 made from new fields that end before it has count 0 and last set. Each byte select is one-hot, so the decode of the byte index overlaps the SRAM access. The byte index travels to both SRAMs' lane registers as 6 bits and a valid bit a byte (56 wires), and each lane register decodes the 5 low bits for its own 32 bytes and the high bit for whether the byte is its own, so that neither the 512 read bits nor a 512-bit one-hot select cross the front. A byte past the beat's count is zero in both lanes. The beat's walker, context, index, count, last and valid pass through one more register, so that they leave with the data. Only the two 64-bit lane registers leave the SRAMs' side. An earlier version had a single 64-to-1 select of each byte at edge 8, which drew all 512 read bits of both SRAMs to one place, and the front's detailed routing left 28,076 violations there (run record "Routability of the front and its staging SRAMs"). The split costs the beat path one edge. A header write takes the staging SRAMs first, and in its cycle every stage up to the SRAM read holds, which costs the beat path one cycle in four at most. Each beat is made from the profile's fields as they stand when it is served.
 
 Walker loop
 ~~~~~~~~~~~
@@ -296,7 +296,7 @@ Each walker issues at most one byte step a cycle, and four walkers step at most 
 
 Headers come at most once in four cycles, and the walkers can only be kept busy by scans of at least 16 bytes on average.
 
-On the RTL at ``CONTEXTS`` 6 the sustained workload makes 4.011 bytes a cycle, 4.004 at 5 and 4.025 at 10 (``make sim-contexts`` at commit 031cfc8). Four walkers at one byte step a cycle each cannot exceed 4.0, so these figures meet the target only where the measuring window's edges fall kindly, and the walkers issue in every cycle of the window. A context loses cycles between walks from its last byte step through its result, the next dispatch and its start, which the oldest-walk issue order and the one-register chain link keep short enough.
+On the RTL at ``CONTEXTS`` 6 the sustained workload makes 3.988 bytes a cycle, 4.006 at 5 and 3.983 at 10 (``make sim-contexts`` at commit 0473b51, with the beat path one edge longer), where it made 4.011, 4.004 and 4.025 at commits 031cfc8 and 4d1a272. Four walkers at one byte step a cycle each cannot exceed 4.0, so the figure falls on either side of 4.0 as the measuring window's edges fall, and the walkers issue in every cycle of the window. At 6 and 10 contexts the figure is now below the target, although the rate itself did not fall. A least-squares fit of the scan bytes returned against the result cycles over the same window (from a copy of the bench that prints each result's cycle) gives 3.999, 4.003 and 3.991 bytes a cycle at 5, 6 and 10 contexts, against 3.999, 4.006 and 3.986 before, and the whole workload ends 18 to 36 cycles earlier than before. A context loses cycles between walks from its last byte step through its result, the next dispatch and its start, which the oldest-walk issue order and the one-register chain link keep short enough.
 
 Register bus
 ------------
@@ -409,6 +409,19 @@ pair records, decode in each context (3aec99b)    4,335   22,669  1,580    2,325
 ================================================  ======  ======  =======  =======  ============  ==============
 
 The pair registers and their tags add 191 flops. Nearly all of the 5,936 added logic cells are in the contexts: synthesized alone, a context has about 1,480 cells more than before (its delta decode, its select of the step or start record and its accept ID compare), six times over, less the two shared decodes that are gone. The outline has not been run again for this netlist, so the walker now starts at 56.6% on the frozen core.
+
+The front's beat server split its gather after the freeze. Its netlist is counted in the same way, with the frozen front's 1,643 taps and its core of 101.95 by 136.89 um.
+
+================================================  ======  ======  =======  =======  ============  ==============
+Front netlist                                     Flops   Logic   Flops    Logic    Utilization   Core width at
+                                                          cells   (um2)    (um2)    on the        53% (um)
+                                                                                    frozen core
+================================================  ======  ======  =======  =======  ============  ==============
+frozen (ab90f95, again at 7edf918)                5,133   21,087  1,871    2,338    52.8%         101.95
+split gather, lane registers (0473b51)            5,276   20,721  1,923    2,319    53.0%         102.38
+================================================  ======  ======  =======  =======  ============  ==============
+
+The two 64-bit lane registers and one register of the beat's walker, context, index, count, last and valid add 143 flops, and the front has 366 logic cells fewer, since the two 32-to-1 selects take less logic than the single 64-to-1 select. Synthesis shares about 80 gates that predecode the low bits of the byte indices between the two lanes, so their outputs reach both lanes beside the 56 index and valid wires.
 
 Macro placement
 ~~~~~~~~~~~~~~~
