@@ -36,9 +36,13 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_in*}]
 set_output_delay {*}$outside -max 578 [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]
 
+# Header valid from the parser, across the top's band, 76 um, timed at the routed top
+set_input_delay {*}$outside -max 694 [get_ports {hdr_valid}]
+set_input_delay {*}$outside -min 0 [get_ports {hdr_valid}]
+
 # Header from the parser, across the top's band, 76 um, timed at the routed top
-set_input_delay {*}$outside -max 806 [get_ports {hdr_valid hdr_data* hdr_profile* hdr_seq*}]
-set_input_delay {*}$outside -min 0 [get_ports {hdr_valid hdr_data* hdr_profile* hdr_seq*}]
+set_input_delay {*}$outside -max 806 [get_ports {hdr_data* hdr_profile* hdr_seq*}]
+set_input_delay {*}$outside -min 0 [get_ports {hdr_data* hdr_profile* hdr_seq*}]
 
 # Header ready to the parser, across the top's band, 76 um, timed at the routed top
 set_output_delay {*}$outside -max 618 [get_ports {hdr_ready}]

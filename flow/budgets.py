@@ -192,7 +192,12 @@ def header_links():
     band = strip.HEADER_BAND + strip.TOP_MARGIN
     extra = math.ceil(outside_ps(band))
     return [
-        ("Header from the parser, across the top's band", "input", "hdr_valid hdr_data* hdr_profile* hdr_seq*",
+        # The valid bit goes on to hdr_ready's register through the slot
+        # count, a longer path inside than the data bits' one register, so
+        # it takes a budget of its own
+        ("Header valid from the parser, across the top's band", "input", "hdr_valid",
+         top_port_budget("hdr_*", "input") + extra),
+        ("Header from the parser, across the top's band", "input", "hdr_data* hdr_profile* hdr_seq*",
          top_port_budget("hdr_*", "input") + extra),
         ("Header ready to the parser, across the top's band", "output", "hdr_ready",
          top_port_budget("hdr_*", "output") + extra),
