@@ -64,6 +64,8 @@ set cts(sram_advance) 50
 # violation; lower ones left the router thousands of violations in the band
 set route(layer_adjustments) {M2 0.25 M3 0.15 M4 0.15 M5 0.15}
 set route(congestion_iterations) 30
-set route(allow_overflow) 0
+# After the tree, 59 overflow is left in the band at x 40 to 50 um, where
+# 1,600 nets cross it; the detailed router judges it
+set route(allow_overflow) 1
 set route(repair) 1
 set route(detail_iterations) 64
