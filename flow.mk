@@ -165,6 +165,18 @@ picture-$(1): build/$(1)/$$(PICTURE_STAGE).odb
 endef
 $(foreach level,$(PLACED_LEVELS),$(eval $(call picture_rules,$(level))))
 
+# Placement density of a stage with the gcells that its global route left
+# congested, for the run records
+DENSITY_STAGE ?= 4_cts
+define density_rules
+.PHONY: density-$(1)
+density-$(1): build/$(1)/$$(DENSITY_STAGE).odb
+	$(OPENROAD) -python -no_splash -exit flow/density_map.py $$< build/$(1)/density.ppm \
+	  $$(if $$(wildcard build/$(1)/5_1_global_route.congestion.rpt),--congestion build/$(1)/5_1_global_route.congestion.rpt)
+	convert build/$(1)/density.ppm -scale 300% -colors 16 runs/density_$(1).png
+endef
+$(foreach level,$(PLACED_LEVELS),$(eval $(call density_rules,$(level))))
+
 flow-all: $(foreach level,$(PLACED_LEVELS),place-$(level)) synth-dfa_top
 
 # Generated inputs, committed with their generators

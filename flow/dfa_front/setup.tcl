@@ -59,11 +59,13 @@ set cts(max_buffer_percent) 40
 # that their 50 ps hold needs no buffers
 set cts(sram_advance) 50
 
-# Routing: at the stock reserves global routing after the tree did not
-# converge in 153 iterations; with these it ends with no overflow
-set route(layer_adjustments) {M2 0.15 M3 0.05 M4 0.05 M5 0.05}
-set route(congestion_iterations) 15
+# Routing: the top's reserves, which its detailed router keeps with no
+# violation; at M2 0.15 and M3 to M5 0.05 global routing was clean and the
+# detailed router still left 40,879 violations after six rounds
+set route(layer_adjustments) {M2 0.25 M3 0.15 M4 0.15 M5 0.15}
+set route(congestion_iterations) 30
+# After the tree, 96 overflow is left at the north-west corner of the high
+# SRAM, where its read data meet its byte select; the detailed router
+# judges it
 set route(allow_overflow) 1
-# The first pass stops after a few rounds of the detailed router, which
-# removed under a tenth of its violations a round here
-set route(detail_iterations) 5
+set route(detail_iterations) 64
