@@ -47,10 +47,11 @@ set_output_delay {*}$register -max 2500 [get_ports {scan_out[4]}]
 set_output_delay {*}$register -min 0 [get_ports {scan_out[4]}]
 
 # A chain's ports carry data only in shift, which the shift constraints time.
-# In func the first flop's SI is not selected and scan_out is not read. The
-# 2.5 ns budget at scan_in is given three core cycles, which keeps the first
-# flops' SI bounded, and the paths to scan_out (from the last walker, across
-# the strip) are false; the chain links between partitions stay single-cycle.
+# In func no flop selects SI and scan_out is not read. The 2.5 ns budget at
+# scan_in is given three core cycles, which keeps the SI of the first flops
+# (the front's, on chains 0 to 3) bounded, and the paths to scan_out are false.
+# The links between the partitions and from walker 3 back to the top's first
+# flops stay single-cycle.
 set_multicycle_path -setup 3 -from [get_ports scan_in*]
 set_multicycle_path -hold 2 -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]

@@ -55,12 +55,16 @@ module dfa_top
     .core_running  (core_running)
   );
 
-  // Scan chains are stitched by the flow
+  // Scan links between the partitions. The flow stitches only the top's own
+  // flops, from walker 3's scan_out to scan_out and along chain 4, so that no
+  // partition input differs from this RTL.
+  logic [SCAN_CHAINS-1:0] front_scan_out;
+  logic [SCAN_CHAINS-1:0] walker_scan_out [WALKERS];
   // verilator lint_off UNUSEDSIGNAL
   logic [SCAN_CHAINS:0] scan_unused;
   // verilator lint_on UNUSEDSIGNAL
 
-  assign scan_unused = scan_in;
+  assign scan_unused = {scan_in[SCAN_CHAINS], walker_scan_out[WALKERS-1]};
   assign scan_out = '0;
 
   // Register block
@@ -182,10 +186,8 @@ module dfa_top
     .clk                      (clk),
     .rst_n                    (front_rst_n),
     .scan_en                  (scan_en),
-    .scan_in                  ('0),
-    // verilator lint_off PINCONNECTEMPTY
-    .scan_out                 (),
-    // verilator lint_on PINCONNECTEMPTY
+    .scan_in                  (scan_in[SCAN_CHAINS-1:0]),
+    .scan_out                 (front_scan_out),
     .hdr_valid                (hdr_valid),
     .hdr_ready                (hdr_ready),
     .hdr_data                 (hdr_data),
@@ -237,10 +239,8 @@ module dfa_top
     .rst_n                     (walker_rst_n[0]),
     .walker_id                 (WALKER_W'(0)),
     .scan_en                   (scan_en),
-    .scan_in                   ('0),
-    // verilator lint_off PINCONNECTEMPTY
-    .scan_out                  (),
-    // verilator lint_on PINCONNECTEMPTY
+    .scan_in                   (front_scan_out),
+    .scan_out                  (walker_scan_out[0]),
     .west_dispatch_valid       (chain_dispatch_valid[0]),
     .west_dispatch_walker      (chain_dispatch_walker[0]),
     .west_dispatch_context     (chain_dispatch_context[0]),
@@ -304,10 +304,8 @@ module dfa_top
     .rst_n                     (walker_rst_n[1]),
     .walker_id                 (WALKER_W'(1)),
     .scan_en                   (scan_en),
-    .scan_in                   ('0),
-    // verilator lint_off PINCONNECTEMPTY
-    .scan_out                  (),
-    // verilator lint_on PINCONNECTEMPTY
+    .scan_in                   (walker_scan_out[0]),
+    .scan_out                  (walker_scan_out[1]),
     .west_dispatch_valid       (chain_dispatch_valid[1]),
     .west_dispatch_walker      (chain_dispatch_walker[1]),
     .west_dispatch_context     (chain_dispatch_context[1]),
@@ -371,10 +369,8 @@ module dfa_top
     .rst_n                     (walker_rst_n[2]),
     .walker_id                 (WALKER_W'(2)),
     .scan_en                   (scan_en),
-    .scan_in                   ('0),
-    // verilator lint_off PINCONNECTEMPTY
-    .scan_out                  (),
-    // verilator lint_on PINCONNECTEMPTY
+    .scan_in                   (walker_scan_out[1]),
+    .scan_out                  (walker_scan_out[2]),
     .west_dispatch_valid       (chain_dispatch_valid[2]),
     .west_dispatch_walker      (chain_dispatch_walker[2]),
     .west_dispatch_context     (chain_dispatch_context[2]),
@@ -438,10 +434,8 @@ module dfa_top
     .rst_n                     (walker_rst_n[3]),
     .walker_id                 (WALKER_W'(3)),
     .scan_en                   (scan_en),
-    .scan_in                   ('0),
-    // verilator lint_off PINCONNECTEMPTY
-    .scan_out                  (),
-    // verilator lint_on PINCONNECTEMPTY
+    .scan_in                   (walker_scan_out[2]),
+    .scan_out                  (walker_scan_out[3]),
     .west_dispatch_valid       (chain_dispatch_valid[3]),
     .west_dispatch_walker      (chain_dispatch_walker[3]),
     .west_dispatch_context     (chain_dispatch_context[3]),

@@ -6,13 +6,15 @@ synth = "build/dfa_top/synth.v"
 odb = "build/dfa_top/final.odb"
 gds = "build/dfa_top/final.gds"
 
-# Scan: the RTL carries the ports and ties scan_out low; the flow swaps
-# every flop for its scan twin and stitches the chains after synthesis
+# Scan: the RTL carries the ports and the links between the partitions and
+# ties scan_out low. The flow swaps every flop for its scan twin and stitches
+# the top's own flops after synthesis, from walker 3 to scan_out and along
+# chain 4, so only those ports are rewired.
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in[4]", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are added by the flow after synthesis, and scan_out is tied low in the RTL"
+reason = "scan flops and the top's own chain links are added by the flow after synthesis, scan_out is tied low and scan_in[4] is unused in the RTL"
 
 [[mode]]
 name = "func"

@@ -42,8 +42,8 @@ set pdn(m7_pitch) 10.8
 set pdn(mesh_width) 1.6
 set pdn(mesh_pitch) 50.0
 
-# Scan: chains 0 to 3 on clk run on through the front and the walkers,
-# chain 4 holds the reg_clk flops
+# Scan: chains 0 to 3 on clk pass through the front and the walkers before
+# the top's own flops, chain 4 holds the reg_clk flops
 set scan(chains) 5
 set scan(register_chain) 4
 set scan(column_width) 10.0

@@ -1,8 +1,9 @@
 # Scan chains of the top by location. Chains 0 to 3 take the clk flops in
-# bands of equal count, north to south, and run on through the front and the
-# four walkers in that order before they reach scan_out; the register chain
-# takes the reg_clk flops alone. Within the top a chain runs in columns,
-# alternately down and up, and inverts at every flop, since SI is fed from QN.
+# bands of equal count, north to south. The RTL already links scan_in through
+# the front and the four walkers, so each of these chains starts here at walker
+# 3's scan_out and runs west to scan_out. The register chain takes the reg_clk
+# flops alone. Within the top a chain runs in columns, alternately down and up,
+# and inverts at every flop, since SI is fed from QN.
 set block [ord::get_db_block]
 
 # Clock of a flop: its clock net traced back through buffers, inverters and
@@ -47,22 +48,6 @@ set count [llength $bands]
 set column [ord::microns_to_dbu $scan(column_width)]
 set core_chains [expr {$scan(chains) - 1}]
 
-# A net for a partition pin, freeing it from the tie that the floorplan gave it
-proc partition_pin {name} {
-    set block [ord::get_db_block]
-    lassign [split $name /] instance pin
-    set iterm [[$block findInst $instance] findITerm $pin]
-    set net [$iterm getNet]
-    if {$net ne "NULL"} {
-        $iterm disconnect
-        if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-            odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
-            odb::dbNet_destroy $net
-        }
-    }
-    return $iterm
-}
-
 # Next flop of a chain: SI from the chain so far, and QN on a net of its own
 proc link_flop {inst previous} {
     [$inst findITerm SI] connect $previous
@@ -82,7 +67,7 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
         set band [lrange $bands [expr {$index * $count / $core_chains}] [expr {($index + 1) * $count / $core_chains - 1}]]
     }
     # Flops east of the column (the partitions' reset registers in the
-    # channels) join the chain where it passes their channel
+    # channels) join the chain on its way back from walker 3, east to west
     set keyed {}
     set outside {}
     foreach flop $band {
@@ -94,8 +79,9 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
         set slice [expr {$x / $column}]
         lappend keyed [list $inst $slice [expr {$slice % 2 ? $y : -$y}]]
     }
-    set ordered [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
-    set outside [lsort -integer -index 1 $outside]
+    set direction [expr {$chain == $scan(register_chain) ? "-increasing" : "-decreasing"}]
+    set ordered [lsort -integer $direction -index 1 [lsort -integer -index 2 $keyed]]
+    set ordered [concat [lsort -integer -decreasing -index 1 $outside] $ordered]
 
     # A chain must not leave the top from a synchronizer's first stage
     set last [expr {[llength $ordered] - 1}]
@@ -103,28 +89,23 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
         set ordered [lreplace $ordered $last-1 $last [lindex $ordered $last] [lindex $ordered $last-1]]
     }
 
-    set scan_in [$block findBTerm "scan_in\[$chain\]"]
-    set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    set previous [$scan_in getNet]
+    # The chain comes in from scan_in, or from the last walker
+    if {$chain == $scan(register_chain)} {
+        set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    } else {
+        set last_out [[$block findInst u_walker3] findITerm "scan_out\[$chain\]"]
+        set previous [$last_out getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "u_walker3_scan_out_$chain"]
+            $last_out connect $previous
+        }
+    }
     foreach item $ordered {
         set previous [link_flop [lindex $item 0] $previous]
     }
 
-    # On through the partitions, west to east
-    if {$chain != $scan(register_chain)} {
-        foreach partition {u_front u_walker0 u_walker1 u_walker2 u_walker3} {
-            set west [[[$block findInst $partition] getBBox] xMin]
-            while {[llength $outside] && [lindex $outside 0 1] < $west} {
-                set previous [link_flop [lindex $outside 0 0] $previous]
-                set outside [lrange $outside 1 end]
-            }
-            [partition_pin "$partition/scan_in\[$chain\]"] connect $previous
-            set previous [odb::dbNet_create $block "${partition}_scan_out_$chain"]
-            [partition_pin "$partition/scan_out\[$chain\]"] connect $previous
-        }
-    }
-
     # scan_out was tied low in the RTL; the tie goes once nothing else uses it
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set tied [$scan_out getNet]
     $scan_out disconnect
     $scan_out connect $previous
@@ -132,5 +113,5 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
         odb::dbInst_destroy [[lindex [$tied getITerms] 0] getInst]
         odb::dbNet_destroy $tied
     }
-    utl::info FLW 54 "scan chain $chain: [expr {[llength $ordered] + [llength $band] - [llength $keyed]}] flops of the top"
+    utl::info FLW 54 "scan chain $chain: [llength $ordered] flops of the top"
 }
