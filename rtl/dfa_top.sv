@@ -59,12 +59,12 @@ module dfa_top
   // flops, from walker 3's scan_out to scan_out and along chain 4, so that no
   // partition input differs from this RTL.
   logic [SCAN_CHAINS-1:0] front_scan_out;
-  logic [SCAN_CHAINS-1:0] walker_scan_out [WALKERS];
   // verilator lint_off UNUSEDSIGNAL
-  logic [SCAN_CHAINS:0] scan_unused;
+  logic [SCAN_CHAINS-1:0] walker_scan_out [WALKERS];
+  logic register_scan_in;
   // verilator lint_on UNUSEDSIGNAL
 
-  assign scan_unused = {scan_in[SCAN_CHAINS], walker_scan_out[WALKERS-1]};
+  assign register_scan_in = scan_in[SCAN_CHAINS];
   assign scan_out = '0;
 
   // Register block
