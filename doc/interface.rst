@@ -63,7 +63,7 @@ Port               Dir    Width   Meaning
 ``scan_out``       out    5       scan chain outputs
 =================  =====  ======  ==========================================
 
-Chains 0 to 3 hold ``clk`` registers and run through the top, the front and the four walkers in that order. Chain 4 holds the ``reg_clk`` registers of the register block. ``scan_en`` is 0 in functional operation.
+Chains 0 to 3 hold ``clk`` registers and run through the front, the four walkers and then the top's own registers, in that order. Chain 4 holds the ``reg_clk`` registers of the register block. ``scan_en`` is 0 in functional operation.
 
 Resets
 ------

@@ -318,7 +318,7 @@ For ``reg_rst_n`` the register side needs one cycle of reset after its two-stage
 Modes and scan
 --------------
 
-The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns (100 MHz) under their own names, ``scan_en`` is 1, and every clock gate is open through its ``test_enable``, which ``scan_en`` drives. Scan is full scan. Each partition has 4 chains and the top 5. Chains 0 to 3 hold ``clk`` flops and run through the top, the front and the four walkers in that order, and chain 4 holds the ``reg_clk`` flops of the register block. No chain mixes the two clocks, and no lockup latch is needed. The RTL carries the scan ports at every level with ``scan_out`` at 0 and ``scan_in`` unused, and the flow stitches the chains after synthesis. A ``clk`` chain holds 6,913 to 6,915 flops on the placed strip and the ``reg_clk`` chain 92 (run record "Scan shift simulation of the placed levels"), so a ``clk`` chain shifts in about 69 us.
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns (100 MHz) under their own names, ``scan_en`` is 1, and every clock gate is open through its ``test_enable``, which ``scan_en`` drives. Scan is full scan. Each partition has 4 chains and the top 5. Chains 0 to 3 hold ``clk`` flops. Each of them runs from the top's ``scan_in`` through the front and the four walkers, west to east, and then comes back from walker 3 through the top's own flops to ``scan_out``. Chain 4 holds the ``reg_clk`` flops of the register block. No chain mixes the two clocks, and no lockup latch is needed. The RTL carries the scan ports at every level with ``scan_out`` at 0, and the flow stitches each level's own flops after synthesis. The top's RTL also carries the links between the partitions (``scan_in`` to the front, and each partition's ``scan_out`` to the next one's ``scan_in``). We keep them there so that every partition input of the top's netlist matches the RTL in the equivalence checks, and the flow rewires only the top's own flops and ports. The ``scan`` ports are on the west edge, so the return from walker 3 crosses the strip once, and it takes the reset registers in the channels on its way. A ``clk`` chain holds 6,913 to 6,915 flops on the placed strip and the ``reg_clk`` chain 92 (run record "Scan shift simulation of the placed levels"), so a ``clk`` chain shifts in about 69 us.
 
 Floorplan
 ---------

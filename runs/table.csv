@@ -55,3 +55,5 @@ top_third_pass global route,dfa_top,5_1_global_route,-0.026,-0.026,-0.998,0.003,
 top_third_pass before the ECO (sign-off timing),dfa_top,5_2_route (8 detailed-routing rounds),-0.047,-0.047,-5.354,-0.033,0,0,4558.5,25830,bb7a588,,0.9
 top_third_pass timing ECO to GDS,dfa_top,final (ECO and 8 detailed-routing rounds),-0.038,-0.038,-1.167,0.001,0,0,4580.6,26029,e1fa669,57.71,1.2
 top_third_pass second ECO with 50 ps setup margin and sizing only (not kept; flat setup -52.5 ps),dfa_top,final (ECO and 8 detailed-routing rounds),-0.022,-0.022,-0.165,0.001,0,n/a,4583.6,26029,e1fa669,,1.4
+scan_links old chain order (baseline),dfa_top,3_place,0.000,0.001,0.000,0.021,n/a,n/a,4013.7,22596,5aa7ed5,,0.5
+scan_links partition links in the RTL,dfa_top,3_place,0.000,0.000,0.000,0.040,n/a,n/a,4011.0,22594,332abdc,,0.5
