@@ -58,7 +58,7 @@ build/$(1)/3_place.odb: build/$(1)/3_place.hash build/$(1)/3_1_global_place.odb
 	$(call ROAD,$(1),3_place,place)
 
 build/$(1)/4_cts.hash: build/$(1)/3_place.hash FORCE
-	@$(STAMP) $$@ $$< flow/lib/cts.tcl flow/lib/clock_balance.tcl flow/$(1)/clock.tcl $(ROAD_FILES) --setup flow/$(1)/setup.tcl --groups design place cts
+	@$(STAMP) $$@ $$< flow/lib/cts.tcl flow/lib/clock_balance.tcl flow/lib/top_clock_pads.tcl flow/$(1)/clock.tcl $(ROAD_FILES) --setup flow/$(1)/setup.tcl --groups design place cts
 
 build/$(1)/4_cts.odb: build/$(1)/4_cts.hash build/$(1)/3_place.odb
 	$(call ROAD,$(1),4_cts,cts)
@@ -120,7 +120,8 @@ build/dfa_top/5_3_eco.odb: build/dfa_top/5_3_eco.hash build/dfa_top/5_2_route.od
 
 define route_rules
 build/$(1)/5_1_global_route.hash: build/$(1)/4_cts.hash FORCE
-	@$(STAMP) $$@ $$< flow/lib/global_route.tcl $(wildcard flow/$(1)/route.tcl) $(ROAD_FILES) --setup flow/$(1)/setup.tcl --groups design place cts route
+	@$(STAMP) $$@ $$< flow/lib/global_route.tcl $(wildcard flow/$(1)/route.tcl flow/$(1)/balance.tcl) \
+	  flow/lib/clock_balance.tcl flow/lib/top_clock_pads.tcl $(ROAD_FILES) --setup flow/$(1)/setup.tcl --groups design place cts route
 
 build/$(1)/5_1_global_route.odb: build/$(1)/5_1_global_route.hash build/$(1)/4_cts.odb
 	$(call ROAD,$(1),5_1_global_route,global_route)

@@ -100,44 +100,8 @@ clock_tree_synthesis -clk_nets [join $nets " "] -root_buf BUFx12_ASAP7_75t_L \
 source flow/lib/clock_balance.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
-# Mean of a partition view's shortest and longest clock-tree path, in ps
-proc tree_path {level} {
-    set file [open [partition_view $level lib SS]]
-    set text [read $file]
-    close $file
-    set values {}
-    foreach kind {min max} {
-        set pattern "timing_type : ${kind}_clock_tree_path;\[^\"\]*\"(\[-0-9.\]+)\""
-        if {![regexp $pattern $text -> value]} {
-            utl::error FLW 77 "no ${kind}_clock_tree_path in the $level view"
-        }
-        lappend values $value
-    }
-    return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
-}
-
-proc pin_time {iterm} {
-    return [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
-}
-
-# One more pad buffer in front of a clock pin, beside it
-proc pad_clock_pin {iterm name} {
-    global block pad_master
-    lassign [$iterm getAvgXY] found x y
-    set drop [$iterm getNet]
-    set pad [odb::dbInst_create $block $pad_master $name]
-    $pad setLocation [expr {int($x) - [ord::microns_to_dbu 3.0]}] [expr {int($y)}]
-    $pad setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "${name}_out"]
-    $net setSigType CLOCK
-    $iterm disconnect
-    [$pad findITerm A] connect $drop
-    [$pad findITerm Y] connect $net
-    $iterm connect $net
-    estimate_parasitics -placement
-}
+source flow/lib/top_clock_pads.tcl
 
 set paths {}
 set target 0.0

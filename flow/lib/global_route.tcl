@@ -46,6 +46,10 @@ if {$overflow && [info exists route(allow_overflow)] && $route(allow_overflow)} 
 if {!$overflow} { utl::info FLW 51 "global route of $design(top) from $from has no overflow" }
 
 estimate_parasitics -global_routing
+if {$from eq "4_cts" && [file exists flow/$level/balance.tcl]} {
+    source flow/lib/clock_balance.tcl
+    source flow/$level/balance.tcl
+}
 # Repair on the global routes. On the walker, whose routes still overflow,
 # repair_design ran 25 minutes on its first pass without a figure, so a level
 # can leave it to the stages before and after.
