@@ -8,12 +8,14 @@ from .dfa_model import Model, SEQ_MASK, header_bytes
 MAX_HEADERS = 8192
 MAX_WRITES = 16384
 CASE_FILES = ("counts.hex", "registers.hex", "headers.hex", "expected.hex", "source.txt")
+MAX_CHOICES = 4096
 
 
 @dataclass
 class Phase:
     writes: list = field(default_factory=list)
     headers: list = field(default_factory=list)
+    rewrites: dict = field(default_factory=dict)
 
 
 def expected_results(phases, allow_unwritten=False):
@@ -23,8 +25,8 @@ def expected_results(phases, allow_unwritten=False):
     for phase in phases:
         for address, data in phase.writes:
             model.write(address, data)
-        for data, profile, seq in phase.headers:
-            results.append(model.header(data, profile, seq, allow_unwritten))
+        for index, (data, profile, seq) in enumerate(phase.headers):
+            results.append(model.header(data, profile, seq, allow_unwritten, phase.rewrites.get(index)))
     return results
 
 
@@ -62,6 +64,13 @@ def write_case(directory, phases, source, allow_unwritten=False,
                   f"{int.from_bytes(header_bytes(data), 'little'):0128x}"
                   for data, profile, seq in headers))
     _write_lines(directory / "expected.hex", (f"{r.word:012x}" for r in results))
+    choices = [(index, choice) for index, r in enumerate(results) for choice in r.choices]
+    if choices:
+        # Headers whose result is one of several: their count first, then index and result
+        if len(choices) >= MAX_CHOICES:
+            raise ValueError(f"{len(choices)} result choices, fewer than {MAX_CHOICES}")
+        _write_lines(directory / "choices.hex",
+                     [f"{len(choices):010x}"] + [f"{index:04x}{choice:06x}" for index, choice in choices])
     (directory / "source.txt").write_text(source.rstrip("\n") + "\n")
     return results
 
@@ -94,12 +103,16 @@ class Case:
             self.write(address, data)
         return self
 
-    def header(self, data, profile, seq=None):
-        """Add a header; seq defaults to a running count modulo 4096."""
+    def header(self, data, profile, seq=None, rewrite=None):
+        """Add a header; seq defaults to a running count modulo 4096. rewrite gives the
+        fields that replace the profile's while its beats are served."""
         if seq is None:
             seq = self.next_seq
         self.next_seq = (seq + 1) & SEQ_MASK
-        self.phases[-1].headers.append((header_bytes(data), profile, seq & SEQ_MASK))
+        phase = self.phases[-1]
+        if rewrite is not None:
+            phase.rewrites[len(phase.headers)] = list(rewrite)
+        phase.headers.append((header_bytes(data), profile, seq & SEQ_MASK))
         return self
 
     @property

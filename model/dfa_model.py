@@ -13,6 +13,7 @@ MAX_CONTINUATIONS = 7
 MAX_BEATS = 8
 BEAT_BYTES = 8
 ACCEPT_MASK = 0xFFFFFF
+RECORD_FIELD_MASK = (1 << 99) - 1
 SEQ_MASK = 0xFFF
 
 # Register map
@@ -41,6 +42,7 @@ FETCH = 0x405
 FLAG_DISABLED = 0x1
 FLAG_MAY_HIT = 0x2
 FLAG_WALK_ERROR = 0x4
+FLAG_CHOICE = 0x8
 
 
 class CaseError(Exception):
@@ -142,6 +144,29 @@ def beats(scan):
         index += 1
 
 
+def rewritten_scans(header, old_fields, new_fields):
+    """Scans stepped when a profile's fields change from old to new while the beats of
+    one header are served, one for each beat that may be the first served with the new
+    fields. The walk stops at the first beat with last, and a beat that starts at or
+    past the scan length has no bytes and last set."""
+    old = beats(scan_bytes(header, old_fields))
+    new = beats(scan_bytes(header, new_fields))
+    scans = []
+    for change in range(max(len(old), len(new)) + 1):
+        stepped = bytearray()
+        for index in range(MAX_BEATS):
+            served = old if index < change else new
+            beat = served[index] if index < len(served) else Beat(index, b"", 0, True)
+            stepped += beat.data
+            if beat.last:
+                break
+        else:
+            raise ValueError("a rewritten scan past the beat bound")
+        if bytes(stepped) not in scans:
+            scans.append(bytes(stepped))
+    return scans
+
+
 # Records
 
 @dataclass(frozen=True)
@@ -208,8 +233,9 @@ class WalkerTables:
                 self.records[state] = word
                 self.decoded[state] = Record.decode(word)
         elif offset == FETCH:
+            # Bits 127:99 hold no field and FETCH reads them as 0
             word = self.records[data & 0x3FF]
-            self.staging = [None] * 4 if word is None else record_words(word)
+            self.staging = [None] * 4 if word is None else record_words(word & RECORD_FIELD_MASK)
 
     def read(self, offset):
         if CLASS_BASE <= offset < CLASS_BASE + 256:
@@ -346,6 +372,7 @@ class Expected:
     flags: int
     hash: int = 0
     walk: WalkResult = None
+    choices: tuple = ()
 
     @property
     def word(self):
@@ -409,7 +436,10 @@ class Model:
             first.unwritten += other.unwritten
         return first
 
-    def header(self, data, profile, seq, allow_unwritten=False):
+    def header(self, data, profile, seq, allow_unwritten=False, rewrite=None):
+        """Expected result of a header; rewrite gives the fields that replace the
+        profile's while the header's beats are served, and the result is then one of
+        the choices."""
         data = header_bytes(data)
         settings = self.profiles[profile]
         if not settings.enable:
@@ -418,19 +448,29 @@ class Model:
         hash_value = key_hash(data, settings.mask)
         scan = scan_bytes(data, settings.fields)
         outcome = self.walk(settings.start_state, scan)
+        choices = ()
+        if rewrite is not None:
+            walks = [self.walk(settings.start_state, s) for s in rewritten_scans(data, settings.fields, rewrite)]
+            if any(w.error or w.unwritten for w in walks):
+                raise CaseError(f"header {seq:#x}: a rewritten scan breaks a bound or reads unwritten words")
+            choices = tuple(sorted({w.result for w in walks}))
         if outcome.unwritten and not allow_unwritten:
             raise CaseError(f"header {seq:#x} reads unwritten table words: "
                             + ", ".join(sorted(set(outcome.unwritten))))
 
         flags = FLAG_WALK_ERROR if outcome.error else 0
+        if choices:
+            flags |= FLAG_CHOICE
         key = (hash_value, profile)
         earlier = self.flows.setdefault(key, set())
+        if earlier and choices:
+            raise CaseError(f"header {seq:#x} with a rewritten profile repeats an earlier flow")
         if earlier:
             flags |= FLAG_MAY_HIT
             if earlier != {outcome.result}:
                 raise CaseError(
                     f"header {seq:#x} may hit a cached result {sorted(earlier)} "
                     f"but its walk gives {outcome.result:#x}; flush between the phases")
-        earlier.add(outcome.result)
+        earlier.update(choices or {outcome.result})
         return Expected(seq & SEQ_MASK, outcome.result, min(len(scan), 255), flags,
-                        hash_value, outcome)
+                        hash_value, outcome, choices)

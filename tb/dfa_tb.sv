@@ -8,6 +8,7 @@ module dfa_tb;
   localparam int MAX_WRITES = 16384;
   localparam int MAX_PHASES = 512;
   localparam int MAX_RESULTS = 16384;
+  localparam int MAX_CHOICES = 4096;
 
   // Top registers
   localparam logic [15:0] TOP_ID = 16'h0000;
@@ -123,6 +124,8 @@ module dfa_tb;
   int phase_count = 0;
   int phase_first_write [0:MAX_PHASES];
   int phase_first_header [0:MAX_PHASES];
+  logic [39:0] choice_mem [0:MAX_CHOICES];
+  int choice_count = 0;
 
   // Run state
   string test_name = "workload";
@@ -154,6 +157,7 @@ module dfa_tb;
   longint accept_cycle [0:MAX_HEADERS-1];
   longint latency_of [0:MAX_HEADERS-1];
   bit hit_of [0:MAX_HEADERS-1];
+  logic [23:0] result_of [0:MAX_HEADERS-1];
   bit returned [0:MAX_HEADERS-1];
   longint result_cycle [0:MAX_RESULTS-1];
   longint result_bytes [0:MAX_RESULTS-1];
@@ -234,6 +238,10 @@ module dfa_tb;
       if (res_result !== 24'h0 || res_hit !== 1'b0)
         report($sformatf("header %0d of a disabled profile: result %06x hit %0b, expected 0 and miss",
                          index, res_result, res_hit));
+    end else if (flags[3]) begin
+      if (!is_choice(index, res_result))
+        report($sformatf("header %0d seq %03x: result %06x hit %0b, none of its %s", index, seq,
+                         res_result, res_hit, choices_text(index)));
     end else begin
       if (res_result !== result)
         report($sformatf("header %0d seq %03x: result %06x hit %0b, expected %06x",
@@ -253,6 +261,7 @@ module dfa_tb;
     end
     latency_of[index] = cycle - accept_cycle[index];
     hit_of[index] = res_hit;
+    result_of[index] = res_result;
     returned[index] = 1'b1;
     if (results_seen < MAX_RESULTS) begin
       result_cycle[results_seen] = cycle;
@@ -260,6 +269,33 @@ module dfa_tb;
       result_time[results_seen] = $realtime;
     end
     results_seen++;
+  endfunction
+
+  // Headers whose result is one of several (a profile rewritten while its beats are
+  // served): choices.hex holds their count, then header index and result
+
+  task automatic load_choices(string name);
+    choice_mem[0] = '0;
+    $readmemh({"tests/cases/", name, "/choices.hex"}, choice_mem);
+    choice_count = int'(choice_mem[0]);
+    if (choice_count < 1 || choice_count >= MAX_CHOICES)
+      fatal($sformatf("case %s: %0d result choices", name, choice_count));
+  endtask
+
+  function automatic bit is_choice(int index, logic [23:0] result);
+    for (int k = 1; k <= choice_count; k++)
+      if (int'(choice_mem[k][39:24]) == index && choice_mem[k][23:0] === result)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic string choices_text(int index);
+    string text;
+    text = "choices";
+    for (int k = 1; k <= choice_count; k++)
+      if (int'(choice_mem[k][39:24]) == index)
+        text = {text, $sformatf(" %06x", choice_mem[k][23:0])};
+    return text;
   endfunction
 
   // Core clock edge: header driver, result sink and port checks
@@ -1581,6 +1617,54 @@ module dfa_tb;
     wait_accepted(accepted_count + phase_first_header[5] - phase_first_header[4]);
     apply_phase_writes(5);
     wait_drained();
+
+    // FIELD0 rewritten from 5 to 20 bytes, then from 20 to 5, while headers of the
+    // profile are dispatched and their beats served
+    load_choices("bounds");
+    field_rewrite_trials(6);
+    field_rewrite_trials(8);
+  endtask
+
+  // Each trial offers a burst of headers at the full rate and raises the FIELD0 write
+  // one cycle later after the first transfer than the trial before, then restores the
+  // old length once every result is back. The bursts spread the write over the beat
+  // jobs of every dispatch, whatever the front's latency. Every header must return one
+  // of the model's results, one for each beat that may be the first to see the new
+  // length; the result tells how many bytes were stepped.
+  localparam int FLIP_BURST = 6;
+
+  task automatic field_rewrite_trials(int phase);
+    logic [47:0] rewrite;
+    logic [47:0] restore;
+    int trials;
+    int seen [logic [23:0]];
+    rewrite = register_mem[phase_first_write[phase + 1]];
+    restore = '0;
+    for (int w = phase_first_write[phase]; w < phase_first_write[phase + 1]; w++)
+      if (register_mem[w][47:32] == rewrite[47:32])
+        restore = register_mem[w];
+    apply_phase_writes(phase);
+    set_traffic(0, 100, 0, 0);
+    trials = (phase_first_header[phase + 1] - phase_first_header[phase]) / FLIP_BURST;
+    for (int trial = 0; trial < trials; trial++) begin
+      int first;
+      int start;
+      if (trial > 0)
+        reg_write_word(restore[47:32], restore[31:0]);
+      first = phase_first_header[phase] + trial * FLIP_BURST;
+      start = accepted_count;
+      offer_range(first, first + FLIP_BURST);
+      wait_accepted(start + 1);
+      while (cycle < accept_cycle[first] + trial)
+        @(posedge clk);
+      reg_write_word(rewrite[47:32], rewrite[31:0]);
+      wait_drained();
+      for (int i = first; i < first + FLIP_BURST; i++)
+        seen[result_of[i]] = seen.exists(result_of[i]) ? seen[result_of[i]] + 1 : 1;
+    end
+    foreach (seen[result])
+      $display("FIELD0 %0d to %0d bytes: result %06x for %0d headers", restore[14:8], rewrite[14:8],
+               result, seen[result]);
   endtask
 
   // Scenario: all header slots in use, then reuse
@@ -1894,8 +1978,8 @@ module dfa_tb;
     int a_first;
     int b_first;
     load_case("continuations");
-    if (phase_count < 5)
-      fatal("continuations case needs five phases");
+    if (phase_count < 8)
+      fatal("continuations case needs eight phases");
     apply_phase_writes(0);
     set_traffic(0, 100, 0, 0);
 
@@ -1945,6 +2029,62 @@ module dfa_tb;
           report($sformatf("chain walk %0d under bank load: %0d extra cycles for %0d bytes, more than %0d",
                            j, latency_of[b_first + j] - latency_of[a_first + j], extra, limit));
       end
+    end
+
+    // Bank pairs: chains that alternate between the pairs, a start state that byte
+    // steps read too, then byte-step chains in bank 0 beside start chains from bank 1.
+    // The records of these phases are fetched throughout, in every walker.
+    apply_phase_writes(5);
+    for (int phase = 5; phase < 8; phase++) begin
+      fork
+        offer_phase(phase);
+        fetch_during_walks(5, phase == 7);
+      join
+      wait_drained();
+    end
+    $display("FETCH during walks: %0d records read back", fetches_checked);
+  endtask
+
+  // Records of one phase's writes fetched in turn, each from the next walker, while
+  // headers walk, and compared with the record as committed (bits 127:99 read as 0).
+  // The last call goes on until every record has been fetched once.
+  int fetches_checked = 0;
+
+  task automatic fetch_during_walks(int phase, bit last_phase);
+    logic [127:0] committed [int];
+    logic [127:0] staged;
+    logic [127:0] readback;
+    int states [$];
+    staged = '0;
+    for (int w = 0; w < phase_first_write[phase + 1]; w++) begin
+      logic [11:0] offset;
+      offset = register_mem[w][43:32];
+      if (register_mem[w][47:44] != 4'h6)
+        continue;
+      if (offset >= STAGE_BASE && offset < STAGE_BASE + 4)
+        staged[32 * (offset - STAGE_BASE) +: 32] = register_mem[w][31:0];
+      if (offset == COMMIT) begin
+        committed[int'(register_mem[w][9:0])] = staged;
+        if (w >= phase_first_write[phase])
+          states.push_back(int'(register_mem[w][9:0]));
+      end
+    end
+    while (send_queue.size() > 0 || hdr_valid || pending_index.size() > 0
+           || (last_phase && fetches_checked < states.size())) begin
+      int state;
+      int walker;
+      state = states[fetches_checked % states.size()];
+      walker = fetches_checked % walker_count;
+      reg_write_word(walker_address(walker, FETCH), 32'(state));
+      for (int word = 0; word < 4; word++) begin
+        logic [31:0] data;
+        reg_read_word(walker_address(walker, STAGE_BASE + word), data);
+        readback[32 * word +: 32] = data;
+      end
+      if (readback !== {29'h0, committed[state][98:0]})
+        report($sformatf("FETCH of record %03x in walker %0d during walks reads %032x, expected %032x",
+                         state, walker, readback, {29'h0, committed[state][98:0]}));
+      fetches_checked++;
     end
   endtask
 

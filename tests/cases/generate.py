@@ -113,8 +113,9 @@ class Records:
         self.case = case
         self.staged = [None] * 4
 
-    def commit(self, number, record):
-        for index, value in enumerate(dm.record_words(record.encode())):
+    def commit(self, number, record, unused_bits=0):
+        """unused_bits go into record bits 127:99, which the walk ignores."""
+        for index, value in enumerate(dm.record_words(record.encode() | unused_bits << 99)):
             if self.staged[index] != value:
                 self.case.write(dm.walker_address(dm.STAGE_BASE + index), value)
                 self.staged[index] = value
@@ -615,7 +616,52 @@ def case_bounds(rng):
             case.header(traffic.new_flow(profile, scan=scan), profile)
     case.phase()
     case.write(dm.front_address(CUT_PROFILE, dm.FIELD0_WORD + 2), cut_fields[2][0])
+
+    field_rewrites(case, random.Random(rng.random()), tables, traffic,
+                   set(used) | {cut_start, *zero_chain}, set(classes.values()) | set(tables.positions),
+                   set(special.values()) | {0})
     return case
+
+
+# Scan lengths of the FIELD0 rewrites: from 5 to 20 bytes, then from 20 to 5. A walk
+# of n bytes from the first counting state ends with accept ID COUNT_ACCEPT + n.
+FLIP_PROFILE = 15
+FLIP_LENGTHS = ((5, 20), (20, 5))
+FLIP_TRIALS = 20
+FLIP_BURST = 6
+COUNT_ACCEPT = 0x0C0000
+
+
+def field_rewrites(case, rng, tables, traffic, used, used_positions, used_bytes):
+    """Headers of one profile whose FIELD0 length the bench rewrites while they are
+    dispatched: two phases for each direction, the first with the old length and the
+    headers, the second with the write of the new length.
+
+    Every scan byte steps to the next counting state, so the result tells how many
+    bytes the context stepped, and the model gives one result for each beat that
+    may be the first served with the new length."""
+    case.phase()
+    position = rng.choice([p for p in range(dm.CLASSES) if p not in used_positions])
+    values = rng.sample([b for b in range(1, 256) if b not in tables.alphabet and b not in used_bytes], 4)
+    for value in values:
+        case.write(dm.walker_address(dm.CLASS_BASE + value), 1 << position)
+    numbers = rng.sample([n for n in range(1, dm.STATES) if n not in used and n & 0xF0 != 0xE0], 21)
+    records = Records(case)
+    for index, number in enumerate(numbers):
+        deltas = ((position, numbers[index + 1]),) if index + 1 < len(numbers) else ()
+        records.commit(number, dm.Record(deltas, COUNT_ACCEPT + index))
+    offset = rng.randrange(64)
+    mask = random_mask(rng)
+    for old, new in FLIP_LENGTHS:
+        if (old, new) != FLIP_LENGTHS[0]:
+            case.phase()
+        case.writes(dm.profile_writes(FLIP_PROFILE, numbers[0], mask, [(offset, old)]))
+        traffic.profiles[FLIP_PROFILE] = (mask, [(offset, max(old, new))])
+        for _ in range(FLIP_TRIALS * FLIP_BURST):
+            scan = bytes(rng.choice(values) for _ in range(max(old, new)))
+            case.header(traffic.new_flow(FLIP_PROFILE, scan=scan), FLIP_PROFILE, rewrite=[(offset, new)])
+        case.phase()
+        case.write(dm.front_address(FLIP_PROFILE, dm.FIELD0_WORD), offset | new << 8)
 
 
 def case_front_full(rng):
@@ -824,7 +870,137 @@ def case_continuations(rng):
         case.header(data, 7, seq=0xF00 | extra)
     for data in filler_headers:
         case.header(data, 8)
+
+    bank_pair_walks(case, random.Random(rng.random()), tables, traffic,
+                    set(chain + fillers) | {tables.number(n) for n in table.records})
     return case
+
+
+# Bank pairs: banks 0 and 1 share one pair of record registers, banks 2 and 3 the
+# other. The chains below visit the banks in this order, so that consecutive records
+# come from alternate pairs and twice from one bank.
+PAIR_ORDER = (0, 2, 1, 3, 0)
+PAIR_ACCEPT = 0x0B0000
+PAIR_LENGTHS = {9: 2, 10: 2, 11: 64, 12: 64, 13: 3, 14: 3, 15: 2}
+
+# Classes written by each record of a chain. The last writer of class 1 is record 4,
+# of class 2 record 2, of classes 3 and 4 record 3, and of class 5 record 0.
+PAIR_WRITERS = ((1, 2, 4, 5), (1, 2, 3), (1, 2, 4), (1, 3, 4), (1,))
+
+
+def bank_pair_walks(case, rng, tables, traffic, used):
+    """Chains across both bank pairs as byte-step continuations and as start chains,
+    a start state that byte steps read too, and start fetches from bank 1 beside
+    byte-step chains in bank 0, in three phases. In a chain the last delta written
+    for a class wins, and each class is written last by another record, so a record
+    written out of order or taken from the other register enters a state with
+    another accept ID. Some records carry ones in bits 127:99, which the walk ignores
+    and FETCH reads as 0."""
+    q = rng.sample([p for p in range(dm.CLASSES) if p not in tables.positions], 12)
+    byte_of = dict(zip(q, rng.sample([b for b in range(1, 256) if b not in tables.alphabet], 12)))
+    taken = set(used) | {0}
+
+    def number(bank):
+        while True:
+            n = bank * 256 + rng.randrange(256)
+            if n not in taken and n & 0xF0 != 0xE0:
+                taken.add(n)
+                return n
+
+    case.phase()
+    for position, byte in byte_of.items():
+        case.write(dm.walker_address(dm.CLASS_BASE + byte), 1 << position)
+    records = Records(case)
+
+    def chain(targets, accept, unused_bank):
+        numbers = [number(bank) for bank in PAIR_ORDER]
+        for index, n in enumerate(numbers):
+            follow = numbers[index + 1] if index + 1 < len(numbers) else None
+            deltas = tuple((q[c], targets[index]) for c in PAIR_WRITERS[index])
+            unused = rng.randrange(1, 1 << 29) if PAIR_ORDER[index] == unused_bank else 0
+            records.commit(n, dm.Record(deltas, accept + index, follow), unused)
+        return numbers
+
+    # Byte-step chain: q0 from the start state enters the chain, then each class
+    # enters the target of its last writer, and every target leads back by q0
+    step_targets = [number(rng.randrange(4)) for _ in range(5)]
+    step_start = number(3)
+    heads = chain(step_targets, PAIR_ACCEPT + 0x10, 1)
+    for index, n in enumerate(step_targets):
+        records.commit(n, dm.Record(((q[0], heads[0]),), PAIR_ACCEPT + 0x100 * (index + 1)))
+    records.commit(step_start, dm.Record(((q[0], heads[0]),), PAIR_ACCEPT + 1))
+
+    # Start chain with the same writers; its first record also fills every entry
+    start_targets = [number(rng.randrange(4)) for _ in range(5)]
+    starts = chain(start_targets, PAIR_ACCEPT + 0x20, 2)
+    for index, n in enumerate(start_targets):
+        records.commit(n, dm.Record(((q[0], heads[0]),), PAIR_ACCEPT + 0x1000 * (index + 1)))
+
+    # Shared slow read: W is a start state and the state that every q6 byte enters,
+    # and its second record, in the other pair, decides where q7 leads
+    shared = [number(1), number(2)]
+    shared_targets = [number(0), number(3)]
+    records.commit(shared[0], dm.Record(((q[6], shared[0]), (q[7], shared_targets[0])),
+                                        PAIR_ACCEPT + 0x30, shared[1]))
+    records.commit(shared[1], dm.Record(((q[7], shared_targets[1]),), PAIR_ACCEPT + 0x31))
+    for index, n in enumerate(shared_targets):
+        records.commit(n, dm.Record(((q[6], shared[0]),), PAIR_ACCEPT + 0x40 + index))
+
+    # Byte-step chains in bank 0 (every q8 byte reads three records there) and start
+    # chains in bank 1. Each writes the other's classes to a trap state, so a record
+    # written into a context from the wrong register of pair 0 shows in the result.
+    traps = [number(3), number(3)]
+    records.commit(traps[0], dm.Record((), PAIR_ACCEPT + 0x80))
+    records.commit(traps[1], dm.Record((), PAIR_ACCEPT + 0x90))
+    bank0 = [number(0) for _ in range(3)]
+    bank0_start = number(2)
+    records.commit(bank0_start, dm.Record(((q[8], bank0[0]),), PAIR_ACCEPT + 0x50))
+    records.commit(bank0[0], dm.Record(((q[8], bank0[0]), (q[10], traps[0]), (q[11], traps[0])),
+                                       PAIR_ACCEPT + 0x51, bank0[1]))
+    records.commit(bank0[1], dm.Record(((q[9], bank0[1]),), PAIR_ACCEPT + 0x52, bank0[2]),
+                   rng.randrange(1, 1 << 29))
+    records.commit(bank0[2], dm.Record(((q[9], bank0[2]),), PAIR_ACCEPT + 0x53))
+    bank1 = [number(1) for _ in range(4)]
+    for index in (0, 2):
+        deltas = ((q[10], bank1[index + 1]), (q[11], bank1[index]), (q[8], traps[1]), (q[9], traps[1]))
+        records.commit(bank1[index], dm.Record(deltas, PAIR_ACCEPT + 0x60 + index, bank1[index + 1]))
+        records.commit(bank1[index + 1], dm.Record(((q[11], bank1[index + 1]),), PAIR_ACCEPT + 0x61 + index))
+
+    starts_of = {9: step_start, 10: starts[0], 11: shared[0], 12: bank0_start, 13: bank1[0],
+                 14: bank1[2], 15: shared[0]}
+    for profile, length in PAIR_LENGTHS.items():
+        # Every byte of a 64-byte scan is in the key, so that distinct scans are distinct flows
+        mask = (1 << 64) - 1 if length == 64 else random_mask(rng)
+        fields = [(rng.randrange(64), length)]
+        case.writes(profile_words(profile, starts_of[profile], mask, fields))
+        traffic.profiles[profile] = (mask, fields)
+
+    def header(profile, scan):
+        assert len(scan) == PAIR_LENGTHS[profile]
+        case.header(traffic.new_flow(profile, scan=bytes(byte_of[q[c]] for c in scan)), profile)
+
+    # Two-byte walks through the step chain and the start chain, each class in turn
+    for _ in range(4):
+        for c in range(1, 6):
+            header(9, [0, c])
+            header(10, [c, 0])
+
+    # Long walks that step q6 bytes through W, and short ones that start at W
+    case.phase()
+    for index in range(48):
+        if index % 3 == 0:
+            header(11, [rng.choice([6, 6, 6, 7]) for _ in range(63)] + [7])
+        else:
+            header(15, [6, 7])
+
+    # Byte-step chains in bank 0 in every walker, start chains from bank 1 around them;
+    # the bench fetches the records of these phases while they run
+    case.phase()
+    for index in range(96):
+        if index % 4 == 0:
+            header(12, [rng.choice([8] * 7 + [9]) for _ in range(63)] + [9])
+        else:
+            header(rng.choice([13, 14]), [rng.choice([10, 11]) for _ in range(3)])
 
 
 PLRU_SETS = 64
