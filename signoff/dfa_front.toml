@@ -40,3 +40,9 @@ model = ["tb/models/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
+
+# The front alone, with its east port checked beat by beat against the model
+[[extra_bench]]
+top = "front_tb"
+files = ["tb/front_tb.sv"]
+plusargs = ["+test=front_beats"]

@@ -1290,6 +1290,77 @@ def case_disabled_profile(rng):
     return case
 
 
+# Front partition alone: beats at its east port
+
+FRONT_REWRITE_PROFILE = 14
+FRONT_REWRITE_LENGTHS = ((5, 20), (20, 5))
+FRONT_REWRITE_TRIALS = 32
+
+
+class FrontCase(Case):
+    """A case of the front's own bench: profile writes and headers as for the top, and
+    the expected beats of each header in beats.hex, where set 0 holds the beats of the
+    profile as written and set 1 those of the fields that the bench writes over it
+    while the header's beats are served. Results are not walked."""
+
+    def __init__(self, name, source):
+        super().__init__(name, source)
+        self.beats = []
+
+    def expect(self, data, fields, rewrite=None):
+        index = self.header_count - 1
+        sets = [dm.beats(dm.scan_bytes(data, fields))]
+        if rewrite is not None:
+            sets.append(dm.beats(dm.scan_bytes(data, rewrite)))
+        count = max(len(beats) for beats in sets)
+        for number, beats in enumerate(sets):
+            for k in range(count):
+                beat = beats[k] if k < len(beats) else dm.Beat(k, b"", 0, True)
+                self.beats.append((index, number, beat))
+
+    def save(self, root, **limits):
+        results = super().save(root, allow_unwritten=True, **limits)
+        (Path(root) / self.name / "expected.hex").unlink()
+        lines = [f"{len(self.beats):024x}"]
+        for index, number, beat in self.beats:
+            lines.append(f"{index:04x}{number:01x}{beat.index:01x}{beat.count:01x}{int(beat.last):01x}"
+                         f"{beat.word:016x}")
+        (Path(root) / self.name / "beats.hex").write_text("\n".join(lines) + "\n")
+        return results
+
+
+def case_front_beats(rng):
+    """Scans of 0 to 9 bytes in one to four fields and longer scans, with every header
+    byte nonzero, so that a byte past a beat's count shows; then FIELD0 rewritten
+    from 5 to 20 bytes and from 20 to 5 in each cycle around a dispatch."""
+    case = FrontCase("front_beats", SOURCE)
+    lengths = list(range(10)) + [15, 16, 17, 40, 64]
+    fields_of = {}
+    for profile, length in enumerate(lengths):
+        fields = split_fields(rng, length, rng.randint(1, 4))
+        case.writes(dm.profile_writes(profile, 0, random_mask(rng), fields))
+        fields_of[profile] = fields
+    case.phase()
+    for _ in range(4):
+        for profile in fields_of:
+            data = bytes(rng.randrange(1, 256) for _ in range(64))
+            case.header(data, profile)
+            case.expect(data, fields_of[profile])
+
+    offset = rng.randrange(64)
+    mask = random_mask(rng)
+    for old, new in FRONT_REWRITE_LENGTHS:
+        case.phase()
+        case.writes(dm.profile_writes(FRONT_REWRITE_PROFILE, 0, mask, [(offset, old)]))
+        for _ in range(FRONT_REWRITE_TRIALS):
+            data = bytes(rng.randrange(1, 256) for _ in range(64))
+            case.header(data, FRONT_REWRITE_PROFILE)
+            case.expect(data, [(offset, old)], rewrite=[(offset, new)])
+        case.phase()
+        case.write(dm.front_address(FRONT_REWRITE_PROFILE, dm.FIELD0_WORD), offset | new << 8)
+    return case
+
+
 BUILDERS = {
     "workload": case_workload,
     "latency": case_latency,
@@ -1303,6 +1374,7 @@ BUILDERS = {
     "continuations": case_continuations,
     "sram_rewrite": case_sram_rewrite,
     "disabled_profile": case_disabled_profile,
+    "front_beats": case_front_beats,
 }
 
 
