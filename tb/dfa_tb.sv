@@ -1608,21 +1608,25 @@ module dfa_tb;
     wait_drained();
     check_walk_errors(error_misses, "after the later headers");
 
-    // A walk in every context, those of context 4 on a profile of 24 bytes that is
-    // cut to 16 as soon as the last header is taken: their beat served after the cut
-    // has no bytes, and a context that steps a byte from it enters a state with a
-    // larger accept ID
+    // Rounds of a walk in every context, those of one context on a profile of 24 bytes
+    // that is cut to 16 as soon as that context's headers are taken: their beat served
+    // after the cut has no bytes, and a context that steps a byte from it enters a
+    // state with a larger accept ID
     apply_phase_writes(4);
-    offer_phase(4);
-    wait_accepted(accepted_count + phase_first_header[5] - phase_first_header[4]);
-    apply_phase_writes(5);
-    wait_drained();
+    for (int phase = 5; phase < phase_count - 4; phase += 3) begin
+      apply_phase_writes(phase);
+      offer_phase(phase);
+      offer_phase(phase + 1);
+      wait_accepted(accepted_count + phase_first_header[phase + 1] - phase_first_header[phase]);
+      apply_phase_writes(phase + 2);
+      wait_drained();
+    end
 
     // FIELD0 rewritten from 5 to 20 bytes, then from 20 to 5, while headers of the
     // profile are dispatched and their beats served
     load_choices("bounds");
-    field_rewrite_trials(6);
-    field_rewrite_trials(8);
+    field_rewrite_trials(phase_count - 4);
+    field_rewrite_trials(phase_count - 2);
   endtask
 
   // Each trial offers a burst of headers at the full rate and raises the FIELD0 write

@@ -322,15 +322,19 @@ def case_register_reset(rng):
 EVERY_CLASS_BYTE = 0x80
 EVERY_CLASS_STARTS = (0x3D7, 0x2EB)
 
-# Two start states whose chains of eight records hold a delta for every class
-# position, to chain states C0 to C3 (class parity picks one of two). The second
-# start's targets are the complements of the first's, so each class position writes
-# each state bit as 0 and as 1. Each chain state holds its own delta for every class
+# Start states whose chains of eight records hold a delta for every class position,
+# to chain states C0 to C3 (class parity picks one of two). The second start's
+# targets are the complements of the first's, so each class position writes each
+# state bit as 0 and as 1. The deltas of the other three starts' records are turned
+# by one, two and three delta places, so that between them the start records put
+# every class position in every place. Each chain state holds its own delta for every class
 # position in a chain of eight records, with the deltas of record r turned by the
 # chain's number over the four delta places, so that between them the byte-step
 # records put every class position in every place. Their targets are U and its
 # complement. The neighbours of these states (one bit away) are left unwritten.
-START_CHAINS = (tuple(range(0x1C8, 0x1D0)), tuple(range(0x2C8, 0x2D0)))
+START_CHAINS = (tuple(range(0x1C8, 0x1D0)), tuple(range(0x2C8, 0x2D0)), tuple(range(0x050, 0x058)),
+                tuple(range(0x150, 0x158)), tuple(range(0x240, 0x248)))
+START_TURNS = (0, 0, 1, 2, 3)
 CHAIN_STATES = (0x16B, 0x0D9, 0x16B ^ 0x3FF, 0x0D9 ^ 0x3FF)
 CHAIN_FOLLOWS = tuple(tuple(range(0x3B0 + 8 * k, 0x3B7 + 8 * k)) for k in range(4))
 FINAL_STATES = (0x1A6, 0x1A6 ^ 0x3FF)
@@ -385,7 +389,8 @@ def case_chain_burst(rng):
     for start, chain in enumerate(START_CHAINS):
         for index, number in enumerate(chain):
             follow = chain[index + 1] if index + 1 < len(chain) else None
-            deltas = tuple((4 * index + d, CHAIN_STATES[2 * start + d % 2]) for d in range(4))
+            positions = [4 * index + (d + START_TURNS[start]) % 4 for d in range(4)]
+            deltas = tuple((c, CHAIN_STATES[2 * (start % 2) + c % 2]) for c in positions)
             records.commit(number, dm.Record(deltas, 0, follow))
         mask = random_mask(rng)
         case.writes(profile_words(7 + start, chain[0], mask, [(0, 2)]))
@@ -442,14 +447,28 @@ def case_chain_burst(rng):
             scan = bytes([EVERY_CLASS_BYTE + p, EVERY_CLASS_BYTE + q])
             for _ in range(4):
                 case.header(traffic.new_flow(profile, scan=scan), profile)
+
+    # The same through the turned start records, every class position as the first byte
+    for start in range(2, len(START_CHAINS)):
+        for p in range(dm.CLASSES):
+            q = (7 * p + start) % dm.CLASSES
+            scan = bytes([EVERY_CLASS_BYTE + p, EVERY_CLASS_BYTE + q])
+            for _ in range(4):
+                case.header(traffic.new_flow(7 + start, scan=scan), 7 + start)
     return case
 
 
-# Scan lengths of the walks in contexts 0 to 5 of the cut phase (None: the cut profile)
+# Profile cut while its walks run
 CUT_PROFILE = 7
-CUT_NEIGHBOURS = (30, 28, 26, 24, None, 12)
+CUT_SHIFTS = range(-8, 10, 2)
 CUT_ACCEPT = 0x000A16
 CUT_ZERO_ACCEPT = 0x0A2400
+
+
+def dm_contexts():
+    """CONTEXTS of the package, which the bench reads from CONFIG as well."""
+    text = (ROOT / "rtl" / "dfa_pkg.sv").read_text()
+    return int(text.split("parameter int CONTEXTS = ")[1].split(";")[0])
 
 
 def case_bounds(rng):
@@ -573,13 +592,18 @@ def case_bounds(rng):
     for _ in range(4):
         case.header(traffic.new_flow(6), 6)
 
-    # Walks of 24 bytes in context 4 of each walker, whose profile the bench cuts to
-    # 16 bytes while they run, so that beat 2 has no bytes and follows a beat without
-    # last. A 0x00 byte stepped from it would enter the chain of CUT_ZERO_ACCEPT, and
-    # every walk here gives CUT_ACCEPT with 16 or 24 bytes. The other contexts hold
-    # walks whose lengths make them end about together with the cut walks, so that
-    # those results wait in the walkers' queues long enough for the accept ID of such
-    # a step to reach them.
+    # Rounds of a walk in every context, those of one context on a profile of 24 bytes
+    # that the bench cuts to 16 as soon as that context's headers are taken (three
+    # phases a round: the headers up to the cut context's, the rest, and the cut), so
+    # that beat 2 has no bytes and follows a beat without last. A 0x00 byte stepped
+    # from it would enter the chain of CUT_ZERO_ACCEPT, and every walk here gives
+    # CUT_ACCEPT with 16 or 24 bytes. A dispatch takes the lowest free context of the
+    # walker with the most free, so context c of each walker takes headers 4c to
+    # 4c + 3. The other contexts' scans are 2 bytes shorter for each context later, so
+    # that their walks end close to the cut walks and those results wait in the
+    # walkers' queues. Such a step shows only where a cut walk's result still waits
+    # when the step's record is written, a window of a few cycles, so each cut context
+    # is run with these lengths shifted by every value of CUT_SHIFTS bytes.
     case.phase()
     used = numbers + [tables.number(n) for n in table.records] + [0]
     free = [n for n in range(1, dm.STATES) if n not in used]
@@ -593,29 +617,44 @@ def case_bounds(rng):
         records.commit(number, dm.Record((), CUT_ZERO_ACCEPT, follow))
     cut_offset = rng.randrange(64)
     cut_fields = [((cut_offset + 16 * index) % 64, 8) for index in range(3)]
-    walks = {}
-    for context, length in enumerate(CUT_NEIGHBOURS):
-        profile = CUT_PROFILE if length is None else CUT_PROFILE + 1 + context
-        fields = cut_fields if length is None else [(rng.randrange(64), length)]
-        if profile not in profiles:
-            mask = random_mask(rng)
-            case.writes(profile_words(profile, cut_start, mask, fields))
-            profiles[profile] = (mask, fields)
-        walks[context] = (profile, sum(size for _, size in fields))
+    neighbour_profiles = [CUT_PROFILE + 1 + index for index in range(dm_contexts() - 1)]
+    for profile in [CUT_PROFILE] + neighbour_profiles:
+        mask = random_mask(rng)
+        fields = cut_fields if profile == CUT_PROFILE else [(rng.randrange(64), 8)]
+        case.writes(profile_words(profile, cut_start, mask, fields))
+        profiles[profile] = (mask, fields)
     model = dm.Model()
     for phase in case.phases:
         for address, data in phase.writes:
             model.write(address, data)
-    for context in range(len(CUT_NEIGHBOURS)):
-        profile, length = walks[context]
-        for _ in range(dm.WALKERS):
-            scan = bytes(rng.choice(tables.by_class[back_class]) for _ in range(length))
-            result = model.walk(cut_start, scan).result
-            assert result == model.walk(cut_start, scan[:16]).result == CUT_ACCEPT
-            assert model.walk(cut_start, scan[:16] + b"\0").result == CUT_ZERO_ACCEPT
-            case.header(traffic.new_flow(profile, scan=scan), profile)
-    case.phase()
-    case.write(dm.front_address(CUT_PROFILE, dm.FIELD0_WORD + 2), cut_fields[2][0])
+    for cut_context in range(dm_contexts()):
+        for shift in CUT_SHIFTS:
+            case.phase()
+            case.write(dm.front_address(CUT_PROFILE, dm.FIELD0_WORD + 2), cut_fields[2][0] | 8 << 8)
+            walks = []
+            others = iter(neighbour_profiles)
+            for context in range(dm_contexts()):
+                if context == cut_context:
+                    walks.append((CUT_PROFILE, 24))
+                    continue
+                profile = next(others)
+                length = max(2, min(64, 16 + 2 * (cut_context - context) + shift))
+                offset, _ = profiles[profile][1][0]
+                case.write(dm.front_address(profile, dm.FIELD0_WORD), offset | length << 8)
+                profiles[profile] = (profiles[profile][0], [(offset, length)])
+                walks.append((profile, length))
+            for context, (profile, length) in enumerate(walks):
+                if context == cut_context + 1:
+                    case.phase()
+                for _ in range(dm.WALKERS):
+                    scan = bytes(rng.choice(tables.by_class[back_class]) for _ in range(length))
+                    assert model.walk(cut_start, scan).result == CUT_ACCEPT
+                    assert model.walk(cut_start, scan[:16] + b"\0").result == CUT_ZERO_ACCEPT
+                    case.header(traffic.new_flow(profile, scan=scan), profile)
+            if cut_context + 1 == len(walks):
+                case.phase()
+            case.phase()
+            case.write(dm.front_address(CUT_PROFILE, dm.FIELD0_WORD + 2), cut_fields[2][0])
 
     field_rewrites(case, random.Random(rng.random()), tables, traffic,
                    set(used) | {cut_start, *zero_chain}, set(classes.values()) | set(tables.positions),
@@ -1003,7 +1042,7 @@ def bank_pair_walks(case, rng, tables, traffic, used):
             header(rng.choice([13, 14]), [rng.choice([10, 11]) for _ in range(3)])
 
 
-PLRU_SETS = 64
+PLRU_SETS = 256
 PLRU_STEPS = (0, 1, 2, 3, 0, 1, 2, 3, 4, 5, 6, 7, 0, 1, 2, 3)
 
 
