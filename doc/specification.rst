@@ -519,19 +519,28 @@ Run                         What it shows
 ``test=resets``             each reset at its minimum length, alone and with the other, from a random start
                             state and in mid-traffic, with an access in the first cycle after it ends
 ``test=chain_burst``        every context of every walker starting together, with bursts at every westward
-                            merge
-``test=bounds``             a self-looping continuation, a chain of nine records, a multi-hot class word and
-                            a scan longer than 64 bytes
+                            merge, and start and byte-step records with every class in every delta place
+``test=bounds``             a self-looping continuation, a chain of nine records, a multi-hot class word, a
+                            scan longer than 64 bytes, a profile cut from 24 to 16 bytes while walks in every
+                            context run, and ``FIELD0`` rewritten between 5 and 20 bytes around the beat
+                            jobs of each dispatch
 ``test=front_full``         all 64 slots in use, fills queued and slots reused
 ``test=flush``              a flush in each cycle of a fill, and lookups in the cycles around it
 ``test=register_reset``     each reset asserted in each cycle of a register transfer, at its minimum length
 ``test=table_writes``       record and class writes outside the states in use while traffic runs
-``test=continuations``      a table in which a fifth of the byte steps have continuation records
-``test=sram_rewrite``       one address of each SRAM rewritten with different data and read back
+``test=continuations``      a table in which a fifth of the byte steps have continuation records, chains
+                            that alternate between the bank pairs, a start state that byte steps read too,
+                            and ``FETCH`` of those records while their chains run
+``test=sram_rewrite``       one address of each SRAM rewritten with different data and read back, and the
+                            pseudo-LRU order of every cache set
 ``test=disabled_profile``   disabled profiles mixed with enabled ones, and a disabled profile at the head
 ==========================  ==============================================================================
 
-The reference model has limits that the test cases respect. Its expected-result record keeps the scan length in 8 bits, so it caps at 255 although a scan can reach 508 bytes. It walks every header on one set of tables, so the cases write the same tables into all four walkers, and it gives no result for a walk that reaches a class word or record never written, so the cases write every entry that a walk can reach. It takes the ``STAGE`` words as 0 after a reset and every unused register bit as 0, as Interface states.
+The bench sends the ``FIELD0`` rewrites in bursts of six headers and raises the write one cycle later after the first transfer in each of 20 trials, so that it lands in every cycle around the beat jobs of some dispatch without resting on the front's latency. Since the bench cannot tell which beats a header's walk took from the old length and which from the new one, the model gives one result for each beat that may be the first served with the new length (a walk of 5 or 20 bytes for the rewrite to 20, and of 5, 8, 16 or 20 bytes for the rewrite to 5), and the result must be one of them. The counting table of that case makes each of these results tell how many bytes the context stepped. The profile cut is run in rounds in which each context in turn walks the cut profile beside walks that end about together with it, with their lengths shifted from -8 to +8 bytes, because a byte stepped from the empty beat shows in the result only while that result still waits in the walker's queue.
+
+The front partition also has a bench of its own, which sign-off runs as an extra bench of the front and ``make sim-front`` runs alone. It drives the front's ports as the top and the walkers would and checks every beat at the east port against the model's beats: scans of 0 to 9 bytes in one to four fields and longer scans, with every header byte nonzero so that a byte past a beat's count shows, and ``FIELD0`` rewritten from 5 to 20 and from 20 to 5 bytes in each cycle from four cycles before a dispatch to 27 after it. There each beat must equal the beat of the old or of the new fields, a beat of the new fields is never followed by one of the old, and beat 1 follows exactly when beat 0 is not the last.
+
+The reference model has limits that the test cases respect. Its expected-result record keeps the scan length in 8 bits, so it caps at 255 although a scan can reach 508 bytes. It walks every header on one set of tables, so the cases write the same tables into all four walkers, and it gives no result for a walk that reaches a class word or record never written, so the cases write every entry that a walk can reach. It takes the ``STAGE`` words as 0 after a reset and every unused register bit as 0, as Interface states, so ``FETCH`` gives bits 127:99 of a record as 0.
 
 Sign-off is the installed ``signoff`` command, configured for each level. It checks the testbench on RTL and netlists, coverage and mutants, equivalence, clock-domain crossings, timing in both modes at both corners, and the layout checks. The project's own scripts cover the rest: a scan shift simulation through every chain, a short four-state simulation in which no control output is unknown after reset, flat timing across the levels (``make flat-timing``), the floorplan check (``make check-floorplan``) and the SLVT share at each level.
 

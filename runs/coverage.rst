@@ -67,6 +67,82 @@ The coverage check itself takes 65 to 92 s a level, but it runs beside the mutan
 
 The check passes at every level only once the pending row for coverage is removed. While that row stands, sign-off fails the check on the row alone, because a pending row under which nothing fails must go. We confirmed the pass on a copy of the checkout without the row, running the coverage check alone.
 
+Cases from the bank-pair and beat-path specification
+-----------------------------------------------------
+
+The latest specification gives each bank pair its own record registers, a registered first level in the beat gather, and ``FETCH`` reads of bits 127:99 as 0. The RTL is being changed to it, so we added cases written from the specification alone, which rest on no cycle count inside a partition. They run on the present RTL now and must run unchanged on the new RTL.
+
+=========================================  ===================  ============================================
+Case                                       Run                  Present RTL
+=========================================  ===================  ============================================
+chain across banks 0, 2, 1, 3, 0 as byte   ``continuations``    every result matches the model
+steps and as a start chain
+start state that byte steps also read      ``continuations``    every result matches
+start chains from bank 1 beside byte-step  ``continuations``    every result matches, and 3 of the 35
+chains in bank 0, ``FETCH`` of every                            records come back with ones in bits 127:99
+record throughout                                               (first: record 1bc in walker 2)
+``FIELD0`` from 5 to 20 bytes around the   ``bounds``           all 120 results are one of the model's
+beat jobs of each dispatch                                      (60 walked 5 bytes, 60 walked 20)
+``FIELD0`` from 20 to 5 bytes              ``bounds``           a walk hangs: ``no progress for 8000
+                                                                cycles: 6 results pending`` at cycle 39,236
+scans of 0 to 9 bytes at the front's east  front bench          every beat matches, no byte past a count
+port, every header byte nonzero                                 is nonzero (176 beats, 82 short)
+``FIELD0`` rewrites at the front's east    front bench          to 20: beat 1 follows a beat 0 with last
+port, in each cycle around a dispatch                           (cycle 1,829); to 5: beat 1 never follows a
+                                                                beat 0 without last (cycle 4,842)
+=========================================  ===================  ============================================
+
+The front drops a dispatch's beat 1 on beat 1's own fields, not on whether beat 0 was the last, so a rewrite that lands between the two beat jobs sends a beat that no context expects or holds back one that a context waits for. The top-level bench sees the second as a hang. The first leaves a stray beat at an idle context and shows only at the front's port, which is why the front has a bench of its own (``tb/front_tb.sv``). Sign-off does not let the top-level bench reach inside the design, so a probe of the front's port from there is not possible. Sign-off runs the front bench as an extra bench of the front, where it counts for coverage and mutants.
+
+The walk result of a rewritten header cannot tell the bench which fields each beat saw, only how many bytes were stepped, so the check is that the result is the model's for one of the beats that may be the first served with the new length. Each case's ``choices.hex`` lists them. The front bench sees each beat and checks the order of old and new beats exactly.
+
+Mutants
+-------
+
+Sign-off's mutant check needs every run to pass with no mutant, so the runs after the change were made on a copy of the checkout in which the three checks that the present RTL fails were held out: the ``FIELD0`` rewrites of the ``bounds`` run, bits 127:99 of the ``FETCH`` comparison in ``continuations``, and the rewrites of the front bench. Each level was run as ``signoff run signoff/dfa_<level>.toml --only lock,design,bench,mutants,coverage`` with its own ``--out`` folder (lock had nothing to compare in this worktree). Before is the bench at 7edf918, after is the bench at 90c73bf. Line and branch coverage stayed at 100% at every level.
+
+==========  ======================  ======================
+Level       Before (all, control)   After (all, control)
+==========  ======================  ======================
+walker      27 of 30, 18 of 20      27 of 30, 18 of 20
+front       29 of 30, 20 of 20      29 of 30, 20 of 20
+top         26 of 30, 19 of 20      27 of 30, 20 of 20
+==========  ======================  ======================
+
+The walker's mutant 0 (bit 3 of a beat count stuck at 1 in context 4) makes a context step a byte from an empty beat that follows a beat without last. Only a profile cut while the walk runs makes such a beat, and the step shows in the result only while that result still waits in the walker's queue. The ``bounds`` run caught it only through one layout of walk lengths found by trial. The cut is now run in rounds in which each context in turn takes the cut walks, cut as soon as its own headers are taken, beside walks 2 bytes shorter for each later context, with those lengths shifted from -8 to +8 bytes. On the present RTL one round of 54 shows the step. The window is a few cycles wide, so the rounds make the catch likely on the new RTL too, not certain.
+
+Survivors
+~~~~~~~~~
+
+At the top, mutant 4 (walker 2's register access held pending for one cycle only) is now caught by a ``FETCH`` during the bank-pair walks, which meets a busy slow port and hangs, and mutant 92 (one start-record delta place of walker 1 never written) by the start chains whose deltas are turned by one to three places in ``chain_burst``. The survivors below change nothing that the ports can show, or only the cycles of a walk.
+
+=======  ===================================================  ==========================================================
+Level    Mutant                                               Why no test catches it
+=======  ===================================================  ==========================================================
+walker   11, request round robin: bit 4 of the next search    Only the order in which waiting beat requests leave the
+         start inverted                                       walker changes. A context holds one request at a time,
+                                                              so every request still leaves within a few cycles.
+walker   24, context 1 never reads its next class word in     The word is then read at the step's commit, which the
+         the cycle after an issue                             class map serves before the early read, and is still back
+                                                              in time for the next issue.
+walker   30, context 3: bit 2 of the next byte position       The next word is read a cycle later in a short last beat,
+         inverted                                             which costs cycles, within the five a byte allowed.
+walker   96, a slow read of the state a byte step reads is    The start fetch waits for its bank and then cancels a
+         not shared                                           step, as for any other state. Results are the same.
+walker   109, another context's class read always counts as   Only the class map's order changes. A read that loses its
+         aged                                                 turn is made again from the beat buffer.
+front    28, bit 1 of the profile in the key message          The profile only tags cache ways, and the inversion maps
+         inverted                                             profiles one to one for lookups and fills alike.
+top      3, one key bit inverted in one partial remainder     It adds a constant to every hash, which maps cache sets
+                                                              and tags one to one. The hash is not seen at the ports.
+top      6, the start fetch round robin of walker 3 moves     Only the order of waiting start fetches changes. Each
+         with no request                                      context has one start fetch at a time.
+top      15, the pseudo-LRU bits of set 186 load in every     Every idle cycle applies the last touch of any set to set
+         cycle                                                186. The pseudo-LRU run fills all sets in step, so that
+                                                              touch mirrors the set's own. A test would need another
+                                                              set's touches between set 186's fills; not written.
+=======  ===================================================  ==========================================================
+
 What stays open
 ---------------
 
