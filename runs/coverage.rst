@@ -84,7 +84,7 @@ record throughout                                               (first: record 1
 ``FIELD0`` from 5 to 20 bytes around the   ``bounds``           all 120 results are one of the model's
 beat jobs of each dispatch                                      (60 walked 5 bytes, 60 walked 20)
 ``FIELD0`` from 20 to 5 bytes              ``bounds``           a walk hangs: ``no progress for 8000
-                                                                cycles: 6 results pending`` at cycle 39,236
+                                                                cycles: 6 results pending`` at cycle 48,164
 scans of 0 to 9 bytes at the front's east  front bench          every beat matches, no byte past a count
 port, every header byte nonzero                                 is nonzero (176 beats, 82 short)
 ``FIELD0`` rewrites at the front's east    front bench          to 20: beat 1 follows a beat 0 with last
@@ -93,6 +93,8 @@ port, in each cycle around a dispatch                           (cycle 1,829); t
 =========================================  ===================  ============================================
 
 The front drops a dispatch's beat 1 on beat 1's own fields, not on whether beat 0 was the last, so a rewrite that lands between the two beat jobs sends a beat that no context expects or holds back one that a context waits for. The top-level bench sees the second as a hang. The first leaves a stray beat at an idle context and shows only at the front's port, which is why the front has a bench of its own (``tb/front_tb.sv``). Sign-off does not let the top-level bench reach inside the design, so a probe of the front's port from there is not possible. Sign-off runs the front bench as an extra bench of the front, where it counts for coverage and mutants.
+
+Each new check was seen to fail once on a bad input. With the 20-byte choice of the rewrites to 20 changed in ``choices.hex``, the ``bounds`` run reports ``result 0c0014 hit 0, none of its choices 0c0005 0c0013``. With the byte-valid term taken out of the front's byte select in a copy of the RTL, the front bench reports ``byte 0 past the count of 0 is c2`` on its first beat. The ``FETCH`` comparison and the beat order checks fail on the present RTL as the table shows.
 
 The walk result of a rewritten header cannot tell the bench which fields each beat saw, only how many bytes were stepped, so the check is that the result is the model's for one of the beats that may be the first served with the new length. Each case's ``choices.hex`` lists them. The front bench sees each beat and checks the order of old and new beats exactly.
 
@@ -110,6 +112,8 @@ top         26 of 30, 19 of 20      27 of 30, 20 of 20
 ==========  ======================  ======================
 
 The walker's mutant 0 (bit 3 of a beat count stuck at 1 in context 4) makes a context step a byte from an empty beat that follows a beat without last. Only a profile cut while the walk runs makes such a beat, and the step shows in the result only while that result still waits in the walker's queue. The ``bounds`` run caught it only through one layout of walk lengths found by trial. The cut is now run in rounds in which each context in turn takes the cut walks, cut as soon as its own headers are taken, beside walks 2 bytes shorter for each later context, with those lengths shifted from -8 to +8 bytes. On the present RTL one round of 54 shows the step. The window is a few cycles wide, so the rounds make the catch likely on the new RTL too, not certain.
+
+The twelve runs took 11.4 s together before these cases and 24 s after them (``make sim`` on three cores, with the ``bounds`` run ending in its 8,000-cycle stall), within the 40 s that sign-off allows. The ``bounds`` run grew from 12,904 to 48,164 cycles, most of it the 54 rounds of the cut.
 
 Survivors
 ~~~~~~~~~
