@@ -115,15 +115,8 @@ module dfa_tb;
   end
 
   // Case files
-  logic [31:0] counts_mem [0:2*MAX_PHASES+2];
-  logic [47:0] register_mem [0:MAX_WRITES-1];
-  logic [527:0] header_mem [0:MAX_HEADERS-1];
+  `include "case_files.svh"
   logic [47:0] expected_mem [0:MAX_HEADERS-1];
-  int write_count = 0;
-  int header_count = 0;
-  int phase_count = 0;
-  int phase_first_write [0:MAX_PHASES];
-  int phase_first_header [0:MAX_PHASES];
   logic [39:0] choice_mem [0:MAX_CHOICES];
   int choice_count = 0;
 
@@ -552,29 +545,11 @@ module dfa_tb;
   task automatic load_case(string name);
     string folder;
     folder = {"tests/cases/", name};
-    counts_mem[0] = '0;
-    counts_mem[1] = '0;
-    counts_mem[2] = '0;
-    $readmemh({folder, "/counts.hex"}, counts_mem);
-    write_count = int'(counts_mem[0]);
-    header_count = int'(counts_mem[1]);
-    phase_count = int'(counts_mem[2]);
-    if (phase_count < 1 || phase_count > MAX_PHASES || write_count > MAX_WRITES
-        || header_count > MAX_HEADERS)
+    if (!read_case(folder))
       fatal($sformatf("case %s: counts %0d writes, %0d headers, %0d phases are missing or too large",
                       folder, write_count, header_count, phase_count));
-    if (write_count > 0)
-      $readmemh({folder, "/registers.hex"}, register_mem, 0, write_count - 1);
-    if (header_count > 0) begin
-      $readmemh({folder, "/headers.hex"}, header_mem, 0, header_count - 1);
+    if (header_count > 0)
       $readmemh({folder, "/expected.hex"}, expected_mem, 0, header_count - 1);
-    end
-    for (int p = 0; p < phase_count; p++) begin
-      phase_first_write[p] = int'(counts_mem[3 + 2 * p]);
-      phase_first_header[p] = int'(counts_mem[4 + 2 * p]);
-    end
-    phase_first_write[phase_count] = write_count;
-    phase_first_header[phase_count] = header_count;
     for (int i = 0; i < header_count; i++) begin
       returned[i] = 1'b0;
       hit_of[i] = 1'b0;
@@ -1642,11 +1617,7 @@ module dfa_tb;
     logic [47:0] restore;
     int trials;
     int seen [logic [23:0]];
-    rewrite = register_mem[phase_first_write[phase + 1]];
-    restore = '0;
-    for (int w = phase_first_write[phase]; w < phase_first_write[phase + 1]; w++)
-      if (register_mem[w][47:32] == rewrite[47:32])
-        restore = register_mem[w];
+    rewrite_writes(phase, rewrite, restore);
     apply_phase_writes(phase);
     set_traffic(0, 100, 0, 0);
     trials = (phase_first_header[phase + 1] - phase_first_header[phase]) / FLIP_BURST;

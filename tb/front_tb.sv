@@ -77,16 +77,9 @@ module front_tb;
   end
 
   // Case files
-  logic [31:0] counts_mem [0:2*MAX_PHASES+2];
-  logic [47:0] register_mem [0:MAX_WRITES-1];
-  logic [527:0] header_mem [0:MAX_HEADERS-1];
+  `include "case_files.svh"
   logic [95:0] beat_mem [0:MAX_BEATS];
-  int write_count = 0;
-  int header_count = 0;
-  int phase_count = 0;
   int beat_count = 0;
-  int phase_first_write [0:MAX_PHASES];
-  int phase_first_header [0:MAX_PHASES];
   int first_beat [0:MAX_HEADERS];
 
   // Run state
@@ -131,20 +124,12 @@ module front_tb;
   task automatic load_case(string name);
     string folder;
     folder = {"tests/cases/", name};
-    $readmemh({folder, "/counts.hex"}, counts_mem);
-    write_count = int'(counts_mem[0]);
-    header_count = int'(counts_mem[1]);
-    phase_count = int'(counts_mem[2]);
-    $readmemh({folder, "/registers.hex"}, register_mem, 0, write_count - 1);
-    $readmemh({folder, "/headers.hex"}, header_mem, 0, header_count - 1);
+    if (!read_case(folder)) begin
+      report($sformatf("case %s: counts are missing or too large", folder));
+      finish_run();
+    end
     $readmemh({folder, "/beats.hex"}, beat_mem);
     beat_count = int'(beat_mem[0]);
-    for (int p = 0; p < phase_count; p++) begin
-      phase_first_write[p] = int'(counts_mem[3 + 2 * p]);
-      phase_first_header[p] = int'(counts_mem[4 + 2 * p]);
-    end
-    phase_first_write[phase_count] = write_count;
-    phase_first_header[phase_count] = header_count;
     for (int h = 0; h <= header_count; h++)
       first_beat[h] = beat_count + 1;
     for (int b = beat_count; b >= 1; b--)
@@ -390,11 +375,7 @@ module front_tb;
   task automatic run_rewrites(int phase);
     logic [47:0] rewrite;
     logic [47:0] restore;
-    rewrite = register_mem[phase_first_write[phase + 1]];
-    restore = '0;
-    for (int w = phase_first_write[phase]; w < phase_first_write[phase + 1]; w++)
-      if (register_mem[w][47:32] == rewrite[47:32])
-        restore = register_mem[w];
+    rewrite_writes(phase, rewrite, restore);
     apply_writes(phase);
     split_seen.delete();
     for (int h = phase_first_header[phase]; h < phase_first_header[phase + 1]; h++) begin

@@ -15,7 +15,7 @@ TB_MODELS := $(wildcard tb/models/*.v)
 TB_RTL := rtl/dfa_pkg.sv $(filter-out rtl/dfa_pkg.sv,$(wildcard rtl/*.sv))
 TB_CASES := $(wildcard tests/cases/*/expected.hex)
 TB_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-  --timescale 1ns/1ps --x-initial unique --x-assign unique -j 4
+  --timescale 1ns/1ps --x-initial unique --x-assign unique -Itb -j 4
 TB_FRONT_RTL := rtl/dfa_pkg.sv rtl/dfa_front.sv $(wildcard rtl/front_*.sv) rtl/sram_64x256.sv \
   rtl/clock_gate.sv rtl/sync_cell.sv
 
@@ -31,7 +31,7 @@ $(TB_CELLS):
 tb-cases:
 	python3 tests/cases/generate.py
 
-$(TB_BUILD)/rtl/Vdfa_tb: $(TB_RTL) $(TB_MODELS) $(TB_CELLS) tb/dfa_tb.sv
+$(TB_BUILD)/rtl/Vdfa_tb: $(TB_RTL) $(TB_MODELS) $(TB_CELLS) tb/dfa_tb.sv tb/case_files.svh
 	@mkdir -p $(TB_BUILD)/rtl
 	$(TB_VERILATOR) --top-module dfa_tb -Mdir $(TB_BUILD)/rtl/obj -o ../Vdfa_tb \
 	  $(TB_RTL) $(TB_MODELS) $(TB_CELLS) tb/dfa_tb.sv > $(TB_BUILD)/rtl/build.log 2>&1 \
@@ -55,7 +55,7 @@ sim: $(TB_BUILD)/rtl/Vdfa_tb $(TB_CASES)
 
 # The front partition alone, its east port checked beat by beat (sign-off runs it as
 # an extra bench of the front)
-$(TB_BUILD)/front/Vfront_tb: $(TB_FRONT_RTL) $(TB_MODELS) $(TB_CELLS) tb/front_tb.sv
+$(TB_BUILD)/front/Vfront_tb: $(TB_FRONT_RTL) $(TB_MODELS) $(TB_CELLS) tb/front_tb.sv tb/case_files.svh
 	@mkdir -p $(TB_BUILD)/front
 	$(TB_VERILATOR) --top-module front_tb -Mdir $(TB_BUILD)/front/obj -o ../Vfront_tb \
 	  $(TB_FRONT_RTL) $(TB_MODELS) $(TB_CELLS) tb/front_tb.sv > $(TB_BUILD)/front/build.log 2>&1 \
@@ -68,7 +68,7 @@ sim-front: $(TB_BUILD)/front/Vfront_tb tests/cases/front_beats/beats.hex
 	[ "$$verdict" = "BENCH PASS" ]
 
 # Sustained workload with CONTEXTS changed in a copy of the package
-$(TB_BUILD)/contexts_%/Vdfa_tb: $(TB_RTL) $(TB_MODELS) $(TB_CELLS) tb/dfa_tb.sv
+$(TB_BUILD)/contexts_%/Vdfa_tb: $(TB_RTL) $(TB_MODELS) $(TB_CELLS) tb/dfa_tb.sv tb/case_files.svh
 	@mkdir -p $(TB_BUILD)/contexts_$*
 	sed -E 's/(parameter int CONTEXTS = )[0-9]+;/\1$*;/' rtl/dfa_pkg.sv > $(TB_BUILD)/contexts_$*/dfa_pkg.sv
 	grep -q 'parameter int CONTEXTS = $*;' $(TB_BUILD)/contexts_$*/dfa_pkg.sv
