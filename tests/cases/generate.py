@@ -113,8 +113,9 @@ class Records:
         self.case = case
         self.staged = [None] * 4
 
-    def commit(self, number, record):
-        for index, value in enumerate(dm.record_words(record.encode())):
+    def commit(self, number, record, unused_bits=0):
+        """unused_bits go into record bits 127:99, which the walk ignores."""
+        for index, value in enumerate(dm.record_words(record.encode() | unused_bits << 99)):
             if self.staged[index] != value:
                 self.case.write(dm.walker_address(dm.STAGE_BASE + index), value)
                 self.staged[index] = value
@@ -321,15 +322,19 @@ def case_register_reset(rng):
 EVERY_CLASS_BYTE = 0x80
 EVERY_CLASS_STARTS = (0x3D7, 0x2EB)
 
-# Two start states whose chains of eight records hold a delta for every class
-# position, to chain states C0 to C3 (class parity picks one of two). The second
-# start's targets are the complements of the first's, so each class position writes
-# each state bit as 0 and as 1. Each chain state holds its own delta for every class
+# Start states whose chains of eight records hold a delta for every class position,
+# to chain states C0 to C3 (class parity picks one of two). The second start's
+# targets are the complements of the first's, so each class position writes each
+# state bit as 0 and as 1. The deltas of the other three starts' records are turned
+# by one, two and three delta places, so that between them the start records put
+# every class position in every place. Each chain state holds its own delta for every class
 # position in a chain of eight records, with the deltas of record r turned by the
 # chain's number over the four delta places, so that between them the byte-step
 # records put every class position in every place. Their targets are U and its
 # complement. The neighbours of these states (one bit away) are left unwritten.
-START_CHAINS = (tuple(range(0x1C8, 0x1D0)), tuple(range(0x2C8, 0x2D0)))
+START_CHAINS = (tuple(range(0x1C8, 0x1D0)), tuple(range(0x2C8, 0x2D0)), tuple(range(0x050, 0x058)),
+                tuple(range(0x150, 0x158)), tuple(range(0x240, 0x248)))
+START_TURNS = (0, 0, 1, 2, 3)
 CHAIN_STATES = (0x16B, 0x0D9, 0x16B ^ 0x3FF, 0x0D9 ^ 0x3FF)
 CHAIN_FOLLOWS = tuple(tuple(range(0x3B0 + 8 * k, 0x3B7 + 8 * k)) for k in range(4))
 FINAL_STATES = (0x1A6, 0x1A6 ^ 0x3FF)
@@ -384,7 +389,8 @@ def case_chain_burst(rng):
     for start, chain in enumerate(START_CHAINS):
         for index, number in enumerate(chain):
             follow = chain[index + 1] if index + 1 < len(chain) else None
-            deltas = tuple((4 * index + d, CHAIN_STATES[2 * start + d % 2]) for d in range(4))
+            positions = [4 * index + (d + START_TURNS[start]) % 4 for d in range(4)]
+            deltas = tuple((c, CHAIN_STATES[2 * (start % 2) + c % 2]) for c in positions)
             records.commit(number, dm.Record(deltas, 0, follow))
         mask = random_mask(rng)
         case.writes(profile_words(7 + start, chain[0], mask, [(0, 2)]))
@@ -441,14 +447,28 @@ def case_chain_burst(rng):
             scan = bytes([EVERY_CLASS_BYTE + p, EVERY_CLASS_BYTE + q])
             for _ in range(4):
                 case.header(traffic.new_flow(profile, scan=scan), profile)
+
+    # The same through the turned start records, every class position as the first byte
+    for start in range(2, len(START_CHAINS)):
+        for p in range(dm.CLASSES):
+            q = (7 * p + start) % dm.CLASSES
+            scan = bytes([EVERY_CLASS_BYTE + p, EVERY_CLASS_BYTE + q])
+            for _ in range(4):
+                case.header(traffic.new_flow(7 + start, scan=scan), 7 + start)
     return case
 
 
-# Scan lengths of the walks in contexts 0 to 5 of the cut phase (None: the cut profile)
+# Profile cut while its walks run
 CUT_PROFILE = 7
-CUT_NEIGHBOURS = (30, 28, 26, 24, None, 12)
+CUT_SHIFTS = range(-8, 10, 2)
 CUT_ACCEPT = 0x000A16
 CUT_ZERO_ACCEPT = 0x0A2400
+
+
+def dm_contexts():
+    """CONTEXTS of the package, which the bench reads from CONFIG as well."""
+    text = (ROOT / "rtl" / "dfa_pkg.sv").read_text()
+    return int(text.split("parameter int CONTEXTS = ")[1].split(";")[0])
 
 
 def case_bounds(rng):
@@ -572,13 +592,18 @@ def case_bounds(rng):
     for _ in range(4):
         case.header(traffic.new_flow(6), 6)
 
-    # Walks of 24 bytes in context 4 of each walker, whose profile the bench cuts to
-    # 16 bytes while they run, so that beat 2 has no bytes and follows a beat without
-    # last. A 0x00 byte stepped from it would enter the chain of CUT_ZERO_ACCEPT, and
-    # every walk here gives CUT_ACCEPT with 16 or 24 bytes. The other contexts hold
-    # walks whose lengths make them end about together with the cut walks, so that
-    # those results wait in the walkers' queues long enough for the accept ID of such
-    # a step to reach them.
+    # Rounds of a walk in every context, those of one context on a profile of 24 bytes
+    # that the bench cuts to 16 as soon as that context's headers are taken (three
+    # phases a round: the headers up to the cut context's, the rest, and the cut), so
+    # that beat 2 has no bytes and follows a beat without last. A 0x00 byte stepped
+    # from it would enter the chain of CUT_ZERO_ACCEPT, and every walk here gives
+    # CUT_ACCEPT with 16 or 24 bytes. A dispatch takes the lowest free context of the
+    # walker with the most free, so context c of each walker takes headers 4c to
+    # 4c + 3. The other contexts' scans are 2 bytes shorter for each context later, so
+    # that their walks end close to the cut walks and those results wait in the
+    # walkers' queues. Such a step shows only where a cut walk's result still waits
+    # when the step's record is written, a window of a few cycles, so each cut context
+    # is run with these lengths shifted by every value of CUT_SHIFTS bytes.
     case.phase()
     used = numbers + [tables.number(n) for n in table.records] + [0]
     free = [n for n in range(1, dm.STATES) if n not in used]
@@ -592,30 +617,90 @@ def case_bounds(rng):
         records.commit(number, dm.Record((), CUT_ZERO_ACCEPT, follow))
     cut_offset = rng.randrange(64)
     cut_fields = [((cut_offset + 16 * index) % 64, 8) for index in range(3)]
-    walks = {}
-    for context, length in enumerate(CUT_NEIGHBOURS):
-        profile = CUT_PROFILE if length is None else CUT_PROFILE + 1 + context
-        fields = cut_fields if length is None else [(rng.randrange(64), length)]
-        if profile not in profiles:
-            mask = random_mask(rng)
-            case.writes(profile_words(profile, cut_start, mask, fields))
-            profiles[profile] = (mask, fields)
-        walks[context] = (profile, sum(size for _, size in fields))
+    neighbour_profiles = [CUT_PROFILE + 1 + index for index in range(dm_contexts() - 1)]
+    for profile in [CUT_PROFILE] + neighbour_profiles:
+        mask = random_mask(rng)
+        fields = cut_fields if profile == CUT_PROFILE else [(rng.randrange(64), 8)]
+        case.writes(profile_words(profile, cut_start, mask, fields))
+        profiles[profile] = (mask, fields)
     model = dm.Model()
     for phase in case.phases:
         for address, data in phase.writes:
             model.write(address, data)
-    for context in range(len(CUT_NEIGHBOURS)):
-        profile, length = walks[context]
-        for _ in range(dm.WALKERS):
-            scan = bytes(rng.choice(tables.by_class[back_class]) for _ in range(length))
-            result = model.walk(cut_start, scan).result
-            assert result == model.walk(cut_start, scan[:16]).result == CUT_ACCEPT
-            assert model.walk(cut_start, scan[:16] + b"\0").result == CUT_ZERO_ACCEPT
-            case.header(traffic.new_flow(profile, scan=scan), profile)
-    case.phase()
-    case.write(dm.front_address(CUT_PROFILE, dm.FIELD0_WORD + 2), cut_fields[2][0])
+    for cut_context in range(dm_contexts()):
+        for shift in CUT_SHIFTS:
+            case.phase()
+            case.write(dm.front_address(CUT_PROFILE, dm.FIELD0_WORD + 2), cut_fields[2][0] | 8 << 8)
+            walks = []
+            others = iter(neighbour_profiles)
+            for context in range(dm_contexts()):
+                if context == cut_context:
+                    walks.append((CUT_PROFILE, 24))
+                    continue
+                profile = next(others)
+                length = max(2, min(64, 16 + 2 * (cut_context - context) + shift))
+                offset, _ = profiles[profile][1][0]
+                case.write(dm.front_address(profile, dm.FIELD0_WORD), offset | length << 8)
+                profiles[profile] = (profiles[profile][0], [(offset, length)])
+                walks.append((profile, length))
+            for context, (profile, length) in enumerate(walks):
+                if context == cut_context + 1:
+                    case.phase()
+                for _ in range(dm.WALKERS):
+                    scan = bytes(rng.choice(tables.by_class[back_class]) for _ in range(length))
+                    assert model.walk(cut_start, scan).result == CUT_ACCEPT
+                    assert model.walk(cut_start, scan[:16] + b"\0").result == CUT_ZERO_ACCEPT
+                    case.header(traffic.new_flow(profile, scan=scan), profile)
+            if cut_context + 1 == len(walks):
+                case.phase()
+            case.phase()
+            case.write(dm.front_address(CUT_PROFILE, dm.FIELD0_WORD + 2), cut_fields[2][0])
+
+    field_rewrites(case, random.Random(rng.random()), tables, traffic,
+                   set(used) | {cut_start, *zero_chain}, set(classes.values()) | set(tables.positions),
+                   set(special.values()) | {0})
     return case
+
+
+# Scan lengths of the FIELD0 rewrites: from 5 to 20 bytes, then from 20 to 5. A walk
+# of n bytes from the first counting state ends with accept ID COUNT_ACCEPT + n.
+FLIP_PROFILE = 15
+FLIP_LENGTHS = ((5, 20), (20, 5))
+FLIP_TRIALS = 20
+FLIP_BURST = 6
+COUNT_ACCEPT = 0x0C0000
+
+
+def field_rewrites(case, rng, tables, traffic, used, used_positions, used_bytes):
+    """Headers of one profile whose FIELD0 length the bench rewrites while they are
+    dispatched: two phases for each direction, the first with the old length and the
+    headers, the second with the write of the new length.
+
+    Every scan byte steps to the next counting state, so the result tells how many
+    bytes the context stepped, and the model gives one result for each beat that
+    may be the first served with the new length."""
+    case.phase()
+    position = rng.choice([p for p in range(dm.CLASSES) if p not in used_positions])
+    values = rng.sample([b for b in range(1, 256) if b not in tables.alphabet and b not in used_bytes], 4)
+    for value in values:
+        case.write(dm.walker_address(dm.CLASS_BASE + value), 1 << position)
+    numbers = rng.sample([n for n in range(1, dm.STATES) if n not in used and n & 0xF0 != 0xE0], 21)
+    records = Records(case)
+    for index, number in enumerate(numbers):
+        deltas = ((position, numbers[index + 1]),) if index + 1 < len(numbers) else ()
+        records.commit(number, dm.Record(deltas, COUNT_ACCEPT + index))
+    offset = rng.randrange(64)
+    mask = random_mask(rng)
+    for old, new in FLIP_LENGTHS:
+        if (old, new) != FLIP_LENGTHS[0]:
+            case.phase()
+        case.writes(dm.profile_writes(FLIP_PROFILE, numbers[0], mask, [(offset, old)]))
+        traffic.profiles[FLIP_PROFILE] = (mask, [(offset, max(old, new))])
+        for _ in range(FLIP_TRIALS * FLIP_BURST):
+            scan = bytes(rng.choice(values) for _ in range(max(old, new)))
+            case.header(traffic.new_flow(FLIP_PROFILE, scan=scan), FLIP_PROFILE, rewrite=[(offset, new)])
+        case.phase()
+        case.write(dm.front_address(FLIP_PROFILE, dm.FIELD0_WORD), offset | new << 8)
 
 
 def case_front_full(rng):
@@ -824,10 +909,140 @@ def case_continuations(rng):
         case.header(data, 7, seq=0xF00 | extra)
     for data in filler_headers:
         case.header(data, 8)
+
+    bank_pair_walks(case, random.Random(rng.random()), tables, traffic,
+                    set(chain + fillers) | {tables.number(n) for n in table.records})
     return case
 
 
-PLRU_SETS = 64
+# Bank pairs: banks 0 and 1 share one pair of record registers, banks 2 and 3 the
+# other. The chains below visit the banks in this order, so that consecutive records
+# come from alternate pairs and twice from one bank.
+PAIR_ORDER = (0, 2, 1, 3, 0)
+PAIR_ACCEPT = 0x0B0000
+PAIR_LENGTHS = {9: 2, 10: 2, 11: 64, 12: 64, 13: 3, 14: 3, 15: 2}
+
+# Classes written by each record of a chain. The last writer of class 1 is record 4,
+# of class 2 record 2, of classes 3 and 4 record 3, and of class 5 record 0.
+PAIR_WRITERS = ((1, 2, 4, 5), (1, 2, 3), (1, 2, 4), (1, 3, 4), (1,))
+
+
+def bank_pair_walks(case, rng, tables, traffic, used):
+    """Chains across both bank pairs as byte-step continuations and as start chains,
+    a start state that byte steps read too, and start fetches from bank 1 beside
+    byte-step chains in bank 0, in three phases. In a chain the last delta written
+    for a class wins, and each class is written last by another record, so a record
+    written out of order or taken from the other register enters a state with
+    another accept ID. Some records carry ones in bits 127:99, which the walk ignores
+    and FETCH reads as 0."""
+    q = rng.sample([p for p in range(dm.CLASSES) if p not in tables.positions], 12)
+    byte_of = dict(zip(q, rng.sample([b for b in range(1, 256) if b not in tables.alphabet], 12)))
+    taken = set(used) | {0}
+
+    def number(bank):
+        while True:
+            n = bank * 256 + rng.randrange(256)
+            if n not in taken and n & 0xF0 != 0xE0:
+                taken.add(n)
+                return n
+
+    case.phase()
+    for position, byte in byte_of.items():
+        case.write(dm.walker_address(dm.CLASS_BASE + byte), 1 << position)
+    records = Records(case)
+
+    def chain(targets, accept, unused_bank):
+        numbers = [number(bank) for bank in PAIR_ORDER]
+        for index, n in enumerate(numbers):
+            follow = numbers[index + 1] if index + 1 < len(numbers) else None
+            deltas = tuple((q[c], targets[index]) for c in PAIR_WRITERS[index])
+            unused = rng.randrange(1, 1 << 29) if PAIR_ORDER[index] == unused_bank else 0
+            records.commit(n, dm.Record(deltas, accept + index, follow), unused)
+        return numbers
+
+    # Byte-step chain: q0 from the start state enters the chain, then each class
+    # enters the target of its last writer, and every target leads back by q0
+    step_targets = [number(rng.randrange(4)) for _ in range(5)]
+    step_start = number(3)
+    heads = chain(step_targets, PAIR_ACCEPT + 0x10, 1)
+    for index, n in enumerate(step_targets):
+        records.commit(n, dm.Record(((q[0], heads[0]),), PAIR_ACCEPT + 0x100 * (index + 1)))
+    records.commit(step_start, dm.Record(((q[0], heads[0]),), PAIR_ACCEPT + 1))
+
+    # Start chain with the same writers; its first record also fills every entry
+    start_targets = [number(rng.randrange(4)) for _ in range(5)]
+    starts = chain(start_targets, PAIR_ACCEPT + 0x20, 2)
+    for index, n in enumerate(start_targets):
+        records.commit(n, dm.Record(((q[0], heads[0]),), PAIR_ACCEPT + 0x1000 * (index + 1)))
+
+    # Shared slow read: W is a start state and the state that every q6 byte enters,
+    # and its second record, in the other pair, decides where q7 leads
+    shared = [number(1), number(2)]
+    shared_targets = [number(0), number(3)]
+    records.commit(shared[0], dm.Record(((q[6], shared[0]), (q[7], shared_targets[0])),
+                                        PAIR_ACCEPT + 0x30, shared[1]))
+    records.commit(shared[1], dm.Record(((q[7], shared_targets[1]),), PAIR_ACCEPT + 0x31))
+    for index, n in enumerate(shared_targets):
+        records.commit(n, dm.Record(((q[6], shared[0]),), PAIR_ACCEPT + 0x40 + index))
+
+    # Byte-step chains in bank 0 (every q8 byte reads three records there) and start
+    # chains in bank 1. Each writes the other's classes to a trap state, so a record
+    # written into a context from the wrong register of pair 0 shows in the result.
+    traps = [number(3), number(3)]
+    records.commit(traps[0], dm.Record((), PAIR_ACCEPT + 0x80))
+    records.commit(traps[1], dm.Record((), PAIR_ACCEPT + 0x90))
+    bank0 = [number(0) for _ in range(3)]
+    bank0_start = number(2)
+    records.commit(bank0_start, dm.Record(((q[8], bank0[0]),), PAIR_ACCEPT + 0x50))
+    records.commit(bank0[0], dm.Record(((q[8], bank0[0]), (q[10], traps[0]), (q[11], traps[0])),
+                                       PAIR_ACCEPT + 0x51, bank0[1]))
+    records.commit(bank0[1], dm.Record(((q[9], bank0[1]),), PAIR_ACCEPT + 0x52, bank0[2]),
+                   rng.randrange(1, 1 << 29))
+    records.commit(bank0[2], dm.Record(((q[9], bank0[2]),), PAIR_ACCEPT + 0x53))
+    bank1 = [number(1) for _ in range(4)]
+    for index in (0, 2):
+        deltas = ((q[10], bank1[index + 1]), (q[11], bank1[index]), (q[8], traps[1]), (q[9], traps[1]))
+        records.commit(bank1[index], dm.Record(deltas, PAIR_ACCEPT + 0x60 + index, bank1[index + 1]))
+        records.commit(bank1[index + 1], dm.Record(((q[11], bank1[index + 1]),), PAIR_ACCEPT + 0x61 + index))
+
+    starts_of = {9: step_start, 10: starts[0], 11: shared[0], 12: bank0_start, 13: bank1[0],
+                 14: bank1[2], 15: shared[0]}
+    for profile, length in PAIR_LENGTHS.items():
+        # Every byte of a 64-byte scan is in the key, so that distinct scans are distinct flows
+        mask = (1 << 64) - 1 if length == 64 else random_mask(rng)
+        fields = [(rng.randrange(64), length)]
+        case.writes(profile_words(profile, starts_of[profile], mask, fields))
+        traffic.profiles[profile] = (mask, fields)
+
+    def header(profile, scan):
+        assert len(scan) == PAIR_LENGTHS[profile]
+        case.header(traffic.new_flow(profile, scan=bytes(byte_of[q[c]] for c in scan)), profile)
+
+    # Two-byte walks through the step chain and the start chain, each class in turn
+    for _ in range(4):
+        for c in range(1, 6):
+            header(9, [0, c])
+            header(10, [c, 0])
+
+    # Long walks that step q6 bytes through W, and short ones that start at W
+    case.phase()
+    for index in range(48):
+        if index % 3 == 0:
+            header(11, [rng.choice([6, 6, 6, 7]) for _ in range(63)] + [7])
+        else:
+            header(15, [6, 7])
+
+    # Byte-step chains in bank 0 in every walker, start chains from bank 1 around them;
+    # the bench fetches the records of these phases while they run
+    case.phase()
+    for index in range(96):
+        if index % 4 == 0:
+            header(12, [rng.choice([8] * 7 + [9]) for _ in range(63)] + [9])
+        else:
+            header(rng.choice([13, 14]), [rng.choice([10, 11]) for _ in range(3)])
+
+
+PLRU_SETS = 256
 PLRU_STEPS = (0, 1, 2, 3, 0, 1, 2, 3, 4, 5, 6, 7, 0, 1, 2, 3)
 
 
@@ -1114,6 +1329,77 @@ def case_disabled_profile(rng):
     return case
 
 
+# Front partition alone: beats at its east port
+
+FRONT_REWRITE_PROFILE = 14
+FRONT_REWRITE_LENGTHS = ((5, 20), (20, 5))
+FRONT_REWRITE_TRIALS = 32
+
+
+class FrontCase(Case):
+    """A case of the front's own bench: profile writes and headers as for the top, and
+    the expected beats of each header in beats.hex, where set 0 holds the beats of the
+    profile as written and set 1 those of the fields that the bench writes over it
+    while the header's beats are served. Results are not walked."""
+
+    def __init__(self, name, source):
+        super().__init__(name, source)
+        self.beats = []
+
+    def expect(self, data, fields, rewrite=None):
+        index = self.header_count - 1
+        sets = [dm.beats(dm.scan_bytes(data, fields))]
+        if rewrite is not None:
+            sets.append(dm.beats(dm.scan_bytes(data, rewrite)))
+        count = max(len(beats) for beats in sets)
+        for number, beats in enumerate(sets):
+            for k in range(count):
+                beat = beats[k] if k < len(beats) else dm.Beat(k, b"", 0, True)
+                self.beats.append((index, number, beat))
+
+    def save(self, root, **limits):
+        results = super().save(root, allow_unwritten=True, **limits)
+        (Path(root) / self.name / "expected.hex").unlink()
+        lines = [f"{len(self.beats):024x}"]
+        for index, number, beat in self.beats:
+            lines.append(f"{index:04x}{number:01x}{beat.index:01x}{beat.count:01x}{int(beat.last):01x}"
+                         f"{beat.word:016x}")
+        (Path(root) / self.name / "beats.hex").write_text("\n".join(lines) + "\n")
+        return results
+
+
+def case_front_beats(rng):
+    """Scans of 0 to 9 bytes in one to four fields and longer scans, with every header
+    byte nonzero, so that a byte past a beat's count shows; then FIELD0 rewritten
+    from 5 to 20 bytes and from 20 to 5 in each cycle around a dispatch."""
+    case = FrontCase("front_beats", SOURCE)
+    lengths = list(range(10)) + [15, 16, 17, 40, 64]
+    fields_of = {}
+    for profile, length in enumerate(lengths):
+        fields = split_fields(rng, length, rng.randint(1, 4))
+        case.writes(dm.profile_writes(profile, 0, random_mask(rng), fields))
+        fields_of[profile] = fields
+    case.phase()
+    for _ in range(4):
+        for profile in fields_of:
+            data = bytes(rng.randrange(1, 256) for _ in range(64))
+            case.header(data, profile)
+            case.expect(data, fields_of[profile])
+
+    offset = rng.randrange(64)
+    mask = random_mask(rng)
+    for old, new in FRONT_REWRITE_LENGTHS:
+        case.phase()
+        case.writes(dm.profile_writes(FRONT_REWRITE_PROFILE, 0, mask, [(offset, old)]))
+        for _ in range(FRONT_REWRITE_TRIALS):
+            data = bytes(rng.randrange(1, 256) for _ in range(64))
+            case.header(data, FRONT_REWRITE_PROFILE)
+            case.expect(data, [(offset, old)], rewrite=[(offset, new)])
+        case.phase()
+        case.write(dm.front_address(FRONT_REWRITE_PROFILE, dm.FIELD0_WORD), offset | new << 8)
+    return case
+
+
 BUILDERS = {
     "workload": case_workload,
     "latency": case_latency,
@@ -1127,6 +1413,7 @@ BUILDERS = {
     "continuations": case_continuations,
     "sram_rewrite": case_sram_rewrite,
     "disabled_profile": case_disabled_profile,
+    "front_beats": case_front_beats,
 }
 
 
