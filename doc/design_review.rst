@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it. They got the requirements and the plan, worked concrete cases through it step by step (area and pins against the floorplan, budgets across boundaries and corners, the clock and power plans, and the design's own hazards), and reported only faults that they could show with a failing case. The plan was then fixed, and the fixes stand in the specification. A second review of the fixed plan, made the same way, found the cases S1 to S4.
+The plan was reviewed before any design work by reviewers who had no part in it. They got the requirements and the plan, worked concrete cases through it step by step (area and pins against the floorplan, budgets across boundaries and corners, the clock and power plans, and the design's own hazards), and reported only faults that they could show with a failing case. The plan was then fixed, and the fixes stand in the specification. A second review of the fixed plan, made the same way, found the cases S1 to S4. The changes after the RTL freeze for routability (bank pair registers, the table write in each context, the chain link's condition and the split gather) were reviewed the same way before their RTL was written, by a reviewer who had no part in them, and the cases U1 to U10 are its findings.
 
 Each fault is covered by a bench run (``test=NAME``), a project simulation, the Murphi models or a flow run. The status column gives what those runs show on the design as it stands, from these runs:
 
@@ -10,7 +10,7 @@ Each fault is covered by a bench run (``test=NAME``), a project simulation, the 
 * ``make model`` as recorded in the model notes: no error in either model, and every variant with a rule taken out reports its error
 * the run records of the walker, front and top placements, the global route trial and the routability of both partitions
 
-"Pass" means that the run passes its own checks on the RTL. No run has been made on netlists, and no level has been routed. The top has been placed only on a working copy of its RTL.
+"Pass" means that the run passes its own checks on the RTL. The rows R1 to S4 give the runs made before the RTL freeze; every level has since been routed and signed off in three passes (README, section "Status"), and the rows U1 to U10 give the runs of the changes after the freeze: ``make sim`` and ``make sim-front`` on the merged RTL (all 12 runs and the front's bench pass), ``make sim-contexts``, ``make band-crossings`` and the routing runs of the run record "Partition routing after the RTL changes".
 
 .. list-table::
    :header-rows: 1
@@ -130,3 +130,63 @@ Each fault is covered by a bench run (``test=NAME``), a project simulation, the 
      - The front sends the key message of every header with the profile's ``ENABLE``, and the top returns result 0 with ``res_hit`` 0 for a disabled profile, in header order.
      - ``test=disabled_profile``
      - Pass: ``test=disabled_profile``.
+   * - U1
+     - The chain link's condition named a track count at a reserve that no run had shown, so it could not be evaluated, and its fallback (through traffic on M6 and M7 with channel registers) would move the westward merge into the channel, which needs backpressure or an unregistered walker port, and add a register a hop to every walk's gap, as in the link that made 3.969 bytes a cycle at 5 contexts.
+     - high
+     - The gate is ``make band-crossings`` at the global router's stock reserves (1,758 tracks over the band). The through traffic stays in the walker while it passes; the fallback would need its own review and a 5-context run.
+     - ``make band-crossings``
+     - Pass: the gate fails on the walker before the change (2,072 nets at x 96 um against 1,758 tracks) and passes on the changed walker (1,555 at placement, 1,600 after the tree), so the through traffic stays in the walker (run record "Partition routing after the RTL changes").
+   * - U2
+     - Decoding the write-back once beside each half of the contexts helps only the cut between the halves: at a cut inside a half, that half's 704 decoded wires still cross, and the worst cut (x 95 um) lay inside one.
+     - medium
+     - Each context decodes its own writes from two record buses of about 90 wires (deltas, effective mask, accept ID), so no decoded wire leaves a context.
+     - ``make band-crossings``, global route
+     - Pass at placement: the worst cut fell from 2,072 to 1,555 nets and global routing at placement has no overflow; after the tree 59 overflow is left in the band at x 40 to 50 um (same run record).
+   * - U3
+     - The changes add flops and logic after the freeze with no count, on an outline fixed at 53%.
+     - medium
+     - Sizing gives the counts after synthesis, and the floorplan utilization is reported beside 53%.
+     - synthesis, ``make check-targets``
+     - Done: the walker has 4,335 flops and 22,669 logic cells after synthesis (56.6% on the frozen core), the front 5,276 and 20,721 (53.0%), in Sizing.
+   * - U4
+     - The front's lane registers took only the byte index, so bytes of a beat past its count would carry header bytes, against Interface, "Scan fields and beats".
+     - low
+     - A valid bit travels with each byte index, and a byte past the count is zero in both lanes.
+     - bench case on the front's beats past the count
+     - Pass: the front's own bench (``make sim-front``) checks every beat at its east port, bytes past the count included, on the changed front.
+   * - U5
+     - The continuation wire between the pairs was given as 80 um, where the route from a bank's read pins up into the band and down the far channel to the address pins is about 170 um.
+     - low
+     - The loop budget states that route.
+     - walker timing after placement and routing
+     - Stated in the loop budget. Timing of the routed walker is in the same run record.
+   * - U6
+     - Two edge 4 paths were left out of the loop budget: the start record's delta filter behind the slow record register, and the best accept ID compare across the band.
+     - low
+     - The filter runs on the SRAM output for both records, and each context compares the accept ID with its own best.
+     - walker timing after placement and routing
+     - Stated in the loop budget, and the RTL filters both records on the SRAM output and compares the accept ID in each context. Timing of the routed walker is in the same run record.
+   * - U7
+     - The throughput figures and the status of R8 predate the front's extra beat edge.
+     - low
+     - The figures are measured again on the changed RTL.
+     - ``make sim-contexts``
+     - Run: ``make sim-contexts`` on the changed RTL gives 4.006, 3.988 and 3.983 bytes a cycle at 5, 6 and 10 contexts, below 4.0 at 6 and 10 by the measuring window's edges (a least-squares fit over the same window gives 4.003 at 6); listed as pending.
+   * - U8
+     - Several statements could be built wrongly: a record "stays one cycle" in its pair register (it stays until its pair is read again), "from any two banks" (a shared slow read uses one), the halves at 5 or 10 contexts, and where the done flag comes from.
+     - low
+     - The write is qualified by a valid bit registered with the tag, the shared read is stated, the halves are gone with the decode in each context, and done and error come from each bank's continuation bit.
+     - bench runs
+     - Done in the specification, section "Bank pairs and the table write-back".
+   * - U9
+     - No bench case names the bank pair hazards: a chain that alternates pairs, a step and a slow read in one pair in one cycle, a slow read shared with a step, ``FETCH`` during a live chain.
+     - low
+     - Directed tables for each in ``test=continuations``.
+     - ``test=continuations``
+     - Pass: ``test=continuations`` walks chains across banks 0, 2, 1, 3 and 0, a start state that byte steps also read, and chains in bank 0 beside start chains from bank 1, with records fetched back throughout (596 results); on the earlier RTL three fetches returned ones in bits 127:99.
+   * - U10
+     - Outside the change: the beat server dropped a dispatch's beat 1 on beat 1's own scan length, not on beat 0's last, so a profile write between the two beats' field reads left a context waiting for a beat 1 that never came, or sent one after a last beat 0.
+     - high
+     - Beat 1 is dropped on beat 0's last, held in the field-select register when beat 1 reaches that stage.
+     - a directed simulation of the front (625 writes, 56 misses before, none after), and a bench case
+     - Pass: ``test=bounds`` rewrites FIELD0 from 5 to 20 and 20 to 5 bytes around the beat jobs of each dispatch, and ``make sim-front`` checks beat 1 at the front's port; on the earlier RTL the first hung at cycle 48,164 and the second found beat 1 after a last beat 0 and none after a beat 0 without last.

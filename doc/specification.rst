@@ -430,7 +430,7 @@ Every SRAM abstract has all its pins on its west edge in R0, with the read data 
 
 * **Top.** The two cache SRAMs stand as a facing pair in the north-east part of the column, next to the front's key pins, with a pin channel of 12 um between them that holds the tag compare. Cache A, the western one, is in MY (pins east) and cache B in R0 (pins west). Their read-data pins are at the south end, toward the reorder buffer and output register below them. The register block stands at the west edge, and the reorder buffer and output register under the result pins on the south edge.
 * **Front.** The two staging SRAMs stand one above the other against the core's east edge, two halos apart, both in MX, so that their pins face west onto the logic and their read data is at the north end. A 64x256 has 523 pins on its 46.8 um edge, one on every M4 track, and as a facing pair the two edges had to share the vertical tracks of one 12 um channel. Stacked, each pin leaves on its own M4 track, and the global route overflow fell from 23,898 to 1,228 (run record "Routability of the front and its staging SRAMs").
-* **Walker.** Two banks of 84 um cannot stack in the walker's height, and the four banks stand in two facing pairs along the south part of the walker, banks 0 and 1 in one pair and banks 2 and 3 in the other. Each pair has a 12 um pin channel for its own banks' wires, under a soft placement blockage. The west bank of each pair is in R180 and the east bank in MX, so that the read-data pins lie at the north end, next to the band of context tables above the banks. The west pair stands 5.4 um from the core's west edge and the east pair against its east edge, and the class map (MY, pins facing east) stands between them at the south edge, two halos from the west pair. The rows below the band outside the channels are removed, because a cell there could reach its pins only across a bank.
+* **Walker.** Two banks of 84 um cannot stack in the walker's height, and the four banks stand in two facing pairs along the south part of the walker, banks 0 and 1 in one pair and banks 2 and 3 in the other. Each pair has a 12 um pin channel for its own banks' wires, under a soft placement blockage. The west bank of each pair is in R180 and the east bank in MX, so that the read-data pins lie at the north end, next to the band of context tables above the banks. The west pair stands 5.4 um from the core's west edge and the east pair against its east edge, and the class map (MY, pins facing east) stands between them at the south edge, two halos from the west pair. The rows below the band outside the channels are removed, the column between the pairs above the class map included, because a cell there could reach its pins only across a bank. With those rows in place the placer stood each pair's record selects above the class map, and their read data crossed the inner banks (run record "Partition routing after the RTL changes").
 
 The band above the banks is 56.7 um high on the frozen outline (49.7 um before it) and holds the context tables. Below the top of the banks the walker has horizontal tracks only in the pin channels, so every net that joins its two halves crosses in the band. The plan counted about 340 such wires. With both pairs back to back at the east end, the placed walker at 6 contexts had 1,968 nets across the middle of the band, against about 1,500 tracks once the routing reserve is kept, and global routing overflowed by 38,712 (run record "Routability of the walker on M2 to M5"). With a pair at each end the count over a pair is 839 to 1,852 nets. The staging register's write data feeds all four banks and the record selects take all four banks' read data, and the router drew those wires across the banks between the channels. A buffer for each pair on the write data takes it out of the channels first, and each pair's record registers (see Bank pairs and the table write-back) stand at the mouth of its channel, so that only their outputs cross the banks' neighbourhood; in the earlier walker a buffer at the channel's mouth on each read bit stood in for them. With these and routing reserves of 0.15 on M2 and 0.05 above, the overflow at placement is 2,622, over the east pair's west bank.
 
