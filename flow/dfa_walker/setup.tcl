@@ -68,4 +68,6 @@ set route(congestion_iterations) 30
 # 1,600 nets cross it; the detailed router judges it
 set route(allow_overflow) 1
 set route(repair) 1
-set route(detail_iterations) 64
+# The detailed router reached 172 violations at its fifteenth round (round
+# 14) and then rose again (182, 182, 589), so the walker stops there
+set route(detail_iterations) 14
