@@ -76,9 +76,9 @@ check-floorplan-$(1): build/$(1)/$$(or $$(CHECK_STAGE),3_1_global_place).odb
 endef
 $(foreach level,$(PLACED_LEVELS),$(eval $(call place_rules,$(level))))
 
-# Abstracts for the top: LEF, and Liberty at the slow and fast corners, each
-# corner in a session of its own; ABSTRACT_STAGE=3_place lets the top start
-# before the partition is routed
+# Abstracts for the top and for the hand-off: LEF, and Liberty at the slow,
+# typical and fast corners, each corner in a session of its own;
+# ABSTRACT_STAGE=3_place lets the top start before the partition is routed
 ABSTRACT_STAGE ?= final
 define abstract_rules
 build/$(1)/abstract/$(1).lef build/$(1)/abstract/$(1)_SS.lib build/$(1)/abstract/$(1)_FF.lib \
@@ -92,7 +92,7 @@ build/$(1)/abstract/$(1).lef build/$(1)/abstract/$(1)_SS.lib build/$(1)/abstract
 abstract-$(1): build/$(1)/abstract/$(1).lef build/$(1)/abstract/$(1)_SS.lib build/$(1)/abstract/$(1)_FF.lib \
   build/$(1)/abstract/$(1)_TT.lib
 endef
-$(foreach level,$(PLACED_LEVELS),$(eval $(call abstract_rules,$(level))))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call abstract_rules,$(level))))
 
 # Routing stages, fill and GDS. The GDS is streamed by KLayout from the
 # kit's cell GDS; the SRAMs have LEF abstracts only and stay empty cells.
@@ -183,6 +183,16 @@ flow-all: $(foreach level,$(PLACED_LEVELS),place-$(level)) synth-dfa_top
 # Generated inputs, committed with their generators
 budgets:
 	python3 flow/budgets.py
+
+# Hand-off views of every level from its final database, with a manifest.
+# Nothing is built here: a missing or stale input fails the target.
+# VIEWS_BUILD names another build folder to read.
+VIEWS_BUILD ?= build
+VIEWS_DIR ?= build/views
+VIEWS_LEVELS ?= $(FLOW_LEVELS)
+.PHONY: views
+views:
+	python3 flow/views.py --build $(VIEWS_BUILD) --out $(VIEWS_DIR) --threads $(THREADS) $(VIEWS_LEVELS)
 
 sizing:
 	python3 flow/sizing.py $(PLACED_LEVELS)
