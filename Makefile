@@ -57,7 +57,7 @@ early: build/dfa_walker/3_1_global_place.odb build/dfa_front/synth.v build/dfa_t
 # this 47 GB machine without a verdict, so the top runs every group but the
 # decks, then drc on its own, and its lvs stays open.
 TOP_GROUPS := function,logic,timing,layout,project
-signoff: final-dfa_walker final-dfa_front abstract-dfa_walker abstract-dfa_front final-dfa_top
+signoff: final-dfa_walker final-dfa_front abstract-dfa_walker abstract-dfa_front final-dfa_top abstract-dfa_top
 	@for level in dfa_walker dfa_front; do \
 	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level.full || status=1; \
 	done; \

@@ -184,6 +184,11 @@ flow-all: $(foreach level,$(PLACED_LEVELS),place-$(level)) synth-dfa_top
 budgets:
 	python3 flow/budgets.py
 
+# Port budget table of the integration notes
+.PHONY: budget-table
+budget-table:
+	python3 flow/budget_table.py doc/integration.rst
+
 # Hand-off views of every level from its final database, with a manifest.
 # Nothing is built here: a missing or stale input fails the target.
 # VIEWS_BUILD names another build folder to read.

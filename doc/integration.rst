@@ -1,0 +1,475 @@
+Integration notes
+=================
+
+Oligoclase-DFA is handed over as one hard block, ``dfa_top``, a strip that fills the gap between the header parser to the north and the policy and action engine to the south. Inside it sit the top's own column, the front partition ``u_front`` and four copies of the walker partition ``u_walker0`` to ``u_walker3``. What is seen at the ports is given in Interface, and the reasons behind the floorplan in Specification.
+
+Hand-off views
+--------------
+
+``make views`` gathers the views of every level from its final database into one folder, ``build/views`` unless ``VIEWS_DIR`` names another. ``VIEWS_BUILD`` names the build folder that it reads, and ``VIEWS_LEVELS`` a subset of the levels. The target builds nothing. It first checks every input of every level and fails, naming each missing input and the make target that writes it, before it copies anything. An input older than its level's ``final.odb`` counts as missing, and so do timing views that were written from the placed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - View
+     - File in ``LEVEL/``
+     - Made from
+   * - GDS
+     - ``LEVEL.gds``
+     - the final stage, streamed from ``final.def``
+   * - LEF
+     - ``LEVEL.lef``
+     - the abstract stage on ``final.odb`` (``make abstract-LEVEL``)
+   * - Liberty
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - the abstract stage on ``final.odb``, one session a corner
+   * - netlist
+     - ``LEVEL.v``
+     - the final stage's ``final.v``, or written from ``final.odb``
+   * - SPEF
+     - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - sign-off's parasitics, or the flow's extraction of ``final.odb``
+   * - SDC
+     - ``constraints/LEVEL_func.sdc``, ``constraints/LEVEL_shift.sdc``
+     - this checkout, with the budget file that the ``func`` SDC sources
+
+Sign-off's SPEF is taken only when its full run read the same ``final.odb``, which its report records by checksum. Otherwise ``make views`` extracts the database as the flow's final stage does. Sign-off and the flow both extract once and read that one SPEF at every corner, so the three SPEF files of a level are one extraction. ``manifest.csv`` lists every file with its size, SHA-256, source, the source's time, the stage or run it came from, and the commit of the checkout that gathered it with whether its tracked files were clean. One row a level names the final database itself, so the dates of the levels can be compared. The SPEF header carries its own date, so an extraction run twice differs in its checksum.
+
+The GDS holds the SRAMs as empty cells, since the kit gives them as LEF abstracts only, and the real macros must be merged in. The netlists contain the fill and tap cells, which have no timing views. Each SDC sources the sign-off installation's ``sdc.tcl`` for ``at_mean_arrival``, which gives the mean clock arrival at the port registers that the budgets count from, and the ``func`` SDC of a partition sources its budget file by its path under ``constraints/``. ``make signoff`` writes the partitions' abstracts and the top's, and ``make views`` then reads them.
+
+Outline
+-------
+
+The strip is 736.992 by 147.150 um (108,448 um2), a ratio of 5.008 to 1, with 537 rows of 0.27 um and a core margin of four rows at the north and south edges. The height is set by the rows of the neighbours. The outline was fixed at RTL freeze (commit ab90f95) from the frozen netlists, with the top's own column and each partition starting at 53% utilization (Specification, section "Outline"). From west to east the strip holds the top's column (88.13 um), the front (104.11 um), and the four walkers (125.28 um each), each behind a channel of 10.37 um. The walker's RTL has changed since the freeze, and its present netlist starts at 56.6% on the frozen outline, which has not been sized again (Specification, section "Sizing").
+
+Pins
+----
+
+The top's pins, with positions of pin centres in um from the die's lower left corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 8 56 20
+
+   * - Edge
+     - Layer
+     - Pitch (um)
+     - Order (bit 0 first within a group)
+     - Span (um)
+   * - north
+     - M5
+     - 0.240
+     - ``clk``, then ``hdr_valid``, ``hdr_ready``, ``hdr_profile``, ``hdr_seq``, then ``hdr_data``, west to east
+     - x 19.476 to 148.836
+   * - south
+     - M5
+     - 0.480
+     - ``res_valid``, ``res_ready``, ``res_hit``, then ``res_seq``, then ``res_result``, west to east
+     - x 35.412 to 54.420
+   * - west
+     - M4
+     - 0.288
+     - ``reg_clk``, ``reg_rst_n``, then ``reg_req``, ``reg_write``, ``reg_ack``, then ``reg_address``, ``reg_wdata``, ``reg_rdata``, then ``rst_n``, ``scan_en``, then ``scan_in``, ``scan_out``, south to north
+     - y 58.452 to 88.404
+
+Groups are a gap of eight tracks (0.384 um) apart. The header pins lie over the top's column and the front, as far east as the west 150 um allows, and ``clk`` stands 2 um west of them at x 19.476 um. The result pins stand in the middle of the column, under the output register. The register port, resets and scan are at mid-height on the west edge, beside the register block.
+
+The partitions' pins, in partition coordinates, are placed by the same plan. Their side pins are on M4 and their north pins on M5, all three tracks (0.144 um) apart:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 60 20
+
+   * - Partition
+     - Edge
+     - Order, north to south or west to east
+     - Span (um)
+   * - walker
+     - west
+     - configuration request, configuration response, result, beat, dispatch, beat request, ``scan_in``, then ``rst_n``, ``walker_id``, ``scan_en``
+     - y 105.420 to 143.388
+   * - walker
+     - east
+     - the west edge's groups at the same heights, with ``scan_out`` opposite ``scan_in``
+     - y 106.380 to 143.388
+   * - walker
+     - west
+     - ``clk``
+     - y 72.492
+   * - front
+     - west
+     - key message, dispatch, retire, configuration request, configuration response, then ``rst_n``, ``scan_en``, ``scan_in``, ``header_enable``
+     - y 108.924 to 137.484
+   * - front
+     - west
+     - ``clk``
+     - y 69.516
+   * - front
+     - east
+     - beat, dispatch, beat request, ``scan_out``, at walker 0's heights
+     - y 106.380 to 124.956
+   * - front
+     - north
+     - ``hdr_valid``, ``hdr_ready``, ``hdr_profile``, ``hdr_seq``, then ``hdr_data``
+     - x 1.596 to 88.572
+
+Every walker pin of a chain group sits in the band above the banks, because no horizontal layer crosses a bank. The east pins face the next walker's west pins across one channel, so one walker abstract in R0 serves all four positions. The front's north pins step around its M5 supply straps and keep a track clear of each strap pair. Walker 0's configuration and result pins are its northmost, and the top carries them over the front to its column.
+
+These keep-outs and layer rules hold around and over the partitions:
+
+* A halo of 2.0 um around every partition and both cache SRAMs, in which rows are cut and placement is blocked.
+* Soft placement blockages over the header band (22 rows, 5.94 um, above the front) and over the channel west of walker 0. Port buffers, repair and legalization may still use them.
+* Partitions route on M1 to M5, and their abstracts block those layers over their whole area. Their M5 straps are their supply pins.
+* M6 and M7 over the partitions belong to the top. They carry the top's wires to walker 0 and to the register block over the front, the clock trunk on M6 with its drops on M7 (at double width and spacing, 0.064 um), and the top's supply straps on M6 (0.288 um wide, 5.4 um pitch) and M7 (0.544 um wide, 10.8 um pitch). The top's global routing keeps 15% of the tracks of M3 to M7 and 25% of M2 in reserve.
+* M8 and M9 carry only power. The strip's abstract blocks every layer from M1 to M9 and gives VDD and VSS as its M9 straps.
+
+Clocks
+------
+
+``clk`` enters on the north edge at x 19.476 um. A trunk on M6 runs east at mid-height, with one buffer above the column's east edge and one in each channel, and drops on M7 to each partition's ``clk`` pin at mid-height on its west edge. The top's own registers hang on a tree of their own from the first trunk buffer. The drops and the root of the top's tree are padded so that every register of the strip is clocked at one arrival, within 10 ps at the slow corner on estimated wires (Specification, section "Clock structure"). ``reg_clk`` enters on the west edge at y 58.452 um and clocks only the ``reg_clk`` side of the register block, which stands beside it. The two clocks are asynchronous, and every crossing between them is in the register block through ``sync_cell`` chains.
+
+The modes are ``func`` and ``shift``. In ``func`` the period is 1.111 ns on ``clk`` and 4.0 ns on ``reg_clk``, and ``scan_en`` is 0. In ``shift`` both clocks run at 10 ns under their own names, ``scan_en`` is 1 and every clock gate is held open (Specification, section "Modes and scan"). Port budgets in both modes count from the mean clock arrival at the port registers rather than from the ``clk`` pin. The neighbours' registers are therefore taken to be clocked at that arrival, and the chip's clock tree has to balance them to the strip's insertion delay. The figures measured so far:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Figure
+     - Value
+     - Run
+   * - walker alone, ``clk``
+     - latency 354 ps, skew 82 ps, port skew 50 ps, slew 32.2 ps
+     - walker sign-off, second pass, 04cd992
+   * - front alone, ``clk``
+     - latency 325 ps, skew 69 ps, slew 34.3 ps
+     - front sign-off, second pass, 04cd992
+   * - top's own registers in the strip, SS
+     - 506 to 872 ps, mean 703 ps
+     - ``make clock-report``, third pass, e1fa669
+   * - partitions' ``clk`` pins in the strip, SS
+     - 315 ps (walker 3) to 480 ps (front), walker 0's 150 ps after walker 3's
+     - same run
+   * - top's port skew, SS
+     - 64 ps at ``retire_valid`` against 56 ps (fails)
+     - top sign-off, third pass, e1fa669
+   * - top's clock slew, TT
+     - 103 ps on 27 pins against 60 ps (fails)
+     - same run
+   * - ``reg_clk`` insertion delay
+     - no figure recorded
+     -
+
+The partitions' pins were padded on estimated M5 wires, while the trunk runs on M6 and M7, so on extracted wires the pins came out 165 ps apart rather than within 10 ps (run record "Third pass of the top: its logic held in the column"). The partitions' figures are from their own sign-off at the second pass, before the top was built on them a third time.
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` are asynchronous and active low. Each is synchronized by a two-stage ``sync_cell`` chain into its own domain. At power-up both must be asserted with ``reg_req`` low, and either may then be asserted alone or together with the other, with any overlap.
+
+=============  =====================================  ==================================================
+Reset          Minimum length                         Reason
+=============  =====================================  ==================================================
+``rst_n``      8 ``reg_clk`` cycles (32 ns)           the ``reg_clk`` side must see the core reset to
+                                                      withdraw a request, which needs at least 9.1 ns
+``reg_rst_n``  4 ``reg_clk`` cycles (16 ns)           one cycle of reset after the two-stage chain,
+                                                      which needs at least 8 ns
+=============  =====================================  ==================================================
+
+After ``rst_n`` the cache is swept for 256 cycles, and ``hdr_ready`` and ``res_valid`` stay low until the sweep has ended. The lengths are derived in Specification, section "Resets", and what each reset clears is given in Interface, section "Resets".
+
+Port budgets
+------------
+
+The top's own ports take the customer's budgets: 400 ps outside the header ports, 550 ps outside the result ports and 1.8 ns outside the register port, and 2.5 ns outside every port in ``shift``. Each partition port has a budget that the project's budget script derives from the routed top, in which each link is timed with the partitions' timing views and gives its partition the cycle less half of the link's slack (``make budgets-from-top``). A budget is the delay outside the port, counted from the mean clock arrival at the registers behind it. Every minimum delay is 0, which leaves the whole hold margin inside the level. The table is written by ``make budget-table``.
+
+.. port budget table: begin, written by make budget-table from the sign-off limits and the budget SDC
+
+.. list-table:: Port budgets: the delay outside each port, in ps, from the mean clock arrival at its registers
+   :header-rows: 1
+
+   * - Level
+     - Group
+     - Ports
+     - Dir
+     - Mode
+     - Max
+     - Min
+     - Wire
+   * - ``dfa_top``
+     - Header interface, from the parser
+     - ``hdr_*``
+     - in and out
+     - func
+     - 400
+     - 0
+     -
+   * - ``dfa_top``
+     - Result interface, to the policy and action engine
+     - ``res_*``
+     - in and out
+     - func
+     - 550
+     - 0
+     -
+   * - ``dfa_top``
+     - Register port, on reg_clk
+     - ``reg_req reg_write reg_address* reg_wdata* reg_ack reg_rdata*``
+     - in and out
+     - func
+     - 1,800
+     - 0
+     -
+   * - ``dfa_top``
+     - Every port in scan shift
+     - ``*``
+     - in and out
+     - shift
+     - 2,500
+     - 0
+     -
+   * - ``dfa_front``
+     - Dispatch and beats to walker 0
+     - ``east_dispatch_* east_beat_valid east_beat_walker* east_beat_context* east_beat_index* east_beat_data* east_beat_count* east_beat_last``
+     - out
+     - func
+     - 592
+     - 0
+     - 11 um, timed at the routed top
+   * - ``dfa_front``
+     - Beat requests from walker 0
+     - ``east_beat_request_*``
+     - in
+     - func
+     - 574
+     - 0
+     - 11 um, timed at the routed top
+   * - ``dfa_front``
+     - Key message to the cache
+     - ``key_*``
+     - out
+     - func
+     - 633
+     - 0
+     - 85 um, timed at the routed top
+   * - ``dfa_front``
+     - Config responses to the register block
+     - ``config_response_*``
+     - out
+     - func
+     - 466
+     - 0
+     - 25 um, timed at the routed top
+   * - ``dfa_front``
+     - Requests of the top's column
+     - ``dispatch_* retire_* config_valid config_write config_address* config_wdata* header_enable``
+     - in
+     - func
+     - 714
+     - 0
+     - 93 um, timed at the routed top
+   * - ``dfa_front``
+     - Reset register in the channel
+     - ``rst_n``
+     - in
+     - func
+     - 574
+     - 0
+     - 3 um, timed at the routed top
+   * - ``dfa_front``
+     - Scan chain from the top
+     - ``scan_in*``
+     - in
+     - func
+     - 582
+     - 0
+     - 101 um, timed at the routed top
+   * - ``dfa_front``
+     - Scan chain to walker 0
+     - ``scan_out*``
+     - out
+     - func
+     - 578
+     - 0
+     - 134 um, timed at the routed top
+   * - ``dfa_front``
+     - Header valid from the parser, across the top's band
+     - ``hdr_valid``
+     - in
+     - func
+     - 694
+     - 0
+     - 76 um, timed at the routed top
+   * - ``dfa_front``
+     - Header from the parser, across the top's band
+     - ``hdr_data* hdr_profile* hdr_seq*``
+     - in
+     - func
+     - 806
+     - 0
+     - 76 um, timed at the routed top
+   * - ``dfa_front``
+     - Header ready to the parser, across the top's band
+     - ``hdr_ready``
+     - out
+     - func
+     - 618
+     - 0
+     - 76 um, timed at the routed top
+   * - ``dfa_walker``
+     - Dispatch and beats from the west
+     - ``west_dispatch_* west_beat_valid west_beat_walker* west_beat_context* west_beat_index* west_beat_data* west_beat_count* west_beat_last``
+     - in
+     - func
+     - 721
+     - 0
+     - 11 um, timed at the routed top
+   * - ``dfa_walker``
+     - Configuration from the top, over the front, for walker 0
+     - ``west_config_valid west_config_write west_config_address* west_config_wdata*``
+     - in
+     - func
+     - 739
+     - 0
+     - 189 um, timed at the routed top
+   * - ``dfa_walker``
+     - Beat requests to the west
+     - ``west_beat_request_*``
+     - out
+     - func
+     - 666
+     - 0
+     - 11 um, timed at the routed top
+   * - ``dfa_walker``
+     - Results and configuration responses to the top, over the front, from walker 0
+     - ``west_result_* west_config_response_*``
+     - out
+     - func
+     - 675
+     - 0
+     - 253 um, timed at the routed top
+   * - ``dfa_walker``
+     - Chain traffic to the east neighbour
+     - ``east_dispatch_* east_beat_valid east_beat_walker* east_beat_context* east_beat_index* east_beat_data* east_beat_count* east_beat_last east_config_valid east_config_write east_config_address* east_config_wdata*``
+     - out
+     - func
+     - 606
+     - 0
+     - 11 um, timed at the routed top
+   * - ``dfa_walker``
+     - Chain traffic from the east neighbour
+     - ``east_beat_request_* east_result_* east_config_response_*``
+     - in
+     - func
+     - 598
+     - 0
+     - 11 um, timed at the routed top
+   * - ``dfa_walker``
+     - Reset register in the channel
+     - ``rst_n``
+     - in
+     - func
+     - 595
+     - 0
+     - 4 um, timed at the routed top
+   * - ``dfa_walker``
+     - Scan chain from the west neighbour
+     - ``scan_in*``
+     - in
+     - func
+     - 640
+     - 0
+     - 11 um, timed at the routed top
+   * - ``dfa_walker``
+     - Scan chain to the east neighbour
+     - ``scan_out*``
+     - out
+     - func
+     - 606
+     - 0
+     - 11 um, timed at the routed top
+   * - ``dfa_walker``
+     - walker_id ties in the channel
+     - ``walker_id*``
+     - in
+     - func
+     - 37
+     - 0
+     - 5 um, floorplan wire model
+
+The partitions' budgets were written from the routed top whose final stage stamp is ``7aa2b14587ea32a9``.
+
+.. port budget table: end
+
+In ``shift`` every partition port has 2.5 ns outside it as well. Flat timing sets each budget beside its flat slack (run record "Flat timing of the assembled strip"). On the third pass it found two budget faults: the front's header input, at a hold slack of -25 ps at SS and -20 ps at FF, and walker 1's scan input from walker 0, at -19 ps at FF.
+
+Power
+-----
+
+The top's grid is an M9 and M8 mesh over the whole strip, with straps 1.6 um wide at a 50 um pitch a rail, and M7 and M6 straps that drop onto the partitions' M5 supply pins. Inside each level, rails on M1 and M2 follow the rows, and M5 straps at a 5.4 um pitch (pairs 0.216 um wide in a partition, 0.12 um in the top's own area) cross every macro to reach its M4 supply pins (Specification, section "Power grid"). The feed points are the chip's bumps, one at each crossing of an M9 and an M8 strap of the same net. VDD has 42 of them, at x = 38.58 + 50k um (k from 0 to 13) and y = 36.08, 86.08 and 136.08 um. VSS has 45, at x = 13.58 + 50k um (k from 0 to 14) and y = 11.08, 61.08 and 111.08 um. Sign-off's drop analysis of the top feeds the grid there.
+
+The static IR-drop limit of 3% a rail is shared between the levels, since their drops add. The top takes 2.0% (12.6 mV at 0.63 V) from the bumps to the partitions' supply pins, and each partition 1.0% (6.3 mV) inside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 10 25 40
+
+   * - Drop
+     - Share
+     - Measured
+     - Run
+   * - walker
+     - 1.0%
+     - VDD 0.29%, VSS 0.30%
+     - walker sign-off, second pass, 04cd992
+   * - front
+     - 1.0%
+     - 0.13%
+     - front sign-off, second pass, 04cd992
+   * - top
+     - 2.0%
+     - VDD 2.06% (fails)
+     - top sign-off, third pass, e1fa669
+   * - walker and top added
+     - 3%
+     - 2.35%
+     - ``make check-targets``, third pass, e1fa669
+   * - front and top added
+     - 3%
+     - 2.19%
+     - same run
+
+The top's worst point is at ``u_walker3`` (672.8, 73.6 um). The top's VSS drop is not recorded. With the activity of the sustained workload, the walker takes 26.80 mW at the typical corner, 23.79 mW of it the SRAMs' estimates, and the front 14.30 mW. No power figure of the top or of the whole strip has been recorded.
+
+Scan
+----
+
+Scan is full scan with 5 chains at the top. Chains 0 to 3 hold ``clk`` flops. Each runs from ``scan_in`` through the front and the four walkers, west to east, and comes back from walker 3 through the top's own flops to ``scan_out`` on the west edge. Chain 4 holds the ``reg_clk`` flops of the register block. No chain mixes the two clocks, and none needs a lockup latch. ``scan_en`` drives every scan enable and the ``test_enable`` of every clock gate. Shift runs at 100 MHz in ``shift`` mode. In the top's ``func`` constraints the paths from ``scan_in`` have three core cycles and the paths to ``scan_out`` are false.
+
+==========================  =======  =======  =======  =======  =======
+Level                       Chain 0  Chain 1  Chain 2  Chain 3  Chain 4
+==========================  =======  =======  =======  =======  =======
+walker                      1,036    1,036    1,036    1,036
+front                       1,283    1,283    1,283    1,284
+top through the partitions  6,913    6,914    6,913    6,915    92
+==========================  =======  =======  =======  =======  =======
+
+The lengths are those of the placed levels on the frozen netlists (run record "Scan shift simulation of the placed levels"), where the longest chain shifts in 69 us. The shift simulation of the top through the partitions' netlists passed on the final databases (5 chains, 6,947 shifts, partitions at 99ac4c1 and the top's third pass at e1fa669). The walker's present RTL has 191 flops more, so its chains will grow at its next build.
+
+What rests on estimates
+-----------------------
+
+* The SRAMs' timing views are the kit's typical views, used at every corner with a derate of 10% where the cells take 5%. The SRAM access of 218 ps and hold of 50 ps, and with them the margins of the walker loop and the hit path, come from those views.
+* The SRAMs' power in the drop analysis is taken at the customer's estimates of 2.5 mW for each 256x128 or 64x256 and 1.0 mW for each 256x32. The SRAMs' share of the power figures above (23.79 mW of the walker's 26.80 mW) is an estimate as well.
+
+What is not signed off
+----------------------
+
+The design is not signed off, and the views are from databases that fail sign-off:
+
+* Neither partition routes clean on M1 to M5. Sign-off's checker finds 15,197 routing violations in the walker and 28,076 in the front, and both end SIGNOFF OPEN.
+* The top misses setup by 0.038 ns on 55 endpoints, and its VDD drop, port skew and clock slew miss their limits. Its ``lvs`` has not run, since it outgrew this machine's memory. Its routing check finds 44 shorts on M5 at the front's north-edge pins, where the front's pins lay on its supply straps.
+* Flat timing fails with a setup miss of 37.6 ps at SS and hold misses of 24.6 ps at SS and 20.4 ps at FF, with the two budget faults above.
+* The partitions' timing views of the third pass came from an extraction faster than sign-off's, and the front's pins from a plan that did not step around its straps. Both are fixed in the flow, and the partitions, their views and the top are built again at the next pass.
+
+Every miss stands in the pending list of sign-off with its figure, and the README gives the status.
