@@ -216,7 +216,7 @@ def main():
         for problem in problems:
             print(f"views: missing input, {problem}", file=sys.stderr)
         complete = [plan.level for plan in plans if not plan.problems]
-        sys.exit(f"views: FAIL, {len(problems)} missing inputs; complete levels: {' '.join(complete) or 'none'}")
+        sys.exit(f"views: FAIL, inputs missing or stale: {len(problems)}; complete levels: {' '.join(complete) or 'none'}")
 
     # Views of an earlier run go first, so that the folder holds what the
     # manifest lists and nothing else
