@@ -69,7 +69,7 @@ Each fault is covered by a bench run (``test=NAME``), a project simulation, the 
      - high
      - A four-edge loop (the table is written from the record register), a dispatch that names the context, and beats 0 and 1 pushed behind the dispatch.
      - ``make sim-contexts`` (5), ``test=workload``
-     - Passes: 4.004 bytes a cycle at 5 contexts and 4.011 at 6, the chosen value (``make sim-contexts`` at commit 031cfc8). The figure rests on the window's edges, since four walkers at one byte step a cycle each cannot exceed 4.0.
+     - Passed before the changes after the freeze: 4.004 bytes a cycle at 5 contexts and 4.011 at 6 (``make sim-contexts`` at commit 031cfc8). On the changed RTL, with the beat path one edge longer, 4.006 at 5 and 3.988 at 6, below the target at 6 (see U7). The figure rests on the window's edges, since four walkers at one byte step a cycle each cannot exceed 4.0.
    * - R9
      - Continuations cancelled byte steps already issued. With one continuation in five steps and uniform banks a walker made 0.95 bytes a cycle, 3.8 for the four.
      - high

@@ -57,3 +57,10 @@ top_third_pass timing ECO to GDS,dfa_top,final (ECO and 8 detailed-routing round
 top_third_pass second ECO with 50 ps setup margin and sizing only (not kept; flat setup -52.5 ps),dfa_top,final (ECO and 8 detailed-routing rounds),-0.022,-0.022,-0.165,0.001,0,n/a,4583.6,26029,e1fa669,,1.4
 scan_links old chain order (baseline),dfa_top,3_place,0.000,0.001,0.000,0.021,n/a,n/a,4013.7,22596,5aa7ed5,,0.5
 scan_links partition links in the RTL,dfa_top,3_place,0.000,0.000,0.000,0.040,n/a,n/a,4011.0,22594,332abdc,,0.5
+partition_routing walker pair registers and decode in each context,dfa_walker,3_place route trial,0.000,0.008,0.000,0.013,2953,n/a,4062.1,28202,67f7ac0,57.4,0.0
+partition_routing walker channels open to global placement,dfa_walker,3_place route trial,0.000,0.005,0.000,0.007,14444,n/a,4090.8,28299,67f7ac0,57.6,0.0
+partition_routing walker rows above the class map removed,dfa_walker,3_place route trial,0.000,0.001,0.000,0.013,0,n/a,4036.9,28029,028a662,57.3,0.0
+partition_routing walker after the tree,dfa_walker,5_1_global_route,0.000,0.002,0.000,0.015,59,n/a,4348.1,29791,64a1ad3,59.0,0.0
+partition_routing front split gather,dfa_front,3_place route trial,-0.056,-0.056,-0.111,0.011,0,n/a,4392.3,27217,0eae8e5,54.1,0.3
+partition_routing front hdr_valid budget of its own,dfa_front,5_1_global_route,0.000,0.001,0.000,0.015,96,n/a,4706.6,29105,c3fbb5e,56.4,0.1
+partition_routing front soft blockage north of the stack,dfa_front,5_1_global_route,0.000,0.004,0.000,0.015,256,n/a,4714.7,29183,c3fbb5e,56.4,0.1

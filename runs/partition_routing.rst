@@ -1,0 +1,61 @@
+Partition routing after the RTL changes
+=======================================
+
+The run records "Routability of the walker on M2 to M5" and "Routability of the front and its staging SRAMs" traced both partitions' routing failures to the netlists' structure: every read bit of the walker's four banks met in one record select between the pairs, every decoded table write ran the width of the band to all six contexts, and the front's gather took all 512 read bits of both staging SRAMs in one place. The specification now gives each bank pair its own record registers beside its channel, has each context decode its own table writes from two record buses, and splits the front's gather into a registered byte select beside each staging SRAM (sections "Bank pairs and the table write-back" and "Front pipelines"). This record follows both partitions from that RTL to detailed routing. Every run is at 6 contexts on 6 (walker) or 5 (front) threads, with the top's routing reserves (M2 0.25, M3 to M5 0.15), which its own detailed router keeps with no violation.
+
+Walker
+------
+
+``make band-crossings`` counts, at every 5 um of the band above the banks, the nets with pins on both sides of the cut, against the band's horizontal tracks less the global router's stock reserves (M2 0.40, M4 0.25), 1,758 tracks over its 58.8 um. On the walker before the change it fails, with 2,072 nets at x 96 um.
+
+=====================================================  ===============  ==================================
+Trial                                                  Worst cut        Global route
+=====================================================  ===============  ==================================
+walker before the change (third pass)                  2,072 (x 96)     not run on this netlist
+pair registers and decode in each context              1,681 (x 66)     2,953 overflow at placement
+and the pin channels open to global placement          1,695 (x 46)     14,444 overflow at placement
+channels closed, rows above the class map removed      1,555 (x 46)     none at placement, 59 after the tree
+=====================================================  ===============  ==================================
+
+In the second row 2,691 of the overflow was horizontal wiring over a bank, all of it read data. The placer had stood each pair's record selects and delta filters in the column between the pairs above the class map, which has rows but no horizontal layer to either channel, so every read bit crossed an inner bank::
+
+    u_banks.g_bank\[1\].u_sram.u_macro  rd_out[40] (35.2, 73.5)   _31632_/A2 (56.9, 75.2)
+    u_banks.g_bank\[3\].u_sram.u_macro  rd_out[40] (107.5, 73.5)  _39667_/A2 (71.2, 74.9)
+
+Opening the pin channels to global placement let it put more logic in them and made the overflow five times worse, so the channels stay closed, and the rows above the class map are now removed with the other dead rows. The selects then stand at the channels' mouths in the band, and the placed walker routes globally with no overflow at the top's reserves (387,531 um of wire). Its timing at placement is met (worst slack +0.008 ns).
+
+The tree and hold repair add 1,760 cells (utilization 57.3% to 59.0%), and global routing after them leaves 59 overflow, 47 of it horizontal in the band at x 40 to 50 um, where the band is densest after the tree (68% of the rows' area in that 10 um column, against 48% to 62% elsewhere) and 1,600 nets cross. Thirty rip-up iterations in place of fifteen changed nothing. The global placer told the router's reserves gave the same database to the bit, since its estimate found nothing to spread at placement. The picture ``runs/density_dfa_walker.png`` (``make density-dfa_walker``) shows the cells' density after the tree, the banks in grey and the overflowing gcells in blue. The stage carries this overflow on to the detailed router (``route(allow_overflow)``), so the gate of a clean global route was not met.
+
+Front
+-----
+
+The front's placement first missed setup by 0.056 ns on ``hdr_valid`` into ``hdr_ready``'s register, because the header budget took the data bits' figure for the valid bit, whose path goes on through the slot count. ``hdr_valid`` now has a budget of its own (694 ps against 806 ps), and placement meets timing.
+
+=====================================================  ==================================
+Trial                                                  Global route
+=====================================================  ==================================
+split gather, SRAMs stacked as before                  none at placement, 96 after the tree
+and a soft blockage north of the SRAM stack            256 after the tree
+=====================================================  ==================================
+
+After the tree, the overflow lies at the north-west corner of the high SRAM, on its read data (171 of the nets named there). The placer had stood both lanes' byte selects north of the stack, towards the beat ports, rather than beside each SRAM's read pins. A soft blockage over that corner moved the selects west but left a line of vertical overflow across the whole front at y 88 um, so it was taken out again, and the first floorplan goes on to the detailed router with its 96.
+
+Detailed routing
+----------------
+
+Both partitions went on to the detailed router with their overflow, allowed to run its full 64 rounds. Violations after each round (the router's own count)::
+
+    walker  31,270  13,136  12,989  4,131  1,975  1,481  1,270  1,007  824  709  480  287  274  192  172  182  182  589
+    front   26,118  12,711  12,404  4,687  3,145  2,495  2,174  2,006  1,809  1,604  1,206  863  737  605  541  470
+
+On the third pass's netlists the walker had stood at 44,861 after seven rounds and the front at 40,879 after six. After round 14 the walker's count rose again, so its run was stopped and repeated with the router ending after round 14 (``route(detail_iterations)`` 14), which gives the same rounds at the same thread count. The layer table after round 14 of the first run::
+
+    Viol/Layer          M1     M2     M3     V3     M4     V4
+    CutSpcTbl            0      0      0      8      0      3
+    EOL                  0      8      6      0      5      0
+    Metal Spacing        8      3     17      0      7      0
+    Recheck              0     13      8      0      0      0
+    Short                0     23      6      0      6      0
+    eolKeepOut           0     24     17      0     30      0
+
+(That table is of round 13, 192 violations; round 14 has the same kinds.) The front's router was still falling by about a tenth a round when this record was written, and it was left to run.
