@@ -150,6 +150,32 @@ def test_last_delta_wins_and_accept_is_largest():
     assert outcome.result == 9
 
 
+# Deltas of state 3, each to a state with its own record; class 3 is named only past
+# the count in the last case, so its entry keeps the start state
+REPEATED_DELTAS = ((0, 0x104), (0, 0x105), (1, 0x106), (0, 0x107))
+
+
+@pytest.mark.parametrize("count, expected", [
+    (4, {0: 0x107, 1: 0x106}),
+    (7, {0: 0x107, 1: 0x106}),
+    (3, {0: 0x105, 1: 0x106}),
+    (2, {0: 0x105, 1: 3}),
+    (1, {0: 0x104, 1: 3}),
+])
+def test_last_delta_of_a_class_within_the_count_wins(count, expected):
+    model = dm.Model()
+    identity_class_map(model, 4)
+    word = dm.Record(REPEATED_DELTAS, 1).encode()
+    word = (word & ~(7 << 60)) | count << 60
+    load(model, [(dm.walker_address(dm.STAGE_BASE + i), w) for i, w in enumerate(dm.record_words(word))])
+    load(model, [(dm.walker_address(dm.COMMIT), 3)])
+    for state in range(0x104, 0x108):
+        load(model, commit_writes(state, dm.Record((), state)))
+    for class_index, state in expected.items():
+        outcome = dm.walk(model.walkers[0], 3, bytes([class_index]))
+        assert outcome.states[-1] == state
+
+
 def test_multi_hot_class_ors_entries_and_zero_word_selects_state_0():
     model = dm.Model()
     identity_class_map(model, 4)
