@@ -107,19 +107,31 @@ class Tables:
 
 
 class Records:
-    """STAGE and COMMIT writes of a run of records, each STAGE word written only where it changes."""
+    """STAGE and COMMIT writes of a run of records, each STAGE word written only where it
+    changes. With phase given, the writes go to that phase instead of the current one."""
 
-    def __init__(self, case):
+    def __init__(self, case, phase=None):
         self.case = case
+        self.phase = phase
         self.staged = [None] * 4
 
-    def commit(self, number, record, unused_bits=0):
-        """unused_bits go into record bits 127:99, which the walk ignores."""
-        for index, value in enumerate(dm.record_words(record.encode() | unused_bits << 99)):
+    def write(self, address, data):
+        if self.phase is None:
+            self.case.write(address, data)
+        else:
+            self.case.phases[self.phase].writes.append((address, data))
+
+    def commit(self, number, record, unused_bits=0, count=None):
+        """unused_bits go into record bits 127:99, which the walk ignores. count replaces
+        the delta count, so that deltas past it are written but not applied."""
+        word = record.encode() | unused_bits << 99
+        if count is not None:
+            word = (word & ~(7 << 60)) | count << 60
+        for index, value in enumerate(dm.record_words(word)):
             if self.staged[index] != value:
-                self.case.write(dm.walker_address(dm.STAGE_BASE + index), value)
+                self.write(dm.walker_address(dm.STAGE_BASE + index), value)
                 self.staged[index] = value
-        self.case.write(dm.walker_address(dm.COMMIT), number)
+        self.write(dm.walker_address(dm.COMMIT), number)
 
     def chain(self, numbers, accept=0):
         """Records with no deltas through numbers, the first holding the accept ID."""
@@ -289,6 +301,7 @@ def case_latency(rng):
         case.header(traffic.repeat(data, profile), profile)
     for profile in range(8):
         case.header(traffic.new_flow(profile), profile)
+
     return case
 
 
@@ -455,7 +468,100 @@ def case_chain_burst(rng):
             scan = bytes([EVERY_CLASS_BYTE + p, EVERY_CLASS_BYTE + q])
             for _ in range(4):
                 case.header(traffic.new_flow(7 + start, scan=scan), 7 + start)
+
+    repeated_class_walks(case, random.Random(rng.random()), traffic)
     return case
+
+
+# Records whose deltas name one class more than once. Each start state heads a chain of
+# five records, the first in bank p and the others in the following banks, so that every
+# bank holds a first record and continuation records with a class repeated in each delta
+# place. REPEATS gives each record's class of each delta place (None for a class named
+# once) and its delta count, one count for even and one for odd chains. A count of 7 is
+# taken as 4, and places past the count are written but not applied.
+REPEATS = (
+    ((0, 0, 0, 0), (4, 4)),
+    ((0, 0, None, 0), (4, 4)),
+    ((0, 1, 1, 0), (4, 7)),
+    ((None, None, 0, 0), (4, 4)),
+    ((0, 0, 0, 1), (3, 2)),
+)
+REPEAT_PROFILES = range(12, 16)
+REPEAT_ACCEPT = 0x5C0000
+
+
+def repeated_class_walks(case, rng, traffic):
+    """Start chains whose records name a class two to four times. The last delta of a
+    class within the count leads to the chain's final state, and every earlier one to a
+    trap that holds the final state's bits and more, with a larger accept ID. The traps
+    of one class are nested, so that the OR of any of them with the final state is a
+    written trap too. Each class is read as the first byte after the start chain, and
+    again after a byte of a class that the chain leaves unwritten has stepped back into
+    the start state and read the chain as byte-step records."""
+    taken = {data & 0x3FF for address, data in case.phases[0].writes
+             if address == dm.walker_address(dm.COMMIT)}
+    taken |= set(delta_numbers()) | set(EVERY_CLASS_STARTS) | {0}
+
+    def free(number):
+        return number not in taken and number & 0xF0 != 0xE0
+
+    def number(bank):
+        while True:
+            n = bank * 256 + rng.randrange(256)
+            if free(n):
+                taken.add(n)
+                return n
+
+    records = Records(case, phase=0)
+    walks = []
+    for p, profile in enumerate(REPEAT_PROFILES):
+        while True:
+            final = rng.randrange(1, dm.STATES)
+            spare = [bit for bit in range(10) if not (final >> bit) & 1]
+            if len(spare) < 3:
+                continue
+            bits = rng.sample(spare, 3)
+            traps = [final | sum(1 << b for b in bits[:k + 1]) for k in range(3)]
+            if all(free(n) for n in [final] + traps):
+                taken.update([final] + traps)
+                break
+        records.commit(final, dm.Record((), REPEAT_ACCEPT + 0x10000 + p))
+        for k, trap in enumerate(traps):
+            records.commit(trap, dm.Record((), REPEAT_ACCEPT + 0x20000 + 0x10 * p + k))
+
+        chain = [number((p + r) % dm.BANKS) for r in range(len(REPEATS))]
+        positions = rng.sample(range(dm.CLASSES), 4 * len(REPEATS) + 1)
+        unwritten = positions.pop()
+        read = []
+        for r, (places, counts) in enumerate(REPEATS):
+            count = counts[p % 2]
+            applied = min(count, dm.DELTAS)
+            own = iter(positions[4 * r:4 * r + 4])
+            repeated = [next(own), next(own)]
+            classes = [next(own) if c is None else repeated[c] for c in places]
+            deltas = []
+            for place, c in enumerate(classes):
+                later = sum(1 for e in range(place + 1, applied) if classes[e] == c)
+                target = final if later == 0 else traps[later - 1]
+                deltas.append((c, traps[2] if place >= applied else target))
+            follow = chain[r + 1] if r + 1 < len(chain) else None
+            record = dm.Record(tuple(deltas), REPEAT_ACCEPT + 0x100 * p + r, follow)
+            records.commit(chain[r], record, count=count)
+            read += list(dict.fromkeys(classes))
+
+        mask = random_mask(rng)
+        fields = [(0, 2)]
+        case.phases[0].writes.extend(profile_words(profile, chain[0], mask, fields))
+        traffic.profiles[profile] = (mask, fields)
+        walks += [(profile, unwritten, c) for c in read]
+
+    # Four headers of each walk in a row, so that each walker takes one
+    case.phase()
+    for profile, unwritten, c in walks:
+        for first in (c, unwritten):
+            scan = bytes([EVERY_CLASS_BYTE + first, EVERY_CLASS_BYTE + c])
+            for _ in range(4):
+                case.header(traffic.new_flow(profile, scan=scan), profile)
 
 
 # Profile cut while its walks run
