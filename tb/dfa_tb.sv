@@ -911,6 +911,46 @@ module dfa_tb;
       report($sformatf("fetch-update loop %0.3f cycles a byte, more than %0.1f", worst_loop, LOOP_LIMIT));
     if (best[8] >= 0 && best[40] >= 0)
       $display("walk latency 8 and 40 bytes: %0.3f cycles a byte", real'(best[40] - best[8]) / 32.0);
+    context_loop_pairs();
+  endtask
+
+  // Pairs of phases from an idle block: walks that take the lower contexts of every
+  // walker, then four walks that take the next context of each. The second phase
+  // repeats the first with new flows, and its last four walks have more bytes in a
+  // short last beat. Those bytes are stepped after the walks beside them have ended, so
+  // each must close its loop within the limit.
+  task automatic context_loop_pairs();
+    int pairs;
+    pairs = 0;
+    for (int phase = 2; phase + 1 < phase_count; phase += 2) begin
+      for (int k = 0; k < 2; k++) begin
+        wait_drained();
+        idle(48);
+        offer_phase(phase + k);
+      end
+      wait_drained();
+      for (int j = 0; j < 4; j++) begin
+        int short_index;
+        int long_index;
+        longint extra;
+        longint cycles;
+        short_index = phase_first_header[phase + 1] - 4 + j;
+        long_index = phase_first_header[phase + 2] - 4 + j;
+        extra = longint'(expected_mem[long_index][43:36]) - longint'(expected_mem[short_index][43:36]);
+        cycles = latency_of[long_index] - latency_of[short_index];
+        $display("context %0d, walk %0d: %0d and %0d bytes in %0d and %0d cycles, %0d for %0d bytes",
+                 pairs, j, expected_mem[short_index][43:36], expected_mem[long_index][43:36],
+                 latency_of[short_index], latency_of[long_index], cycles, extra);
+        if (extra <= 0)
+          report($sformatf("context %0d, walk %0d: the second walk is not longer", pairs, j));
+        else if (real'(cycles) > LOOP_LIMIT * real'(extra))
+          report($sformatf("context %0d, walk %0d: %0d cycles for %0d more bytes, more than %0.1f a byte",
+                           pairs, j, cycles, extra, LOOP_LIMIT));
+      end
+      pairs++;
+    end
+    if (pairs != contexts_per_walker)
+      report($sformatf("walks in %0d context positions, %0d contexts", pairs, contexts_per_walker));
   endtask
 
   // Scenario: each reset alone and together, at minimum lengths, from random states

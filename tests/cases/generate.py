@@ -302,7 +302,42 @@ def case_latency(rng):
     for profile in range(8):
         case.header(traffic.new_flow(profile), profile)
 
+    context_loop_pairs(case, random.Random(rng.random()), tables, traffic)
     return case
+
+
+# Walks in each context position of every walker. A batch of 4c walks of
+# LOOP_BESIDE_BYTES takes contexts 0 to c-1 of every walker, and the four walks behind
+# it take context c. The second batch of each pair repeats the first with new flows and
+# LOOP_EXTRA_BYTES more on each of the last four walks, in a short last beat. All four
+# get the same extra bytes, because results leave in header order and a longer walk
+# would hold back the result of a shorter one behind it.
+LOOP_PROFILES = (10, 11, 12)
+LOOP_BESIDE_BYTES = 24
+LOOP_BASE_BYTES = 56
+LOOP_EXTRA_BYTES = 4
+
+
+def context_loop_pairs(case, rng, tables, traffic):
+    """Pairs of phases in which the last four walks differ only in their extra bytes, so
+    the difference of their latencies is the loop of those bytes in context c."""
+    lengths = (LOOP_BESIDE_BYTES, LOOP_BASE_BYTES, LOOP_BASE_BYTES + LOOP_EXTRA_BYTES)
+    for profile, length in zip(LOOP_PROFILES, lengths):
+        fields = [(0, length)]
+        mask = ((1 << 64) - 1) ^ ((1 << length) - 1)
+        case.phases[0].writes.extend(profile_words(profile, tables.start_state, mask, fields))
+        traffic.profiles[profile] = (mask, fields)
+
+    beside_profile, base_profile, long_profile = LOOP_PROFILES
+    for context in range(dm_contexts()):
+        beside = [tables.scan(rng, LOOP_BESIDE_BYTES, 0.5) for _ in range(4 * context)]
+        scans = [tables.scan(rng, lengths[-1], 0.5) for _ in range(4)]
+        for profile in (base_profile, long_profile):
+            case.phase()
+            for scan in beside:
+                case.header(traffic.new_flow(beside_profile, scan=scan), beside_profile)
+            for scan in scans:
+                case.header(traffic.new_flow(profile, scan=scan), profile)
 
 
 def case_resets(rng):
