@@ -544,11 +544,14 @@ The top-level testbench is written from this specification and Interface by an e
 Run                         What it shows
 ==========================  ==============================================================================
 ``test=workload``           sustained throughput and the activity for power
-``test=latency``            hit latency and loop cycles a byte
+``test=latency``            hit latency, loop cycles a byte, and the loop over a short last beat in each
+                            context of every walker, stepped once the walks in lower contexts have ended
 ``test=resets``             each reset at its minimum length, alone and with the other, from a random start
                             state and in mid-traffic, with an access in the first cycle after it ends
 ``test=chain_burst``        every context of every walker starting together, with bursts at every westward
-                            merge, and start and byte-step records with every class in every delta place
+                            merge, start and byte-step records with every class in every delta place, and
+                            records in every bank that name one class two to four times, within and past
+                            the delta count
 ``test=bounds``             a self-looping continuation, a chain of nine records, a multi-hot class word, a
                             scan longer than 64 bytes, a profile cut from 24 to 16 bytes while walks in every
                             context run, and ``FIELD0`` rewritten between 5 and 20 bytes around the beat

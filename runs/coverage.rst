@@ -147,6 +147,63 @@ top      15, the pseudo-LRU bits of set 186 load in every     Every idle cycle a
                                                               set's touches between set 186's fills; not written.
 =======  ===================================================  ==========================================================
 
+Repeated classes and the loop in every context
+----------------------------------------------
+
+The bank pair record registers and the table write in each context (Specification, "Bank pairs and the table write-back") changed the walker's RTL, and with it the draw of mutants. Sign-off's check of the walker then caught 25 of 30, against the 26 it needs, and 19 of 20 in control logic. We ran ``signoff run signoff/dfa_walker.toml --only lock,design,bench,mutants,coverage`` on a copy of e708b58 and got the same draw and the same six survivors. Two of them showed gaps in the bench.
+
+Mutant 12 lets every delta of bank 3 through that a later delta of the same class overrides. Interface, "Record format", says that deltas 0 to count-1 are applied in order and the last one wins, but no bench record named one class twice. The ``chain_burst`` run now has four more start states (profiles 12 to 15), each heading a chain of five records. The first record of each chain stands in its own bank and the continuations follow through the other banks, so every bank holds first and continuation records. The records name a class two to four times, in every delta place, with delta counts of 2, 3, 4 and 7 and with deltas past the count. The last delta of a class within the count leads to the chain's final state, and every earlier one to a trap with a larger accept ID. The traps of one class hold the final state's bits and are nested, so that the OR of any of them with the final state is a written trap as well. Each class is read as the first byte after the start chain, and again after a byte of an unwritten class has stepped back into the start state, which reads the chain as byte-step records. These are 320 headers, sent four in a row so that each walker takes one, and 156 register writes. The model already applied the deltas in order and left out those past the count, and a model test now checks counts 1 to 4 and 7 over three deltas of one class.
+
+Mutant 28 inverts bit 2 of context 3's position of the following byte. In a last beat of 2 to 7 bytes the context then misses that the following byte is there, and its class word is read only through the other contexts' round robin, two cycles later. The table above took the same change (mutant 30 of that draw) to stay within five cycles a byte. It does not: four bytes in a last beat of four take 22 cycles, where 20 are allowed. The bench measured the loop only on walks alone in the block, and those always take context 0 of walker 0. The ``latency`` run now measures it in each context position. From an idle block, 4c walks of 24 bytes take contexts 0 to c-1 of every walker, and four walks of 56 bytes then take context c of each. The batch is sent again with new flows and 60 bytes on those four walks. Their four extra bytes are stepped once the walks beside them have ended, and must take at most 5 cycles each. On the present RTL they take 16 cycles in every context, with the same count under other simulator seeds and random starts.
+
+Each new check failed once on a bad input, on copies of the RTL outside the checkout. With the override taken out of delta place 0, 1 or 2 of any bank's filter, in walker 0 alone, ``chain_burst`` reported 4 to 10 wrong results, for example::
+
+    ERROR ... header 1245 seq 4dd: result 5e0010 hit 0, expected 5d0001
+
+With mutant 28's change, in walker 0 alone or in all four, ``latency`` reported::
+
+    ERROR ... context 3, walk 0: 22 cycles for 4 more bytes, more than 5.0 a byte
+
+The model test fails on a model that applies the deltas in reverse order or takes every record as four deltas.
+
+Each level was run as ``signoff run signoff/dfa_<level>.toml --only lock,design,bench,mutants,coverage`` with its own ``--out`` folder, before on a copy of e708b58 and after on this bench (lock had nothing to compare). The walker's draw was the same 30 and 20 mutants before and after. Line and branch coverage stayed at 100% at every level.
+
+==========  ======================  ======================
+Level       Before (all, control)   After (all, control)
+==========  ======================  ======================
+walker      25 of 30, 19 of 20      27 of 30, 19 of 20
+front       29 of 30, 20 of 20      29 of 30, 20 of 20
+top         26 of 30, 20 of 20      27 of 30, 20 of 20
+==========  ======================  ======================
+
+At the top the new records also catch mutant 29, with which the filter of bank 2 in walker 2 never takes two deltas to name one class. The top's other survivors (2, 7 and 16) and the front's (23) are the changes of the table above under new numbers (3, 6 and 15 at the top, 28 at the front).
+
+The twelve runs took 17.6 s together before and 20.6 s after (``make sim`` on three cores), and sign-off timed them at 19.5 s and 25.5 s, within the 40 s that it allows. The ``chain_burst`` run grew from 28,384 to 35,611 cycles and the ``latency`` run from 6,974 to 11,805.
+
+The walker's four survivors change nothing that the ports can show, or only cycles that the specification leaves free. We built 10, 23 and 101 in turn into all four walkers of a copy of the RTL and ran the twelve runs. Every run passed.
+
+=========================================  ==================================================================
+Mutant                                     Why no test catches it
+=========================================  ==================================================================
+10, request round robin: bit 4 of the      Only the order in which waiting beat requests leave the walker
+next search start inverted                 changes. A context holds one request at a time, so context 4
+                                           waits at most for the other contexts' requests of the same
+                                           moment. No run took a cycle more or less with it.
+13, bit 21 of ``STAGE[3]`` (record bit     Bits 127:99 hold no field. Walks ignore them, and the slow record
+117) stuck at 1 on bank 1's write data     register does not keep them, so ``FETCH`` reads them as 0.
+                                           Nothing at the ports depends on them.
+23, context 1 never reads its next class   The word is then read at the step's commit, which the class map
+word in the cycle after an issue           serves ahead of every read but an aged one, and is back in time
+                                           for the next issue. Under load it moves other contexts' reads,
+                                           and the runs took 518 cycles fewer to 54 more.
+101, a slow read of the state that a byte  The start fetch waits for its bank and after four cycles cancels
+step reads is not shared (control)         a step, as the bank priority does for any other state. Results
+                                           are the same. The workload's figure falls from 3.988 to 3.958
+                                           bytes a cycle, but the bench sets it no bound, because the figure
+                                           falls on either side of 4.0 with the window's edges
+                                           (Specification, "Throughput").
+=========================================  ==================================================================
+
 What stays open
 ---------------
 
