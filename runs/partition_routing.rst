@@ -58,4 +58,36 @@ On the third pass's netlists the walker had stood at 44,861 after seven rounds a
     Short                0     23      6      0      6      0
     eolKeepOut           0     24     17      0     30      0
 
-(That table is of round 13, 192 violations; round 14 has the same kinds.) The front's router was still falling by about a tenth a round when this record was written, and it was left to run.
+(That table is of round 13, 192 violations; round 14 has the same kinds.) The repeated run ended at 172 after round 14, as the first had. The front's router rose to 1,532 at round 17 and fell again to 333 by round 20, where it stood when this record was written; it was left to run, and no routed database of the changed front exists yet.
+
+The walker's sign-off
+---------------------
+
+The walker's final stage filled and extracted the routed database and wrote its views, and ``signoff run signoff/dfa_walker.toml -j 8 --record`` gave::
+
+    SIGNOFF FAIL dfa_walker (not signed off): 21 passed; failed: mutants, clocks;
+      open: routing, drc, lvs, slack, electrical
+    routing  156 violations by sign-off's checker (EOL keep-out M4 30, M2 21, M3 13, spacing M3 16, V3 cut spacing 11, ...)
+    drc      21 deck violations in 39 of 195 windows, at x 45 to 52 um, y 98 to 133 um
+    lvs      20 shorts
+    slack    setup -0.204 ns SS (east_result_valid to west_result_accept[2]), hold -0.026 ns FF
+    clocks   latency 391 ps, skew 94 ps, port skew 55 ps, slew 103.7 ps at TT on 4 pins
+    power    26.93 mW at TT, ir 0.30%
+
+===========================  ==============================  ==============================
+Check                        Second pass (earlier RTL)       This pass (changed RTL)
+===========================  ==============================  ==============================
+router's last round          15,158 (round 6)                172 (round 14)
+sign-off's routing check     15,197                          156
+deck violations              915                             21 (windows drawn)
+shorts                       141                             20
+setup, slow corner           -0.059 ns                       -0.204 ns
+slew pins, slow corner       534                             299
+===========================  ==============================  ==============================
+
+What is left of the routing lies in one column of the band at x 45 to 52 um, over the inner bank of the west pair, where global routing after the tree had left its overflow. The setup miss is the westward merge: ``east_result_valid`` enters on the east edge and decides, in the same cycle, whether the walker's own result or the through result is loaded into the west output register, so its path crosses the whole walker. The chain budget of 598 ps that the routed top of the fourth pass gave these inputs leaves it 483 ps, and the placed walker met it with 2 ps to spare, so the routed detours and extraction took the rest. The mutant check failed only on the pending row for the walker's mutants, which the run read before the bench's new cases were merged; with those cases it catches 27 of 30 (run record "Coverage of the RTL by the bench").
+
+Not done
+--------
+
+The front has no routed database of the changed RTL, and neither the top nor flat timing was built on the changed partitions in this pass. The walker's remaining routing violations, its setup miss on the westward merge and its clock slew are open.

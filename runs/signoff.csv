@@ -39,22 +39,22 @@ dfa_top,setup_slack_ns,-0.037644
 dfa_top,synth_cells,21419
 dfa_top,timed_endpoints,28657
 dfa_top,wire_length_um,440162
-dfa_walker,bench_cycles,13287
+dfa_walker,bench_cycles,13251
 dfa_walker,bench_hit_latency_cycles,6
 dfa_walker,bench_loop_cycles_per_byte,4
-dfa_walker,bench_walk_bytes_per_cycle,4.011
-dfa_walker,bench_walk_bytes_per_cycle_continuations,2.804
-dfa_walker,bench_workload_end_ns,14075.1
-dfa_walker,bench_workload_start_ns,10517.9
-dfa_walker,cell_area_um2,3751.17
+dfa_walker,bench_walk_bytes_per_cycle,3.988
+dfa_walker,bench_walk_bytes_per_cycle_continuations,2.79
+dfa_walker,bench_workload_end_ns,14066.2
+dfa_walker,bench_workload_start_ns,10496.7
+dfa_walker,cell_area_um2,4386.1
 dfa_walker,core_area_um2,17585.2
 dfa_walker,die_area_um2,18164.3
 dfa_walker,excepted_endpoints,0
 dfa_walker,exceptions,2
-dfa_walker,hold_slack_ns,0.000397
+dfa_walker,hold_slack_ns,-0.02625
 dfa_walker,period_ns,1.111
-dfa_walker,power_mw,26.7953
-dfa_walker,setup_slack_ns,-0.058855
-dfa_walker,synth_cells,20877
-dfa_walker,timed_endpoints,18742
-dfa_walker,wire_length_um,380231
+dfa_walker,power_mw,26.9274
+dfa_walker,setup_slack_ns,-0.204115
+dfa_walker,synth_cells,27004
+dfa_walker,timed_endpoints,19514
+dfa_walker,wire_length_um,351289

@@ -64,3 +64,4 @@ partition_routing walker after the tree,dfa_walker,5_1_global_route,0.000,0.002,
 partition_routing front split gather,dfa_front,3_place route trial,-0.056,-0.056,-0.111,0.011,0,n/a,4392.3,27217,0eae8e5,54.1,0.3
 partition_routing front hdr_valid budget of its own,dfa_front,5_1_global_route,0.000,0.001,0.000,0.015,96,n/a,4706.6,29105,c3fbb5e,56.4,0.1
 partition_routing front soft blockage north of the stack,dfa_front,5_1_global_route,0.000,0.004,0.000,0.015,256,n/a,4714.7,29183,c3fbb5e,56.4,0.1
+partition_routing walker detailed route to round 14 and sign-off,dfa_walker,final (14 detailed-routing rounds),-0.204,-0.204,-5.097,-0.026,59,156,4386.1,29994,319d47b,81.5,0.1
