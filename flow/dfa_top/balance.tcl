@@ -63,18 +63,10 @@ foreach iterm $channel_sinks { set target [expr {max($target, [pin_time $iterm])
 
 set pads 0
 dict for {name iterm} $partition_pins {
-    set added 0
-    while {[pin_time $iterm] + [dict get $paths $name] < $target - $cts(partition_skew) && [incr added] <= 40} {
-        pad_clock_pin $iterm clock_pad_g[incr pads]
-    }
-    utl::info FLW 92 "$name: registers at [format %.1f [expr {[pin_time $iterm] + [dict get $paths $name]}]] ps on the global routes, target [format %.1f $target] ps"
+    set registers [pad_to_target $iterm [dict get $paths $name] $target clock_pad_g]
+    utl::info FLW 92 "$name: registers at [format %.1f $registers] ps on the global routes, target [format %.1f $target] ps"
 }
-foreach iterm $channel_sinks {
-    set added 0
-    while {[pin_time $iterm] < $target - $cts(partition_skew) && [incr added] <= 40} {
-        pad_clock_pin $iterm clock_pad_g[incr pads]
-    }
-}
+foreach iterm $channel_sinks { pad_to_target $iterm 0 $target clock_pad_g }
 set added 0
 while {[lindex [flop_arrivals] 1] < $target - $cts(partition_skew) && [incr added] <= 40} {
     pad_clock_pin $own_root clock_pad_g[incr pads]

@@ -111,20 +111,14 @@ dict for {name iterm} $partition_clocks {
 }
 set pads 0
 dict for {name iterm} $partition_clocks {
-    set added 0
-    while {[pin_time $iterm] + [dict get $paths $name] < $target - $cts(partition_skew) && [incr added] <= 40} {
-        pad_clock_pin $iterm clock_pad_[incr pads]
-    }
-    utl::info FLW 76 "$name: registers at [format %.1f [expr {[pin_time $iterm] + [dict get $paths $name]}]] ps, target [format %.1f $target] ps"
+    set registers [pad_to_target $iterm [dict get $paths $name] $target clock_pad_]
+    utl::info FLW 76 "$name: registers at [format %.1f $registers] ps, target [format %.1f $target] ps"
 }
 
 # The channels' registers, each by pads ahead of its clock pin
 foreach iterm $remote_sinks {
-    set added 0
-    while {[pin_time $iterm] < $target - $cts(partition_skew) && [incr added] <= 40} {
-        pad_clock_pin $iterm clock_pad_[incr pads]
-    }
-    utl::info FLW 79 "[[$iterm getInst] getName]: at [format %.1f [pin_time $iterm]] ps, target [format %.1f $target] ps"
+    set at [pad_to_target $iterm 0 $target clock_pad_]
+    utl::info FLW 79 "[[$iterm getInst] getName]: at [format %.1f $at] ps, target [format %.1f $target] ps"
 }
 
 # The builder splits the own root's net into a tree for the clock gates and

@@ -40,3 +40,16 @@ proc pad_clock_pin {iterm name} {
     $iterm connect $net
     estimate_parasitics $::pad_estimate
 }
+
+# Pads ahead of a clock pin until the registers behind it, that many ps
+# after the pin, come within the allowed skew of the target; at most 40,
+# named from the prefix and the running count in ::pads
+proc pad_to_target {iterm behind target prefix} {
+    global cts
+    set added 0
+    while {[pin_time $iterm] + $behind < $target - $cts(partition_skew) && [incr added] <= 40} {
+        pad_clock_pin $iterm $prefix[incr ::pads]
+    }
+    return [expr {[pin_time $iterm] + $behind}]
+}
+
