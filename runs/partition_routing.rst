@@ -46,7 +46,7 @@ Detailed routing
 Both partitions went on to the detailed router with their overflow, allowed to run its full 64 rounds. Violations after each round (the router's own count)::
 
     walker  31,270  13,136  12,989  4,131  1,975  1,481  1,270  1,007  824  709  480  287  274  192  172  182  182  589
-    front   26,118  12,711  12,404  4,687  3,145  2,495  2,174  2,006  1,809  1,604  1,206  863  737  605  541  470
+    front   26,118  12,711  12,404  4,687  3,145  2,495  2,174  2,006  1,809  1,604  1,206  863  737  605  541  470  292  1,532  538  376  333  264
 
 On the third pass's netlists the walker had stood at 44,861 after seven rounds and the front at 40,879 after six. After round 14 the walker's count rose again, so its run was stopped and repeated with the router ending after round 14 (``route(detail_iterations)`` 14), which gives the same rounds at the same thread count. The layer table after round 14 of the first run::
 
@@ -58,7 +58,7 @@ On the third pass's netlists the walker had stood at 44,861 after seven rounds a
     Short                0     23      6      0      6      0
     eolKeepOut           0     24     17      0     30      0
 
-(That table is of round 13, 192 violations; round 14 has the same kinds.) The repeated run ended at 172 after round 14, as the first had. The front's router rose to 1,532 at round 17 and fell again to 333 by round 20, where it stood when this record was written; it was left to run, and no routed database of the changed front exists yet.
+(That table is of round 13, 192 violations; round 14 has the same kinds.) The repeated run ended at 172 after round 14, as the first had. The front's router rose to 1,532 at round 17 and fell again to 264 by round 21, where it stood when this record was written; it was left to run, and no routed database of the changed front exists yet.
 
 The walker's sign-off
 ---------------------
