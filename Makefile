@@ -52,21 +52,34 @@ early: build/dfa_walker/3_1_global_place.odb build/dfa_front/synth.v build/dfa_t
 	$(SIGNOFF) run signoff/dfa_front.toml --early build/dfa_front/synth.v
 	$(SIGNOFF) run signoff/dfa_top.toml --early build/dfa_top/synth.v
 
-# Every level to GDS, then the whole sign-off of each; outside CI. The top's
-# lvs, which reads the partitions' GDS too, grew past 42 GB in 25 minutes on
-# this 47 GB machine without a verdict, so the top runs every group but the
-# decks, then drc on its own, and its lvs stays open.
+# Every level to GDS, then the whole sign-off of each; outside CI. Each
+# level's sign-off starts as soon as its own views exist, so that the
+# partitions' runs overlap the top's flow under make -j; a failed run is
+# written down and the rest go on, and the target fails at the end. The
+# top's lvs, which reads the partitions' GDS too, grew past 42 GB in 25
+# minutes on this 47 GB machine without a verdict, so the top runs every
+# group but the decks, then drc on its own, and its lvs stays open.
 TOP_GROUPS := function,logic,timing,layout,project
-signoff: final-dfa_walker final-dfa_front abstract-dfa_walker abstract-dfa_front final-dfa_top abstract-dfa_top
-	@for level in dfa_walker dfa_front; do \
-	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level.full || status=1; \
-	done; \
-	$(SIGNOFF) run signoff/dfa_top.toml --only $(TOP_GROUPS) --out build/signoff/dfa_top.full || status=1; \
-	$(SIGNOFF) run signoff/dfa_top.toml --only drc --out build/signoff/dfa_top.drc || status=1; \
+SIGNOFF_JOBS ?= 4
+SIGNOFF_FAILED = echo "$(1)" >> build/signoff/failed.txt
+.PHONY: signoff-dfa_walker signoff-dfa_front signoff-dfa_top signoff-reset
+signoff-reset:
+	@mkdir -p build/signoff && rm -f build/signoff/failed.txt && touch build/signoff/failed.txt
+signoff-dfa_walker signoff-dfa_front: signoff-%: signoff-reset final-% abstract-%
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$*.full || $(call SIGNOFF_FAILED,$*)
+signoff-dfa_top: signoff-reset final-dfa_top abstract-dfa_top
+	$(SIGNOFF) run signoff/dfa_top.toml -j $(SIGNOFF_JOBS) --only $(TOP_GROUPS) --out build/signoff/dfa_top.full || \
+	  $(call SIGNOFF_FAILED,dfa_top)
+	$(SIGNOFF) run signoff/dfa_top.toml -j $(SIGNOFF_JOBS) --only drc --out build/signoff/dfa_top.drc || \
+	  $(call SIGNOFF_FAILED,dfa_top drc)
+signoff: signoff-dfa_walker signoff-dfa_front signoff-dfa_top
+	@status=0; \
 	$(MAKE) -k --no-print-directory flat-timing clock-report || status=1; \
 	$(MAKE) -k --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory check-scan-exceptions || status=1; \
-	$(MAKE) --no-print-directory check-targets || status=1; exit $${status:-0}
+	$(MAKE) --no-print-directory check-targets || status=1; \
+	if [ -s build/signoff/failed.txt ]; then echo "signoff: failed at $$(tr '\n' ' ' < build/signoff/failed.txt)"; status=1; fi; \
+	exit $$status
 
 # Targets that sign-off does not measure, on the databases of STAGE
 # (3_place before routing), and the IR split from sign-off's full runs

@@ -271,7 +271,7 @@ provisional-views:
 
 # The top's own figures, and each partition port's link as the routed top
 # times it, which the budgets take up
-build/dfa_top/links.tsv: build/dfa_top/final.odb flow/lib/top_links.tcl flow/lib/extract.tcl
+build/dfa_top/links.tsv: build/dfa_top/final.odb $(TOP_VIEWS) flow/lib/top_links.tcl flow/lib/extract.tcl
 	$(call ROAD,dfa_top,links,top_links)
 
 .PHONY: report-dfa_top budgets-from-top

@@ -233,7 +233,7 @@ The top's own ports take the customer's budgets: 400 ps outside the header ports
      - ``east_dispatch_* east_beat_valid east_beat_walker* east_beat_context* east_beat_index* east_beat_data* east_beat_count* east_beat_last``
      - out
      - func
-     - 592
+     - 555
      - 0
      - 11 um, timed at the routed top
    * - ``dfa_front``
@@ -241,7 +241,7 @@ The top's own ports take the customer's budgets: 400 ps outside the header ports
      - ``east_beat_request_*``
      - in
      - func
-     - 574
+     - 560
      - 0
      - 11 um, timed at the routed top
    * - ``dfa_front``
@@ -289,7 +289,7 @@ The top's own ports take the customer's budgets: 400 ps outside the header ports
      - ``scan_out*``
      - out
      - func
-     - 578
+     - 602
      - 0
      - 134 um, timed at the routed top
    * - ``dfa_front``
@@ -321,7 +321,7 @@ The top's own ports take the customer's budgets: 400 ps outside the header ports
      - ``west_dispatch_* west_beat_valid west_beat_walker* west_beat_context* west_beat_index* west_beat_data* west_beat_count* west_beat_last``
      - in
      - func
-     - 721
+     - 739
      - 0
      - 11 um, timed at the routed top
    * - ``dfa_walker``
@@ -329,7 +329,7 @@ The top's own ports take the customer's budgets: 400 ps outside the header ports
      - ``west_config_valid west_config_write west_config_address* west_config_wdata*``
      - in
      - func
-     - 739
+     - 762
      - 0
      - 189 um, timed at the routed top
    * - ``dfa_walker``
@@ -337,7 +337,7 @@ The top's own ports take the customer's budgets: 400 ps outside the header ports
      - ``west_beat_request_*``
      - out
      - func
-     - 666
+     - 661
      - 0
      - 11 um, timed at the routed top
    * - ``dfa_walker``
@@ -345,7 +345,7 @@ The top's own ports take the customer's budgets: 400 ps outside the header ports
      - ``west_result_* west_config_response_*``
      - out
      - func
-     - 675
+     - 759
      - 0
      - 253 um, timed at the routed top
    * - ``dfa_walker``
@@ -353,15 +353,23 @@ The top's own ports take the customer's budgets: 400 ps outside the header ports
      - ``east_dispatch_* east_beat_valid east_beat_walker* east_beat_context* east_beat_index* east_beat_data* east_beat_count* east_beat_last east_config_valid east_config_write east_config_address* east_config_wdata*``
      - out
      - func
-     - 606
+     - 636
+     - 0
+     - 11 um, timed at the routed top
+   * - ``dfa_walker``
+     - Result valid from the east neighbour
+     - ``east_result_valid``
+     - in
+     - func
+     - 305
      - 0
      - 11 um, timed at the routed top
    * - ``dfa_walker``
      - Chain traffic from the east neighbour
-     - ``east_beat_request_* east_result_* east_config_response_*``
+     - ``east_beat_request_* east_result_accept* east_result_context* east_result_slot* east_result_walker* east_config_response_*``
      - in
      - func
-     - 598
+     - 690
      - 0
      - 11 um, timed at the routed top
    * - ``dfa_walker``
@@ -369,7 +377,7 @@ The top's own ports take the customer's budgets: 400 ps outside the header ports
      - ``rst_n``
      - in
      - func
-     - 595
+     - 569
      - 0
      - 4 um, timed at the routed top
    * - ``dfa_walker``
@@ -377,7 +385,7 @@ The top's own ports take the customer's budgets: 400 ps outside the header ports
      - ``scan_in*``
      - in
      - func
-     - 640
+     - 572
      - 0
      - 11 um, timed at the routed top
    * - ``dfa_walker``
@@ -385,7 +393,7 @@ The top's own ports take the customer's budgets: 400 ps outside the header ports
      - ``scan_out*``
      - out
      - func
-     - 606
+     - 657
      - 0
      - 11 um, timed at the routed top
    * - ``dfa_walker``

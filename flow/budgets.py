@@ -2,6 +2,7 @@
 """Port budgets of the partitions from the strip's floorplan: writes constraints/NAME_budgets.sdc and .toml."""
 
 import argparse
+import hashlib
 import csv
 import math
 import os
@@ -153,8 +154,14 @@ def walker_links():
          "east_dispatch_* east_beat_valid east_beat_walker* east_beat_context* east_beat_index* "
          "east_beat_data* east_beat_count* east_beat_last east_config_valid east_config_write "
          "east_config_address* east_config_wdata*", channel),
+        # The results' valid bit goes on through the westward merge to every
+        # context's result register and to the accept register, a longer
+        # path inside than the other bits' one register, so it takes a
+        # budget of its own
+        ("Result valid from the east neighbour", "input", "east_result_valid", channel),
         ("Chain traffic from the east neighbour", "input",
-         "east_beat_request_* east_result_* east_config_response_*", channel),
+         "east_beat_request_* east_result_accept* east_result_context* east_result_slot* east_result_walker* "
+         "east_config_response_*", channel),
         ("Reset register in the channel", "input", "rst_n", channel / 2),
         ("Scan chain from the west neighbour", "input", "scan_in*", channel),
         ("Scan chain to the east neighbour", "output", "scan_out*", channel),
@@ -231,7 +238,14 @@ def source_line():
     stamp = "build/dfa_top/final.hash"
     if not os.path.exists(LINKS) or not os.path.exists(stamp):
         return "# No routed top was timed: every link takes the floorplan's wire model."
-    return f"# Links timed on build/dfa_top/final.odb, final stage stamp {open(stamp).read().split()[0][:16]}."
+    views = []
+    for level in strip.PARTITIONS:
+        path = strip.view(level, "lib")
+        if os.path.getmtime(path) > os.path.getmtime(LINKS):
+            raise SystemExit(f"budgets: {path} is newer than {LINKS}: time the links again (make budgets-from-top)")
+        views.append(f"{level} {hashlib.sha256(open(path, 'rb').read()).hexdigest()[:16]}")
+    return (f"# Links timed on build/dfa_top/final.odb, final stage stamp {open(stamp).read().split()[0][:16]},\n"
+            f"# with the slow views {', '.join(views)} (content stamps).")
 
 
 def sdc_lines(level):

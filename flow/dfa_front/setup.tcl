@@ -68,4 +68,7 @@ set route(congestion_iterations) 30
 # SRAM, where its read data meet its byte select; the detailed router
 # judges it
 set route(allow_overflow) 1
-set route(detail_iterations) 64
+# On the changed RTL (five threads) the router reached 292 violations after
+# round 16, then 1,532, 538, 376, 333 and 264 after round 21 at 15 minutes a
+# round: it stops after round 16 so that the stage ends with a database
+set route(detail_iterations) 17
