@@ -233,7 +233,7 @@ The top's own ports take the customer's budgets: 400 ps outside the header ports
      - ``east_dispatch_* east_beat_valid east_beat_walker* east_beat_context* east_beat_index* east_beat_data* east_beat_count* east_beat_last``
      - out
      - func
-     - 555
+     - 542
      - 0
      - 11 um, timed at the routed top
    * - ``dfa_front``
@@ -241,7 +241,7 @@ The top's own ports take the customer's budgets: 400 ps outside the header ports
      - ``east_beat_request_*``
      - in
      - func
-     - 560
+     - 510
      - 0
      - 11 um, timed at the routed top
    * - ``dfa_front``
@@ -257,7 +257,7 @@ The top's own ports take the customer's budgets: 400 ps outside the header ports
      - ``config_response_*``
      - out
      - func
-     - 466
+     - 432
      - 0
      - 25 um, timed at the routed top
    * - ``dfa_front``
@@ -265,7 +265,7 @@ The top's own ports take the customer's budgets: 400 ps outside the header ports
      - ``dispatch_* retire_* config_valid config_write config_address* config_wdata* header_enable``
      - in
      - func
-     - 714
+     - 711
      - 0
      - 93 um, timed at the routed top
    * - ``dfa_front``
@@ -289,7 +289,7 @@ The top's own ports take the customer's budgets: 400 ps outside the header ports
      - ``scan_out*``
      - out
      - func
-     - 602
+     - 544
      - 0
      - 134 um, timed at the routed top
    * - ``dfa_front``
@@ -305,7 +305,7 @@ The top's own ports take the customer's budgets: 400 ps outside the header ports
      - ``hdr_data* hdr_profile* hdr_seq*``
      - in
      - func
-     - 806
+     - 775
      - 0
      - 76 um, timed at the routed top
    * - ``dfa_front``
@@ -321,7 +321,7 @@ The top's own ports take the customer's budgets: 400 ps outside the header ports
      - ``west_dispatch_* west_beat_valid west_beat_walker* west_beat_context* west_beat_index* west_beat_data* west_beat_count* west_beat_last``
      - in
      - func
-     - 739
+     - 733
      - 0
      - 11 um, timed at the routed top
    * - ``dfa_walker``
@@ -329,7 +329,7 @@ The top's own ports take the customer's budgets: 400 ps outside the header ports
      - ``west_config_valid west_config_write west_config_address* west_config_wdata*``
      - in
      - func
-     - 762
+     - 731
      - 0
      - 189 um, timed at the routed top
    * - ``dfa_walker``
@@ -341,11 +341,19 @@ The top's own ports take the customer's budgets: 400 ps outside the header ports
      - 0
      - 11 um, timed at the routed top
    * - ``dfa_walker``
-     - Results and configuration responses to the top, over the front, from walker 0
-     - ``west_result_* west_config_response_*``
+     - Result valid to the west neighbour, or to the top from walker 0
+     - ``west_result_valid``
      - out
      - func
      - 759
+     - 0
+     - 151 um, timed at the routed top
+   * - ``dfa_walker``
+     - Results and configuration responses to the top, over the front, from walker 0
+     - ``west_result_accept* west_result_context* west_result_slot* west_result_walker* west_config_response_*``
+     - out
+     - func
+     - 619
      - 0
      - 253 um, timed at the routed top
    * - ``dfa_walker``
@@ -353,7 +361,7 @@ The top's own ports take the customer's budgets: 400 ps outside the header ports
      - ``east_dispatch_* east_beat_valid east_beat_walker* east_beat_context* east_beat_index* east_beat_data* east_beat_count* east_beat_last east_config_valid east_config_write east_config_address* east_config_wdata*``
      - out
      - func
-     - 636
+     - 568
      - 0
      - 11 um, timed at the routed top
    * - ``dfa_walker``
@@ -385,7 +393,7 @@ The top's own ports take the customer's budgets: 400 ps outside the header ports
      - ``scan_in*``
      - in
      - func
-     - 572
+     - 557
      - 0
      - 11 um, timed at the routed top
    * - ``dfa_walker``
@@ -405,7 +413,7 @@ The top's own ports take the customer's budgets: 400 ps outside the header ports
      - 0
      - 5 um, floorplan wire model
 
-The partitions' budgets were written from the routed top whose final stage stamp is ``7aa2b14587ea32a9``.
+The partitions' budgets were written from the routed top whose final stage stamp is ``7aa2b14587ea32a9``, timed with the slow views dfa_front 6fb63a93fe7dcc97, dfa_walker 5d45acf0980787b6 (content stamps).
 
 .. port budget table: end
 

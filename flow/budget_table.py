@@ -58,10 +58,13 @@ def partition_rows(level, path):
 
 
 def stamp_line(path):
-    for line in open(path):
-        found = re.match(r"# Links timed on (\S+), final stage stamp (\w+)\.", line)
+    """The routed top's stamp and the partition views that the budgets name."""
+    file = open(path)
+    for line in file:
+        found = re.match(r"# Links timed on (\S+), final stage stamp (\w+),$", line)
         if found:
-            return found.group(2)
+            views = re.match(r"# with the slow views (.*) \(content stamps\)\.$", next(file, ""))
+            return (found.group(2), views.group(1)) if views else None
     return None
 
 
@@ -88,8 +91,9 @@ def table():
     stamps = {stamp_line(path) for _, path in PARTITION_BUDGETS}
     if len(stamps) != 1 or None in stamps:
         sys.exit(f"budget_table: the budget SDC name different routed tops or none ({stamps})")
+    stamp, views = stamps.pop()
     lines += ["", f"The partitions' budgets were written from the routed top whose final stage stamp is "
-                  f"``{stamps.pop()[:16]}``."]
+                  f"``{stamp[:16]}``, timed with the slow views {views} (content stamps)."]
     return lines
 
 
@@ -102,8 +106,10 @@ def main():
         sys.exit(f"budget_table: {args.document} needs one line '{BEGIN}' and one line '{END}'")
     head, rest = text.split(BEGIN + "\n")
     _, tail = rest.split(END + "\n")
+    # The table is made before the document is opened, so that a failure leaves it as it was
+    body = "\n".join(table())
     with open(args.document, "w") as out:
-        out.write(head + BEGIN + "\n\n" + "\n".join(table()) + "\n\n" + END + "\n" + tail)
+        out.write(head + BEGIN + "\n\n" + body + "\n\n" + END + "\n" + tail)
 
 
 if __name__ == "__main__":

@@ -33,6 +33,8 @@ TOP_COLUMN_DEPTH = 30.0
 # partitions' Liberty views: flow/lib/top_links.tcl writes its worst slack
 # and the distance to its partner
 LINKS = "build/dfa_top/links.tsv"
+# The partitions' slow views that flow/lib/top_links.tcl timed them with
+LINK_VIEWS = "build/dfa_top/links.views"
 
 
 def tree_path(text):
@@ -91,11 +93,14 @@ def measured_links():
 
 
 def measured_budget(level, patterns, own, links):
-    """The tightest budget over the bits of a group and every instance: the
-    cycle less the partition's own delay and half the link's slack, so that
-    the partition and everything outside it share the slack equally. None if
-    no bit of the group was timed at the top."""
-    budgets = []
+    """A group's budget from its bits as the top timed them over every
+    instance: the longest delay outside the partition (the cycle less the
+    partition's own delay and the link's slack) and half the group's
+    smallest slack, so that outside and inside share that slack equally and
+    every bit keeps at least its own delay inside. None if no bit of the
+    group was timed at the top."""
+    outside = []
+    slacks = []
     distances = []
     for (link_level, bit), timed in links.items():
         if link_level != level or bit not in own:
@@ -104,11 +109,12 @@ def measured_budget(level, patterns, own, links):
         if not any(fnmatch(name, pattern) or fnmatch(bit, pattern) for pattern in patterns.split()):
             continue
         slack = min(value for value, _ in timed)
-        budgets.append(PERIOD_PS - SETUP_UNCERTAINTY_PS - own[bit] - slack / 2)
+        outside.append(PERIOD_PS - SETUP_UNCERTAINTY_PS - own[bit] - slack)
+        slacks.append(slack)
         distances.append(max(distance for _, distance in timed))
-    if not budgets:
+    if not outside:
         return None
-    return math.ceil(max(budgets)), max(distances)
+    return math.ceil(max(outside) + min(slacks) / 2), max(distances)
 
 
 def fnmatch(name, pattern):
@@ -148,8 +154,13 @@ def walker_links():
         ("Configuration from the top, over the front, for walker 0", "input",
          "west_config_valid west_config_write west_config_address* west_config_wdata*", to_top),
         ("Beat requests to the west", "output", "west_beat_request_*", channel),
+        # The results' valid bit feeds the west neighbour's merge, whose path
+        # inside is the longest of any input (its own budget below), so the
+        # outside of this bit is long and takes a budget of its own
+        ("Result valid to the west neighbour, or to the top from walker 0", "output", "west_result_valid", to_top),
         ("Results and configuration responses to the top, over the front, from walker 0", "output",
-         "west_result_* west_config_response_*", to_top),
+         "west_result_accept* west_result_context* west_result_slot* west_result_walker* west_config_response_*",
+         to_top),
         ("Chain traffic to the east neighbour", "output",
          "east_dispatch_* east_beat_valid east_beat_walker* east_beat_context* east_beat_index* "
          "east_beat_data* east_beat_count* east_beat_last east_config_valid east_config_write "
@@ -239,11 +250,18 @@ def source_line():
     if not os.path.exists(LINKS) or not os.path.exists(stamp):
         return "# No routed top was timed: every link takes the floorplan's wire model."
     views = []
+    recorded = {}
+    if os.path.exists(LINK_VIEWS):
+        for line in open(LINK_VIEWS):
+            level, path, digest = line.split()
+            recorded[level] = (path, digest)
     for level in strip.PARTITIONS:
         path = strip.view(level, "lib")
-        if os.path.getmtime(path) > os.path.getmtime(LINKS):
-            raise SystemExit(f"budgets: {path} is newer than {LINKS}: time the links again (make budgets-from-top)")
-        views.append(f"{level} {hashlib.sha256(open(path, 'rb').read()).hexdigest()[:16]}")
+        digest = hashlib.sha256(open(path, "rb").read()).hexdigest()
+        if recorded.get(level) != (path, digest):
+            raise SystemExit(f"budgets: {LINKS} was not timed with {path} as it is now "
+                             f"({LINK_VIEWS}): time the links again (make budgets-from-top)")
+        views.append(f"{level} {digest[:16]}")
     return (f"# Links timed on build/dfa_top/final.odb, final stage stamp {open(stamp).read().split()[0][:16]},\n"
             f"# with the slow views {', '.join(views)} (content stamps).")
 
@@ -251,7 +269,7 @@ def source_line():
 def sdc_lines(level):
     lines = [f"# Port budgets of {level} in ps, written by flow/budgets.py from the strip's floorplan.",
              source_line(),
-             "# A link timed at the routed top gives its partition the cycle less half the link's slack,",
+             "# A group timed at the routed top gives the outside its longest delay and half the smallest slack,",
              "# one that is not takes its wire delay off the cycle and shares the rest between its ends.",
              "# Minimum delays are 0, which leaves the whole hold margin inside the block."]
     for reason, direction, ports, budget, distance, source in budget_rows(level):

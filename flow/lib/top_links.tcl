@@ -49,3 +49,12 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 close $out
+
+# The slow views that these links were timed with, by content, so that the
+# budgets can tell links timed on other views
+set out [open $build/links.views w]
+foreach partition $design(partitions) {
+    set path [partition_view $partition lib SS]
+    puts $out "$partition\t$path\t[lindex [exec sha256sum $path] 0]"
+}
+close $out
