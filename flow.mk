@@ -145,6 +145,11 @@ build/$(1)/final.gds: build/$(1)/final.odb
 	  -rd in_files="$(KIT_GDS) $(GDS_PARTS_$(1))" -rd seal_file="" -rd out_file=build/$(1)/final.gds \
 	  -rd tech_file=build/$(1)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py
 
+# Routing repair trial on the routed database, outside the main chain
+.PHONY: route-repair-trial-$(1)
+route-repair-trial-$(1): build/$(1)/5_2_route.odb
+	$(call ROAD,$(1),5_3_repair,route_repair)
+
 .PHONY: route-trial-$(1) global-route-$(1) route-$(1) final-$(1)
 route-trial-$(1): build/$(1)/3_place.odb
 	$(FLOW_ENV) ROUTE_FROM=3_place $(OPENROAD) -no_init -no_splash -exit -log build/$(1)/3_place_route_trial.log \

@@ -181,7 +181,7 @@ After ``rst_n`` the cache is swept for 256 cycles, and ``hdr_ready`` and ``res_v
 Port budgets
 ------------
 
-The top's own ports take the customer's budgets: 400 ps outside the header ports, 550 ps outside the result ports and 1.8 ns outside the register port, and 2.5 ns outside every port in ``shift``. Each partition port has a budget that the project's budget script derives from the routed top, in which each link is timed with the partitions' timing views and gives its partition the cycle less half of the link's slack (``make budgets-from-top``). A budget is the delay outside the port, counted from the mean clock arrival at the registers behind it. Every minimum delay is 0, which leaves the whole hold margin inside the level. The table is written by ``make budget-table``.
+The top's own ports take the customer's budgets: 400 ps outside the header ports, 550 ps outside the result ports and 1.8 ns outside the register port, and 2.5 ns outside every port in ``shift``. Each partition port has a budget that the project's budget script derives from the routed top, in which each link is timed with the partitions' timing views (``make budgets-from-top``). A group of ports gives the outside the longest delay that any of its bits needs there and half of the group's smallest slack, so that every bit keeps at least its own delay inside. The results' valid bit has a group of its own on both sides of a walker, since inside the receiving walker it runs on through the westward merge, the longest path behind any input. A budget is the delay outside the port, counted from the mean clock arrival at the registers behind it. Every minimum delay is 0, which leaves the whole hold margin inside the level. The table is written by ``make budget-table``.
 
 .. port budget table: begin, written by make budget-table from the sign-off limits and the budget SDC
 

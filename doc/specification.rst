@@ -511,6 +511,12 @@ Port budgets are measured from the mean clock arrival at the port registers. The
 * **Walker loop.** Each of the four loop cycles has 1,081 ps after uncertainty. The hardest is the continuation path, from the bank SRAM's output through the pointer select, bank decode and cancel logic to the next bank's address. The SRAM's access of 218 ps and setup of 50 ps leave about 813 ps for logic and wire (estimate, from the kit's typical-only SRAM model). A continuation from one pair to the other runs from the read-data pins at the north end of a bank up into the band, across about 72 um between the channels and down the far channel to the address pins at the south end, about 170 um of buffered wire; within one pair it runs about 62 um down the channel. The write-back at edge 4 runs from a pair's record register through the pair select and the record bus (up to about 100 um) into a context, and there through the context's select of the step or start record and the delta decode into an entry's clock gate and data, or through the accept ID compare into the best register's clock gate. At placement the worst walker path is not this one but the scheduler's choice of the next byte step, with +0.115 ns at 6 contexts (run record "Placed cell counts for the choice of CONTEXTS", ideal clocks and estimated wires).
 * **Hit path.** Edge 3 to 4 has the same 218 ps SRAM access, then a 28-bit compare of four ways and the result select, which leaves about 800 ps (estimate).
 
+Partition port budgets come from the routed top (``make budgets-from-top``): each link is timed there with the partitions' slow timing views, and for each port bit the project's budget script takes the partition's own delay from its view (setup arc or clock-to-output, counted from the mean clock-tree path) and the link's worst slack over the instances. The delay outside a bit is the cycle less its own delay and its slack; a group's budget is the longest outside delay of its bits plus half of the group's smallest slack. Three budgets worked by hand, with the figures of the fourth top pass timed with the changed walker's views (the budget files name the top's stamp and the views' content stamps):
+
+* **One header bit.** ``hdr_data[66]`` into the front: its own delay inside is 158.6 ps and the top times its link (400 ps outside the strip, then about 75 um of the top's band to the front's north edge) with 261.6 ps of slack. Outside it: 1,081 - 158.6 - 261.6 = 660.8 ps. The group's smallest slack is 227.2 ps (``hdr_data[179]``), so the budget is 660.8 + 227.2 / 2 = 774.4, written as 775 ps, which leaves 1,081 - 775 = 306 ps inside for a bit that needs 158.6.
+* **One beat on the chain to the far walker.** ``west_beat_data[58]`` into walker 3, from walker 2's ``east_beat_data[58]`` register across the 10.6 um channel: 162.4 ps inside and 361.2 ps of slack, the least of the four positions, so 1,081 - 162.4 - 361.2 = 557.4 ps outside (walker 2's clock to output, the channel and the clock skew between the two walkers). The group's smallest slack is the same bit's, and the budget is 557.4 + 361.2 / 2 = 738 ps.
+* **One result back.** ``east_result_valid`` into walker 0, from walker 1's ``west_result_valid``: inside it runs through the westward merge to the accept register and every context's result register, 615.3 ps, and the link has 321.8 ps of slack, so only 1,081 - 615.3 - 321.8 = 143.9 ps lie outside (walker 1's clock to output of 161.7 ps from its registers' mean arrival, less the earlier clock of the nearer walker). Its budget is 143.9 + 321.8 / 2 = 305 ps. Taken with the other chain inputs from the east, whose paths inside end at one register and whose outside delays are longer (up to 438.4 ps, at ``east_result_accept[14]``), the group's budget would be 600 ps, which leaves 481 ps inside, 134 ps short for this bit; so the valid bit has a group of its own on both sides: ``west_result_valid`` gets 597.5 + 321.8 / 2 = 758 ps (walker 1's own 161.7 ps leaves 597.5 ps for the link and the merge behind it).
+
 The SRAM models' hold time of 50 ps is met by clocking the SRAMs early (see Clock structure) rather than by buffers on their inputs. SLVT is only used by repair where a path needs it. The walker loop is the path most likely to press against the SLVT cap. Partition port budgets are derived from the floorplan by the project's budget script and written into each partition's constraints, and the hand-off table gives each port's flat slack beside its budget.
 
 Performance figures

@@ -72,3 +72,5 @@ set route(allow_overflow) 1
 # round 16, then 1,532, 538, 376, 333 and 264 after round 21 at 15 minutes a
 # round: it stops after round 16 so that the stage ends with a database
 set route(detail_iterations) 17
+# Rounds of the routing repair trial (make route-repair-trial-LEVEL)
+set route(repair_iterations) 10
