@@ -87,6 +87,39 @@ slew pins, slow corner       534                             299
 
 What is left of the routing lies in one column of the band at x 45 to 52 um, over the inner bank of the west pair, where global routing after the tree had left its overflow. The setup miss is the westward merge: ``east_result_valid`` enters on the east edge and decides, in the same cycle, whether the walker's own result or the through result is loaded into the west output register, so its path crosses the whole walker. The chain budget of 598 ps that the routed top of the fourth pass gave these inputs leaves it 483 ps, and the placed walker met it with 2 ps to spare, so the routed detours and extraction took the rest. The mutant check failed only on the pending row for the walker's mutants, which the run read before the bench's new cases were merged; with those cases it catches 27 of 30 (run record "Coverage of the RTL by the bench").
 
+Budgets timed again, and a routing repair on the routed walker
+--------------------------------------------------------------
+
+The chain budget that left ``east_result_valid`` 483 ps had been derived with the walker's views from before the RTL change. With the changed walker's views on the same routed top (the fourth pass, stamp 7aa2b145), ``make budgets-from-top`` first gave the chain inputs 690 ps, tighter still: the group's budget was that of its bit with the shortest path inside (``east_result_accept[14]``, 140 ps), and every other bit had to fit under it. The budget script now gives a group the longest delay that any of its bits needs outside and half of the group's smallest slack, and the results' valid bit has a group of its own on both sides, since it alone runs on through the merge (Specification, section "Timing", where three budgets are worked by hand). Sign-off's slack check on the same routed walker (``signoff run signoff/dfa_walker.toml --only slack``) then read::
+
+    budgets of the fourth pass, earlier views   setup -0.204 ns  east_result_valid to west_result_accept[2], 60 endpoints
+    new budgets (east_result_valid 305 ps)     setup -0.064 ns  east_config_response_valid to the response gate's enable, 35 endpoints
+                                               output -0.017 ns west_result_accept[14], 1 endpoint
+                                               hold -0.026 ns at FF, as before
+
+The merge path now passes. The walker was built on the earlier budgets, so the remaining setup misses are left to the build on the new ones (the release run below). The views' own delays and sign-off's paths differ by 30 to 80 ps at these ports (sign-off counts from one register's clock, ``at_mean_arrival``, the view from the mean of its shortest and longest tree path; and the response gate's enable is a clock-gate check), which is why two groups that the views show with margin still miss.
+
+``make route-repair-trial-dfa_walker`` takes the wires off the 106 nets that the detailed router's last report names, routes them globally again on the routed database, and gives them to the detailed router with every other wire in place, for rounds 0 to 10. On the walker's routed database (172 violations), at 4 threads::
+
+    round    0      1     2     3     4     5     6     7     8     9     10
+    walker   2,248  725   563   351   307   260   248   229   211   210   191
+
+It ends worse than it started: the nets go back through the same column, whose tracks the others still hold. The repair is kept as a trial stage and is not in the main chain.
+
+Where the column comes from
+---------------------------
+
+Cells by 7 um column of the band (y above 95 um) on the walker's databases of this pass, and where the named cells of each context stand (10th, 50th and 90th percentile of x)::
+
+    column x (um)     0   7  14  21  28  35  42  49  56  63  70  77  84  91  98 105 112 119
+    placed (%)       62  63  62  59  54  65  65  46  52  59  59  60  48  54  64  57  51  44
+    after tree (%)   70  67  66  64  58  73  74  47  54  61  64  64  49  56  73  60  57  48
+    clock buffers    50  52  47  59  51  80 112   8  23  34  50  53  12  41 100  48  59  45
+
+    context   0: 21 36 46   1: 17 97 112   2: 13 37 45   3: 6 100 107   4: 8 115 123   5: 2 70 82
+
+Contexts 0 and 2 stand around the west pair and end at x 46 um; contexts 1, 3 and 4 stand around the east pair; context 5 is in the middle. Every context reads both pairs' records and the class map, so the east-going wires of contexts 0 and 2 leave their cluster at its east edge, which the tree then fills with 112 clock buffers (each table entry has its own gate and tree). The overflow and the routing violations lie on that edge. Spreading the contexts evenly along the band is the next trial; the contexts' combinational cells lose their names in synthesis, so a region per context needs the hierarchy kept.
+
 Not done
 --------
 

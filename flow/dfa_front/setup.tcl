@@ -71,6 +71,7 @@ set route(allow_overflow) 1
 # On the changed RTL (five threads) the router reached 292 violations after
 # round 16, then 1,532, 538, 376, 333 and 264 after round 21 at 15 minutes a
 # round: it stops after round 16 so that the stage ends with a database
-set route(detail_iterations) 17
-# Rounds of the routing repair trial (make route-repair-trial-LEVEL)
+# (the router's last round is numbered by this setting)
+set route(detail_iterations) 16
+# Last round of the routing repair trial (make route-repair-trial-LEVEL), from 0
 set route(repair_iterations) 10

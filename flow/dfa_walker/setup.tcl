@@ -71,5 +71,5 @@ set route(repair) 1
 # The detailed router reached 172 violations at its fifteenth round (round
 # 14) and then rose again (182, 182, 589), so the walker stops there
 set route(detail_iterations) 14
-# Rounds of the routing repair trial (make route-repair-trial-LEVEL)
+# Last round of the routing repair trial (make route-repair-trial-LEVEL), from 0
 set route(repair_iterations) 10
