@@ -171,6 +171,11 @@ picture-$(1): build/$(1)/$$(PICTURE_STAGE).odb
 endef
 $(foreach level,$(PLACED_LEVELS),$(eval $(call picture_rules,$(level))))
 
+# The routed strip from the top's GDS, partitions' layouts included
+.PHONY: picture-strip
+picture-strip: build/dfa_top/final.gds
+	QT_QPA_PLATFORM=offscreen klayout -b -r flow/strip_picture.py -rd gds=$< -rd out=runs/layout_strip.png
+
 # Placement density of a stage with the gcells that its global route left
 # congested, for the run records
 DENSITY_STAGE ?= 4_cts
