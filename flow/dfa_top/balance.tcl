@@ -73,3 +73,9 @@ while {[lindex [flop_arrivals] 1] < $target - $cts(partition_skew) && [incr adde
 }
 lassign [flop_arrivals] gated free
 utl::info FLW 93 "$removed pads taken out and $pads put in; own registers at [format %.1f $free] ps (gated [format %.1f $gated] ps), target [format %.1f $target] ps"
+
+# The pads' new nets have no global routes, and repair reads its parasitics
+# from them (EST-0104, inconsistent parasitics state), so the level is
+# routed again whole before repair
+global_route -congestion_iterations $route(congestion_iterations) -allow_congestion
+estimate_parasitics -global_routing
