@@ -118,7 +118,13 @@ Cells by 7 um column of the band (y above 95 um) on the walker's databases of th
 
     context   0: 21 36 46   1: 17 97 112   2: 13 37 45   3: 6 100 107   4: 8 115 123   5: 2 70 82
 
-Contexts 0 and 2 stand around the west pair and end at x 46 um; contexts 1, 3 and 4 stand around the east pair; context 5 is in the middle. Every context reads both pairs' records and the class map, so the east-going wires of contexts 0 and 2 leave their cluster at its east edge, which the tree then fills with 112 clock buffers (each table entry has its own gate and tree). The overflow and the routing violations lie on that edge. Spreading the contexts evenly along the band is the next trial; the contexts' combinational cells lose their names in synthesis, so a region per context needs the hierarchy kept.
+Contexts 0 and 2 stand around the west pair and end at x 46 um; contexts 1, 3 and 4 stand around the east pair; context 5 is in the middle. Every context reads both pairs' records and the class map, so the east-going wires of contexts 0 and 2 leave their cluster at its east edge, which the tree then fills with 112 clock buffers (each table entry has its own gate and tree). The overflow and the routing violations lie on that edge. We tried spreading the contexts along the band. Synthesis kept the context module as a hierarchy through mapping and flattened it after, so that every context cell keeps its instance's name (27,066 cells against 27,009 flat). Fences per context (six regions of 16 um with gaps of 3.9 um) stopped global placement, which diverged (GPL-0305) with every region's utilization read as negative. Seeding each context's cells at random in a column of its own and starting global placement from the seeds (``-skip_initial_place``) placed contexts 0 to 5 at a median x of 19, 19, 41, 85, 105 and 107 um, met timing at placement (+0.080 ns), and after the tree global routing left 17 overflow at x 40 to 45 um where the same flow had left 59 and 63; the worst cut rose to 1,611 nets. The detailed router did worse on it, though (4 threads)::
+
+    round       0       1       2       3      4      5      6
+    seeded      33,117  16,735  16,387  7,421  5,433  4,604  4,169
+    release     30,453  13,768  13,380  4,284  2,295  1,457  1,126
+
+so the run was stopped after round 6 and the seeds are not in the flow. Fewer overflowing gcells did not make fewer violations here, which points at pin density inside the columns rather than at tracks across them; the next trial should measure pin access in the column at x 40 to 50 um before changing placement again.
 
 Not done
 --------

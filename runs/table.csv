@@ -65,3 +65,13 @@ partition_routing front split gather,dfa_front,3_place route trial,-0.056,-0.056
 partition_routing front hdr_valid budget of its own,dfa_front,5_1_global_route,0.000,0.001,0.000,0.015,96,n/a,4706.6,29105,c3fbb5e,56.4,0.1
 partition_routing front soft blockage north of the stack,dfa_front,5_1_global_route,0.000,0.004,0.000,0.015,256,n/a,4714.7,29183,c3fbb5e,56.4,0.1
 partition_routing walker detailed route to round 14 and sign-off,dfa_walker,final (14 detailed-routing rounds),-0.204,-0.204,-5.097,-0.026,59,156,4386.1,29994,319d47b,81.5,0.1
+release_1_0 walker,dfa_walker,3_place,0.000,0.014,0.000,0.013,n/a,n/a,4037.3,28033,004cadc,57.3,0.0
+release_1_0 walker,dfa_walker,4_cts,0.000,0.002,0.000,0.015,n/a,n/a,4348.3,29792,004cadc,59.0,0.0
+release_1_0 walker,dfa_walker,5_1_global_route,-0.050,-0.050,-0.283,0.006,63,n/a,4388.6,30017,004cadc,59.3,0.1
+release_1_0 walker,dfa_walker,final (detailed routing to round 14),-0.063,-0.063,-0.537,-0.033,n/a,198,4388.6,30017,004cadc,81.5,0.1
+release_1_0 front,dfa_front,3_place,0.000,0.001,0.000,0.011,n/a,n/a,4391.4,27211,004cadc,54.1,0.0
+release_1_0 front,dfa_front,4_cts,0.000,0.001,0.000,0.015,n/a,n/a,4705.8,29098,004cadc,56.4,0.1
+release_1_0 front,dfa_front,5_1_global_route,0.000,0.001,0.000,0.012,115,n/a,4720.1,29183,004cadc,56.5,0.1
+release_1_0 front,dfa_front,final (detailed routing to round 17),-0.010,-0.010,-0.032,-0.018,n/a,1280,4720.1,29183,004cadc,97.1,0.1
+partition_routing walker routing repair of the named nets,dfa_walker,5_3_repair (rounds 0 to 10),n/a,n/a,n/a,n/a,n/a,191,4386.1,29994,975a135,81.5,0.1
+partition_routing walker contexts seeded in columns (trial not in the flow),dfa_walker,5_1_global_route,-0.009,-0.009,-0.022,-0.001,17,n/a,4395.8,30367,trial,59.3,0.0
