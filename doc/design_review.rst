@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it. They got the requirements and the plan, worked concrete cases through it step by step (area and pins against the floorplan, budgets across boundaries and corners, the clock and power plans, and the design's own hazards), and reported only faults that they could show with a failing case. The plan was then fixed, and the fixes stand in the specification. A second review of the fixed plan, made the same way, found the cases S1 to S4. The changes after the RTL freeze for routability (bank pair registers, the table write in each context, the chain link's condition and the split gather) were reviewed the same way before their RTL was written, by a reviewer who had no part in them, and the cases U1 to U10 are its findings.
+The plan was reviewed before any design work by reviewers who had no part in it. They got the requirements and the plan, worked concrete cases through it step by step (area and pins against the floorplan, budgets across boundaries and corners, the clock and power plans, and the design's own hazards), and reported only faults that they could show with a failing case. The plan was then fixed, and the fixes stand in the specification. A second review of the fixed plan, made the same way, found the cases S1 to S4. The changes after the RTL freeze for routability (bank pair registers, the table write in each context, the chain link's condition and the split gather) were reviewed the same way before their RTL was written, by a reviewer who had no part in them, and the cases U1 to U10 are its findings. The rows F1 to F3 are faults of the flow that runs showed since.
 
 Each fault is covered by a bench run (``test=NAME``), a project simulation, the Murphi models or a flow run. The status column gives what those runs show on the design as it stands, from these runs:
 
@@ -9,6 +9,7 @@ Each fault is covered by a bench run (``test=NAME``), a project simulation, the 
 * ``make sim-contexts`` at commit 031cfc8: the workload and the chain burst end ``BENCH PASS`` at 5, 6 and 10 contexts, and the workload makes 4.004, 4.011 and 4.025 bytes a cycle (3.969 at 5 contexts at commit 9a5d0b2, before the walker link was cut to one register)
 * ``make model`` as recorded in the model notes: no error in either model, and every variant with a rule taken out reports its error
 * the run records of the walker, front and top placements, the global route trial and the routability of both partitions
+* the release run (run record "Release 1.0 run"), whose sign-off ran every bench case on the synthesized and the final netlist of the walker and of the front from four start states (three seeds and all ones), with no timing in the simulation: all 24 runs of each level pass
 
 "Pass" means that the run passes its own checks on the RTL. The rows R1 to S4 give the runs made before the RTL freeze; every level has since been routed and signed off in three passes (README, section "Status"), and the rows U1 to U10 give the runs of the changes after the freeze: ``make sim`` and ``make sim-front`` on the merged RTL (all 12 runs and the front's bench pass), ``make sim-contexts``, ``make band-crossings`` and the routing runs of the run record "Partition routing after the RTL changes".
 
@@ -33,7 +34,7 @@ Each fault is covered by a bench run (``test=NAME``), a project simulation, the 
      - high
      - At most seven continuation records a state entry and eight beats a walk. A breach ends the walk with result 0, sets ``WALK_ERROR`` and counts in ``ERRORS``.
      - ``test=bounds``
-     - Pass: ``test=bounds``. Not yet run on netlists.
+     - Pass: ``test=bounds``, on the RTL and on the final netlists of the walker and the front (release run).
    * - R3
      - ``CONTEXTS`` lived in the walker only. At 6 the top dispatched to contexts that do not exist, and at 10 the front's beat queue of 64 overflowed and a 3-bit context field aliased contexts 8 and 9 onto 0 and 1.
      - medium
@@ -87,7 +88,7 @@ Each fault is covered by a bench run (``test=NAME``), a project simulation, the 
      - medium
      - Two facing pairs of banks with 12 um pin channels, flipped so the read-data pins face the table band, whose tracks are counted before the walker's width is fixed.
      - placement runs, global route
-     - Fails: the walker does not route on M2 to M5. Global route trials end with 25,692 to 38,712 overflow, and 1,968 nets must cross the band above the banks against about 1,500 usable tracks (131%). The fix changes the plan and is open. The front's global route ends with 1,228 overflow after its SRAMs were stacked. No routed loop path exists yet.
+     - Fails: neither partition routes clean on M2 to M5. After the RTL changes (rows U1 and U2) the worst cut of the walker's band carries 1,555 nets against 1,758 tracks, and in the release run global routing after the tree leaves 63 overflow in the walker and 115 in the front; sign-off's checker then finds 198 routing violations in the walker and 1,280 in the front, each in one corner (run records "Partition routing after the RTL changes" and "Release 1.0 run"). Before the changes the walker's global route ended with 25,692 to 38,712 overflow.
    * - R12
      - The clock trunk was on M7, which is vertical in ASAP7, so an east-running trunk had no tracks. On M6 the far walker's clock pin is about 265 ps after the front's.
      - medium
@@ -105,7 +106,7 @@ Each fault is covered by a bench run (``test=NAME``), a project simulation, the 
      - medium
      - The project has its own overwriting model of each SRAM.
      - ``test=sram_rewrite``
-     - Pass on RTL: ``test=sram_rewrite``. Not yet run on netlists.
+     - Pass: ``test=sram_rewrite``, on the RTL and on the final netlists of the walker and the front (release run).
    * - S1
      - Continuation records of several byte steps wait for one another at the banks, and their waits add up until a byte's loop exceeds its fixed latency of five cycles plus one a record.
      - high
@@ -190,3 +191,21 @@ Each fault is covered by a bench run (``test=NAME``), a project simulation, the 
      - Beat 1 is dropped on beat 0's last, held in the field-select register when beat 1 reaches that stage.
      - a directed simulation of the front (625 writes, 56 misses before, none after), and a bench case
      - Pass: ``test=bounds`` rewrites FIELD0 from 5 to 20 and 20 to 5 bytes around the beat jobs of each dispatch, and ``make sim-front`` checks beat 1 at the front's port; on the earlier RTL the first hung at cycle 48,164 and the second found beat 1 after a last beat 0 and none after a beat 0 without last.
+   * - F1
+     - The budget of a port group took the bit with the shortest path inside, so that ``east_result_valid``, whose path runs on through the westward merge, was left 483 ps where it needs 615 ps, and the walker missed setup by 0.204 ns on it.
+     - medium
+     - A group gives the outside the longest delay that any of its bits needs there and half of the group's smallest slack, and the results' valid bit has a group of its own on both sides of a walker (Specification, section "Timing").
+     - ``make budgets-from-top``, walker sign-off
+     - Pass for that path: on the same routed walker the merge path meets its new budget of 305 ps. Other port paths miss by up to 65 ps in the release run, where the views' own delays read 30 to 80 ps short of sign-off's.
+   * - F2
+     - The top's clock balance put pads on the clock nets after global routing, and repair then stopped on the pads' unrouted nets (EST-0104), so the release run's first top build ended in its global route stage.
+     - medium
+     - The top is routed globally again after the pads go in and before repair.
+     - the release run's top
+     - Pass: the resumed top build went on past global routing (run record "Release 1.0 run").
+   * - F3
+     - The front's router setting names its last round, and was set one round late, so the release run's front ended at round 17 with 1,274 violations, after 477 at round 16.
+     - low
+     - The setting stops after round 16.
+     - the front's next route
+     - Open: not yet run with the corrected setting.

@@ -1,23 +1,23 @@
 name,figure,value
-dfa_front,bench_cycles,13287
+dfa_front,bench_cycles,13251
 dfa_front,bench_hit_latency_cycles,6
 dfa_front,bench_loop_cycles_per_byte,4
-dfa_front,bench_walk_bytes_per_cycle,4.011
-dfa_front,bench_walk_bytes_per_cycle_continuations,2.804
-dfa_front,bench_workload_end_ns,14075.1
-dfa_front,bench_workload_start_ns,10517.9
-dfa_front,cell_area_um2,4711.02
+dfa_front,bench_walk_bytes_per_cycle,3.988
+dfa_front,bench_walk_bytes_per_cycle_continuations,2.79
+dfa_front,bench_workload_end_ns,14066.2
+dfa_front,bench_workload_start_ns,10496.7
+dfa_front,cell_area_um2,4720.1
 dfa_front,core_area_um2,13956.2
 dfa_front,die_area_um2,14476.8
 dfa_front,excepted_endpoints,0
 dfa_front,exceptions,2
-dfa_front,hold_slack_ns,0.001585
+dfa_front,hold_slack_ns,-0.017928
 dfa_front,period_ns,1.111
-dfa_front,power_mw,14.2977
-dfa_front,setup_slack_ns,-0.040104
-dfa_front,synth_cells,26220
-dfa_front,timed_endpoints,22400
-dfa_front,wire_length_um,424132
+dfa_front,power_mw,14.1638
+dfa_front,setup_slack_ns,-0.022972
+dfa_front,synth_cells,25997
+dfa_front,timed_endpoints,22976
+dfa_front,wire_length_um,404813
 dfa_top,bench_cycles,13287
 dfa_top,bench_hit_latency_cycles,6
 dfa_top,bench_loop_cycles_per_byte,4
@@ -46,15 +46,15 @@ dfa_walker,bench_walk_bytes_per_cycle,3.988
 dfa_walker,bench_walk_bytes_per_cycle_continuations,2.79
 dfa_walker,bench_workload_end_ns,14066.2
 dfa_walker,bench_workload_start_ns,10496.7
-dfa_walker,cell_area_um2,4386.1
+dfa_walker,cell_area_um2,4388.62
 dfa_walker,core_area_um2,17585.2
 dfa_walker,die_area_um2,18164.3
 dfa_walker,excepted_endpoints,0
 dfa_walker,exceptions,2
-dfa_walker,hold_slack_ns,-0.02625
+dfa_walker,hold_slack_ns,-0.032669
 dfa_walker,period_ns,1.111
-dfa_walker,power_mw,26.9274
-dfa_walker,setup_slack_ns,-0.204115
+dfa_walker,power_mw,26.9283
+dfa_walker,setup_slack_ns,-0.065466
 dfa_walker,synth_cells,27004
 dfa_walker,timed_endpoints,19514
-dfa_walker,wire_length_um,351289
+dfa_walker,wire_length_um,351313
