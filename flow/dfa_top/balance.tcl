@@ -5,6 +5,13 @@
 # had put every partition's registers within 10 ps of one another. The pads
 # ahead of each partition pin, each channel register and the top's own
 # root come out, and go in again timed on these routes.
+# The step is off. After its database edits, repair on the global routes
+# stopped on EST-0104 (inconsistent parasitics state) in the release run,
+# and again with the level routed whole after the step (where legalizing
+# and routing again then left pins without routes) and with the step inside
+# an incremental route; only repair on placement parasitics went on. The
+# tree stage's pads stand alone until the step keeps that state.
+if {!$route(clock_balance)} return
 source flow/lib/top_views.tcl
 source flow/lib/top_clock_pads.tcl
 set ::pad_estimate -global_routing
@@ -73,9 +80,3 @@ while {[lindex [flop_arrivals] 1] < $target - $cts(partition_skew) && [incr adde
 }
 lassign [flop_arrivals] gated free
 utl::info FLW 93 "$removed pads taken out and $pads put in; own registers at [format %.1f $free] ps (gated [format %.1f $gated] ps), target [format %.1f $target] ps"
-
-# The pads' new nets have no global routes, and repair reads its parasitics
-# from them (EST-0104, inconsistent parasitics state), so the level is
-# routed again whole before repair
-global_route -congestion_iterations $route(congestion_iterations) -allow_congestion
-estimate_parasitics -global_routing

@@ -72,6 +72,8 @@ set cts(sram_advance) 50
 set cts(partition_skew) 10
 
 # Routing on M2 to M7, M6 and M7 alone over the partitions
+# Clock pads again on the global routes (flow/dfa_top/balance.tcl), off
+set route(clock_balance) 0
 set route(layer_adjustments) {M2 0.25 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set route(congestion_iterations) 15
 # A few gcells stay over where the column meets the front; the detailed
