@@ -200,9 +200,9 @@ Each fault is covered by a bench run (``test=NAME``), a project simulation, the 
    * - F2
      - The top's clock balance put pads on the clock nets after global routing, and repair then stopped on the pads' unrouted nets (EST-0104), so the release run's first top build ended in its global route stage.
      - medium
-     - The top is routed globally again after the pads go in and before repair.
+     - Routing the level again whole after the pads, or putting the step inside an incremental route, did not help; the step is switched off, and the top keeps the pads of its tree stage, which were balanced on wires estimated as M5.
      - the release run's top
-     - Pass: the resumed top build went on past global routing (run record "Release 1.0 run").
+     - Open: the partitions' clock pins are not balanced on the routes as built (run record "Release 1.0 run").
    * - F3
      - The front's router setting names its last round, and was set one round late, so the release run's front ended at round 17 with 1,274 violations, after 477 at round 16.
      - low
