@@ -138,12 +138,12 @@ The modes are ``func`` and ``shift``. In ``func`` the period is 1.111 ns on ``cl
    * - Figure
      - Value
      - Run
-   * - walker alone, ``clk``
-     - latency 354 ps, skew 82 ps, port skew 50 ps, slew 32.2 ps
-     - walker sign-off, second pass, 04cd992
-   * - front alone, ``clk``
-     - latency 325 ps, skew 69 ps, slew 34.3 ps
-     - front sign-off, second pass, 04cd992
+   * - walker alone, ``clk``, SS
+     - latency 382 ps, skew 100 ps, port skew 63.5 ps against 55.5 ps (fails on 2 of 313 port registers), slew 131 ps at TT on 5 pins (fails)
+     - walker sign-off, release run, 004cadc
+   * - front alone, ``clk``, SS
+     - latency 332 ps, skew 100 ps, port skew 38 ps, slew 64.8 ps at TT on 3 pins (fails)
+     - front sign-off, release run, 004cadc
    * - top's own registers in the strip, SS
      - 506 to 872 ps, mean 703 ps
      - ``make clock-report``, third pass, e1fa669
@@ -436,12 +436,12 @@ The static IR-drop limit of 3% a rail is shared between the levels, since their 
      - Run
    * - walker
      - 1.0%
-     - VDD 0.29%, VSS 0.30%
-     - walker sign-off, second pass, 04cd992
+     - 0.30%
+     - walker sign-off, release run, 004cadc
    * - front
      - 1.0%
-     - 0.13%
-     - front sign-off, second pass, 04cd992
+     - 0.16%
+     - front sign-off, release run, 004cadc
    * - top
      - 2.0%
      - VDD 2.06% (fails)
@@ -455,7 +455,7 @@ The static IR-drop limit of 3% a rail is shared between the levels, since their 
      - 2.19%
      - same run
 
-The top's worst point is at ``u_walker3`` (672.8, 73.6 um). The top's VSS drop is not recorded. With the activity of the sustained workload, the walker takes 26.80 mW at the typical corner, 23.79 mW of it the SRAMs' estimates, and the front 14.30 mW. No power figure of the top or of the whole strip has been recorded.
+The top's worst point is at ``u_walker3`` (672.8, 73.6 um). The top's VSS drop is not recorded. With the activity of the sustained workload, the walker takes 26.93 mW at the typical corner, 23.80 mW of it the SRAMs' estimates, and the front 14.16 mW (release run). No power figure of the top or of the whole strip has been recorded.
 
 Scan
 ----
