@@ -11,7 +11,7 @@ Each fault is covered by a bench run (``test=NAME``), a project simulation, the 
 * the run records of the walker, front and top placements, the global route trial and the routability of both partitions
 * the release run (run record "Release 1.0 run"), whose sign-off ran every bench case on the synthesized and the final netlist of the walker and of the front from four start states (three seeds and all ones), with no timing in the simulation: all 24 runs of each level pass
 
-"Pass" means that the run passes its own checks on the RTL. The rows R1 to S4 give the runs made before the RTL freeze; every level has since been routed and signed off in three passes (README, section "Status"), and the rows U1 to U10 give the runs of the changes after the freeze: ``make sim`` and ``make sim-front`` on the merged RTL (all 12 runs and the front's bench pass), ``make sim-contexts``, ``make band-crossings`` and the routing runs of the run record "Partition routing after the RTL changes".
+"Pass" means that the run passes its own checks on the RTL. The rows R1 to S4 give the runs made before the RTL freeze; every level has since been routed and signed off in four passes, the last the release run (README, section "Release 1.0"), and the rows U1 to U10 give the runs of the changes after the freeze: ``make sim`` and ``make sim-front`` on the merged RTL (all 12 runs and the front's bench pass), ``make sim-contexts``, ``make band-crossings`` and the routing runs of the run record "Partition routing after the RTL changes".
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +94,7 @@ Each fault is covered by a bench run (``test=NAME``), a project simulation, the 
      - medium
      - Trunk on M6 at mid-height with a wide-spacing rule, M7 drops, and padding in the west branches to balance the partitions' clock pins.
      - ``make flat-timing``
-     - Not yet run: flat timing, the skew on each link and clock slew need routed partitions and an assembled top. Clock trees exist only as trials, on the walker and on the front (where ``hdr_valid`` into the header clock gate misses by 49 ps).
+     - Fails: in the release run the trunk on M6 and M7 brings the partitions' clock pins to 306 ps (walker 3) through 590 ps (the front) at SS, 284 ps apart, since the pads were set on wires estimated as M5 and the step that sets them again on the global routes is off (F2). ``make flat-timing`` fails with setup -12.7 ps and hold -88.9 ps at SS and -49.7 ps at FF, with 3 budget faults of 64 port groups, and the top's clock slew is 86.2 ps on 25 pins (run record "Release 1.0 run").
    * - R13
      - Scan, clock tree, repair and SRAM hold buffers grow a synthesized 116,000 cells to 130,000 or more after placement.
      - medium

@@ -145,22 +145,22 @@ The modes are ``func`` and ``shift``. In ``func`` the period is 1.111 ns on ``cl
      - latency 332 ps, skew 100 ps, port skew 38 ps, slew 64.8 ps at TT on 3 pins (fails)
      - front sign-off, release run, 004cadc
    * - top's own registers in the strip, SS
-     - 506 to 872 ps, mean 703 ps
-     - ``make clock-report``, third pass, e1fa669
+     - 686 to 1,085 ps, mean 939 ps
+     - ``make clock-report``, release run, b67df05
    * - partitions' ``clk`` pins in the strip, SS
-     - 315 ps (walker 3) to 480 ps (front), walker 0's 150 ps after walker 3's
+     - 306 ps (walker 3), 356, 425 and 493 ps (walkers 2 to 0), 590 ps (front)
      - same run
    * - top's port skew, SS
-     - 64 ps at ``retire_valid`` against 56 ps (fails)
-     - top sign-off, third pass, e1fa669
+     - 38.9 ps against 55.5 ps
+     - top sign-off, release run, b67df05
    * - top's clock slew, TT
-     - 103 ps on 27 pins against 60 ps (fails)
+     - 86.2 ps on 25 pins against 60 ps (fails)
      - same run
    * - ``reg_clk`` insertion delay
      - no figure recorded
      -
 
-The partitions' pins were padded on estimated M5 wires, while the trunk runs on M6 and M7, so on extracted wires the pins came out 165 ps apart rather than within 10 ps (run record "Third pass of the top: its logic held in the column"). The partitions' figures are from their own sign-off at the second pass, before the top was built on them a third time.
+The partitions' pins were padded on estimated M5 wires, while the trunk runs on M6 and M7, so on extracted wires the pins came out 284 ps apart in the release run rather than within 10 ps, the front latest and walker 3 earliest. The flow's step that pads them again on the global routes stopped repair in the release run and is switched off (Design review, F2), so this skew is what the integrating team gets from release 1.0 (run record "Release 1.0 run").
 
 Resets
 ------
@@ -417,7 +417,7 @@ The partitions' budgets were written from the routed top whose final stage stamp
 
 .. port budget table: end
 
-In ``shift`` every partition port has 2.5 ns outside it as well. Flat timing sets each budget beside its flat slack (run record "Flat timing of the assembled strip"). On the third pass it found two budget faults: the front's header input, at a hold slack of -25 ps at SS and -20 ps at FF, and walker 1's scan input from walker 0, at -19 ps at FF.
+In ``shift`` every partition port has 2.5 ns outside it as well. Flat timing sets each budget beside its flat slack (run record "Flat timing of the assembled strip"). In the release run it found three budget faults of 64 groups: the front's header input, at a hold slack of -63 ps at SS and -25 ps at FF, the front's key message to the cache, at -6 ps at SS, and walker 0's results to the top, at -3 ps at SS and -14 ps in ``shift``.
 
 Power
 -----
@@ -444,18 +444,18 @@ The static IR-drop limit of 3% a rail is shared between the levels, since their 
      - front sign-off, release run, 004cadc
    * - top
      - 2.0%
-     - VDD 2.06% (fails)
-     - top sign-off, third pass, e1fa669
+     - VDD 2.07% (fails)
+     - top sign-off, release run, b67df05
    * - walker and top added
      - 3%
-     - 2.35%
-     - ``make check-targets``, third pass, e1fa669
+     - VDD 2.37%, VSS 2.22%
+     - ``make check-targets``, release run, b67df05
    * - front and top added
      - 3%
-     - 2.19%
+     - VDD 2.23%, VSS 2.08%
      - same run
 
-The top's worst point is at ``u_walker3`` (672.8, 73.6 um). The top's VSS drop is not recorded. With the activity of the sustained workload, the walker takes 26.93 mW at the typical corner, 23.80 mW of it the SRAMs' estimates, and the front 14.16 mW (release run). No power figure of the top or of the whole strip has been recorded.
+The top's worst point is at ``u_walker3`` (672.8, 73.6 um). The top's VSS drop is 1.92%. With the activity of the sustained workload, the walker takes 26.93 mW at the typical corner, 23.80 mW of it the SRAMs' estimates, and the front 14.16 mW (release run). The whole strip takes 136.15 mW by the top's sign-off in the release run.
 
 Scan
 ----
@@ -483,9 +483,9 @@ What is not signed off
 
 The design is not signed off, and the views are from databases that fail sign-off:
 
-* Neither partition routes clean on M1 to M5. Sign-off's checker finds 15,197 routing violations in the walker and 28,076 in the front, and both end SIGNOFF OPEN.
-* The top misses setup by 0.038 ns on 55 endpoints, and its VDD drop, port skew and clock slew miss their limits. Its ``lvs`` has not run, since it outgrew this machine's memory. Its routing check finds 44 shorts on M5 at the front's north-edge pins, where the front's pins lay on its supply straps.
-* Flat timing fails with a setup miss of 37.6 ps at SS and hold misses of 24.6 ps at SS and 20.4 ps at FF, with the two budget faults above.
-* The partitions' timing views of the third pass came from an extraction faster than sign-off's, and the front's pins from a plan that did not step around its straps. Both are fixed in the flow, and the partitions, their views and the top are built again at the next pass.
+* Neither partition routes clean on M1 to M5. In the release run sign-off's checker finds 198 routing violations in the walker and 1,280 in the front, each in one corner, and with them drc, lvs shorts and slew misses.
+* The top misses setup by 0.013 ns on 10 endpoints and hold by 0.005 ns on 3, and its VDD drop and clock slew miss their limits. Its ``lvs`` has not run, since it outgrew this machine's memory. Its routing check finds 2 violations in its column.
+* The partitions' clock pins are 284 ps apart at SS (see Clocks).
+* Flat timing fails with a setup miss of 12.7 ps at SS and hold misses of 88.9 ps at SS and 49.7 ps at FF, with the three budget faults above.
 
 Every miss stands in the pending list of sign-off with its figure, and the README gives the status.

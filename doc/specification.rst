@@ -368,14 +368,14 @@ Ratio           5.008 to 1
 
 The project's sizing script (``flow/sizing.py --outline``) finds the row count whose strip comes nearest to 5:1 and writes every level's width into its settings. A partition's core is the top's core height less a margin of 1.08 um at each edge, and the front's is also less the header band. Tap cells are counted as the level's last placement holds them, scaled to the new rows. The counts are those of the frozen netlists after synthesis, without the buffers and repair cells that placement adds.
 
-===========  ======  ======  ===========  ===========  ===========  ====  ===========  ===========  ===========
-Level        Flops   Logic   Flops        Logic        Macros       Taps  Core height  Core width   Width in the
-                     cells   (um2)        (um2)        (um2)              (um)         (um)         strip (um)
-===========  ======  ======  ===========  ===========  ===========  ====  ===========  ===========  ===========
-walker       4,144   16,733  1,510        1,735        5,969        2,628 142.83       123.12       125.28
-front        5,133   21,087  1,871        2,338        3,112        1,643 136.89       101.95       104.11
-top column   6,038   15,381  2,201        1,653        2,809        2,899 144.99       88.13        88.13
-===========  ======  ======  ===========  ===========  ===========  ====  ===========  ===========  ===========
+===========  ======  ======  ===========  ===========  ===========  =====  ===========  ===========  ===========
+Level        Flops   Logic   Flops        Logic        Macros       Taps   Core height  Core width   Width in the
+                     cells   (um2)        (um2)        (um2)               (um)         (um)         strip (um)
+===========  ======  ======  ===========  ===========  ===========  =====  ===========  ===========  ===========
+walker       4,144   16,733  1,510        1,735        5,969        2,628  142.83       123.12       125.28
+front        5,133   21,087  1,871        2,338        3,112        1,643  136.89       101.95       104.11
+top column   6,038   15,381  2,201        1,653        2,809        2,899  144.99       88.13        88.13
+===========  ======  ======  ===========  ===========  ===========  =====  ===========  ===========  ===========
 
 The macro footprints are those of the kit's abstracts (256x128 is 16.72 by 84.0 um, 64x256 is 33.25 by 46.8 um, 256x32 is 8.36 by 42.0 um). The plan's estimate was a strip of about 700 by 140 um from about 21,000, 18,000 and 14,000 cells in a walker, the front and the column. Before the freeze the strip was held at 140 um and came out 781.92 um wide (5.6 to 1). At 147.15 um the band above the walker's banks is 7 um taller, which gives its horizontal wiring 14% more tracks.
 

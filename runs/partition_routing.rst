@@ -129,4 +129,4 @@ so the run was stopped after round 6 and the seeds are not in the flow. Fewer ov
 Not done
 --------
 
-The front has no routed database of the changed RTL, and neither the top nor flat timing was built on the changed partitions in this pass. The walker's remaining routing violations, its setup miss on the westward merge and its clock slew are open.
+The release run built both partitions again from a clean clone on the new budgets (run record "Release 1.0 run"): the walker ended at 198 violations by sign-off's checker and the front at 1,280, in the same corners. The walker's column and the front's corner remain the open causes, and pin access in the walker's column is the next thing to measure.

@@ -75,3 +75,8 @@ release_1_0 front,dfa_front,5_1_global_route,0.000,0.001,0.000,0.012,115,n/a,472
 release_1_0 front,dfa_front,final (detailed routing to round 17),-0.010,-0.010,-0.032,-0.018,n/a,1280,4720.1,29183,004cadc,97.1,0.1
 partition_routing walker routing repair of the named nets,dfa_walker,5_3_repair (rounds 0 to 10),n/a,n/a,n/a,n/a,n/a,191,4386.1,29994,975a135,81.5,0.1
 partition_routing walker contexts seeded in columns (trial not in the flow),dfa_walker,5_1_global_route,-0.009,-0.009,-0.022,-0.001,17,n/a,4395.8,30367,trial,59.3,0.0
+release_1_0 top,dfa_top,3_place,0.000,0.000,0.000,0.040,n/a,n/a,4010.9,22594,b67df05,88.4,0.5
+release_1_0 top,dfa_top,4_cts,0.000,0.000,0.000,0.015,n/a,n/a,4494.9,25359,b67df05,88.8,0.8
+release_1_0 top,dfa_top,5_1_global_route,0.000,0.012,0.000,0.018,0,n/a,4524.2,25541,b67df05,88.9,0.9
+release_1_0 top,dfa_top,before the timing ECO,-0.102,-0.102,-18.696,-0.008,n/a,n/a,4524.2,25541,b67df05,88.9,0.9
+release_1_0 top,dfa_top,final (after the timing ECO),-0.013,-0.013,-0.078,-0.005,n/a,2,4527.5,25557,b67df05,96.5,1.1
