@@ -118,12 +118,26 @@ build/dfa_top/5_3_eco.hash: build/dfa_top/5_2_route.hash FORCE
 build/dfa_top/5_3_eco.odb: build/dfa_top/5_3_eco.hash build/dfa_top/5_2_route.odb
 	$(call ROAD,dfa_top,5_3_eco,timing_eco)
 
-define route_rules
-build/$(1)/5_1_global_route.hash: build/$(1)/4_cts.hash FORCE
-	@$(STAMP) $$@ $$< flow/lib/global_route.tcl $(wildcard flow/$(1)/route.tcl flow/$(1)/balance.tcl) \
-	  flow/lib/clock_balance.tcl flow/lib/top_clock_pads.tcl $(ROAD_FILES) --setup flow/$(1)/setup.tcl --groups design place cts route
+# The stage that global routing starts from: the top's clock pads are
+# balanced on global routes in a stage of their own
+TREE_dfa_walker := 4_cts
+TREE_dfa_front := 4_cts
+TREE_dfa_top := 4_1_clock_routes
 
-build/$(1)/5_1_global_route.odb: build/$(1)/5_1_global_route.hash build/$(1)/4_cts.odb
+build/dfa_top/4_1_clock_routes.hash: build/dfa_top/4_cts.hash FORCE
+	@$(STAMP) $@ $< flow/lib/clock_routes.tcl flow/dfa_top/balance.tcl flow/lib/clock_balance.tcl \
+	  flow/lib/top_clock_pads.tcl flow/lib/top_views.tcl $(ROAD_FILES) $(TOP_VIEWS) \
+	  --setup flow/dfa_top/setup.tcl --groups design place cts route
+
+build/dfa_top/4_1_clock_routes.odb: build/dfa_top/4_1_clock_routes.hash build/dfa_top/4_cts.odb
+	$(call ROAD,dfa_top,4_1_clock_routes,clock_routes)
+
+define route_rules
+build/$(1)/5_1_global_route.hash: build/$(1)/$(TREE_$(1)).hash FORCE
+	@$(STAMP) $$@ $$< flow/lib/global_route.tcl $(wildcard flow/$(1)/route.tcl) \
+	  $(ROAD_FILES) --setup flow/$(1)/setup.tcl --groups design place cts route
+
+build/$(1)/5_1_global_route.odb: build/$(1)/5_1_global_route.hash build/$(1)/$(TREE_$(1)).odb
 	$(call ROAD,$(1),5_1_global_route,global_route)
 
 build/$(1)/5_2_route.hash: build/$(1)/5_1_global_route.hash FORCE

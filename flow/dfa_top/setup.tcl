@@ -39,7 +39,10 @@ set pdn(m6_width) 0.288
 set pdn(m6_pitch) 5.4
 set pdn(m7_width) 0.544
 set pdn(m7_pitch) 10.8
-set pdn(mesh_width) 1.6
+# The M8 and M9 mesh carries the bumps' current to the straps below: at
+# 1.6 um the top's own VDD drop read 2.07% against its 2.0% at walker 3
+# (release run); the deck allows up to 2.0 um on both layers
+set pdn(mesh_width) 1.9
 set pdn(mesh_pitch) 50.0
 
 # Scan: chains 0 to 3 on clk pass through the front and the walkers before
@@ -70,6 +73,10 @@ set cts(max_buffer_percent) 40
 set cts(sram_advance) 50
 # Partition clk pins are padded to within this of the latest (ps, slow corner)
 set cts(partition_skew) 10
+# A clock gate with no more flops than this drives them itself, with no
+# tree of its own: 256 gates of three flops each had three buffers each
+set cts(gate_tree_sinks) 12
+set cts(gate_master) ICGx4_ASAP7_75t_L
 
 # Routing on M2 to M7, M6 and M7 alone over the partitions
 # Clock pads again on the global routes (flow/dfa_top/balance.tcl), off

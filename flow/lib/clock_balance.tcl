@@ -92,6 +92,63 @@ proc center_leaf_buffers {reach} {
     return $moved
 }
 
+# The builder gives every clock gate a tree of its own, however few its
+# registers: in the walker each of the 192 table entries (10 registers
+# behind one gate) had three buffers below its gate, 576 of the level's
+# 1,047 clock buffers, and they stood where the contexts' cells were already
+# densest. A gate whose tree ends at no more than `max_sinks` flops drives
+# them itself, sized up to `master` when it has more than four, and the
+# tree's buffers go. The gated
+# flops are then clocked earlier than the builder balanced them, which
+# trim_delay_chain takes back from the free flops' delay chain.
+proc collapse_gate_trees {max_sinks master} {
+    set block [ord::get_db_block]
+    set gate_master [[ord::get_db] findMaster $master]
+    set gates 0
+    set removed 0
+    foreach gate [$block getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]]} continue
+        set root [[$gate findITerm GCLK] getNet]
+        if {$root eq "NULL"} continue
+        # The tree below the gate: its buffers, their nets and the flops
+        set buffers {}
+        set nets {}
+        set sinks {}
+        set open [list $root]
+        set plain 1
+        while {[llength $open] && $plain} {
+            set net [lindex $open 0]
+            set open [lrange $open 1 end]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set name [[$inst getMaster] getName]
+                if {[string match BUF* $name] && [string match clkbuf_* [$inst getName]]} {
+                    lappend buffers $inst
+                    set out [[$inst findITerm Y] getNet]
+                    lappend nets $out
+                    lappend open $out
+                } elseif {[string match SDFH* $name] && [$iterm getMTerm] eq [[$inst getMaster] findMTerm CLK]} {
+                    lappend sinks $iterm
+                } else {
+                    set plain 0
+                }
+            }
+        }
+        if {!$plain || ![llength $buffers] || [llength $sinks] > $max_sinks} continue
+        foreach iterm $sinks {
+            $iterm disconnect
+            $iterm connect $root
+        }
+        foreach inst $buffers { odb::dbInst_destroy $inst }
+        foreach net $nets { odb::dbNet_destroy $net }
+        if {[llength $sinks] > 4} { $gate swapMaster $gate_master }
+        incr gates
+        incr removed [llength $buffers]
+    }
+    utl::info FLW 83 "$gates clock gates drive their flops themselves ($master), $removed tree buffers removed"
+}
+
 # The builder pads the flops outside the clock gates with a chain of delay
 # buffers to match the gated branches, but it overshoots: on the front the
 # free flops were clocked 67 ps after the gated ones, and every path from a

@@ -8,6 +8,10 @@ set_repair_rules
 source flow/$level/clock.tcl
 
 source flow/lib/clock_balance.tcl
+if {[info exists cts(gate_tree_sinks)]} {
+    collapse_gate_trees $cts(gate_tree_sinks) $cts(gate_master)
+    detailed_placement
+}
 center_leaf_buffers $cts(leaf_reach)
 set_propagated_clock [all_clocks]
 trim_delay_chain

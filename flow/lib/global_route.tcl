@@ -2,15 +2,19 @@
 # trial on the placed database (ROUTE_FROM=3_place) writes its figures
 # under its own name and stops there.
 source flow/lib/common.tcl
+# A level whose clock pads are balanced on global routes starts from that
+# stage (flow/lib/clock_routes.tcl)
 set from 4_cts
+if {[info exists route(clock_balance)] && $route(clock_balance)} { set from 4_1_clock_routes }
+set tree $from
 if {[info exists ::env(ROUTE_FROM)]} { set from $::env(ROUTE_FROM) }
 set name 5_1_global_route
-if {$from ne "4_cts"} { set name ${from}_route_trial }
+if {$from ne $tree} { set name ${from}_route_trial }
 read_stage $from
 read_constraints
 free_scan_enable
 set_repair_rules
-if {$from eq "4_cts"} {
+if {$from eq $tree} {
     set ::clock_tree_built 1
     read_constraints
     free_scan_enable
@@ -46,14 +50,10 @@ if {$overflow && [info exists route(allow_overflow)] && $route(allow_overflow)} 
 if {!$overflow} { utl::info FLW 51 "global route of $design(top) from $from has no overflow" }
 
 estimate_parasitics -global_routing
-if {$from eq "4_cts" && [file exists flow/$level/balance.tcl]} {
-    source flow/lib/clock_balance.tcl
-    source flow/$level/balance.tcl
-}
 # Repair on the global routes. On the walker, whose routes still overflow,
 # repair_design ran 25 minutes on its first pass without a figure, so a level
 # can leave it to the stages before and after.
-if {$from eq "4_cts" && (![info exists route(repair)] || $route(repair))} {
+if {$from eq $tree && (![info exists route(repair)] || $route(repair))} {
     # The incremental router refuses to end on routes that overflow, and
     # also on what repair and legalization left on routes that had none
     # (GRT-0232, with or without -allow_congestion), so the level is
