@@ -92,7 +92,7 @@ The detailed router went 17,614, 5,170, 5,118, 403, 64, 2, 1, 1, 0 over rounds 0
     goals       walk rate 3.988 against 4.0
     record      fails: the figures differ from the pass recorded before
 
-The top's drc (``signoff run signoff/dfa_top.toml --only drc``) started beside the other run and had not finished when this record was written; it has no figure here, and its pending row keeps the third pass's.
+The top's drc (``signoff run signoff/dfa_top.toml --only drc``) started beside the other run and had not finished when this record was written. It was started again on the same databases later and stopped after about 20 minutes without a verdict, to free its cores for the partitions' routing, so the top has no drc figure from this release, and its pending row keeps the third pass's.
 
 Project checks
 --------------
@@ -101,7 +101,7 @@ Project checks
 
 ``make clock-report``: the top's own registers are clocked from 686 to 1,085 ps at SS (mean 939 ps), and the partitions' clock pins at 306 ps (walker 3), 356, 425 and 493 ps (walkers 2 to 0) and 590 ps (the front): 284 ps apart, where the tree stage had padded them within 10 ps on wires estimated as M5. The trunk runs on M6 and M7, and the step that would pad them again on the global routes is off.
 
-``make scan-sim``: the walker's 4 chains (1,116 shifts) and the front's 4 chains (1,351 shifts) pass on their final netlists. The top's chains through the partitions were still shifting in Icarus after 28 minutes when this record was written, so the top has no scan figure from this run, and ``make check-scan-exceptions``, which the release run starts after it, had not run.
+``make scan-sim``: the walker's 4 chains (1,116 shifts) and the front's 4 chains (1,351 shifts) pass on their final netlists. The top's chains through the partitions were still shifting in Icarus when the release commit was recorded; ``make scan-sim-dfa_top`` and ``make check-scan-exceptions`` were then run again in the same clone on the same databases, and both pass: the top's 5 chains (7,137 to 7,142 flops on chains 0 to 3 through the front and the walkers, 92 on chain 4) took 7,174 shifts with no mismatch and no unknown bit, in 2,899 s of Icarus, and every scan port of the three levels reaches only its chain's first flop, with its enable from ``scan_en``.
 
 ``make check-targets``: SLVT (walker 0.1%, front 0.1%, top 1.1%) and the four channels (10.368 um) pass; the IR split fails on the top's own VDD drop of 2.07% against 2.0% (VSS 1.92%), and with it the walker reaches 2.37% and the front 2.23% against 3%.
 

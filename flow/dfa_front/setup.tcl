@@ -56,9 +56,11 @@ set cts(leaf_reach) 8
 set cts(hold_margin) 15
 set cts(max_buffer_percent) 40
 # A clock gate with no more flops than this drives them itself, as this
-# master, with no tree of its own: each beat queue entry's 15 registers
+# master, with no tree of its own: the queues' entries
 set cts(gate_tree_sinks) 16
 set cts(gate_master) ICGx4_ASAP7_75t_L
+# and only when the gate and its flops span no more than this (um)
+set cts(gate_tree_span) 25
 # SRAM clock pins run this far ahead of the flops (ps, slow corner), so
 # that their 50 ps hold needs no buffers
 set cts(sram_advance) 50

@@ -5,12 +5,10 @@
 # had put every partition's registers within 10 ps of one another. The pads
 # ahead of each partition pin, each channel register and the top's own
 # root come out, and go in again timed on these routes.
-# The step is off. After its database edits, repair on the global routes
-# stopped on EST-0104 (inconsistent parasitics state) in the release run,
-# and again with the level routed whole after the step (where legalizing
-# and routing again then left pins without routes) and with the step inside
-# an incremental route; only repair on placement parasitics went on. The
-# tree stage's pads stand alone until the step keeps that state.
+# The step runs in a stage of its own (flow/lib/clock_routes.tcl), and the
+# global route stage routes and repairs the level in a new session: in the
+# same session, repair after these edits stopped on EST-0104 (inconsistent
+# parasitics state) in the release run.
 if {!$route(clock_balance)} return
 source flow/lib/top_views.tcl
 source flow/lib/top_clock_pads.tcl

@@ -79,8 +79,9 @@ set cts(gate_tree_sinks) 12
 set cts(gate_master) ICGx4_ASAP7_75t_L
 
 # Routing on M2 to M7, M6 and M7 alone over the partitions
-# Clock pads again on the global routes (flow/dfa_top/balance.tcl), off
-set route(clock_balance) 0
+# Clock pads again on the global routes (flow/dfa_top/balance.tcl), in
+# the stage 4_1_clock_routes
+set route(clock_balance) 1
 set route(layer_adjustments) {M2 0.25 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set route(congestion_iterations) 15
 # A few gcells stay over where the column meets the front; the detailed
@@ -95,5 +96,5 @@ set route(detail_iterations) 8
 
 # Timing ECO on the routed database, on extracted parasitics (ps). The
 # global routes' estimate left hold 50 ps better than sign-off read it.
-set eco(setup_margin) 10
-set eco(hold_margin) 10
+set eco(setup_margin) 30
+set eco(hold_margin) 20

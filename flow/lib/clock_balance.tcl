@@ -98,13 +98,18 @@ proc center_leaf_buffers {reach} {
 # 1,047 clock buffers, and they stood where the contexts' cells were already
 # densest. A gate whose tree ends at no more than `max_sinks` flops drives
 # them itself, sized up to `master` when it has more than four, and the
-# tree's buffers go. The gated
+# tree's buffers go. In the front, the profile words' gates stand over
+# clusters of up to 58 um (half perimeter), whose 13 flops then read 80 ps of
+# clock slew at the slow corner, where 30 um gave at most 54 ps: a gate
+# whose cluster spans more than `max_span` um keeps one buffer, at the
+# flops' centroid. The gated
 # flops are then clocked earlier than the builder balanced them, which
 # trim_delay_chain takes back from the free flops' delay chain.
-proc collapse_gate_trees {max_sinks master} {
+proc collapse_gate_trees {max_sinks master {max_span {}}} {
     set block [ord::get_db_block]
     set gate_master [[ord::get_db] findMaster $master]
     set gates 0
+    set single 0
     set removed 0
     foreach gate [$block getInsts] {
         if {![string match ICG* [[$gate getMaster] getName]]} continue
@@ -136,6 +141,43 @@ proc collapse_gate_trees {max_sinks master} {
             }
         }
         if {!$plain || ![llength $buffers] || [llength $sinks] > $max_sinks} continue
+        # A gate drives a spread cluster with too much slew: the half
+        # perimeter of the gate and its flops stays within max_span um
+        if {$max_span ne ""} {
+            lassign [$gate getLocation] x0 y0
+            set xs [list $x0]
+            set ys [list $y0]
+            foreach iterm $sinks {
+                lassign [$iterm getAvgXY] found x y
+                lappend xs $x
+                lappend ys $y
+            }
+            set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+            if {$span > $max_span} {
+                # The gate's first buffer moves to the flops' centroid and
+                # drives them all, and the others go
+                set keep [lindex $buffers 0]
+                set sx 0.0
+                set sy 0.0
+                foreach x [lrange $xs 1 end] y [lrange $ys 1 end] {
+                    set sx [expr {$sx + $x}]
+                    set sy [expr {$sy + $y}]
+                }
+                set count [llength $sinks]
+                $keep setLocation [expr {int($sx / $count)}] [expr {int($sy / $count)}]
+                set output [lindex $nets 0]
+                foreach iterm $sinks {
+                    $iterm disconnect
+                    $iterm connect $output
+                }
+                foreach inst [lrange $buffers 1 end] { odb::dbInst_destroy $inst }
+                foreach net [lrange $nets 1 end] { odb::dbNet_destroy $net }
+                incr single
+                incr removed [expr {[llength $buffers] - 1}]
+                continue
+            }
+        }
         foreach iterm $sinks {
             $iterm disconnect
             $iterm connect $root
@@ -146,7 +188,8 @@ proc collapse_gate_trees {max_sinks master} {
         incr gates
         incr removed [llength $buffers]
     }
-    utl::info FLW 83 "$gates clock gates drive their flops themselves ($master), $removed tree buffers removed"
+    utl::info FLW 83 "$gates clock gates drive their flops themselves ($master), $single through one buffer at\
+        their flops' centroid, $removed tree buffers removed"
 }
 
 # The builder pads the flops outside the clock gates with a chain of delay

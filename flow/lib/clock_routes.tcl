@@ -7,7 +7,10 @@
 # parasitics state) whether the level was routed again whole or
 # incrementally around them.
 source flow/lib/common.tcl
-read_stage 4_cts
+# Read as the tree stage reads, without the legalizer's padding, which the
+# tree's own cells do not keep
+read_db $build/4_cts.odb
+read_views
 set ::clock_tree_built 1
 read_constraints
 free_scan_enable

@@ -9,7 +9,9 @@ source flow/$level/clock.tcl
 
 source flow/lib/clock_balance.tcl
 if {[info exists cts(gate_tree_sinks)]} {
-    collapse_gate_trees $cts(gate_tree_sinks) $cts(gate_master)
+    set span {}
+    if {[info exists cts(gate_tree_span)]} { set span $cts(gate_tree_span) }
+    collapse_gate_trees $cts(gate_tree_sinks) $cts(gate_master) $span
     detailed_placement
 }
 center_leaf_buffers $cts(leaf_reach)
