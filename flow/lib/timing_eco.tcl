@@ -1,8 +1,9 @@
-# Timing ECO on the routed database: setup and hold repaired on extracted
-# parasitics, and the new and resized cells legalized with every other cell
-# locked. Rerouting only the touched nets (incremental global routing) left
-# the detailed router with thousands of broken nets that were not touched
-# (checkConnectivity), and it crashed, so the whole level is routed again.
+# Timing ECO on the routed database: slew, capacitance, setup and hold
+# repaired on extracted parasitics, and the new and resized cells legalized
+# with every other cell locked. Rerouting only the touched nets
+# (incremental global routing) left the detailed router with thousands of
+# broken nets that were not touched (checkConnectivity), and it crashed, so
+# the whole level is routed again.
 source flow/lib/common.tcl
 source flow/lib/corners.tcl
 source flow/lib/extract.tcl
@@ -27,6 +28,10 @@ foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMas
 # The resizer estimates its new wires on the global router's grid
 global_route -start_incremental
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+# Slew and capacitance first: the release run's top ended with 221 pins over
+# the slow corner's slew limit, on nets that the routes had made longer
+# than their global routes
+repair_design
 repair_timing -setup -hold -setup_margin $eco(setup_margin) -hold_margin $eco(hold_margin) \
     -max_buffer_percent $cts(max_buffer_percent)
 
