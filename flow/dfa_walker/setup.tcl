@@ -39,6 +39,10 @@ set place(density) 0.55
 # Free sites beside each cell, in global placement and at every
 # legalization, for pin access on M2
 set place(padding_global) 2
+# The column where the routing violations of every run so far lay, on the
+# east edge of contexts 0 and 2 (x 45 to 60 um, y 100 to 120 um), takes at
+# most this share of cells in global placement
+set place(partial_blockages) {{42 95 62 128 45}}
 set place(padding) 1
 set place(timing_driven) 1
 set place(routability_driven) 1
@@ -54,6 +58,9 @@ set place(setup_margin) 0
 # repair leaves more than that at both corners
 # A leaf clock buffer further than this from its loads moves to them (um)
 set cts(leaf_reach) 8
+# Flops further than the leaf reach from their leaf buffer move to a nearer
+# leaf of the same clock
+set cts(regroup_leaves) 1
 set cts(hold_margin) 15
 set cts(max_buffer_percent) 40
 # A clock gate with no more flops than this drives them itself, as this

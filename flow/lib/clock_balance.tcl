@@ -44,6 +44,63 @@ proc flop_arrivals {} {
     return [list [expr {$gated ? $gated_sum / $gated : 0.0}] [expr {$free ? $free_sum / $free : 0.0}]]
 }
 
+# The builder's sink clustering can put flops of one gated clock that lie
+# far apart on one leaf: in the walker, the result gate's leaf at x 77 um
+# also drove west_result_context[2] and [3] at x 24 um, and at the final
+# stage that wire gave them 164 ps of clock slew and a hold miss of 77 ps. A
+# flop further than `reach` um from its leaf buffer moves to the nearest
+# other leaf buffer on the same parent net (the same clock, one tree
+# level), if that one is nearer.
+proc regroup_leaf_sinks {reach} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        set out [$inst findITerm Y]
+        set in [$inst findITerm A]
+        if {[$out getNet] eq "NULL" || [$in getNet] eq "NULL"} continue
+        # Sibling leaves: the other clock buffers on the same input net
+        set siblings {}
+        foreach iterm [[$in getNet] getITerms] {
+            set other [$iterm getInst]
+            if {$other eq $inst || [$iterm isOutputSignal] || ![string match clkbuf_* [$other getName]]} continue
+            # only leaves, which drive no other clock buffer
+            set leaf 1
+            set other_net [[$other findITerm Y] getNet]
+            if {$other_net eq "NULL"} continue
+            foreach load [$other_net getITerms] {
+                if {![$load isOutputSignal] && [string match clkbuf_* [[$load getInst] getName]]} { set leaf 0; break }
+            }
+            if {$leaf} { lappend siblings $other }
+        }
+        if {![llength $siblings]} continue
+        lassign [lrange [$out getAvgXY] 1 2] bx by
+        foreach iterm [[$out getNet] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load [$iterm getInst]
+            if {![string match SDFH* [[$load getMaster] getName]]} continue
+            lassign [lrange [$iterm getAvgXY] 1 2] x y
+            set own [expr {hypot($x - $bx, $y - $by)}]
+            if {$own <= $reach * $units} continue
+            set best ""
+            foreach other $siblings {
+                set leaf_out [$other findITerm Y]
+                if {[$leaf_out getNet] eq "NULL"} continue
+                lassign [lrange [$leaf_out getAvgXY] 1 2] ox oy
+                set d [expr {hypot($x - $ox, $y - $oy)}]
+                if {$d < $own && ($best eq "" || $d < [lindex $best 0])} { set best [list $d [$leaf_out getNet]] }
+            }
+            if {$best eq ""} continue
+            $iterm disconnect
+            $iterm connect [lindex $best 1]
+            incr moved
+        }
+    }
+    utl::info FLW 84 "$moved flops moved to a nearer leaf clock buffer of their clock"
+    return $moved
+}
+
 # The builder can leave a leaf buffer far from the registers it drives: in
 # the walker the two leaves behind the configuration gate stood 30 um west
 # of their 30 registers, in the pin channel, and their wires gave the

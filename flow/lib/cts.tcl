@@ -14,6 +14,7 @@ if {[info exists cts(gate_tree_sinks)]} {
     collapse_gate_trees $cts(gate_tree_sinks) $cts(gate_master) $span
     detailed_placement
 }
+if {[info exists cts(regroup_leaves)] && $cts(regroup_leaves)} { regroup_leaf_sinks $cts(leaf_reach) }
 center_leaf_buffers $cts(leaf_reach)
 set_propagated_clock [all_clocks]
 trim_delay_chain

@@ -17,7 +17,22 @@ if {[info exists place(padding_global)]} {
 if {$place(timing_driven)} { lappend options -timing_driven }
 if {$place(routability_driven)} { lappend options -routability_driven }
 if {[info exists place(routability_use_grt)] && $place(routability_use_grt)} { lappend options -routability_use_grt }
+# Partial blockages for global placement only: each {x0 y0 x1 y1 density}
+# in um and percent lets the placer fill that share of the area's sites,
+# and they go before legalization
+set partial {}
+if {[info exists place(partial_blockages)]} {
+    set block [ord::get_db_block]
+    foreach area $place(partial_blockages) {
+        lassign $area x0 y0 x1 y1 density
+        set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+            [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+        $blockage setMaxDensity $density
+        lappend partial $blockage
+    }
+}
 global_placement {*}$options
+foreach blockage $partial { odb::dbBlockage_destroy $blockage }
 
 # Scan chains, now that the flops have places; the top's run on through its partitions
 if {$design(kind) eq "top"} {
