@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it. They got the requirements and the plan, worked concrete cases through it step by step (area and pins against the floorplan, budgets across boundaries and corners, the clock and power plans, and the design's own hazards), and reported only faults that they could show with a failing case. The plan was then fixed, and the fixes stand in the specification. A second review of the fixed plan, made the same way, found the cases S1 to S4. The changes after the RTL freeze for routability (bank pair registers, the table write in each context, the chain link's condition and the split gather) were reviewed the same way before their RTL was written, by a reviewer who had no part in them, and the cases U1 to U10 are its findings. The rows F1 to F3 are faults of the flow that runs showed since.
+The plan was reviewed before any design work by reviewers who had no part in it. They got the requirements and the plan, worked concrete cases through it step by step (area and pins against the floorplan, budgets across boundaries and corners, the clock and power plans, and the design's own hazards), and reported only faults that they could show with a failing case. The plan was then fixed, and the fixes stand in the specification. A second review of the fixed plan, made the same way, found the cases S1 to S4. The changes after the RTL freeze for routability (bank pair registers, the table write in each context, the chain link's condition and the split gather) were reviewed the same way before their RTL was written, by a reviewer who had no part in them, and the cases U1 to U10 are its findings. The rows F1 to F5 are faults of the flow that runs showed since.
 
 Each fault is covered by a bench run (``test=NAME``), a project simulation, the Murphi models or a flow run. The status column gives what those runs show on the design as it stands, from these runs:
 
@@ -200,12 +200,25 @@ Each fault is covered by a bench run (``test=NAME``), a project simulation, the 
    * - F2
      - The top's clock balance put pads on the clock nets after global routing, and repair then stopped on the pads' unrouted nets (EST-0104), so the release run's first top build ended in its global route stage.
      - medium
-     - Routing the level again whole after the pads, or putting the step inside an incremental route, did not help; the step is switched off, and the top keeps the pads of its tree stage, which were balanced on wires estimated as M5.
-     - the release run's top
-     - Open: the partitions' clock pins are not balanced on the routes as built (run record "Release 1.0 run").
+     - Routing the level again whole after the pads, or putting the step inside an incremental route, did not help. The step is now a stage of its own (``4_1_clock_routes``), and the global route stage routes and repairs the level in a new session.
+     - the top's stages 4_1_clock_routes and 5_1_global_route
+     - Done for the stop: on the release run's top tree the stage put the partitions' registers at 741.6 to 761.4 ps and the own registers at 746.8 ps (target 750.3 ps) on the global routes, and the global route stage then repaired the level with no EST-0104 (run record "Clock gates without trees of their own, and the top's clock balance as a stage"). Open: the routed top's clock pins on these pads have not yet been signed off.
    * - F3
      - The front's router setting names its last round, and was set one round late, so the release run's front ended at round 17 with 1,274 violations, after 477 at round 16.
      - low
      - The setting stops after round 16.
      - the front's next route
-     - Open: not yet run with the corrected setting.
+     - Done: the front's route of the run record "Clock gates without trees of their own, and the top's clock balance as a stage" stopped after round 16, with 557.
+   * - F4
+     - The clock tree builder gave every clock gate a tree of its own, however few its registers: three buffers below each of the walker's 192 table entries (576 of its 1,047 clock buffers), which stood where its contexts' cells were already densest, and three below each of the top's 256 three-flop gates.
+     - medium
+     - A gate with no more than a set number of flops drives them itself, sized up to ICGx4 (the kit's ICGx2 drives no better than ICGx1); in the front, a gate whose flops spread over more than 25 um keeps one buffer at their centroid.
+     - the tree stage of each level
+     - Partly: walker overflow after the tree from 63 to 22 and detailed routing from 205 to 161, front overflow from 115 to 60; the front's centroid buffers then gave 99.7 ps of clock slew at the typical corner on 19 pins at its final stage, worse than the builder's trees, so a spread gate should keep its tree (run record "Clock gates without trees of their own, and the top's clock balance as a stage").
+   * - F5
+     - The builder's sink clustering put two flops 50 um west of a leaf buffer on that leaf (the walker's ``west_result_context[2]`` and ``[3]``), whose wire gave them 166 ps of clock slew and a 77 ps hold miss at the final stage.
+     - medium
+     - A flop further than 8 um from its leaf buffer moves to the nearest other leaf of the same parent net when that one is nearer (walker).
+     - the walker's tree stage and sign-off
+     - Done: 70 flops moved at the tree stage; the walker's clock slew passes (29.5 ps at the typical corner) and so does its hold (+0.005 ns) (run record "Clock gates without trees of their own, and the top's clock balance as a stage").
+

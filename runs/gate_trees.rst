@@ -1,7 +1,7 @@
 Clock gates without trees of their own, and the top's clock balance as a stage
 ==============================================================================
 
-The release run left the walker's routing violations in one column of the band (x 40 to 53 um) and the front's at the high SRAM's north-west corner (run record "Release 1.0 run"). This record follows one cause that both share, the clock tree builder's buffers below small clock gates, and the top's clock balance on global routes, which the release run had switched off. Every partition run here is at 8 threads (walker) or 6 (front), from the release run's placed databases (the same stamps), with commit NNNN's flow.
+The release run left the walker's routing violations in one column of the band (x 40 to 53 um) and the front's at the high SRAM's north-west corner (run record "Release 1.0 run"). This record follows one cause that both share, the clock tree builder's buffers below small clock gates; a partial blockage over the walker's column; a regrouping of the walker's clock leaves; and the top's clock balance on global routes, which the release run had switched off. Every partition run here is at 8 threads (walker) or 6 (front); the first runs start from the release run's placed databases (the same stamps).
 
 Where the tree's buffers stood
 ------------------------------
@@ -25,9 +25,77 @@ Global routing after the tree (overflow, the router's own count; release figures
             every gate of 16 flops or fewer, ICGx2    39
             clusters over 25 um keep one buffer       60   (36 gcells), the corner remains
 
-Cells after the tree: walker 29,125 (29,792 in the release run), front 28,609 (29,792 less the removed buffers, against 29,183). The pictures ``runs/density_dfa_walker.png`` and ``runs/density_dfa_front.png`` (``make density-LEVEL``) show the cells' density after the tree with the overflowing gcells of the first global route in blue.
+Cells after the tree: walker 29,125 (29,792 in the release run), front 28,609 (29,098). The pictures ``runs/density_dfa_walker_gate_trees.png`` and ``runs/density_dfa_front.png`` (``make density-LEVEL``) show the cells' density after the tree with the overflowing gcells of the first global route in blue: the walker's lie in one column at x 45 um, the front's at the high SRAM's corner.
 
-RESULTS
+Detailed routing after the change (the router's own count after each round; release run below each)::
+
+    walker  30,317  12,904  12,836  3,721  1,775  1,348  937  832  736  605  392  280  173  167  161
+            30,453  13,768  13,380  4,284  2,295  1,457  1,126  998  841  755  476  394  316  324  205
+    front   25,130  11,731  12,063  4,331  3,145  2,499  2,215  2,005  1,790  1,443  960  771  658  591  584  557  557
+            25,661  12,251  12,696  5,010  3,561  2,609  2,148  1,875  1,677  1,282  1,023  877  616  599  538  526  477
+
+The walker's 161 violations lie at x 45 to 60 um, y 100 to 120 um, the same column as before; the front's run ends 80 above the release run's at round 16, with its corner unchanged. Fewer buffers took about a third of the walker's overflow and a fifth of its end count, and did nothing for the front's corner.
+
+The walker with fewer buffers went through its final stage, and ``signoff run signoff/dfa_walker.toml`` (its GDS streamed again before ``--only drc,lvs``) gave SIGNOFF FAIL with 22 checks passed::
+
+    routing     161 violations by sign-off's checker, 36 shorts, at x 45 to 57 um
+    drc         19 deck violations (M4 spacing 16, V4 spacing 3)
+    lvs         25 shorts
+    slack       setup -0.016 ns at SS (west_beat_valid to the beat gate's enable), hold -0.031 ns at SS and -0.078 ns at FF
+                (to west_result_context[2])
+    clocks      slew 166 ps at TT on 5 pins (west_result_context[3]), port skew 98 ps on 2 port registers
+    electrical  243 slew pins at SS (worst 0.68 ns), 1 capacitance pin
+    power       26.87 mW, drop 0.29%
+
+The front with fewer buffers gave SIGNOFF FAIL with 22 checks passed (``record`` failed on the release figures, which are now recorded again)::
+
+    routing     568 violations by sign-off's checker, 144 shorts; 536 at the high SRAM's north-west corner, 22 around
+                the profile words, 8 at the north edge's pins
+    drc         35 deck violations (M4 spacing 14, V4 spacing 11, M5 spacing 10)
+    lvs         47 shorts
+    slack       setup -0.094 ns at SS (hdr_data[431] to header_data[431], 0.49 ns of slew on the port buffer's net),
+                hold -0.008 ns at FF
+    clocks      slew 99.7 ps at TT on 19 pins (the profile words' flops)
+    electrical  141 slew pins at SS
+    power       14.13 mW, drop 0.15%, mutants 96.7%
+
+Against the release run's front (1,280 by the checker, 42 deck violations, 66 shorts) the count fell, mostly since the router now stops after round 16, but the corner is unchanged, and two figures are worse. The profile words' single buffer at the centroid drives 13 flops over 31 by 15 um on M2 and M3, whose resistance the tree stage's estimate (M5) does not see: 48 ps at the slow corner there became 99.7 ps at the typical corner on the routes, where the builder's three buffers had given 64.8 ps on 3 pins. This keeps the front's clocks row open with a worse figure; a gate whose cluster is spread should keep its tree. The setup miss is a port net that the level's second global route made longer than the routes that repair saw (below, "What the partitions' electrical rows have in common").
+
+A partial blockage over the walker's column
+-------------------------------------------
+
+After the tree, the walker's overflowing gcells and every run's routing violations lie in one column of the band, x 45 to 60 um, where contexts 0 and 2 end and their wires leave for the east pair. Global placement now sees a partial blockage there (``place(partial_blockages)``, x 42 to 62 um, y 95 to 128 um, at most 45% of its sites), which it fills like a fixed cell of that share, and which is taken away before legalization. The picture of the tree stage shows the column at about that density, and global routing after the tree has no overflow at all, for the first time on this RTL (38.6% of the resources used; 561,257 against 582,832 in the run before).
+
+The same run regroups the clock leaves. The builder's sink clustering had put ``west_result_context[2]`` and ``[3]`` (x 24 um) on the result gate's leaf at x 77 um with three flops there, and at the final stage that wire gave them 166 ps of clock slew at the typical corner and a hold miss of 77 ps at the fast corner (the gate-tree run's sign-off below). The tree stage now moves a flop that lies further than the leaf reach (8 um) from its leaf buffer to the nearest other leaf on the same parent net, if that one is nearer (``regroup_leaf_sinks``, ``cts(regroup_leaves)``, walker only): 70 flops moved.
+
+Placement met timing (+0.011 ns), and global routing after the tree and repair ends at -0.041 ns and +0.035 ns hold. The detailed router, rounds 0 to 14::
+
+    24,020  11,149  10,668  2,629  1,420  803  455  346  286  280  213  103  96  87  87
+
+The 87 that remain lie at x 35 to 45 um, y 100 to 110 um (M2 60, M3 21): the cells that left the blockage piled up on its west edge, towards contexts 0 and 2.
+
+``signoff run signoff/dfa_walker.toml`` on it (in the trial's worktree, where ``lock`` has no lock folder to compare and reads N/A), and again with ``--record`` on the same databases in the project's build folder, gives SIGNOFF FAIL with 21 checks passed::
+
+    routing     87 violations by sign-off's checker, 17 shorts, all but one at x 37 to 42 um, y 97 to 107 um
+    drc         passes: no deck violation (its pending row is removed)
+    lvs         11 shorts
+    slack       setup -0.043 ns at SS (west_config_address[15] to local_config_valid, 17 endpoints), output -0.023 ns
+                (east_config_address[0]); hold passes (+0.005 ns)
+    clocks      passes: clock slew 29.5 ps, port skew within its limit (its pending row is removed)
+    electrical  308 slew pins at SS (worst 0.475 ns), 5 at TT
+    power       26.94 mW, drop 0.30%, mutants 90%
+
+This walker is the flow's walker from here on, and the top below reads its views. Its setup miss runs through a 129 ps hold buffer that repair put on the configuration input: the budget's minimum input delay is 0, so the port path takes the whole hold margin, and a minimum from the top's links would spare it. Its electrical row has the cause given below.
+
+A partial blockage at the front's corner
+----------------------------------------
+
+The same kind of blockage over the front's corner (x 56 to 70 um, y 84 to 104 um, at most 45% of its sites; trial worktree, not in the flow) gave a global route after the tree with no overflow, where the flow's front had 60 there. Its detailed routing (6 threads) was still running when this record was written, and it keeps the centroid buffers, so its clock slew is that of the flow's front.
+
+What the partitions' electrical rows have in common
+---------------------------------------------------
+
+The global route stage repairs slew and capacitance on the first global routes, then legalizes and routes the level again whole, since the incremental router refuses to end on routes that overflow. The second global routes are longer on some nets, and nothing repairs them: the walker leaves the stage with 54 slew pins at the slow corner, and its final stage reads 308 on the extracted detailed routes. The walker's and the front's worst setup paths in the run before the blockage (``east_beat_request_walker[1]`` in the release walker, ``hdr_data[431]`` in the front) are port nets of this kind, driven by a port buffer across the level with 0.45 to 0.55 ns of slew. A repair after detailed routing (the top's ECO stage, which now repairs slew and capacitance too) is the next step for the partitions; it was not run on them in this pass.
 
 The top's clock balance as a stage
 ----------------------------------
