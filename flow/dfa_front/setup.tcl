@@ -38,6 +38,11 @@ set place(density) 0.54
 # Free sites beside each cell, in global placement and at every
 # legalization, for pin access on M2
 set place(padding_global) 2
+# The high SRAM's north-west corner, where its read data turn north to the
+# byte select and every run's overflow and routing violations lay (x 60 to
+# 75 um, y 86 to 102 um), takes at most this share of cells in global
+# placement
+set place(partial_blockages) {{56 84 70 104 45}}
 set place(padding) 1
 set place(timing_driven) 1
 set place(routability_driven) 1
