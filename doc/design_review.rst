@@ -214,7 +214,7 @@ Each fault is covered by a bench run (``test=NAME``), a project simulation, the 
      - medium
      - A gate with no more than a set number of flops drives them itself, sized up to ICGx4 (the kit's ICGx2 drives no better than ICGx1); in the front, a gate whose flops spread over more than 25 um keeps one buffer at their centroid.
      - the tree stage of each level
-     - Partly: walker overflow after the tree from 63 to 22 and detailed routing from 205 to 161, front overflow from 115 to 60; the front's centroid buffers then gave 99.7 ps of clock slew at the typical corner on 19 pins at its final stage, worse than the builder's trees, so a spread gate should keep its tree (run record "Clock gates without trees of their own, and the top's clock balance as a stage").
+     - Partly: walker overflow after the tree from 63 to 22 and detailed routing from 205 to 161, front overflow from 115 to 60; the front's centroid buffers then gave 99.7 ps of clock slew at the typical corner on 19 pins at its final stage (130.7 ps on 13 pins with the corner's blockage), worse than the builder's trees, so a spread gate should keep its tree (run record "Clock gates without trees of their own, and the top's clock balance as a stage").
    * - F5
      - The builder's sink clustering put two flops 50 um west of a leaf buffer on that leaf (the walker's ``west_result_context[2]`` and ``[3]``), whose wire gave them 166 ps of clock slew and a 77 ps hold miss at the final stage.
      - medium

@@ -6,18 +6,18 @@ dfa_front,bench_walk_bytes_per_cycle,3.988
 dfa_front,bench_walk_bytes_per_cycle_continuations,2.79
 dfa_front,bench_workload_end_ns,14066.2
 dfa_front,bench_workload_start_ns,10496.7
-dfa_front,cell_area_um2,4720.1
+dfa_front,cell_area_um2,4623.25
 dfa_front,core_area_um2,13956.2
 dfa_front,die_area_um2,14476.8
 dfa_front,excepted_endpoints,0
 dfa_front,exceptions,2
-dfa_front,hold_slack_ns,-0.017928
+dfa_front,hold_slack_ns,-0.039464
 dfa_front,period_ns,1.111
-dfa_front,power_mw,14.1638
-dfa_front,setup_slack_ns,-0.022972
+dfa_front,power_mw,14.2413
+dfa_front,setup_slack_ns,-0.043423
 dfa_front,synth_cells,25997
 dfa_front,timed_endpoints,22976
-dfa_front,wire_length_um,404813
+dfa_front,wire_length_um,404380
 dfa_top,bench_cycles,13287
 dfa_top,bench_hit_latency_cycles,6
 dfa_top,bench_loop_cycles_per_byte,4

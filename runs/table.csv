@@ -80,18 +80,19 @@ release_1_0 top,dfa_top,4_cts,0.000,0.000,0.000,0.015,n/a,n/a,4494.9,25359,b67df
 release_1_0 top,dfa_top,5_1_global_route,0.000,0.012,0.000,0.018,0,n/a,4524.2,25541,b67df05,88.9,0.9
 release_1_0 top,dfa_top,before the timing ECO,-0.102,-0.102,-18.696,-0.008,n/a,n/a,4524.2,25541,b67df05,88.9,0.9
 release_1_0 top,dfa_top,final (after the timing ECO),-0.013,-0.013,-0.078,-0.005,n/a,2,4527.5,25557,b67df05,96.5,1.1
-gate_trees walker,dfa_walker,3_place,0.000,0.008,0.000,0.013,n/a,n/a,4037.3,28032,167b534,57.3,0.0
-gate_trees walker,dfa_walker,4_cts,0.000,0.008,0.000,0.015,n/a,n/a,4208.0,29125,167b534,58.2,0.0
-gate_trees walker,dfa_walker,5_1_global_route,-0.021,-0.021,-0.029,-0.019,22,n/a,4246.9,29349,167b534,58.4,0.2
-gate_trees walker,dfa_walker,6_final,-0.027,-0.027,-0.095,-0.078,n/a,161,4246.9,29349,167b534,81.5,0.2
-gate_trees walker column,dfa_walker,3_place,0.000,0.011,0.000,0.014,n/a,n/a,4036.8,28026,5eecf30,57.3,0.0
-gate_trees walker column,dfa_walker,4_cts,0.000,0.001,0.000,0.015,n/a,n/a,4211.3,29142,5eecf30,58.2,0.0
-gate_trees walker column,dfa_walker,5_1_global_route,-0.041,-0.041,-0.105,0.035,0,n/a,4229.0,29237,5eecf30,58.3,0.0
-gate_trees walker column,dfa_walker,6_final,-0.048,-0.048,-0.309,0.005,n/a,87,4229.0,29237,5eecf30,81.5,0.0
-gate_trees front,dfa_front,3_place,0.000,0.001,0.000,0.011,n/a,n/a,4391.4,27211,167b534,54.1,0.0
-gate_trees front,dfa_front,4_cts,0.000,0.002,0.000,0.015,n/a,n/a,4610.7,28609,167b534,55.7,0.1
-gate_trees front,dfa_front,5_1_global_route,-0.075,-0.075,-0.134,0.018,60,n/a,4623.2,28677,167b534,55.8,0.1
-gate_trees front,dfa_front,6_final,-0.094,-0.094,-0.262,-0.008,n/a,557,4623.2,28677,167b534,97.1,0.1
-gate_trees front corner trial,dfa_front,3_place,0.000,0.005,0.000,0.010,n/a,n/a,4390.3,27197,5eecf30 and a trial setting,54.1,0.0
-gate_trees front corner trial,dfa_front,4_cts,0.000,0.003,0.000,0.015,n/a,n/a,4614.3,28635,5eecf30 and a trial setting,55.7,0.1
-gate_trees front corner trial,dfa_front,5_1_global_route,-0.028,-0.028,-0.043,-0.006,0,n/a,4623.2,28729,5eecf30 and a trial setting,55.8,0.1
+gate_trees walker,dfa_walker,3_place,0.000,0.008,0.000,0.013,n/a,n/a,4037.3,28032,1e3a599,57.3,0.0
+gate_trees walker,dfa_walker,4_cts,0.000,0.008,0.000,0.015,n/a,n/a,4208.0,29125,1e3a599,58.2,0.0
+gate_trees walker,dfa_walker,5_1_global_route,-0.021,-0.021,-0.029,-0.019,22,n/a,4246.9,29349,1e3a599,58.4,0.2
+gate_trees walker,dfa_walker,6_final,-0.027,-0.027,-0.095,-0.078,n/a,161,4246.9,29349,1e3a599,81.5,0.2
+gate_trees walker column,dfa_walker,3_place,0.000,0.011,0.000,0.014,n/a,n/a,4036.8,28026,e3d1851,57.3,0.0
+gate_trees walker column,dfa_walker,4_cts,0.000,0.001,0.000,0.015,n/a,n/a,4211.3,29142,e3d1851,58.2,0.0
+gate_trees walker column,dfa_walker,5_1_global_route,-0.041,-0.041,-0.105,0.035,0,n/a,4229.0,29237,e3d1851,58.3,0.0
+gate_trees walker column,dfa_walker,6_final,-0.048,-0.048,-0.309,0.005,n/a,87,4229.0,29237,e3d1851,81.5,0.0
+gate_trees front,dfa_front,3_place,0.000,0.001,0.000,0.011,n/a,n/a,4391.4,27211,1e3a599,54.1,0.0
+gate_trees front,dfa_front,4_cts,0.000,0.002,0.000,0.015,n/a,n/a,4610.7,28609,1e3a599,55.7,0.1
+gate_trees front,dfa_front,5_1_global_route,-0.075,-0.075,-0.134,0.018,60,n/a,4623.2,28677,1e3a599,55.8,0.1
+gate_trees front,dfa_front,6_final,-0.094,-0.094,-0.262,-0.008,n/a,557,4623.2,28677,1e3a599,97.1,0.1
+gate_trees front corner,dfa_front,3_place,0.000,0.005,0.000,0.010,n/a,n/a,4390.3,27197,ae62273,54.1,0.0
+gate_trees front corner,dfa_front,4_cts,0.000,0.003,0.000,0.015,n/a,n/a,4614.3,28635,ae62273,55.7,0.1
+gate_trees front corner,dfa_front,5_1_global_route,-0.028,-0.028,-0.043,-0.006,0,n/a,4623.2,28729,ae62273,55.8,0.1
+gate_trees front corner,dfa_front,6_final,-0.036,-0.036,-0.144,-0.039,n/a,15,4623.2,28729,ae62273,97.1,0.1
