@@ -202,7 +202,7 @@ Each fault is covered by a bench run (``test=NAME``), a project simulation, the 
      - medium
      - Routing the level again whole after the pads, or putting the step inside an incremental route, did not help. The step is now a stage of its own (``4_1_clock_routes``), and the global route stage routes and repairs the level in a new session.
      - the top's stages 4_1_clock_routes and 5_1_global_route
-     - Done for the stop: on the release run's top tree the stage put the partitions' registers at 741.6 to 761.4 ps and the own registers at 746.8 ps (target 750.3 ps) on the global routes, and the global route stage then repaired the level with no EST-0104 (run record "Clock gates without trees of their own, and the top's clock balance as a stage"). Open: the routed top's clock pins on these pads have not yet been signed off.
+     - Done for the stop: on the release run's top tree the stage put the partitions' registers at 741.6 to 761.4 ps and the own registers at 746.8 ps (target 750.3 ps) on the global routes, and the global route stage then repaired the level with no EST-0104 (run record "Clock gates without trees of their own, and the top's clock balance as a stage"). On the top built on this pass's walker, the routed clock pins arrive at 321 to 405 ps at SS (284 ps apart in the release run, 84 ps now), the top's own flops at a mean of 627 ps (939 ps before), and ``make flat-timing`` finds no budget fault and no hold miss at the result port (run record "Clock gates without trees of their own, and the top's clock balance as a stage").
    * - F3
      - The front's router setting names its last round, and was set one round late, so the release run's front ended at round 17 with 1,274 violations, after 477 at round 16.
      - low

@@ -25,7 +25,7 @@ Global routing after the tree (overflow, the router's own count; release figures
             every gate of 16 flops or fewer, ICGx2    39
             clusters over 25 um keep one buffer       60   (36 gcells), the corner remains
 
-Cells after the tree: walker 29,125 (29,792 in the release run), front 28,609 (29,098). The pictures ``runs/density_dfa_walker_gate_trees.png`` and ``runs/density_dfa_front.png`` (``make density-LEVEL``) show the cells' density after the tree with the overflowing gcells of the first global route in blue: the walker's lie in one column at x 45 um, the front's at the high SRAM's corner.
+Cells after the tree: walker 29,125 (29,792 in the release run), front 28,609 (29,098). The pictures ``runs/density_dfa_walker_gate_trees.png`` and ``runs/density_dfa_front_gate_trees.png`` (``make density-LEVEL`` on those runs) show the cells' density after the tree with the overflowing gcells of the first global route in blue: the walker's lie in one column at x 45 um, the front's at the high SRAM's corner. ``runs/density_dfa_walker.png`` and ``runs/density_dfa_front.png`` show the levels with the partial blockages below, with no overflow.
 
 Detailed routing after the change (the router's own count after each round; release run below each)::
 
@@ -123,3 +123,43 @@ The tree stage pads each partition's clock pin on wires estimated as M5, while t
     on its global routes: clock pins front 466.7 ps, walkers 405.3 to 428.1 ps; registers 744.2 to 767.5 ps, own 738.8 ps (free) and 764.4 ps (gated)
 
 The route stage's trunk rule needed one change for this: the rule is now created only where the database does not already hold it.
+
+The top on the new walker
+-------------------------
+
+The top was built on the walker above and on the front of commit 1e3a599's flow (before its corner blockage, 568 routing violations), since the front's trial was still routing when the top had to start; its stages at 6 threads, from its synthesized netlist, at commit e3d1851's top flow: the tree without the three-flop gates' 768 buffers, the clock balance stage, an M8 and M9 mesh of 1.9 um (1.6 before), and an ECO that repairs slew and capacitance first, with margins of 30 ps (setup) and 20 ps (hold)::
+
+    stage                 setup       hold       cells    notes
+    4_cts                 0.000 ns    +0.015 ns  24,244   256 gates drive their flops, 768 buffers removed (release 25,359 cells)
+    4_1_clock_routes                                      117 pads out, 76 in; partitions' registers 685 to 709 ps, own 691 ps, target 694 ps
+    5_1_global_route      +0.013 ns   +0.007 ns  24,433   no overflow
+    5_2_route                                             rounds 0 to 8: 17,325  5,241  4,907  511  59  8  7  7  0
+    before the ECO        -0.013 ns   -0.023 ns           on extracted routes
+    final                 -0.013 ns   +0.008 ns  26,452   ECO: 51 slew nets, 153 setup and 1,937 hold endpoints (20 ps margin),
+                                                          2,068 new or resized cells; rounds 0 to 8 again: ... 15  15  0
+
+``signoff run signoff/dfa_top.toml --only function,logic,timing,layout,project`` in the top's worktree, with the walker's recorded run and the earlier front's run copied beside it, gave SIGNOFF FAIL with 19 checks passed. The walker's run counted in the top's power (26.94 mW each); the front's did not (the check found no run of its own that judged that GDS), so the front entered power and drop with its Liberty only::
+
+    routing     passes: no violation (release run: 2)
+    ir          passes: VDD 1.94% at u_walker3 (672.8, 73.6 um), VSS 1.71%; the front's current is left out (release: 2.07%)
+    slack       setup -0.013 ns at SS (u_reorder_buffer.result_slot[0] to the fill queue's key, 8 endpoints, as in the release run);
+                hold passes (+0.008 ns; release -0.005 ns)
+    clocks      port skew 62.6 ps against 55.6 ps (retire_valid), clock slew 91.7 ps at TT on 23 pins (the reorder buffer's
+                entries, whose gates of 24 and 35 flops keep their trees)
+    electrical  70 slew pins at SS (release 221), 1 capacitance pin (wire2053/Y, 26.1 fF against 23.0 fF)
+    power       121.9 mW with the front by its Liberty (release 136.2 mW with the front's own 14.16 mW)
+    levels      the walker's run is OPEN; the front's run did not judge this GDS
+    goals       walk rate 3.988 against 4.0 (unchanged)
+
+``make flat-timing clock-report`` on these netlists and sign-off's parasitics of each level::
+
+    FLAT TIMING FAIL: setup -12.9 ps in func at SS; hold -7.9 ps in func at FF; hold -7.9 ps in shift at FF
+    64 port groups, 0 with a budget fault (release run: 3)
+    clock pins at SS: front 405 ps, walkers 363, 368, 347 and 321 ps (release: 590 to 306 ps); the top's own flops 509 to 801 ps,
+    mean 627 ps (release: 686 to 1,085 ps, mean 939 ps)
+
+The setup miss is the top's own key read, as in its own sign-off; the hold miss lies inside that front (``u_beat_server.fields_job[0]`` to a scan input), the same path as in its own sign-off. The release run's flat hold miss at ``res_ready`` (-88.9 ps at SS) is gone: the partitions' registers and the top's now see the clock within about 50 ps of one another, where they stood 300 ps apart.
+
+``runs/layout_strip_gate_trees.png`` is that top's GDS on M3 and M4 (``flow/strip_picture.py``).
+
+The top was then started again on the front with the corner blockage (commit ae62273), at 6 threads; at this record's commit it had passed its global route (no overflow, setup -0.002 ns, hold +0.014 ns; partitions' registers 684 to 704 ps on the global routes) and detailed routing, and was in its ECO stage, so it has no sign-off figure here.

@@ -96,3 +96,8 @@ gate_trees front corner,dfa_front,3_place,0.000,0.005,0.000,0.010,n/a,n/a,4390.3
 gate_trees front corner,dfa_front,4_cts,0.000,0.003,0.000,0.015,n/a,n/a,4614.3,28635,ae62273,55.7,0.1
 gate_trees front corner,dfa_front,5_1_global_route,-0.028,-0.028,-0.043,-0.006,0,n/a,4623.2,28729,ae62273,55.8,0.1
 gate_trees front corner,dfa_front,6_final,-0.036,-0.036,-0.144,-0.039,n/a,15,4623.2,28729,ae62273,97.1,0.1
+gate_trees top,dfa_top,3_place,0.000,0.000,0.000,0.040,n/a,n/a,4010.9,22594,e3d1851,88.4,0.5
+gate_trees top,dfa_top,4_cts,0.000,0.000,0.000,0.015,n/a,n/a,4280.5,24244,e3d1851,88.6,0.9
+gate_trees top,dfa_top,5_1_global_route,0.000,0.013,0.000,0.007,0,n/a,4311.1,24433,e3d1851,88.7,1.3
+gate_trees top,dfa_top,before the timing ECO,-0.013,-0.013,-0.013,-0.023,n/a,0,4311.1,24433,e3d1851,88.7,1.3
+gate_trees top,dfa_top,final (after the timing ECO),-0.013,-0.013,-0.091,0.008,n/a,0,4516.2,26452,e3d1851,96.5,1.2
