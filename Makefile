@@ -56,10 +56,9 @@ early: build/dfa_walker/3_1_global_place.odb build/dfa_front/synth.v build/dfa_t
 # level's sign-off starts as soon as its own views exist, so that the
 # partitions' runs overlap the top's flow under make -j; a failed run is
 # written down and the rest go on, and the target fails at the end. The
-# top's lvs, which reads the partitions' GDS too, grew past 42 GB in 25
-# minutes on this 47 GB machine without a verdict, so the top runs every
-# group but the decks, then drc on its own, and its lvs stays open.
-TOP_GROUPS := function,logic,timing,layout,project
+# top runs every group but the decks, with its lvs (which traces the
+# partitions to their pins: 13 minutes and about 4 GB), then drc on its own.
+TOP_GROUPS := function,logic,timing,layout,project,lvs
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FAILED = echo "$(1)" >> build/signoff/failed.txt
 .PHONY: signoff-dfa_walker signoff-dfa_front signoff-dfa_top signoff-reset

@@ -151,6 +151,8 @@ The top was built on the walker above and on the front of commit 1e3a599's flow 
     levels      the walker's run is OPEN; the front's run did not judge this GDS
     goals       walk rate 3.988 against 4.0 (unchanged)
 
+The top's lvs, which the pending list held open against the command (it grew past 42 GB in signoff 1.6), was run again on this top with signoff 1.6d (``signoff run signoff/dfa_top.toml --only lvs``, under a 26 GB address-space limit so that it could not starve the other runs): PASS, 7 of 7 items, in 802 s, with its memory at about 4 GB; the partitions are traced to their pins and not checked inside (``note: traced to their pins, and not checked inside: dfa_front, dfa_walker``), 0 shorts and 0 opens of 28,322 nets. The row is removed and ``make signoff`` runs the top's lvs with its other groups.
+
 ``make flat-timing clock-report`` on these netlists and sign-off's parasitics of each level::
 
     FLAT TIMING FAIL: setup -12.9 ps in func at SS; hold -7.9 ps in func at FF; hold -7.9 ps in shift at FF
