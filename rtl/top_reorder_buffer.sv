@@ -59,9 +59,11 @@ module top_reorder_buffer
 
   localparam int KEY_W = 8 + CACHE_TAG_W + PROFILE_W;
 
-  // Walk result, registered at the partition boundary
+  // Walk result, registered at the partition boundary. The slot is decoded
+  // ahead of its register, since the decoder in front of the key read for
+  // the fill queue made that read the top's longest path.
   logic result_valid;
-  logic [SLOT_W-1:0] result_slot;
+  logic [SLOTS-1:0] result_select;
   logic [ACCEPT_W-1:0] result_accept;
 
   always_ff @(posedge clk) begin
@@ -75,7 +77,7 @@ module top_reorder_buffer
   always_ff @(posedge clk) begin
     free_walker <= west_result_walker;
     free_context <= west_result_context;
-    result_slot <= west_result_slot;
+    result_select <= SLOTS'(1) << west_result_slot;
     result_accept <= west_result_accept;
   end
 
@@ -104,7 +106,7 @@ module top_reorder_buffer
     logic data_clk;
 
     assign looked_up = lookup_valid && lookup_slot == SLOT_W'(slot);
-    assign finished = result_valid && result_slot == SLOT_W'(slot);
+    assign finished = result_valid && result_select[slot];
 
     clock_gate u_key_gate (
       .clk        (clk),
@@ -172,7 +174,6 @@ module top_reorder_buffer
 
   // Read ports, each an AND-OR over the entries with a one-hot select, which
   // maps to fewer cells than a binary mux tree
-  logic [SLOTS-1:0] result_select;
   logic [SLOTS-1:0] dispatch_select;
   logic [SLOTS-1:0] head_select;
   logic [KEY_W-1:0] result_key;
@@ -180,7 +181,6 @@ module top_reorder_buffer
   logic [SLOT_W-1:0] head_slot;
 
   assign head_slot = head_pointer[SLOT_W-1:0];
-  assign result_select = SLOTS'(1) << result_slot;
   assign dispatch_select = SLOTS'(1) << dispatch_pointer[SLOT_W-1:0];
   assign head_select = SLOTS'(1) << head_slot;
 
