@@ -86,3 +86,16 @@ set route(allow_overflow) 1
 set route(detail_iterations) 16
 # Last round of the routing repair trial (make route-repair-trial-LEVEL), from 0
 set route(repair_iterations) 10
+
+# Timing ECO on the routed database, on extracted parasitics (ps). Hold
+# inside a partition reads a few ps worse in the assembled top.
+set eco(setup_margin) 10
+set eco(hold_margin) 15
+# A clock leaf with a flop over this clock slew at the slow corner (ps), 5 ps
+# inside the typical corner's limit, gets a buffer for each group of its
+# flops within the span (um)
+set eco(leaf_slew) 55
+set eco(leaf_span) 20
+set eco(leaf_buffer) BUFx4_ASAP7_75t_L
+# Last round of the detailed router on the touched nets, from 0
+set eco(route_iterations) 10
