@@ -106,28 +106,20 @@ LEF_PARTS_dfa_top := build/dfa_front/abstract/dfa_front.lef build/dfa_walker/abs
 build/dfa_top/final.gds: $(GDS_PARTS_dfa_top)
 
 # The routed database that the final stage fills, after a timing ECO on
-# extracted parasitics: the top routes again in full, a partition only the
-# nets of the cells that changed
+# extracted parasitics
 ROUTED_dfa_walker := 5_3_eco
 ROUTED_dfa_front := 5_3_eco
 ROUTED_dfa_top := 5_3_eco
 
-define partition_eco_rules
+define eco_rules
 build/$(1)/5_3_eco.hash: build/$(1)/5_2_route.hash FORCE
-	@$(STAMP) $$@ $$< flow/lib/partition_eco.tcl flow/lib/extract.tcl flow/lib/corners.tcl $(ROAD_FILES) \
-	  --setup flow/$(1)/setup.tcl --groups design place cts route eco
+	@$(STAMP) $$@ $$< flow/lib/timing_eco.tcl flow/lib/clock_split.tcl flow/lib/extract.tcl flow/lib/corners.tcl \
+	  $(ROAD_FILES) --setup flow/$(1)/setup.tcl --groups design place cts route eco
 
 build/$(1)/5_3_eco.odb: build/$(1)/5_3_eco.hash build/$(1)/5_2_route.odb
-	$(call ROAD,$(1),5_3_eco,partition_eco)
+	$(call ROAD,$(1),5_3_eco,timing_eco)
 endef
-$(foreach level,$(PLACED_LEVELS),$(eval $(call partition_eco_rules,$(level))))
-
-build/dfa_top/5_3_eco.hash: build/dfa_top/5_2_route.hash FORCE
-	@$(STAMP) $@ $< flow/lib/timing_eco.tcl flow/lib/extract.tcl flow/lib/corners.tcl $(ROAD_FILES) --setup flow/dfa_top/setup.tcl \
-	  --groups design place cts route eco
-
-build/dfa_top/5_3_eco.odb: build/dfa_top/5_3_eco.hash build/dfa_top/5_2_route.odb
-	$(call ROAD,dfa_top,5_3_eco,timing_eco)
+$(foreach level,$(FLOW_LEVELS),$(eval $(call eco_rules,$(level))))
 
 # The stage that global routing starts from: the top's clock pads are
 # balanced on global routes in a stage of their own

@@ -91,11 +91,12 @@ set route(repair_iterations) 10
 # inside a partition reads a few ps worse in the assembled top.
 set eco(setup_margin) 10
 set eco(hold_margin) 15
+# The ECO's detailed routes follow the global routes that the repair
+# brought up to date
+set eco(global_route) 0
 # A clock leaf with a flop over this clock slew at the slow corner (ps), 5 ps
 # inside the typical corner's limit, gets a buffer for each group of its
 # flops within the span (um)
 set eco(leaf_slew) 55
 set eco(leaf_span) 20
 set eco(leaf_buffer) BUFx4_ASAP7_75t_L
-# Last round of the detailed router on the touched nets, from 0
-set eco(route_iterations) 10

@@ -98,3 +98,11 @@ set route(detail_iterations) 8
 # global routes' estimate left hold 50 ps better than sign-off read it.
 set eco(setup_margin) 30
 set eco(hold_margin) 20
+# The ECO routes the top again globally before it routes it in detail
+set eco(global_route) 1
+# A clock leaf with a flop over this clock slew at the slow corner (ps)
+# gets a buffer for each group of its flops within the span (um): the
+# reorder buffer's entries read 94 ps at the typical corner
+set eco(leaf_slew) 55
+set eco(leaf_span) 20
+set eco(leaf_buffer) BUFx4_ASAP7_75t_L

@@ -1,12 +1,15 @@
-# Timing ECO on the routed database: slew, capacitance, setup and hold
-# repaired on extracted parasitics, and the new and resized cells legalized
-# with every other cell locked. Rerouting only the touched nets
-# (incremental global routing) left the detailed router with thousands of
-# broken nets that were not touched (checkConnectivity), and it crashed, so
-# the whole level is routed again.
+# Timing ECO on the routed database: clock leaves with too much slew split,
+# then slew, capacitance, setup and hold repaired on extracted parasitics,
+# and the new and resized cells legalized with every other cell locked.
+# Rerouting only the touched nets left the detailed router with thousands
+# of broken nets that were not touched (checkConnectivity) at the top, where
+# it crashed, and 2.3 million violations after its first round on the front,
+# so every wire goes and the whole level is routed again in detail. The top
+# also routes again globally.
 source flow/lib/common.tcl
 source flow/lib/corners.tcl
 source flow/lib/extract.tcl
+source flow/lib/clock_split.tcl
 read_stage_corners 5_2_route
 set ::clock_tree_built 1
 read_constraints
@@ -27,6 +30,7 @@ foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMas
 
 # The resizer estimates its new wires on the global router's grid
 global_route -start_incremental
+if {[info exists eco(leaf_slew)]} { split_slow_leaves $eco(leaf_slew) $eco(leaf_span) $eco(leaf_buffer) }
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 # Slew and capacitance first: the release run's top ended with 221 pins over
 # the slow corner's slew limit, on nets that the routes had made longer
@@ -54,14 +58,16 @@ if {[info exists place(max_displacement)]} { set reach [list -max_displacement $
 detailed_placement {*}$reach
 foreach inst $locked { $inst setPlacementStatus PLACED }
 utl::info FLW 92 "timing ECO: $changed new or resized cells"
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $build/5_3_eco.congestion.rpt
 
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-global_route -congestion_iterations $route(congestion_iterations) -allow_congestion -verbose \
-    -congestion_report_file $build/5_3_eco.congestion.rpt
+if {$eco(global_route)} {
+    global_route -congestion_iterations $route(congestion_iterations) -allow_congestion -verbose \
+        -congestion_report_file $build/5_3_eco.congestion.rpt
+}
 detailed_route -output_drc $build/5_3_eco.drc.rpt -droute_end_iter $route(detail_iterations) -verbose 1
 write_db $build/5_3_eco.odb
