@@ -218,7 +218,7 @@ Because the cache SRAMs have no reset, the core reset starts the same sweep, and
 Reorder buffer and dispatch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The reorder buffer has one entry per slot and is a ring in step with the front's slots. The lookup writes each entry at edge 5 with the result of a hit or a disabled profile, or with the fill key of a miss. A walk result, registered at the top's boundary, copies the key into the fill queue and then replaces it in the entry. Its slot is registered already decoded, one bit an entry, so that no decoder stands in front of the key read for the fill queue. Results leave from the head in header order. The output register loads only when it was empty at the start of the cycle, from the head entry or, for a hit or disabled header of the head slot, from the compare stage directly. So one cycle passes between a transfer and the next load, and ``res_ready`` drives only the valid bit, the head pointer and the retire register.
+The reorder buffer has one entry per slot and is a ring in step with the front's slots. The lookup writes each entry at edge 5 with the result of a hit or a disabled profile, or with the fill key of a miss. A walk result, registered at the top's boundary, copies the key into the fill queue and then replaces it in the entry. Its slot is registered already decoded, one bit an entry, so that no decoder stands in front of the key read for the fill queue. For the same reason the output register keeps a one-hot select of the head slot beside the head pointer, which turns by one entry with each transfer. Results leave from the head in header order. The output register loads only when it was empty at the start of the cycle, from the head entry or, for a hit or disabled header of the head slot, from the compare stage directly. So one cycle passes between a transfer and the next load, and ``res_ready`` drives only the valid bit, the head pointer and the retire register.
 
 The dispatcher follows the ring behind the lookups. It passes over hits and disabled headers and waits at a miss until a walker has a free context, which keeps misses in header order without a separate miss queue. The miss goes to the lowest free context of the walker with the most free contexts (the lowest-numbered walker on a tie), counted from the free masks of the cycle before. The dispatcher waits one cycle after each dispatch so that the count includes it, so it sends at most one dispatch every two cycles, which is twice the header rate. A walk result frees its context in the free mask one cycle after it reaches the top.
 

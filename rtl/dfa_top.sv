@@ -612,6 +612,7 @@ module dfa_top
   logic dispatch_done;
   logic [STATE_W-1:0] dispatch_entry_state;
   logic [SLOT_W:0] head_pointer;
+  logic [SLOTS-1:0] head_select;
   logic head_ready;
   logic [ACCEPT_W-1:0] head_result;
   logic [SEQ_W-1:0] head_seq;
@@ -650,6 +651,7 @@ module dfa_top
     .dispatch_done       (dispatch_done),
     .dispatch_start_state(dispatch_entry_state),
     .head_pointer        (head_pointer),
+    .head_select         (head_select),
     .head_ready          (head_ready),
     .head_result         (head_result),
     .head_seq            (head_seq),
@@ -703,6 +705,7 @@ module dfa_top
     .lookup_hit   (lookup_hit),
     .lookup_result(lookup_result),
     .head_pointer (head_pointer),
+    .head_select  (head_select),
     .head_ready   (head_ready),
     .head_result  (head_result),
     .head_seq     (head_seq),

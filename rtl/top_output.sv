@@ -18,8 +18,9 @@ module top_output
   input  logic                 lookup_hit,
   input  logic [ACCEPT_W-1:0]  lookup_result,
 
-  // Head entry
+  // Head entry, also as a one-hot select of its slot
   output logic [SLOT_W:0]      head_pointer,
+  output logic [SLOTS-1:0]     head_select,
   input  logic                 head_ready,
   input  logic [ACCEPT_W-1:0]  head_result,
   input  logic [SEQ_W-1:0]     head_seq,
@@ -57,6 +58,16 @@ module top_output
         head_pointer <= head_pointer + 1'b1;
       end
       retire_valid <= transfer;
+    end
+  end
+
+  // The head's select turns with the head pointer, so that no decoder
+  // stands in front of the head read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_select <= SLOTS'(1);
+    end else if (transfer) begin
+      head_select <= {head_select[SLOTS-2:0], head_select[SLOTS-1]};
     end
   end
 

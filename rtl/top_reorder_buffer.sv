@@ -51,6 +51,7 @@ module top_reorder_buffer
 
   // Entry at the head
   input  logic [SLOT_W:0]         head_pointer,
+  input  logic [SLOTS-1:0]        head_select,
   output logic                    head_ready,
   output logic [ACCEPT_W-1:0]     head_result,
   output logic [SEQ_W-1:0]        head_seq,
@@ -175,14 +176,9 @@ module top_reorder_buffer
   // Read ports, each an AND-OR over the entries with a one-hot select, which
   // maps to fewer cells than a binary mux tree
   logic [SLOTS-1:0] dispatch_select;
-  logic [SLOTS-1:0] head_select;
   logic [KEY_W-1:0] result_key;
   logic result_fill_ok;
-  logic [SLOT_W-1:0] head_slot;
-
-  assign head_slot = head_pointer[SLOT_W-1:0];
   assign dispatch_select = SLOTS'(1) << dispatch_pointer[SLOT_W-1:0];
-  assign head_select = SLOTS'(1) << head_slot;
 
   always_comb begin
     result_key = '0;
