@@ -65,12 +65,16 @@ foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMas
 # The resizer estimates its new wires on the global router's grid
 global_route -start_incremental
 if {[info exists eco(leaf_slew)]} { split_slow_leaves $eco(leaf_slew) $eco(leaf_span) $eco(leaf_buffer) }
-unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 # Slew and capacitance first: the release run's top ended with 221 pins over
 # the slow corner's slew limit, on nets that the routes had made longer
 # than their global routes
 repair_design
-repair_timing -setup -hold -setup_margin $eco(setup_margin) -hold_margin $eco(hold_margin) \
+repair_timing -setup -setup_margin $eco(setup_margin)
+# The hold buffers are freed for hold repair alone: freed before the slew
+# repair, one of them drove a header input's 27.5 fF wire in the front (532
+# ps of slew, setup -0.213 ns after routing)
+unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+repair_timing -hold -setup_margin $eco(setup_margin) -hold_margin $eco(hold_margin) \
     -max_buffer_percent $cts(max_buffer_percent)
 
 # New, resized and padded cells move, the rest stay where they are
