@@ -94,10 +94,6 @@ set eco(hold_margin) 15
 # The ECO's detailed routes follow the global routes that the repair
 # brought up to date
 set eco(global_route) 0
-# Cells within this margin (um) of the routed database's violations get
-# this padding (sites) on each side and move apart
-set eco(violation_margin) 1.0
-set eco(violation_padding) 3
 # A clock leaf with a flop over this clock slew at the slow corner (ps), 5 ps
 # inside the typical corner's limit, gets a buffer for each group of its
 # flops within the span (um)

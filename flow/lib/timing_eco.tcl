@@ -26,39 +26,6 @@ report_stage 5_3_before_eco
 # Cells and their masters before the repair
 set block [ord::get_db_block]
 
-# The cells under the routed database's last violations, which in the
-# walker all lie in one cluster of pin-dense gates 4 by 7 um, get wider
-# padding and move apart before the level is routed again
-proc pad_violation_cells {report margin padding} {
-    global block
-    set units [$block getDbUnitsPerMicron]
-    set grow [expr {int($margin * $units)}]
-    set boxes {}
-    set file [open $report]
-    foreach line [split [read $file] \n] {
-        if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1]} {
-            lappend boxes [list [expr {int($x0 * $units) - $grow}] [expr {int($y0 * $units) - $grow}] \
-                [expr {int($x1 * $units) + $grow}] [expr {int($y1 * $units) + $grow}]]
-        }
-    }
-    close $file
-    set padded {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        foreach area $boxes {
-            lassign $area x0 y0 x1 y1
-            if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-                dpl::set_padding_inst $inst $padding $padding
-                dict set padded [$inst getName] 1
-                break
-            }
-        }
-    }
-    utl::info FLW 97 "[dict size $padded] cells within $margin um of [llength $boxes] routing violations padded by $padding sites"
-    return $padded
-}
-
 set masters {}
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 
@@ -77,16 +44,11 @@ unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 repair_timing -hold -setup_margin $eco(setup_margin) -hold_margin $eco(hold_margin) \
     -max_buffer_percent $cts(max_buffer_percent)
 
-# New, resized and padded cells move, the rest stay where they are
-set padded {}
-if {[info exists eco(violation_padding)]} {
-    set padded [pad_violation_cells $build/5_2_route.drc.rpt $eco(violation_margin) $eco(violation_padding)]
-}
+# New and resized cells move, the rest stay where they are
 set changed 0
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $padded $name]} continue
     if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
