@@ -106,9 +106,11 @@ LEF_PARTS_dfa_top := build/dfa_front/abstract/dfa_front.lef build/dfa_walker/abs
 build/dfa_top/final.gds: $(GDS_PARTS_dfa_top)
 
 # The routed database that the final stage fills, after a timing ECO on
-# extracted parasitics
+# extracted parasitics. The front keeps its detailed route: routed again
+# after its ECO it ended with 60 violations against 15, 13 of them shorts
+# at the high SRAM's north-west corner.
 ROUTED_dfa_walker := 5_3_eco
-ROUTED_dfa_front := 5_3_eco
+ROUTED_dfa_front := 5_2_route
 ROUTED_dfa_top := 5_3_eco
 
 define eco_rules
