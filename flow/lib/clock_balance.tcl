@@ -23,6 +23,22 @@ proc behind_gate {net} {
     return 0
 }
 
+# The port at the root of a clock net, found through the tree's buffers and
+# clock gates, or the empty string
+proc clock_port {net} {
+    while {$net ne "NULL"} {
+        set bterms [$net getBTerms]
+        if {[llength $bterms]} { return [[lindex $bterms 0] getName] }
+        set driver [net_driver $net]
+        if {$driver eq ""} { return "" }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+        if {$input eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
+
 # Slow-corner clock arrival at a pin, in ps
 proc pin_arrival {inst pin} {
     return [get_property [sta::find_pin "[$inst getName]/$pin"] arrival_max_rise]

@@ -19,13 +19,16 @@ center_leaf_buffers $cts(leaf_reach)
 set_propagated_clock [all_clocks]
 trim_delay_chain
 
-# Leaf nets of the free flops, by position, for the SRAM clocks
+# Leaf nets of the free flops on clk, by position, for the SRAM clocks. With
+# the register port's leaves among them, the top's first build after its
+# reorder buffer changed hung cache A's clock on reg_clk.
 set block [ord::get_db_block]
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set clock [$inst findITerm CLK]
     if {[dict exists $leaves [$clock getNet]] || [behind_gate [$clock getNet]]} continue
+    if {[clock_port [$clock getNet]] ne "clk"} continue
     dict set leaves [$clock getNet] [lrange [$clock getAvgXY] 1 2]
 }
 hang_sram_clocks $sram_clocks $leaves $cts(sram_advance) BUFx4_ASAP7_75t_L
