@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it. They got the requirements and the plan, worked concrete cases through it step by step (area and pins against the floorplan, budgets across boundaries and corners, the clock and power plans, and the design's own hazards), and reported only faults that they could show with a failing case. The plan was then fixed, and the fixes stand in the specification. A second review of the fixed plan, made the same way, found the cases S1 to S4. The changes after the RTL freeze for routability (bank pair registers, the table write in each context, the chain link's condition and the split gather) were reviewed the same way before their RTL was written, by a reviewer who had no part in them, and the cases U1 to U10 are its findings. The rows F1 to F5 are faults of the flow that runs showed since.
+The plan was reviewed before any design work by reviewers who had no part in it. They got the requirements and the plan, worked concrete cases through it step by step (area and pins against the floorplan, budgets across boundaries and corners, the clock and power plans, and the design's own hazards), and reported only faults that they could show with a failing case. The plan was then fixed, and the fixes stand in the specification. A second review of the fixed plan, made the same way, found the cases S1 to S4. The changes after the RTL freeze for routability (bank pair registers, the table write in each context, the chain link's condition and the split gather) were reviewed the same way before their RTL was written, by a reviewer who had no part in them, and the cases U1 to U10 are its findings. The rows F1 to F8 are faults of the flow and of the top's RTL that runs showed since.
 
 Each fault is covered by a bench run (``test=NAME``), a project simulation, the Murphi models or a flow run. The status column gives what those runs show on the design as it stands, from these runs:
 
@@ -214,7 +214,7 @@ Each fault is covered by a bench run (``test=NAME``), a project simulation, the 
      - medium
      - A gate with no more than a set number of flops drives them itself, sized up to ICGx4 (the kit's ICGx2 drives no better than ICGx1); in the front, a gate whose flops spread over more than 25 um keeps one buffer at their centroid.
      - the tree stage of each level
-     - Partly: walker overflow after the tree from 63 to 22 and detailed routing from 205 to 161, front overflow from 115 to 60; the front's centroid buffers then gave 99.7 ps of clock slew at the typical corner on 19 pins at its final stage (130.7 ps on 13 pins with the corner's blockage), worse than the builder's trees, so a spread gate should keep its tree (run record "Clock gates without trees of their own, and the top's clock balance as a stage").
+     - Partly: walker overflow after the tree from 63 to 22 and detailed routing from 205 to 161, front overflow from 115 to 60; the front's centroid buffers then gave 99.7 ps of clock slew at the typical corner on 19 pins at its final stage (130.7 ps on 13 pins with the corner's blockage), worse than the builder's trees, so a spread gate should keep its tree (run record "Clock gates without trees of their own, and the top's clock balance as a stage"). The timing ECO's leaf split took the front's clock slew to a pass on its trial database, which the front did not take for its routing (F7 and run record "Decoders off the top's reorder-buffer reads, and a timing ECO at every level"); the tree stage itself is unchanged.
    * - F5
      - The builder's sink clustering put two flops 50 um west of a leaf buffer on that leaf (the walker's ``west_result_context[2]`` and ``[3]``), whose wire gave them 166 ps of clock slew and a 77 ps hold miss at the final stage.
      - medium
@@ -222,3 +222,21 @@ Each fault is covered by a bench run (``test=NAME``), a project simulation, the 
      - the walker's tree stage and sign-off
      - Done: 70 flops moved at the tree stage; the walker's clock slew passes (29.5 ps at the typical corner) and so does its hold (+0.005 ns) (run record "Clock gates without trees of their own, and the top's clock balance as a stage").
 
+   * - F6
+     - The top's ECO freed the hold buffers before its slew repair, which then used them as wire buffers: on the front's trial an HB1xp67 drove a header input's 27.5 fF wire with 532 ps of slew, and setup read -0.213 ns after routing.
+     - medium
+     - The hold buffers are freed only for the hold repair, after the slew and setup repair.
+     - the ECO stage of each level
+     - Done: the front's ECO then read setup -0.050 ns and the walker's -0.015 ns at sign-off, with 19 and 11 slew pins (run record "Decoders off the top's reorder-buffer reads, and a timing ECO at every level").
+   * - F7
+     - Routed again in detail after the ECO, a partition does not keep its earlier routing quality: the detailed router on the ECO's nets alone, with every other wire in place, ended its first round with 2.3 million violations on the front, and the whole front routed again ended at 60 violations with 13 shorts at the high SRAM's corner, against 15 and none before.
+     - medium
+     - Every wire goes before the ECO's detailed route. The front keeps its earlier routed database; the walker, whose ECO ended at 63 violations against 87, takes the ECO.
+     - the ECO stage and the final stage of each partition
+     - Open for the front: its clock slew, hold and slew rows stand until an ECO whose routing is as good as the level's own.
+   * - F8
+     - The top's key read for the fill queue, and then its head read, each decoded a 6-bit slot in front of a 64-way AND-OR across the reorder buffer; the key read missed setup in every routed top, by 13 to 46 ps, and the head read by 164 ps before the ECO once the key read was fixed.
+     - medium
+     - The walk result's slot is registered as a one-hot select, and the output register keeps a one-hot head select that turns with the head pointer; no cycle changes.
+     - ``make sim`` (12 runs, same cycle counts) and the top's routed builds
+     - Pass for both reads: on the top with both selects neither read is among the worst paths; the flow's own figures read +0.023 ns before the ECO and -0.020 ns after it, on the fill queue's read pointer to cache B (run record "Decoders off the top's reorder-buffer reads, and a timing ECO at every level").

@@ -423,6 +423,19 @@ split gather, lane registers (0473b51)            5,276   20,721  1,923    2,319
 
 The two 64-bit lane registers and one register of the beat's walker, context, index, count, last and valid add 143 flops, and the front has 366 logic cells fewer, since the two 32-to-1 selects take less logic than the single 64-to-1 select. Synthesis shares about 80 gates that predecode the low bits of the byte indices between the two lanes, so their outputs reach both lanes beside the 56 index and valid wires.
 
+The top's reorder buffer now registers the walk result's slot as a one-hot select, and the output register keeps one for the head slot (section "Reorder buffer and dispatch"). Its netlist after synthesis (``make synth-dfa_top``, ``flow/sizing.py dfa_top``) is counted in the same way, with the column's 2,832 taps.
+
+================================================  ======  ======  =======  =======  ============  ==============
+Top netlist                                       Flops   Logic   Flops    Logic    Utilization   Core width at
+                                                          cells   (um2)    (um2)    on the        53% (um)
+                                                                                    frozen core
+================================================  ======  ======  =======  =======  ============  ==============
+frozen (ab90f95, again at 7edf918)                6,038   15,381  2,201    1,653    52.8%         88.13
+one-hot result and head selects                   6,160   15,462  2,245    1,653    53.2%         88.56
+================================================  ======  ======  =======  =======  ============  ==============
+
+The two selects add 122 flops (64 for each, less the result slot's 6) and 81 logic cells, and the logic area rounds to the same 1,653 um2. The column keeps its frozen width.
+
 Macro placement
 ~~~~~~~~~~~~~~~
 

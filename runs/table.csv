@@ -101,3 +101,22 @@ gate_trees top,dfa_top,4_cts,0.000,0.000,0.000,0.015,n/a,n/a,4280.5,24244,e3d185
 gate_trees top,dfa_top,5_1_global_route,0.000,0.013,0.000,0.007,0,n/a,4311.1,24433,e3d1851,88.7,1.3
 gate_trees top,dfa_top,before the timing ECO,-0.013,-0.013,-0.013,-0.023,n/a,0,4311.1,24433,e3d1851,88.7,1.3
 gate_trees top,dfa_top,final (after the timing ECO),-0.013,-0.013,-0.091,0.008,n/a,0,4516.2,26452,e3d1851,96.5,1.2
+eco top C,dfa_top,3_place,0.000,0.000,0.000,0.040,n/a,n/a,4010.9,22594,3c0c453,88.4,0.5
+eco top C,dfa_top,4_cts,0.000,0.001,0.000,0.015,n/a,n/a,4283.3,24272,3c0c453,88.6,0.9
+eco top C,dfa_top,5_1_global_route,-0.002,-0.002,-0.013,0.014,0,n/a,4309.0,24399,3c0c453,88.7,0.9
+eco top C,dfa_top,before the timing ECO,-0.054,-0.054,-8.460,-0.013,n/a,0,4309.0,24399,3c0c453,88.7,0.9
+eco top C,dfa_top,final (after the timing ECO),-0.046,-0.046,-1.598,-0.013,n/a,5,4492.4,26184,3c0c453,96.5,1.1
+eco top D,dfa_top,3_place,0.000,0.047,0.000,0.040,n/a,n/a,4016.6,22519,c81e63c,88.4,0.2
+eco top D,dfa_top,4_cts,0.000,0.004,0.000,0.015,n/a,n/a,4298.0,24295,c81e63c,88.6,0.2
+eco top D,dfa_top,5_1_global_route,-0.089,-0.089,-0.399,-0.035,0,n/a,4321.0,24480,c81e63c,88.7,0.2
+eco top D,dfa_top,before the timing ECO,-0.164,-0.164,-1.753,-0.059,n/a,0,4321.0,24480,c81e63c,88.7,0.2
+eco top D,dfa_top,final (after the timing ECO),-0.135,-0.135,-2.227,-0.005,n/a,0,4542.0,26654,c81e63c,96.5,1.1
+eco top E,dfa_top,3_place,0.000,0.099,0.000,0.040,n/a,n/a,4053.6,22768,a0ea81e,88.4,0.2
+eco top E,dfa_top,4_cts,0.000,0.038,0.000,0.015,n/a,n/a,4340.4,24597,a0ea81e,88.7,0.2
+eco top E,dfa_top,5_1_global_route,0.000,0.032,0.000,0.017,0,n/a,4362.4,24716,a0ea81e,88.7,0.2
+eco top E,dfa_top,before the timing ECO,0.000,0.023,0.000,-0.031,n/a,0,4362.4,24716,a0ea81e,88.7,0.2
+eco top E,dfa_top,final (after the timing ECO),-0.020,-0.020,-0.039,0.009,n/a,0,4576.9,26838,a0ea81e,96.5,0.5
+eco walker,dfa_walker,before the timing ECO,-0.048,-0.048,-0.309,0.005,n/a,87,4229.0,29237,a0ea81e,58.3,0.0
+eco walker,dfa_walker,final (after the timing ECO),-0.067,-0.067,-0.086,0.013,n/a,63,4242.5,29390,a0ea81e,81.5,0.4
+eco front trial,dfa_front,before the timing ECO,-0.036,-0.036,-0.144,-0.039,n/a,15,4623.2,28729,a0ea81e,55.8,0.1
+eco front trial,dfa_front,final (after the timing ECO),-0.043,-0.043,-0.265,-0.008,n/a,60,4641.5,28919,a0ea81e,97.1,0.3
