@@ -239,4 +239,4 @@ Each fault is covered by a bench run (``test=NAME``), a project simulation, the 
      - medium
      - The walk result's slot is registered as a one-hot select, and the output register keeps a one-hot head select that turns with the head pointer; no cycle changes.
      - ``make sim`` (12 runs, same cycle counts) and the top's routed builds
-     - Pass for both reads: on the top with both selects neither read is among the worst paths; the flow's own figures read +0.023 ns before the ECO and -0.020 ns after it, on the fill queue's read pointer to cache B (run record "Decoders off the top's reorder-buffer reads, and a timing ECO at every level").
+     - Pass for both reads: on the tops with both selects neither read is among the worst paths. The top of commit 855fc70 read -0.012 ns before its ECO and -0.136 ns after it at sign-off, on the fill queue's read pointer to the cache SRAMs through two of the ECO's hold buffers (run record "Decoders off the top's reorder-buffer reads, and a timing ECO at every level").

@@ -483,9 +483,9 @@ What is not signed off
 
 The design is not signed off, and the views are from databases that fail sign-off:
 
-* Neither partition routes clean on M1 to M5. In the release run sign-off's checker finds 198 routing violations in the walker and 1,280 in the front, each in one corner, and with them drc, lvs shorts and slew misses. Built again after the release (run record "Clock gates without trees of their own, and the top's clock balance as a stage"), the walker has 87 (with 11 lvs shorts; drc passes) and the front 15 (drc and lvs pass); the views of the hand-off are still the release run's.
-* The release top misses setup by 0.013 ns on 10 endpoints and hold by 0.005 ns on 3, and its VDD drop and clock slew miss their limits; its routing check finds 2 violations in its column. A top built after the release on the new walker routes clean, meets hold and passes ``lvs`` (signoff 1.6d traces the partitions to their pins), and still misses setup by 0.013 ns and its clock slew and port skew limits.
-* The release run's partition clock pins are 284 ps apart at SS (see Clocks); on the top built after the release, 84 ps.
-* Flat timing fails in the release run with a setup miss of 12.7 ps at SS and hold misses of 88.9 ps at SS and 49.7 ps at FF, with the three budget faults above; on the top built after the release, setup -12.9 ps and hold -7.9 ps at FF inside the front, with no budget fault.
+* Neither partition routes clean on M1 to M5. In the release run sign-off's checker finds 198 routing violations in the walker and 1,280 in the front, each in one corner, and with them drc, lvs shorts and slew misses. At this commit (run record "Decoders off the top's reorder-buffer reads, and a timing ECO at every level") the walker after its timing ECO has 63 in one cluster, with 12 lvs shorts and 4 deck violations there, and the front 15 (drc and lvs pass); the views of the hand-off are still the release run's.
+* The release top misses setup by 0.013 ns on 10 endpoints and hold by 0.005 ns on 3, and its VDD drop and clock slew miss their limits. The top of this commit, with one-hot selects in its reorder buffer and output register, routes clean, passes ``lvs``, hold, clock slew and its VDD drop (1.94%), and misses setup by 0.136 ns on its fill queue's read pointer to the cache SRAMs and its port skew by 2.5 ps.
+* The release run's partition clock pins are 284 ps apart at SS (see Clocks); on the top built on the first pass's walker, 84 ps. The clock report (``make clock-report``) was not run on this commit's top.
+* Flat timing fails in the release run with a setup miss of 12.7 ps at SS and hold misses of 88.9 ps at SS and 49.7 ps at FF, with the three budget faults above. On the levels of this commit it fails with setup -135.7 ps (the top's own read pointer path) and hold -38.0 ps at FF inside the front, with no budget fault.
 
 Every miss stands in the pending list of sign-off with its figure, and the README gives the status.

@@ -18,27 +18,27 @@ dfa_front,setup_slack_ns,-0.043423
 dfa_front,synth_cells,25997
 dfa_front,timed_endpoints,22976
 dfa_front,wire_length_um,404380
-dfa_top,bench_cycles,13287
+dfa_top,bench_cycles,13251
 dfa_top,bench_hit_latency_cycles,6
 dfa_top,bench_loop_cycles_per_byte,4
-dfa_top,bench_walk_bytes_per_cycle,4.011
-dfa_top,bench_walk_bytes_per_cycle_continuations,2.804
-dfa_top,bench_workload_end_ns,14075.1
-dfa_top,bench_workload_start_ns,10517.9
-dfa_top,cell_area_um2,4580.57
+dfa_top,bench_walk_bytes_per_cycle,3.988
+dfa_top,bench_walk_bytes_per_cycle_continuations,2.79
+dfa_top,bench_workload_end_ns,14066.2
+dfa_top,bench_workload_start_ns,10496.7
+dfa_top,cell_area_um2,4577
 dfa_top,core_area_um2,106543
 dfa_top,die_area_um2,108448
 dfa_top,excepted_endpoints,359
 dfa_top,exceptions,17
-dfa_top,hold_slack_ns,0.000524
+dfa_top,hold_slack_ns,0.003887
 dfa_top,max_delays_ns,1.111
 dfa_top,multicycles,5
 dfa_top,period_ns,1.111
-dfa_top,power_mw,135.643
-dfa_top,setup_slack_ns,-0.037644
-dfa_top,synth_cells,21419
-dfa_top,timed_endpoints,28657
-dfa_top,wire_length_um,440162
+dfa_top,power_mw,136.375
+dfa_top,setup_slack_ns,-0.13569
+dfa_top,synth_cells,21622
+dfa_top,timed_endpoints,29145
+dfa_top,wire_length_um,441954
 dfa_walker,bench_cycles,13251
 dfa_walker,bench_hit_latency_cycles,6
 dfa_walker,bench_loop_cycles_per_byte,4

@@ -120,3 +120,8 @@ eco walker,dfa_walker,before the timing ECO,-0.048,-0.048,-0.309,0.005,n/a,87,42
 eco walker,dfa_walker,final (after the timing ECO),-0.067,-0.067,-0.086,0.013,n/a,63,4242.5,29390,a0ea81e,81.5,0.4
 eco front trial,dfa_front,before the timing ECO,-0.036,-0.036,-0.144,-0.039,n/a,15,4623.2,28729,a0ea81e,55.8,0.1
 eco front trial,dfa_front,final (after the timing ECO),-0.043,-0.043,-0.265,-0.008,n/a,60,4641.5,28919,a0ea81e,97.1,0.3
+eco top F,dfa_top,3_place,0.000,0.099,0.000,0.040,n/a,n/a,4053.6,22768,855fc70,88.4,0.2
+eco top F,dfa_top,4_cts,0.000,0.041,0.000,0.015,n/a,n/a,4341.6,24609,855fc70,88.7,0.2
+eco top F,dfa_top,5_1_global_route,0.000,0.034,0.000,0.007,0,n/a,4359.8,24707,855fc70,88.7,0.2
+eco top F,dfa_top,before the timing ECO,-0.012,-0.012,-0.012,-0.033,n/a,0,4359.8,24707,855fc70,88.7,0.2
+eco top F,dfa_top,final (after the timing ECO),-0.136,-0.136,-0.337,0.004,n/a,0,4577.0,26858,855fc70,96.5,0.5

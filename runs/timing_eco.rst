@@ -63,4 +63,27 @@ The walker takes its ECO. The front does not: its detailed routing after the ECO
 The top on the final partitions, with both selects
 --------------------------------------------------
 
-FILL_TOP_F
+Top E's first sign-off run failed equivalence, rtl and crossings on one pin: cache A's clock buffer hung on a leaf of ``reg_clk``, since the tree stage took the nearest free leaf of either clock for the SRAMs' clocks. It now takes leaves of ``clk`` only (commit 855fc70); the partitions, with ``clk`` alone, build as before. The top was then built again on the walker after its ECO and the front of ae62273 (top F, commit 855fc70, 12 threads)::
+
+    stage                     worst setup   hold        routing
+    placement                 +0.099 ns     +0.040 ns
+    clock tree                +0.041 ns     +0.015 ns   both SRAM clocks on clk
+    global route              +0.034 ns     +0.007 ns   no overflow
+    detailed route            -0.012 ns     -0.033 ns   0 violations after round 8
+    after the ECO             -0.136 ns     +0.004 ns   0 violations
+
+The ECO split 10 clock leaves by 28 buffers, added 94 slew buffers and 2,029 hold buffers (1,988 endpoints lay within its 20 ps hold margin), and routed the level again. ``signoff run signoff/dfa_top.toml --record`` on it gave SIGNOFF FAIL with 22 checks passed, where ``ir`` failed only on its pending row, which is now removed::
+
+    routing     0 violations; lvs passes (0 shorts, 0 opens of 28,728 nets); equiv, rtl and crossings pass
+    slack       setup -0.136 ns at SS on 4 endpoints (the fill queue's read pointer to the cache SRAMs' address
+                inputs, +0.040 ns before the ECO), hold +0.004 ns at FF
+    clocks      slew 46.5 ps at TT (passes; 93.8 ps on top C), port skew 58.1 ps on 1 port register (retire_valid)
+    electrical  123 slew pins at SS, 1 capacitance pin (23.5 fF)
+    ir          VDD 1.94% at u_walker3, VSS 1.81%, with every partition's current
+    power       136.4 mW at TT
+
+``make check-targets`` passes on it, the IR split included (walker 2.24% and front 2.08% with the top's drop, against 3%). ``make flat-timing`` fails with setup -135.7 ps at SS (the same read pointer path) and hold -38.0 ps at FF in both modes, inside the front (``u_header.slot_profile[20][2]`` to ``u_beat_server.sums_job[7]``, the front's own hold miss); no port group of 64 is a budget fault. The top's drc was not run.
+
+The ECO repaired the top's hold and clock slew, but the read pointer path went from +40 ps to -136 ps: it now passes two of the ECO's hold buffers (HB4xp67), which take 280 ps at SS, one of them driving the path's fanout. Top E, with the same ECO, ended at -20 ps on the same path. The ECO's repair is judged on the routes that it then replaces, and that is this stage's weakness at every level: the next step is to route only the changed nets, which needs the detailed router to keep the other wires (see the first trial above), or to repair hold at the SRAMs' inputs by their clock's advance rather than by buffers.
+
+The layout picture ``runs/layout_strip.png`` (``make picture-strip``) is of top F.
