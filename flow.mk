@@ -116,7 +116,7 @@ ROUTED_dfa_top := 5_3_eco
 define eco_rules
 build/$(1)/5_3_eco.hash: build/$(1)/5_2_route.hash FORCE
 	@$(STAMP) $$@ $$< flow/lib/timing_eco.tcl flow/lib/clock_split.tcl flow/lib/extract.tcl flow/lib/corners.tcl \
-	  $(ROAD_FILES) --setup flow/$(1)/setup.tcl --groups design place cts route eco
+	  $(wildcard flow/$(1)/route.tcl) $(ROAD_FILES) --setup flow/$(1)/setup.tcl --groups design place cts route eco
 
 build/$(1)/5_3_eco.odb: build/$(1)/5_3_eco.hash build/$(1)/5_2_route.odb
 	$(call ROAD,$(1),5_3_eco,timing_eco)

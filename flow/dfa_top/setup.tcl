@@ -70,7 +70,12 @@ set place(max_displacement) {2000 400}
 set cts(leaf_reach) 8
 set cts(hold_margin) 15
 set cts(max_buffer_percent) 40
-set cts(sram_advance) 50
+# SRAM clock pins against the mean free flop at placement (ps, slow corner).
+# At 50 ahead, the cache SRAMs came out 100 ps ahead of the mean and 163
+# ahead of the fill queue's read pointer on extracted wires, with their
+# address inputs at +15 to +106 ps of setup, their read data at +278 and
+# their inputs' hold at +169: they are clocked with the mean instead
+set cts(sram_advance) 0
 # Partition clk pins are padded to within this of the latest (ps, slow corner)
 set cts(partition_skew) 10
 # A clock gate with no more flops than this drives them itself, with no
@@ -98,8 +103,6 @@ set route(detail_iterations) 8
 # global routes' estimate left hold 50 ps better than sign-off read it.
 set eco(setup_margin) 30
 set eco(hold_margin) 20
-# The ECO routes the top again globally before it routes it in detail
-set eco(global_route) 1
 # A clock leaf with a flop over this clock slew at the slow corner (ps)
 # gets a buffer for each group of its flops within the span (um): the
 # reorder buffer's entries read 94 ps at the typical corner

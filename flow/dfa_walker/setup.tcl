@@ -89,9 +89,6 @@ set route(repair_iterations) 10
 # inside a partition reads a few ps worse in the assembled top.
 set eco(setup_margin) 10
 set eco(hold_margin) 15
-# The ECO's detailed routes follow the global routes that the repair
-# brought up to date
-set eco(global_route) 0
 # A clock leaf with a flop over this clock slew at the slow corner (ps), 5 ps
 # inside the typical corner's limit, gets a buffer for each group of its
 # flops within the span (um)

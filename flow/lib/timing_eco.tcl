@@ -4,8 +4,10 @@
 # Rerouting only the touched nets left the detailed router with thousands
 # of broken nets that were not touched (checkConnectivity) at the top, where
 # it crashed, and 2.3 million violations after its first round on the front,
-# so every wire goes and the whole level is routed again in detail. The top
-# also routes again globally.
+# so every wire goes and the whole level is routed again, globally and in
+# detail. Incremental global routing during the repair stopped both
+# partitions' setup repair with GRT-0703 once the resizer estimated its new
+# wires, so the global routes are made anew after it.
 source flow/lib/common.tcl
 source flow/lib/corners.tcl
 source flow/lib/extract.tcl
@@ -20,6 +22,13 @@ set_routing_layers -signal M2-$floorplan(top_layer) -clock M4-$floorplan(top_lay
 foreach {layer adjustment} $route(layer_adjustments) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# The resizer re-estimates each net that it changes from the source that
+# estimate_parasitics set last, and the extraction read after it holds for
+# the rest. Without that source it judged new nets with no wire at all
+# (EST-0027): the top's hold repair put a delay cell beside a driver 21 um
+# from its load, read it at 70 ps, and the path it shared lost 212 ps once
+# routed (setup +0.040 to -0.136 ns on the fill queue's read pointer).
+estimate_parasitics -placement
 extract_corners $build/5_3_eco.spef {slow fast}
 report_stage 5_3_before_eco
 
@@ -29,8 +38,6 @@ set block [ord::get_db_block]
 set masters {}
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 
-# The resizer estimates its new wires on the global router's grid
-global_route -start_incremental
 if {[info exists eco(leaf_slew)]} { split_slow_leaves $eco(leaf_slew) $eco(leaf_span) $eco(leaf_buffer) }
 # Slew and capacitance first: the release run's top ended with 221 pins over
 # the slow corner's slew limit, on nets that the routes had made longer
@@ -63,16 +70,14 @@ if {[info exists place(max_displacement)]} { set reach [list -max_displacement $
 detailed_placement {*}$reach
 foreach inst $locked { $inst setPlacementStatus PLACED }
 utl::info FLW 92 "timing ECO: $changed new or resized cells"
-global_route -end_incremental -congestion_report_file $build/5_3_eco.congestion.rpt
 
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-if {$eco(global_route)} {
-    global_route -congestion_iterations $route(congestion_iterations) -allow_congestion -verbose \
-        -congestion_report_file $build/5_3_eco.congestion.rpt
-}
+if {[file exists flow/$level/route.tcl]} { source flow/$level/route.tcl }
+global_route -congestion_iterations $route(congestion_iterations) -allow_congestion -verbose \
+    -congestion_report_file $build/5_3_eco.congestion.rpt
 detailed_route -output_drc $build/5_3_eco.drc.rpt -droute_end_iter $route(detail_iterations) -verbose 1
 write_db $build/5_3_eco.odb
