@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it. They got the requirements and the plan, worked concrete cases through it step by step (area and pins against the floorplan, budgets across boundaries and corners, the clock and power plans, and the design's own hazards), and reported only faults that they could show with a failing case. The plan was then fixed, and the fixes stand in the specification. A second review of the fixed plan, made the same way, found the cases S1 to S4. The changes after the RTL freeze for routability (bank pair registers, the table write in each context, the chain link's condition and the split gather) were reviewed the same way before their RTL was written, by a reviewer who had no part in them, and the cases U1 to U10 are its findings. The rows F1 to F8 are faults of the flow and of the top's RTL that runs showed since.
+The plan was reviewed before any design work by reviewers who had no part in it. They got the requirements and the plan, worked concrete cases through it step by step (area and pins against the floorplan, budgets across boundaries and corners, the clock and power plans, and the design's own hazards), and reported only faults that they could show with a failing case. The plan was then fixed, and the fixes stand in the specification. A second review of the fixed plan, made the same way, found the cases S1 to S4. The changes after the RTL freeze for routability (bank pair registers, the table write in each context, the chain link's condition and the split gather) were reviewed the same way before their RTL was written, by a reviewer who had no part in them, and the cases U1 to U10 are its findings. The rows F1 to F10 are faults of the flow and of the top's RTL that runs showed since.
 
 Each fault is covered by a bench run (``test=NAME``), a project simulation, the Murphi models or a flow run. The status column gives what those runs show on the design as it stands, from these runs:
 
@@ -233,10 +233,22 @@ Each fault is covered by a bench run (``test=NAME``), a project simulation, the 
      - medium
      - Every wire goes before the ECO's detailed route. The front keeps its earlier routed database; the walker, whose ECO ended at 63 violations against 87, takes the ECO.
      - the ECO stage and the final stage of each partition
-     - Open for the front: its clock slew, hold and slew rows stand until an ECO whose routing is as good as the level's own.
+     - Open for the front: its clock slew, hold and slew rows stand until an ECO whose routing is as good as the level's own; its second ECO trial, with F9's fix, again ended at 36 violations with 7 shorts, 28 of them at the high SRAM's corner, and a second round of repair that routed only the changed nets on the top stopped in the detailed router without a message (run record "Timing ECO on estimated new wires, and the cache SRAMs clocked at the mean").
    * - F8
      - The top's key read for the fill queue, and then its head read, each decoded a 6-bit slot in front of a 64-way AND-OR across the reorder buffer; the key read missed setup in every routed top, by 13 to 46 ps, and the head read by 164 ps before the ECO once the key read was fixed.
      - medium
      - The walk result's slot is registered as a one-hot select, and the output register keeps a one-hot head select that turns with the head pointer; no cycle changes.
      - ``make sim`` (12 runs, same cycle counts) and the top's routed builds
-     - Pass for both reads: on the tops with both selects neither read is among the worst paths. The top of commit 855fc70 read -0.012 ns before its ECO and -0.136 ns after it at sign-off, on the fill queue's read pointer to the cache SRAMs through two of the ECO's hold buffers (run record "Decoders off the top's reorder-buffer reads, and a timing ECO at every level").
+     - Pass for both reads: on the tops with both selects neither read is among the worst paths. The top of commit 855fc70 read -0.012 ns before its ECO and -0.136 ns after it at sign-off, on the fill queue's read pointer to the cache SRAMs through two of the ECO's hold buffers (run record "Decoders off the top's reorder-buffer reads, and a timing ECO at every level"); top G (commit bc2960b, F9 and F10 fixed) passes setup at sign-off with +0.040 ns (run record "Timing ECO on estimated new wires, and the cache SRAMs clocked at the mean").
+   * - F9
+     - The timing ECO read the extraction with no estimate source set, so the resizer judged every net that it made or changed with no wire (EST-0027). On top F a hold buffer beside its driver, read at 70 ps, drove a 21.5 um wire once routed and took 212 ps, and the fill queue's read pointer to the cache SRAMs went from +0.040 ns to -0.136 ns of setup.
+     - high
+     - Placement's estimate is set before the extraction is read, so the resizer re-estimates the nets that it changes and the extraction stands for the rest; each level is routed again globally after the repair, since incremental global routing stopped the partitions' setup repair (GRT-0703).
+     - the ECO stage of each level
+     - Pass for the top: top G passes setup at sign-off (+0.040 ns). Open at the partitions: routed again in full after the repair, their untouched nets come out longer than the extracted routes that the ECO judged (walker 60 slew pins against 11; the front's trial 36 routing violations against 15) (run record "Timing ECO on estimated new wires, and the cache SRAMs clocked at the mean").
+   * - F10
+     - The tree stage hangs each SRAM's clock on the tree level that clocks it a set advance before the mean free flop, on placement's estimate. On top F the cache SRAMs came out 100 ps before the mean on extracted wires (50 planned) and 163 ps before the fill queue, with their address inputs at +15 ps of setup and their read data at +278 ps.
+     - medium
+     - The top's advance is 0: its SRAMs are clocked with the mean free flop at placement. The partitions keep 50.
+     - the top's tree stage and sign-off
+     - Pass: top G read +0.021 ns before its ECO (top F -0.012 ns) and passes setup at sign-off (run record "Timing ECO on estimated new wires, and the cache SRAMs clocked at the mean").

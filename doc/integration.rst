@@ -156,9 +156,18 @@ The modes are ``func`` and ``shift``. In ``func`` the period is 1.111 ns on ``cl
    * - top's clock slew, TT
      - 86.2 ps on 25 pins against 60 ps (fails)
      - same run
-   * - ``reg_clk`` insertion delay
-     - no figure recorded
-     -
+   * - top's own registers in the strip, SS, top G
+     - 570 to 841 ps, mean 687 ps; the cache SRAMs' clock pins at 638 ps
+     - ``make clock-report``, top G, bc2960b (run record "Timing ECO on estimated new wires, and the cache SRAMs clocked at the mean")
+   * - partitions' ``clk`` pins in the strip, SS, top G
+     - 333 ps (walker 3), 361, 359 and 380 ps (walkers 2 to 0), 388 ps (front)
+     - same run
+   * - top's port skew and clock slew, top G
+     - port skew 42.3 ps against 55.6 ps; clock slew 74.8 ps at TT on 7 pins against 60 ps (fails)
+     - top sign-off, top G, bc2960b
+   * - ``reg_clk`` at the top's registers, top G
+     - 138 to 166 ps at SS, mean 152 ps; 74 to 92 ps at FF
+     - ``make clock-report``, top G, bc2960b
 
 The partitions' pins were padded on estimated M5 wires, while the trunk runs on M6 and M7, so on extracted wires the pins came out 284 ps apart in the release run rather than within 10 ps, the front latest and walker 3 earliest. The flow's step that pads them again on the global routes stopped repair in the release run and is switched off (Design review, F2), so this skew is what the integrating team gets from release 1.0 (run record "Release 1.0 run").
 
@@ -483,9 +492,9 @@ What is not signed off
 
 The design is not signed off, and the views are from databases that fail sign-off:
 
-* Neither partition routes clean on M1 to M5. In the release run sign-off's checker finds 198 routing violations in the walker and 1,280 in the front, each in one corner, and with them drc, lvs shorts and slew misses. At this commit (run record "Decoders off the top's reorder-buffer reads, and a timing ECO at every level") the walker after its timing ECO has 63 in one cluster, with 12 lvs shorts and 4 deck violations there, and the front 15 (drc and lvs pass); the views of the hand-off are still the release run's.
-* The release top misses setup by 0.013 ns on 10 endpoints and hold by 0.005 ns on 3, and its VDD drop and clock slew miss their limits. The top of this commit, with one-hot selects in its reorder buffer and output register, routes clean, passes ``lvs``, hold, clock slew and its VDD drop (1.94%), and misses setup by 0.136 ns on its fill queue's read pointer to the cache SRAMs and its port skew by 2.5 ps.
-* The release run's partition clock pins are 284 ps apart at SS (see Clocks); on the top built on the first pass's walker, 84 ps. The clock report (``make clock-report``) was not run on this commit's top.
-* Flat timing fails in the release run with a setup miss of 12.7 ps at SS and hold misses of 88.9 ps at SS and 49.7 ps at FF, with the three budget faults above. On the levels of this commit it fails with setup -135.7 ps (the top's own read pointer path) and hold -38.0 ps at FF inside the front, with no budget fault.
+* Neither partition routes clean on M1 to M5. In the release run sign-off's checker finds 198 routing violations in the walker and 1,280 in the front, each in one corner, and with them drc, lvs shorts and slew misses. At this commit (run record "Timing ECO on estimated new wires, and the cache SRAMs clocked at the mean") the walker after its timing ECO has 56, 48 of them in one cluster, with 16 lvs shorts and 2 deck violations there, 60 slew pins and an output miss of 0.095 ns, and the front 15 (drc and lvs pass); the views of release 1.0 are the release run's.
+* The release top misses setup by 0.013 ns on 10 endpoints and hold by 0.005 ns on 3, and its VDD drop and clock slew miss their limits. Top G of this commit routes clean, passes ``lvs``, setup (+0.040 ns), port skew and its VDD drop (1.94%), and misses hold by 0.009 ns on one scan input, clock slew on 7 pins (74.8 ps) and the slew limit on 103 pins.
+* The release run's partition clock pins are 284 ps apart at SS (see Clocks); on top G, 55 ps (333 to 388 ps).
+* Flat timing fails in the release run with a setup miss of 12.7 ps at SS and hold misses of 88.9 ps at SS and 49.7 ps at FF, with the three budget faults above. On the levels of this commit it passes setup (+39.6 ps at SS) and fails with hold -38.1 ps at FF inside the front (its own hold miss), with no budget fault.
 
 Every miss stands in the pending list of sign-off with its figure, and the README gives the status.

@@ -125,3 +125,11 @@ eco top F,dfa_top,4_cts,0.000,0.041,0.000,0.015,n/a,n/a,4341.6,24609,855fc70,88.
 eco top F,dfa_top,5_1_global_route,0.000,0.034,0.000,0.007,0,n/a,4359.8,24707,855fc70,88.7,0.2
 eco top F,dfa_top,before the timing ECO,-0.012,-0.012,-0.012,-0.033,n/a,0,4359.8,24707,855fc70,88.7,0.2
 eco top F,dfa_top,final (after the timing ECO),-0.136,-0.136,-0.337,0.004,n/a,0,4577.0,26858,855fc70,96.5,0.5
+eco top G,dfa_top,3_place,0.000,0.099,0.000,0.040,n/a,n/a,4053.6,22768,bc2960b,88.4,0.2
+eco top G,dfa_top,4_cts,0.000,0.021,0.000,0.015,n/a,n/a,4341.2,24605,bc2960b,88.7,0.2
+eco top G,dfa_top,5_1_global_route,0.000,0.040,0.000,-0.014,0,n/a,4363.3,24710,bc2960b,88.7,0.2
+eco top G,dfa_top,before the timing ECO,0.000,0.021,0.000,-0.044,n/a,0,4363.3,24710,bc2960b,88.7,0.2
+eco top G,dfa_top,final (after the timing ECO),0.000,0.040,0.000,-0.009,n/a,0,4586.3,26800,bc2960b,96.5,0.2
+eco walker G,dfa_walker,final (after the timing ECO),-0.090,-0.090,-0.095,0.006,n/a,56,4249.3,29376,bc2960b,81.5,0.1
+eco front trial G,dfa_front,before the timing ECO,-0.036,-0.036,-0.144,-0.039,n/a,15,4623.2,28729,bc2960b,55.8,0.1
+eco front trial G,dfa_front,final (after the timing ECO),-0.084,-0.084,-0.143,0.009,n/a,36,4644.1,28904,bc2960b,97.1,0.1
