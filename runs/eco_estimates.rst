@@ -81,9 +81,12 @@ The fill queue's read pointer is no longer among the worst paths. The misses lef
 
 The hold miss lies inside the front (``u_front/u_header.slot_profile[20][2]`` to ``u_front/u_beat_server.sums_job[7]``), the front's own miss at its own sign-off. Top F's flat setup miss (-135.7 ps) is gone.
 
+``make scan-sim`` on the three final netlists passes: walker 4 chains (1,116 shifts, 52 s), front 4 chains (1,351 shifts, 52 s), top 5 chains through the partitions (7,204 shifts, 2,483 s). ``make views`` (after ``make abstract-dfa_top``) wrote 35 files of the three levels with their manifest (``views: PASS``); the manifest names commit 8521ff7 with the working tree modified, since the strip picture below was not yet committed. ``runs/layout_strip.png`` (``make picture-strip``) is top G's GDS.
+
 Trials that did not go in
 -------------------------
 
 * **Slew repair on the new global routes.** After the walker's full global route, ``estimate_parasitics -global_routing`` and ``repair_design`` found 12 slew violations (19 buffers), the changed cells were legalized and the level routed globally again. Detailed routing ended at 62 violations, the final stage read -0.058 ns, and sign-off's timing group (``--only timing``) found 75 slew pins at SS, setup -0.025 ns at 10 endpoints and output setup -0.067 ns: the global routes' estimate does not show the longer routes either.
 * **Keeping the global routes.** With incremental global routing kept through the repair and the global routes' estimate in place of placement's, the walker's repair stopped with ``RSZ-0074`` (a tree from the global routes read back from the routed database reached 56 of 66 pins).
 * **A second round on the routed database, routing only the changed nets.** On top G the round split 3 clock leaves, repaired 40 slew nets and hold at 152 endpoints (154 buffers), and marked 408 nets to route again; after a full global route, those nets' wires were removed and the rest kept. The detailed router stopped after reading the guides, with no message and no database. On the front (343 nets) its first round reported 1.5 million violations at 70% and it stopped with ``checkConnectivity break, net config_address[13]``. Every wire is still removed before the ECO's detailed route.
+* **Wider margins at the top (top H).** Top G's 5_2_route database taken through the ECO again with its leaves split from 40 ps of clock slew at SS (55 before) and slew and capacitance repaired 20% inside their limits (settings not kept in the repository): 65 leaves split by 233 buffers, 396 slew and 13 capacitance violations repaired with 516 buffers, 1,907 hold buffers, 0 routing violations after round 8. Sign-off's timing group (``--only timing``) then read 31 slew pins at SS (103 on top G) and clock slew within its limit, but hold -0.017 ns on the same scan input (-0.009 ns on top G) and port skew 87.0 ps on ``retire_valid`` (42.3 ps on top G). It traded one miss for another and top G stands (``eco top H trial`` rows).

@@ -133,3 +133,5 @@ eco top G,dfa_top,final (after the timing ECO),0.000,0.040,0.000,-0.009,n/a,0,45
 eco walker G,dfa_walker,final (after the timing ECO),-0.090,-0.090,-0.095,0.006,n/a,56,4249.3,29376,bc2960b,81.5,0.1
 eco front trial G,dfa_front,before the timing ECO,-0.036,-0.036,-0.144,-0.039,n/a,15,4623.2,28729,bc2960b,55.8,0.1
 eco front trial G,dfa_front,final (after the timing ECO),-0.084,-0.084,-0.143,0.009,n/a,36,4644.1,28904,bc2960b,97.1,0.1
+eco top H trial,dfa_top,before the timing ECO,0.000,0.021,0.000,-0.044,n/a,0,4363.3,24710,8521ff7,88.7,0.2
+eco top H trial,dfa_top,final (after the timing ECO),0.000,0.044,0.000,-0.017,n/a,0,4689.0,27453,8521ff7,96.5,0.2
