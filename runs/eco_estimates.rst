@@ -81,6 +81,8 @@ The fill queue's read pointer is no longer among the worst paths. The misses lef
 
 The hold miss lies inside the front (``u_front/u_header.slot_profile[20][2]`` to ``u_front/u_beat_server.sums_job[7]``), the front's own miss at its own sign-off. Top F's flat setup miss (-135.7 ps) is gone.
 
+The top's drc (``signoff run signoff/dfa_top.toml --only drc``, 4 cores) finished for the first time since the third pass, in 61 minutes on 222 of the die's 1,110 windows. Two rules fail, every marker inside a partition: M4.W.3 (an M4 width that is an even multiple of the minimum) 2,662 times, over the front's staging SRAMs and over the four bank SRAMs of every walker, and M4.S.2 8 times at walker 1's second bank SRAM, on its pin edge (x 35 um, y 19 to 26 um of the walker's own). The partitions' own runs draw other windows and found neither; 115,220 markers lie in 17 rules that stock blocks break too, which sign-off does not judge.
+
 ``make scan-sim`` on the three final netlists passes: walker 4 chains (1,116 shifts, 52 s), front 4 chains (1,351 shifts, 52 s), top 5 chains through the partitions (7,204 shifts, 2,483 s). ``make views`` (after ``make abstract-dfa_top``) wrote 35 files of the three levels with their manifest (``views: PASS``); the manifest names commit 8521ff7 with the working tree modified, since the strip picture below was not yet committed. ``runs/layout_strip.png`` (``make picture-strip``) is top G's GDS.
 
 Trials that did not go in
