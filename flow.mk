@@ -86,7 +86,8 @@ $(foreach level,$(PLACED_LEVELS),$(eval $(call place_rules,$(level))))
 ABSTRACT_STAGE ?= final
 define abstract_rules
 build/$(1)/abstract/$(1).lef build/$(1)/abstract/$(1)_SS.lib build/$(1)/abstract/$(1)_FF.lib \
-  build/$(1)/abstract/$(1)_TT.lib &: build/$(1)/$$(ABSTRACT_STAGE).odb flow/lib/abstract.tcl flow/lib/extract.tcl
+  build/$(1)/abstract/$(1)_TT.lib &: build/$(1)/$$(ABSTRACT_STAGE).odb flow/lib/abstract.tcl flow/lib/extract.tcl \
+  flow/lib/rvt_views.tcl
 	for corner in slow fast typical; do \
 	  $(FLOW_ENV) ABSTRACT_STAGE=$$(ABSTRACT_STAGE) ABSTRACT_CORNER=$$$$corner $(OPENROAD) -no_init -no_splash -exit \
 	    -log build/$(1)/abstract_$$$$corner.log flow/lib/abstract.tcl || exit 1; \
@@ -110,8 +111,9 @@ LEF_PARTS_dfa_top := build/dfa_front/abstract/dfa_front.lef build/dfa_walker/abs
 build/dfa_top/final.gds: $(GDS_PARTS_dfa_top)
 
 # The routed database that the final stage fills: a timing ECO on extracted
-# parasitics that routes the level again, then a threshold swap on its new
-# routes that moves no cell and changes no wire.
+# parasitics that routes the level again, detailed routing continued on its
+# written database, then a threshold swap on the final routes that moves no
+# cell and changes no wire.
 ROUTED_dfa_walker := 5_4_vt_eco
 ROUTED_dfa_front := 5_4_vt_eco
 ROUTED_dfa_top := 5_4_vt_eco
@@ -119,17 +121,25 @@ ROUTED_dfa_top := 5_4_vt_eco
 define eco_rules
 build/$(1)/5_3_eco.hash: build/$(1)/5_2_route.hash FORCE
 	@$(STAMP) $$@ $$< flow/lib/timing_eco.tcl flow/lib/clock_split.tcl flow/lib/extract.tcl flow/lib/corners.tcl \
-	  flow/lib/route_continue.tcl $(wildcard flow/$(1)/route.tcl) $(ROAD_FILES) --setup flow/$(1)/setup.tcl \
+	  $(wildcard flow/$(1)/route.tcl) $(ROAD_FILES) --setup flow/$(1)/setup.tcl \
 	  --groups design place cts route eco
 
 build/$(1)/5_3_eco.odb: build/$(1)/5_3_eco.hash build/$(1)/5_2_route.odb
 	$(call ROAD,$(1),5_3_eco,timing_eco)
 
-build/$(1)/5_4_vt_eco.hash: build/$(1)/5_3_eco.hash FORCE
-	@$(STAMP) $$@ $$< flow/lib/vt_eco.tcl flow/lib/extract.tcl flow/lib/corners.tcl $(ROAD_FILES) \
+# Detailed routing continued on the ECO's written database
+build/$(1)/5_3_eco_continue.hash: build/$(1)/5_3_eco.hash FORCE
+	@$(STAMP) $$@ $$< flow/lib/eco_continue.tcl flow/lib/route_continue.tcl $(ROAD_FILES) \
+	  --setup flow/$(1)/setup.tcl --groups design route
+
+build/$(1)/5_3_eco_continue.odb: build/$(1)/5_3_eco_continue.hash build/$(1)/5_3_eco.odb
+	$(call ROAD,$(1),5_3_eco_continue,eco_continue)
+
+build/$(1)/5_4_vt_eco.hash: build/$(1)/5_3_eco_continue.hash FORCE
+	@$(STAMP) $$@ $$< flow/lib/vt_eco.tcl flow/lib/rvt_views.tcl flow/lib/extract.tcl flow/lib/corners.tcl $(ROAD_FILES) \
 	  --setup flow/$(1)/setup.tcl --groups design eco
 
-build/$(1)/5_4_vt_eco.odb: build/$(1)/5_4_vt_eco.hash build/$(1)/5_3_eco.odb
+build/$(1)/5_4_vt_eco.odb: build/$(1)/5_4_vt_eco.hash build/$(1)/5_3_eco_continue.odb
 	$(call ROAD,$(1),5_4_vt_eco,vt_eco)
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call eco_rules,$(level))))
@@ -163,7 +173,8 @@ build/$(1)/5_2_route.odb: build/$(1)/5_2_route.hash build/$(1)/5_1_global_route.
 	$(call ROAD,$(1),5_2_route,route)
 
 build/$(1)/final.hash: build/$(1)/$(ROUTED_$(1)).hash FORCE
-	@$(STAMP) $$@ $$< flow/lib/final.tcl flow/lib/extract.tcl flow/lib/corners.tcl $(ROAD_FILES) --setup flow/$(1)/setup.tcl --groups design
+	@$(STAMP) $$@ $$< flow/lib/final.tcl flow/lib/rvt_views.tcl flow/lib/extract.tcl flow/lib/corners.tcl $(ROAD_FILES) \
+	  --setup flow/$(1)/setup.tcl --groups design
 
 build/$(1)/final.odb: build/$(1)/final.hash build/$(1)/$(ROUTED_$(1)).odb
 	ROUTED=$(ROUTED_$(1)) $(call ROAD,$(1),6_final,final)
@@ -311,7 +322,7 @@ provisional-views:
 
 # The top's own figures, and each partition port's link as the routed top
 # times it, which the budgets take up
-build/dfa_top/links.tsv: build/dfa_top/final.odb $(TOP_VIEWS) flow/lib/top_links.tcl flow/lib/extract.tcl
+build/dfa_top/links.tsv: build/dfa_top/final.odb $(TOP_VIEWS) flow/lib/top_links.tcl flow/lib/extract.tcl flow/lib/rvt_views.tcl
 	$(call ROAD,dfa_top,links,top_links)
 
 .PHONY: report-dfa_top budgets-from-top

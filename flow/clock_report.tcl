@@ -1,6 +1,7 @@
 # Clock arrivals at the sinks of a level's own tree, at one corner
 source flow/lib/common.tcl
 source flow/lib/corners.tcl
+source flow/lib/rvt_views.tcl
 set stage $::env(CLOCK_STAGE)
 set corner $::env(CLOCK_CORNER)
 set out $::env(CLOCK_OUT)
@@ -16,7 +17,7 @@ if {$stage eq "final"} {
 if {![file readable $build/$stage.odb]} { utl::error FLW 80 "clock report: missing $build/$stage.odb" }
 read_db $build/$stage.odb
 source $kit(platform)/liberty_suppressions.tcl
-foreach path [corner_liberty $corner] { read_liberty $path }
+foreach path [concat [corner_liberty $corner] [rvt_liberty $corner]] { read_liberty $path }
 if {$design(kind) eq "top"} {
     foreach partition $design(partitions) { read_liberty [partition_view $partition lib $corner] }
 }

@@ -40,7 +40,8 @@ if {[llength $missing]} { fail "missing [join $missing {, }]" }
 # the default arc, so no rising edge passes and every register behind a
 # gate goes untimed. We read the sequential views from a copy without it.
 suppress_msg 1212
-foreach flavour {L SL} {
+# RVT too: the threshold stage's hold swap places RVT cells of every group
+foreach flavour {L SL R} {
     foreach path [kit_liberty $corner $flavour] {
         if {[string match *_SEQ_* $path]} {
             set file [open $path]
@@ -57,7 +58,6 @@ foreach flavour {L SL} {
         read_liberty $path
     }
 }
-read_liberty [lindex [kit_liberty $corner R INVBUF] 0]
 foreach macro {fakeram_256x128 fakeram7_256x32 fakeram7_64x256} { read_liberty [kit_macro_liberty $macro] }
 
 # Netlists. Taps and fill have no Liberty and stand as black boxes; any

@@ -111,6 +111,11 @@ set eco(hold_margin) 40
 # this margin take SLVT, and go back where hold falls under its own
 set eco(vt_setup_margin) 5
 set eco(vt_hold_margin) 5
+# Hold misses that the ECO's new routes leave are mended by slower twins
+# (SLVT to LVT, LVT buffers to RVT) up to this margin (ps); a cell is
+# slowed only with this much setup slack (ps)
+set eco(vt_hold_fix_margin) 5
+set eco(vt_hold_setup_guard) 30
 # Slew repaired this many percent inside the limit, since the routes that
 # follow the repair come out longer on some nets
 set eco(slew_margin) 20

@@ -95,9 +95,17 @@ set eco(hold_margin) 15
 # this margin take SLVT, and go back where hold falls under its own
 set eco(vt_setup_margin) 5
 set eco(vt_hold_margin) 5
-# Slew repaired this many percent inside the limit, since the routes that
-# follow the repair come out longer on some nets
-set eco(slew_margin) 20
+# Hold misses that the ECO's new routes leave are mended by slower twins
+# (SLVT to LVT, LVT buffers to RVT) up to this margin (ps), since hold
+# inside a partition read 4 to 6 ps worse in flat timing than alone; a
+# cell is slowed only with this much setup slack (ps)
+set eco(vt_hold_fix_margin) 10
+set eco(vt_hold_setup_guard) 30
+# Slew repaired to the limit itself: repaired 20% inside it, the ECO put
+# three times the buffers into the context-0 decode cluster and its routes
+# ended at 171 violations, where a trial repaired to the limit ended at 57
+# and continued routing on its written database then took them to 0
+set eco(slew_margin) 0
 # A clock leaf with a flop over this clock slew at the slow corner (ps), 5 ps
 # inside the typical corner's limit, gets a buffer for each group of its
 # flops within the span (um)

@@ -4,6 +4,7 @@
 source flow/lib/common.tcl
 source flow/lib/corners.tcl
 source flow/lib/extract.tcl
+source flow/lib/rvt_views.tcl
 # Sign-off's power and drop analysis of the top read a typical view too
 dict set corner_tags typical TT
 set from $::env(ABSTRACT_STAGE)
@@ -12,6 +13,7 @@ set folder $build/abstract
 file mkdir $folder
 read_db $build/$from.odb
 read_corner_views [list $corner]
+read_rvt_corner_views [list $corner]
 
 # The views are written from the functional SDC less its driving cells,
 # because write_timing_model would count the clock port's driver into

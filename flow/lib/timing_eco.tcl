@@ -12,7 +12,6 @@ source flow/lib/common.tcl
 source flow/lib/corners.tcl
 source flow/lib/extract.tcl
 source flow/lib/clock_split.tcl
-source flow/lib/route_continue.tcl
 read_stage_corners 5_2_route
 set ::clock_tree_built 1
 read_constraints
@@ -84,13 +83,10 @@ if {[file exists flow/$level/route.tcl]} { source flow/$level/route.tcl }
 global_route -congestion_iterations $route(congestion_iterations) -allow_congestion -verbose \
     -congestion_report_file $build/5_3_eco.congestion.rpt
 detailed_route -output_drc $build/5_3_eco.drc.rpt -droute_end_iter $route(detail_iterations) -verbose 1
-# Where the router's last round left violations, a second call works on
-# them with every other wire in place
+# Where the router's last round left violations, the stage that follows
+# continues on the written database
 set report [open $build/5_3_eco.drc.rpt]
 set violations [regexp -all {violation type:} [read $report]]
 close $report
 utl::info FLW 96 "timing ECO: $violations routing violations after the detailed route"
-if {$violations > 0 && $route(continue_iterations) > 0} {
-    continue_routing $build/5_3_eco.drc.rpt $route(continue_iterations) 5
-}
 write_db $build/5_3_eco.odb

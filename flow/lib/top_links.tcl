@@ -4,7 +4,9 @@
 source flow/lib/common.tcl
 source flow/lib/corners.tcl
 source flow/lib/extract.tcl
+source flow/lib/rvt_views.tcl
 read_stage_corners final slow
+read_rvt_corner_views slow
 set ::clock_tree_built 1
 read_constraints
 

@@ -4,11 +4,26 @@
 # only in the threshold implant (same outline, pins and obstructions), so
 # no cell moves, no wire changes and the extraction stays exact. Hold is
 # read after every round; a swap that leaves a hold endpoint under its
-# margin goes back to LVT.
+# margin goes back to LVT. Then the hold misses that the ECO's new routes
+# left are mended the same way, by slower twins: an SLVT cell on the path
+# goes back to LVT and an LVT logic cell, buffer or launching flop takes
+# RVT; clock buffers and gates keep their cells.
 source flow/lib/common.tcl
 source flow/lib/corners.tcl
 source flow/lib/extract.tcl
-read_stage_corners 5_3_eco
+source flow/lib/rvt_views.tcl
+read_db $build/5_3_eco_continue.odb
+# The RVT cells' layouts, for the hold swaps, read before the timing views
+if {[[ord::get_db] findLib asap7sc7p5t_28_R_1x_220121a] eq "NULL"} {
+    read_lef -library $kit(platform)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+}
+read_corner_views {slow fast}
+read_rvt_corner_views {slow fast}
+# The extraction takes the wires' patches out of the database that it reads
+# (sign-off then found 14,273 M2 areas under the minimum on the front), so
+# the swaps go into this copy of the routed database, written before it
+set base $build/5_4_vt_eco.base.odb
+write_db $base
 set ::clock_tree_built 1
 read_constraints
 free_scan_enable
@@ -43,7 +58,7 @@ proc path_instances {path_end} {
     set names {}
     foreach pin [[$path_end path] pins] {
         if {[$pin is_top_level_port] || [sta::is_clock $pin]} continue
-        set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+        set inst [sta::sta_to_db_inst [$pin instance]]
         if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [drives_clock $inst]} continue
         dict set names [$inst getName] $inst
     }
@@ -81,12 +96,13 @@ for {set round 1} {$round <= 20} {incr round} {
     set text [utl::teeStringEnd]
     foreach line [split $text \n] {
         if {![regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
-        set pins [get_pins -quiet $pin_name]
+        # The report names pins unescaped, and brackets would match as a set
+        set pins [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
         if {![llength $pins]} continue
         set net [get_nets -quiet -of_objects $pins]
         if {![llength $net]} continue
         foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-            set inst [$block findInst [get_full_name [$driver instance]]]
+            set inst [sta::sta_to_db_inst [$driver instance]]
             if {$inst eq "NULL"} continue
             set name [$inst getName]
             if {[dict exists $kept $name] || [dict exists $changed $name] || [drives_clock $inst]} continue
@@ -119,13 +135,98 @@ for {set round 1} {$round <= 20} {incr round} {
 set after_hold [llength [hold_failures $hold_margin]]
 utl::info FLW 121 "threshold swap: $swaps cells to SLVT, $reverted kept LVT for hold; hold endpoints under the margin $before_hold before, $after_hold after"
 
+# The slower twin of a data cell: LVT for SLVT, RVT for LVT where the RVT
+# cell's view is read, or ""
+proc slower_twin {inst} {
+    set master [[$inst getMaster] getName]
+    if {[regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} twin] || [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} twin]} {
+        set cells [get_lib_cells -quiet */$twin]
+        if {[llength $cells]} { return [lindex $cells 0] }
+    }
+    return ""
+}
+
+# Worst setup slack through a cell's outputs (ps)
+proc setup_slack {inst} {
+    set worst 1e9
+    foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+# Hold: on each path under the hold margin, the cell with the most setup
+# slack above the guard takes its slower twin, one a path each round; a
+# swap that takes a setup path under the setup margin, or a net over its
+# slew or capacitance limit, goes back
+set hold_fix_margin $eco(vt_hold_fix_margin)
+set guard $eco(vt_hold_setup_guard)
+set slowed {}
+set before_fix [llength [hold_failures $hold_fix_margin]]
+for {set round 1} {$round <= 10} {incr round} {
+    set changed {}
+    # Each path's cells first: a slack query runs a search of its own, which
+    # frees the path ends that find_timing_paths returned
+    set paths {}
+    foreach path_end [hold_failures $hold_fix_margin] { lappend paths [path_instances $path_end] }
+    foreach path $paths {
+        set best ""
+        set best_slack $guard
+        foreach inst $path {
+            set name [$inst getName]
+            if {[dict exists $kept $name] || [dict exists $slowed $name] || [dict exists $changed $name]} continue
+            if {[slower_twin $inst] eq ""} continue
+            set slack [setup_slack $inst]
+            if {$slack > $best_slack} {
+                set best $inst
+                set best_slack $slack
+            }
+        }
+        if {$best ne ""} {
+            dict set changed [$best getName] [list $best [[$best getMaster] getName] [slower_twin $best]]
+        }
+    }
+    if {![dict size $changed]} break
+    foreach {name entry} $changed {
+        lassign $entry inst - twin
+        replace_cell [get_cells $name] $twin
+    }
+    set back {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin \
+            -group_path_count 100000 -endpoint_path_count 1] {
+        foreach inst [path_instances $path_end] {
+            set name [$inst getName]
+            if {[dict exists $changed $name]} { dict set back $name [lindex [dict get $changed $name] 1] }
+        }
+    }
+    utl::teeStringBegin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [utl::teeStringEnd]
+    foreach line [split $text \n] {
+        if {![regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+        set net [get_nets -quiet -of_objects [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]]
+        if {![llength $net]} continue
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set name [[sta::sta_to_db_inst [$driver instance]] getName]
+            if {[dict exists $changed $name]} { dict set back $name [lindex [dict get $changed $name] 1] }
+        }
+    }
+    foreach {name master} $back {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+        dict set kept $name 1
+        dict unset changed $name
+    }
+    foreach {name entry} $changed { dict set slowed $name 1 }
+    utl::info FLW 122 "hold swap round $round: [dict size $changed] cells to a slower twin, [llength [dict keys $back]] taken back"
+}
+set after_fix [llength [hold_failures $hold_fix_margin]]
+utl::info FLW 123 "hold swap: [dict size $slowed] cells to a slower twin; hold endpoints under [format %g $hold_fix_margin] ps $before_fix before, $after_fix after"
+
 report_stage 5_4_vt_eco
 
-# The extraction took the wires' patches out of this database (sign-off then
-# found 14,273 M2 areas under the minimum on the front), so the swaps go
-# into a fresh copy of the routed one
 set routed [odb::dbDatabase_create]
-odb::read_db $routed $build/5_3_eco.odb
+odb::read_db $routed $base
 set routed_block [[$routed getChip] getBlock]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -133,3 +234,4 @@ foreach inst [$block getInsts] {
     [$routed_block findInst [$inst getName]] swapMaster [$routed findMaster $master]
 }
 odb::write_db $routed $build/5_4_vt_eco.odb
+file delete $base
