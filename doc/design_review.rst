@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it. They got the requirements and the plan, worked concrete cases through it step by step (area and pins against the floorplan, budgets across boundaries and corners, the clock and power plans, and the design's own hazards), and reported only faults that they could show with a failing case. The plan was then fixed, and the fixes stand in the specification. A second review of the fixed plan, made the same way, found the cases S1 to S4. The changes after the RTL freeze for routability (bank pair registers, the table write in each context, the chain link's condition and the split gather) were reviewed the same way before their RTL was written, by a reviewer who had no part in them, and the cases U1 to U10 are its findings. The rows F1 to F13 are faults of the flow and of the top's RTL that runs showed since.
+The plan was reviewed before any design work by reviewers who had no part in it. They got the requirements and the plan, worked concrete cases through it step by step (area and pins against the floorplan, budgets across boundaries and corners, the clock and power plans, and the design's own hazards), and reported only faults that they could show with a failing case. The plan was then fixed, and the fixes stand in the specification. A second review of the fixed plan, made the same way, found the cases S1 to S4. The changes after the RTL freeze for routability (bank pair registers, the table write in each context, the chain link's condition and the split gather) were reviewed the same way before their RTL was written, by a reviewer who had no part in them, and the cases U1 to U10 are its findings. The rows F1 to F17 are faults of the flow and of the top's RTL that runs showed since.
 
 Each fault is covered by a bench run (``test=NAME``), a project simulation, the Murphi models or a flow run. The status column gives what those runs show on the design as it stands, from these runs:
 
@@ -263,10 +263,34 @@ Each fault is covered by a bench run (``test=NAME``), a project simulation, the 
      - medium
      - A threshold-swap stage after the ECO gives LVT data cells on failing setup paths and LVT drivers of nets over the slew limit their SLVT twins, whose layout differs only in the implant, so no wire changes; the ECO repairs slew 20% inside the limit, calls the detailed router a second time where violations remain, and the top aims 40 ps inside for hold.
      - the ECO and threshold-swap stages of each level, and sign-off
-     - Open. Walker: setup -0.005 ns and output -0.010 ns on paths whose data cells are all SLVT, hold -0.012 ns at FF (the swap does not repair hold), 14 slew pins (60 before). Front: setup -0.026 ns on one input path, 46 slew pins (78), hold passes. The second detailed-routing call took walker G's routing from 56 to 2 in a trial, but did little on this pass's ECOs (front 26 to 29, walker 161 to 171), whose slew repair, 20% inside the limit, placed three times the buffers. Top: setup +0.043 ns and hold +0.025 ns pass at sign-off (top G: hold -0.009 ns), slew pins 9 (103), clock slew 76.4 ps on 4 pins (7) (run record "Routing continued after the ECO, a threshold swap on the final routes, and the front's north pins clear of its straps").
+     - Open for slew and one port. Fifth pass: the walker passes setup and hold inside (hold mended by slower twins, F15), output setup -0.013 ns at the port register of ``east_config_wdata[2]``, which also drives loads inside; 32 slew pins, its ECO repairing to the limit again (F14). The front: setup -0.015 ns on one input path whose input buffer drives a wire routed twice its pins' span, 35 slew pins, hold passes. Slew misses lie on nets that the router detours to 2 to 2.6 times their pins' span (run record "Routing continued as a stage of its own, and hold mended by slower thresholds"). Fourth pass: walker setup -0.005 ns, output -0.010 ns, hold -0.012 ns at FF, 14 slew pins; front setup -0.026 ns, 46 slew pins; top J setup +0.043 ns, hold +0.025 ns, 9 slew pins, clock slew 76.4 ps on 4 pins (run record "Routing continued after the ECO, a threshold swap on the final routes, and the front's north pins clear of its straps").
    * - F13
      - The threshold-swap stage wrote the database that it had extracted, and the extraction takes the wires' patches out of it: sign-off found 14,273 M2 areas under the minimum on the front. The same stage first swapped the launch clock's buffers too, which moved the walker's port registers' clock (port skew 73 ps against 35 ps).
      - high
      - The swaps go into a fresh copy of the routed database, and cells that drive a clock keep their cells.
      - sign-off's routing and clock checks of each level
      - Pass for both: the front's sign-off finds no area under the minimum and 3 routing violations, and the swap leaves every clock cell as built (run record "Routing continued after the ECO, a threshold swap on the final routes, and the front's north pins clear of its straps"). The walker's port skew, 64.0 ps against 55.6 ps after the fix, is not the swap's: it has not been traced.
+   * - F14
+     - The timing ECO called the detailed router a second time in its own session where its first call left violations. That call did little (front 26 to 29, walker 161 to 171) and its first round counted the first call's last report twice, while the same call on the written and reloaded database took walker G from 56 to 2. The walker's slew repair 20% inside the limit also put three times the buffers into the context-0 decode cluster (171 violations after the ECO, 3 shorts at sign-off).
+     - medium
+     - Continued routing is a stage of its own that reads the ECO's written database (``5_3_eco_continue``), and the walker repairs slew to the limit itself.
+     - the stage's log and sign-off's routing and lvs checks
+     - Walker: 56 to 1 by the router's count, 1 M3 spacing at sign-off, lvs passes (3 shorts before). Front: 26 to 3, the same 3 M3 spacings at the supply via stacks as before. Open for those 4 (run record "Routing continued as a stage of its own, and hold mended by slower thresholds").
+   * - F15
+     - The timing ECO repairs hold on the extracted routes and then routes its level again in full; the new routes took the walker's hold from its 15 ps margin to -0.012 ns at FF at sign-off, and flat timing read -9.0 ps inside every walker. The threshold stage mended only setup and slew.
+     - medium
+     - After its setup and slew swaps, the threshold stage gives a cell on each hold path within ``eco(vt_hold_fix_margin)`` its slower twin (SLVT to LVT, LVT to RVT), the one with the most setup slack over a guard; a swap that breaks setup or slew goes back. RVT views are read wherever a database after the swap is timed.
+     - the threshold stage, the final stage's fresh timing and sign-off
+     - Pass: walker hold +0.011 ns on the final stage and a pass at sign-off (9 cells swapped); front +0.010 ns (5 cells); in a trial on walker J the worst hold went from -9.0 to +5.9 ps with 154 cells (run record "Routing continued as a stage of its own, and hold mended by slower thresholds").
+   * - F16
+     - The threshold stage looked up a path's cells in the database by the timing graph's unescaped names and the slew report's pins as patterns; for every name with an index (``best[75]$_DFF_P_``) both look-ups failed and the cell was skipped, so no flop and no indexed cell ever took part in a swap.
+     - medium
+     - Instances are mapped by ``sta::sta_to_db_inst``, and report pins are looked up with their brackets escaped.
+     - a trial on walker J's routed ECO
+     - Pass: the setup and slew round took 91 cells to SLVT where it had taken 74, and the hold swap reached the launching flops (run record "Routing continued as a stage of its own, and hold mended by slower thresholds").
+   * - F17
+     - After its hold swaps the threshold stage's worst-slack figure (``sta::worst_slack_cmd``) read -1.325 ns on the walker and -1.335 ns on the front, while the path report of the same call read -0.011 ns on the front, and a replay of the front's swaps in a fresh session never read below -40 ps.
+     - low
+     - None yet: the cause in the timer's incremental update was not found. The stage's figures file is not read after the hold swap; the final stage times the same cells in a fresh session, and its figures are the flow's.
+     - the final stage's figures and sign-off
+     - Open: the final stage reads -0.008 ns (walker) and -0.011 ns (front), sign-off -0.013 ns and -0.015 ns (run record "Routing continued as a stage of its own, and hold mended by slower thresholds").

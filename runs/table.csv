@@ -149,3 +149,7 @@ eco top J,dfa_top,5_1_global_route,0.000,0.041,0.000,0.032,0,n/a,4358.8,24681,c6
 eco top J,dfa_top,before the timing ECO,0.000,0.023,0.000,-0.025,n/a,0,4358.8,24681,c62705d,88.7,0.2
 eco top J,dfa_top,after the timing ECO,0.000,0.043,0.000,0.025,n/a,1,5029.8,30787,c62705d,89.3,0.2
 eco top J,dfa_top,final (after the threshold swap),0.000,0.043,0.000,0.025,n/a,1,5029.8,30787,c62705d,96.5,0.2
+eco walker K,dfa_walker,after the timing ECO and continued routing,-0.090,-0.090,-0.095,0.006,n/a,1,4249.3,29376,0445841,58.5,0.1
+eco walker K,dfa_walker,final (after the threshold stage),-0.008,-0.008,-0.008,0.011,n/a,1,4249.3,29376,0445841,81.5,0.2
+eco front K,dfa_front,after the timing ECO and continued routing,-0.040,-0.040,-0.082,0.005,n/a,3,4690.4,29165,0445841,56.3,0.2
+eco front K,dfa_front,final (after the threshold stage),-0.011,-0.011,-0.012,0.010,n/a,3,4690.4,29165,0445841,97.1,0.3
