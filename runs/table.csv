@@ -153,3 +153,9 @@ eco walker K,dfa_walker,after the timing ECO and continued routing,-0.090,-0.090
 eco walker K,dfa_walker,final (after the threshold stage),-0.008,-0.008,-0.008,0.011,n/a,1,4249.3,29376,0445841,81.5,0.2
 eco front K,dfa_front,after the timing ECO and continued routing,-0.040,-0.040,-0.082,0.005,n/a,3,4690.4,29165,0445841,56.3,0.2
 eco front K,dfa_front,final (after the threshold stage),-0.011,-0.011,-0.012,0.010,n/a,3,4690.4,29165,0445841,97.1,0.3
+eco top K,dfa_top,3_place,0.000,0.099,0.000,0.040,n/a,n/a,4053.6,22768,0445841,88.4,0.2
+eco top K,dfa_top,4_cts,0.000,0.024,0.000,0.015,n/a,n/a,4337.9,24572,0445841,88.7,0.2
+eco top K,dfa_top,5_1_global_route,0.000,0.046,0.000,-0.014,0,n/a,4353.8,24659,0445841,88.7,0.2
+eco top K,dfa_top,before the timing ECO,0.000,0.031,0.000,-0.033,n/a,2,4353.8,24659,0445841,88.7,0.2
+eco top K,dfa_top,after the timing ECO and continued routing,0.000,0.037,0.000,0.021,n/a,0,5022.6,30748,0445841,89.3,0.2
+eco top K,dfa_top,final (after the threshold stage),0.000,0.037,0.000,0.021,n/a,0,5022.6,30748,0445841,96.5,0.3
