@@ -156,18 +156,18 @@ The modes are ``func`` and ``shift``. In ``func`` the period is 1.111 ns on ``cl
    * - top's clock slew, TT
      - 86.2 ps on 25 pins against 60 ps (fails)
      - same run
-   * - top's own registers in the strip, SS, top J
-     - 545 to 795 ps, mean 668 ps; the cache SRAMs' clock pins at 618 ps
-     - ``make clock-report``, top J, c62705d (run record "Routing continued after the ECO, a threshold swap on the final routes, and the front's north pins clear of its straps")
-   * - partitions' ``clk`` pins in the strip, SS, top J
-     - 305 ps (walker 3), 332, 330 and 351 ps (walkers 2 to 0), 369 ps (front)
+   * - top's own registers in the strip, SS, top K
+     - 537 to 784 ps, mean 651 ps; the cache SRAMs' clock pins at 566 and 636 ps
+     - ``make clock-report``, top K, 0445841 (run record "Routing continued as a stage of its own, and hold mended by slower thresholds")
+   * - partitions' ``clk`` pins in the strip, SS, top K
+     - 313 ps (walker 3), 340, 338 and 359 ps (walkers 2 to 0), 377 ps (front)
      - same run
-   * - top's port skew and clock slew, top J
-     - port skew 41.9 ps against 55.6 ps; clock slew 76.4 ps at TT on 4 pins against 60 ps (fails)
-     - top sign-off, top J, c62705d
-   * - ``reg_clk`` at the top's registers, top J
-     - 131 to 157 ps at SS, mean 144 ps; 70 to 86 ps at FF
-     - ``make clock-report``, top J, c62705d
+   * - top's port skew and clock slew, top K
+     - port skew 43.1 ps against 55.6 ps; clock slew 53.5 ps at TT against 60 ps
+     - top sign-off, top K, 0445841
+   * - ``reg_clk`` at the top's registers, top K
+     - 128 to 154 ps at SS, mean 141 ps; 68 to 85 ps at FF
+     - ``make clock-report``, top K, 0445841
 
 The partitions' pins were padded on estimated M5 wires, while the trunk runs on M6 and M7, so on extracted wires the pins came out 284 ps apart in the release run rather than within 10 ps, the front latest and walker 3 earliest. The flow's step that pads them again on the global routes stopped repair in the release run and is switched off (Design review, F2), so this skew is what the integrating team gets from release 1.0 (run record "Release 1.0 run").
 
@@ -492,9 +492,9 @@ What is not signed off
 
 The design is not signed off, and the views are from databases that fail sign-off:
 
-* Neither partition routes clean on M1 to M5. In the release run sign-off's checker finds 198 routing violations in the walker and 1,280 in the front, each in one corner, and with them drc, lvs shorts and slew misses. At this commit (run record "Timing ECO on estimated new wires, and the cache SRAMs clocked at the mean") the walker after its timing ECO has 56, 48 of them in one cluster, with 16 lvs shorts and 2 deck violations there, 60 slew pins and an output miss of 0.095 ns, and the front 15 (drc and lvs pass); the views of release 1.0 are the release run's.
-* The release top misses setup by 0.013 ns on 10 endpoints and hold by 0.005 ns on 3, and its VDD drop and clock slew miss their limits. Top G of this commit routes clean, passes ``lvs``, setup (+0.040 ns), port skew and its VDD drop (1.94%), and misses hold by 0.009 ns on one scan input, clock slew on 7 pins (74.8 ps) and the slew limit on 103 pins.
-* The release run's partition clock pins are 284 ps apart at SS (see Clocks); on top J, 64 ps (305 to 369 ps).
-* Flat timing fails in the release run with a setup miss of 12.7 ps at SS and hold misses of 88.9 ps at SS and 49.7 ps at FF, with the three budget faults above. On the levels of this commit it passes setup (+39.6 ps at SS) and fails with hold -38.1 ps at FF inside the front (its own hold miss), with no budget fault.
+* Neither partition routes clean on M1 to M5. In the release run sign-off's checker finds 198 routing violations in the walker and 1,280 in the front, each in one corner, and with them drc, lvs shorts and slew misses; the views of release 1.0 are the release run's. At this commit (fifth pass, run record "Routing continued as a stage of its own, and hold mended by slower thresholds") the walker has 1 routing violation and the front 3, M3 spacings beside supply via stacks with no short, and both pass lvs and drc; the walker misses output setup by 0.013 ns at ``east_config_wdata[2]`` and the front setup by 0.015 ns at ``hdr_data[434]``, and they have 32 and 35 slew pins at SS.
+* The release top misses setup by 0.013 ns on 10 endpoints and hold by 0.005 ns on 3, and its VDD drop and clock slew miss their limits. Top K of this commit routes clean and passes ``lvs``, setup (+0.047 ns), hold (+0.021 ns), port skew, clock slew (53.5 ps) and its VDD drop (1.94%), and misses the slew limit on 1 pin at SS and 9 at FF. Its drc fails on 2,670 markers, all on the M4 pins of the SRAMs inside the partitions, which the top's run reads as empty cells while each partition's own run draws their pins and passes (``make check-nested-drc``).
+* The release run's partition clock pins are 284 ps apart at SS (see Clocks); on top K, 64 ps (313 to 377 ps).
+* Flat timing fails in the release run with a setup miss of 12.7 ps at SS and hold misses of 88.9 ps at SS and 49.7 ps at FF, with the three budget faults above. On the levels of this commit it passes: setup +54.6 ps at SS and hold +10.5 ps at FF in ``func`` and ``shift``, with no budget fault.
 
 Every miss stands in the pending list of sign-off with its figure, and the README gives the status.
