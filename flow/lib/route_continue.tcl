@@ -15,9 +15,11 @@ proc continue_routing {drc_report iterations attempts} {
         if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
             utl::error FLW 131 "continued routing stopped: $message"
         }
-        set pin [string map {\\ ""} $pin]
+        # The database keeps the backslashes of an escaped name, as the
+        # message does; a name that the message gives plain is tried as well
         set slash [string last / $pin]
         set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} [string range $pin 0 [expr {$slash - 1}]]]] }
         if {$inst eq "NULL"} { utl::error FLW 132 "continued routing: no instance for pin $pin" }
         set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
         set net [$iterm getNet]

@@ -1,0 +1,225 @@
+# Sizing ECO on the final routes, second of its two sessions: the routed
+# database takes the sizes and load splits that size_eco.tcl chose, the
+# resized and new cells are legalized with every other cell locked, the
+# nets on their pins lose their wires and get new global routes, and
+# detailed routing continues on the whole level. The database is read
+# afresh, since the extraction in the first session takes the wires'
+# patches out of the database it reads.
+#
+# The same session ends the last routing violations: the nets that the
+# router's last report names lose their wires and are routed again, up to
+# resize(ripup_attempts) times while an attempt gains (front: 3 to 0 in one
+# attempt). Cells are not moved away from a violation: with the two cells
+# of the walker's one violation beside a supply via stack moved 0.6 um
+# along with its 45 resized cells, its routing read 6,664 violations after
+# the first round and 670 after the fifth, where a trial with 40 of those
+# sizes and no move read 2,237 and 12, and ended at that 1.
+source flow/lib/common.tcl
+source flow/lib/route_continue.tcl
+read_db $build/5_4_vt_eco.odb
+if {[info exists place(padding)]} {
+    set_placement_padding -global -left $place(padding) -right $place(padding)
+}
+set_routing_layers -signal M2-$floorplan(top_layer) -clock M4-$floorplan(top_layer)
+foreach {layer adjustment} $route(layer_adjustments) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+
+proc violation_count {report} {
+    set in [open $report]
+    set count [regexp -all {violation type:} [read $in]]
+    close $in
+    return $count
+}
+
+# Each net on an instance's signal pins loses its wire
+proc unroute_instance {inst} {
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr count
+    }
+    return $count
+}
+
+# Cells placed other than as given stay where they are around a legalization
+proc legalize_only {moving} {
+    global block place
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $moving [$inst getName]]} continue
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set reach {}
+    if {[info exists place(max_displacement)]} { set reach [list -max_displacement $place(max_displacement)] }
+    detailed_placement {*}$reach
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
+# Sizes chosen on the extracted routes
+set sizes {}
+set in [open $build/5_5_size_eco.sizes]
+foreach line [split [read $in] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    # Words, not a list: the names keep their backslashes
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] != 3} { utl::error FLW 145 "sizing ECO: cannot read '$line' in $build/5_5_size_eco.sizes" }
+    dict set sizes [lindex $fields 0] [lrange $fields 1 2]
+}
+close $in
+
+# Nets whose loads go to buffers of their own, in groups
+set splits {}
+set in [open $build/5_5_size_eco.splits]
+foreach line [split [read $in] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] != 2} { utl::error FLW 154 "sizing ECO: cannot read '$line' in $build/5_5_size_eco.splits" }
+    dict set splits {*}$fields
+}
+close $in
+
+# Loads, as {iterm x y}, halved across their longer side until each group
+# has no more than the limit
+proc load_groups {points limit} {
+    if {[llength $points] <= $limit} { return [list $points] }
+    set xs {}
+    set ys {}
+    foreach point $points { lappend xs [lindex $point 1]; lappend ys [lindex $point 2] }
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $points]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [load_groups [lrange $sorted $half end] $limit]]
+}
+
+# Each group of a net's loads gets a buffer at its centre, on the net
+proc split_net {name master_name} {
+    global block resize
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { utl::error FLW 155 "sizing ECO: no net $name to split" }
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} { utl::error FLW 156 "sizing ECO: no master $master_name" }
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [lrange [$iterm getAvgXY] 1 2] x y
+        lappend points [list $iterm $x $y]
+    }
+    set made {}
+    foreach group [load_groups $points $resize(split_loads)] {
+        set index 0
+        while {[$block findInst split_slew_$index] ne "NULL"} { incr index }
+        set buffer [odb::dbInst_create $block $master split_slew_$index]
+        set output [odb::dbNet_create $block split_slew_${index}_net]
+        set sx 0
+        set sy 0
+        foreach point $group {
+            lassign $point iterm x y
+            $iterm disconnect
+            $iterm connect $output
+            incr sx $x
+            incr sy $y
+        }
+        set count [llength $group]
+        $buffer setLocation [expr {$sx / $count - [$master getWidth] / 2}] [expr {$sy / $count - [$master getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isInputSignal]} { $iterm connect $net }
+            if {[$iterm isOutputSignal]} { $iterm connect $output }
+        }
+        lappend made [$buffer getName]
+    }
+    utl::info FLW 157 "sizing ECO: net $name splits into [llength $made] groups of at most $resize(split_loads) loads, each with a $master_name"
+    return $made
+}
+
+set resized 0
+if {[dict size $sizes] || [dict size $splits]} {
+    global_route -start_incremental
+    set moving {}
+    foreach {name entry} $sizes {
+        lassign $entry before after
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { utl::error FLW 146 "sizing ECO: no instance $name" }
+        if {[[$inst getMaster] getName] ne $before} {
+            utl::error FLW 147 "sizing ECO: $name is [[$inst getMaster] getName], not $before"
+        }
+        set master [[ord::get_db] findMaster $after]
+        if {$master eq "NULL" || ![$inst swapMaster $master]} { utl::error FLW 148 "sizing ECO: $name cannot take $after" }
+        dict set moving $name 1
+        incr resized
+    }
+    set buffers 0
+    foreach {name master} $splits {
+        foreach buffer [split_net $name $master] {
+            dict set moving $buffer 1
+            incr buffers
+        }
+    }
+    if {$buffers} { global_connect }
+    set places {}
+    foreach name [dict keys $moving] { dict set places $name [[$block findInst $name] getLocation] }
+    legalize_only $moving
+    set nets 0
+    set moved 0
+    foreach name [dict keys $moving] {
+        set inst [$block findInst $name]
+        if {[$inst getLocation] ne [dict get $places $name]} { incr moved }
+        incr nets [unroute_instance $inst]
+    }
+    global_route -end_incremental -congestion_report_file $build/5_5_size_eco.congestion.rpt
+    utl::info FLW 149 "sizing ECO: $resized cells resized, $buffers buffers added, $moved placed elsewhere by legalization, $nets nets unrouted"
+    continue_routing $build/5_5_size_eco.drc.rpt $route(continue_iterations) 5
+} else {
+    file copy -force $build/5_3_eco_continue.drc.rpt $build/5_5_size_eco.drc.rpt
+}
+set violations [violation_count $build/5_5_size_eco.drc.rpt]
+utl::info FLW 150 "sizing ECO: $violations routing violations after its routing"
+
+# Signal nets that a report names
+proc named_nets {report} {
+    global block
+    set in [open $report]
+    set text [read $in]
+    close $in
+    set found {}
+    foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set found $name 1
+    }
+    return [dict keys $found]
+}
+
+for {set attempt 1} {$violations > 0 && $attempt <= $resize(ripup_attempts)} {incr attempt} {
+    set nets [named_nets $build/5_5_size_eco.drc.rpt]
+    set unrouted 0
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr unrouted
+        }
+    }
+    if {!$unrouted} break
+    utl::info FLW 152 "sizing ECO: attempt $attempt on $violations violations, $unrouted nets unrouted"
+    continue_routing $build/5_5_size_eco.drc.rpt $route(continue_iterations) 5
+    set before $violations
+    set violations [violation_count $build/5_5_size_eco.drc.rpt]
+    utl::info FLW 153 "sizing ECO: $violations routing violations after attempt $attempt"
+    # An attempt that gains nothing is not repeated
+    if {$violations >= $before} break
+}
+# The padding holds for the cells that this stage placed; the ECO before it
+# placed its buffers without it, so the check is of overlaps and sites
+set_placement_padding -global -left 0 -right 0
+check_placement
+write_db $build/5_5_size_eco.odb
