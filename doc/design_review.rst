@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it. They got the requirements and the plan, worked concrete cases through it step by step (area and pins against the floorplan, budgets across boundaries and corners, the clock and power plans, and the design's own hazards), and reported only faults that they could show with a failing case. The plan was then fixed, and the fixes stand in the specification. A second review of the fixed plan, made the same way, found the cases S1 to S4. The changes after the RTL freeze for routability (bank pair registers, the table write in each context, the chain link's condition and the split gather) were reviewed the same way before their RTL was written, by a reviewer who had no part in them, and the cases U1 to U10 are its findings. The rows F1 to F17 are faults of the flow and of the top's RTL that runs showed since.
+The plan was reviewed before any design work by reviewers who had no part in it. They got the requirements and the plan, worked concrete cases through it step by step (area and pins against the floorplan, budgets across boundaries and corners, the clock and power plans, and the design's own hazards), and reported only faults that they could show with a failing case. The plan was then fixed, and the fixes stand in the specification. A second review of the fixed plan, made the same way, found the cases S1 to S4. The changes after the RTL freeze for routability (bank pair registers, the table write in each context, the chain link's condition and the split gather) were reviewed the same way before their RTL was written, by a reviewer who had no part in them, and the cases U1 to U10 are its findings. The rows F1 to F20 are faults of the flow and of the top's RTL that runs showed since.
 
 Each fault is covered by a bench run (``test=NAME``), a project simulation, the Murphi models or a flow run. The status column gives what those runs show on the design as it stands, from these runs:
 
@@ -294,3 +294,21 @@ Each fault is covered by a bench run (``test=NAME``), a project simulation, the 
      - None yet: the cause in the timer's incremental update was not found. The stage's figures file is not read after the hold swap; the final stage times the same cells in a fresh session, and its figures are the flow's.
      - the final stage's figures and sign-off
      - Open: the final stage reads -0.008 ns (walker) and -0.011 ns (front), sign-off -0.013 ns and -0.015 ns (run record "Routing continued as a stage of its own, and hold mended by slower thresholds").
+   * - F18
+     - Continued routing answers ``DRT-1231`` (a pin without an access point) by taking the wire off that pin's net and calling the router again, but it took the backslashes out of the pin's name before looking up its instance, while the database keeps them; on ``u_request_queue.entry\[272\]$_DFF_P_/SE`` after the sizing ECO's resizes in the front, the stage stopped (FLW-0132). The sizing ECO's list of sizes, read as a Tcl list, lost the backslashes the same way (FLW-0146).
+     - medium
+     - The name is looked up as the message gives it, and plain only if that fails; the sizes and splits are read as words.
+     - a trial of the sizing ECO on the fifth pass's front
+     - Pass: the trial went on past the pin (its net lost its wire and the router started again), and the sixth pass's continued routing, redone with the fix, repeats the fifth pass's round for round (run record "Sizing on the final routes").
+   * - F19
+     - Moving a cell on a routed database makes the detailed router work around it afresh: two cells moved 0.6 um away from the walker's one violation took its continued routing from 1 violation to 4,538 in the next round (510 after eight), and with the sizing ECO's resized cells to 6,664 after its first round and 670 after its fifth, against 2,237 and 12 without the move.
+     - medium
+     - The sizing ECO moves no cell away from a violation; it routes the named nets again, and cells move only as legalization of a new size needs.
+     - the sixth pass's sizing ECO
+     - Pass for the walker, whose routing ended at 0 with its 45 sizes and no cell moved away; the front's last violation, beside a supply via stack, stays open (run record "Sizing on the final routes").
+   * - F20
+     - The last slew repair of a level ran in its timing ECO on placement's estimate of the nets that it made, and the ECO then routed the level again in full; the new routes took other nets over the limit (walker: 32 pins at SS, small drivers on long nets; front: a BUFx24 whose 68 scan-enable loads sat at the end of 18 fF of M2 and M3), which no threshold swap mends.
+     - medium
+     - A sizing ECO on the final routes (``5_5_size_eco``) chooses larger cells of each driver's function and threshold on the extracted routes, splits the loads of nets that no size serves into groups with a buffer each, and routes only the changed nets again.
+     - the sixth pass's final stages and sign-off
+     - Pass for the front (no slew pin at any corner) and for setup in both partitions; open for the walker, whose 7 pins are on two nets that the stage routed again after resizing their drivers (run record "Sizing on the final routes").

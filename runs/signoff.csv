@@ -6,18 +6,18 @@ dfa_front,bench_walk_bytes_per_cycle,3.988
 dfa_front,bench_walk_bytes_per_cycle_continuations,2.79
 dfa_front,bench_workload_end_ns,14066.2
 dfa_front,bench_workload_start_ns,10496.7
-dfa_front,cell_area_um2,4690.44
+dfa_front,cell_area_um2,4691.71
 dfa_front,core_area_um2,13956.2
 dfa_front,die_area_um2,14476.8
 dfa_front,excepted_endpoints,0
 dfa_front,exceptions,2
-dfa_front,hold_slack_ns,0.010472
+dfa_front,hold_slack_ns,0.010484
 dfa_front,period_ns,1.111
-dfa_front,power_mw,14.2703
-dfa_front,setup_slack_ns,-0.014958
+dfa_front,power_mw,14.2707
+dfa_front,setup_slack_ns,0.004545
 dfa_front,synth_cells,25997
 dfa_front,timed_endpoints,22976
-dfa_front,wire_length_um,406442
+dfa_front,wire_length_um,406399
 dfa_top,bench_cycles,13251
 dfa_top,bench_hit_latency_cycles,6
 dfa_top,bench_loop_cycles_per_byte,4
@@ -46,15 +46,15 @@ dfa_walker,bench_walk_bytes_per_cycle,3.988
 dfa_walker,bench_walk_bytes_per_cycle_continuations,2.79
 dfa_walker,bench_workload_end_ns,14066.2
 dfa_walker,bench_workload_start_ns,10496.7
-dfa_walker,cell_area_um2,4249.3
+dfa_walker,cell_area_um2,4250.2
 dfa_walker,core_area_um2,17585.2
 dfa_walker,die_area_um2,18164.3
 dfa_walker,excepted_endpoints,0
 dfa_walker,exceptions,2
-dfa_walker,hold_slack_ns,0.010519
+dfa_walker,hold_slack_ns,0.010472
 dfa_walker,period_ns,1.111
-dfa_walker,power_mw,26.9382
-dfa_walker,setup_slack_ns,-0.012654
+dfa_walker,power_mw,26.9377
+dfa_walker,setup_slack_ns,0.01694
 dfa_walker,synth_cells,27004
 dfa_walker,timed_endpoints,19514
-dfa_walker,wire_length_um,344591
+dfa_walker,wire_length_um,344897

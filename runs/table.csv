@@ -159,3 +159,9 @@ eco top K,dfa_top,5_1_global_route,0.000,0.046,0.000,-0.014,0,n/a,4353.8,24659,0
 eco top K,dfa_top,before the timing ECO,0.000,0.031,0.000,-0.033,n/a,2,4353.8,24659,0445841,88.7,0.2
 eco top K,dfa_top,after the timing ECO and continued routing,0.000,0.037,0.000,0.021,n/a,0,5022.6,30748,0445841,89.3,0.2
 eco top K,dfa_top,final (after the threshold stage),0.000,0.037,0.000,0.021,n/a,0,5022.6,30748,0445841,96.5,0.3
+sizing walker L,dfa_walker,after the threshold stage,-0.008,-0.008,-0.008,0.011,n/a,1,4249.3,29376,e95c42b,58.5,0.2
+sizing walker L,dfa_walker,sizes chosen before their routing,0.000,0.013,0.000,0.011,n/a,n/a,4250.2,29376,e95c42b,58.5,0.2
+sizing walker L,dfa_walker,final (after the sizing ECO),0.000,0.013,0.000,0.010,n/a,0,4250.2,29376,e95c42b,81.5,0.2
+sizing front L,dfa_front,after the threshold stage,-0.011,-0.011,-0.012,0.010,n/a,3,4690.4,29165,e95c42b,56.3,0.3
+sizing front L,dfa_front,sizes chosen before their routing,0.000,0.008,0.000,0.010,n/a,n/a,4690.9,29165,e95c42b,56.3,0.3
+sizing front L,dfa_front,final (after the sizing ECO),0.000,0.010,0.000,0.010,n/a,2,4691.7,29173,e95c42b,97.1,0.3

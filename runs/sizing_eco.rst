@@ -1,0 +1,82 @@
+Sizing on the final routes
+==========================
+
+This record follows the run record "Routing continued as a stage of its own, and hold mended by slower thresholds". That pass (the fifth) left the walker with 1 routing violation, output setup -0.013 ns and 32 slew pins at SS; the front with 3 routing violations, setup -0.015 ns and 35, 29 and 30 slew pins at SS, TT and FF; and the top with 1 and 9 slew pins at SS and FF. The slew misses were on nets that the ECO's full reroute had made longer than the estimate that its repair read (that record, "Slew against the estimate"), and on the walker's chain traffic a port register's path whose cells were all SLVT already. This record adds a sizing ECO on the final routes as a stage of its own and builds every level again from that stage (the sixth pass, commit e95c42b). Trials ran at 3 or 4 threads; the builds at 8.
+
+The cause, read on the fifth pass's walker
+------------------------------------------
+
+The walker's slew misses, with each net's driver, from the final database and its extraction::
+
+    load pin             driver                          net and loads
+    split_pair0_47/A     _23854_ (INVx1 SLVT)            staging[119], 3 loads 40 um west and east of the driver
+    split_pair0_155/A    _23915_ (INVx1 SLVT)            staging[52], both pairs' channel buffers, 42 and 30 um away
+    _37349_/A            input8 (BUFx2 SLVT)             net8, from the east edge to x 5.7 um, one load
+    wire625/A            _23892_ (INVx1 SLVT)            staging[92], 68 um to a wire buffer
+
+Before the ECO, 88 other nets had been over the limit, and its repair had mended those with 93 buffers; its full reroute then made these. Each of them is a small driver on a long net, which a larger cell of the same function mends with no new net. The front's worst group was of another kind: ``load_slew1182`` (BUFx24 SLVT) drives 68 scan enables of ``u_request_queue`` over 18 fF of M2 and M3; its output slews 33 ps and its far loads 358 ps, so no size of the driver serves, and its loads need buffers of their own.
+
+The stage
+---------
+
+``5_5_size_eco`` runs in two sessions (``flow/lib/size_eco.tcl``, ``flow/lib/size_route.tcl``), after the threshold stage. The first reads the routed database with its extraction and tries, for the driver of each net over the slew limit judged 5% inside it (304 ps), up to four larger cells of its function and threshold, keeping the smallest that clears its loads and its own inputs, or the one that comes nearest; and for each setup endpoint under ``resize(setup_margin)`` (10 ps in the partitions, 5 at the top), the larger cell on its path that gains the endpoint most. A size that leaves a hold endpoint under ``resize(hold_margin)`` (10 ps, 5 at the top) goes back. Nets that stay over the limit with 100 ps of setup slack at every load, or no timed load, are listed to be split. The second session reads the routed database afresh (the extraction takes the router's patches out of the database it reads), swaps the masters, gives each group of at most 16 loads of a split net a BUFx4 at its centre, legalizes the changed cells with every other cell locked, takes the wires off their nets, routes those nets globally (incremental) and continues detailed routing on the whole level. Where violations remain, the nets that the router's report names lose their wires and are routed again, while an attempt gains.
+
+Trials
+------
+
+On the fifth pass's walker, the first session chose 40 sizes (96 pins within 304 ps before, 0 after), and ``_38072_`` (INVx2 SLVT, on the ``east_config_wdata[2]`` path) took INVx6, which took that output from -8.0 to +30.5 ps on the stage's timing. On the front it chose 17 sizes and one net to split, and left 34 pins of the 68-load scan-enable group. The second session, by the router's count after each round:
+
+::
+
+    walker, 40 sizes, no cell moved        2,237  207  88  46  12  12  1 ...
+    walker, 45 sizes, 2 cells moved 0.6 um 6,664  1,589  1,197  797  670 (stopped)
+
+In the second, the two cells whose pins lie beside the walker's one violation at a supply via stack (``_25270_`` and ``_35300_``, OA222x2) were moved 0.6 um along their rows before the routing; it was stopped after its fifth round. An earlier trial had moved the same two cells after a routing, and the next round read 4,538 violations where there had been 1 (510 after eight rounds). The stage therefore moves no cell away from a violation. Routing the named nets again took the fifth pass's front from 3 violations to 0 (previous record) and left the walker's 1.
+
+Two faults of the flow showed in these trials (Design review F18, F19). ``continue_routing`` took the backslashes out of the pin name in a ``DRT-1231`` message before looking up its instance, while the database keeps them; on ``u_request_queue.entry\[272\]$_DFF_P_/SE`` the stage stopped (FLW-0132). The sizes file was read as a Tcl list, which drops the backslashes too.
+
+The sixth pass
+--------------
+
+The partitions' continued routing and threshold stages were redone with the fixed ``continue_routing`` (their results repeat the fifth pass's round for round), then the sizing stage, final stage and views. By the router's count::
+
+    walker   45 sizes (6 for setup), 27 cells moved by legalization, 107 nets routed again
+             2,316 240 128 14 10 9 9 1 1 1 1 0
+    front    19 sizes (2 for setup), net1178 split into 8 groups with a BUFx4 SLVT each,
+             18 cells moved by legalization, 57 nets routed again
+             1,369 209 102 43 43 6 6 1 ... 1, then its net routed again: 49 6 4 4 2 ... 2
+
+The front's last violation is one of the fifth pass's three (``_12600_`` beside VSS, x 18.52 um, y 86.92 um, which the router's report lists twice after the attempt); the attempt that routed its net again did not gain, and the stage keeps its result.
+
+The final stage's figures (fresh session, slow and fast corners)::
+
+              setup        hold         slew or capacitance pins
+    walker    +0.013 ns    +0.010 ns    7 (was -0.008 ns, +0.011 ns, 96 within 5%)
+    front     +0.010 ns    +0.010 ns    0 (was -0.011 ns, +0.010 ns)
+
+The walker's seven are two nets that the stage routed again because it resized their drivers: ``net8`` (input8, BUFx2 to BUFx6f, 43.7 fF of wire to its one load 118 um west, 49 ps of setup slack, 547 ps at ``_37349_/A``) and ``_16507_`` (``_37442_``, NAND2x1 to NAND2x2, 35 fF of wire to five loads 46 um east and two 20 um west, 384 ps). Their new routes are longer than the ones the sizes were chosen on.
+
+``signoff run signoff/LEVEL.toml --record`` on the partitions, on the fifth pass's pending list::
+
+    walker   SIGNOFF FAIL, 25 passed, failed only on the rows for routing and slack, which now pass
+             routing     0 violations by sign-off's checker (1 M3 spacing before); lvs, drc pass
+             slack       setup +0.017 ns, hold +0.010 ns at FF; output setup passes (-0.013 ns before)
+             electrical  7 slew pins at SS and TT, 2 at FF (32 and 1 before), on the two nets above
+             clocks      pass: port skew 34.8 ps, latency 361 ps, skew 82 ps, clock slew 29.3 ps
+             power       26.94 mW, VDD drop 0.30%
+    front    SIGNOFF FAIL, 25 passed, failed only on the rows for slack and electrical, which now pass
+             routing     1 M3 spacing by sign-off's checker (VSS beside _12600_, x 18.53 um, y 86.94 um;
+                         3 before)
+             slack       setup +0.0045 ns (-0.015 ns before), hold +0.010 ns at FF
+             electrical  no slew or capacitance pin at any corner (35, 29 and 30 before)
+             clocks      pass: port skew 42.8 ps, clock slew 57.5 ps
+             power       14.27 mW, VDD drop 0.14%
+
+The pending list now names only what these runs found; they were not run again on it. ``make scan-sim-dfa_walker`` and ``make scan-sim-dfa_front`` on these final databases pass (4 chains in 1,116 shifts, and 4 in 1,351).
+
+A second round of the stage, tried on the walker
+------------------------------------------------
+
+Both sessions were run again on the walker's sixth-pass database, in a scratch folder at 4 threads, with two rules changed for the trial: a net over the limit is split whatever its number of loads, and each group's buffer stands halfway between the driver and the group's centre, so that on a long net it works as a repeater. The first session resized ``input8`` (BUFx6f to BUFx24, on the nearest-slew rule, for 547 to 520 ps on the old route) and ``input2`` (BUFx3 to BUFx24) and split ``_16507_`` and ``net2`` into one group each; ``net8``, with 49 ps of setup slack, was not split. The second session's routing read 195, 13, 5, 4, 4, 0 violations. On its extraction (slow and fast corners, the flow's timing with ``scan_en`` free), no pin is over the slew or capacitance limit, worst setup is +12.7 ps and worst hold +10.3 ps. This round is not in the flow at the commit of these figures: a stage that repeats the sizing on its own routes, with these two rules, changes the first round's inputs too (the front's split buffers would move), and was left for the next build. The nearest-slew rule also took two drivers to BUFx24 for a few picoseconds; it needs a least gain.
+
+Routing the front's last violation again, with every net of the cells within 1 um of it (57 nets, clock nets left out), read 1,183 violations after the first round and 103 after the eighth, and was stopped.
