@@ -80,3 +80,65 @@ A second round of the stage, tried on the walker
 Both sessions were run again on the walker's sixth-pass database, in a scratch folder at 4 threads, with two rules changed for the trial: a net over the limit is split whatever its number of loads, and each group's buffer stands halfway between the driver and the group's centre, so that on a long net it works as a repeater. The first session resized ``input8`` (BUFx6f to BUFx24, on the nearest-slew rule, for 547 to 520 ps on the old route) and ``input2`` (BUFx3 to BUFx24) and split ``_16507_`` and ``net2`` into one group each; ``net8``, with 49 ps of setup slack, was not split. The second session's routing read 195, 13, 5, 4, 4, 0 violations. On its extraction (slow and fast corners, the flow's timing with ``scan_en`` free), no pin is over the slew or capacitance limit, worst setup is +12.7 ps and worst hold +10.3 ps. This round is not in the flow at the commit of these figures: a stage that repeats the sizing on its own routes, with these two rules, changes the first round's inputs too (the front's split buffers would move), and was left for the next build. The nearest-slew rule also took two drivers to BUFx24 for a few picoseconds; it needs a least gain.
 
 Routing the front's last violation again, with every net of the cells within 1 um of it (57 nets, clock nets left out), read 1,183 violations after the first round and 103 after the eighth, and was stopped.
+
+The top
+-------
+
+Top L was built from its floorplan on these partitions at 8 threads. Its own detailed route ended at 0 violations after round 7 (16,806 after round 0). Its timing ECO split 8 clock leaves over 55 ps by 25 buffers, repaired 410 slew violations with 521 buffers and 76 resized cells, and put in 60 hold buffers; its route ended at 0 violations, so the continued routing had nothing to do. The threshold stage gave 27 cells SLVT and found no hold endpoint within 5 ps. The sizing ECO found 97 pins within 5% of the slew limit, resized 13 drivers (among them the ``u_config_master.walker_rdata`` registers, SDFHx1 to SDFHx2) and split ``net962`` into 4 groups; its routing read 437, 47, 20, 0. The final stage read setup +0.009 ns and hold +0.021 ns.
+
+``signoff run signoff/dfa_top.toml --record --only function,logic,timing,layout,project,lvs`` on top L says SIGNOFF PARTIAL, 25 checks passed, with electrical, levels and the walk rate open (top K's figures in brackets)::
+
+    slack       setup +0.009 ns (+0.047), hold +0.021 ns at FF (+0.021)
+    routing     0 violations (0); lvs passes
+    clocks      pass: port skew 40.4 ps (43.1), latency 651 ps, skew 169 ps, clock slew 51.9 ps (53.5)
+    electrical  5 slew pins at SS (worst _25332_/B, 0.463 ns), 1 at TT, none at FF (1, 0 and 9);
+                1 capacitance pin at every corner, hold2628/Y at 26.8 fF against 23.04 (none)
+    ir          VDD drop 1.94% (1.94%); power 136.4 mW (136.4)
+    levels      both partitions' runs say FAIL on rows that they had passed; goals: the walk rate 3.988
+
+The top's new slew and capacitance pins are on nets of the timing ECO's hold buffers and of two configuration registers' inputs, on routes that this build made; the kit's hold buffers have no larger size among the repair rules' cells, and the stage split no other net.
+
+``make flat-timing`` on top L and the sixth pass's partitions passes (``FLAT TIMING PASS``). Its sessions and budget table, copied from ``build/flat/budgets_table.rst``, which ``flow/flat_timing.py`` wrote (slack in ps). Worst setup in ``func`` at SS is the top's own +9.1 ps, which its sign-off reads too:
+
+.. csv-table::
+   :header: "Mode", "Corner", "Setup WNS", "Setup TNS", "Hold WNS", "Hold TNS"
+
+   "func", "SS", "9.1", "0.0", "29.6", "0.0"
+   "func", "FF", "267.1", "0.0", "10.5", "0.0"
+   "shift", "SS", "745.4", "0.0", "29.6", "0.0"
+   "shift", "FF", "930.2", "0.0", "10.5", "0.0"
+
+Port budgets against flat slack, in ps. Each slack is the worst bit of the group over every copy, and own is the partition alone against its budget.
+
+.. csv-table::
+   :header: "Level", "Group", "Budget", "Own setup SS", "Flat setup SS", "Flat hold FF", "Shift setup SS", "Shift hold FF", "Status"
+
+   "dfa_front", "Beat requests from walker 0", "510", "235", "596", "73", "9485", "73", "met"
+   "dfa_front", "Config responses to the register block", "432", "317", "570", "32", "9459", "32", "met"
+   "dfa_front", "Dispatch and beats to walker 0", "542", "227", "501", "53", "9390", "53", "met"
+   "dfa_front", "Header from the parser, across the top's band", "775", "6", "234", "30", "7024", "30", "met"
+   "dfa_front", "Header ready to the parser, across the top's band", "618", "203", "266", "196", "7055", "196", "met"
+   "dfa_front", "Header valid from the parser, across the top's band", "694", "4", "203", "84", "6992", "84", "met"
+   "dfa_front", "Key message to the cache", "633", "167", "100", "47", "8989", "47", "met"
+   "dfa_front", "Requests of the top's column", "711", "70", "421", "103", "9310", "103", "met"
+   "dfa_front", "Reset register in the channel", "574", "171", "610", "75", "9498", "75", "met"
+   "dfa_front", "Scan chain from the top", "582", "198", "359", "51", "7026", "51", "met"
+   "dfa_front", "Scan chain to walker 0", "544", "260", "584", "100", "9473", "100", "met"
+   "dfa_front", "scan_en (no budget)", "-", "-", "-", "-", "-", "-", "not timed"
+   "dfa_walker", "Beat requests to the west", "661", "228", "573", "73", "9462", "73", "met"
+   "dfa_walker", "Chain traffic from the east neighbour", "690", "21", "440", "89", "9329", "89", "met"
+   "dfa_walker", "Chain traffic to the east neighbour", "568", "44", "350", "116", "9239", "116", "met"
+   "dfa_walker", "Configuration from the top, over the front, for walker 0", "731", "20", "297", "116", "9186", "116", "met"
+   "dfa_walker", "Dispatch and beats from the west", "733", "17", "362", "53", "9252", "53", "met"
+   "dfa_walker", "Reset register in the channel", "569", "297", "673", "48", "9562", "48", "met"
+   "dfa_walker", "Result valid from the east neighbour", "305", "53", "174", "178", "9063", "178", "met"
+   "dfa_walker", "Result valid to the west neighbour, or to the top from walker 0", "759", "129", "174", "94", "9063", "94", "met"
+   "dfa_walker", "Results and configuration responses to the top, over the front, from walker 0", "619", "106", "408", "30", "9297", "30", "met"
+   "dfa_walker", "Scan chain from the west neighbour", "557", "243", "584", "73", "9473", "73", "met"
+   "dfa_walker", "Scan chain to the east neighbour", "657", "236", "519", "73", "9408", "73", "met"
+   "dfa_walker", "scan_en (no budget)", "-", "-", "-", "-", "-", "-", "not timed"
+   "dfa_walker", "walker_id ties in the channel", "37", "677", "-", "-", "-", "-", "met"
+
+FLAT TIMING PASS
+
+FLAT TIMING PASS

@@ -165,3 +165,11 @@ sizing walker L,dfa_walker,final (after the sizing ECO),0.000,0.013,0.000,0.010,
 sizing front L,dfa_front,after the threshold stage,-0.011,-0.011,-0.012,0.010,n/a,3,4690.4,29165,e95c42b,56.3,0.3
 sizing front L,dfa_front,sizes chosen before their routing,0.000,0.008,0.000,0.010,n/a,n/a,4690.9,29165,e95c42b,56.3,0.3
 sizing front L,dfa_front,final (after the sizing ECO),0.000,0.010,0.000,0.010,n/a,2,4691.7,29173,e95c42b,97.1,0.3
+sizing top L,dfa_top,3_place,0.000,0.099,0.000,0.040,n/a,n/a,4053.6,22768,e95c42b,88.4,0.2
+sizing top L,dfa_top,4_cts,0.000,0.024,0.000,0.015,n/a,n/a,4337.9,24572,e95c42b,88.7,0.2
+sizing top L,dfa_top,5_1_global_route,0.000,0.049,0.000,0.022,0,n/a,4357.3,24673,e95c42b,88.7,0.2
+sizing top L,dfa_top,before the timing ECO,0.000,0.049,0.000,-0.028,n/a,0,4357.3,24673,e95c42b,88.7,0.2
+sizing top L,dfa_top,after the timing ECO and continued routing,-0.015,-0.015,-0.015,0.022,n/a,0,5031.4,30811,e95c42b,89.3,0.2
+sizing top L,dfa_top,after the threshold stage,0.000,0.009,0.000,0.022,n/a,0,5031.4,30811,e95c42b,89.3,0.3
+sizing top L,dfa_top,sizes chosen before their routing,0.000,0.009,0.000,0.022,n/a,n/a,5031.6,30811,e95c42b,89.3,0.3
+sizing top L,dfa_top,final (after the sizing ECO),0.000,0.009,0.000,0.021,n/a,0,5032.0,30815,e95c42b,96.5,0.3
