@@ -113,11 +113,12 @@ build/dfa_top/final.gds: $(GDS_PARTS_dfa_top)
 # The routed database that the final stage fills: a timing ECO on extracted
 # parasitics that routes the level again, detailed routing continued on its
 # written database, then a threshold swap on the final routes that moves no
-# cell and changes no wire, then a sizing ECO on those routes that routes
-# again only the nets of the cells that it resizes or moves.
-ROUTED_dfa_walker := 5_5_size_eco
-ROUTED_dfa_front := 5_5_size_eco
-ROUTED_dfa_top := 5_5_size_eco
+# cell and changes no wire, then two rounds of a sizing ECO on those routes
+# that route again only the nets of the cells that they resize or add; the
+# second judges the routes that the first made.
+ROUTED_dfa_walker := 5_6_size_eco
+ROUTED_dfa_front := 5_6_size_eco
+ROUTED_dfa_top := 5_6_size_eco
 
 define eco_rules
 build/$(1)/5_3_eco.hash: build/$(1)/5_2_route.hash FORCE
@@ -151,8 +152,18 @@ build/$(1)/5_5_size_eco.hash: build/$(1)/5_4_vt_eco.hash FORCE
 	  --setup flow/$(1)/setup.tcl --groups design place route resize
 
 build/$(1)/5_5_size_eco.odb: build/$(1)/5_5_size_eco.hash build/$(1)/5_4_vt_eco.odb
-	$(call ROAD,$(1),5_5_size_choice,size_eco)
-	$(call ROAD,$(1),5_5_size_eco,size_route)
+	SIZE_IN=5_4_vt_eco SIZE_OUT=5_5_size_eco $(call ROAD,$(1),5_5_size_choice,size_eco)
+	SIZE_IN=5_4_vt_eco SIZE_IN_DRC=5_3_eco_continue SIZE_OUT=5_5_size_eco $(call ROAD,$(1),5_5_size_eco,size_route)
+
+# Its second round, on the first round's routes
+build/$(1)/5_6_size_eco.hash: build/$(1)/5_5_size_eco.hash FORCE
+	@$(STAMP) $$@ $$< flow/lib/size_eco.tcl flow/lib/size_route.tcl flow/lib/route_continue.tcl \
+	  flow/lib/rvt_views.tcl flow/lib/extract.tcl flow/lib/corners.tcl $(ROAD_FILES) \
+	  --setup flow/$(1)/setup.tcl --groups design place route resize
+
+build/$(1)/5_6_size_eco.odb: build/$(1)/5_6_size_eco.hash build/$(1)/5_5_size_eco.odb
+	SIZE_IN=5_5_size_eco SIZE_OUT=5_6_size_eco $(call ROAD,$(1),5_6_size_choice,size_eco)
+	SIZE_IN=5_5_size_eco SIZE_IN_DRC=5_5_size_eco SIZE_OUT=5_6_size_eco $(call ROAD,$(1),5_6_size_eco,size_route)
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call eco_rules,$(level))))
 

@@ -113,14 +113,15 @@ set eco(leaf_slew) 55
 set eco(leaf_span) 20
 set eco(leaf_buffer) BUFx4_ASAP7_75t_L
 
-# Sizing ECO on the final routes (ps): the next resize(sizes) larger cells
-# are tried for the drivers of nets over the slew limit, judged this far
-# inside it (percent), and for the cells of setup paths under the setup
-# margin; a size stays where it keeps every hold endpoint above the hold
-# margin. Nets that no size serves, with this much setup slack at every
-# load, get a buffer for each group of split_loads loads. The nets of the
-# routing violations left after the stage's routing are routed again, up
-# to ripup_attempts times while an attempt gains
+# Sizing ECO on the final routes, in two rounds (ps): the next
+# resize(sizes) larger cells are tried for the drivers of nets over the
+# slew limit, judged this far inside it (percent), and for the cells of
+# setup paths under the setup margin; a size stays where it keeps every
+# hold endpoint above the hold margin. Nets that no size serves, with this
+# much setup slack at every load, get a buffer for each group of
+# split_loads loads, halfway to the driver. The nets of the routing
+# violations left after a round's routing are routed again, up to
+# ripup_attempts times while an attempt gains
 set resize(slew_limit) 320
 set resize(slew_margin) 5
 set resize(setup_margin) 10

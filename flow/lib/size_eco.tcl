@@ -1,4 +1,6 @@
 # Sizing ECO on the final routes, first of its two sessions: the choice.
+# Each round reads the routed database that SIZE_IN names and writes the
+# stage that SIZE_OUT names; a second round judges the first one's routes.
 # After the threshold stage the last slew and setup misses of a level sit
 # on nets whose routes came out longer than the ECO's estimate (walker:
 # INVx1 drivers of the staging bits, routed 70 to 120 um to both pairs'
@@ -14,15 +16,19 @@ source flow/lib/common.tcl
 source flow/lib/corners.tcl
 source flow/lib/extract.tcl
 source flow/lib/rvt_views.tcl
-read_db $build/5_4_vt_eco.odb
+# The routed database that a round reads, and the stage that it writes
+set size_in $::env(SIZE_IN)
+set size_out $::env(SIZE_OUT)
+set tag [join [lrange [split $size_out _] 0 1] _]
+read_db $build/$size_in.odb
 read_corner_views {slow fast}
 read_rvt_corner_views {slow fast}
 set ::clock_tree_built 1
 read_constraints
 free_scan_enable
 set_propagated_clock [all_clocks]
-extract_corners $build/5_5_size_eco.spef {slow fast}
-report_stage 5_5_before_size
+extract_corners $build/$size_out.spef {slow fast}
+report_stage ${tag}_before_size
 
 set block [ord::get_db_block]
 
@@ -252,14 +258,15 @@ for {set round 1} {$round <= $resize(rounds)} {incr round} {
     }
     utl::info FLW 143 "sizing round $round: [dict size $changed] cells resized, [dict size $back] taken back; [llength [slew_violators]] slew or capacitance pins, [llength [setup_ends]] setup endpoints, [hold_count] hold endpoints under their margins"
 }
-report_stage 5_5_size_choice
+report_stage ${tag}_size_choice
 
 # Nets still over the limit whose loads no size of the driver serves are
 # wire-bound (front: a BUFx24 whose output slews 33 ps feeds 68 scan
-# enables at 358 ps over 18 fF of M2 and M3): where every load has
+# enables at 358 ps over 18 fF of M2 and M3; walker: a NAND2x2 that drives
+# 35 fF of wire to loads 46 um east and 20 um west): where every load has
 # resize(split_slack) ps of setup slack, or is not timed, the second
-# session gives each group of resize(split_loads) nearby loads a buffer of
-# its own
+# session gives each group of at most resize(split_loads) nearby loads a
+# buffer of its own, whatever the net's number of loads
 set splits {}
 foreach pin_name [slew_violators] {
     set pins [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
@@ -268,7 +275,7 @@ foreach pin_name [slew_violators] {
     if {![llength $net] || [dict exists $splits [get_full_name $net]]} continue
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
     set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {[llength $drivers] != 1 || [llength $loads] <= $resize(split_loads)} continue
+    if {[llength $drivers] != 1} continue
     set slack_ok 1
     foreach load $loads {
         set slack [get_property $load slack_max]
@@ -281,12 +288,12 @@ foreach pin_name [slew_violators] {
     dict set splits [[sta::sta_to_db_net $net] getName] "BUFx4_ASAP7_75t_$flavour"
 }
 
-set out [open $build/5_5_size_eco.sizes w]
+set out [open $build/$size_out.sizes w]
 puts $out "# Cells that the sizing ECO resizes: instance, master before, master after"
 foreach {name entry} $sizes { puts $out "$name [join $entry { }]" }
 close $out
-set out [open $build/5_5_size_eco.splits w]
+set out [open $build/$size_out.splits w]
 puts $out "# Nets whose loads the sizing ECO splits into groups, each with a buffer: net, buffer master"
 foreach {name master} $splits { puts $out "$name $master" }
 close $out
-utl::info FLW 144 "sizing ECO: [dict size $sizes] cells to resize, [dict size $splits] nets to split, written to $build/5_5_size_eco.sizes and .splits"
+utl::info FLW 144 "sizing ECO: [dict size $sizes] cells to resize, [dict size $splits] nets to split, written to $build/$size_out.sizes and .splits"

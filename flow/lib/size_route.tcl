@@ -1,8 +1,8 @@
 # Sizing ECO on the final routes, second of its two sessions: the routed
-# database takes the sizes and load splits that size_eco.tcl chose, the
-# resized and new cells are legalized with every other cell locked, the
-# nets on their pins lose their wires and get new global routes, and
-# detailed routing continues on the whole level. The database is read
+# database of SIZE_IN takes the sizes and load splits that size_eco.tcl
+# chose, the resized and new cells are legalized with every other cell
+# locked, the nets on their pins lose their wires and get new global
+# routes, and detailed routing continues on the whole level. The database is read
 # afresh, since the extraction in the first session takes the wires'
 # patches out of the database it reads.
 #
@@ -16,7 +16,12 @@
 # sizes and no move read 2,237 and 12, and ended at that 1.
 source flow/lib/common.tcl
 source flow/lib/route_continue.tcl
-read_db $build/5_4_vt_eco.odb
+# The routed database that a round reads with its router's last report, and
+# the stage that it writes
+set size_in $::env(SIZE_IN)
+set size_in_drc $::env(SIZE_IN_DRC)
+set size_out $::env(SIZE_OUT)
+read_db $build/$size_in.odb
 if {[info exists place(padding)]} {
     set_placement_padding -global -left $place(padding) -right $place(padding)
 }
@@ -64,23 +69,23 @@ proc legalize_only {moving} {
 
 # Sizes chosen on the extracted routes
 set sizes {}
-set in [open $build/5_5_size_eco.sizes]
+set in [open $build/$size_out.sizes]
 foreach line [split [read $in] \n] {
     if {$line eq "" || [string index $line 0] eq "#"} continue
     # Words, not a list: the names keep their backslashes
     set fields [regexp -all -inline {\S+} $line]
-    if {[llength $fields] != 3} { utl::error FLW 145 "sizing ECO: cannot read '$line' in $build/5_5_size_eco.sizes" }
+    if {[llength $fields] != 3} { utl::error FLW 145 "sizing ECO: cannot read '$line' in $build/$size_out.sizes" }
     dict set sizes [lindex $fields 0] [lrange $fields 1 2]
 }
 close $in
 
 # Nets whose loads go to buffers of their own, in groups
 set splits {}
-set in [open $build/5_5_size_eco.splits]
+set in [open $build/$size_out.splits]
 foreach line [split [read $in] \n] {
     if {$line eq "" || [string index $line 0] eq "#"} continue
     set fields [regexp -all -inline {\S+} $line]
-    if {[llength $fields] != 2} { utl::error FLW 154 "sizing ECO: cannot read '$line' in $build/5_5_size_eco.splits" }
+    if {[llength $fields] != 2} { utl::error FLW 154 "sizing ECO: cannot read '$line' in $build/$size_out.splits" }
     dict set splits {*}$fields
 }
 close $in
@@ -100,7 +105,9 @@ proc load_groups {points limit} {
         [load_groups [lrange $sorted $half end] $limit]]
 }
 
-# Each group of a net's loads gets a buffer at its centre, on the net
+# Each group of a net's loads gets a buffer halfway between the driver and
+# the group's centre, on the net, so that on a long net it repeats the
+# signal (walker: net2, one load 116 um from its input buffer)
 proc split_net {name master_name} {
     global block resize
     set net [$block findNet $name]
@@ -108,7 +115,9 @@ proc split_net {name master_name} {
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} { utl::error FLW 156 "sizing ECO: no master $master_name" }
     set points {}
+    set driver ""
     foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
         if {![$iterm isInputSignal]} continue
         lassign [lrange [$iterm getAvgXY] 1 2] x y
         lappend points [list $iterm $x $y]
@@ -129,7 +138,9 @@ proc split_net {name master_name} {
             incr sy $y
         }
         set count [llength $group]
-        $buffer setLocation [expr {$sx / $count - [$master getWidth] / 2}] [expr {$sy / $count - [$master getHeight] / 2}]
+        lassign [lrange [$driver getAvgXY] 1 2] dx dy
+        $buffer setLocation [expr {($sx / $count + $dx) / 2 - [$master getWidth] / 2}] \
+            [expr {($sy / $count + $dy) / 2 - [$master getHeight] / 2}]
         $buffer setPlacementStatus PLACED
         foreach iterm [$buffer getITerms] {
             if {[$iterm isInputSignal]} { $iterm connect $net }
@@ -175,13 +186,13 @@ if {[dict size $sizes] || [dict size $splits]} {
         if {[$inst getLocation] ne [dict get $places $name]} { incr moved }
         incr nets [unroute_instance $inst]
     }
-    global_route -end_incremental -congestion_report_file $build/5_5_size_eco.congestion.rpt
+    global_route -end_incremental -congestion_report_file $build/$size_out.congestion.rpt
     utl::info FLW 149 "sizing ECO: $resized cells resized, $buffers buffers added, $moved placed elsewhere by legalization, $nets nets unrouted"
-    continue_routing $build/5_5_size_eco.drc.rpt $route(continue_iterations) 5
+    continue_routing $build/$size_out.drc.rpt $route(continue_iterations) 5
 } else {
-    file copy -force $build/5_3_eco_continue.drc.rpt $build/5_5_size_eco.drc.rpt
+    file copy -force $build/$size_in_drc.drc.rpt $build/$size_out.drc.rpt
 }
-set violations [violation_count $build/5_5_size_eco.drc.rpt]
+set violations [violation_count $build/$size_out.drc.rpt]
 utl::info FLW 150 "sizing ECO: $violations routing violations after its routing"
 
 # Signal nets that a report names
@@ -200,7 +211,7 @@ proc named_nets {report} {
 }
 
 for {set attempt 1} {$violations > 0 && $attempt <= $resize(ripup_attempts)} {incr attempt} {
-    set nets [named_nets $build/5_5_size_eco.drc.rpt]
+    set nets [named_nets $build/$size_out.drc.rpt]
     set unrouted 0
     foreach name $nets {
         set net [$block findNet $name]
@@ -211,9 +222,9 @@ for {set attempt 1} {$violations > 0 && $attempt <= $resize(ripup_attempts)} {in
     }
     if {!$unrouted} break
     utl::info FLW 152 "sizing ECO: attempt $attempt on $violations violations, $unrouted nets unrouted"
-    continue_routing $build/5_5_size_eco.drc.rpt $route(continue_iterations) 5
+    continue_routing $build/$size_out.drc.rpt $route(continue_iterations) 5
     set before $violations
-    set violations [violation_count $build/5_5_size_eco.drc.rpt]
+    set violations [violation_count $build/$size_out.drc.rpt]
     utl::info FLW 153 "sizing ECO: $violations routing violations after attempt $attempt"
     # An attempt that gains nothing is not repeated
     if {$violations >= $before} break
@@ -222,4 +233,4 @@ for {set attempt 1} {$violations > 0 && $attempt <= $resize(ripup_attempts)} {in
 # placed its buffers without it, so the check is of overlaps and sites
 set_placement_padding -global -left 0 -right 0
 check_placement
-write_db $build/5_5_size_eco.odb
+write_db $build/$size_out.odb
