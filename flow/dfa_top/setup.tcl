@@ -132,8 +132,9 @@ set eco(leaf_buffer) BUFx4_ASAP7_75t_L
 # setup paths under the setup margin; a size stays where it keeps every
 # hold endpoint above the hold margin. Nets that no size serves, with this
 # much setup slack at every load, get a buffer for each group of
-# split_loads loads, halfway to the driver. The nets of the routing
-# violations left after a round's routing are routed again, up to
+# split_loads loads, at the group's centre, or halfway to the driver where
+# the centre lies further than repeat_reach (um) from it. The nets of the
+# routing violations left after a round's routing are routed again, up to
 # ripup_attempts times while an attempt gains
 set resize(slew_limit) 320
 set resize(slew_margin) 5
@@ -143,4 +144,5 @@ set resize(rounds) 3
 set resize(sizes) 4
 set resize(split_loads) 16
 set resize(split_slack) 100
+set resize(repeat_reach) 20
 set resize(ripup_attempts) 2

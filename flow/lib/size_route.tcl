@@ -105,9 +105,14 @@ proc load_groups {points limit} {
         [load_groups [lrange $sorted $half end] $limit]]
 }
 
-# Each group of a net's loads gets a buffer halfway between the driver and
-# the group's centre, on the net, so that on a long net it repeats the
-# signal (walker: net2, one load 116 um from its input buffer)
+# Each group of a net's loads gets a buffer on the net: at the group's
+# centre where that lies within resize(repeat_reach) of the driver, so that
+# it splits the load, and halfway between the driver and the centre where
+# it lies further, so that it repeats the signal (walker: net2, one load
+# 117 um from its input buffer). Splitters of the front's scan-enable net,
+# 2 to 16 um from its driver, put halfway crowded the driver so that its
+# routing stopped at 157 violations, where at the groups' centres it ended
+# at 1.
 proc split_net {name master_name} {
     global block resize
     set net [$block findNet $name]
@@ -138,9 +143,14 @@ proc split_net {name master_name} {
             incr sy $y
         }
         set count [llength $group]
+        set cx [expr {$sx / $count}]
+        set cy [expr {$sy / $count}]
         lassign [lrange [$driver getAvgXY] 1 2] dx dy
-        $buffer setLocation [expr {($sx / $count + $dx) / 2 - [$master getWidth] / 2}] \
-            [expr {($sy / $count + $dy) / 2 - [$master getHeight] / 2}]
+        if {hypot($cx - $dx, $cy - $dy) > $resize(repeat_reach) * [$block getDbUnitsPerMicron]} {
+            set cx [expr {($cx + $dx) / 2}]
+            set cy [expr {($cy + $dy) / 2}]
+        }
+        $buffer setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
         $buffer setPlacementStatus PLACED
         foreach iterm [$buffer getITerms] {
             if {[$iterm isInputSignal]} { $iterm connect $net }
