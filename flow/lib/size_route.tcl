@@ -67,28 +67,28 @@ proc legalize_only {moving} {
     foreach inst $locked { $inst setPlacementStatus PLACED }
 }
 
-# Sizes chosen on the extracted routes
-set sizes {}
-set in [open $build/$size_out.sizes]
-foreach line [split [read $in] \n] {
-    if {$line eq "" || [string index $line 0] eq "#"} continue
-    # Words, not a list: the names keep their backslashes
-    set fields [regexp -all -inline {\S+} $line]
-    if {[llength $fields] != 3} { utl::error FLW 145 "sizing ECO: cannot read '$line' in $build/$size_out.sizes" }
-    dict set sizes [lindex $fields 0] [lrange $fields 1 2]
+# The lines of a list that the first session wrote, each as its words (not
+# a Tcl list: the names keep their backslashes), with the given count
+proc read_rows {path count} {
+    set rows {}
+    set in [open $path]
+    foreach line [split [read $in] \n] {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        set fields [regexp -all -inline {\S+} $line]
+        if {[llength $fields] != $count} { utl::error FLW 145 "sizing ECO: cannot read '$line' in $path" }
+        lappend rows $fields
+    }
+    close $in
+    return $rows
 }
-close $in
 
-# Nets whose loads go to buffers of their own, in groups
+# Sizes chosen on the extracted routes: instance, master before and after
+set sizes {}
+foreach row [read_rows $build/$size_out.sizes 3] { dict set sizes [lindex $row 0] [lrange $row 1 2] }
+
+# Nets whose loads go to buffers of their own, in groups: net, buffer master
 set splits {}
-set in [open $build/$size_out.splits]
-foreach line [split [read $in] \n] {
-    if {$line eq "" || [string index $line 0] eq "#"} continue
-    set fields [regexp -all -inline {\S+} $line]
-    if {[llength $fields] != 2} { utl::error FLW 154 "sizing ECO: cannot read '$line' in $build/$size_out.splits" }
-    dict set splits {*}$fields
-}
-close $in
+foreach row [read_rows $build/$size_out.splits 2] { dict set splits {*}$row }
 
 # Loads, as {iterm x y}, halved across their longer side until each group
 # has no more than the limit
