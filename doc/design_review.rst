@@ -309,6 +309,6 @@ Each fault is covered by a bench run (``test=NAME``), a project simulation, the 
    * - F20
      - The last slew repair of a level ran in its timing ECO on placement's estimate of the nets that it made, and the ECO then routed the level again in full; the new routes took other nets over the limit (walker: 32 pins at SS, small drivers on long nets; front: a BUFx24 whose 68 scan-enable loads sat at the end of 18 fF of M2 and M3), which no threshold swap mends.
      - medium
-     - A sizing ECO on the final routes (``5_5_size_eco``) chooses larger cells of each driver's function and threshold on the extracted routes, splits the loads of nets that no size serves into groups with a buffer each, and routes only the changed nets again.
+     - A sizing ECO on the final routes, in two rounds (``5_5_size_eco``, ``5_6_size_eco``), chooses larger cells of each driver's function and threshold on the extracted routes, splits the loads of nets that no size serves into groups with a buffer each (at the group's centre, or halfway to a far driver), and routes only the changed nets again.
      - the sixth pass's final stages and sign-off
-     - Pass for the front (no slew pin at any corner) and for setup in both partitions; open for the walker, whose 7 pins are on two nets that the stage routed again after resizing their drivers (run record "Sizing on the final routes").
+     - Pass for the front (no slew pin at any corner after one round) and for the walker (none after the second round, 981c53a; 7 after the first, on two nets that the first round routed again after resizing their drivers); setup passes in both. Open at the top, where 5 slew pins and 1 capacitance pin are left after one round (run record "Sizing on the final routes").

@@ -168,6 +168,18 @@ The modes are ``func`` and ``shift``. In ``func`` the period is 1.111 ns on ``cl
    * - ``reg_clk`` at the top's registers, top K
      - 128 to 154 ps at SS, mean 141 ps; 68 to 85 ps at FF
      - ``make clock-report``, top K, 0445841
+   * - top's own registers in the strip, SS, top L
+     - 535 to 786 ps, mean 651 ps; the cache SRAMs' clock pins at 566 and 636 ps
+     - ``make clock-report``, top L, e95c42b (run record "Sizing on the final routes")
+   * - partitions' ``clk`` pins in the strip, SS, top L
+     - 309 ps (walker 3), 336, 335 and 355 ps (walkers 2 to 0), 373 ps (front)
+     - same run
+   * - top's port skew and clock slew, top L
+     - port skew 40.4 ps against 55.6 ps; clock slew 51.9 ps at TT against 60 ps
+     - top sign-off, top L, e95c42b
+   * - ``reg_clk`` at the top's registers, top L
+     - 138 to 165 ps at SS, mean 152 ps; 74 to 91 ps at FF
+     - ``make clock-report``, top L, e95c42b
 
 The partitions' pins were padded on estimated M5 wires, while the trunk runs on M6 and M7, so on extracted wires the pins came out 284 ps apart in the release run rather than within 10 ps, the front latest and walker 3 earliest. The flow's step that pads them again on the global routes stopped repair in the release run and is switched off (Design review, F2), so this skew is what the integrating team gets from release 1.0 (run record "Release 1.0 run").
 
@@ -426,7 +438,7 @@ The partitions' budgets were written from the routed top whose final stage stamp
 
 .. port budget table: end
 
-In ``shift`` every partition port has 2.5 ns outside it as well. Flat timing sets each budget beside its flat slack (run record "Flat timing of the assembled strip"). In the release run it found three budget faults of 64 groups: the front's header input, at a hold slack of -63 ps at SS and -25 ps at FF, the front's key message to the cache, at -6 ps at SS, and walker 0's results to the top, at -3 ps at SS and -14 ps in ``shift``.
+In ``shift`` every partition port has 2.5 ns outside it as well. Flat timing sets each budget beside its flat slack (run record "Flat timing of the assembled strip"). In the release run it found three budget faults of 64 groups: the front's header input, at a hold slack of -63 ps at SS and -25 ps at FF, the front's key message to the cache, at -6 ps at SS, and walker 0's results to the top, at -3 ps at SS and -14 ps in ``shift``. On top L and the sixth pass's partitions it finds none, with setup +9.1 ps at SS and hold +10.5 ps at FF (run record "Sizing on the final routes").
 
 Power
 -----

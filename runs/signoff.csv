@@ -46,15 +46,15 @@ dfa_walker,bench_walk_bytes_per_cycle,3.988
 dfa_walker,bench_walk_bytes_per_cycle_continuations,2.79
 dfa_walker,bench_workload_end_ns,14066.2
 dfa_walker,bench_workload_start_ns,10496.7
-dfa_walker,cell_area_um2,4250.2
+dfa_walker,cell_area_um2,4251.05
 dfa_walker,core_area_um2,17585.2
 dfa_walker,die_area_um2,18164.3
 dfa_walker,excepted_endpoints,0
 dfa_walker,exceptions,2
-dfa_walker,hold_slack_ns,0.010472
+dfa_walker,hold_slack_ns,0.010277
 dfa_walker,period_ns,1.111
-dfa_walker,power_mw,26.9377
-dfa_walker,setup_slack_ns,0.01694
+dfa_walker,power_mw,26.9381
+dfa_walker,setup_slack_ns,0.016923
 dfa_walker,synth_cells,27004
 dfa_walker,timed_endpoints,19514
-dfa_walker,wire_length_um,344897
+dfa_walker,wire_length_um,344828

@@ -77,7 +77,7 @@ The pending list now names only what these runs found; they were not run again o
 A second round of the stage, tried on the walker
 ------------------------------------------------
 
-Both sessions were run again on the walker's sixth-pass database, in a scratch folder at 4 threads, with two rules changed for the trial: a net over the limit is split whatever its number of loads, and each group's buffer stands halfway between the driver and the group's centre, so that on a long net it works as a repeater. The first session resized ``input8`` (BUFx6f to BUFx24, on the nearest-slew rule, for 547 to 520 ps on the old route) and ``input2`` (BUFx3 to BUFx24) and split ``_16507_`` and ``net2`` into one group each; ``net8``, with 49 ps of setup slack, was not split. The second session's routing read 195, 13, 5, 4, 4, 0 violations. On its extraction (slow and fast corners, the flow's timing with ``scan_en`` free), no pin is over the slew or capacitance limit, worst setup is +12.7 ps and worst hold +10.3 ps. This round is not in the flow at the commit of these figures: a stage that repeats the sizing on its own routes, with these two rules, changes the first round's inputs too (the front's split buffers would move), and was left for the next build. The nearest-slew rule also took two drivers to BUFx24 for a few picoseconds; it needs a least gain.
+Both sessions were run again on the walker's sixth-pass database, in a scratch folder at 4 threads, with two rules changed for the trial: a net over the limit is split whatever its number of loads, and each group's buffer stands halfway between the driver and the group's centre, so that on a long net it works as a repeater. The first session resized ``input8`` (BUFx6f to BUFx24, on the nearest-slew rule, for 547 to 520 ps on the old route) and ``input2`` (BUFx3 to BUFx24) and split ``_16507_`` and ``net2`` into one group each; ``net8``, with 49 ps of setup slack, was not split. The second session's routing read 195, 13, 5, 4, 4, 0 violations. On its extraction (slow and fast corners, the flow's timing with ``scan_en`` free), no pin is over the slew or capacitance limit, worst setup is +12.7 ps and worst hold +10.3 ps. The nearest-slew rule took two drivers to BUFx24 for a few picoseconds; it needs a least gain, which the flow does not have yet.
 
 Routing the front's last violation again, with every net of the cells within 1 um of it (57 nets, clock nets left out), read 1,183 violations after the first round and 103 after the eighth, and was stopped.
 
@@ -94,7 +94,10 @@ Top L was built from its floorplan on these partitions at 8 threads. Its own det
     electrical  5 slew pins at SS (worst _25332_/B, 0.463 ns), 1 at TT, none at FF (1, 0 and 9);
                 1 capacitance pin at every corner, hold2628/Y at 26.8 fF against 23.04 (none)
     ir          VDD drop 1.94% (1.94%); power 136.4 mW (136.4)
-    levels      both partitions' runs say FAIL on rows that they had passed; goals: the walk rate 3.988
+    levels      both partitions' runs of e95c42b say FAIL (besides the walker's slew pins and the front's
+                routing violation, on pending rows that they now pass); goals: the walk rate 3.988
+
+``make scan-sim-dfa_top`` on top L passes: 5 chains, 7,204 shifts, no mismatch and no unknown, in 3,132 s of simulation. ``make check-targets`` (the IR split included) and ``make check-scan-exceptions`` pass on these databases.
 
 The top's new slew and capacitance pins are on nets of the timing ECO's hold buffers and of two configuration registers' inputs, on routes that this build made; the kit's hold buffers have no larger size among the repair rules' cells, and the stage split no other net.
 
@@ -142,3 +145,28 @@ Port budgets against flat slack, in ps. Each slack is the worst bit of the group
 FLAT TIMING PASS
 
 FLAT TIMING PASS
+
+The second round in the flow
+----------------------------
+
+Commit 981c53a makes this second round a stage of the flow (``5_6_size_eco``, the same two sessions on the first round's routes), with both rules; the final stage reads it. The top was not built again on it, so top L and the flat timing above rest on the partitions of e95c42b. The walker was built with it at 8 threads in a second checkout of that commit, with its own build folder copied from this one (every stage before the sizing ECO had the same content stamp, so none was redone), and its databases were then copied back. Its first round repeated the one above size for size and round for round (2,316 to 0). The second round chose what the scratch trial had chosen, and its routing read 195, 13, 5, 4, 4, 0 as there. The final stage reads setup +0.013 ns and hold +0.010 ns.
+
+``signoff run signoff/dfa_walker.toml --record`` on it, in this checkout, with the walker's electrical row taken off the pending list, says ``SIGNOFF PASS dfa_walker: 28 passed`` (frozen, antenna, rebuilt, levels, faults and record not applicable). In the second checkout, on the list that still had that row, the same run had said SIGNOFF FAIL only on that row ("nothing fails under the pending row"), with lock not applicable there, since that checkout could not compare the lock. Its figures::
+
+    routing     0 violations by sign-off's checker; lvs and drc pass
+    slack       setup +0.017 ns at SS, hold +0.010 ns at FF
+    electrical  no slew or capacitance pin at any corner (7, 7 and 2 after the first round)
+    clocks      pass: port skew 34.9 ps, latency 361 ps, skew 82 ps, clock slew 29.4 ps
+    power       26.94 mW, VDD drop 0.30%
+    scan        make scan-sim-dfa_walker passes (4 chains, 1,116 shifts)
+
+The front was started on 981c53a in the same way. Its first round, with the eight scan-enable buffers halfway between their groups and the driver (2 to 16 um from it), read 1,224, 153, then 1,433 after a ``DRT-1231`` restart, and stayed at 157 violations from the ninth round on; with the buffers at their groups' centres (e95c42b) it had ended at 1. The run was stopped. Commit e06375a puts a group's buffer halfway only where the group's centre lies more than ``resize(repeat_reach)`` (20 um) from the driver. A dry run of the stage's second session (the router replaced by a copy of its last report) on the same inputs put the walker's two second-round buffers (groups 27.6 and 117.1 um from their drivers) and the front's eight first-round buffers (2.3 to 16.4 um) on the same sites as in the built databases, and every pin that the front's first round left over the limit is a load of the split net, so the rule added no split there. The front and the top have not been built at 981c53a or e06375a; their figures above are of e95c42b.
+
+Not done
+--------
+
+* The front's last routing violation, an M3 spacing beside a supply via stack, outlasted routing its net again (1 to 2 markers by the router's count, both at the same place) and routing every net within 1 um of it again (stopped at 103 after eight rounds); moving cells there makes thousands of violations (Design review F19). Keeping cells' pins out from under the supply via stacks would have to start at placement.
+* The front and the top have not been built with the second round; the top's sign-off, flat timing and the top's scan run rest on the walker of e95c42b, whose 7 slew pins the second round removed.
+* The top's 5 slew pins and 1 capacitance pin are on nets of the timing ECO's hold buffers, which have no larger size within the repair rules' cells, and of two configuration registers' inputs.
+* The nearest-slew rule of the sizing ECO has no least gain, and took two input buffers of the walker to BUFx24 for a few picoseconds each.
+* The threshold stage's worst-slack figure after its hold swaps is still wrong in its own session (Design review F17).

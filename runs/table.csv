@@ -173,3 +173,6 @@ sizing top L,dfa_top,after the timing ECO and continued routing,-0.015,-0.015,-0
 sizing top L,dfa_top,after the threshold stage,0.000,0.009,0.000,0.022,n/a,0,5031.4,30811,e95c42b,89.3,0.3
 sizing top L,dfa_top,sizes chosen before their routing,0.000,0.009,0.000,0.022,n/a,n/a,5031.6,30811,e95c42b,89.3,0.3
 sizing top L,dfa_top,final (after the sizing ECO),0.000,0.009,0.000,0.021,n/a,0,5032.0,30815,e95c42b,96.5,0.3
+sizing walker M,dfa_walker,after the first sizing round,0.000,0.013,0.000,0.010,n/a,0,4250.2,29376,981c53a,58.5,0.2
+sizing walker M,dfa_walker,second round's sizes chosen before their routing,0.000,0.013,0.000,0.010,n/a,n/a,4250.8,29376,981c53a,58.5,0.2
+sizing walker M,dfa_walker,final (after the second sizing round),0.000,0.013,0.000,0.010,n/a,0,4251.0,29378,981c53a,81.5,0.2
