@@ -99,6 +99,8 @@ Top L was built from its floorplan on these partitions at 8 threads. Its own det
 
 ``make scan-sim-dfa_top`` on top L passes: 5 chains, 7,204 shifts, no mismatch and no unknown, in 3,132 s of simulation. ``make check-targets`` (the IR split included) and ``make check-scan-exceptions`` pass on these databases.
 
+The top's drc, run apart and tried again on top L (``signoff run signoff/dfa_top.toml --only drc``, 67 minutes at 4 cores, 222 of the die's 1,110 windows), fails on the same two rules as top K's: M4.W.3 2,662 times and M4.S.2 8 times. ``make check-nested-drc`` places them as before: 2,242 M4.W.3 on the walkers' fakeram_256x128 pins, 420 on the front's fakeram7_64x256 pins, the 8 M4.S.2 on walker 1's, and 0 markers off the pins of the partitions' SRAMs. The ``tool:`` row stands.
+
 The top's new slew and capacitance pins are on nets of the timing ECO's hold buffers and of two configuration registers' inputs, on routes that this build made; the kit's hold buffers have no larger size among the repair rules' cells, and the stage split no other net.
 
 ``make flat-timing`` on top L and the sixth pass's partitions passes (``FLAT TIMING PASS``). Its sessions and budget table, copied from ``build/flat/budgets_table.rst``, which ``flow/flat_timing.py`` wrote (slack in ps). Worst setup in ``func`` at SS is the top's own +9.1 ps, which its sign-off reads too:
