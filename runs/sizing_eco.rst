@@ -162,7 +162,7 @@ Commit 981c53a makes this second round a stage of the flow (``5_6_size_eco``, th
     power       26.94 mW, VDD drop 0.30%
     scan        make scan-sim-dfa_walker passes (4 chains, 1,116 shifts)
 
-The front was started on 981c53a in the same way. Its first round, with the eight scan-enable buffers halfway between their groups and the driver (2 to 16 um from it), read 1,224, 153, then 1,433 after a ``DRT-1231`` restart, and stayed at 157 violations from the ninth round on; with the buffers at their groups' centres (e95c42b) it had ended at 1. The run was stopped. Commit e06375a puts a group's buffer halfway only where the group's centre lies more than ``resize(repeat_reach)`` (20 um) from the driver. A dry run of the stage's second session (the router replaced by a copy of its last report) on the same inputs put the walker's two second-round buffers (groups 27.6 and 117.1 um from their drivers) and the front's eight first-round buffers (2.3 to 16.4 um) on the same sites as in the built databases, and every pin that the front's first round left over the limit is a load of the split net, so the rule added no split there. The front and the top have not been built at 981c53a or e06375a; their figures above are of e95c42b.
+The front was started on 981c53a in the same way. Its first round, with the eight scan-enable buffers halfway between their groups and the driver (2 to 16 um from it), read 1,224, 153, then 1,433 after a ``DRT-1231`` restart, and stayed at 157 violations from the ninth round on; with the buffers at their groups' centres (e95c42b) it had ended at 1. The run was stopped. Commit e06375a puts a group's buffer halfway only where the group's centre lies more than ``resize(repeat_reach)`` (20 um) from the driver. A dry run of the stage's second session (the router replaced by a copy of its last report) on the same inputs put the walker's two second-round buffers (groups 27.6 and 117.1 um from their drivers) and the front's eight first-round buffers (2.3 to 16.4 um) on the same sites as in the built databases, and every pin that the front's first round left over the limit is a load of the split net, so the rule added no split there. The front and the top have not been built at 981c53a or e06375a; their figures above are of e95c42b. A make of the front's sizing stages at commit 15faf2b, started at the end of the pass, repeated the first round round for round (1,369 to 1 violation, then 2 markers at the same place after routing the net again) and then ran its second round: no pin within 5% of the slew limit, one setup endpoint under 10 ps that no size gains, so no size and no split; its routing read 2 markers, routing the named net again took them to 1 and a second attempt back to 2, where the stage stopped. The stage keeps the last attempt's routes even where that attempt lost; it should keep the best. The front's final stage and sign-off were not run on it.
 
 Not done
 --------
@@ -171,4 +171,5 @@ Not done
 * The front and the top have not been built with the second round; the top's sign-off, flat timing and the top's scan run rest on the walker of e95c42b, whose 7 slew pins the second round removed.
 * The top's 5 slew pins and 1 capacitance pin are on nets of the timing ECO's hold buffers, which have no larger size within the repair rules' cells, and of two configuration registers' inputs.
 * The nearest-slew rule of the sizing ECO has no least gain, and took two input buffers of the walker to BUFx24 for a few picoseconds each.
+* The sizing ECO keeps the routes of its last rip-up attempt even where that attempt lost (front, second round: 2, 1, 2 markers).
 * The threshold stage's worst-slack figure after its hold swaps is still wrong in its own session (Design review F17).
