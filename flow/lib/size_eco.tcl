@@ -284,7 +284,17 @@ foreach pin_name [slew_violators] {
     if {!$slack_ok} continue
     set inst [sta::sta_to_db_inst [[lindex $drivers 0] instance]]
     if {$inst eq "NULL" || [drives_clock $inst]} continue
-    regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> flavour
+    # The buffers take the driver's threshold; behind a partition's or an
+    # SRAM's output pin (top: 118 um from a walker's read-data pin to the
+    # configuration registers) they take that of the first load of the kit,
+    # or the low threshold
+    set flavour L
+    if {![regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> flavour]} {
+        foreach load $loads {
+            set load_inst [sta::sta_to_db_inst [$load instance]]
+            if {$load_inst ne "NULL" && [regexp {_ASAP7_75t_(SL|L|R)$} [[$load_inst getMaster] getName] -> flavour]} break
+        }
+    }
     dict set splits [[sta::sta_to_db_net $net] getName] "BUFx4_ASAP7_75t_$flavour"
 }
 

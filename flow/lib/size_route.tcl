@@ -220,8 +220,63 @@ proc named_nets {report} {
     return [dict keys $found]
 }
 
+# A violation between a signal net and a supply shape that the router
+# leaves where it was (front: an M3 wire on the track 9 nm from the end of
+# a VSS via stack's M3 bar, found there again after each rip-up) gets a
+# routing obstruction on its layer over the marker, grown by the layer's
+# pitch on every side, so that the net's new route keeps off that track;
+# the obstructions go once the attempt has routed
+proc guard_supplies {report} {
+    global block
+    set tech [[ord::get_db] getTech]
+    set units [$block getDbUnitsPerMicron]
+    set in [open $report]
+    set text [read $in]
+    close $in
+    set guards {}
+    foreach entry [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
+        if {![regexp {srcs:([^\n]*)} $entry -> sources]} continue
+        set supply 0
+        foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net isSpecial]} { set supply 1 }
+        }
+        if {!$supply} continue
+        if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $entry \
+                -> x1 y1 x2 y2 layer_name]} {
+            utl::error FLW 159 "sizing ECO: cannot read the place of a violation in $report"
+        }
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL"} { utl::error FLW 160 "sizing ECO: no layer $layer_name" }
+        set grow [$layer getPitch]
+        lappend guards [odb::dbObstruction_create $block $layer \
+            [expr {round($x1 * $units) - $grow}] [expr {round($y1 * $units) - $grow}] \
+            [expr {round($x2 * $units) + $grow}] [expr {round($y2 * $units) + $grow}]]
+    }
+    return $guards
+}
+
+# The padding holds for the cells that this stage placed; the ECO before it
+# placed its buffers without it, so the check is of overlaps and sites.
+# The attempts below move no cell.
+set_placement_padding -global -left 0 -right 0
+check_placement
+
+# The routes of the attempt with the fewest violations are kept, the
+# routing before the attempts included (front, second round: 2, then 1,
+# then 2 again)
+set best $violations
+set best_attempt 0
+set kept_db $build/$size_out.kept.odb
+set kept_drc $build/$size_out.kept.drc.rpt
+if {$violations > 0} {
+    write_db $kept_db
+    file copy -force $build/$size_out.drc.rpt $kept_drc
+}
+set attempt_routed 0
 for {set attempt 1} {$violations > 0 && $attempt <= $resize(ripup_attempts)} {incr attempt} {
     set nets [named_nets $build/$size_out.drc.rpt]
+    set guards [guard_supplies $build/$size_out.drc.rpt]
     set unrouted 0
     foreach name $nets {
         set net [$block findNet $name]
@@ -230,17 +285,33 @@ for {set attempt 1} {$violations > 0 && $attempt <= $resize(ripup_attempts)} {in
             incr unrouted
         }
     }
-    if {!$unrouted} break
-    utl::info FLW 152 "sizing ECO: attempt $attempt on $violations violations, $unrouted nets unrouted"
+    if {!$unrouted} {
+        foreach guard $guards { odb::dbObstruction_destroy $guard }
+        break
+    }
+    utl::info FLW 152 "sizing ECO: attempt $attempt on $violations violations, $unrouted nets unrouted, [llength $guards] supply guards"
     continue_routing $build/$size_out.drc.rpt $route(continue_iterations) 5
+    foreach guard $guards { odb::dbObstruction_destroy $guard }
     set before $violations
     set violations [violation_count $build/$size_out.drc.rpt]
+    set attempt_routed $attempt
     utl::info FLW 153 "sizing ECO: $violations routing violations after attempt $attempt"
+    if {$violations < $best} {
+        set best $violations
+        set best_attempt $attempt
+        if {$violations > 0} {
+            write_db $kept_db
+            file copy -force $build/$size_out.drc.rpt $kept_drc
+        }
+    }
     # An attempt that gains nothing is not repeated
     if {$violations >= $before} break
 }
-# The padding holds for the cells that this stage placed; the ECO before it
-# placed its buffers without it, so the check is of overlaps and sites
-set_placement_padding -global -left 0 -right 0
-check_placement
-write_db $build/$size_out.odb
+if {$best_attempt == $attempt_routed} {
+    write_db $build/$size_out.odb
+} else {
+    utl::info FLW 158 "sizing ECO: keeps the routes of attempt $best_attempt ($best violations), not those of attempt $attempt_routed ($violations)"
+    file rename -force $kept_db $build/$size_out.odb
+    file rename -force $kept_drc $build/$size_out.drc.rpt
+}
+file delete -force $kept_db $kept_drc
