@@ -13,11 +13,11 @@ dfa_front,excepted_endpoints,0
 dfa_front,exceptions,2
 dfa_front,hold_slack_ns,0.010484
 dfa_front,period_ns,1.111
-dfa_front,power_mw,14.2707
-dfa_front,setup_slack_ns,0.004545
+dfa_front,power_mw,14.2706
+dfa_front,setup_slack_ns,0.00452
 dfa_front,synth_cells,25997
 dfa_front,timed_endpoints,22976
-dfa_front,wire_length_um,406399
+dfa_front,wire_length_um,406398
 dfa_top,bench_cycles,13251
 dfa_top,bench_hit_latency_cycles,6
 dfa_top,bench_loop_cycles_per_byte,4
