@@ -291,9 +291,9 @@ Each fault is covered by a bench run (``test=NAME``), a project simulation, the 
    * - F17
      - After its hold swaps the threshold stage's worst-slack figure (``sta::worst_slack_cmd``) read -1.325 ns on the walker and -1.335 ns on the front, while the path report of the same call read -0.011 ns on the front, and a replay of the front's swaps in a fresh session never read below -40 ps.
      - low
-     - None yet: the cause in the timer's incremental update was not found. The stage's figures file is not read after the hold swap; the final stage times the same cells in a fresh session, and its figures are the flow's.
-     - the final stage's figures and sign-off
-     - Open: the final stage reads -0.008 ns (walker) and -0.011 ns (front), sign-off -0.013 ns and -0.015 ns (run record "Routing continued as a stage of its own, and hold mended by slower thresholds").
+     - Traced in the seventh pass: the timer's incremental worst slack is left stale by the swaps, and a full timing update (``sta::find_timing_cmd 1``) gives the figure of the path report. The flow does not call it yet, since adding it changes the threshold stage's content and would make every level's stages from there again; the stage's figures file is not read after the hold swap, and the final stage times the same cells in a fresh session, so its figures are the flow's.
+     - a trial of the threshold stage on the front's seventh-pass inputs, with the full update added, in a scratch folder at 4 threads
+     - Traced, fix not in the flow: in the trial the stage read -1.335 ns before the full update and -0.011 ns after it, where the built front's stage file reads -1.335 ns and the next stage, timing the same cells in a fresh session, -0.011 ns (run record "Sizing on the final routes", section "The seventh pass").
    * - F18
      - Continued routing answers ``DRT-1231`` (a pin without an access point) by taking the wire off that pin's net and calling the router again, but it took the backslashes out of the pin's name before looking up its instance, while the database keeps them; on ``u_request_queue.entry\[272\]$_DFF_P_/SE`` after the sizing ECO's resizes in the front, the stage stopped (FLW-0132). The sizing ECO's list of sizes, read as a Tcl list, lost the backslashes the same way (FLW-0146).
      - medium

@@ -164,12 +164,42 @@ Commit 981c53a makes this second round a stage of the flow (``5_6_size_eco``, th
 
 The front was started on 981c53a in the same way. Its first round, with the eight scan-enable buffers halfway between their groups and the driver (2 to 16 um from it), read 1,224, 153, then 1,433 after a ``DRT-1231`` restart, and stayed at 157 violations from the ninth round on; with the buffers at their groups' centres (e95c42b) it had ended at 1. The run was stopped. Commit e06375a puts a group's buffer halfway only where the group's centre lies more than ``resize(repeat_reach)`` (20 um) from the driver. A dry run of the stage's second session (the router replaced by a copy of its last report) on the same inputs put the walker's two second-round buffers (groups 27.6 and 117.1 um from their drivers) and the front's eight first-round buffers (2.3 to 16.4 um) on the same sites as in the built databases, and every pin that the front's first round left over the limit is a load of the split net, so the rule added no split there. The front and the top have not been built at 981c53a or e06375a; their figures above are of e95c42b. A make of the front's sizing stages at commit 15faf2b, started at the end of the pass, repeated the first round round for round (1,369 to 1 violation, then 2 markers at the same place after routing the net again) and then ran its second round: no pin within 5% of the slew limit, one setup endpoint under 10 ps that no size gains, so no size and no split; its routing read 2 markers, routing the named net again took them to 1 and a second attempt back to 2, where the stage stopped. The stage keeps the last attempt's routes even where that attempt lost; it should keep the best. The front's final stage and sign-off were not run on it.
 
+The seventh pass
+----------------
+
+Commit 26f5c4e changes the stage's rip-up attempts in two ways and mends one fault of its choice. A violation between a signal net and a supply shape gets a routing obstruction on its layer over the marker, grown by the layer's pitch on every side (81 by 106 nm at the front's marker), for the attempt that routes the net again; the obstructions go once the attempt has routed. The front's marker lay between an M3 wire on the track at x 18.513 um and the end of a VSS via stack's M3 bar (``DRCFILL``, from x 18.531 um), 9 nm apart where M3 wants 18, and every earlier attempt had put the wire back on that track. The stage now keeps the routes of the attempt with the fewest violations, the routing before the attempts included, where it kept the last. The split of a net behind a partition's or an SRAM's output pin took its buffers' threshold from the driver's name, which has none; the buffers now take a load's threshold.
+
+Both partitions were made again from their sizing stages at this commit (the front at 8 threads, the walker at 6). By the router's count::
+
+    walker   first round   2,316 240 128 14 10 9 9 1 1 1 1 0 (as at 981c53a, at 8 threads)
+             second round  2 sizes, _16507_ and net2 split: 195 13 5 4 4 0 (as before)
+    front    first round   1,369 209 102 43 43 6 6 1 ... 1, then its attempt with the guard 49 6 4 4 2 ... 2;
+                           the stage kept the routing before the attempt (1)
+             second round  no size and no split; its attempt with the guard, on the first round's database
+                           read afresh: 54 11 5 5 0
+
+The same attempt in a scratch session at 4 threads on the first round's written database also ended at 0. The first round's attempt runs in the session that routed, and the second round's on the database read again; why the two differ was not traced.
+
+``signoff run signoff/LEVEL.toml --record`` at -j 3, with the front's routing row taken off the pending list::
+
+    walker   SIGNOFF PASS dfa_walker: 28 passed
+             setup +0.017 ns at SS, hold +0.010 ns at FF; routing 0, drc and lvs pass; no slew or
+             capacitance pin; clocks pass (port skew 34.9 ps, skew 82 ps, clock slew 29.4 ps);
+             26.94 mW, VDD drop 0.30%
+    front    SIGNOFF PASS dfa_front: 28 passed
+             setup +0.0045 ns at SS, hold +0.010 ns at FF; routing 0 (1 M3 spacing before), drc and
+             lvs pass; no slew or capacitance pin; clocks pass (port skew 42.8 ps, skew 164 ps,
+             clock slew 57.5 ps); 14.27 mW, VDD drop 0.14%
+
+``make scan-sim-dfa_walker`` and ``make scan-sim-dfa_front`` pass on these databases (4 chains in 1,116 shifts, and 4 in 1,351).
+
+The threshold stage's wrong figure (Design review F17) was traced in a trial of that stage on the front's inputs, in a scratch folder at 4 threads, with two lines added after its hold swaps: the worst setup slack read -1.335 ns from the timer's incremental state, and -0.011 ns after a full timing update, which is what the next stage reads in a fresh session. The flow does not call the full update yet.
+
 Not done
 --------
 
-* The front's last routing violation, an M3 spacing beside a supply via stack, outlasted routing its net again (1 to 2 markers by the router's count, both at the same place) and routing every net within 1 um of it again (stopped at 103 after eight rounds); moving cells there makes thousands of violations (Design review F19). Keeping cells' pins out from under the supply via stacks would have to start at placement.
 * The front and the top have not been built with the second round; the top's sign-off, flat timing and the top's scan run rest on the walker of e95c42b, whose 7 slew pins the second round removed.
 * The top's 5 slew pins and 1 capacitance pin are on nets of the timing ECO's hold buffers, which have no larger size within the repair rules' cells, and of two configuration registers' inputs.
 * The nearest-slew rule of the sizing ECO has no least gain, and took two input buffers of the walker to BUFx24 for a few picoseconds each.
-* The sizing ECO keeps the routes of its last rip-up attempt even where that attempt lost (front, second round: 2, 1, 2 markers).
-* The threshold stage's worst-slack figure after its hold swaps is still wrong in its own session (Design review F17).
+* The threshold stage's worst-slack figure after its hold swaps is still wrong in its own session; the cause is traced and the full update that mends it is not in the flow (Design review F17).
+* The supply guard has been seen to work only in the front's second round; in its first round the same attempt, in the session that had routed, ended at 2 markers.
