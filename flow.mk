@@ -224,11 +224,12 @@ final-$(1): build/$(1)/final.gds
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call route_rules,$(level))))
 
-# Layout picture for the run records, kept small by a reduced palette
-PICTURE_STAGE ?= final
+# Layout picture for the run records, kept small by a reduced palette: the
+# cells of the last routed stage, before the final stage's fill covers them
+# (of the final database the picture shows no cell), or of PICTURE_STAGE
 define picture_rules
 .PHONY: picture-$(1)
-picture-$(1): build/$(1)/$$(PICTURE_STAGE).odb
+picture-$(1): build/$(1)/$$(or $$(PICTURE_STAGE),$$(ROUTED_$(1))).odb
 	PICTURE_DB=$$< PICTURE_OUT=build/$(1)/layout.png PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/lib/picture.tcl
 	convert build/$(1)/layout.png -colors 8 runs/layout_$(1).png
