@@ -146,3 +146,8 @@ set resize(split_loads) 16
 set resize(split_slack) 100
 set resize(repeat_reach) 20
 set resize(ripup_attempts) 2
+# Clock leaves split again on the final routes (ps at the slow corner, um,
+# buffer), as the timing ECO splits them before its full reroute
+set resize(leaf_slew) 55
+set resize(leaf_span) 20
+set resize(leaf_buffer) BUFx4_ASAP7_75t_L

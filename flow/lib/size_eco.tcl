@@ -27,6 +27,10 @@ set ::clock_tree_built 1
 read_constraints
 free_scan_enable
 set_propagated_clock [all_clocks]
+# Where clock leaves are split too (resize(leaf_slew), the top), the new
+# leaf nets are estimated from placement and every other net keeps its
+# extraction, as in the timing ECO
+if {[info exists resize(leaf_slew)]} { estimate_parasitics -placement }
 extract_corners $build/$size_out.spef {slow fast}
 report_stage ${tag}_before_size
 
@@ -298,6 +302,54 @@ foreach pin_name [slew_violators] {
     dict set splits [[sta::sta_to_db_net $net] getName] "BUFx4_ASAP7_75t_$flavour"
 }
 
+# Clock leaves whose flops' clock pins read over resize(leaf_slew) ps on
+# the final routes get a buffer for each group of flops within
+# resize(leaf_span) um, as in the timing ECO, whose split judged the routes
+# before the level was routed again (top: a reorder-buffer entry's leaf,
+# under the limit there, gave five flops 63 ps at the typical corner on
+# the final routes, against 60). The buffers are put in here and timed on
+# placement's estimate of their nets; if they leave more hold endpoints or
+# setup endpoints under the margins than before, none is kept. The second
+# session puts the same buffers into the routed database.
+set leaf_rows {}
+if {[info exists resize(leaf_slew)]} {
+    source flow/lib/clock_split.tcl
+    set known {}
+    foreach inst [$block getInsts] { dict set known [$inst getName] 1 }
+    set hold_before [hold_count]
+    set setup_before [llength [setup_ends]]
+    split_slow_leaves $resize(leaf_slew) $resize(leaf_span) $resize(leaf_buffer)
+    foreach inst [$block getInsts] {
+        if {[dict exists $known [$inst getName]]} continue
+        set from ""
+        set to ""
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            if {[$iterm isInputSignal]} { set from $net }
+            if {[$iterm isOutputSignal]} { set to $net }
+        }
+        if {$from eq "" || $to eq ""} { utl::error FLW 161 "sizing ECO: leaf buffer [$inst getName] is not connected" }
+        lassign [$inst getLocation] x y
+        foreach iterm [$to getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            lappend leaf_rows [list [$inst getName] [[$inst getMaster] getName] $x $y [$from getName] [$to getName] \
+                [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        }
+    }
+    set hold_after [hold_count]
+    set setup_after [llength [setup_ends]]
+    utl::info FLW 162 "sizing ECO: leaf buffers leave $hold_after hold endpoints under $hold_margin ps ($hold_before before) and $setup_after setup endpoints under $setup_margin ps ($setup_before before)"
+    if {$hold_after > $hold_before || $setup_after > $setup_before} {
+        utl::warn FLW 163 "sizing ECO: no clock leaf is split, since the buffers take endpoints under the margins"
+        set leaf_rows {}
+    }
+}
+set out [open $build/$size_out.leaves w]
+puts $out "# Clock leaf buffers that the sizing ECO puts in, a row for each load: buffer, master, x, y (database units), leaf net, new net, load instance, load pin"
+foreach row $leaf_rows { puts $out [join $row { }] }
+close $out
+
 set out [open $build/$size_out.sizes w]
 puts $out "# Cells that the sizing ECO resizes: instance, master before, master after"
 foreach {name entry} $sizes { puts $out "$name [join $entry { }]" }
@@ -306,4 +358,4 @@ set out [open $build/$size_out.splits w]
 puts $out "# Nets whose loads the sizing ECO splits into groups, each with a buffer: net, buffer master"
 foreach {name master} $splits { puts $out "$name $master" }
 close $out
-utl::info FLW 144 "sizing ECO: [dict size $sizes] cells to resize, [dict size $splits] nets to split, written to $build/$size_out.sizes and .splits"
+utl::info FLW 144 "sizing ECO: [dict size $sizes] cells to resize, [dict size $splits] nets to split, [llength $leaf_rows] flops on new clock leaf buffers, written to $build/$size_out.sizes, .splits and .leaves"

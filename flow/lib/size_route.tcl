@@ -162,8 +162,43 @@ proc split_net {name master_name} {
     return $made
 }
 
+# Clock leaf buffers that the first session put in, a row for each load:
+# buffer, master, x, y, leaf net, new net, load instance, load pin
+set leaves {}
+foreach row [read_rows $build/$size_out.leaves 8] {
+    dict lappend leaves [lindex $row 0] [lrange $row 1 end]
+}
+
+proc add_leaf_buffer {name loads} {
+    global block
+    lassign [lindex $loads 0] master_name x y from_name to_name
+    set master [[ord::get_db] findMaster $master_name]
+    set from [$block findNet $from_name]
+    if {$master eq "NULL" || $from eq "NULL" || [$block findInst $name] ne "NULL" || [$block findNet $to_name] ne "NULL"} {
+        utl::error FLW 164 "sizing ECO: cannot put leaf buffer $name ($master_name) on net $from_name"
+    }
+    set buffer [odb::dbInst_create $block $master $name]
+    set to [odb::dbNet_create $block $to_name]
+    $to setSigType [$from getSigType]
+    foreach load $loads {
+        lassign $load - - - - - inst_name pin_name
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { utl::error FLW 165 "sizing ECO: no instance $inst_name for leaf buffer $name" }
+        set iterm [$inst findITerm $pin_name]
+        if {[$iterm getNet] ne $from} { utl::error FLW 166 "sizing ECO: $inst_name/$pin_name is not on $from_name" }
+        $iterm disconnect
+        $iterm connect $to
+    }
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect $from }
+        if {[$iterm isOutputSignal]} { $iterm connect $to }
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
 set resized 0
-if {[dict size $sizes] || [dict size $splits]} {
+if {[dict size $sizes] || [dict size $splits] || [dict size $leaves]} {
     global_route -start_incremental
     set moving {}
     foreach {name entry} $sizes {
@@ -184,6 +219,11 @@ if {[dict size $sizes] || [dict size $splits]} {
             dict set moving $buffer 1
             incr buffers
         }
+    }
+    foreach {name loads} $leaves {
+        add_leaf_buffer $name $loads
+        dict set moving $name 1
+        incr buffers
     }
     if {$buffers} { global_connect }
     set places {}
