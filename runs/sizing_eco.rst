@@ -195,11 +195,29 @@ The same attempt in a scratch session at 4 threads on the first round's written 
 
 The threshold stage's wrong figure (Design review F17) was traced in a trial of that stage on the front's inputs, in a scratch folder at 4 threads, with two lines added after its hold swaps: the worst setup slack read -1.335 ns from the timer's incremental state, and -0.011 ns after a full timing update, which is what the next stage reads in a fresh session. The flow does not call the full update yet.
 
+Top M was built from its floorplan on these partitions at 8 threads (commit 26f5c4e with the front's pending row taken off). Its timing ECO split 9 clock leaves over 55 ps by 25 buffers, repaired 391 slew and 2 capacitance violations with 512 buffers and 72 resized cells, and put in 372 hold buffers (60 in top L). The sizing ECO's first round found 88 pins within 5% of the slew limit, resized 8 drivers and split 13 nets, among them ``chain_response_rdata[125]`` from walker 0's read-data pin, 118 um from its configuration register (its buffer halfway, with a load's threshold, which the fault above had kept from being chosen), and ``net962`` into 4 groups as before; its routing read 0 violations. The second round took that repeater from BUFx4 to BUFx24 on the nearest-slew rule (404 to 382 ps) and split its net again; 0 violations. The final stage read setup +0.038 ns, hold +0.012 ns and no slew or capacitance pin.
+
+``signoff run signoff/dfa_top.toml --record --only function,logic,timing,layout,project,lvs`` on top M, with the rows for levels and electrical taken off the pending list, says SIGNOFF FAIL, 26 passed, on clocks alone; levels passes (both partitions' runs say PASS), and electrical passes (5 slew pins and 1 capacitance pin on top L)::
+
+    slack       setup +0.043 ns at SS, hold +0.012 ns at FF
+    routing     0 violations; lvs passes
+    clocks      fails: clock slew 63.4 ps at TT (at most 60) on 5 of 6,160 flops, all on the leaf
+                clknet_1_1__leaf_u_reorder_buffer.g_entry[42].data_clk (a BUFx12 whose output slews
+                26 ps, 14 flops, the far ones at 58 to 63 ps); port skew 46.0 ps, latency 651 ps, skew 165 ps
+    ir          VDD drop 1.94%; power 136.4 mW
+    goals       the walk rate 3.988
+
+The leaf had been under the timing ECO's 55 ps when that stage split leaves, before it routed the whole level again. ``make flat-timing`` on top M passes (setup +42.6 ps at SS, hold +10.5 ps at FF, in ``func`` and ``shift``, no budget fault of 64 groups); ``make scan-sim-dfa_top`` passes (5 chains, 7,204 shifts, 3,543 s); ``make check-targets`` and ``make check-scan-exceptions`` pass. Its drc, run apart (``--only drc``, 79 minutes at 4 cores, 222 of 1,110 windows), fails on the same 8 M4.S.2 and 2,662 M4.W.3 markers, and ``make check-nested-drc`` puts every one on an M4 pin of an SRAM inside a partition, none elsewhere; the ``tool:`` row stands after this try on signoff 1.6d.
+
+The sizing stage now splits clock leaves too, where ``resize(leaf_slew)`` is set (the top: 55 ps at the slow corner, groups within 20 um, BUFx4 LVT, as in its timing ECO): the first session puts the buffers in with the timing ECO's own procedure, times them on placement's estimate of their new nets (the rest keep the extraction), keeps none if they take a hold or setup endpoint under the margins, and lists them, a row for each flop; the second session puts the same buffers into the routed database and routes their nets with the rest. The partitions set no ``resize(leaf_slew)``, so their sessions do what they did.
+
+Top N is top M made again from its sizing stage at commit bdf91bf (8 threads): the first round split 9 leaves by 48 buffers (96 flops; no hold or setup endpoint under 5 ps before or after, on the estimate), 64 buffers in all, 0 routing violations; the second round found no leaf over the limit. ``signoff run signoff/dfa_top.toml --record --only function,logic,timing,layout,project,lvs`` says SIGNOFF PARTIAL, 27 passed, open only the walk-rate goal: clocks pass (clock slew 45.7 ps, port skew 45.4 ps, skew 165 ps), setup +0.042 ns, hold +0.012 ns, routing 0, lvs, electrical and levels pass, VDD drop 1.94%, 136.4 mW. Flat timing, the top's scan run, its drc and the project's checks were not run on top N.
+
 Not done
 --------
 
-* The front and the top have not been built with the second round; the top's sign-off, flat timing and the top's scan run rest on the walker of e95c42b, whose 7 slew pins the second round removed.
-* The top's 5 slew pins and 1 capacitance pin are on nets of the timing ECO's hold buffers, which have no larger size within the repair rules' cells, and of two configuration registers' inputs.
+* Top N's flat timing, scan run, drc and project checks were not run (they ran on top M).
+* The partitions' sizing stages were not made again at bdf91bf, whose change they skip; a make at that commit redoes them.
 * The nearest-slew rule of the sizing ECO has no least gain, and took two input buffers of the walker to BUFx24 for a few picoseconds each.
 * The threshold stage's worst-slack figure after its hold swaps is still wrong in its own session; the cause is traced and the full update that mends it is not in the flow (Design review F17).
 * The supply guard has been seen to work only in the front's second round; in its first round the same attempt, in the session that had routed, ended at 2 markers.
