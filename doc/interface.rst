@@ -18,7 +18,7 @@ Port               Dir    Width   Meaning
 ``hdr_seq``        in     12      sequence number, returned with the result
 =================  =====  ======  ==========================================
 
-A header is transferred in a cycle in which ``hdr_valid`` and ``hdr_ready`` are both high. ``hdr_ready`` is a register output. It is low in the three cycles after each transfer, so at most one header is taken every four cycles. It is also low while all 64 header slots are in use, while the core domain is in reset, and until the cache sweep that follows a core reset has ended. The parser may change or withdraw an offered header at any time. A header's key mask, ``ENABLE`` and start state are those of its profile in the cycle after its transfer.
+A header is transferred in a cycle in which ``hdr_valid`` and ``hdr_ready`` are both high. ``hdr_ready`` is a register output. It is low in the three cycles after each transfer, so at most one header is taken every four cycles. It is also low while all 64 header slots are in use, while the core domain is in reset, and until the cache sweep that follows a core reset has ended. Otherwise it is high. A slot is free again from the second edge after its result's transfer. The parser may change or withdraw an offered header at any time. A header's key mask, ``ENABLE`` and start state are those of its profile in the cycle after its transfer.
 
 Result interface (south edge, to the policy and action engine):
 
@@ -68,22 +68,22 @@ Chains 0 to 3 hold ``clk`` registers and run through the front, the four walkers
 Resets
 ------
 
-Both resets are synchronized inside the block by two-register chains, so they can be asserted and released at any time. Counted in ``clk`` edges from a change of ``rst_n`` at the pin, the top's own core logic enters or leaves reset at the third or fourth edge and the partitions one edge later.
+Both resets are synchronized inside the block by two-register chains, so they can be asserted and released at any time. Counted in ``clk`` edges from a change of ``rst_n`` at the pin, the top's own core logic enters or leaves reset at the third or fourth edge and the partitions two edges later.
 
-``rst_n`` resets the core domain: the front, every walker and all of the top except the ``reg_clk`` side of the register block. All headers and results in flight are lost, the profile table is cleared (every profile disabled), the counters, ``FLUSH_BUSY``, the walker ``STATUS`` and ``ERRORS`` and the four ``STAGE`` words are cleared, and the class maps, state records and cache keep their contents. After the reset the cache is swept (all 256 sets written empty, one a cycle), and ``hdr_ready`` stays low until the sweep has ended. ``hdr_ready`` goes low at the fourth or fifth ``clk`` edge after ``rst_n`` falls at the pin, and it rises again at the 261st or 262nd edge after ``rst_n`` rises.
+``rst_n`` resets the core domain: the front, every walker and all of the top except the ``reg_clk`` side of the register block. All headers and results in flight are lost, the profile table is cleared (every profile disabled), the counters, ``FLUSH_BUSY``, the walker ``STATUS`` and ``ERRORS`` and the four ``STAGE`` words are cleared, and the class maps, state records and cache keep their contents. After the reset the cache is swept (all 256 sets written empty, one a cycle), and ``hdr_ready`` stays low until the sweep has ended. ``hdr_ready`` goes low at the fourth or fifth ``clk`` edge after ``rst_n`` falls at the pin, and it rises again at the 260th or 261st edge after ``rst_n`` rises.
 
-``reg_rst_n`` resets only the ``reg_clk`` side of the register block. ``reg_ack`` goes low at the third or fourth ``reg_clk`` edge after the assertion and stays low until the reset has ended, and any request that it was serving is forgotten. A request that the core had already started is completed by the core and its acknowledge discarded, and no new request is started until that acknowledge has fallen. No request is started from the ``reg_clk`` edge at which the reset takes effect (the third or fourth after the assertion) until the reset has ended; a request first seen at the first or second edge may still be started. A request that had been started and that the host still holds when the reset ends is not started again, and ``reg_ack`` stays low until the host drops ``reg_req``. A request that had not been started is taken once after the reset. ``REQUEST_LOST`` is cleared. At power-up both resets must be asserted, with ``reg_req`` low.
+``reg_rst_n`` resets only the ``reg_clk`` side of the register block. ``reg_ack`` goes low at the third or fourth ``reg_clk`` edge after the assertion and stays low until the reset has ended. No request is started from the ``reg_clk`` edge at which the reset takes effect (the third or fourth after the assertion) until the reset has ended. A request first seen at an earlier edge may still be started. A request that the core had already started is completed by the core, and no new request is started until its acknowledge has fallen. If the host still holds such a request when the reset ends, it is not started again. It is acknowledged with read data 0 and ``REQUEST_LOST`` set once the core has finished it and the link is idle, as after a core reset. A request acknowledged before the reset took effect is not answered again, and a request that had not been started is taken once after the reset. The reset clears ``REQUEST_LOST``, and such an answer sets it again. At power-up both resets must be asserted, with ``reg_req`` low.
 
 Minimum lengths. ``rst_n`` must be held low for at least 8 ``reg_clk`` cycles (32 ns), so that the ``reg_clk`` side sees the core reset and withdraws any request. ``reg_rst_n`` must be held low for at least 4 ``reg_clk`` cycles (16 ns). Both may be low at the same time, for any overlap.
 
 No port accepts a transfer while the logic behind it is in reset. ``hdr_ready`` and ``res_valid`` are low from the core reset until the sweep ends. ``reg_ack`` stays low while ``reg_rst_n`` is asserted, and a new request is not started while the core domain is in reset.
 
-A register request that is outstanding when the core domain enters reset is acknowledged after the core leaves reset, without being carried out a second time. It may or may not have been carried out before the reset, and its read data is 0. The sticky bit ``REQUEST_LOST`` in the top's ``STATUS`` register records it. The core reset does not clear ``REQUEST_LOST``. No request is ever carried out twice.
+A register request that is outstanding when the core domain enters reset is acknowledged after the core leaves reset, without being carried out a second time. It may or may not have been carried out before the reset, and its read data is 0. A lost write to region ``0x6`` may have been carried out by any of the walkers. The sticky bit ``REQUEST_LOST`` in the top's ``STATUS`` register records it. The core reset does not clear ``REQUEST_LOST``. No request is ever carried out twice.
 
 Register map
 ------------
 
-Addresses are 16-bit word addresses. ``address[15:12]`` selects a 4K-word region and ``address[11:0]`` is the offset within it.
+Addresses are 16-bit word addresses. ``address[15:12]`` selects a 4K-word region and ``address[11:0]`` is the offset within it. Bits that the tables leave out read as 0 and are ignored when written.
 
 ======================  ====================================================
 Region                  Contents
@@ -112,7 +112,7 @@ Offset      Name              Type   Contents
 ``0x006``   ``CONFIG``        R      bits 3:0 ``CONTEXTS``, bits 7:4 walkers
 ==========  ================  =====  =================================================================
 
-Counters saturate at ``0xFFFFFFFF``. ``SWEEP_BUSY`` is 1 during the sweep that follows a core reset, and ``FLUSH_BUSY`` during the sweep of a ``FLUSH`` write (see Flow cache). Register bits that the tables leave out read as 0, and fields read back as written.
+Counters saturate at ``0xFFFFFFFF``. ``SWEEP_BUSY`` is 1 during the sweep that follows a core reset, and ``FLUSH_BUSY`` during the sweep of a ``FLUSH`` write (see Flow cache). Fields read back as written.
 
 Front registers (region ``0x1``). Profile ``p`` (0 to 15) takes offsets ``0x10*p`` to ``0x10*p + 6``:
 
@@ -161,7 +161,7 @@ Bits        Field
 ``87:64``   accept ID
 ``97:88``   continuation pointer (a state number, giving bank and address)
 ``98``      continuation valid
-others      written as 0, ignored, and read by ``FETCH`` as 0
+others      written as 0 and ignored by the walk; ``FETCH`` returns bit 63 as written and bits 127:99 as 0
 ==========  ====================================================
 
 Deltas ``0`` to ``count-1`` are applied in order, so the last one wins where two name the same class.

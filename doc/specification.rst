@@ -320,15 +320,15 @@ The partitions have ``clk`` only. Every crossing between the two clocks is in th
 Resets
 ------
 
-``rst_n`` and ``reg_rst_n`` are asynchronous active-low inputs. Each is synchronized by a two-stage ``sync_cell`` chain into its own domain and is a synchronous reset from there on. The top registers the synchronized core reset once more for its own logic and once for each partition, next to the partition's ``rst_n`` pin, and each partition registers its ``rst_n`` once at its boundary. The top's own core logic therefore enters and leaves reset at the third or fourth ``clk`` edge after ``rst_n`` changes at the pin, and each partition one edge after that. The front also takes its ``rst_n`` pin straight into the ``hdr_ready`` register, so that ``hdr_ready`` is low in the first cycle in which the front is held in reset. The top's own core reset register, not the pin, is synchronized into ``reg_clk`` (``core_running``), so the register side never sees the core leave reset before it has. Flops have a synchronous reset only where they need one, and pure datapath registers have none. No ASAP7 scan flop has an asynchronous reset.
+``rst_n`` and ``reg_rst_n`` are asynchronous active-low inputs. Each is synchronized by a two-stage ``sync_cell`` chain into its own domain and is a synchronous reset from there on. The top's own core logic takes the synchronizer's output. Each partition gets a register of it next to its ``rst_n`` pin and registers it again at its boundary. The top's own core logic therefore enters and leaves reset at the third or fourth ``clk`` edge after ``rst_n`` changes at the pin, and each partition two edges after that. The front also takes its ``rst_n`` pin straight into the ``hdr_ready`` register, so that ``hdr_ready`` is low in the first cycle in which the front is held in reset. The core reset synchronizer's output, not the pin, is synchronized into ``reg_clk`` (``core_running``), so the register side never sees the core leave reset before it has. Flops have a synchronous reset only where they need one, and pure datapath registers have none. No ASAP7 scan flop has an asynchronous reset.
 
 What each reset clears is given in Interface, Resets. A reset of one domain alone works as follows.
 
 **Core reset alone.** The top's core logic, the front and the walkers are reset, and all headers and results in flight are lost. The register side keeps its state. When it sees the core reset through its synchronizer it withdraws its request to the core, and a request that was open is acknowledged with read data 0 once the core has left reset and the link is idle, with ``REQUEST_LOST`` set. ``REQUEST_LOST`` is kept on the ``reg_clk`` side, where the core reset does not clear it. It is cleared only by ``reg_rst_n`` or by writing 1 to it. After its reset the core takes a request only once it has seen the request line low, so a request that was open across the reset is never carried out twice, however long the register side takes to withdraw it.
 
-**Register-side reset alone.** Only the ``reg_clk`` side of the register block is reset. The core keeps running traffic. If the core had already started the request, it completes it and raises its acknowledge, the register side drops its request line on that acknowledge, and it starts no new request until its synchronized copy of the acknowledge has fallen. The stale acknowledge is never taken for a new one. ``reg_ack`` falls once the synchronized reset arrives and stays low until the reset has ended.
+**Register-side reset alone.** Only the ``reg_clk`` side of the register block is reset. The core keeps running traffic. If the core had already started the request, it completes it and raises its acknowledge, the register side drops its request line on that acknowledge, and it starts no new request until its synchronized copy of the acknowledge has fallen. The stale acknowledge is never taken for a new one. ``reg_ack`` falls once the synchronized reset arrives and stays low until the reset has ended. A started request that the host still holds is not started again. Once the core has finished it and the reset has ended, it is acknowledged with read data 0 and ``REQUEST_LOST`` set. ``REQUEST_LOST`` is cleared by the reset and set again by such an answer.
 
-No port accepts a transfer while the logic behind it is in reset. ``hdr_ready`` is held low by the front's reset and then by ``header_enable`` until the sweep ends. The partitions leave reset one cycle after the top and the sweep lasts 256 cycles, which keeps every header and dispatch away from a partition that is still in reset. A register request reaches a partition only after the register side has seen the top's core reset register go high through its own synchronizer (at least 4 ns) and the request has passed the core's synchronizer and the configuration bus (at least 4 ``clk`` cycles), by which time every partition has left reset.
+No port accepts a transfer while the logic behind it is in reset. ``hdr_ready`` is held low by the front's reset and then by ``header_enable`` until the sweep ends. The partitions leave reset two cycles after the top and the sweep lasts 256 cycles, which keeps every header and dispatch away from a partition that is still in reset. A register request reaches a partition only after the register side has seen the core reset synchronizer's output go high through its own synchronizer (at least 4 ns) and the request has passed the core's synchronizer and the configuration bus (at least 4 ``clk`` cycles), by which time every partition has left reset.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -337,8 +337,8 @@ The minimum lengths of Interface, Resets follow from the synchronizer depths and
 
 For ``rst_n`` two conditions must hold:
 
-* Every core flop must see at least one cycle of reset. A low pulse of length ``L`` spans at least ``L / T_clk`` rising edges, of which one may be lost to metastability, and the registers to the top's logic and the partitions delay the pulse without shortening it. This needs ``L >= 2 T_clk`` (2.2 ns).
-* The register side must see the core reset, so that it withdraws its request and answers it with ``REQUEST_LOST``. If it missed the reset, the core would wait for the request line to fall and the register side would wait for the core, for good. The top's core reset register is low for at least ``L - T_clk``, and the two-stage ``reg_clk`` chain catches it for certain when that is at least ``2 T_reg``. This needs ``L >= 2 T_reg + T_clk`` (9.1 ns).
+* Every core flop must see at least one cycle of reset. A low pulse of length ``L`` spans at least ``L / T_clk`` rising edges, of which one may be lost to metastability, and the registers to the partitions delay the pulse without shortening it. This needs ``L >= 2 T_clk`` (2.2 ns).
+* The register side must see the core reset, so that it withdraws its request and answers it with ``REQUEST_LOST``. If it missed the reset, the core would wait for the request line to fall and the register side would wait for the core, for good. The core reset synchronizer's output is low for at least ``L - T_clk``, and the two-stage ``reg_clk`` chain catches it for certain when that is at least ``2 T_reg``. This needs ``L >= 2 T_reg + T_clk`` (9.1 ns).
 
 The specified 8 ``reg_clk`` cycles (32 ns) leave about 23 ns of margin, and the cache sweep needs no reset length because it runs after the release. The request line needs no condition of its own, because the core waits for it to fall after the release.
 
@@ -578,6 +578,8 @@ Run                         What it shows
 ``test=front_full``         all 64 slots in use, fills queued and slots reused
 ``test=flush``              a flush in each cycle of a fill, and lookups in the cycles around it
 ``test=register_reset``     each reset asserted in each cycle of a register transfer, at its minimum length
+                            with the request held or dropped, a read held across ``reg_rst_n`` from before
+                            its assertion or from one of its first edges, and a host slow to drop ``reg_req``
 ``test=table_writes``       record and class writes outside the states in use while traffic runs
 ``test=continuations``      a table in which a fifth of the byte steps have continuation records, chains
                             that alternate between the bank pairs, a start state that byte steps read too,

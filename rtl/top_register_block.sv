@@ -2,9 +2,9 @@
 // into hold registers and handed to the core by a four-phase handshake on
 // link_request and link_acknowledge. The host side follows reg_rst_n and the
 // link follows the core reset seen through its synchronizer, so a reg_clk
-// reset lets a request already in the core finish and drops its answer. A
-// core reset withdraws the request, which is answered with 0 and REQUEST_LOST
-// once the core is out of reset.
+// reset lets a request already in the core finish. A started request that
+// either reset takes away is answered with 0 and REQUEST_LOST once the link is
+// idle and the core is running.
 module top_register_block
   import dfa_pkg::*;
 (
@@ -62,16 +62,16 @@ module top_register_block
   assign answer_lost = (host_state == HOST_LOST) && link_idle;
   assign status_access = (link_address == STATUS_ADDRESS);
 
-  // Host side. A reset forgets the request being served, but while the host
-  // still holds it we park in HOST_ACK until reg_req falls. Going to HOST_IDLE
-  // would start it a second time after the reset, although the core may have
-  // carried it out already.
+  // Host side. A started request that the host still holds across a reset is
+  // answered as lost once the link is idle, because the core may have carried
+  // it out already and must not be asked again. One already answered waits in
+  // HOST_ACK for reg_req to fall.
   always_ff @(posedge reg_clk) begin
     if (!register_rst_n) begin
-      if (reg_req && host_state != HOST_IDLE) begin
-        host_state <= HOST_ACK;
-      end else begin
+      if (!reg_req || host_state == HOST_IDLE) begin
         host_state <= HOST_IDLE;
+      end else if (host_state != HOST_ACK) begin
+        host_state <= HOST_LOST;
       end
       reg_ack <= 1'b0;
     end else begin

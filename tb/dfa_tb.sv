@@ -1241,7 +1241,7 @@ module dfa_tb;
 
   localparam int HOLD_EDGES = 24;
   int reg_transfers_before = 0;
-  int reg_transfers_parked = 0;
+  int reg_transfers_lost = 0;
   int reg_transfers_after = 0;
   int reg_transfers_dropped = 0;
 
@@ -1285,10 +1285,25 @@ module dfa_tb;
     end
   endtask
 
+  // An idle link, so that a request is taken at the first edge that sees it
+  task automatic take_idle_port();
+    idle(24);
+    while (reg_lock)
+      @(posedge reg_clk);
+    reg_lock = 1'b1;
+  endtask
+
+  task automatic raise_request(bit write, logic [15:0] address, logic [31:0] wdata);
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_address = address;
+    reg_wdata = wdata;
+  endtask
+
   // reg_rst_n at its minimum length, offset clk cycles into a transfer, with the host dropping
-  // its request at the reset or holding it through the reset and HOLD_EDGES edges past it.
-  // The reset acts at the third or fourth edge, so a request first seen just after the
-  // assertion may or may not have been taken.
+  // its request at the reset or holding it through the reset until it is answered. The reset
+  // acts at the third or fourth edge, so a request first seen just after the assertion may or
+  // may not have been taken.
   task automatic reg_reset_during_transfer(transfer_kind_e kind, int offset, bit hold);
     transfer_t transfer;
     logic [31:0] data;
@@ -1300,6 +1315,8 @@ module dfa_tb;
     bit acknowledged_after;
     bit taken_before;
     bit carried_out;
+    bit lost;
+    logic [31:0] status;
     int held_edges;
     realtime first_edge_ns;
     realtime assert_ns;
@@ -1309,17 +1326,10 @@ module dfa_tb;
     what = $sformatf("register reset %0d cycles into a %s transfer, request %s", offset, kind.name(), handling);
     prepare_transfer(kind, offset, transfer);
 
-    // An idle link, so that the request is taken at the first edge that sees it
-    idle(24);
-    while (reg_lock)
-      @(posedge reg_clk);
-    reg_lock = 1'b1;
+    take_idle_port();
     @(posedge reg_clk);
     #(0.5);
-    reg_req = 1'b1;
-    reg_write = transfer.is_write;
-    reg_address = transfer.address;
-    reg_wdata = transfer.wdata;
+    raise_request(transfer.is_write, transfer.address, transfer.wdata);
     data = '0;
     acknowledged_before = 1'b0;
     acknowledged_after = 1'b0;
@@ -1337,16 +1347,17 @@ module dfa_tb;
         reg_rst_n = 1'b1;
       end
       begin
+        // An acknowledge before the reset takes effect answers the request
         forever begin
           @(posedge reg_clk);
           if (first_edge_ns < 0.0)
             first_edge_ns = $realtime;
-          if (assert_ns < 0.0 && reg_ack) begin
+          if (reg_ack) begin
             acknowledged_before = 1'b1;
             data = reg_rdata;
             break;
           end
-          if (assert_ns >= 0.0)
+          if (assert_ns >= 0.0 && (!hold || reg_rst_n))
             break;
         end
         if (acknowledged_before) begin
@@ -1354,7 +1365,6 @@ module dfa_tb;
           reg_req = 1'b0;
           wait_ack_low(transfer.address);
         end else begin
-          // An acknowledge seen during the reset belongs to the request being reset
           if (!hold) begin
             #(0.5);
             reg_req = 1'b0;
@@ -1363,7 +1373,7 @@ module dfa_tb;
             @(posedge reg_clk);
           if (hold) begin
             held_edges = 0;
-            while (held_edges < HOLD_EDGES && !acknowledged_after) begin
+            while (held_edges < REG_TIMEOUT && !acknowledged_after) begin
               @(posedge reg_clk);
               held_edges++;
               if (reg_ack) begin
@@ -1383,11 +1393,23 @@ module dfa_tb;
 
     // Next access at once: a stale acknowledge must not answer it
     probe_after_reg_reset();
+    reg_read_word(TOP_STATUS, status);
+    lost = status[1];
+    if (lost)
+      reg_write_word(TOP_STATUS, 32'h2);
 
-    // Outcome
-    if (taken_before && hold && !acknowledged_before && acknowledged_after)
-      report($sformatf("%s: request taken before the reset was acknowledged again after it", what));
-    if (kind == KIND_READ && (acknowledged_before || acknowledged_after) && data !== transfer.class_before)
+    // Outcome: a held request is answered once, as lost if the core may have carried it out
+    if (hold && !acknowledged_before && !acknowledged_after)
+      report($sformatf("%s: held request never acknowledged after the reset", what));
+    if (lost && !acknowledged_after)
+      report($sformatf("%s: REQUEST_LOST set without a lost answer", what));
+    if (lost && data !== 32'h0)
+      report($sformatf("%s: lost request answered with %08x, expected 0", what, data));
+    if (taken_before && acknowledged_after && !lost)
+      report($sformatf("%s: request taken before the reset was answered after it without REQUEST_LOST", what));
+    if (lost && first_edge_ns - assert_ns > 3.0 * 4.0)
+      report($sformatf("%s: request first seen after the reset took effect was answered as lost", what));
+    if (kind == KIND_READ && (acknowledged_before || acknowledged_after) && !lost && data !== transfer.class_before)
       report($sformatf("%s: read returned %08x, expected %08x", what, data, transfer.class_before));
     transfer_carried_out(kind, transfer, what, carried_out);
     if (transfer.is_write && !carried_out && (acknowledged_before || acknowledged_after || hold || taken_before))
@@ -1398,16 +1420,18 @@ module dfa_tb;
     answered = "never";
     if (acknowledged_before)
       answered = "before the reset";
+    else if (lost)
+      answered = "after it as lost";
     else if (acknowledged_after)
       answered = "after it";
     $display("%s: first seen %s the assertion, acknowledged %s, write carried out %0b", what, seen, answered,
              carried_out);
     if (acknowledged_before)
       reg_transfers_before++;
+    else if (lost)
+      reg_transfers_lost++;
     else if (acknowledged_after)
       reg_transfers_after++;
-    else if (hold)
-      reg_transfers_parked++;
     else
       reg_transfers_dropped++;
   endtask
@@ -1425,20 +1449,14 @@ module dfa_tb;
     if (hold)
       what = $sformatf("%s request raised during a register reset and held", kind.name());
     prepare_transfer(kind, offset, transfer);
-    idle(24);
-    while (reg_lock)
-      @(posedge reg_clk);
-    reg_lock = 1'b1;
+    take_idle_port();
     fork
       pulse_reg_reset(32.0);
       begin
         wait (!reg_rst_n);
         repeat (5) @(posedge reg_clk);
         #(0.5);
-        reg_req = 1'b1;
-        reg_write = transfer.is_write;
-        reg_address = transfer.address;
-        reg_wdata = transfer.wdata;
+        raise_request(transfer.is_write, transfer.address, transfer.wdata);
         @(posedge reg_clk);
         if (!hold) begin
           #(0.5);
@@ -1485,6 +1503,132 @@ module dfa_tb;
     $display("%s: acknowledged %0b, write carried out %0b", what, acknowledged, carried_out);
   endtask
 
+  // A read of walker 0's CLASS held across reg_rst_n at its minimum length, raised a cycle
+  // before the assertion (raise_edge -1), just after it (0) or just after its first or second
+  // reg_clk edge. It must be answered exactly once, with its word or, where the core may have
+  // carried it out, with 0 and REQUEST_LOST.
+  task automatic held_read_across_reg_reset(int raise_edge);
+    transfer_t transfer;
+    logic [31:0] data;
+    logic [31:0] status;
+    string what;
+    string answered;
+    bit acknowledged;
+    bit lost;
+    int released_edges;
+    realtime assert_ns;
+    realtime release_ns;
+    realtime ack_ns;
+    what = $sformatf("read raised at edge %0d of a register reset and held", raise_edge);
+    prepare_transfer(KIND_READ, 4 * (raise_edge + 1), transfer);
+    take_idle_port();
+    @(posedge reg_clk);
+    if (raise_edge < 0) begin
+      #(0.5);
+      raise_request(1'b0, transfer.address, 32'h0);
+      @(posedge reg_clk);
+    end
+    #(1.0 + real'($urandom_range(2000, 0)) / 1000.0);
+    reg_rst_n = 1'b0;
+    reg_resets++;
+    assert_ns = $realtime;
+    release_ns = assert_ns + 16.0;
+    data = '0;
+    acknowledged = 1'b0;
+    ack_ns = -1.0;
+    fork
+      begin
+        #(16.0);
+        reg_rst_n = 1'b1;
+      end
+      begin
+        if (raise_edge >= 0) begin
+          repeat (raise_edge) @(posedge reg_clk);
+          #(0.5);
+          raise_request(1'b0, transfer.address, 32'h0);
+        end
+        released_edges = 0;
+        while (!acknowledged && released_edges < 200) begin
+          @(posedge reg_clk);
+          if (reg_ack) begin
+            acknowledged = 1'b1;
+            data = reg_rdata;
+            ack_ns = $realtime;
+          end else if ($realtime > release_ns) begin
+            released_edges++;
+          end
+        end
+        #(0.5);
+        reg_req = 1'b0;
+      end
+    join
+    wait_ack_low(transfer.address);
+    repeat (HOLD_EDGES) begin
+      @(posedge reg_clk);
+      if (reg_ack)
+        report($sformatf("%s: acknowledged twice", what));
+    end
+    reg_lock = 1'b0;
+    reg_read_word(TOP_STATUS, status);
+    lost = status[1];
+    if (lost)
+      reg_write_word(TOP_STATUS, 32'h2);
+
+    if (!acknowledged)
+      report($sformatf("%s: no acknowledge in 200 reg_clk cycles after the release", what));
+    else if (lost && data !== 32'h0)
+      report($sformatf("%s: answered as lost with %08x, expected 0", what, data));
+    else if (!lost && data !== transfer.class_before)
+      report($sformatf("%s: returned %08x, expected %08x", what, data, transfer.class_before));
+    if (raise_edge < 0 && acknowledged && ack_ns > release_ns && !lost)
+      report($sformatf("%s: started before the reset and answered after it without REQUEST_LOST", what));
+    answered = "never";
+    if (acknowledged && ack_ns < release_ns)
+      answered = "before the reset took effect";
+    else if (lost)
+      answered = "after the release as lost";
+    else if (acknowledged)
+      answered = "after the release with its word";
+    if (acknowledged)
+      $display("%s: acknowledged %s, %0.1f ns after the assertion", what, answered, ack_ns - assert_ns);
+  endtask
+
+  // A host that holds reg_req for a while after reg_ack, with reg_rst_n asserted in that time:
+  // the answer it has seen must not be given again
+  task automatic slow_host_across_reg_reset();
+    logic [31:0] status;
+    int waited;
+    bit fell;
+    take_idle_port();
+    @(posedge reg_clk);
+    #(0.5);
+    raise_request(1'b0, TOP_ID, 32'h0);
+    waited = 0;
+    while (!reg_ack && waited < REG_TIMEOUT) begin
+      @(posedge reg_clk);
+      waited++;
+    end
+    if (!reg_ack)
+      report("read before a register reset with a slow host got no acknowledge");
+    #(1.0);
+    pulse_reg_reset(16.0);
+    fell = 1'b0;
+    repeat (HOLD_EDGES) begin
+      @(posedge reg_clk);
+      if (!reg_ack)
+        fell = 1'b1;
+      else if (fell)
+        report("read answered before a register reset was answered again after it");
+    end
+    #(0.5);
+    reg_req = 1'b0;
+    wait_ack_low(TOP_ID);
+    reg_lock = 1'b0;
+    reg_read_word(TOP_STATUS, status);
+    if (status[1])
+      report("REQUEST_LOST set by a register reset after the answer");
+  endtask
+
   task automatic run_register_reset();
     logic [31:0] status;
     logic [31:0] data;
@@ -1526,15 +1670,19 @@ module dfa_tb;
     offer_phase(1);
     wait_drained();
 
-    // The register reset in each cycle of the same transfers, then requests raised while it acts
+    // A held read across the register reset, then the reset in each cycle of the same
+    // transfers, then requests raised while it acts
+    for (int raise_edge = -1; raise_edge <= 2; raise_edge++)
+      repeat (2) held_read_across_reg_reset(raise_edge);
+    slow_host_across_reg_reset();
     for (int offset = 0; offset <= transfer_cycles + 2; offset++)
       reg_reset_during_transfer(transfer_kind_e'(offset % 3), offset, offset % 2 == 1);
     for (int kind = 0; kind < 3; kind++) begin
       request_during_reg_reset(transfer_kind_e'(kind), kind, 1'b1);
       request_during_reg_reset(transfer_kind_e'(kind), kind + 3, 1'b0);
     end
-    $display("register transfers across a register reset: %0d acknowledged before it, %0d held and not taken again, %0d taken after it, %0d dropped",
-             reg_transfers_before, reg_transfers_parked, reg_transfers_after, reg_transfers_dropped);
+    $display("register transfers across a register reset: %0d acknowledged before it, %0d held and answered as lost, %0d taken after it, %0d dropped",
+             reg_transfers_before, reg_transfers_lost, reg_transfers_after, reg_transfers_dropped);
   endtask
 
   // Scenario: every context of every walker at once
