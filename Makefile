@@ -73,6 +73,7 @@ signoff-dfa_top: signoff-reset final-dfa_top abstract-dfa_top
 	  $(call SIGNOFF_FAILED,dfa_top drc)
 signoff: signoff-dfa_walker signoff-dfa_front signoff-dfa_top
 	@status=0; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) -k --no-print-directory flat-timing clock-report || status=1; \
 	$(MAKE) -k --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory check-scan-exceptions || status=1; \
