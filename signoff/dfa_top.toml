@@ -86,15 +86,16 @@ reason = "held by the configuration master while the acknowledge is up, and take
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset.u_core_sync.first_stage"]
-reason = "the core reset is asserted asynchronously and released through the core clock's reset synchronizer"
+reason = "the core reset pin is sampled by the core clock's two-register synchronizer, which has no clear, so both its assertion and its release pass the chain"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
 to = ["u_reset.u_register_sync.first_stage"]
-reason = "the register reset is asserted asynchronously and released through the register clock's reset synchronizer"
+reason = "the register reset pin is sampled by the register clock's two-register synchronizer, which has no clear, so both its assertion and its release pass the chain"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["top_rst_n"]
-reason = "the synchronized core reset also holds the register clock's reset synchronizer, so the register block leaves reset only after the core"
+to = ["u_reset.u_core_seen_sync.first_stage"]
+reason = "the synchronized core reset, taken into the register clock as core_running, which lets the register block start a request, drive the link and answer a lost request only while the core is out of reset"
