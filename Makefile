@@ -9,6 +9,7 @@ all: signoff
 
 include flow.mk
 include tb/tb.mk
+include tb/spread.mk
 include tb/scan.mk
 include flow/flat.mk
 

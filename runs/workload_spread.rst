@@ -1,0 +1,43 @@
+Walk rate of the sustained workload across tables
+=================================================
+
+The sustained workload gives ``walk_bytes_per_cycle`` on one table and one header stream. We wanted to know how far the figure moves when the table changes within the shape that the Specification gives (section "Performance figures") and when the run is made longer.
+
+The committed workload sends 720 headers, all in its second phase, and its first phase holds only the 188 register writes of the table and the 16 profiles. The case writes no flush, so every header is a miss on the cache that the start-up reset has swept. The table is the reference model's plain table, compiled from five fixed patterns into 18 states and the empty record of state 0, with five byte classes and no continuation records. After the generator moves the state numbers (XOR 0x19d) the banks hold 5, 4, 4 and 5 of the states, and 70% of the byte steps read bank 0, where the start state 0x09d lies. The generator draws it all from the seed ``20260-workload``. The steady window covers results 256 to 656 at 6 contexts (400 results, 12,800 bytes in 3,210 cycles) and 256 to 661 at 10.
+
+``tests/cases/workload_spread.py`` builds the same case on other tables. Each random table is compiled by the table compiler from random patterns over five byte ranges, with patterns added one at a time until the table has exactly 64 states, 16 in each bank, each in one record. Profiles, scans of 32 bytes and distinct keys are made as in the committed case. With the plain table and the committed seed it writes a case identical to the committed one, file for file. Table k uses the seeds ``20260-table-k`` and ``20260-workload-k``, and a case of 2,160 headers starts with the 720 headers of the shorter one. ``make sim-workload-spread`` (``tb/spread.mk``) builds the ``CONTEXTS`` variants with the rule of ``make sim-contexts`` and runs ``test=workload`` on every case, two at a time. A run without a figure or without ``BENCH PASS`` fails the target.
+
+Run
+---
+
+From a clean export of commit 0de92f9 with the two new files, and again at 2999452 with identical lines::
+
+    make sim-workload-spread SPREAD_CONTEXTS="5 6 10"
+
+Some lines of the report::
+
+    CONTEXTS 6   headers 720   committed  BENCH PASS   walk_bytes_per_cycle 3.988
+    CONTEXTS 6   headers 720   table_05   BENCH PASS   walk_bytes_per_cycle 3.995
+    CONTEXTS 6   headers 720   table_16   BENCH PASS   walk_bytes_per_cycle 4.009
+    CONTEXTS 10  headers 720   table_05   BENCH PASS   walk_bytes_per_cycle 3.950
+    CONTEXTS 10  headers 720   table_09   BENCH PASS   walk_bytes_per_cycle 4.024
+    CONTEXTS 10  headers 720   18 tables: min 3.950 max 4.024 mean 3.9851, committed table 3.983
+    CONTEXTS 10  headers 2160  18 tables: min 3.975 max 4.001 mean 3.9956, committed table 3.997
+    0 runs without a figure or BENCH PASS
+
+All 114 runs end in ``BENCH PASS``. The table gives the 18 random tables against the committed one.
+
+==========  =======  =====  =====  ======  ===============  ===========================
+CONTEXTS    Headers  Min    Max    Mean    Committed table  Random tables at that value
+==========  =======  =====  =====  ======  ===============  ===========================
+5           720      4.000  4.006  4.0054  4.006            12 of 18
+5           2160     3.999  4.001  4.0009  4.001            17 of 18
+6           720      3.988  4.009  3.9897  3.988            15 of 18
+6           2160     3.993  4.002  3.9987  3.999            14 of 18
+10          720      3.950  4.024  3.9851  3.983            15 of 18
+10          2160     3.975  4.001  3.9956  3.997            12 of 18
+==========  =======  =====  =====  ======  ===============  ===========================
+
+On most tables the window is the same cycle for cycle as on the committed table (results 256 to 656, 12,800 bytes in 3,210 cycles at 6 contexts), because a walk of 32 bytes takes the same cycles on any table without continuation records. Only the start of the window moves, with the length of the table load. The departures need the table and the header stream together. The table of table_05 under the headers of table_01 gives 3.999 at 6 contexts, while the table of table_01 under the headers of table_05, and the committed table under the headers of tables 5 and 9, give 3.988. On the departing tables a few results come some cycles earlier or later, and the window's end can then fall on another result (657 instead of 656 at 6 contexts, 657 to 663 instead of 661 at 10). At 720 headers one result of 32 bytes or a few cycles moves the figure by up to 0.04. Three times as many headers shrink that spread to about a third, but the committed table's figure stays below 4.0 at 6 and 10 contexts (3.999 and 3.997).
+
+Not run or not checked: the event that moves the departing tables was not traced to its cycle. Tables with continuation records, other class counts, scan lengths or seeds were not run, nor any netlist. The runs used RTL and bench of the commits named above, not the working tree of the time.
