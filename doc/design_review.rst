@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it. They got the requirements and the plan, worked concrete cases through it step by step (area and pins against the floorplan, budgets across boundaries and corners, the clock and power plans, and the design's own hazards), and reported only faults that they could show with a failing case. The plan was then fixed, and the fixes stand in the specification. A second review of the fixed plan, made the same way, found the cases S1 to S4. The changes after the RTL freeze for routability (bank pair registers, the table write in each context, the chain link's condition and the split gather) were reviewed the same way before their RTL was written, by a reviewer who had no part in them, and the cases U1 to U10 are its findings. The rows F1 to F20 are faults of the flow and of the top's RTL that runs showed since.
+The plan was reviewed before any design work by reviewers who had no part in it. They got the requirements and the plan, worked concrete cases through it step by step (area and pins against the floorplan, budgets across boundaries and corners, the clock and power plans, and the design's own hazards), and reported only faults that they could show with a failing case. The plan was then fixed, and the fixes stand in the specification. A second review of the fixed plan, made the same way, found the cases S1 to S4. The changes after the RTL freeze for routability (bank pair registers, the table write in each context, the chain link's condition and the split gather) were reviewed the same way before their RTL was written, by a reviewer who had no part in them, and the cases U1 to U10 are its findings. The rows F1 to F21 are faults of the flow and of the top's RTL found since.
 
 Each fault is covered by a bench run (``test=NAME``), a project simulation, the Murphi models or a flow run. The status column gives what those runs show on the design as it stands, from these runs:
 
@@ -312,3 +312,9 @@ Each fault is covered by a bench run (``test=NAME``), a project simulation, the 
      - A sizing ECO on the final routes, in two rounds (``5_5_size_eco``, ``5_6_size_eco``), chooses larger cells of each driver's function and threshold on the extracted routes, splits the loads of nets that no size serves into groups with a buffer each (at the group's centre, or halfway to a far driver), and routes only the changed nets again.
      - the sixth pass's final stages and sign-off
      - Pass for the front (no slew pin at any corner after one round) and for the walker (none after the second round, 981c53a; 7 after the first, on two nets that the first round routed again after resizing their drivers); setup passes in both. Open at the top, where 5 slew pins and 1 capacitance pin are left after one round (run record "Sizing on the final routes").
+   * - F21
+     - A register request that the core had started, held by the host across ``reg_rst_n``, was parked with ``reg_ack`` low until the host dropped ``reg_req``, so a host that holds its request until ``reg_ack`` rises was never answered.
+     - high
+     - Under the register reset a held, started request goes to the lost state and is answered with read data 0 and ``REQUEST_LOST`` once the core has finished it, the link is idle and the reset has ended. A request answered before the reset took effect is not answered again.
+     - ``test=register_reset``
+     - Pass: a read held across the reset from before its assertion and from each of its first two edges, and the reset in each cycle of a transfer with the request held, are each answered once (13 errors on the block before the fix). Run record "A register request held across the register reset".
