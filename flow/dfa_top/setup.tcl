@@ -107,9 +107,15 @@ set route(continue_iterations) 10
 # Timing ECO on the routed database, on extracted parasitics (ps). The
 # global routes' estimate left hold 50 ps better than sign-off read it.
 # The level is routed again after the repair, and top G's one hold miss
-# (a scan input) lost 29 ps of its 20 there, so hold aims 40 ps inside.
+# (a scan input) lost 29 ps of its 20 there. Hold aimed 40 ps inside until
+# top P, where most shift paths between neighbouring flops read 15 to 40 ps
+# on the first routes (5,993 endpoints under 40, about 120 under 15), and
+# the ECO put about 5,600 HB4 cells in front of scan inputs, 510 of them in
+# the reorder buffer at the register port, where routing then failed. It
+# aims as far inside as the tree stage does, and the hold ECO on the final
+# routes (hold_eco below) mends what the routes after it lose.
 set eco(setup_margin) 30
-set eco(hold_margin) 40
+set eco(hold_margin) 15
 # Threshold swap after the ECO's routes (ps): cells on setup paths under
 # this margin take SLVT, and go back where hold falls under its own
 set eco(vt_setup_margin) 5
