@@ -13,6 +13,9 @@ STATES = 64
 BYTE_RANGES = 5
 SCAN_BYTES = 32
 PATTERN_TRIALS = 400
+# Tables drawn record by record: byte classes, deltas per record
+RECORD_CLASSES = (2, 8)
+RECORD_DELTAS = 4
 
 
 # Random tables
@@ -50,6 +53,29 @@ def random_table(rng):
                 patterns = trial
 
 
+def random_record_table(rng):
+    """A table drawn record by record, not compiled from patterns: STATES states, as many in
+    each bank, each one record of up to RECORD_DELTAS deltas to random states of the table,
+    a random accept ID on a quarter of them, and bytes put in random classes. Its walks
+    follow the hardware's semantics alone, so it has no patterns."""
+    class_count = rng.randint(*RECORD_CLASSES)
+    classes = list(range(class_count)) + [rng.randrange(class_count) for _ in range(256 - class_count)]
+    rng.shuffle(classes)
+    states = [tc.state_number(position) for position in range(1, STATES + 1)]
+    rows, accepts, deltas, records = {}, {}, {}, {tc.DEAD_STATE: dm.Record()}
+    for state in states:
+        changed = sorted(rng.sample(range(class_count), rng.randint(0, min(RECORD_DELTAS, class_count))))
+        deltas[state] = [(c, rng.choice(states)) for c in changed]
+        accepts[state] = rng.randint(1, dm.ACCEPT_MASK) if rng.random() < 0.25 else 0
+        records[state] = dm.Record(tuple(deltas[state]), accepts[state], None)
+        rows[state] = None
+    table = tc.Table([[]], classes, class_count, [rng.choice(states)], rows, accepts, deltas,
+                     records)
+    banks = Counter(state >> 8 for state in table.rows)
+    assert sorted(banks.values()) == [STATES // dm.BANKS] * dm.BANKS
+    return table
+
+
 # Cases
 
 def workload_case(rng, table, headers):
@@ -81,7 +107,8 @@ def bank_shares(results):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", type=Path, help="output folder, one subfolder a table")
-    parser.add_argument("--tables", type=int, default=18, help="random tables")
+    parser.add_argument("--tables", type=int, default=18, help="random tables compiled from patterns")
+    parser.add_argument("--record-tables", type=int, default=0, help="random tables drawn record by record")
     parser.add_argument("--headers", type=int, default=None,
                         help="headers of each case (default: as many as the committed workload)")
     parser.add_argument("--seed", type=int, default=20260, help="seed of generate.py")
@@ -96,6 +123,11 @@ def main():
         case_seed = f"{arguments.seed}-workload-{index}"
         runs.append((f"table_{index:02d}", f"random table, seeds {table_seed} and {case_seed}",
                      random_table(random.Random(table_seed)), random.Random(case_seed)))
+    for index in range(1, arguments.record_tables + 1):
+        table_seed = f"{arguments.seed}-records-{index}"
+        case_seed = f"{arguments.seed}-workload-records-{index}"
+        runs.append((f"records_{index:03d}", f"random record table, seeds {table_seed} and {case_seed}",
+                     random_record_table(random.Random(table_seed)), random.Random(case_seed)))
 
     # The bench reads tests/cases/workload below its working directory, so each case is
     # written there and its runs start in the table's own folder.
@@ -105,7 +137,7 @@ def main():
                        "the sustained workload's construction on another table.")
         results = case.save(arguments.folder / name / "tests" / "cases")
         shares = " ".join(f"{share:.2f}" for share in bank_shares(results))
-        print(f"{name:10s} {len(table.rows):3d} states {table.class_count:2d} classes "
+        print(f"{name:11s} {len(table.rows):3d} states {table.class_count:2d} classes "
               f"{len(table.patterns):2d} patterns {case.header_count} headers, "
               f"byte steps by bank {shares}")
 
