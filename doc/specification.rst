@@ -296,7 +296,7 @@ Each walker issues at most one byte step a cycle, and four walkers step at most 
 
 Headers come at most once in four cycles, and the walkers can only be kept busy by scans of at least 16 bytes on average.
 
-The figures below are those of the committed workload case, 720 headers on the reference model's plain table of 18 states (5, 4, 4 and 5 in the four banks) from the case generator's fixed seed. The window's end falls on a result boundary, so the third decimal moves with the table and the header stream. On 18 random tables of 64 states, 16 in each bank, and the same 720 headers the figure ranges from 4.000 to 4.006 at ``CONTEXTS`` 5, from 3.988 to 4.009 at 6 and from 3.950 to 4.024 at 10. With 2,160 headers it ranges from 3.999 to 4.001, 3.993 to 4.002 and 3.975 to 4.001 (``make sim-workload-spread`` at commit 0de92f9). On the RTL at ``CONTEXTS`` 6 the sustained workload makes 3.988 bytes a cycle, 4.006 at 5 and 3.983 at 10 (``make sim-contexts`` at commit 0473b51, with the beat path one edge longer), where it made 4.011, 4.004 and 4.025 at commits 031cfc8 and 4d1a272. Four walkers at one byte step a cycle each cannot exceed 4.0, so the figure falls on either side of 4.0 as the measuring window's edges fall, and the walkers issue in every cycle of the window. At 6 and 10 contexts the figure is now below the target, although the rate itself did not fall. A least-squares fit of the scan bytes returned against the result cycles over the same window (from a copy of the bench that prints each result's cycle) gives 3.999, 4.003 and 3.991 bytes a cycle at 5, 6 and 10 contexts, against 3.999, 4.006 and 3.986 before, and the whole workload ends 18 to 36 cycles earlier than before. A context loses cycles between walks from its last byte step through its result, the next dispatch and its start, which the oldest-walk issue order and the one-register chain link keep short enough.
+The figures below are those of the committed workload case, 720 headers on the reference model's plain table of 18 states (5, 4, 4 and 5 in the four banks) from the case generator's fixed seed. The window's end falls on a result boundary, so the third decimal moves with the table and the header stream. On 200 random tables of 64 states, 16 in each bank, with no continuation records (100 compiled from random patterns, 100 drawn record by record with up to four deltas to random states) and the same 720 headers the figure ranges from 3.971 to 4.013 at ``CONTEXTS`` 5, from 3.967 to 4.043 at 6 and from 3.885 to 4.097 at 10. With 2,160 headers it ranges from 3.978 to 4.003, 3.991 to 4.010 and 3.971 to 4.038 (``make sim-workload-spread`` at commit c50dbaf). These ranges are the extremes of those 200 tables, not a bound: other tables of the shape can fall outside them, the more so at 720 headers and 10 contexts. On the RTL at ``CONTEXTS`` 6 the sustained workload makes 3.988 bytes a cycle, 4.006 at 5 and 3.983 at 10 (``make sim-contexts`` at commit 0473b51, with the beat path one edge longer), where it made 4.011, 4.004 and 4.025 at commits 031cfc8 and 4d1a272. Four walkers at one byte step a cycle each cannot exceed 4.0, so the figure falls on either side of 4.0 as the measuring window's edges fall, and the walkers issue in every cycle of the window. At 6 and 10 contexts the figure is now below the target, although the rate itself did not fall. A least-squares fit of the scan bytes returned against the result cycles over the same window (from a copy of the bench that prints each result's cycle) gives 3.999, 4.003 and 3.991 bytes a cycle at 5, 6 and 10 contexts, against 3.999, 4.006 and 3.986 before, and the whole workload ends 18 to 36 cycles earlier than before. A context loses cycles between walks from its last byte step through its result, the next dispatch and its start, which the oldest-walk issue order and the one-register chain link keep short enough.
 
 Register bus
 ------------
