@@ -74,7 +74,7 @@ CONTEXTS    Headers  Min    Max    10th and 190th  Lowest table
 5           720      3.971  4.013  3.999, 4.006    pattern table 43
 5           2160     3.978  4.003  3.998, 4.001    record table 36
 6           720      3.967  4.043  3.988, 4.005    record table 4
-6           2160     3.991  4.010  3.996, 4.000    record table 36
+6           2160     3.991  4.010  3.996, 4.000    three at 3.991
 10          720      3.885  4.097  3.954, 4.019    pattern table 42
 10          2160     3.971  4.038  3.985, 4.011    pattern table 94
 ==========  =======  =====  =====  ==============  ===================
