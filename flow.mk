@@ -167,17 +167,28 @@ build/$(1)/5_6_size_eco.odb: build/$(1)/5_6_size_eco.hash build/$(1)/5_5_size_ec
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call eco_rules,$(level))))
 
-# The top's hold ECO on its final routes: delay cells chosen on the second
-# sizing round's extraction, put in and routed by the sizing ECO's second
-# session
-build/dfa_top/5_7_hold_eco.hash: build/dfa_top/5_6_size_eco.hash FORCE
+# The top's clock leaf ECO on its final routes: a buffer for each group of
+# flops over the leaf limit, chosen on the second sizing round's
+# extraction, put in and routed by the sizing ECO's second session
+build/dfa_top/5_6_leaf_eco.hash: build/dfa_top/5_6_size_eco.hash FORCE
+	@$(STAMP) $@ $< flow/lib/leaf_eco.tcl flow/lib/clock_split.tcl flow/lib/size_route.tcl \
+	  flow/lib/route_continue.tcl flow/lib/rvt_views.tcl flow/lib/extract.tcl flow/lib/corners.tcl $(ROAD_FILES) \
+	  --setup flow/dfa_top/setup.tcl --groups design place route resize leaf_eco
+
+build/dfa_top/5_6_leaf_eco.odb: build/dfa_top/5_6_leaf_eco.hash build/dfa_top/5_6_size_eco.odb
+	SIZE_IN=5_6_size_eco SIZE_OUT=5_6_leaf_eco $(call ROAD,dfa_top,5_6_leaf_choice,leaf_eco)
+	SIZE_IN=5_6_size_eco SIZE_IN_DRC=5_6_size_eco SIZE_OUT=5_6_leaf_eco $(call ROAD,dfa_top,5_6_leaf_eco,size_route)
+
+# The top's hold ECO on its final routes: delay cells chosen on the leaf
+# ECO's extraction, put in and routed by the sizing ECO's second session
+build/dfa_top/5_7_hold_eco.hash: build/dfa_top/5_6_leaf_eco.hash FORCE
 	@$(STAMP) $@ $< flow/lib/hold_eco.tcl flow/lib/size_route.tcl flow/lib/route_continue.tcl \
 	  flow/lib/rvt_views.tcl flow/lib/extract.tcl flow/lib/corners.tcl $(ROAD_FILES) \
 	  --setup flow/dfa_top/setup.tcl --groups design place route resize hold_eco
 
-build/dfa_top/5_7_hold_eco.odb: build/dfa_top/5_7_hold_eco.hash build/dfa_top/5_6_size_eco.odb
-	SIZE_IN=5_6_size_eco SIZE_OUT=5_7_hold_eco $(call ROAD,dfa_top,5_7_hold_choice,hold_eco)
-	SIZE_IN=5_6_size_eco SIZE_IN_DRC=5_6_size_eco SIZE_OUT=5_7_hold_eco $(call ROAD,dfa_top,5_7_hold_eco,size_route)
+build/dfa_top/5_7_hold_eco.odb: build/dfa_top/5_7_hold_eco.hash build/dfa_top/5_6_leaf_eco.odb
+	SIZE_IN=5_6_leaf_eco SIZE_OUT=5_7_hold_eco $(call ROAD,dfa_top,5_7_hold_choice,hold_eco)
+	SIZE_IN=5_6_leaf_eco SIZE_IN_DRC=5_6_leaf_eco SIZE_OUT=5_7_hold_eco $(call ROAD,dfa_top,5_7_hold_eco,size_route)
 
 # The stage that global routing starts from: the top's clock pads are
 # balanced on global routes in a stage of their own

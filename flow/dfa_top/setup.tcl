@@ -161,6 +161,14 @@ set resize(leaf_slew) 55
 set resize(leaf_span) 20
 set resize(leaf_buffer) BUFx4_ASAP7_75t_L
 
+# Clock leaves on the final routes (flow/lib/leaf_eco.tcl): flops over this
+# clock slew at the slow corner (ps) get a buffer for each group within the
+# span (um). Sign-off's limit is 60 ps at the typical corner, where the
+# reorder buffer's furthest flops read 68 on top R.
+set leaf_eco(slew) 55
+set leaf_eco(span) 20
+set leaf_eco(buffer) BUFx4_ASAP7_75t_L
+
 # Hold on the final routes (flow/lib/hold_eco.tcl): a delay cell, the
 # smallest of these that serves, in front of each endpoint under the margin
 # at the fast corner (ps)
