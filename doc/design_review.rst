@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it. They got the requirements and the plan, worked concrete cases through it step by step (area and pins against the floorplan, budgets across boundaries and corners, the clock and power plans, and the design's own hazards), and reported only faults that they could show with a failing case. The plan was then fixed, and the fixes stand in the specification. A second review of the fixed plan, made the same way, found the cases S1 to S4. The changes after the RTL freeze for routability (bank pair registers, the table write in each context, the chain link's condition and the split gather) were reviewed the same way before their RTL was written, by a reviewer who had no part in them, and the cases U1 to U10 are its findings. The rows F1 to F25 are faults of the flow and of the top's RTL found since.
+The plan was reviewed before any design work by reviewers who had no part in it. They got the requirements and the plan, worked concrete cases through it step by step (area and pins against the floorplan, budgets across boundaries and corners, the clock and power plans, and the design's own hazards), and reported only faults that they could show with a failing case. The plan was then fixed, and the fixes stand in the specification. A second review of the fixed plan, made the same way, found the cases S1 to S4. The changes after the RTL freeze for routability (bank pair registers, the table write in each context, the chain link's condition and the split gather) were reviewed the same way before their RTL was written, by a reviewer who had no part in them, and the cases U1 to U10 are its findings. The rows F1 to F26 are faults of the flow and of the top's RTL found since.
 
 Each fault is covered by a bench run (``test=NAME``), a project simulation, the Murphi models or a flow run. The status column gives what those runs show on the design as it stands, from these runs:
 
@@ -333,12 +333,18 @@ Each fault is covered by a bench run (``test=NAME``), a project simulation, the 
    * - F24
      - The timing ECO's hold repair on the top puts most of its delay cells on scan-in pins, and in top P 482 delay cells whose chains end on a scan-in pin stand in the 22 by 24 um window at the register port's pins (x 0 to 22 um, y 48 to 72 um), whose cells rose from 59% to 70% of its area; the level routed again by the ECO held 530 violations there (214 after the continued routing), and the first sizing round, which moved 124 cells to legalize its new ones, held 2,275 after its own routing, 636 of them in that window and 1,530 west of x 30 um.
      - high
-     - Open: the chains' order by clock leaf, the ECO's 40 ps hold margin on shift paths and the room left at the register port have not been changed. A cut of the gated leaves at the tree stage (commit 67ee327, top Q) took the ECO's leaf splits from 54 to 9 but its hold buffers from 576 to 5,305, and was taken out (43b04d4).
-     - top P
-     - Open (run record "A register request held across the register reset", section "Top P").
+     - The delay cells stood on direct shift paths (a flop's output into its neighbour's scan input, both clocked within 10 ps), which read 15 to 40 ps on the first routes: the ECO's 40 ps hold margin gave nearly every one a cell (6,241 hold cells in top P's database). The top's ECO now aims 15 ps inside, as its tree stage does (commit 9539646), and the hold ECO on the final routes mends what later routes lose. A cut of the gated leaves at the tree stage (commit 67ee327, top Q) had multiplied the hold buffers instead and was taken out (43b04d4).
+     - top R
+     - Pass: top R's ECO found 120 endpoints under 15 ps and put in 158 hold buffers (794 hold cells in the database), its routing of the level ended at 28 violations, and the sizing rounds and the hold ECO routed to 0 (run record "A register request held across the register reset", section "Top R").
    * - F25
      - Continued routing answers ``DRT-1231`` by taking the wire off the whole net of the pin without an access point. On a scan-enable pin that is a net of hundreds of pins: in top O's second sizing round the rounds rose from 3,155 to 5,320 and then to 8,532 violations after two such answers.
      - medium
      - Open: a narrower answer (the wires of the nets beside the pin) is not written, and changing the routing scripts would make every level's stages from the timing ECO again.
-     - top O
-     - Open.
+     - top O, top R
+     - Open: in top R the answer took the wire off a scan-enable net of 59 pins, and the continued routing still ended at 10 violations, which the first sizing round's routing took to 0.
+   * - F26
+     - The sizing rounds split the clock leaves over 55 ps at the slow corner only all together, and split none where the buffers take any endpoint under its margin. In top R they left 8 such leaves (one setup endpoint fell under 5 ps), and sign-off's ``clocks`` group failed on three flops of one reorder-buffer leaf, a BUFx12 driving 13 flops over 39 by 34 um, at 68.1 ps of clock slew at the typical corner against its 60.
+     - medium
+     - A clock leaf ECO on the top's final routes (``5_6_leaf_eco``, commit 0c010e6, at 55 ps): only the flops over 55 ps at the slow corner get a BUFx4 for each group within 20 um, routed by the sizing ECO's second session, and the hold ECO after it reads its database.
+     - top S, top T
+     - Open: top S's stage put 15 buffers on 8 leaves, and sign-off read one flop at 60.9 ps (68.1 ps at three on top R); at 50 ps (top T) seven flops read 103.1 ps, a cause not traced (run record "A register request held across the register reset", sections "Top S" and "Top T, a trial").

@@ -87,3 +87,47 @@ Top Q, a trial
 
 Commit 67ee327 cut each leaf behind a top clock gate whose flops span more than 30 um into groups within that span, each with a leaf buffer of the leaf's cell on the same parent net, so that every flop keeps its number of stages. Top Q is top P's placement built again from its tree stage with it, at 14 threads from 07:46. The tree stage cut 387 leaves with 890 new buffers; the gated flops' mean arrival came within 25 ps of the free ones' (41 ps in top P); it found 1,185 hold endpoints and put in 1,302 hold buffers (603 and 628 in top P). Global routing had no overflow (worst slack -0.046 ns, hold +0.028 ns), and detailed routing ended at 0 violations. The timing ECO then split 9 clock leaves with 27 buffers (54 and 359 in top P), but, finding 5,740 hold endpoints under its 40 ps margin where top P's found 5,993, put in 5,305 hold buffers where top P's put 576, and its routing of the level read 30,896 and 14,197 violations after its first two rounds when the trial was stopped at 08:40. Commit 43b04d4 takes the cut out again. Why the cut leaves so many hold endpoints to the ECO's buffers was not traced.
 
+
+Top R
+-----
+
+Read on top P's threshold-stage database (``5_4_vt_eco``, one session with the fast corner and its extraction), the 534 delay cells in the window at the register port were all HB4, 510 of them each alone in front of the scan-in pin of a reorder-buffer flop, and the launching and capturing flops of those shift paths were clocked within 10 ps of one another at 1,085 of the 1,166 scan inputs west of x 30 um. The clock was not the cause: the paths are a flop's output straight into its neighbour's scan input. On top Q's first routes (``5_2_route`` with the extraction that its timing ECO wrote) 6,208 hold endpoints lay under 45 ps at the fast corner, 5,000 of them scan inputs; about 120 lay under 15 ps and about 1,130 under 20. The timing ECO's 40 ps margin put a delay cell on nearly every shift path: top P's database held 6,241 hold cells after its ECO. Commit 9539646 takes the top's ECO hold margin to 15 ps, that of the tree stage, and leaves what the later routes lose to the hold ECO on the final routes (Design review F24).
+
+Top R is top P's placement built again from its tree stage with that margin, at 14 threads from 15:35 to 17:30, followed by its views. Stage figures (worst slack at SS, hold at FF, in ns)::
+
+    stage                 worst slack   hold     cells
+    4_cts                 +0.002        +0.015   24,484
+    5_1_global_route      -0.025        +0.008   24,616
+    5_3_before_eco        -0.075        -0.063   24,616
+    5_4_before_vt         -0.040        -0.020   25,941
+    5_5_before_size       +0.022        0.000    25,941   (after the threshold stage, read afresh)
+    5_6_before_size       +0.023        0.000    25,948
+    5_7_before_hold       +0.023        0.000    25,948
+    6_final               +0.023        +0.010   25,965
+
+Up to the timing ECO top R repeats top P figure for figure. The ECO split the same 54 leaves with 359 buffers and put 806 buffers on 554 nets for slew, but found 120 hold endpoints under its 15 ps margin and put in 158 hold buffers (794 hold cells in the database after it, against 6,241 in top P); 1,569 cells were new or resized (7,016 in top P). Its routing of the level ended at 28 violations (530 in top P). The continued routing stopped once on ``DRT-1231`` at a reorder-buffer flop's scan-enable pin, took the wire off that pin's net (59 pins, Design review F25), and ended at 10. The threshold stage's own worst-slack figure read -2.335 ns, the stale incremental figure of Design review F17; read afresh it was +0.022 ns. The first sizing round resized 9 cells; the split of 8 clock leaves over 55 ps was not made, since its buffers took one setup endpoint under 5 ps. Its routing ended at 0 violations, and the second round found nothing to change. The hold ECO found 17 endpoints under 10 ps at the fast corner, put in 17 delay cells, and routed them to 0 violations. The final stage read setup +0.023 ns and hold +0.010 ns.
+
+Sign-off of top R, from 17:53 at 4 cores each, with its own folders::
+
+    signoff run signoff/dfa_top.toml -j 4 --only function,logic,timing,layout,project,lvs --out build/signoff/dfa_top.full
+    signoff run signoff/dfa_top.toml -j 4 --only drc --out build/signoff/dfa_top.drc
+
+The first reported 26 groups passed and two failed (``SIGNOFF FAIL``; goals open on the walk rate, as listed). ``clocks`` failed on clock slew at the typical corner: 68.1 ps against 60 at three of 6,162 clock pins, the far flops of one reorder-buffer leaf (a BUFx12 driving 13 flops over 39 by 34 um, ``u_reorder_buffer.g_entry[55].low[13]`` the worst). ``record`` failed since cell area (4,602.7 against 5,046.6 um2) and wire length (580,810 against 449,490 um) had moved from top N's recorded figures by more than 2%. Every other group passed, among them ``slack``, ``corners``, ``electrical``, ``routing``, ``lvs``, ``crossings``, ``equiv``, ``gatesim``, ``bench``, ``mutants`` and ``ir``. Port skew read 20.4 ps at SS on ``clk`` (limit 55.6). The drc run took 74 minutes and reported the two rules of the ``tool:`` row in ``signoff/pending`` with top M's counts, M4.W.3 2,662 times and M4.S.2 8 times; ``make check-nested-drc`` placed every marker on an M4 pin of an SRAM inside a partition (2,242 and 8 in the walkers, 420 in the front) and none off them.
+
+On top R's final databases ``make scan-sim-dfa_top`` passed (5 chains, 7,204 shifts, 3,010 s in the simulator), and ``make flat-timing clock-report``, ``make xcheck``, ``make check-scan-exceptions`` and ``make check-targets`` ended with status 0.
+
+With top R's groups, flat timing on its final databases (``make flat-timing``, sign-off's parasitics) read setup +23.5 ps at SS and hold +4.3 ps at FF in ``func``, with no budget fault in 64 port groups.
+
+Top S
+-----
+
+The sizing rounds split the clock leaves over 55 ps at the slow corner only all together, and had split none on top R (Design review F26). Commit 0c010e6 adds a top stage between the second sizing round and the hold ECO, ``5_6_leaf_eco`` (``flow/lib/leaf_eco.tcl``): on the second round's extraction it gives the flops over ``leaf_eco(slew)`` of clock slew at the slow corner, and only those, a BUFx4 for each group within 20 um, at the group's centroid, and the sizing ECO's second session puts them in and routes their nets; the hold ECO then reads its database. The stage's log line (FLW-0171) prints its worst setup and hold figures as 0.0 ps, since the timer's command gives seconds there; they are not read anywhere else.
+
+Top S is top R's database from its second sizing round on, at 14 threads from 19:28. At 55 ps the stage put 15 buffers on 8 leaves and routed them to 0 violations; the hold ECO then found 24 endpoints under 10 ps and put in 24 delay cells, routed to 0 violations. The final stage read setup +0.023 ns and hold +0.010 ns with 25,987 cells. Sign-off of its groups (``--only function,logic,timing,layout,project,lvs --record``, 6 cores) reported 26 passed, ``clocks`` failed and goals open on the walk rate: one flop, ``u_reorder_buffer.g_entry[17].low[10]``, read 60.9 ps of clock slew at the typical corner against 60. Setup read +0.023 ns at SS, hold +0.010 ns at FF, port skew 72.9 ps in ``shift`` (20.4 ps in ``func`` on top R), VDD drop 1.94%, and the recorded figures were renewed in ``runs/signoff.csv``. The flow's slow-corner reading of that flop lay at 55 ps or below, at least 6 ps under sign-off's typical one, so top T tried the stage at 50 ps.
+
+Top T, a trial
+--------------
+
+Top T is top S with ``leaf_eco(slew)`` at 50 ps, from 20:10 at 14 threads. The stage put 48 buffers on 30 leaves, routed to 0 violations; the hold ECO then put in 38 delay cells for 38 endpoints under 10 ps, routed to 0; the final stage read setup +0.023 ns and hold +0.010 ns with 26,034 cells. Sign-off of its groups (same command, from 20:33) failed ``clocks`` again and worse: 103.1 ps of clock slew at the typical corner at 7 flops, ``u_reorder_buffer.g_entry[59].high[2]`` the worst; every other group that had ended by 20:44 passed. Why the buffers left these flops slower was not traced. The limit stays at 55 ps, so the committed flow builds top S; the build folder and ``runs/layout_strip.png`` (``make picture-strip``) hold top T's layout, 33 buffers and 14 delay cells more than top S's. ``runs/signoff.csv`` holds top S's recorded figures.
+
+Not run on top S or top T: drc (run on top R only), flat timing and the project's checks (run on top R only). ``make scan-sim-dfa_top`` was started on top S's netlist and had not ended when this record was written.

@@ -191,3 +191,9 @@ held_request top P,dfa_top,after the threshold stage,0.000,0.019,0.000,0.009,n/a
 held_request top Q,dfa_top,4_cts,0.000,0.002,0.000,0.015,n/a,n/a,4642.7,26037,67ee327,89.0,0.2
 held_request top Q,dfa_top,5_1_global_route,-0.046,-0.046,-0.213,0.028,0,n/a,4667.7,26163,67ee327,89.0,0.2
 held_request top Q,dfa_top,before the timing ECO,-0.087,-0.087,-2.581,-0.041,n/a,0,4667.7,26163,67ee327,89.0,0.2
+held_request top R,dfa_top,4_cts,0.000,0.002,0.000,0.015,n/a,n/a,4368.8,24484,9539646,88.7,0.2
+held_request top R,dfa_top,5_1_global_route,-0.025,-0.025,-0.072,0.008,0,n/a,4395.1,24616,9539646,88.7,0.2
+held_request top R,dfa_top,before the timing ECO,-0.075,-0.075,-0.903,-0.063,n/a,0,4395.1,24616,9539646,88.7,0.2
+held_request top R,dfa_top,after the timing ECO and continued routing,-0.040,-0.040,-0.186,-0.020,n/a,10,4600.7,25941,9539646,88.9,0.4
+held_request top R,dfa_top,after the threshold stage,0.000,0.022,0.000,0.000,n/a,10,4600.7,25941,9539646,88.9,0.7
+held_request top R,dfa_top,final,0.000,0.023,0.000,0.010,n/a,0,4602.7,25965,9539646,96.5,0.7
