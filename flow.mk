@@ -167,17 +167,30 @@ build/$(1)/5_6_size_eco.odb: build/$(1)/5_6_size_eco.hash build/$(1)/5_5_size_ec
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call eco_rules,$(level))))
 
-# The top's clock leaf ECO on its final routes: a buffer for each group of
-# flops over the leaf limit, chosen on the second sizing round's
-# extraction, put in and routed by the sizing ECO's second session
+# The top's clock leaf ECO on its final routes, in rounds: a buffer for
+# each group of flops over the leaf limit, chosen on the extraction of the
+# routes before (5_6_leaf_rN.leaves), put in and routed by the sizing ECO's
+# second session (5_6_leaf_rN.odb). The rounds end at the first choice that
+# puts in nothing, which the round after the last always is; the last
+# routes are the stage's.
 build/dfa_top/5_6_leaf_eco.hash: build/dfa_top/5_6_size_eco.hash FORCE
 	@$(STAMP) $@ $< flow/lib/leaf_eco.tcl flow/lib/clock_split.tcl flow/lib/size_route.tcl \
 	  flow/lib/route_continue.tcl flow/lib/rvt_views.tcl flow/lib/extract.tcl flow/lib/corners.tcl $(ROAD_FILES) \
 	  --setup flow/dfa_top/setup.tcl --groups design place route resize leaf_eco
 
 build/dfa_top/5_6_leaf_eco.odb: build/dfa_top/5_6_leaf_eco.hash build/dfa_top/5_6_size_eco.odb
-	SIZE_IN=5_6_size_eco SIZE_OUT=5_6_leaf_eco $(call ROAD,dfa_top,5_6_leaf_choice,leaf_eco)
-	SIZE_IN=5_6_size_eco SIZE_IN_DRC=5_6_size_eco SIZE_OUT=5_6_leaf_eco $(call ROAD,dfa_top,5_6_leaf_eco,size_route)
+	rm -f build/dfa_top/5_6_leaf_r*
+	set -e; from=5_6_size_eco; round=1; \
+	while :; do \
+	  LEAF_ROUND=$$round SIZE_IN=$$from SIZE_OUT=5_6_leaf_r$$round \
+	    $(call ROAD,dfa_top,5_6_leaf_r$$round.choice,leaf_eco); \
+	  if ! grep -q -v '^#' build/dfa_top/5_6_leaf_r$$round.leaves; then break; fi; \
+	  SIZE_IN=$$from SIZE_IN_DRC=$$from SIZE_OUT=5_6_leaf_r$$round \
+	    $(call ROAD,dfa_top,5_6_leaf_r$$round,size_route); \
+	  from=5_6_leaf_r$$round; round=$$((round + 1)); \
+	done; \
+	cp build/dfa_top/$$from.drc.rpt build/dfa_top/5_6_leaf_eco.drc.rpt; \
+	cp build/dfa_top/$$from.odb build/dfa_top/5_6_leaf_eco.odb
 
 # The top's hold ECO on its final routes: delay cells chosen on the leaf
 # ECO's extraction, put in and routed by the sizing ECO's second session

@@ -25,20 +25,20 @@ dfa_top,bench_walk_bytes_per_cycle,3.988
 dfa_top,bench_walk_bytes_per_cycle_continuations,2.79
 dfa_top,bench_workload_end_ns,14066.2
 dfa_top,bench_workload_start_ns,10496.7
-dfa_top,cell_area_um2,4604.66
+dfa_top,cell_area_um2,4605.05
 dfa_top,core_area_um2,106543
 dfa_top,die_area_um2,108448
 dfa_top,excepted_endpoints,359
 dfa_top,exceptions,17
-dfa_top,hold_slack_ns,0.009947
+dfa_top,hold_slack_ns,0.010028
 dfa_top,max_delays_ns,1.111
 dfa_top,multicycles,5
 dfa_top,period_ns,1.111
 dfa_top,power_mw,136.733
-dfa_top,setup_slack_ns,0.023409
+dfa_top,setup_slack_ns,0.023405
 dfa_top,synth_cells,21586
 dfa_top,timed_endpoints,29153
-dfa_top,wire_length_um,581085
+dfa_top,wire_length_um,581164
 dfa_walker,bench_cycles,13251
 dfa_walker,bench_hit_latency_cycles,6
 dfa_walker,bench_loop_cycles_per_byte,4

@@ -163,13 +163,13 @@ set resize(leaf_buffer) BUFx4_ASAP7_75t_L
 
 # Clock leaves on the final routes (flow/lib/leaf_eco.tcl): flops over this
 # clock slew at the slow corner (ps) get a buffer for each group within the
-# span (um). Sign-off's limit is 60 ps at the typical corner, where the
-# reorder buffer's furthest flops read 68 on top R. At 55 ps (top S) one
-# flop that the stage left read 60.9 at sign-off; at 50 ps (top T) the
-# stage put 48 buffers on 30 leaves and seven flops read 103.1, a cause
-# not traced, so the limit stays at 55.
+# span (um), for at most this many rounds, each read on the routes of the
+# one before. Sign-off's limit is 60 ps at the typical corner, where the
+# reorder buffer's furthest flops read 68 on top R; the slow corner reads
+# the same routes slower.
 set leaf_eco(slew) 55
 set leaf_eco(span) 20
+set leaf_eco(rounds) 3
 set leaf_eco(buffer) BUFx4_ASAP7_75t_L
 
 # Hold on the final routes (flow/lib/hold_eco.tcl): a delay cell, the

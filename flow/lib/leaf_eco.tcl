@@ -10,6 +10,14 @@
 # the list that the sizing ECO's second session (size_route.tcl) reads for
 # clock leaf buffers. The hold ECO after it mends the hold endpoints that
 # the later clock of those flops takes under its margin.
+#
+# The stage runs in rounds (LEAF_ROUND, from 1), each choosing on the routes
+# of the round before. A leaf that loses flops to a new buffer is routed
+# again, and on top T its new route came out up to 45% longer (110 to
+# 161 um, up to M7), so that flops left on it, under the limit before, read
+# up to 103 ps at sign-off's typical corner. The next round reads those on
+# the new routes. A round past leaf_eco(rounds) puts in nothing and warns
+# of the flops still over.
 source flow/lib/common.tcl
 source flow/lib/corners.tcl
 source flow/lib/extract.tcl
@@ -17,6 +25,7 @@ source flow/lib/rvt_views.tcl
 source flow/lib/clock_split.tcl
 set size_in $::env(SIZE_IN)
 set size_out $::env(SIZE_OUT)
+set round $::env(LEAF_ROUND)
 read_db $build/$size_in.odb
 read_corner_views {slow fast}
 read_rvt_corner_views {slow fast}
@@ -26,30 +35,43 @@ free_scan_enable
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 extract_corners $build/$size_out.spef {slow fast}
-report_stage 5_6_before_leaf
+report_stage 5_6_before_leaf_r$round
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set known {}
 foreach inst [$block getInsts] { dict set known [$inst getName] 1 }
 
-# Flops over the limit, by leaf: a leaf is a clock net whose loads are all
-# scan flops
+# Flops over the limit, by the clock net that drives them. A net that a
+# round has given a leaf buffer drives that buffer as well as its flops
+# left, and those are read again on its new route.
 set leaves {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
     set points {}
-    set leaf 1
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {![string match SDFH* [[$inst getMaster] getName]]} { set leaf 0; break }
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
         set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
         if {[get_property $pin slew_max] <= $leaf_eco(slew)} continue
         lassign [$iterm getAvgXY] found x y
         lappend points [list [expr {$x / double($units)}] [expr {$y / double($units)}] $pin]
     }
-    if {$leaf && [llength $points]} { lappend leaves [list [$net getName] $points] }
+    if {[llength $points]} { lappend leaves [list [$net getName] $points] }
+}
+
+set over 0
+foreach leaf $leaves { incr over [llength [lindex $leaf 1]] }
+if {$round > $leaf_eco(rounds)} {
+    if {$over} {
+        utl::warn FLW 173 "leaf ECO: $over flops on [llength $leaves] clock leaves still over $leaf_eco(slew) ps after $leaf_eco(rounds) rounds"
+    } else {
+        utl::info FLW 174 "leaf ECO: no flop over $leaf_eco(slew) ps after $leaf_eco(rounds) rounds"
+    }
+    set leaves {}
+} elseif {!$over} {
+    utl::info FLW 174 "leaf ECO: no flop over $leaf_eco(slew) ps after [expr {$round - 1}] rounds"
 }
 
 # Rows as the second session reads clock leaf buffers: buffer, master, x, y
@@ -81,7 +103,7 @@ foreach leaf $leaves {
         set count [llength $group]
         insert_buffer -load_pins $pins -buffer_cell $leaf_eco(buffer) \
             -location [list [expr {$sx / $count}] [expr {$sy / $count}]] \
-            -buffer_name clkbuf_leaf_eco -net_name clknet_leaf_eco
+            -buffer_name clkbuf_leaf_r${round}_ -net_name clknet_leaf_r${round}_
         set buffer ""
         foreach inst [$block getInsts] {
             if {![dict exists $known [$inst getName]]} { set buffer $inst }
@@ -105,7 +127,7 @@ foreach leaf $leaves {
         set worst_slew [expr {max($worst_slew, [get_property [lindex $point 2] slew_max])}]
     }
 }
-utl::info FLW 171 "leaf ECO: [llength $leaves] clock leaves with flops over $leaf_eco(slew) ps, $added buffers; those flops at [format %.1f $worst_slew] ps after, on placement's estimate of the new nets; worst slack [format %.1f [sta::worst_slack_cmd max]] ps, hold [format %.1f [sta::worst_slack_cmd min]] ps"
+utl::info FLW 171 "leaf ECO, round $round: $over flops over $leaf_eco(slew) ps on [llength $leaves] clock leaves, $added buffers; those flops at [format %.1f $worst_slew] ps after on placement's estimate of the new nets (the next round reads the routes); worst slack [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
 
 set out [open $build/$size_out.leaves w]
 puts $out "# Clock leaf buffers that the leaf ECO puts in, a row for each load: buffer, master, x, y (database units), leaf net, new net, load instance, load pin"
