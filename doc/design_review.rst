@@ -343,8 +343,8 @@ Each fault is covered by a bench run (``test=NAME``), a project simulation, the 
      - top O, top R
      - Open: in top R the answer took the wire off a scan-enable net of 59 pins, and the continued routing still ended at 10 violations, which the first sizing round's routing took to 0.
    * - F26
-     - The sizing rounds split the clock leaves over 55 ps at the slow corner only all together, and split none where the buffers take any endpoint under its margin. In top R they left 8 such leaves (one setup endpoint fell under 5 ps), and sign-off's ``clocks`` group failed on three flops of one reorder-buffer leaf, a BUFx12 driving 13 flops over 39 by 34 um, at 68.1 ps of clock slew at the typical corner against its 60.
+     - The sizing rounds split the clock leaves over 55 ps at the slow corner only all together, and split none where the buffers take any endpoint under its margin. In top R they left 8 such leaves (one setup endpoint fell under 5 ps), and sign-off's ``clocks`` group failed on three flops of one reorder-buffer leaf, a BUFx12 driving 13 flops over 39 by 34 um, at 68.1 ps of clock slew at the typical corner against its 60. A leaf stage that chose once (top S, top T) left flops over the limit on the leaves that it had given buffers, since those leaves were routed again up to 45% longer.
      - medium
-     - A clock leaf ECO on the top's final routes (``5_6_leaf_eco``, commit 0c010e6, at 55 ps): only the flops over 55 ps at the slow corner get a BUFx4 for each group within 20 um, routed by the sizing ECO's second session, and the hold ECO after it reads its database.
-     - top S, top T
-     - Open: top S's stage put 15 buffers on 8 leaves, and sign-off read one flop at 60.9 ps (68.1 ps at three on top R); at 50 ps (top T) seven flops read 103.1 ps, a cause not traced (run record "A register request held across the register reset", sections "Top S" and "Top T, a trial").
+     - A clock leaf ECO on the top's final routes (``5_6_leaf_eco``, commits 0c010e6 and a242a82, at 55 ps): only the flops over 55 ps at the slow corner get a BUFx4 for each group within 20 um, routed by the sizing ECO's second session, in up to three rounds, each chosen on the routes of the round before and reading the flops left beside earlier buffers; the hold ECO after it reads its database.
+     - top U
+     - Pass: on top U the stage's second round found 10 flops over 55 ps on 3 leaves that the first round's routes had made, the third found none, and sign-off's ``clocks`` group passed with 47.6 ps at the typical corner (top S: 60.9 ps at one flop; top T at 50 ps and one round: 103.1 ps) (run record "A register request held across the register reset", sections "Top S", "Top T, a trial" and "Top U").

@@ -128,6 +128,19 @@ Top S is top R's database from its second sizing round on, at 14 threads from 19
 Top T, a trial
 --------------
 
-Top T is top S with ``leaf_eco(slew)`` at 50 ps, from 20:10 at 14 threads. The stage put 48 buffers on 30 leaves, routed to 0 violations; the hold ECO then put in 38 delay cells for 38 endpoints under 10 ps, routed to 0; the final stage read setup +0.023 ns and hold +0.010 ns with 26,034 cells. Sign-off of its groups (same command, from 20:33) failed ``clocks`` again and worse: 103.1 ps of clock slew at the typical corner at 7 flops, ``u_reorder_buffer.g_entry[59].high[2]`` the worst; the other 26 groups passed. Why the buffers left these flops slower was not traced. The limit stays at 55 ps, so the committed flow builds top S; the build folder and ``runs/layout_strip.png`` (``make picture-strip``) hold top T's layout, 33 buffers and 14 delay cells more than top S's. ``runs/signoff.csv`` holds top S's recorded figures.
+Top T is top S with ``leaf_eco(slew)`` at 50 ps, from 20:10 at 14 threads. The stage put 48 buffers on 30 leaves, routed to 0 violations; the hold ECO then put in 38 delay cells for 38 endpoints under 10 ps, routed to 0; the final stage read setup +0.023 ns and hold +0.010 ns with 26,034 cells. Sign-off of its groups (same command, from 20:33) failed ``clocks`` again and worse: 103.1 ps of clock slew at the typical corner at 7 flops, ``u_reorder_buffer.g_entry[59].high[2]`` the worst; the other 26 groups passed. The limit stayed at 55 ps.
+
+The cause was traced afterwards on top T's final database with sign-off's typical and slow parasitics (``parasitics/TT.spef`` and ``SS.spef`` of that run), read in ``openroad`` with sign-off's Liberty, and on the flow's own routes (``report_wire_length -detailed_route``, before and after the stage). The seven flops were not on new buffers: they were flops left on a leaf net that the stage had given a buffer. Such a net loses its wires and is routed again, and the new routes came out up to 45% longer: the ``g_entry[59]`` key leaf went from 110.9 um on M2 to M6 to 160.9 um up to M7, the ``g_entry[55]`` data leaf from 115.7 to 144.9 um and the ``g_entry[54]`` data leaf from 102.1 to 141.0 um. On the ``g_entry[59]`` leaf the stage had put one buffer 45 um south of the leaf's driver for the single flop ``start_state[8]``, and the flops that stayed on the leaf read 59 to 103.1 ps at the typical corner (71 to 111.7 ps at the slow one), where none had been over the limit before. The stage chose once, on the routes before it, and took only nets whose loads were all flops, so it could not read a net that drove one of its own buffers.
 
 Not run on top S or top T: drc, flat timing and the project's checks (run on top R only). On top S's final netlist ``make scan-sim-dfa_top`` passed (5 chains, 7,204 shifts, 2,563 s in the simulator).
+
+Top U
+-----
+
+Commit a242a82 runs the leaf stage in rounds (``leaf_eco(rounds)`` 3). Each round chooses on the extraction of the routes that the round before left (``5_6_leaf_rN``), and reads the flops on every clock net, those left beside an earlier round's buffer among them; a round that finds no flop over the limit ends the stage, and one past the last puts in nothing and warns of any flop still over. The limit stays at 55 ps at the slow corner, which reads the same routes slower than the typical corner that sign-off judges (top T: 111.7 against 103.1 ps at the same flop).
+
+Top U is top R's database from its second sizing round on, at 14 threads from 22:06 to 22:34 (``make final-dfa_top abstract-dfa_top THREADS=14``). Round 1 found 29 flops over 55 ps on 8 leaves and put in 15 buffers, as top S's stage did; round 2, on those routes, found 10 flops over on 3 leaves and put in 5 more; round 3 found none. Each round routed to 0 violations. The hold ECO found 22 endpoints under 10 ps and put in 22 delay cells, routed to 0. The final stage read setup +0.023 ns and hold +0.010 ns with 25,990 cells.
+
+Sign-off of its groups (``signoff run signoff/dfa_top.toml -j 6 --only function,logic,timing,layout,project,lvs --record --out build/signoff/dfa_top.full``) reported ``SIGNOFF PARTIAL``: 27 groups passed, ``clocks`` among them, goals open on the listed walk rate, drc not run. The worst clock slew at the typical corner read 47.6 ps (``u_reorder_buffer.g_entry[32].high[7]``; limit 60), port skew 72.9 ps in ``shift`` and 20.2 ps on ``clk`` in ``func`` at SS, setup +0.023 ns at SS, hold +0.010 ns at FF, 136.7 mW and VDD drop 1.94%. The recorded figures in ``runs/signoff.csv`` are top U's, and the build folder and ``runs/layout_strip.png`` hold its layout.
+
+The drc group, run apart from the same start (``signoff run signoff/dfa_top.toml -j 4 --only drc --out build/signoff/dfa_top.drc``, 69 minutes), reported the two rules of the ``tool:`` row in ``signoff/pending`` with top R's counts, M4.W.3 2,662 times and M4.S.2 8 times, and nothing else judged; ``make check-nested-drc`` placed every marker on an M4 pin of an SRAM inside a partition (2,242 and 8 in the walkers, 420 in the front) and none off them. On top U's final databases ``make scan-sim-dfa_top`` passed (5 chains, 7,204 shifts, 2,478 s in the simulator), and ``make flat-timing clock-report``, ``make xcheck``, ``make check-scan-exceptions`` and ``make check-targets`` ended with status 0; flat timing read setup +23.4 ps at SS and hold +4.4 ps at FF in ``func``, with no budget fault in 64 port groups.

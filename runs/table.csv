@@ -197,3 +197,7 @@ held_request top R,dfa_top,before the timing ECO,-0.075,-0.075,-0.903,-0.063,n/a
 held_request top R,dfa_top,after the timing ECO and continued routing,-0.040,-0.040,-0.186,-0.020,n/a,10,4600.7,25941,9539646,88.9,0.4
 held_request top R,dfa_top,after the threshold stage,0.000,0.022,0.000,0.000,n/a,10,4600.7,25941,9539646,88.9,0.7
 held_request top R,dfa_top,final,0.000,0.023,0.000,0.010,n/a,0,4602.7,25965,9539646,96.5,0.7
+held_request top U,dfa_top,before the leaf ECO round 1,0.000,0.023,0.000,-0.000,n/a,0,4601.6,25948,a242a82,88.9,0.7
+held_request top U,dfa_top,before the leaf ECO round 2,0.000,0.023,0.000,-0.005,n/a,0,4603.1,25963,a242a82,88.9,0.7
+held_request top U,dfa_top,before the hold ECO,0.000,0.023,0.000,-0.003,n/a,0,4603.6,25968,a242a82,88.9,0.7
+held_request top U,dfa_top,final,0.000,0.023,0.000,0.010,n/a,0,4605.0,25990,a242a82,96.5,0.7
