@@ -147,7 +147,7 @@ The write-back (edge 4) selects each record from the two pairs' registers by its
 
 The contexts' writes are decided as before: a record is written into the context that it names, its deltas in order, with the last delta written for a class winning.
 
-A walk starts when its dispatch arrives. The context fetches the start state's record and its continuations through the banks' slow port (see Bank priority), and the first record also sets every table entry to the start state. A start chain takes two cycles a record and no issue slot. The first byte step can issue once beat 0 has arrived and its first class word has been read, about ten cycles after the dispatch's arrival at the walker. Once every beat of the walk has arrived, the context raises its result at the edge that writes the walk's last record (edge 4 of its last byte step, or later for continuations), together with the best accept ID.
+A walk starts when its dispatch arrives. The context fetches the start state's record and its continuations through the banks' slow port (see Bank priority), and the first record also sets every table entry to the start state. A start chain takes two cycles a record, and an issue slot only where a record has waited four cycles for its bank. The first byte step can issue once beat 0 has arrived and its first class word has been read, about ten cycles after the dispatch's arrival at the walker. Once every beat of the walk has arrived, the context raises its result at the edge that writes the walk's last record (edge 4 of its last byte step, or later for continuations), together with the best accept ID.
 
 Memories
 --------
@@ -287,16 +287,20 @@ A byte step would miss its fixed latency if its continuation records had to wait
 
 For example, context A issues a byte step whose first record has a continuation, and context B issues in the next cycle. A's record appears on the SRAM output in the cycle in which B's first read would be sampled. A's continuation is sampled instead and B's read is cancelled. B issues again two cycles later. A's loop is five cycles for that byte (four plus one continuation) and B's table is left unchanged.
 
-Each byte-step continuation record therefore costs one issue slot of its walker. With one continuation record in five byte steps, a walker makes at most 5 bytes in 6 cycles (0.83 bytes a cycle, 3.3 for the four walkers). The sustained workload's table has no continuation records, and a separate run with continuations reports its own figure. A start chain costs no issue slot.
+Each byte-step continuation record therefore costs one issue slot of its walker. With one continuation record in five byte steps, a walker makes at most 5 bytes in 6 cycles (0.83 bytes a cycle, 3.3 for the four walkers). The sustained workload's table has no continuation records, and a separate run with continuations reports its own figure. A start chain takes an issue slot only when one of its records has waited four cycles for its bank.
 
 Throughput
 ----------
 
-Each walker issues at most one byte step a cycle, and four walkers step at most four bytes a cycle. A context issues at most once in four cycles because of its four-edge loop, and at least four eligible contexts are needed to fill every issue slot. With six contexts a walker has two spare contexts, which cover contexts that are not eligible at the start of a walk, after a cancelled issue, or while a finished walk waits for its result to leave and for the next dispatch.
+Each walker issues at most one byte step a cycle, and four walkers step at most four bytes a cycle. A context issues at most once in four cycles because of its four-edge loop, and at least four eligible contexts are needed to fill every issue slot. With six contexts a walker has two spare contexts, which in most cycles cover contexts that are not eligible at the start of a walk, after a cancelled issue, or while a finished walk waits for its result to leave and for the next dispatch.
 
 Headers come at most once in four cycles, and the walkers can only be kept busy by scans of at least 16 bytes on average.
 
-The figures below are those of the committed workload case, 720 headers on the reference model's plain table of 18 states (5, 4, 4 and 5 in the four banks) from the case generator's fixed seed. The window's end falls on a result boundary, so the third decimal moves with the table and the header stream. On 200 random tables of 64 states, 16 in each bank, with no continuation records (100 compiled from random patterns, 100 drawn record by record with up to four deltas to random states) and the same 720 headers the figure ranges from 3.971 to 4.013 at ``CONTEXTS`` 5, from 3.967 to 4.043 at 6 and from 3.885 to 4.097 at 10. With 2,160 headers it ranges from 3.978 to 4.003, 3.991 to 4.010 and 3.971 to 4.038 (``make sim-workload-spread`` at commit c50dbaf). These ranges are the extremes of those 200 tables, not a bound: other tables of the shape can fall outside them, the more so at 720 headers and 10 contexts. On the RTL at ``CONTEXTS`` 6 the sustained workload makes 3.988 bytes a cycle, 4.006 at 5 and 3.983 at 10 (``make sim-contexts`` at commit 0473b51, with the beat path one edge longer), where it made 4.011, 4.004 and 4.025 at commits 031cfc8 and 4d1a272. Four walkers at one byte step a cycle each cannot exceed 4.0, so the figure falls on either side of 4.0 as the measuring window's edges fall, and the walkers issue in every cycle of the window. At 6 and 10 contexts the figure is now below the target, although the rate itself did not fall. A least-squares fit of the scan bytes returned against the result cycles over the same window (from a copy of the bench that prints each result's cycle) gives 3.999, 4.003 and 3.991 bytes a cycle at 5, 6 and 10 contexts, against 3.999, 4.006 and 3.986 before, and the whole workload ends 18 to 36 cycles earlier than before. A context loses cycles between walks from its last byte step through its result, the next dispatch and its start, which the oldest-walk issue order and the one-register chain link keep short enough.
+The figures below are those of the committed workload case, 720 headers on the reference model's plain table of 18 states (5, 4, 4 and 5 in the four banks) from the case generator's fixed seed. On the RTL at ``CONTEXTS`` 6 it makes 3.988 bytes a cycle, 4.006 at 5 and 3.983 at 10 (``make sim-contexts`` at commit 0473b51, with the beat path one edge longer), where it made 4.011, 4.004 and 4.025 at commits 031cfc8 and 4d1a272. A least-squares fit of the scan bytes returned against the result cycles over the same window (from a copy of the bench that prints each result's cycle) gives 3.999, 4.003 and 3.991 bytes a cycle at 5, 6 and 10 contexts, against 3.999, 4.006 and 3.986 before, and the whole workload ends 18 to 36 cycles earlier than before. The window's ends fall on result boundaries, so the figure moves with the table and the header stream. On 200 random tables of 64 states, 16 in each bank, with no continuation records (100 compiled from random patterns, 100 drawn record by record with up to four deltas to random states) and the same 720 headers the figure ranges from 3.971 to 4.013 at ``CONTEXTS`` 5, from 3.967 to 4.043 at 6 and from 3.885 to 4.097 at 10. With 2,160 headers it ranges from 3.978 to 4.003, 3.991 to 4.010 and 3.971 to 4.038 (``make sim-workload-spread`` at commit c50dbaf).
+
+Counting bytes gives the figure a floor. In a window of ``W`` cycles the four walkers step ``4W - E`` bytes, where ``E`` is the number of issue slots that they leave empty. A slot is left empty when fewer than four contexts of a walker can step, or when a start fetch that has waited four cycles for its bank cancels a byte step. Each byte stepped in the window belongs to a result inside it or to a walk whose result has not left by its end. Those walks hold at most 63 slots, because the slot of the window's last result is not yet free, so they have stepped at most 2,016 bytes. A header needs a free slot, so of ``N`` headers at least ``N - 64`` results leave before the last header is taken, and the window returns at least ``B = 32(N - 320)`` bytes. The figure is therefore at least ``4B / (B + 2016 + E)``. With no empty slot that is 3.455 at 720 headers and 3.867 at 2,160, at ``CONTEXTS`` 5, 6 and 10 alike, and each empty slot lowers it by about 0.0002 at 720 headers and 0.00006 at 2,160.
+
+No bound on ``E`` follows from the design's rules, so no figure is known that every workload of the shape meets. A start fetch cancels at most one step, but how many contexts of one walker are between walks at the same time depends on the table and the header stream. A context spends about 30 cycles between its last byte step and the first of its next walk, for its result, the next dispatch and the start fetch. The oldest-walk issue order spreads the ends of walks out, but not always far enough. In the committed case at ``CONTEXTS`` 6, three walks of walker 0 end within 11 cycles of each other, and the walker leaves 5 slots of the window empty. On the 200 random tables ``E`` is at most 58 at 720 headers and 359 at 2,160 (0.45% and 0.61% of the window's slots, both at ``CONTEXTS`` 5), and the floor with each run's own ``E`` is at least 3.442 and 3.845. Because the walkers step at most four bytes a cycle, a figure above 4.0 comes from bytes of the window's results that were stepped before it starts. At 6 and 10 contexts the committed case's figure is below the target, although its rate did not fall.
 
 Register bus
 ------------

@@ -82,3 +82,27 @@ CONTEXTS    Headers  Min    Max    10th and 190th  Lowest table
 The two kinds spread alike. With three times the headers the range shrinks to about a third or less, as in the first run. The ranges are the extremes of these 200 tables and no bound: with more tables, or with cases built another way (other field layouts, start states by profile, a flush ahead of the headers), figures outside them are to be expected, most of all at 720 headers and 10 contexts, where 9 of the 200 tables lie below 3.954.
 
 Not run or not checked in the second run: the cause of each departure was not traced, and no netlist was run.
+
+Third run, empty issue slots
+----------------------------
+
+The floor that the Specification gives (section "Throughput") counts the byte steps in the window, the issue slots that the walkers leave empty and the headers taken but not yet returned at the window's end. The bench prints none of these, so we measured them with a copy of the bench that was not committed. In every cycle it records, for each walker, whether the scheduler issues (``u_scheduler.issue``), whether the bank stage commits a byte step (``u_banks.step_committed``) and whether a step is cancelled (``u_banks.step_cancelled``). At the steady window it prints the committed steps, the slots left without one, the cycles with no issue, the cancelled steps, the window's last result and the headers taken but not returned at its end. The copy was built for ``CONTEXTS`` 5, 6 and 10 from the RTL of fbeef5f, which equals that of c50dbaf, and run on the 1,206 cases that the second run wrote. All runs end in ``BENCH PASS``, and every figure equals the second run's.
+
+The empty slots ``E`` are the cycles without a committed step, summed over the four walkers. Within four slots they are the cycles without an issue plus the cancelled steps. The steps less the bytes returned equal the bytes still in flight at the window's end less those of its results stepped before it starts.
+
+========  =======  ==========  =====  =====  ========  =========  =============  ============  ============
+CONTEXTS  Headers  Runs E > 0  E max  Share  No issue  Cancelled  Steps - bytes  Not returned  Last result
+========  =======  ==========  =====  =====  ========  =========  =============  ============  ============
+5         720      43          58     0.45%  41        41         -49 to 41      61 to 63      656 to 657
+5         2160     84          359    0.61%  180       185        -99 to 46      61 to 63      2096 to 2097
+6         720      198         38     0.30%  9         38         -136 to 108    61 to 63      656 to 657
+6         2160     200         207    0.35%  31        207        -152 to 126    60 to 63      2096 to 2098
+10        720      38          34     0.27%  0         34         -314 to 379    48 to 63      656 to 665
+10        2160     199         213    0.36%  3         213        -586 to 435    56 to 63      2096 to 2103
+========  =======  ==========  =====  =====  ========  =========  =============  ============  ============
+
+Each group has 201 runs (the committed case and the 200 tables). The share is of the window's ``4W`` slots, and the maximum in each group comes from record table 36, which also has the most cancelled steps in each group. The headers not returned at the window's end reach the 63 that the floor takes, and the last result reaches ``N - 64`` at every ``CONTEXTS`` value, so each term of the floor is reached in some runs. With each run's own ``E`` the floor is at least 3.442 at 720 headers and 3.845 at 2,160, against lowest figures of 3.885 and 3.971.
+
+The committed case at 6 contexts, which the sign-off bench runs, has 5 empty slots, all in walker 0 and none cancelled. A dump of walker 0's contexts shows the cause: contexts 1, 0 and 3 raise their results at cycles 11,278, 11,284 and 11,289, so only three contexts can step until the first of them starts its next walk. Context 1 steps again 27 cycles after its last byte step and context 0 after 37, while a context that only waits behind older walks goes 10 to 14 cycles between steps.
+
+Not run or not checked: no bound on ``E`` was found, and the runs above do not give one. The copy of the bench is not in the repository. No netlist was run, and tables with continuation records were not run.
