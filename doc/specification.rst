@@ -298,9 +298,9 @@ Headers come at most once in four cycles, and the walkers can only be kept busy 
 
 The figures below are those of the committed workload case, 720 headers on the reference model's plain table of 18 states (5, 4, 4 and 5 in the four banks) from the case generator's fixed seed. On the RTL at ``CONTEXTS`` 6 it makes 3.988 bytes a cycle, 4.006 at 5 and 3.983 at 10 (``make sim-contexts`` at commit 0473b51, with the beat path one edge longer), where it made 4.011, 4.004 and 4.025 at commits 031cfc8 and 4d1a272. A least-squares fit of the scan bytes returned against the result cycles over the same window (from a copy of the bench that prints each result's cycle) gives 3.999, 4.003 and 3.991 bytes a cycle at 5, 6 and 10 contexts, against 3.999, 4.006 and 3.986 before, and the whole workload ends 18 to 36 cycles earlier than before. The window's ends fall on result boundaries, so the figure moves with the table and the header stream. On 200 random tables of 64 states, 16 in each bank, with no continuation records (100 compiled from random patterns, 100 drawn record by record with up to four deltas to random states) and the same 720 headers the figure ranges from 3.971 to 4.013 at ``CONTEXTS`` 5, from 3.967 to 4.043 at 6 and from 3.885 to 4.097 at 10. With 2,160 headers it ranges from 3.978 to 4.003, 3.991 to 4.010 and 3.971 to 4.038 (``make sim-workload-spread`` at commit c50dbaf).
 
-Counting bytes gives the figure a floor. In a window of ``W`` cycles the four walkers step ``4W - E`` bytes, where ``E`` is the number of issue slots that they leave empty. A slot is left empty when fewer than four contexts of a walker can step, or when a start fetch that has waited four cycles for its bank cancels a byte step. Each byte stepped in the window belongs to a result inside it or to a walk whose result has not left by its end. Those walks hold at most 63 slots, because the slot of the window's last result is not yet free, so they have stepped at most 2,016 bytes. A header needs a free slot, so of ``N`` headers at least ``N - 64`` results leave before the last header is taken, and the window returns at least ``B = 32(N - 320)`` bytes. The figure is therefore at least ``4B / (B + 2016 + E)``. With no empty slot that is 3.455 at 720 headers and 3.867 at 2,160, at ``CONTEXTS`` 5, 6 and 10 alike, and each empty slot lowers it by about 0.0002 at 720 headers and 0.00006 at 2,160.
+Counting bytes gives the figure a floor. In a window of ``W`` cycles the four walkers step ``4W - E`` bytes, where ``E`` is the number of issue slots that they leave empty. A slot is left empty in a cycle in which no context of a walker can issue, which needs fewer than four of them able to step, or when a start fetch that has waited four cycles for its bank cancels a byte step. Each byte stepped in the window belongs to a result inside it or to a walk whose result has not left by its end. Those walks hold at most 63 slots, because the slot of the window's last result is not yet free, so they have stepped at most 2,016 bytes. A header needs a free slot, so of ``N`` headers at least ``N - 64`` results leave before the last header is taken, and the window returns at least ``B = 32(N - 320)`` bytes. The figure is therefore at least ``4B / (B + 2016 + E)``. With no empty slot that is 3.455 at 720 headers and 3.867 at 2,160, at ``CONTEXTS`` 5, 6 and 10 alike, and each empty slot lowers it by about 0.0002 at 720 headers and 0.00006 at 2,160. A start fetch cancels at most one step, and at most ``B / 32 + 63`` walks start in the window. So where every walker has a context that can issue in every cycle, the figure is at least 3.351 at 720 headers and 3.750 at 2,160.
 
-No bound on ``E`` follows from the design's rules, so no figure is known that every workload of the shape meets. A start fetch cancels at most one step, but how many contexts of one walker are between walks at the same time depends on the table and the header stream. A context spends about 30 cycles between its last byte step and the first of its next walk, for its result, the next dispatch and the start fetch. The oldest-walk issue order spreads the ends of walks out, but not always far enough. In the committed case at ``CONTEXTS`` 6, three walks of walker 0 end within 11 cycles of each other, and the walker leaves 5 slots of the window empty. On the 200 random tables ``E`` is at most 58 at 720 headers and 359 at 2,160 (0.45% and 0.61% of the window's slots, both at ``CONTEXTS`` 5), and the floor with each run's own ``E`` is at least 3.442 and 3.845. Because the walkers step at most four bytes a cycle, a figure above 4.0 comes from bytes of the window's results that were stepped before it starts. At 6 and 10 contexts the committed case's figure is below the target, although its rate did not fall.
+No bound on the cycles in which a walker has no context that can issue follows from the design's rules, so no figure is known that every workload of the shape meets. How many contexts of one walker are between walks at the same time depends on the table and the header stream. A context spends about 30 cycles between its last byte step and the first of its next walk, for its result, the next dispatch and the start fetch. The oldest-walk issue order spreads the ends of walks out, but not always far enough. In the committed case at ``CONTEXTS`` 6, three walks of walker 0 end within 11 cycles of each other, and the walker leaves 5 slots of the window empty. On the 200 random tables ``E`` is at most 58 at 720 headers and 359 at 2,160 (0.45% and 0.61% of the window's slots, both at ``CONTEXTS`` 5), and the floor with each run's own ``E`` is at least 3.442 and 3.845. Of those slots, the cycles without an issue number at most 41 and 180 at ``CONTEXTS`` 5, 9 and 31 at 6, and 0 and 3 at 10. The rest are cancelled steps. Because the walkers step at most four bytes a cycle, a figure above 4.0 comes from bytes of the window's results that were stepped before it starts. At 6 and 10 contexts the committed case's figure is below the target, although its rate did not fall.
 
 Register bus
 ------------
